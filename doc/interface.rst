@@ -1,0 +1,263 @@
+Piautos-ROC interface
+=====================
+
+All ports are synchronous to ``core_clk`` except the APB group (``apb_clk``),
+the two resets (asynchronous assertion) and the test inputs. Widths are for
+``LINKS_PER_SLICE`` = 4 (16 links).
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - north, centre
+     - core clock, core reset (low active)
+   * - ``region_data``
+     - in
+     - 512
+     - north
+     - region r on bits 32r+31:32r
+   * - ``region_valid``, ``region_sof``, ``region_eof``
+     - in
+     - 16
+     - north
+     - word valid, frame start, frame end
+   * - ``region_ready``
+     - out
+     - 16
+     - north
+     - word taken at the edge where valid and ready are both high
+   * - ``link_symbol``
+     - out
+     - 160
+     - south
+     - link l on bits 10l+9:10l, bit 10l+9 sent first
+   * - ``link_lock``
+     - in
+     - 16
+     - south
+     - serializer lock, synchronous to ``core_clk``
+   * - ``backbone_in``
+     - in
+     - 128
+     - west
+     - neighbour's bus
+   * - ``backbone_out``
+     - out
+     - 128
+     - east
+     - ``backbone_in`` two cycles later
+   * - ``apb_clk``, ``apb_rst_n``
+     - in
+     - 1
+     - west
+     - APB clock and reset
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - west
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - west
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32
+     - west
+     - APB data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - west
+     - APB response
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - west
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - west
+     - scan chains (tied low in RTL, stitched in the layout)
+
+A region keeps ``region_valid`` and its word stable until the word is taken.
+
+Slice ports
+-----------
+
+L is ``LINKS_PER_SLICE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - north
+     - clock, reset already synchronized by the top
+   * - ``bcast_data``, ``bcast_valid``, ``bcast_last``
+     - in
+     - 512, 16, 16
+     - north
+     - the broadcast
+   * - ``alloc_start``, ``alloc_region``
+     - in
+     - L, 4L
+     - north
+     - grant of a region's frame to a link
+   * - ``queue_words``
+     - out
+     - 9L
+     - north
+     - words written and not yet read, per link
+   * - ``link_locked``
+     - out
+     - L
+     - north
+     - registered lock, low in reset
+   * - ``link_event_sent``, ``link_event_lost``, ``link_event_lock_loss``
+     - out
+     - L each
+     - north
+     - one-cycle counter pulses
+   * - ``link_symbol``, ``link_lock``
+     - out, in
+     - 10L, L
+     - south
+     - as at the top
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - north
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 3
+     - north
+     - the slice's three chains
+
+APB registers
+-------------
+
+Addresses are byte addresses. A read of an unlisted address returns zero with
+``apb_pslverr`` high; a write to it, or to a read-only register, is ignored with
+``apb_pslverr`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ID
+     - RO
+     - 0x524F4301
+     - block identifier
+   * - 0x004
+     - LINK_MASK
+     - RW
+     - 0x0000
+     - bit l set: link l takes no new frame
+   * - 0x008
+     - FRAME_LENGTH
+     - RW
+     - 0x0400
+     - bits 15:0, frame length limit in words
+   * - 0x00C
+     - CONTROL
+     - WO
+     - 0
+     - bit 0 snapshot, bit 1 clear; reads as zero
+   * - 0x010
+     - STATUS
+     - RO
+     - 0
+     - bit 0 settings transfer in flight, bit 1 command in flight, bit 2
+       settings valid in the core
+   * - 0x100 + 16r
+     - REGION_FRAMES[r]
+     - RO
+     - 0
+     - snapshot of frames started by region r
+   * - 0x104 + 16r
+     - REGION_ID_ERRORS[r]
+     - RO
+     - 0
+     - snapshot, frame ID errors
+   * - 0x108 + 16r
+     - REGION_LENGTH_ERRORS[r]
+     - RO
+     - 0
+     - snapshot, length-limit closes and word-less closes
+   * - 0x10C + 16r
+     - REGION_STRAY_WORDS[r]
+     - RO
+     - 0
+     - snapshot, words dropped outside a frame
+   * - 0x200 + 16l
+     - LINK_FRAMES_SENT[l]
+     - RO
+     - 0
+     - snapshot, frames sent on link l
+   * - 0x204 + 16l
+     - LINK_FRAMES_LOST[l]
+     - RO
+     - 0
+     - snapshot, frames sent while lock was low
+   * - 0x208 + 16l
+     - LINK_LOCK_LOSSES[l]
+     - RO
+     - 0
+     - snapshot, falls of lock
+
+Counter registers read zero in bits 31:16. A read of a counter while a command
+is in flight returns zero with ``apb_pslverr`` high.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - several frame starts in one cycle
+     - admitted in rotating priority from the round-robin pointer; each gets a
+       different link, in ranked order
+   * - mask or lock falls in the cycle of a grant
+     - the grant stands; an idle link stays in the grant pool for 4 cycles
+       after it stops being live, a receiving link keeps its frame
+   * - APB write during a settings transfer
+     - the write completes at once; a new transfer follows the one in flight
+   * - counter event in the cycle of a snapshot
+     - the snapshot holds the value before the event
+   * - counter event in the cycle of a clear
+     - the counter reads zero afterwards; the event is lost
+   * - snapshot and clear in one write
+     - the snapshot takes the values before the clear
+   * - CONTROL write while a command is in flight
+     - the write completes; the new command follows the one in flight
+   * - a counter at 0xFFFF
+     - stays at 0xFFFF until cleared
+   * - two links with equal committed words
+     - the lower index is ranked first

@@ -1,0 +1,398 @@
+Piautos-ROC implementation plan
+===============================
+
+Piautos-ROC is the readout concentrator of one sensor segment. It takes the hit
+streams of 16 column regions and sends them, framed and 8b/10b coded, over 16
+serial links, one 10-bit symbol per link and core cycle. It is built in IHP
+SG13G2 as a top level, ``piautos_roc``, with four copies of one hardened
+partition, ``link_slice`` (``u_slice0`` to ``u_slice3``). The neighbour
+segment's 128-bit backbone passes through the top in exactly two cycles.
+
+This note is the specification. Ports and registers are tabled in
+``doc/interface.rst``, the review findings in ``doc/design_review.rst``.
+
+Sizes and names
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - regions
+     - 16, 32-bit words with start and end flags
+   * - ``LINKS_PER_SLICE`` (package ``roc_pkg``)
+     - 4, so 16 links and 16 queue SRAMs
+   * - queue SRAM
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist`` behind ``queue_ram``, one per link
+   * - boundary FIFO
+     - 8 entries per link (region number, end address)
+   * - clocks
+     - ``core_clk`` 140 MHz (7.142 ns), ``apb_clk`` 20 MHz, asynchronous
+   * - resets
+     - ``core_rst_n``, ``apb_rst_n``, active low, asynchronous assertion
+   * - modes
+     - ``func``, ``shift`` (every clock at 25 MHz, ``scan_en`` = 1)
+
+Data flow
+---------
+
+Each region drives a valid/ready stream. Its intake accepts words into a
+two-entry skid buffer, checks the framing, and forwards accepted frames onto
+the broadcast, a 544-bit bus (32 data bits, valid and last for each region)
+that reaches all four slices. The allocator in the top grants every frame one
+link. Inside a slice, a registered 16-to-1 multiplexer per link picks the
+granted region off the broadcast and writes its words into the link's queue
+SRAM. The framer reads the queue and sends start character, header, payload,
+CRC and end character through the 8b/10b encoder.
+
+Pipeline
+~~~~~~~~
+
+E0 is the edge at which the port accepts a frame's first word. With empty
+queues the frame's start character is on ``link_symbol`` in the cycle after
+E9, so the first-symbol latency is 9 cycles against a bound of 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - place
+   * - E0
+     - skid buffer entry
+     - top, by the region's pins
+   * - E1
+     - admission at the skid head, request register
+     - top
+   * - E2
+     - grant (``alloc_start``, ``alloc_region``) and the broadcast word
+     - top, centre and by the region
+   * - E3
+     - slice input registers
+     - slice band A
+   * - E4
+     - crossbar output register
+     - slice band A
+   * - E5
+     - queue write register at the SRAM pins
+     - slice, by the SRAM
+   * - E6
+     - SRAM write, ``queue_words`` counts the word from the next cycle
+     - SRAM
+   * - E7
+     - framer register holds the start character
+     - slice band B
+   * - E8
+     - encoder register
+     - slice band B
+   * - E9
+     - link output register
+     - slice band C, by the south pins
+
+The first word of a frame and its grant are on the broadcast in the same
+cycle. The SRAM has no collision handling, so a word is read at the earliest
+at the edge after the one that writes it (E7 for the first word). The read
+data is registered at the SRAM pins with no logic in front (B_DOUT arrives
+about 5.3 ns after the edge at the slow corner), and the header byte covers
+that cycle.
+
+The backbone takes exactly two cycles: ``backbone_out`` in the cycle after edge
+n+2 equals ``backbone_in`` sampled at edge n+1. Its two stages have no reset
+and no enable, so a core reset does not disturb the neighbour's bus.
+
+Region intake
+-------------
+
+Each region has its own intake with the skid buffer, a frame state and a word
+counter. Words are processed at the skid head in arrival order. The frame state
+is one of BOUNDARY (no frame open), OPEN, or DROP (discarding up to an end
+flag).
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - head word
+     - action
+   * - BOUNDARY
+     - start
+     - admission (below), then forward; state OPEN, or stays BOUNDARY if the
+       word also has the end flag
+   * - BOUNDARY
+     - no start
+     - drop and count a stray word; DROP unless the word has the end flag
+   * - OPEN
+     - no start
+     - forward; on the end flag close the frame (BOUNDARY)
+   * - OPEN
+     - start
+     - close the open frame with a word-less close, count a length error,
+       then treat the word as a start in BOUNDARY
+   * - DROP
+     - no start
+     - drop; BOUNDARY after the end flag
+   * - DROP
+     - start
+     - treat as a start in BOUNDARY
+
+Words dropped in DROP after a length-limit close are not counted again as
+stray words; those dropped after a stray word are.
+
+A frame's word count starts at 1 with its start word. The frame length limit is
+sampled at each frame start. When a forwarded word brings the count to the
+sampled limit or beyond (greater or equal) and the word has no end flag, the
+word goes out with ``last`` set, the length error is counted, and the state
+becomes DROP. A limit of 0 acts as 1. A limit lowered mid-frame takes effect at
+the next frame start.
+
+The frame ID is bits 15:0 of the start word. The intake keeps the last ID it
+saw. A start whose ID is not the last one plus 1 (mod 2^16) counts a frame ID
+error and is forwarded unchanged. The first frame after a core reset is not
+checked. The ID is then taken as the new last ID in either case.
+
+A word-less close is one broadcast cycle with valid low and last high. It ends
+the frame on its link without a payload word. The link's frame then ends with
+the CRC and end character as usual.
+
+Admission and ready
+~~~~~~~~~~~~~~~~~~~
+
+A frame start may be accepted at the port only when a free eligible link is
+certain for it two edges later. This is what bounds the latency when links are
+short (four dead links and 16 simultaneous starts, for example).
+
+Terms, each for one core cycle t and from registers:
+
+- countable link: live, not receiving, not in its hold-off, boundary FIFO not
+  full, and committed words at most 256 - 32 (below).
+- live link: settings valid, not masked, ``link_locked`` high from its slice.
+- pending start: a start accepted at the port or waiting at the skid head that
+  has not been granted.
+- reserved region: a region at a boundary (its next word may be a start) whose
+  ``region_ready`` is high in cycle t.
+- A(t) = countable links - admitted pending starts - reserved regions.
+
+Rules for ``region_ready`` of cycle t+1, computed in cycle t:
+
+1. The skid buffer must have room, as for any two-entry skid with a registered
+   ready.
+2. A region inside a frame (OPEN or DROP at the port side) gets ready for
+   payload, subject to back-pressure on its link (below). It gets no ready
+   while a start waits in its skid buffer.
+3. A reserved region whose state has not changed keeps its reservation, unless
+   A(t) < 0, in which case reservations are released, last in rotating order
+   first, until A is 0.
+4. New reservations take at most max(A(t), 0) links. If A(t) covers every
+   unreserved region at a boundary, they all get ready. Otherwise waiting
+   starts (valid and start flag seen at the port with ready low) are reserved
+   in rotating priority from the round-robin pointer.
+5. A region at a boundary whose waiting word has no start flag gets ready for
+   one cycle without a reservation, so the stray word is taken and dropped.
+   This keeps a region that lost its frame state in a core reset from
+   stalling when links are short.
+
+A start accepted under a reservation is admitted at the skid head in the next
+cycle. A start accepted without one (right behind an end word, or inside a
+frame) waits at the skid head, with ready low, and is admitted when A(t) > 0,
+in rotating priority together with other such starts. The round-robin pointer
+moves to one past the last region admitted this way. The latency bound is
+stated for frames whose start is admitted in the cycle after E0, which is
+every frame accepted at a boundary with a free link.
+
+Allocator
+---------
+
+Every start admitted at E1 is granted at E2, all of them in the same cycle.
+
+- Grant pool: links that are countable, plus links that stopped being live in
+  the last 4 cycles while idle. A start admitted under the old count then
+  still gets a link. A link that is masked or loses lock while receiving
+  leaves the pool when that frame ends.
+- Committed words of a link: words on the broadcast for the link and not yet
+  read from its queue. The top counts them itself from ``queue_words`` and a
+  delay line of the words it has sent, so a word counts from the cycle after it
+  is on the broadcast.
+- Ranking: in cycle t the links are ordered by committed words of cycle t-1,
+  fewest first, ties to the lower index.
+- Hold-off: a link whose frame's last word (or word-less close) is on the
+  broadcast in cycle c is not countable in cycles c+1 and c+2, so no grant
+  rests on a count that misses its own last words.
+- Order: admitted starts are taken in region order from the round-robin
+  pointer; the k-th gets the k-th link of the grant pool in ranked order.
+
+An assertion in the allocator checks that no grant goes to a link that has more
+committed words in the ranking than another link of the pool left ungranted in
+that cycle.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+A region's payload ready is held low while its frame's link has 240 or more
+committed words. At most 6 words of a region are in flight between the port and
+the count (skid, request stage, broadcast and the ready register's lag), and a
+new frame is granted only to a link with at most 224 committed words, so a
+queue never holds more than 256 words. A region whose start is admitted and not
+yet granted keeps its payload ready.
+
+Link slice
+----------
+
+Crossbar and queue
+~~~~~~~~~~~~~~~~~~
+
+``alloc_start[l]`` with ``alloc_region[4l+3:4l]`` = r in cycle c binds link l to
+region r, starting with the broadcast word of region r in cycle c. The frame
+ends with the first cycle at or after c in which ``bcast_last[r]`` is high
+(valid high for a last word, low for a word-less close). Each link has a
+34-bit crossbar register selecting its bound region.
+
+The queue writes through SRAM port A and reads through port B. A boundary FIFO
+entry (region, end address, closed flag) opens at ``alloc_start`` and closes
+with the frame's last word. ``queue_words[9l+8:9l]`` is the number of words
+written and not yet read, registered: a word written at edge e counts from the
+cycle after e, and a word read at edge e stops counting from the cycle after e.
+A word on the broadcast in cycle c is written at the end of cycle c+3.
+
+Framer
+~~~~~~
+
+The framer sends one symbol per cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - symbol
+     - code
+   * - idle
+     - K28.5
+   * - start of frame
+     - K27.7
+   * - header
+     - data byte, bits 3:0 region number, bits 7:4 zero
+   * - payload
+     - four data bytes per word, bits 31:24 first
+   * - CRC
+     - two data bytes, bits 15:8 first
+   * - end of frame
+     - K29.7
+   * - fill
+     - K28.0, when the queue has no word ready inside a frame
+
+A frame with n words takes 4n + 5 symbols when the queue does not run dry.
+The framer starts a frame when the boundary FIFO head has at least one word in
+the queue, and goes from an end character straight to the next start
+character when the next frame's first word is in the queue.
+
+The CRC is CRC-16 with polynomial x^16 + x^12 + x^5 + 1 (0x1021), initial
+value 0xFFFF, no reflection, no final inversion, over the header byte and the
+payload bytes, most significant bit first. For the single byte 0x00 it is
+0xE1F0, and for the ASCII string "123456789" 0x29B1.
+
+8b/10b
+~~~~~~
+
+The encoder follows the usual 8b/10b tables (IEEE 802.3 clause 36).
+``link_symbol[10l+9:10l]`` carries the code group as abcdei fghj with a in bit
+9, a sent first. Running disparity is negative after reset, and every symbol
+is chosen for the current running disparity. K28.5 changes the disparity,
+K28.0 keeps it.
+
+Lock
+~~~~
+
+``link_lock[l]`` is registered by the south pins and reported to the top as
+``link_locked[l]``. The link keeps sending its queued frames while lock is low.
+A frame whose end character goes out while ``link_locked`` is low counts as
+lost, every sent frame counts as sent, and each fall of ``link_locked`` counts
+a lock loss. The slice gives these as one-cycle pulses on
+``link_event_sent``, ``link_event_lost`` and ``link_event_lock_loss``.
+
+Settings, counters and APB
+--------------------------
+
+The APB slave lives in the ``apb_clk`` domain at the west end of the strip.
+Every transfer has exactly one wait state: ``apb_pready`` is low in the first
+access cycle and high in the second, from a register. Register addresses and
+reset values are in ``doc/interface.rst``.
+
+The APB copy of each setting (link mask, frame length) is the only source. A
+write completes into the APB copy at once. A separate transfer register carries
+the settings to ``core_clk`` by a toggle handshake: the APB side loads it and
+flips its request toggle only while no handshake is in flight; the core side
+sees the flip through a two-flop synchronizer, takes the held data, sets its
+settings-valid flag and returns its toggle. The APB side starts a transfer
+whenever one is idle and either a setting changed since the last transfer or
+the synchronized settings-valid flag is low. Either reset therefore leads to a
+complete resend without any reset crossing: a core reset clears the flag, and
+an APB reset marks the settings changed. The allocator grants nothing while the
+flag is low.
+
+Counters are 16-bit and saturating, in the ``core_clk`` domain: per region
+frames, frame ID errors, length errors and stray words; per link frames sent,
+frames lost and lock losses. A write to CONTROL sends a command (snapshot,
+clear or both) over a second toggle handshake with its own held data. In the
+core cycle that applies it, the snapshot copies every counter into the snapshot
+bank, then a clear sets every counter to zero; an event in that cycle is
+counted into the snapshot's value if it came before the edge and is lost to a
+clear. APB reads of counter addresses return the snapshot bank; while a
+command is in flight they complete with ``apb_pslverr`` high and data zero.
+
+Resets
+------
+
+Both resets assert asynchronously and are released through two-flop
+synchronizers in the top. The slices take the synchronized core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - clears
+     - leaves running
+   * - ``core_rst_n``
+     - 8 core cycles (57 ns, 1.2 APB cycles)
+     - intakes, allocator, counters, snapshot bank, slices, settings-valid
+     - backbone, APB registers
+   * - ``apb_rst_n``
+     - 4 APB cycles (200 ns, 28 core cycles)
+     - APB registers, both handshakes' APB side
+     - everything in ``core_clk``, which keeps its last settings until the
+       resend
+
+``region_ready`` comes from registers cleared by the synchronized reset, so it
+falls on a clock edge, and no port accepts a word while its intake is in
+reset. ``link_locked`` is cleared in reset, so no link of a slice in reset is
+granted. A handshake in flight when either side resets completes with the data
+held, or restarts from the APB copy. An access in the first APB cycle after
+``apb_rst_n`` rises completes normally.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop. Chains are stitched by placement, one
+clock domain per chain: three in each slice and four of the top's own (three on
+``core_clk``, one on ``apb_clk``), 16 at the top ports. ``test_mode`` bypasses
+the reset synchronizers and enables every clock gate. In ``shift`` every clock
+runs at 25 MHz.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, on each intake's skid
+and frame registers, each link's write path and each counter group. The framer
+and encoder run every cycle.
+
+Floorplan
+---------
+
+The die is a 3:1 strip. The top strip along the north edge carries the
+intakes under their pins, the allocator and counters at the centre, and the APB
+slave at the west end. The four slices sit below it in a row with 40 um plain
+channels. The outline is derived in ``doc/floorplan.rst`` from the synthesized
+area and the SRAM stack.
+
+Power
+-----
+
+The 3% static IR-drop limit is split 1.5% to the top and 1.5% to a slice,
+because their drops add. Supplies enter at the west and east ends of the
+TopMetal2 straps, where the stitched segments join.

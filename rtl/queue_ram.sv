@@ -1,0 +1,53 @@
+// Two-port 256x32 queue SRAM: write on port A, read on port B.
+module queue_ram (
+  input  logic        clk,
+  input  logic        write_en,
+  input  logic [7:0]  write_addr,
+  input  logic [31:0] write_data,
+  input  logic        read_en,
+  input  logic [7:0]  read_addr,
+  output logic [31:0] read_data
+);
+
+  logic [31:0] unused_a_dout;
+  logic [31:0] unused_b_dout_high;
+
+  // Both delay inputs are tied high as the macro's datasheet demands.
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_sram (
+    .A_CLK(clk),
+    .A_MEN(write_en),
+    .A_WEN(write_en),
+    .A_REN(1'b0),
+    .A_ADDR(write_addr),
+    .A_DIN(write_data),
+    .A_DLY(1'b1),
+    .A_DOUT(unused_a_dout),
+    .A_BM(32'hFFFF_FFFF),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(8'h00),
+    .A_BIST_DIN(32'h0000_0000),
+    .A_BIST_BM(32'h0000_0000),
+    .B_CLK(clk),
+    .B_MEN(read_en),
+    .B_WEN(1'b0),
+    .B_REN(read_en),
+    .B_ADDR(read_addr),
+    .B_DIN(32'h0000_0000),
+    .B_DLY(1'b1),
+    .B_DOUT(read_data),
+    .B_BM(32'h0000_0000),
+    .B_BIST_CLK(1'b0),
+    .B_BIST_EN(1'b0),
+    .B_BIST_MEN(1'b0),
+    .B_BIST_WEN(1'b0),
+    .B_BIST_REN(1'b0),
+    .B_BIST_ADDR(8'h00),
+    .B_BIST_DIN(32'h0000_0000),
+    .B_BIST_BM(32'h0000_0000)
+  );
+
+endmodule
