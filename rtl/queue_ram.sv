@@ -10,7 +10,6 @@ module queue_ram (
 );
 
   logic [31:0] unused_a_dout;
-  logic [31:0] unused_b_dout_high;
 
   // Both delay inputs are tied high as the macro's datasheet demands.
   RM_IHPSG13_2P_256x32_c2_bm_bist u_sram (

@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Every finding below was fixed in the plan
+before the RTL was written, and no requirement was eased. A second round of
+cases (S1 to S4) was checked against the plan and the RTL. Runs named
+``test=NAME`` are runs of the top-level testbench (``tb/roc_tb.sv``).
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - The allocator ranked links on ``queue_words``, which shows a new frame
+       about 6 cycles late. Two 1-word frames 2 cycles apart both went to link
+       0, and one region sending 1-word frames back to back reached 57 cycles.
+     - high
+     - Rank on committed words counted by the top, and keep a link out of the
+       pool for two cycles after its frame ends so the ranking includes it.
+     - ``test=latency`` (two regions 2 to 6 cycles apart, one region 8 back to
+       back), allocator assertion on the ranking
+   * - O2
+     - Link symbols divided by 4 read 4000 words per kcycle for any frame
+       length, counting framing as hit words.
+     - high
+     - Framing is exactly 5 symbols a frame. The testbench prints link words
+       and hit words separately with 64-word frames.
+     - ``test=workload``, ``test=degraded`` and the four goals on their figures
+   * - O3
+     - A queued frame took its header from the last granted region.
+     - high
+     - Each boundary FIFO entry holds its region and end address, and the
+       header comes from the FIFO head.
+     - ``test=workload`` (every header checked), ``test=random``
+   * - O4
+     - With four links dead, four of 16 simultaneous starts waited 78 cycles
+       for a link.
+     - medium
+     - Admission: a start is accepted only with a link reserved for it;
+       otherwise ready is low at the boundary and waiting starts are reserved
+       in rotating priority.
+     - ``test=latency`` (four links dead, 16 simultaneous starts)
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A core reset alone lost the link mask and let a masked link take a
+       frame; configuring with the core in reset hung APB; an APB reset alone
+       left the copies apart.
+     - high
+     - The APB copy is the only source. A toggle handshake resends it
+       whenever the core's settings-valid flag is low or a setting changed.
+       No grant while the flag is low. APB writes never wait for the core.
+     - ``test=core_reset``, ``test=apb_reset`` (every cycle offset of a
+       transfer), ``test=apb`` (configuration with the core in reset)
+   * - E2
+     - After a core reset in mid-frame the rest of the frame had no start flag
+       and stalled the region. A lost end flag held a link for ever. A
+       lowered limit missed an equality compare.
+     - high
+     - Stray words are dropped up to an end flag and counted. A start inside
+       a frame closes it with a word-less close. The limit is sampled at the
+       start and compared with greater-or-equal.
+     - ``test=errors``, ``test=core_reset``
+   * - E3
+     - Reset backbone stages lost the neighbour's words, and an asynchronously
+       cleared ``region_ready`` fell between edges.
+     - medium
+     - The backbone stages have no reset. ``region_ready`` is cleared by the
+       synchronized reset.
+     - ``test=core_reset`` (backbone compared every cycle)
+   * - E4
+     - ``apb_pready`` set in the setup phase missed a setup phase that fell in
+       reset.
+     - medium
+     - One wait state on every transfer, ``apb_pready`` set in the access
+       phase from a register.
+     - ``test=apb`` (accesses in each of cycles 0 to 3 after reset)
+   * - E5
+     - The planned clock gate cell is dont_use in the kit.
+     - medium
+     - ``clock_gate`` instantiates ``sg13g2_slgcp_1`` by name and synthesis
+       keeps it.
+     - synthesis cell report, equivalence of the synthesized netlist
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - A 240 um strip had about 771 usable Metal3 and Metal5 tracks for about
+       780 wires at the centre.
+     - high
+     - The strip is sized by tracks, about 330 um.
+     - global route of the top floorplan (``doc/floorplan.rst``)
+   * - B2
+     - The first outline did not add up (4,140 um for 4,100) and left 3 um
+       pin-side halos.
+     - medium
+     - One calculation gives the outline from the SRAM stack, halos and band
+       areas at 50%.
+     - floorplan check on the first placement, global route of one slice
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - After a core reset in mid-frame with one link masked, all 16 regions
+       wait at a boundary with mid-frame words. Ready for frame starts only
+       would never take them, so every stream stops.
+     - high
+     - A waiting word without a start flag gets ready for one cycle without a
+       reservation and is dropped as a stray word.
+     - ``test=core_reset``
+   * - S2
+     - With 252 committed words in every queue, 4-word frames from every
+       region overflow the queues, because eligibility ignored queue room.
+     - high
+     - A link is countable for a new frame only with at most 224 committed
+       words; payload ready falls at 240.
+     - ``test=backpressure``, queue assertions in the slice
+   * - S3
+     - A lock or mask falling on an idle link between a start's acceptance
+       and its grant leaves the start without a link.
+     - high
+     - Admission counts the link out at once; the grant pool keeps an idle
+       link for 4 cycles after it stops being live.
+     - ``test=mask_lock``, allocator assertion that every admitted start is
+       granted at the next edge
+   * - S4
+     - A start inside an open frame bypasses admission and may find no link.
+     - high
+     - Such a start waits at the skid head with ready low and competes for a
+       link like any unreserved start.
+     - ``test=errors``
