@@ -166,7 +166,9 @@ Terms, each for one core cycle t and from registers:
 
 - countable link: live, not receiving, not in its hold-off, boundary FIFO not
   full, and committed words at most 256 - 32 (below).
-- live link: settings valid, not masked, ``link_locked`` high from its slice.
+- live link: settings valid, not masked, ``link_locked`` high from its slice
+  (registered once more in the top, so liveness follows the lock pin by two
+  cycles).
 - pending start: a start accepted at the port or waiting at the skid head that
   has not been granted.
 - reserved region: a region at a boundary (its next word may be a start) whose
@@ -179,10 +181,16 @@ Rules for ``region_ready`` of cycle t+1, computed in cycle t:
    ready.
 2. A region inside a frame (OPEN or DROP at the port side) gets ready for
    payload, subject to back-pressure on its link (below). It gets no ready
-   while a start waits in its skid buffer.
-3. A reserved region whose state has not changed keeps its reservation, unless
-   A(t) < 0, in which case reservations are released, last in rotating order
-   first, until A is 0.
+   while a start waits in its skid buffer. A region that takes a word with
+   the end flag at the edge ending cycle t gets no ready in cycle t+1, so its
+   next start meets rule 3 or 4. This is decided by the region's own logic
+   from the port's valid, ready and flags of cycle t.
+3. A reserved region that takes no start at the edge ending cycle t keeps its
+   reservation in t+1, unless A(t) < 0, in which case reservations are
+   released, last in rotating order first, until A is 0. A start taken under a
+   reservation uses it up: the region then gets payload ready in t+1 if the
+   start has no end flag, and no ready otherwise. One reservation therefore
+   never admits two starts (a one-word frame followed by another start).
 4. New reservations take at most max(A(t), 0) links. If A(t) covers every
    unreserved region at a boundary, they all get ready. Otherwise waiting
    starts (valid and start flag seen at the port with ready low) are reserved
@@ -193,9 +201,10 @@ Rules for ``region_ready`` of cycle t+1, computed in cycle t:
    stalling when links are short.
 
 A start accepted under a reservation is admitted at the skid head in the next
-cycle. A start accepted without one (right behind an end word, or inside a
-frame) waits at the skid head, with ready low, and is admitted when A(t) > 0,
-in rotating priority together with other such starts. The round-robin pointer
+cycle. A start accepted without one (inside an open frame, or after a
+length-limit close while the port side still counts the frame open) waits at
+the skid head, with ready low, and is admitted when A(t) > 0, in rotating
+priority together with other such starts. The round-robin pointer
 moves to one past the last region admitted this way. The latency bound is
 stated for frames whose start is admitted in the cycle after E0, which is
 every frame accepted at a boundary with a free link.

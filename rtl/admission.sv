@@ -1,0 +1,194 @@
+// Admission of frame starts against the countable links, and the ready decisions.
+module admission
+  import roc_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [LINKS-1:0]       countable,
+  input  logic [REGIONS-1:0]     at_boundary,
+  input  logic [REGIONS-1:0]     reserved,
+  input  logic [REGIONS-1:0]     held_start,
+  input  logic [REGIONS-1:0]     head_start,
+  input  logic [REGIONS-1:0]     reserved_start,
+  input  logic [REGIONS-1:0]     request_start,
+  input  logic [REGIONS-1:0]     waiting_start,
+  input  logic [REGIONS-1:0]     waiting_stray,
+  input  logic [REGIONS-1:0]     region_full,     // open frame's link at the payload limit
+  output logic [REGIONS-1:0]     admit,
+  output logic [REGIONS-1:0]     keep,
+  output logic [REGIONS-1:0]     reserve,
+  output logic [REGIONS-1:0]     stray_ready,
+  output logic [REGIONS-1:0]     payload_ready,
+  output logic [REGION_BITS-1:0] pointer
+);
+
+  localparam int COUNT_BITS = $clog2(REGIONS + 1);
+  localparam int BUDGET_BITS = COUNT_BITS + 3;
+
+  logic [REGION_BITS-1:0] pointer_q;
+
+  assign pointer = pointer_q;
+
+  // ROTATING ORDER
+  // preceding[r][j]: region j comes before region r, counting from the pointer
+  logic [REGIONS-1:0] preceding [REGIONS];
+  logic [REGIONS-1:0] following [REGIONS];
+  logic [REGIONS-1:0] below_pointer;
+
+  always_comb begin
+    for (int r = 0; r < REGIONS; r++) begin
+      below_pointer[r] = REGION_BITS'(r) < pointer_q;
+    end
+    for (int r = 0; r < REGIONS; r++) begin
+      for (int j = 0; j < REGIONS; j++) begin
+        preceding[r][j] = (j != r) && ((j < r) ^ below_pointer[j] ^ below_pointer[r]);
+        following[r][j] = (j != r) && !((j < r) ^ below_pointer[j] ^ below_pointer[r]);
+      end
+    end
+  end
+
+  // CLAIMS AND DEMAND
+  logic [REGIONS-1:0] reserved_region;
+  logic [REGIONS-1:0] unreserved;     // at a boundary, free for a new reservation
+  logic [REGIONS-1:0] candidate;      // waiting start that a reservation would take
+  logic [REGIONS-1:0] demand;
+
+  assign reserved_region = at_boundary & reserved;
+  assign unreserved = at_boundary & ~reserved & ~held_start;
+  assign candidate = unreserved & waiting_start;
+  assign demand = head_start | candidate;
+
+  // AVAILABLE LINKS
+  // A(t) = countable - admitted pending starts - reserved regions, in
+  // the range -48 to 16.
+  logic [COUNT_BITS-1:0] countable_count;
+  logic [COUNT_BITS-1:0] request_count;
+  logic [COUNT_BITS-1:0] reserved_start_count;
+  logic [COUNT_BITS-1:0] reserved_count;
+  logic [COUNT_BITS-1:0] unreserved_count;
+  logic [COUNT_BITS-1:0] head_count;
+  logic [COUNT_BITS-1:0] demand_count;
+
+  ones_count #(.WIDTH(LINKS)) u_countable_count (
+    .bits(countable),
+    .count(countable_count)
+  );
+
+  ones_count #(.WIDTH(REGIONS)) u_request_count (
+    .bits(request_start),
+    .count(request_count)
+  );
+
+  ones_count #(.WIDTH(REGIONS)) u_reserved_start_count (
+    .bits(reserved_start),
+    .count(reserved_start_count)
+  );
+
+  ones_count #(.WIDTH(REGIONS)) u_reserved_count (
+    .bits(reserved_region),
+    .count(reserved_count)
+  );
+
+  ones_count #(.WIDTH(REGIONS)) u_unreserved_count (
+    .bits(unreserved),
+    .count(unreserved_count)
+  );
+
+  ones_count #(.WIDTH(REGIONS)) u_head_count (
+    .bits(head_start),
+    .count(head_count)
+  );
+
+  ones_count #(.WIDTH(REGIONS)) u_demand_count (
+    .bits(demand),
+    .count(demand_count)
+  );
+
+  logic signed [BUDGET_BITS-1:0] available;
+  logic signed [BUDGET_BITS-1:0] demand_all;
+  logic                          cover_all;
+
+  assign available = $signed(BUDGET_BITS'(countable_count))
+                     - $signed(BUDGET_BITS'(request_count))
+                     - $signed(BUDGET_BITS'(reserved_start_count))
+                     - $signed(BUDGET_BITS'(reserved_count));
+  assign demand_all = $signed(BUDGET_BITS'(unreserved_count)) + $signed(BUDGET_BITS'(head_count));
+  assign cover_all = available >= demand_all;
+
+  // DECISIONS PER REGION
+  logic [REGIONS-1:0] selected;
+  logic [REGIONS-1:0] release_reservation;
+  logic [REGIONS-1:0] last_selected;
+
+  for (genvar r = 0; r < REGIONS; r++) begin : g_region
+    logic [COUNT_BITS-1:0] demand_position;
+    logic [COUNT_BITS-1:0] reserved_behind;
+
+    ones_count #(.WIDTH(REGIONS)) u_demand_position (
+      .bits(demand & preceding[r]),
+      .count(demand_position)
+    );
+
+    ones_count #(.WIDTH(REGIONS)) u_reserved_behind (
+      .bits(reserved_region & following[r]),
+      .count(reserved_behind)
+    );
+
+    // Reservations are released from the end of the rotating order until A
+    // is 0 and covers every waiting start. Without the second part an idle
+    // region would keep its link for ever while other regions wait.
+    assign selected[r] = demand[r] && $signed(BUDGET_BITS'(demand_position)) < available;
+    assign release_reservation[r] = reserved_region[r]
+                                    && $signed(BUDGET_BITS'(reserved_behind)) + available
+                                       < $signed(BUDGET_BITS'(demand_count));
+    assign last_selected[r] = selected[r] && (demand & following[r] & selected) == '0;
+  end
+
+  assign admit = head_start & selected;
+  assign reserve = unreserved & (cover_all ? '1 : (candidate & selected));
+  assign keep = reserved_region & ~release_reservation;
+  assign stray_ready = unreserved & waiting_stray;
+  assign payload_ready = ~region_full | request_start | reserved_start;
+
+  // ROUND-ROBIN POINTER
+  // One past the last region that was admitted or reserved in rotating order
+  logic [REGION_BITS-1:0] pointer_next;
+
+  always_comb begin
+    pointer_next = '0;
+    for (int r = 0; r < REGIONS; r++) begin
+      if (last_selected[r]) begin
+        pointer_next = pointer_next | REGION_BITS'(r + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer_q <= '0;
+    end else if (selected != '0) begin
+      pointer_q <= pointer_next;
+    end
+  end
+
+  // CHECKS
+  logic [COUNT_BITS-1:0] admit_count;
+  logic [COUNT_BITS-1:0] reserve_count;
+
+  ones_count #(.WIDTH(REGIONS)) u_admit_count (
+    .bits(admit),
+    .count(admit_count)
+  );
+
+  ones_count #(.WIDTH(REGIONS)) u_reserve_count (
+    .bits(reserve),
+    .count(reserve_count)
+  );
+
+  within_budget: assert property (@(posedge clk) disable iff (!rst_n)
+    (admit == '0 && reserve == '0)
+    || $signed(BUDGET_BITS'(admit_count)) + $signed(BUDGET_BITS'(reserve_count)) <= available);
+  one_last_selected: assert property (@(posedge clk) disable iff (!rst_n)
+    (last_selected & (last_selected - 1'b1)) == '0);
+
+endmodule
