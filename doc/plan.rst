@@ -186,15 +186,19 @@ Rules for ``region_ready`` of cycle t+1, computed in cycle t:
    next start meets rule 3 or 4. This is decided by the region's own logic
    from the port's valid, ready and flags of cycle t.
 3. A reserved region that takes no start at the edge ending cycle t keeps its
-   reservation in t+1, unless A(t) < 0, in which case reservations are
-   released, last in rotating order first, until A is 0. A start taken under a
+   reservation in t+1, unless the links are short: reservations are
+   released, last in rotating order first, while the reservations behind a
+   waiting start plus A(t) are fewer than the waiting starts, so an idle
+   reserved region never holds the last free link against a waiting start.
+   A start taken under a
    reservation uses it up: the region then gets payload ready in t+1 if the
    start has no end flag, and no ready otherwise. One reservation therefore
    never admits two starts (a one-word frame followed by another start).
 4. New reservations take at most max(A(t), 0) links. If A(t) covers every
    unreserved region at a boundary, they all get ready. Otherwise waiting
    starts (valid and start flag seen at the port with ready low) are reserved
-   in rotating priority from the round-robin pointer.
+   in rotating priority from the round-robin pointer. The pointer moves to
+   one past the last region served, by admission or by reservation.
 5. A region at a boundary whose waiting word has no start flag gets ready for
    one cycle without a reservation, so the stray word is taken and dropped.
    This keeps a region that lost its frame state in a core reset from
@@ -204,8 +208,7 @@ A start accepted under a reservation is admitted at the skid head in the next
 cycle. A start accepted without one (inside an open frame, or after a
 length-limit close while the port side still counts the frame open) waits at
 the skid head, with ready low, and is admitted when A(t) > 0, in rotating
-priority together with other such starts. The round-robin pointer
-moves to one past the last region admitted this way. The latency bound is
+priority together with other such starts. The latency bound is
 stated for frames whose start is admitted in the cycle after E0, which is
 every frame accepted at a boundary with a free link.
 
@@ -219,9 +222,11 @@ Every start admitted at E1 is granted at E2, all of them in the same cycle.
   still gets a link. A link that is masked or loses lock while receiving
   leaves the pool when that frame ends.
 - Committed words of a link: words on the broadcast for the link and not yet
-  read from its queue. The top counts them itself from ``queue_words`` and a
-  delay line of the words it has sent, so a word counts from the cycle after it
-  is on the broadcast.
+  read from its queue. The top counts them itself from ``queue_words``,
+  registered once more in the top, and a delay line of the words it has sent:
+  committed(c) = ``queue_words``(c-1) plus the link's words on the broadcast in
+  cycles c-4 to c-1. A word counts from the cycle after it is on the broadcast
+  and stops counting two cycles after the edge that reads it.
 - Ranking: in cycle t the links are ordered by committed words of cycle t-1,
   fewest first, ties to the lower index.
 - Hold-off: a link whose frame's last word (or word-less close) is on the
@@ -370,9 +375,12 @@ synchronizers in the top. The slices take the synchronized core reset.
      - everything in ``core_clk``, which keeps its last settings until the
        resend
 
-``region_ready`` comes from registers cleared by the synchronized reset, so it
-falls on a clock edge, and no port accepts a word while its intake is in
-reset. ``link_locked`` is cleared in reset, so no link of a slice in reset is
+``region_ready`` comes from registers cleared by the synchronized reset at a
+clock edge, so it never changes between edges. It is low from the first edge
+after ``core_rst_n`` falls until the intake leaves reset, and no word is taken
+in that time. A word that a region hands over at the edge ending the cycle in
+which ``core_rst_n`` falls is lost with the rest of its frame, like every
+frame cut by the reset. ``link_locked`` is cleared in reset, so no link of a slice in reset is
 granted. A handshake in flight when either side resets completes with the data
 held, or restarts from the APB copy. An access in the first APB cycle after
 ``apb_rst_n`` rises completes normally.
