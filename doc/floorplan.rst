@@ -1,0 +1,259 @@
+Floorplan
+=========
+
+The die is a 3:1 strip. The four link slices stand in a row along the south,
+with a 39.84 um channel between neighbours, and the top's own logic fills the
+strip along the north edge. Narrow margins at the west, east and south hold
+the backbone stages and the pins.
+
+.. image:: images/piautos_roc_placed.png
+   :width: 100%
+
+The picture shows the placement density of the top's own cells over the four
+slices. The slice itself is below, with the four queue SRAMs as two
+back-to-back pairs.
+
+.. image:: images/link_slice_placed.png
+   :width: 50%
+
+Outline
+-------
+
+We derive the outline in one calculation (``make outline``) from the
+synthesized netlists, with every flip-flop counted as its scan twin. The
+inputs and the results are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - slice cell area, scan flops
+     - 178,666 um2
+   * - top cell area, scan flops
+     - 770,969 um2
+   * - SRAM with halos (20 um pin edge, 10 um sides)
+     - 4 x 722.83 x 156.97 um
+   * - slice starting utilization
+     - 50%
+   * - top starting utilization, strip rows only
+     - 40%
+   * - wires along the strip (broadcast and others)
+     - 544 + 240
+   * - channel, margins
+     - 39.84 um, at least 34 um
+   * - slice
+     - 976.80 x 846.72 um
+   * - bands A, B, C (planned 160 : 85 : 60)
+     - 109.22, 60.48, 41.58 um
+   * - side channels beside the SRAMs
+     - 136.98 um
+   * - strip
+     - 484.42 um
+   * - die
+     - 4104.96 x 1368.36 um
+   * - margins west, east, south
+     - 38.88, 39.36, 37.22 um
+
+The calculation runs as follows:
+
+- The slice core less the SRAMs and their halos holds the slice's cells at
+  50%: (w - 9.6)(h - 7.56) = 178,666 / 0.5 + 453,851 um2, with the core
+  inset 4.8 um at the sides and one row at top and bottom.
+- The die is three times as wide as tall: 4w + 3 x 39.84 + 2m = 3(s + h + m).
+  With the strip height s fixed, the two equations give a quadratic in h.
+- The strip must carry its wires in half of the Metal3 and Metal5 tracks,
+  s >= 784 x 0.42 = 329.28 um, and hold the top's cells at 40% in its own
+  rows. The second rule is the larger one here, 484.42 um. The strip and the
+  die width depend on each other, so the calculation iterates until the strip
+  settles.
+- Slice height is rounded to rows of 3.78 um, widths to sites of 0.48 um.
+
+The top's 40% comes from the global routes of the top floorplan, where the
+strip held the cells at 50% and above and was still overfull:
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - top cells in strip and margins
+     - global route overflow
+     - worst column, Metal3 and Metal5 use
+   * - 329.28 um, tracks rule
+     - 56.6% at the start
+     - 97,365
+     - 89.0%
+   * - 347.73 um, 50% of strip and margins
+     - 50% at the start
+     - 105,364
+     - 83.8%
+   * - 484.42 um, 40% of the strip alone
+     - 40% at the start, 42.7% placed
+     - 2,536
+     - 73.5%
+
+About 1,300 to 1,700 nets cross the busiest column of the strip, against the
+784 planned. Half of them are the broadcast, the rest are the allocator,
+admission and committed-word logic, which reaches every intake and every
+slice. The remaining overflow lies in the strip between x = 2,500 and 3,500
+um, where the allocator settles. The router rates its tightest spot at 104%
+of what detailed routing can fill, with 0.1% of the die above 100%.
+
+The top netlist has 37,489 cells, 2.5 times the planned 15,000, so the
+outline has grown from the planned 3.93 x 1.31 mm. Note that every change of
+the top's synthesized area moves the strip and, through the 3:1 rule, the
+slice width: ``make outline`` must be run again at RTL freeze and its figures
+copied into ``flow/link_slice/setup.tcl`` and ``flow/piautos_roc/setup.tcl``.
+
+Slice
+-----
+
+From north to south the slice holds band A, the pair Q0 and Q1, band B, the
+pair Q2 and Q3, and band C. Queue l belongs to link l. In each pair the
+upper SRAM is mirrored (MX) so that its pins face up, and the lower one
+keeps R0 with its pins down, so band A faces Q0, band B faces Q1 and Q2, and
+band C faces Q3. The SRAMs of a pair abut, so no cell sits between them.
+
+- Rows are cut 20 um from each long edge and 10 um from each side of an SRAM.
+- Signal routing uses Metal2 to Metal5. Nothing crosses an SRAM north to
+  south, so write data for Q1 to Q3 and the symbols of links 0 to 2 use the
+  side channels.
+- The grid has Metal1 rails, TopMetal1 stripes 4 um wide at a 60 um pitch
+  (VDD and VSS 30 um apart) over the whole slice, and Metal5 straps 2 um wide
+  at a 20 um pitch over each SRAM, which join its Metal4 supply pins
+  (``VDD!``, ``VDDARRAY!``, ``VSS!``) to the TopMetal1 stripes. The
+  TopMetal1 stripes are the slice's supply pins.
+- The abstract blocks Metal1 to Metal5 over the whole slice, and TopMetal1
+  between the supply stripes at 1.64 um from them, so the top can drop vias
+  onto the stripes and route nothing else there.
+
+Slice pins sit on Metal4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - order
+   * - north
+     - ``bcast_*``
+     - bit-sliced: bit b of all 16 regions together, data bits 0 to 31,
+       then valid and last; bits 0 to 16 west of the middle, 17 to 33 east
+   * - north, middle
+     - ``alloc_*``, ``link_locked``, ``link_event_*``, ``queue_words``,
+       ``core_rst_n``, ``scan_*``, ``test_mode``
+     - ``core_clk`` at the centre of the edge
+   * - south
+     - ``link_symbol``, ``link_lock``
+     - link l's 11 pins at the middle of the l-th quarter, link 0 west
+
+Top
+---
+
+- The slices stand at the south margin, west to east in name order, R0, on
+  the routing grid. Rows stop 10 um short of the slices' north edges.
+- The channels and the south margin carry hard placement blockages. The link
+  ports join the slice pins straight, so the south margin needs no cell, and
+  logic there pulled wires down through the channels.
+- Signal routing uses Metal2 to TopMetal2. Over a slice only TopMetal2 is
+  free.
+- Region r's 36 pins sit over the r-th sixteenth of the north edge, region 0
+  west, with ``core_clk`` and ``core_rst_n`` at the centre. Every link port
+  sits straight under its slice pin. APB, scan and ``test_mode`` sit at the
+  west end of the strip.
+
+The backbone enters at the west and leaves at the east on TopMetal2, bit i on
+the same track at both edges, so neighbouring segments join by abutment. The
+tracks are those that keep 5 um from the supply straps, spread over the slice
+row. Each stage-one register is placed in the west margin on the row of its
+pin, with an ``sg13g2_buf_8`` beside it that drives the 4 mm hop. Each
+stage-two register is placed in the east margin on the row of its pin. The
+hop carries no repeater, because one could only stand in the strip and
+would pull the wire into it.
+
+Top grid:
+
+- TopMetal2 straps cross the die from edge to edge, where the supply pins
+  sit. Over the strip a pair of 16 um straps every 60 um, over the slice row a
+  pair of 10 um straps every 150 um, which leaves 152 tracks for the 128
+  backbone bits. The straps are wider than 5 um, so the kit's TM2.bR rule
+  applies: VDD and VSS straps stand at least 14 um apart, and the router
+  keeps signals 5 um away by the technology LEF's spacing table.
+- TopMetal1 stripes 4 um wide at a 60 um pitch over the strip, margins and
+  channels, joined to the Metal1 rails and the TopMetal2 straps.
+- Over each slice, vias join the TopMetal2 straps to the slice's TopMetal1
+  pins.
+
+The 3% IR-drop limit is shared as 1.5% per level. At placement, with the
+default switching activity and the slow corner, the static drop reads 1.32%
+(VDD) and 1.37% (VSS) at the top, fed at the strap ends, and 0.12% in the
+slice, fed over its TopMetal1 pins. The top's figure leaves out the slices'
+current, which the slice views do not carry; both figures are estimates until
+sign-off runs the workload's activity.
+
+Scan chains
+-----------
+
+The flops are swapped to their scan twins after the floorplan and stitched by
+place after the first global placement. The flops of a clock are cut into
+chains of equal length by their angle round the die centre, and within a
+chain the nearest free flop comes next. A chain never ends on a
+synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - chain
+   * - ``scan_in[2:0]``, slice
+     - three ``core_clk`` chains of 673 to 674 flops
+   * - ``scan_in[2:0]``, top
+     - three ``core_clk`` chains of the top's own flops, 2,514 to 2,515 each
+   * - ``scan_in[3]``, top
+     - the ``apb_clk`` chain, 118 flops
+   * - ``scan_in[4 + 3s + c]``, top
+     - chain c of slice s
+
+Checks
+------
+
+``make check-floorplan-link_slice`` and ``make check-floorplan-piautos_roc``
+hold the placed designs to the rules above: starting utilization 50% +- 3%
+at the first placement, SRAM order, orientation and halos, slice order,
+channel width and emptiness, pin edges and order, routing and supply layers
+against the limits, routes over the slices, and chain count, clock, cover and
+balance, traced through the netlist. ``make check-floorplan-bad`` runs the
+check on ``tests/cases/floorplan_bad``, a slice with a turned SRAM, a cell in
+a halo and a pin on the wrong edge, and passes only if the check fails on all
+three.
+
+Results at placement
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - utilization
+     - setup WNS, TNS (slow)
+     - hold WNS (fast)
+     - global route overflow
+   * - ``link_slice``
+     - 55.2% placed
+     - +0.886 ns, 0
+     - -0.263 ns
+     - 14
+   * - ``piautos_roc``
+     - 42.7% placed
+     - +0.42 ns on ``core_clk``, see below
+     - +0.046 ns
+     - 2,536
+
+Clocks are ideal and wires estimated from the placement. On the global
+routes the slice keeps +0.388 ns and the top's ``core_clk`` reads -0.18 ns,
+on an allocator path. The top is timed on the placed slice's views, so its
+figures are estimates. The slice's hold misses are into the
+SRAMs and are left to the clock-tree stage. At the top, the worst slow-corner
+setup figure of the run, -3.41 ns, is the path from ``scan_in[3]`` to the
+first flop of the ``apb_clk`` chain: the constraints give every scan port a
+``core_clk`` delay, so that path crosses clocks.

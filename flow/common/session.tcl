@@ -1,0 +1,274 @@
+# PATHS
+set root [file normalize [file join [file dirname [info script]] ../..]]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "$root/build/flow/$level"}]
+set report_dir $build_dir/reports
+set tech_settings [expr {[info exists ::env(TECH_SETTINGS)] ? $::env(TECH_SETTINGS) : "$root/build/tech/settings.tcl"}]
+file mkdir $report_dir
+
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set lef_files [list $tech_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $kit/sg13g2_sram/lef/$sram_master.lef]
+
+# CORNERS
+set corners {slow fast}
+set lib_files(slow) [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set lib_files(fast) [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
+
+# OPENING AND SAVING STAGES
+proc stage_file {stage {suffix odb}} {
+  return $::build_dir/$stage.$suffix
+}
+
+proc read_libraries {} {
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    foreach lib $::lib_files($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_technology {} {
+  if {![file exists $::tech_settings]} {
+    error "technology set-up $::tech_settings is missing"
+  }
+  uplevel #0 [list source $::tech_settings]
+  set ::env(CORNERS) $::corners
+  uplevel #0 [list source $::tech_layer_rc_file]
+  set_dont_use $::tech_dont_use
+}
+
+proc open_netlist {} {
+  foreach lef $::lef_files {
+    read_lef $lef
+  }
+  read_libraries
+  if {![file exists $::netlist]} {
+    error "netlist $::netlist is missing"
+  }
+  read_verilog $::netlist
+  link_design $::level
+  read_technology
+  read_sdc $::sdc_file
+}
+
+proc open_stage {stage} {
+  read_libraries
+  read_db [stage_file $stage]
+  read_technology
+  read_sdc $::sdc_file
+}
+
+proc save_stage {stage} {
+  write_db [stage_file $stage]
+  write_def [stage_file $stage def]
+}
+
+# Tracks on the cell grid: 0.48 um across the vertical layers and 0.42 um
+# across the horizontal ones, so that every row holds nine horizontal tracks.
+proc make_routing_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set sorted {}
+  foreach entry [lsort -dictionary -index 0 $found] {
+    lappend sorted [lindex $entry 1]
+  }
+  return $sorted
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# PINS
+# Spreads ports evenly over a stretch of one die edge, in the order given,
+# each on the nearest track of the layer.
+proc spread_pins {ports edge layer from to} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set width [microns [$die dx]]
+  set height [microns [$die dy]]
+  set count [llength $ports]
+  set step [expr {$count > 1 ? ($to - $from) / double($count - 1) : 0.0}]
+  set pitch [expr {$edge in {north south} ? 0.48 : 0.42}]
+  set offset [expr {$layer eq "TopMetal2" ? 2.0 : 0.0}]
+  if {$layer eq "TopMetal2"} {
+    set pitch 4.0
+  }
+  if {$step < 2 * $pitch && $count > 1} {
+    error "[llength $ports] pins do not fit between $from and $to on the $edge edge"
+  }
+  set index 0
+  foreach port $ports {
+    set along [expr {$from + $index * $step}]
+    set along [expr {$offset + $pitch * round(($along - $offset) / $pitch)}]
+    switch $edge {
+      north {set location [list $along $height]}
+      south {set location [list $along 0]}
+      west  {set location [list 0 $along]}
+      east  {set location [list $width $along]}
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+# A port that no group of a pin script names is left without a pin.
+proc check_pins_placed {} {
+  set unplaced {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$bterm getBPins]] == 0 || [llength [[lindex [$bterm getBPins] 0] getBoxes]] == 0} {
+      lappend unplaced [$bterm getName]
+    }
+  }
+  if {[llength $unplaced] > 0} {
+    error "ports without a pin: $unplaced"
+  }
+}
+
+proc ports_matching {expression} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp $expression [$bterm getName]]} {
+      lappend found [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# CHECKS
+# The constraints must reach every endpoint and clock pin, and hold no loop.
+proc check_flow_inputs {} {
+  set report $::report_dir/check_setup.rpt
+  check_setup -verbose -no_clock -unconstrained_endpoints -multiple_clock -loops -generated_clocks > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  if {[regexp -line {^Warning: .*$} $text warning]} {
+    error "constraints incomplete ($warning), see $report"
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set die [$block getDieArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      error "macro [$inst getName] is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+        [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      error "macro [$inst getName] lies outside the die"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "macros [$inst getName] and $other overlap"
+      }
+    }
+    lappend boxes [$inst getName] $box
+  }
+}
+
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    error "[llength $open] supply pins unconnected, such as [lrange $open 0 4]"
+  }
+}
+
+# REPORTS
+# Setup at the slow corner, hold at both, on wires estimated from the
+# placement or the global routes. The constraints carry the 5% on-chip
+# variation that sign-off applies.
+proc slack_ns {corner min_max} {
+  return [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] $min_max]}]
+}
+
+proc report_stage_timing {stage {wires placement}} {
+  estimate_parasitics -$wires
+  set report $::report_dir/${stage}_timing.rpt
+  report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} > $report
+  report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew capacitance fanout} >> $report
+  report_checks -path_delay min -corner slow -group_path_count 5 >> $report
+  set tns [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}]
+  set summary [format "%s: setup WNS %.3f ns, TNS %.2f ns (slow); hold WNS %.3f ns (fast), %.3f ns (slow); cell area %.0f um2, utilization %.1f%%" \
+    $stage [slack_ns slow max] $tns [slack_ns fast min] [slack_ns slow min] [cell_area] [expr {100.0 * [cell_area] / [free_core_area]}]]
+  puts $summary
+  set channel [open $::report_dir/${stage}_summary.txt w]
+  puts $channel $summary
+  close $channel
+}
+
+proc cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+# Core area that cells may use: the rows left after cutting round the macros
+# and less any hard placement blockage.
+proc free_core_area {} {
+  set block [ord::get_db_block]
+  set area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set area [expr {$area + [microns [$box dx]] * [microns [$box dy]]}]
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+      continue
+    }
+    set box [$blockage getBBox]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      set dx [expr {min([$box xMax], [$row_box xMax]) - max([$box xMin], [$row_box xMin])}]
+      set dy [expr {min([$box yMax], [$row_box yMax]) - max([$box yMin], [$row_box yMin])}]
+      if {$dx > 0 && $dy > 0} {
+        set area [expr {$area - [microns $dx] * [microns $dy]}]
+      }
+    }
+  }
+  return $area
+}

@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] setup.tcl]
+open_stage 4_pins
+set_routing_layers -signal $signal_layers
+
+# FIRST GLOBAL PLACEMENT
+global_placement -density $placement_density -skip_io
+save_stage 5_global
+
+# SCAN CHAINS
+source $root/flow/scan/stitch_chains.tcl
+check_flow_inputs
+save_stage 6_scan
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -skip_initial_place -density $placement_density
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $tech_margin(place,setup)
+detailed_placement
+improve_placement
+global_connect
+check_placement
+check_macros
+check_supplies
+save_stage 7_place
+write_verilog [stage_file 7_place v]
+
+# PLACED TIMING
+report_stage_timing 7_place

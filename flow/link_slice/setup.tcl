@@ -1,0 +1,31 @@
+set level link_slice
+source [file join [file dirname [info script]] ../common/session.tcl]
+
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$root/build/synth/$level/synth.v"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$root/constraints/$level.func.sdc"}]
+
+# OUTLINE
+# Derived from the synthesized area by make outline, as the Floorplan note
+# sets out under Outline.
+set die_width 976.80
+set die_height 846.72
+set core_inset_x 4.80
+set core_inset_y 3.78
+set band_height(B) 60.48
+set band_height(C) 41.58
+set halo_pin 20.0
+set halo_side 10.0
+set starting_utilization 0.50
+
+# LAYERS
+set signal_layers Metal2-Metal5
+set pin_layer Metal4
+set supply_layer TopMetal1
+
+# SCAN
+set scan_clocks {core_clk 3}
+set scan_blocks {}
+set synchronizer_first_stages {}
+
+# PLACEMENT
+set placement_density 0.60

@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] setup.tcl]
+open_netlist
+
+# DIE AND ROWS
+set core_box [list $core_inset_x $core_inset_y \
+  [expr {$die_width - $core_inset_x}] [expr {$die_height - $core_inset_y}]]
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] -core_area $core_box
+make_routing_tracks
+
+# SLICES
+# The four slices stand in a row from west to east in link order, on the
+# routing grid so that their pins meet the top's tracks.
+set slices [instances_of $slice_master]
+if {[llength $slices] != 4} {
+  error "expected 4 slices, found [llength $slices]"
+}
+set slice_width [microns [[[lindex $slices 0] getMaster] getWidth]]
+set slice_height [microns [[[lindex $slices 0] getMaster] getHeight]]
+set index 0
+foreach slice $slices {
+  set x [expr {$margin_west + $index * ($slice_width + $channel_width)}]
+  place_macro -macro_name [$slice getName] -location [list $x $margin_south] -orientation R0 -exact
+  $slice setPlacementStatus FIRM
+  incr index
+}
+set row_top [expr {$margin_south + $slice_height}]
+set margin_east [expr {$die_width - $margin_west - 4 * $slice_width - 3 * $channel_width}]
+puts [format "strip %.2f um, margins west %.2f, east %.2f, south %.2f um" \
+  [expr {$die_height - $row_top}] $margin_west $margin_east $margin_south]
+
+# KEEP-OUTS
+# Rows end at the slices' sides and stop short of their north edges, which
+# leaves room to reach the slice pins. The channels stay empty. The south
+# margin takes no cells either: the link ports join the slice pins straight,
+# and logic placed there would pull wires down through the channels.
+cut_rows -halo_width_x 0 -halo_width_y $slice_halo_y
+for {set index 0} {$index < 3} {incr index} {
+  set left [expr {$margin_west + ($index + 1) * $slice_width + $index * $channel_width}]
+  create_blockage -region [list $left $margin_south [expr {$left + $channel_width}] $row_top]
+}
+create_blockage -region [list $core_inset_x $core_inset_y [expr {$die_width - $core_inset_x}] $margin_south]
+
+save_stage 1_floorplan
