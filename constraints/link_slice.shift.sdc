@@ -1,0 +1,34 @@
+# CLOCK
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# TEST INPUTS
+# Shift selects the scan input of every flop, and test mode bypasses the
+# reset synchronizers and holds every clock gate open.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# PORT BUDGETS
+# Half the period at every pin: the top keeps 40% at its own ports and up to
+# 4 ns of wire lies between one of them and a slice pin.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 20.0 [all_inputs -no_clocks]
+set_input_delay {*}$core_outside -min 0.0 [all_inputs -no_clocks]
+set_output_delay {*}$core_outside -max 20.0 [all_outputs]
+set_output_delay {*}$core_outside -min 0.0 [all_outputs]

@@ -1,0 +1,121 @@
+# CLOCKS
+create_clock -name core_clk -period 7.142 [get_ports core_clk]
+create_clock -name apb_clk -period 50.0 [get_ports apb_clk]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# TEST INPUTS
+# Functional mode holds scan shift off and keeps the reset synchronizers and
+# clock gates out of their test bypass.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set apb_outside [at_mean_arrival apb_clk]
+
+# Region streams, north edge
+set region_inputs [get_ports {region_data[*] region_valid[*] region_sof[*] region_eof[*]}]
+set_input_delay {*}$core_outside -max 2.9 $region_inputs
+set_input_delay {*}$core_outside -min 0.0 $region_inputs
+set_output_delay {*}$core_outside -max 2.5 [get_ports {region_ready[*]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {region_ready[*]}]
+
+# Links, south edge
+set_input_delay {*}$core_outside -max 2.9 [get_ports {link_lock[*]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {link_lock[*]}]
+set_output_delay {*}$core_outside -max 2.5 [get_ports {link_symbol[*]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {link_symbol[*]}]
+
+# Backbone, west in and east out
+set_input_delay {*}$core_outside -max 3.9 [get_ports {backbone_in[*]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {backbone_in[*]}]
+set_output_delay {*}$core_outside -max 3.9 [get_ports {backbone_out[*]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {backbone_out[*]}]
+
+# APB, west edge
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_outside -max 25.0 $apb_inputs
+set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
+set_output_delay {*}$apb_outside -max 25.0 $apb_outputs
+set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
+
+# Scan ports, 40% of the period
+# Chain 3 holds the apb_clk flops, so its ports are timed on apb_clk.
+set test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core_outside -max 2.857 $test_inputs
+set_input_delay {*}$core_outside -min 0.0 $test_inputs
+set_output_delay {*}$core_outside -max 2.857 $test_outputs
+set_output_delay {*}$core_outside -min 0.0 $test_outputs
+set_input_delay {*}$apb_outside -max 20.0 [get_ports {scan_in[3]}]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[3]}]
+set_output_delay {*}$apb_outside -max 20.0 [get_ports {scan_out[3]}]
+set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[3]}]
+
+# RESET INPUTS
+# Both resets assert asynchronously and reach only their two-flop
+# synchronizers here. The bound keeps their arrival within one period of the
+# clock that releases them, and hold does not apply to an asynchronous input.
+set_max_delay 7.142 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay 25.0 -ignore_clock_latency -from [get_ports apb_rst_n]
+set_false_path -hold -from [get_ports apb_rst_n]
+
+# SETTINGS HANDSHAKE, APB TO CORE
+# The request toggle enters a two-flop synchronizer. The bound of one core
+# period keeps its delay below the synchronizer's two stages.
+set_max_delay 7.142 -ignore_clock_latency -from [get_cells u_settings_sync.request_q*] -to [get_cells u_settings_sync.u_request_sync.meta*]
+set_false_path -hold -from [get_cells u_settings_sync.request_q*] -to [get_cells u_settings_sync.u_request_sync.meta*]
+
+# The held settings are loaded with the toggle and stay still until the
+# acknowledge returns. The core takes them two core edges after the
+# synchronizer sees the toggle, so one core period bounds them.
+set_max_delay 7.142 -ignore_clock_latency -from [get_cells {u_settings_sync.held_mask_q* u_settings_sync.held_length_q*}] -to [get_cells {u_settings_sync.link_mask_q* u_settings_sync.frame_length_q*}]
+set_false_path -hold -from [get_cells {u_settings_sync.held_mask_q* u_settings_sync.held_length_q*}] -to [get_cells {u_settings_sync.link_mask_q* u_settings_sync.frame_length_q*}]
+
+# SETTINGS HANDSHAKE, CORE TO APB
+# The acknowledge toggle and the settings-valid flag each enter a two-flop
+# synchronizer. Half an APB period keeps them well inside one APB cycle.
+set_max_delay 25.0 -ignore_clock_latency -from [get_cells {u_settings_sync.acknowledge_q* u_settings_sync.settings_valid_q*}] -to [get_cells {u_settings_sync.u_acknowledge_sync.meta* u_settings_sync.u_valid_sync.meta*}]
+set_false_path -hold -from [get_cells {u_settings_sync.acknowledge_q* u_settings_sync.settings_valid_q*}] -to [get_cells {u_settings_sync.u_acknowledge_sync.meta* u_settings_sync.u_valid_sync.meta*}]
+
+# COMMAND HANDSHAKE, APB TO CORE
+# The request toggle enters a two-flop synchronizer, bounded as the settings'.
+set_max_delay 7.142 -ignore_clock_latency -from [get_cells u_command_sync.request_q*] -to [get_cells u_command_sync.u_request_sync.meta*]
+set_false_path -hold -from [get_cells u_command_sync.request_q*] -to [get_cells u_command_sync.u_request_sync.meta*]
+
+# The held command and its tag are loaded with the toggle and stay still until
+# the acknowledge returns. The core applies them two core edges after the
+# synchronizer sees the toggle, so one core period bounds them.
+set_max_delay 7.142 -ignore_clock_latency -from [get_cells {u_command_sync.held_command_q* u_command_sync.held_tag_q*}] -to [get_cells {u_command_sync.snapshot_q* u_command_sync.clear_q*}]
+set_false_path -hold -from [get_cells {u_command_sync.held_command_q* u_command_sync.held_tag_q*}] -to [get_cells {u_command_sync.snapshot_q* u_command_sync.clear_q*}]
+
+# COMMAND HANDSHAKE, CORE TO APB
+# The acknowledge toggle enters a two-flop synchronizer, bounded as the
+# settings' acknowledge.
+set_max_delay 25.0 -ignore_clock_latency -from [get_cells u_command_sync.acknowledge_q*] -to [get_cells u_command_sync.u_acknowledge_sync.meta*]
+set_false_path -hold -from [get_cells u_command_sync.acknowledge_q*] -to [get_cells u_command_sync.u_acknowledge_sync.meta*]
+
+# SNAPSHOT BANK READ
+# The bank changes one core cycle after the command's acknowledge leaves the
+# core, and an APB read of it completes at least two APB cycles after that
+# acknowledge, so half an APB period bounds the path into the read data.
+set_max_delay 25.0 -ignore_clock_latency -from [get_cells u_counters.*.u_group.snapshot_q*] -to [get_cells u_apb.prdata_q*]
+set_false_path -hold -from [get_cells u_counters.*.u_group.snapshot_q*] -to [get_cells u_apb.prdata_q*]

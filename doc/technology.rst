@@ -1,0 +1,221 @@
+Technology set-up
+=================
+
+The technology set-up is built by ``flow/tech/make_tech.tcl`` (``make tech``)
+from the installed IHP SG13G2 kit into ``build/tech/``. It reads the standard
+cell Liberty of the slow, typical and fast corners, the cell and technology
+LEF, the stock platform's ``config.mk`` and its extraction rules. It never adds
+or edits a cell: it only bars cells from the steps that must not use them, and
+says which step may still place each barred class. Synthesis and every layout
+script source ``build/tech/settings.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``settings.tcl``
+     - cell lists, the layer RC file's path and the margins by stage
+   * - ``layer_rc.tcl``
+     - ``set_layer_rc`` and ``set_wire_rc`` for each corner
+   * - ``dont_use.txt``, ``synthesis_dont_use.txt``
+     - the barred cells, one a line
+   * - ``hold_cells.txt``, ``clock_cells.txt``
+     - the cells kept for hold repair and for the clock tree
+   * - ``layer_rc.txt``
+     - the per-layer values at the typical corner
+
+Cell lists
+----------
+
+Cells are classed by their Liberty function and attributes, so the lists
+follow the kit if it changes. The script stops if a named cell is missing
+from any corner or from the cell LEF, or if the kit's ``dont_use`` flag
+differs between corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - cells
+     - placed by
+   * - ``tech_hold_cells``
+     - ``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``
+     - hold repair only
+   * - ``tech_clock_cells``
+     - ``sg13g2_buf_16``, ``sg13g2_inv_16``
+     - the clock tree only
+   * - ``tech_clock_gate_cells``
+     - ``sg13g2_slgcp_1``
+     - the RTL's ``clock_gate`` wrapper only
+   * - ``tech_scan_cells``
+     - ``sg13g2_sdfrbp_1``, ``_2``, ``sg13g2_sdfrbpq_1``, ``_2``,
+       ``sg13g2_sdfbbp_1``
+     - the scan step, which swaps each flop for its twin
+   * - ``tech_tie_cells``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - synthesis for constants, the scan step for unused resets
+   * - ``tech_fill_cells``, ``tech_decap_cells``, ``tech_antenna_cells``
+     - ``sg13g2_fill_*``, ``sg13g2_decap_*``, ``sg13g2_antennanp``
+     - filling, decap insertion and antenna repair
+
+``tech_dont_use`` bars these cells from synthesis and from every placement and
+timing repair:
+
+- the kit's own ``dont_use`` cells: fill, decap, the antenna diode,
+  ``sg13g2_sighold``, both clock gates and ``sg13g2_sdfbbp_1``,
+- ``sg13g2_dfrbp_2``, which the stock platform bars, and which we keep barred
+  although we know of no fault in it,
+- the three-state buffers and inverters (``sg13g2_ebufn_*``,
+  ``sg13g2_einvn_*``), because no net of the design is three-state,
+- the hold cells, so that no setup repair spends area on delay,
+- the clock cells, so that the largest drivers stay on clock nets. On a data
+  net they only move their large input load onto the driver in front.
+
+``tech_synthesis_dont_use`` adds the scan flops, because synthesis maps to
+plain flops and the scan step swaps them after the floorplan. A step that
+places a barred class frees it with ``unset_dont_use`` and bars it again when
+it ends: hold repair the hold cells, the clock tree the clock cells.
+``sg13g2_lgcp_1`` has no test enable and is never used.
+
+Wire parasitics
+---------------
+
+Sign-off extracts with the kit's OpenRCX rules
+(``IHP_rcx_patterns.rules``, the same file as the platform's
+``rcx_patterns.rules``). It scales their capacitance by 1.12 at the slow
+corner and by 0.88 at the fast one, the spread of the kit's minimum and
+maximum rule sets, and keeps their resistance. Via resistance comes from the
+technology LEF: 20 ohm a cut on ``Via1`` to ``Via4``, 4 ohm on ``TopVia1`` and
+2.2 ohm on ``TopVia2``.
+
+We take the per-layer values from the same rules, so that the estimates before
+routing aim at what sign-off extracts:
+
+- resistance from the rules' ``RESOVER`` table, at the rules' minimum width,
+- capacitance for a minimum-width wire over a full plane of the layer below,
+  with nothing above, and with a wire on the next track on each side for half
+  of its length. The rules give coupling and fringe for one side as functions
+  of the distance to the neighbour, interpolated linearly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - R (ohm/um)
+     - C typical (fF/um)
+     - C, stock platform (fF/um)
+   * - Metal1
+     - 0.16
+     - 0.42
+     - 0.688
+     - 0.154
+     - none
+   * - Metal2
+     - 0.20
+     - 0.48
+     - 0.440
+     - 0.178
+     - 0.169
+   * - Metal3
+     - 0.20
+     - 0.42
+     - 0.440
+     - 0.181
+     - 0.183
+   * - Metal4
+     - 0.20
+     - 0.48
+     - 0.440
+     - 0.166
+     - 0.166
+   * - Metal5
+     - 0.20
+     - 0.42
+     - 0.440
+     - 0.179
+     - 0.086
+   * - TopMetal1
+     - 1.64
+     - 3.28
+     - 0.011
+     - 0.195
+     - none
+   * - TopMetal2
+     - 2.00
+     - 4.00
+     - 0.0055
+     - 0.146
+     - none
+
+The stock platform's values were fitted to extractions of other designs. Our
+capacitance agrees with them within 6% on Metal2 to Metal4, which supports
+the choice of neighbours. We do not take the platform's values, for three
+reasons: its resistance is five to six times the rules' because the fit lumps
+the vias into the wire, its Metal5 is that of a wire with no neighbour at all,
+and it gives Metal1 almost no capacitance and the two top metals nothing,
+while the top routes the backbone on TopMetal2.
+
+``set_wire_rc`` takes the mean of Metal2 and Metal3 for signal nets and of
+Metal3 and Metal4 for clock nets. ``layer_rc.tcl`` applies the values to the
+corners named in ``tech_rc_corners``, else in the stock flow's ``CORNERS``,
+with capacitance scaled as sign-off scales it. A session without named corners
+gets the slow corner's values. The net-delay correlation at both levels (the
+1,000 longest nets within 10% of extracted values on average) checks these
+values after the first route.
+
+Margins by stage
+----------------
+
+Uncertainty (0.2 ns setup, 0.05 ns hold) and the 5% derates are in the
+constraints and apply at every stage. The margins below come on top, as the
+setup and hold margins of timing repair at each stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - hold
+     - hold into the SRAMs
+   * - after placement (``place``)
+     - 0.35 ns
+     - 0
+     - 0
+   * - after the clock tree (``cts``)
+     - 0.15 ns
+     - 0.05 ns
+     - 0.10 ns
+   * - after global routing (``grt``)
+     - 0.10 ns
+     - 0.05 ns
+     - 0.10 ns
+   * - after detailed routing (``route``)
+     - 0.03 ns
+     - 0.03 ns
+     - 0.10 ns
+
+They are derived as follows:
+
+- Placement: 5% of the 7.142 ns period. Clocks are still ideal and wires are
+  estimated from placement, so the tree's skew and the router's detours are
+  not yet seen. Hold is not repaired before the tree.
+- Clock tree: the specification allows 150 ps between post-CTS and routed,
+  extracted WNS, and no endpoint that met post-CTS timing with its margin may
+  fail after route. A setup margin of 0.15 ns makes the second rule follow
+  from the first. Hold gets 0.05 ns for routing's added coupling at the fast
+  corner.
+- Global routing: the layers are known but not the neighbours, so two thirds
+  of the tree's margin remain.
+- Detailed routing: the flow extracts with sign-off's rules and spread, and
+  what remains is the difference between two timing sessions, which 0.03 ns
+  covers. It also covers the few picoseconds by which hold inside the slice
+  reads worse in flat timing of the top.
+- Hold into the IHP SRAMs is known to need a repair margin of about 0.1 ns,
+  so the SRAM inputs keep 0.10 ns from the tree on.
+
+OpenROAD's hold repair takes one margin for all endpoints. The slice, which
+holds the SRAMs, therefore repairs hold with ``tech_margin(STAGE,sram_hold)``
+from the tree on, and the top with ``tech_margin(STAGE,hold)``.
