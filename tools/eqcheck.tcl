@@ -1,0 +1,142 @@
+#!/usr/bin/env tclsh
+
+set scan 0
+set lefs {}
+set words {}
+for {set index 0} {$index < [llength $argv]} {incr index} {
+  set word [lindex $argv $index]
+  if {$word eq "--scan"} {
+    set scan 1
+  } elseif {$word eq "--lef"} {
+    lappend lefs [file normalize [lindex $argv [incr index]]]
+  } else {
+    lappend words $word
+  }
+}
+lassign $words level netlist work stages
+if {$level ni {link_slice piautos_roc} || $netlist eq "" || $work eq ""} {
+  puts stderr "usage: tclsh tools/eqcheck.tcl link_slice|piautos_roc NETLIST|DEF WORK_FOLDER \[STAGES_FOLDER\] \[--scan\] \[--lef FILE\]..."
+  exit 5
+}
+if {![file exists $netlist]} {
+  puts stderr "eqcheck: $netlist is missing"
+  exit 5
+}
+set netlist [file normalize $netlist]
+set root [file normalize [file join [file dirname [info script]] ..]]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set libraries [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+
+# FOLDERS
+# The checker refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the resolved folder with its inputs one level below.
+file mkdir $work
+set work [exec readlink -f $work]
+file delete -force $work/in $work/report.json $work/eqcheck.log
+file mkdir $work/in
+
+# REFERENCE
+set sources [list $root/rtl/roc_pkg.sv]
+foreach file [lsort [glob $root/rtl/*.sv]] {
+  if {$file ni $sources} {
+    lappend sources $file
+  }
+}
+set command [list gatesyn ref --top $level -o $work/in/reference.v --findings $work/in/findings.txt]
+foreach library $libraries {
+  lappend command --lib $library
+}
+if {$level eq "piautos_roc"} {
+  lappend command --blackbox link_slice
+}
+# Stitched chains drive scan_out, which the RTL ties low, so the port is
+# compared in neither design.
+if {$scan} {
+  lappend command --remove-port scan_out
+}
+exec {*}$command {*}$sources >@stdout 2>@stderr
+
+# Where the RTL leaves a value open, any value of the netlist passes there.
+set golden_x free
+set channel [open $work/in/findings.txt]
+foreach line [split [read $channel] "\n"] {
+  if {[lindex $line 0] in {x undriven full_case parallel_case}} {
+    set golden_x dont_care
+  }
+}
+close $channel
+
+# NETLIST
+# A placed design comes as DEF, which OpenROAD turns into Verilog.
+if {[file extension $netlist] eq ".def"} {
+  set script "foreach lef {[concat [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef] $lefs]} { read_lef \$lef }\n"
+  append script "read_def $netlist\nwrite_verilog $work/placed.v\n"
+  set channel [open $work/placed.tcl w]
+  puts -nonewline $channel $script
+  close $channel
+  exec openroad -no_init -exit $work/placed.tcl > $work/placed.log 2>@1
+  set netlist $work/placed.v
+}
+set channel [open $netlist]
+set text [read $channel]
+close $channel
+if {$scan} {
+  regsub {(\n\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;} $text {\1wire\2 scan_out;} text
+  regsub {,\s*scan_out(\s*[,)])} $text {\1} text
+}
+set channel [open $work/in/netlist.v w]
+puts -nonewline $channel $text
+close $channel
+
+set hints {}
+if {$stages ne ""} {
+  file copy $stages $work/in/stages
+  set hints "hints: \['in/stages'\]\n"
+}
+
+# JOB
+if {$level eq "piautos_roc"} {
+  set clocks {'core_clk', 'apb_clk'}
+  set resets {core_rst_n: 0, apb_rst_n: 0}
+} else {
+  set clocks {'core_clk'}
+  set resets {core_rst_n: 0}
+}
+set job "input_paths:\n"
+append job "  - \['in/reference.v', 'in/reference.v.boxes'\]\n"
+append job "  - \['in/netlist.v', 'in/reference.v.boxes'\]\n"
+append job "verilog_design1_top: '$level'\n"
+append job "verilog_design2_top: '$level'\n"
+append job "liberty_files: \['[join $libraries "', '"]'\]\n"
+append job "mode: replace\n"
+append job "golden_x: $golden_x\n"
+append job "coarse_cells: true\n"
+append job "clock: \[$clocks\]\n"
+append job "reset: {$resets}\n"
+append job "reset_cycles: 2\n"
+append job "constants: {scan_en: 0}\n"
+# With two clocks the glitch guard has no single reference, so it is off and
+# crossings are left to sign-off.
+if {$level eq "piautos_roc"} {
+  append job "control_rule: off\n"
+}
+append job $hints
+append job "threads: 4\n"
+append job "budget_wall_s: 1800\n"
+append job "report_json: 'report.json'\n"
+append job "log_file: 'eqcheck.log'\n"
+set channel [open $work/job.yaml w]
+puts -nonewline $channel $job
+close $channel
+
+# RUN
+cd $work
+set status [catch {exec eqcheck --config job.yaml >@stdout 2>@stderr} message options]
+if {$status == 0} {
+  exit 0
+}
+set code [lindex [dict get $options -errorcode] end]
+puts stderr "eqcheck: $level not proved equal ($message); see $work/eqcheck.log"
+exit [expr {[string is integer -strict $code] && $code > 0 ? $code : 5}]
