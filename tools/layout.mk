@@ -3,13 +3,10 @@ LAYOUT_BUILD ?= build/flow
 LAYOUT_THREADS ?= 6
 LAYOUT_ROUTER ?= laypnr
 LAYOUT_VIEWER ?= openroad
-TECH_SETTINGS_FILES ?= build/tech/settings.tcl build/tech/layer_rc.tcl
+TECH_SETTINGS_FILES ?= $(TECH_DIR)/settings.tcl $(TECH_DIR)/layer_rc.tcl
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-
-# The technology set-up writes both files in one run.
-build/tech/layer_rc.tcl: build/tech/settings.tcl ;
 
 SLICE_VIEWS := $(LAYOUT_BUILD)/link_slice/abstract
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/link_slice.lef $(SLICE_VIEWS)/link_slice_slow.lib $(SLICE_VIEWS)/link_slice_fast.lib
@@ -136,3 +133,12 @@ check-floorplan-bad:
 .PHONY: layout check-floorplan
 layout: global-route-link_slice abstract-link_slice global-route-piautos_roc
 check-floorplan: check-floorplan-link_slice check-floorplan-bad
+
+# CLOCK TREE, ROUTING AND GDS OF THE SLICE
+$(link_slice_DIR)/9_cts.inputs: $(link_slice_COMMON) flow/link_slice/cts.tcl $(link_slice_DIR)/7_place.odb
+	$(layout_hashes)
+$(link_slice_DIR)/9_cts.odb: $(link_slice_DIR)/9_cts.inputs
+	$(call layout_run,link_slice,flow/link_slice/cts.tcl,9_cts)
+
+.PHONY: cts-link_slice
+cts-link_slice: $(link_slice_DIR)/9_cts.odb

@@ -40,6 +40,9 @@ $(TECH_DIR)/settings.tcl: $(TECH_DIR)/inputs.hash
 
 tech: $(TECH_DIR)/settings.tcl
 
+# The set-up writes these files in the same run as settings.tcl.
+$(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/synthesis_dont_use.txt $(TECH_DIR)/dont_use.txt: $(TECH_DIR)/settings.tcl ;
+
 # SYNTHESIS
 SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) \
   $(TECH_DIR)/settings.tcl $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/synthesis_dont_use.txt
