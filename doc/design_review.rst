@@ -128,6 +128,17 @@ Budgets
        areas at 50%.
      - floorplan check on the first placement, global route of one slice
 
+   * - B3
+     - The top's own logic synthesized to about 37,000 cells, 2.5 times the
+       estimate. Placed in the 329 um strip at 56.6%, the top overflowed by
+       97,365 in global route, with 1,300 to 1,700 nets across its busiest
+       column.
+     - high
+     - The outline calculation holds the top's cells at 40% of the strip
+       rows: a 484 um strip and a 4.10 x 1.37 mm die, still 3:1. Slices keep
+       50% starting utilization and 40 um channels.
+     - global routes of the top floorplan at three strip heights (run R03)
+
 Second round
 ------------
 

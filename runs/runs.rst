@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at the slow corner
+(setup) and the fast corner (hold), in ns. The record of each run is beside
+this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+   * - R01
+     - ``75e3950``
+     - both
+     - synthesis
+     - +1.20 (slice), -0.72 (top)
+     - 0, -33.4
+     - n/a
+     - n/a
+     - n/a
+     - 149,282 um2 slice cells, 657,471 um2 top cells
+   * - R02
+     - tree before ``75e3950``
+     - link_slice
+     - placement, global route
+     - +0.886
+     - 0
+     - -0.263
+     - 14
+     - not run
+     - 194,542 um2 cells, 55.2%
+   * - R02
+     - tree before ``75e3950``
+     - piautos_roc
+     - placement, global route
+     - +0.42 placed, -0.18 routed
+     - 0
+     - +0.046
+     - 2,536
+     - not run
+     - 846,421 um2 cells, 42.7%
+   * - R03
+     - tree before ``75e3950``
+     - piautos_roc
+     - global route, three strip heights
+     - n/a
+     - n/a
+     - n/a
+     - 97,365 / 105,364 / 2,536
+     - not run
+     - strip 329 / 348 / 484 um
