@@ -19,30 +19,28 @@ module admission
   output logic [REGIONS-1:0]     reserve,
   output logic [REGIONS-1:0]     stray_ready,
   output logic [REGIONS-1:0]     payload_ready,
-  output logic [REGION_BITS-1:0] pointer
+  output logic [REGIONS-1:0]     below_pointer    // bit r: region r is below the round-robin pointer
 );
 
   localparam int COUNT_BITS = $clog2(REGIONS + 1);
   localparam int BUDGET_BITS = COUNT_BITS + 3;
 
-  logic [REGION_BITS-1:0] pointer_q;
+  // The pointer is kept as a thermometer code, so the rotating order below
+  // needs no comparator behind the register.
+  logic [REGIONS-1:0] below_pointer_q;
 
-  assign pointer = pointer_q;
+  assign below_pointer = below_pointer_q;
 
   // ROTATING ORDER
   // preceding[r][j]: region j comes before region r, counting from the pointer
   logic [REGIONS-1:0] preceding [REGIONS];
   logic [REGIONS-1:0] following [REGIONS];
-  logic [REGIONS-1:0] below_pointer;
 
   always_comb begin
     for (int r = 0; r < REGIONS; r++) begin
-      below_pointer[r] = REGION_BITS'(r) < pointer_q;
-    end
-    for (int r = 0; r < REGIONS; r++) begin
       for (int j = 0; j < REGIONS; j++) begin
-        preceding[r][j] = (j != r) && ((j < r) ^ below_pointer[j] ^ below_pointer[r]);
-        following[r][j] = (j != r) && !((j < r) ^ below_pointer[j] ^ below_pointer[r]);
+        preceding[r][j] = (j != r) && ((j < r) ^ below_pointer_q[j] ^ below_pointer_q[r]);
+        following[r][j] = (j != r) && !((j < r) ^ below_pointer_q[j] ^ below_pointer_q[r]);
       end
     end
   end
@@ -59,12 +57,12 @@ module admission
   assign demand = head_start | candidate;
 
   // AVAILABLE LINKS
-  // A(t) = countable - admitted pending starts - reserved regions, in
-  // the range -48 to 16.
+  // A(t) = countable - admitted pending starts - reserved regions, in the
+  // range -48 to 16.
+  localparam int CLAIM_BITS = $clog2(3 * REGIONS + 1);
+
   logic [COUNT_BITS-1:0] countable_count;
-  logic [COUNT_BITS-1:0] request_count;
-  logic [COUNT_BITS-1:0] reserved_start_count;
-  logic [COUNT_BITS-1:0] reserved_count;
+  logic [CLAIM_BITS-1:0] claim_count;
   logic [COUNT_BITS-1:0] unreserved_count;
   logic [COUNT_BITS-1:0] head_count;
   logic [COUNT_BITS-1:0] demand_count;
@@ -74,19 +72,10 @@ module admission
     .count(countable_count)
   );
 
-  ones_count #(.WIDTH(REGIONS)) u_request_count (
-    .bits(request_start),
-    .count(request_count)
-  );
-
-  ones_count #(.WIDTH(REGIONS)) u_reserved_start_count (
-    .bits(reserved_start),
-    .count(reserved_start_count)
-  );
-
-  ones_count #(.WIDTH(REGIONS)) u_reserved_count (
-    .bits(reserved_region),
-    .count(reserved_count)
+  // Admitted pending starts and reserved regions in one balanced tree
+  ones_count #(.WIDTH(3 * REGIONS)) u_claim_count (
+    .bits({request_start, reserved_start, reserved_region}),
+    .count(claim_count)
   );
 
   ones_count #(.WIDTH(REGIONS)) u_unreserved_count (
@@ -105,15 +94,19 @@ module admission
   );
 
   logic signed [BUDGET_BITS-1:0] available;
+  logic signed [BUDGET_BITS-1:0] available_less_one;
   logic signed [BUDGET_BITS-1:0] demand_all;
+  logic signed [BUDGET_BITS-1:0] shortfall;     // demand - A
   logic                          cover_all;
+  logic                          any_selected;
 
-  assign available = $signed(BUDGET_BITS'(countable_count))
-                     - $signed(BUDGET_BITS'(request_count))
-                     - $signed(BUDGET_BITS'(reserved_start_count))
-                     - $signed(BUDGET_BITS'(reserved_count));
+  assign available = $signed(BUDGET_BITS'(countable_count)) - $signed(BUDGET_BITS'(claim_count));
+  assign available_less_one = $signed(BUDGET_BITS'(countable_count)) - $signed(BUDGET_BITS'(claim_count))
+                              - $signed(BUDGET_BITS'(1));
   assign demand_all = $signed(BUDGET_BITS'(unreserved_count)) + $signed(BUDGET_BITS'(head_count));
+  assign shortfall = $signed(BUDGET_BITS'(demand_count)) - available;
   assign cover_all = available >= demand_all;
+  assign any_selected = demand != '0 && available > 0;
 
   // DECISIONS PER REGION
   logic [REGIONS-1:0] selected;
@@ -123,6 +116,8 @@ module admission
   for (genvar r = 0; r < REGIONS; r++) begin : g_region
     logic [COUNT_BITS-1:0] demand_position;
     logic [COUNT_BITS-1:0] reserved_behind;
+    logic                  last_demand;
+    logic                  next_selected;    // the next demand in rotating order is selected too
 
     ones_count #(.WIDTH(REGIONS)) u_demand_position (
       .bits(demand & preceding[r]),
@@ -139,9 +134,11 @@ module admission
     // region would keep its link for ever while other regions wait.
     assign selected[r] = demand[r] && $signed(BUDGET_BITS'(demand_position)) < available;
     assign release_reservation[r] = reserved_region[r]
-                                    && $signed(BUDGET_BITS'(reserved_behind)) + available
-                                       < $signed(BUDGET_BITS'(demand_count));
-    assign last_selected[r] = selected[r] && (demand & following[r] & selected) == '0;
+                                    && $signed(BUDGET_BITS'(reserved_behind)) < shortfall;
+
+    assign last_demand = demand_position == demand_count - 1'b1;
+    assign next_selected = $signed(BUDGET_BITS'(demand_position)) < available_less_one;
+    assign last_selected[r] = selected[r] && (last_demand || !next_selected);
   end
 
   assign admit = head_start & selected;
@@ -151,23 +148,24 @@ module admission
   assign payload_ready = ~region_full | request_start | reserved_start;
 
   // ROUND-ROBIN POINTER
-  // One past the last region that was admitted or reserved in rotating order
-  logic [REGION_BITS-1:0] pointer_next;
+  // One past the last region that was admitted or reserved in rotating order.
+  // Region 15 as the last one wraps the pointer to 0, which clears every bit.
+  logic [REGIONS-1:0] below_pointer_next;
 
   always_comb begin
-    pointer_next = '0;
     for (int r = 0; r < REGIONS; r++) begin
-      if (last_selected[r]) begin
-        pointer_next = pointer_next | REGION_BITS'(r + 1);
+      below_pointer_next[r] = 1'b0;
+      for (int k = r; k < REGIONS - 1; k++) begin
+        below_pointer_next[r] = below_pointer_next[r] | last_selected[k];
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pointer_q <= '0;
-    end else if (selected != '0) begin
-      pointer_q <= pointer_next;
+      below_pointer_q <= '0;
+    end else if (any_selected) begin
+      below_pointer_q <= below_pointer_next;
     end
   end
 
@@ -185,10 +183,20 @@ module admission
     .count(reserve_count)
   );
 
+  // The linter takes the hold-off in reset for a synchronous use of rst_n
+  // verilator lint_off SYNCASYNCNET
   within_budget: assert property (@(posedge clk) disable iff (!rst_n)
     (admit == '0 && reserve == '0)
     || $signed(BUDGET_BITS'(admit_count)) + $signed(BUDGET_BITS'(reserve_count)) <= available);
   one_last_selected: assert property (@(posedge clk) disable iff (!rst_n)
     (last_selected & (last_selected - 1'b1)) == '0);
+  pointer_moves_on_selection: assert property (@(posedge clk) disable iff (!rst_n)
+    any_selected == (selected != '0));
+
+  for (genvar r = 0; r < REGIONS; r++) begin : g_check_region
+    last_selected_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+      last_selected[r] == (selected[r] && (demand & following[r] & selected) == '0));
+  end
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

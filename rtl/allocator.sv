@@ -9,7 +9,7 @@ module allocator
   input  logic [LINKS-1:0]                  link_locked,     // registered in the top
   input  logic [LINKS-1:0]                  frame_sent,      // registered in the top
   input  logic [REGIONS-1:0]                request_start,
-  input  logic [REGION_BITS-1:0]            pointer,
+  input  logic [REGIONS-1:0]                below_pointer,   // thermometer code of the round-robin pointer
   input  logic [REGIONS-1:0]                bcast_valid,
   input  logic [REGIONS-1:0]                bcast_last,
   input  logic [LINKS*QUEUE_COUNT_BITS-1:0] committed,       // ranking counts of the previous cycle
@@ -89,12 +89,9 @@ module allocator
   // ORDER OF THE ADMITTED STARTS
   logic [REGIONS-1:0]    start_before [REGIONS];
   logic [COUNT_BITS-1:0] start_order [REGIONS];
-  logic [REGIONS-1:0]    below_pointer;
+  logic [COUNT_BITS-1:0] request_count;
 
   always_comb begin
-    for (int r = 0; r < REGIONS; r++) begin
-      below_pointer[r] = REGION_BITS'(r) < pointer;
-    end
     for (int r = 0; r < REGIONS; r++) begin
       for (int j = 0; j < REGIONS; j++) begin
         start_before[r][j] = (j != r) && ((j < r) ^ below_pointer[j] ^ below_pointer[r]);
@@ -108,6 +105,11 @@ module allocator
       .count(start_order[r])
     );
   end
+
+  ones_count #(.WIDTH(REGIONS)) u_request_count (
+    .bits(request_start),
+    .count(request_count)
+  );
 
   // RANK IN THE POOL
   logic [LINKS-1:0]      ranked_ahead [LINKS];   // ranked_ahead[l][m]: link m ranks before link l
@@ -129,7 +131,10 @@ module allocator
   end
 
   // GRANT
-  // The k-th admitted start in rotating order takes the k-th pool link in rank order
+  // The k-th admitted start in rotating order takes the k-th pool link in rank
+  // order. The start orders are exactly 0 to request_count - 1, so a pool link
+  // is granted when its rank is below request_count. The match only picks the
+  // region number.
   logic [REGIONS-1:0]     match [LINKS];
   logic [LINKS-1:0]       grant;
   logic [REGION_BITS-1:0] grant_region [LINKS];
@@ -143,7 +148,18 @@ module allocator
           grant_region[l] = grant_region[l] | REGION_BITS'(r);
         end
       end
-      grant[l] = |match[l];
+      grant[l] = pool[l] && pool_rank[l] < request_count;
+    end
+  end
+
+  // Both frame counts are ready before the grant selects one
+  logic [FIFO_BITS-1:0] frames_kept [LINKS];
+  logic [FIFO_BITS-1:0] frames_added [LINKS];
+
+  always_comb begin
+    for (int l = 0; l < LINKS; l++) begin
+      frames_kept[l] = frames_q[l] - FIFO_BITS'(frame_sent[l]);
+      frames_added[l] = frames_q[l] + FIFO_BITS'(!frame_sent[l]);
     end
   end
 
@@ -168,7 +184,7 @@ module allocator
           region_q[l] <= grant_region[l];
         end
         holdoff_q[l] <= {holdoff_q[l][HOLDOFF_CYCLES-2:0], frame_last[l]};
-        frames_q[l] <= frames_q[l] + FIFO_BITS'(grant[l]) - FIFO_BITS'(frame_sent[l]);
+        frames_q[l] <= grant[l] ? frames_added[l] : frames_kept[l];
         leave_q[l] <= {leave_q[l][LEAVE_CYCLES-3:0], stopped[l]};
       end
     end
@@ -185,6 +201,8 @@ module allocator
     end
   end
 
+  // The linter takes the hold-off in reset for a synchronous use of rst_n
+  // verilator lint_off SYNCASYNCNET
   for (genvar r = 0; r < REGIONS; r++) begin : g_check_region
     start_granted_once: assert property (@(posedge clk) disable iff (!rst_n)
       !request_start[r] || (granted_to[r] != '0 && (granted_to[r] & (granted_to[r] - 1'b1)) == '0));
@@ -192,7 +210,7 @@ module allocator
 
   for (genvar l = 0; l < LINKS; l++) begin : g_check_link
     grant_from_pool: assert property (@(posedge clk) disable iff (!rst_n)
-      !grant[l] || (pool[l] && (match[l] & (match[l] - 1'b1)) == '0));
+      grant[l] == (match[l] != '0) && (match[l] & (match[l] - 1'b1)) == '0);
     grant_not_receiving: assert property (@(posedge clk) disable iff (!rst_n)
       !(grant[l] && receiving_q[l]));
     frames_no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
@@ -205,5 +223,6 @@ module allocator
       end
     end
   end
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -24,8 +24,6 @@ module apb_slave
   input  logic [16*3*LINKS-1:0]   link_snapshot
 );
 
-  localparam int LINK_BITS = $clog2(LINKS);
-
   logic pready_q;
   logic access;            // first cycle of the access phase
 
@@ -66,20 +64,28 @@ module apb_slave
   logic        read_error;
   logic        write_error;
 
-  logic [16*4-1:0] region_group;
-  logic [16*3-1:0] link_group;
-
-  assign region_group = region_snapshot[16*4*region_index[REGION_BITS-1:0] +: 16*4];
-  assign link_group = link_snapshot[16*3*link_index[LINK_BITS-1:0] +: 16*3];
-  assign region_value = region_group[16*counter_index +: 16];
+  // Each counter is picked by comparing its full index, so no index reads
+  // outside the snapshot bank, whatever the number of links.
+  always_comb begin
+    region_value = '0;
+    for (int r = 0; r < REGIONS; r++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (region_index == 8'(r) && counter_index == 2'(k)) begin
+          region_value = region_snapshot[16*(4*r+k) +: 16];
+        end
+      end
+    end
+  end
 
   always_comb begin
-    case (counter_index)
-      2'd0: link_value = link_group[15:0];
-      2'd1: link_value = link_group[31:16];
-      2'd2: link_value = link_group[47:32];
-      default: link_value = 16'h0000;
-    endcase
+    link_value = '0;
+    for (int l = 0; l < LINKS; l++) begin
+      for (int k = 0; k < 3; k++) begin
+        if (link_index == 8'(l) && counter_index == 2'(k)) begin
+          link_value = link_snapshot[16*(3*l+k) +: 16];
+        end
+      end
+    end
   end
 
   // The snapshot bank belongs to core_clk. It is read only while no command

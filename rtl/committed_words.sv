@@ -94,9 +94,12 @@ module committed_words
   end
 
   // CHECKS
+  // The linter takes the hold-off in reset for a synchronous use of rst_n
+  // verilator lint_off SYNCASYNCNET
   for (genvar l = 0; l < LINKS; l++) begin : g_check
     queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
       committed[l] <= QUEUE_COUNT_BITS'(QUEUE_DEPTH));
   end
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

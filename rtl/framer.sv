@@ -182,7 +182,10 @@ module framer
   assign frame_end = state == FINISH;
 
   // CHECKS
-  word_only_when_free: assert property (@(posedge clk) !(word_arrives && !(state == HEADER || state == PAYLOAD3 || state == FILL)));
-  pop_only_when_done: assert property (@(posedge clk) !(frame_pop && (head_ready || !head_closed)));
+  // The linter takes the hold-off in reset for a synchronous use of rst_n
+  // verilator lint_off SYNCASYNCNET
+  word_only_when_free: assert property (@(posedge clk) disable iff (!rst_n) !(word_arrives && !(state == HEADER || state == PAYLOAD3 || state == FILL)));
+  pop_only_when_done: assert property (@(posedge clk) disable iff (!rst_n) !(frame_pop && (head_ready || !head_closed)));
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -185,11 +185,14 @@ module link_queue
   end
 
   // CHECKS
-  no_write_when_full: assert property (@(posedge clk) !(write_valid && queue_words == QUEUE_COUNT_BITS'(QUEUE_DEPTH)));
-  no_fifo_overflow: assert property (@(posedge clk) !(write_open && entry_count == (INDEX_BITS+1)'(BOUNDARY_DEPTH)));
-  no_pop_when_empty: assert property (@(posedge clk) !(frame_pop && !head_valid));
-  no_read_past_frame: assert property (@(posedge clk) !(read_request && !head_ready));
-  no_read_of_write: assert property (@(posedge clk) !(read_request && write_valid && read_pointer[QUEUE_ADDR_BITS-1:0] == write_pointer[QUEUE_ADDR_BITS-1:0]));
-  count_matches_pointers: assert property (@(posedge clk) queue_words == write_pointer - read_pointer);
+  // The linter takes the hold-off in reset for a synchronous use of rst_n
+  // verilator lint_off SYNCASYNCNET
+  no_write_when_full: assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && queue_words == QUEUE_COUNT_BITS'(QUEUE_DEPTH)));
+  no_fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(write_open && entry_count == (INDEX_BITS+1)'(BOUNDARY_DEPTH)));
+  no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n) !(frame_pop && !head_valid));
+  no_read_past_frame: assert property (@(posedge clk) disable iff (!rst_n) !(read_request && !head_ready));
+  no_read_of_write: assert property (@(posedge clk) disable iff (!rst_n) !(read_request && write_valid && read_pointer[QUEUE_ADDR_BITS-1:0] == write_pointer[QUEUE_ADDR_BITS-1:0]));
+  count_matches_pointers: assert property (@(posedge clk) disable iff (!rst_n) queue_words == write_pointer - read_pointer);
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

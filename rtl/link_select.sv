@@ -59,6 +59,9 @@ module link_select
   assign select_busy = receiving | select_open | select_valid | select_last;
 
   // CHECKS
-  no_grant_while_bound: assert property (@(posedge clk) !(alloc_start && bound));
+  // The linter takes the hold-off in reset for a synchronous use of rst_n
+  // verilator lint_off SYNCASYNCNET
+  no_grant_while_bound: assert property (@(posedge clk) disable iff (!rst_n) !(alloc_start && bound));
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

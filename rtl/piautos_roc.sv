@@ -145,7 +145,7 @@ module piautos_roc
   end
 
   // ADMISSION AND ALLOCATION
-  logic [REGION_BITS-1:0]            pointer;
+  logic [REGIONS-1:0]                below_pointer;
   logic [LINKS-1:0]                  countable;
   logic [LINKS-1:0]                  word_sent;
   logic [REGIONS-1:0]                region_full;
@@ -174,7 +174,7 @@ module piautos_roc
     .reserve(reserve),
     .stray_ready(stray_ready),
     .payload_ready(payload_ready),
-    .pointer(pointer)
+    .below_pointer(below_pointer)
   );
 
   allocator u_allocator (
@@ -185,7 +185,7 @@ module piautos_roc
     .link_locked(link_locked_q),
     .frame_sent(link_sent_q),
     .request_start(request_start),
-    .pointer(pointer),
+    .below_pointer(below_pointer),
     .bcast_valid(bcast_valid),
     .bcast_last(bcast_last),
     .committed(committed),

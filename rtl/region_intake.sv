@@ -58,18 +58,36 @@ module region_intake
 
   assign take_reserved = at_boundary & reserved;
 
+  // An empty entry loads the port in every cycle, and entry_valid alone marks
+  // a word in it. A take always lands in an empty entry, so the port meets
+  // only the enable mux of the entry registers.
   always_ff @(posedge intake_clk) begin
-    if (take) begin
-      entry_data[write_pointer] <= port_data;
+    for (int i = 0; i < 2; i++) begin
+      if (!entry_valid[i]) begin
+        entry_data[i] <= port_data;
+      end
+    end
+  end
+
+  always_ff @(posedge intake_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_sof <= '0;
+      entry_eof <= '0;
+      entry_reserved <= '0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (!entry_valid[i]) begin
+          entry_sof[i] <= port_sof;
+          entry_eof[i] <= port_eof;
+          entry_reserved[i] <= take_reserved;
+        end
+      end
     end
   end
 
   always_ff @(posedge intake_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
-      entry_sof <= '0;
-      entry_eof <= '0;
-      entry_reserved <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
     end else begin
@@ -79,9 +97,6 @@ module region_intake
       end
       if (take) begin
         entry_valid[write_pointer] <= 1'b1;
-        entry_sof[write_pointer] <= port_sof;
-        entry_eof[write_pointer] <= port_eof;
-        entry_reserved[write_pointer] <= take_reserved;
         write_pointer <= !write_pointer;
       end
     end
@@ -103,7 +118,7 @@ module region_intake
   // FRAME STATE
   frame_state_t state_q;
   logic [15:0]  words_left_q;    // limit less the words forwarded
-  logic [15:0]  expected_id_q;
+  logic [15:0]  last_id_q;
   logic         id_seen_q;
 
   logic close_frame;    // start inside an open frame
@@ -123,20 +138,21 @@ module region_intake
   // A limit of 0 acts as 1, so a start alone reaches it
   assign start_limit = frame_length <= 16'd1;
   assign limit_hit = words_left_q == 16'd1;
-  assign id_error = id_seen_q && head_data[15:0] != expected_id_q;
+  // The increment works on the stored ID, in parallel with the skid read mux
+  assign id_error = id_seen_q && head_data[15:0] != last_id_q + 16'd1;
 
   always_ff @(posedge intake_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= BOUNDARY;
       words_left_q <= '0;
-      expected_id_q <= '0;
+      last_id_q <= '0;
       id_seen_q <= 1'b0;
     end else begin
       if (close_frame) begin
         state_q <= BOUNDARY;
       end else if (take_start) begin
         words_left_q <= start_limit ? 16'd0 : frame_length - 16'd1;
-        expected_id_q <= head_data[15:0] + 16'd1;
+        last_id_q <= head_data[15:0];
         id_seen_q <= 1'b1;
         if (head_eof) begin
           state_q <= BOUNDARY;
@@ -260,13 +276,13 @@ module region_intake
 
   // The skid must hold one word at most after this edge. A held start leaves
   // the count out, as ready stays low while one waits.
-  logic [1:0] words_after;
+  logic [1:0] words_kept;
   logic       room;
   logic       known_pop;
 
   assign known_pop = forward | drop | (head_sof & head_reserved);
-  assign words_after = 2'(entry_valid[0]) + 2'(entry_valid[1]) - 2'(known_pop) + 2'(take);
-  assign room = words_after <= 2'd1;
+  assign words_kept = 2'(entry_valid[0]) + 2'(entry_valid[1]) - 2'(known_pop);
+  assign room = take ? words_kept == 2'd0 : words_kept <= 2'd1;
 
   // READY RULES
   // A start taken under a reservation uses it up and keeps ready only for its
@@ -294,9 +310,11 @@ module region_intake
 
   // The ready flop is cleared through its data input, so region_ready falls
   // on the first edge of a reset and never between edges.
+  // verilator lint_off SYNCASYNCNET
   always_ff @(posedge clk) begin
     ready_q <= rst_n & ready_next;
   end
+  // verilator lint_on SYNCASYNCNET
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -315,13 +333,16 @@ module region_intake
   end
 
   // CHECKS
+  // The linter takes the hold-off in reset for a synchronous use of rst_n
+  // verilator lint_off SYNCASYNCNET
   skid_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     !(take && entry_valid == 2'b11));
   reserved_start_at_boundary: assert property (@(posedge clk) disable iff (!rst_n)
     !(head_sof && head_reserved) || state_q != OPEN);
   reserved_start_reaches_head: assert property (@(posedge clk) disable iff (!rst_n)
-    !(take && take_reserved) || words_after == 2'd1);
+    !(take && take_reserved) || words_kept == 2'd0);
   reservation_has_ready: assert property (@(posedge clk) disable iff (!rst_n)
     !reserved_q || (ready_q && boundary_q));
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -15,7 +15,14 @@ module reset_sync (
     .q(released)
   );
 
-  // Scan bypass so the reset pin controls every flop in test
-  assign sync_rst_n = test_mode ? rst_n : released;
+  // SCAN BYPASS
+  // The reset pin drives every flop in test. The select is one kit mux cell,
+  // so that synthesis cannot build it from gates that may pulse the reset.
+  sg13g2_mux2_1 u_bypass (
+    .A0(released),
+    .A1(rst_n),
+    .S(test_mode),
+    .X(sync_rst_n)
+  );
 
 endmodule
