@@ -153,6 +153,35 @@ L is ``LINKS_PER_SLICE``.
      - north
      - the slice's three chains
 
+Slice timing
+~~~~~~~~~~~~
+
+Cycle c is the cycle in which ``alloc_start[l]`` and the frame's first word are
+on the slice's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - first word written to the SRAM
+     - end of c+3
+   * - ``queue_words[l]`` counts the first word
+     - c+4
+   * - start character on ``link_symbol``, empty queue
+     - c+7
+   * - end character of an n-word frame at full rate
+     - c+4n+11
+   * - ``link_event_sent``, and ``link_event_lost`` if ``link_locked`` was low
+       with the end character
+     - the cycle after the end character
+   * - ``link_event_lock_loss``
+     - the cycle after ``link_locked`` falls
+
+In reset and in the first cycle after it, ``link_symbol`` carries K28.5 coded
+for positive running disparity (``1100000101``). The next symbol is K28.5 for
+negative disparity, and the running disparity follows from there.
+
 APB registers
 -------------
 
