@@ -16,16 +16,18 @@ module counter_group #(
   logic        count_clk;
   logic        snapshot_clk;
 
+  // Both gates also open in reset, so the reset acts at a clock edge even
+  // where a simulation misses its falling edge.
   clock_gate u_count_gate (
     .clk(clk),
-    .enable((events != '0) | clear),
+    .enable((events != '0) | clear | !rst_n),
     .test_enable(test_mode),
     .gated_clk(count_clk)
   );
 
   clock_gate u_snapshot_gate (
     .clk(clk),
-    .enable(snapshot),
+    .enable(snapshot | !rst_n),
     .test_enable(test_mode),
     .gated_clk(snapshot_clk)
   );

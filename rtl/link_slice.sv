@@ -91,10 +91,11 @@ module link_slice
     logic                   frame_end;
     logic [9:0]             code;
 
-    // Write path clock, running while the link is bound or its pipeline drains
+    // Write path clock, running while the link is bound, its pipeline drains
+    // or the reset is low, so that the reset also acts at a clock edge
     clock_gate u_write_gate (
       .clk(core_clk),
-      .enable(select_busy | write_busy),
+      .enable(select_busy | write_busy | !core_rst_n),
       .test_enable(test_mode),
       .gated_clk(write_clk)
     );

@@ -250,9 +250,12 @@ module region_intake
                        | bcast_valid_q | bcast_last_q
                        | event_id_error_q | event_length_error_q | event_stray_q;
 
+  // The gate also opens in reset, so the reset acts at a clock edge too. A
+  // simulation that starts with the synchronized reset already low sees no
+  // falling edge and would leave these registers at their power-up values.
   clock_gate u_gate (
     .clk(clk),
-    .enable(intake_busy),
+    .enable(intake_busy | !rst_n),
     .test_enable(test_mode),
     .gated_clk(intake_clk)
   );
