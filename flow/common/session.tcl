@@ -40,7 +40,7 @@ proc read_technology {} {
     error "technology set-up $::tech_settings is missing"
   }
   uplevel #0 [list source $::tech_settings]
-  set ::env(CORNERS) $::corners
+  set ::tech_rc_corners $::corners
   uplevel #0 [list source $::tech_layer_rc_file]
   set_dont_use $::tech_dont_use
 }
@@ -57,6 +57,15 @@ proc open_netlist {} {
   link_design $::level
   read_technology
   read_sdc $::sdc_file
+}
+
+# A barred cell class is freed for the one step that may place it, and barred
+# again whether or not the step succeeds.
+proc with_cells {cells body} {
+  unset_dont_use $cells
+  catch {uplevel 1 $body} result options
+  set_dont_use $cells
+  return -options $options $result
 }
 
 proc open_stage {stage} {
@@ -215,14 +224,16 @@ proc check_supplies {} {
 
 # REPORTS
 # Setup at the slow corner, hold at both, on wires estimated from the
-# placement or the global routes. The constraints carry the 5% on-chip
-# variation that sign-off applies.
+# placement or the global routes, or extracted from the routed layout. The
+# constraints carry the 5% on-chip variation that sign-off applies.
 proc slack_ns {corner min_max} {
   return [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] $min_max]}]
 }
 
 proc report_stage_timing {stage {wires placement}} {
-  estimate_parasitics -$wires
+  if {$wires ne "extracted"} {
+    estimate_parasitics -$wires
+  }
   set report $::report_dir/${stage}_timing.rpt
   report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} > $report
   report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew capacitance fanout} >> $report
@@ -240,7 +251,7 @@ proc cell_area {} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
+    if {![$master isBlock] && ![$master isFiller]} {
       set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
   }
@@ -271,4 +282,77 @@ proc free_core_area {} {
     }
   }
   return $area
+}
+
+# Setup WNS at the slow corner and hold WNS at the fast one, each against the
+# repair margin of the stage, with the SRAM inputs apart from the registers.
+proc report_stage_margins {stage margins} {
+  set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::sram_master"] -filter "direction == input"]
+  set sram_hold 1e30
+  foreach pin $sram_pins {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack < $sram_hold} {
+      set sram_hold $slack
+    }
+  }
+  set lines {}
+  lappend lines [format "%-28s %8s %8s %8s" check wns_ns margin_ns left_ns]
+  foreach {name value margin} [list \
+    "setup (slow)" [slack_ns slow max] $::tech_margin($margins,setup) \
+    "hold (fast)" [slack_ns fast min] $::tech_margin($margins,hold) \
+    "hold into the SRAMs" $sram_hold $::tech_margin($margins,sram_hold)] {
+    lappend lines [format "%-28s %8.3f %8.3f %8.3f" $name $value $margin [expr {$value - $margin}]]
+  }
+  set channel [open $::report_dir/${stage}_margins.txt w]
+  puts $channel [join $lines "\n"]
+  close $channel
+  puts [join $lines "\n"]
+}
+
+# Latest arrival of each SRAM clock pin against those of the registers that
+# feed the SRAM, at the slow corner.
+proc report_sram_clock_arrivals {stage} {
+  set channel [open $::report_dir/${stage}_sram_clocks.txt w]
+  puts $channel [format "%-36s %10s %10s %10s %10s" pin arrival_ns feed_min feed_mean feed_max]
+  foreach sram [get_cells -hierarchical -filter "ref_name == $::sram_master"] {
+    set inputs [get_pins -of_objects $sram -filter "direction == input"]
+    set arrivals {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      set arrival [get_property $start arrival_max_rise]
+      if {[get_property $start is_register_clock] && [get_property $start instance] ne $sram
+          && [string is double -strict $arrival]} {
+        lappend arrivals $arrival
+      }
+    }
+    set arrivals [lsort -real $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    foreach clock_pin {A_CLK B_CLK} {
+      set pin [get_pins [get_full_name $sram]/$clock_pin]
+      puts $channel [format "%-36s %10.3f %10.3f %10.3f %10.3f" [get_full_name $pin] \
+        [get_property $pin arrival_max_rise] [lindex $arrivals 0] $mean [lindex $arrivals end]]
+    }
+  }
+  close $channel
+}
+
+# EXTRACTION
+# The rules are nominal. Each corner reads the same SPEF with its capacitance
+# unit scaled by the corner's spread, which sign-off applies in the same way.
+proc extract_corners {stage} {
+  extract_parasitics -ext_model_file $::tech_rc_rules
+  set nominal [stage_file $stage spef]
+  write_spef $nominal
+  set channel [open $nominal]
+  set text [read $channel]
+  close $channel
+  foreach corner $::corners {
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::tech_rc_scale($corner) PF" corner_text] != 1} {
+      error "no capacitance unit of 1 PF in $nominal"
+    }
+    set scaled [stage_file ${stage}_$corner spef]
+    set channel [open $scaled w]
+    puts -nonewline $channel $corner_text
+    close $channel
+    read_spef -corner $corner $scaled
+  }
 }

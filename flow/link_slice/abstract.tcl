@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set corner $::env(ABSTRACT_CORNER)
 set source_stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "7_place"}]
 set corners [list $corner]
-set abstract_dir $build_dir/abstract
+set abstract_dir [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : "$build_dir/abstract"}]
 file mkdir $abstract_dir
 
 # CONSTRAINTS

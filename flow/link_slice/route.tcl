@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] setup.tcl]
+set clock_tree_built 1
+open_stage 9_cts
+set_routing_layers -signal $signal_layers
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_report_file $report_dir/10_route_congestion.rpt
+estimate_parasitics -global_routing
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $tech_margin(grt,setup)
+with_cells $tech_hold_cells {
+  repair_timing -hold -hold_margin $tech_margin(grt,sram_hold) -setup_margin $tech_margin(grt,setup)
+}
+detailed_placement
+global_route -end_incremental
+report_stage_timing 10_grt global_routing
+
+# ANTENNAS
+with_cells $tech_antenna_cells {
+  repair_antennas [lindex $tech_antenna_cells 0] -ratio_margin 10
+}
+check_placement
+
+# FILL
+# Fill cells only: the decap cells break the kit's rule M1.b.
+with_cells $tech_fill_cells {
+  filler_placement $tech_fill_cells
+}
+global_connect
+check_supplies
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/10_route_drc.rpt \
+  -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+check_antennas -report_file $report_dir/10_route_antennas.rpt
+save_stage 10_route
+
+# ROUTED TIMING
+extract_corners 10_route
+report_stage_timing 10_route extracted
+report_stage_margins 10_route route
+report_checks -path_delay max -corner slow -format end -group_path_count 100000 -endpoint_path_count 1 \
+  > $report_dir/10_route_endpoints.rpt
