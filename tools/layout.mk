@@ -142,3 +142,101 @@ $(link_slice_DIR)/9_cts.odb: $(link_slice_DIR)/9_cts.inputs
 
 .PHONY: cts-link_slice
 cts-link_slice: $(link_slice_DIR)/9_cts.odb
+
+$(link_slice_DIR)/10_route.inputs: $(link_slice_COMMON) flow/link_slice/route.tcl $(link_slice_DIR)/9_cts.odb
+	$(layout_hashes)
+# The router names the LEF rules that it does not hold (DRT-9890): density,
+# which the fill and the DRC deck cover, current density, and the preferred
+# via enclosures. They are let through.
+$(link_slice_DIR)/10_route.odb: private LAYOUT_ROUTER += --allow DRT-9890
+$(link_slice_DIR)/10_route.odb: $(link_slice_DIR)/10_route.inputs
+	$(call layout_run,link_slice,flow/link_slice/route.tcl,10_route)
+
+.PHONY: route-link_slice
+route-link_slice: $(link_slice_DIR)/10_route.odb
+
+$(link_slice_DIR)/11_eco.inputs: $(link_slice_COMMON) flow/link_slice/eco.tcl $(link_slice_DIR)/10_route.odb
+	$(layout_hashes)
+$(link_slice_DIR)/11_eco.odb: private LAYOUT_ROUTER += --allow DRT-9890
+$(link_slice_DIR)/11_eco.odb: $(link_slice_DIR)/11_eco.inputs
+	$(call layout_run,link_slice,flow/link_slice/eco.tcl,11_eco)
+
+.PHONY: eco-link_slice
+eco-link_slice: $(link_slice_DIR)/11_eco.odb
+
+# SLICE GDS
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(link_slice_DIR)/link_slice.gds: flow/link_slice/gds.py $(link_slice_DIR)/11_eco.odb
+	@mkdir -p $(link_slice_DIR)/logs
+	$(LAYOUT_PYTHON) flow/link_slice/gds.py $(link_slice_DIR)/11_eco.def $@ > $(link_slice_DIR)/logs/gds.log 2>&1 \
+	  || { rm -f $@; cat $(link_slice_DIR)/logs/gds.log; exit 1; }
+
+.PHONY: gds-link_slice
+gds-link_slice: $(link_slice_DIR)/link_slice.gds
+
+# ROUTED SLICE VIEWS
+# The same views as above, from the final database and its extracted
+# parasitics, one corner a session.
+ROUTED_VIEWS := $(link_slice_DIR)/views
+ROUTED_VIEW_FILES := $(ROUTED_VIEWS)/link_slice.lef $(ROUTED_VIEWS)/link_slice_slow.lib $(ROUTED_VIEWS)/link_slice_fast.lib
+routed_view_environment = ABSTRACT_STAGE=11_eco ABSTRACT_DIR=$(abspath $(ROUTED_VIEWS)) \
+  ABSTRACT_SPEF=$(abspath $(link_slice_DIR)/11_eco_$(1).spef) ABSTRACT_CORNER=$(1)
+
+$(ROUTED_VIEWS)/views.inputs: $(link_slice_COMMON) flow/link_slice/abstract.tcl $(link_slice_DIR)/11_eco.odb
+	$(layout_hashes)
+$(ROUTED_VIEWS)/link_slice_fast.lib: $(ROUTED_VIEWS)/views.inputs
+	$(call layout_run,link_slice,flow/link_slice/abstract.tcl,views_fast,$(call routed_view_environment,fast))
+$(ROUTED_VIEWS)/link_slice.lef $(ROUTED_VIEWS)/link_slice_slow.lib &: $(ROUTED_VIEWS)/views.inputs
+	$(call layout_run,link_slice,flow/link_slice/abstract.tcl,views_slow,$(call routed_view_environment,slow))
+
+.PHONY: views-link_slice
+views-link_slice: $(ROUTED_VIEW_FILES)
+
+# ROUTED PICTURE
+doc/images/link_slice_routed.png: $(link_slice_DIR)/11_eco.odb
+	@mkdir -p doc/images
+	PICTURE_DEF=$(link_slice_DIR)/11_eco.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=1.0 \
+	  PICTURE_LEFS="$(KIT_LEFS)" QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -gui flow/common/picture.tcl \
+	  > $(link_slice_DIR)/logs/picture_routed.log 2>&1
+
+.PHONY: final-link_slice
+final-link_slice: gds-link_slice views-link_slice doc/images/link_slice_routed.png
+
+# TOP ON THE ROUTED SLICE
+# From the floorplan on, the top reads the routed slice's views: its tree
+# balances against the slice's clock latency, and antenna repair needs the
+# gate areas of the slice's inputs.
+$(foreach stage,1_floorplan 2_scan 3_pdn 4_pins 7_place 8_global_route,$(piautos_roc_DIR)/$(stage).inputs): $(ROUTED_VIEW_FILES)
+
+# CLOCK TREE, ROUTING AND GDS OF THE TOP
+$(piautos_roc_DIR)/9_cts.inputs: $(piautos_roc_COMMON) $(ROUTED_VIEW_FILES) flow/piautos_roc/cts.tcl \
+  $(piautos_roc_DIR)/7_place.odb
+	$(layout_hashes)
+$(piautos_roc_DIR)/9_cts.odb: $(piautos_roc_DIR)/9_cts.inputs
+	$(call layout_run,piautos_roc,flow/piautos_roc/cts.tcl,9_cts)
+
+$(piautos_roc_DIR)/10_route.inputs: $(piautos_roc_COMMON) $(ROUTED_VIEW_FILES) flow/piautos_roc/route.tcl \
+  $(piautos_roc_DIR)/9_cts.odb
+	$(layout_hashes)
+$(piautos_roc_DIR)/10_route.odb: private LAYOUT_ROUTER += --allow DRT-9890
+$(piautos_roc_DIR)/10_route.odb: $(piautos_roc_DIR)/10_route.inputs
+	$(call layout_run,piautos_roc,flow/piautos_roc/route.tcl,10_route)
+
+$(piautos_roc_DIR)/piautos_roc.gds: flow/piautos_roc/gds.py $(piautos_roc_DIR)/10_route.odb \
+  $(link_slice_DIR)/link_slice.gds $(ROUTED_VIEWS)/link_slice.lef
+	$(LAYOUT_PYTHON) flow/piautos_roc/gds.py $(piautos_roc_DIR)/10_route.def $(ROUTED_VIEWS)/link_slice.lef \
+	  $(link_slice_DIR)/link_slice.gds $@ > $(piautos_roc_DIR)/logs/gds.log 2>&1 \
+	  || { rm -f $@; cat $(piautos_roc_DIR)/logs/gds.log; exit 1; }
+
+doc/images/piautos_roc_routed.png: $(piautos_roc_DIR)/10_route.odb
+	@mkdir -p doc/images
+	PICTURE_DEF=$(piautos_roc_DIR)/10_route.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=2.5 \
+	  PICTURE_LEFS="$(KIT_LEFS) $(abspath $(ROUTED_VIEWS)/link_slice.lef)" \
+	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -gui flow/common/picture.tcl \
+	  > $(piautos_roc_DIR)/logs/picture_routed.log 2>&1
+
+.PHONY: cts-piautos_roc route-piautos_roc gds-piautos_roc top-final
+cts-piautos_roc: $(piautos_roc_DIR)/9_cts.odb
+route-piautos_roc: $(piautos_roc_DIR)/10_route.odb
+gds-piautos_roc: $(piautos_roc_DIR)/piautos_roc.gds
+top-final: gds-piautos_roc doc/images/piautos_roc_routed.png
