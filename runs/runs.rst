@@ -58,3 +58,13 @@ this file.
      - 97,365 / 105,364 / 2,536
      - not run
      - strip 329 / 348 / 484 um
+   * - R04
+     - ``098f70d``
+     - link_slice
+     - routed, hold ECO, GDS, whole sign-off (FAIL: gatesim, record)
+     - +0.771
+     - 0
+     - +0.145
+     - 0
+     - 0
+     - 219,403 um2 cells, 62.3%
