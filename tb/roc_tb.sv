@@ -1,0 +1,1790 @@
+`timescale 1ns/1ps
+
+module roc_tb;
+  import roc_model_pkg::*;
+
+  // CLOCKS AND RESETS
+  localparam real APB_PERIOD = 50.0;
+  realtime core_period = 7.142;
+  logic core_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic apb_rst_n = 1'b1;
+
+  // DESIGN PORTS
+  logic [511:0] region_data;
+  logic [15:0] region_valid;
+  logic [15:0] region_sof;
+  logic [15:0] region_eof;
+  logic [15:0] region_ready;
+  logic [159:0] link_symbol;
+  logic [15:0] link_lock;
+  logic [127:0] backbone_in;
+  logic [127:0] backbone_out;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  piautos_roc dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .region_data(region_data),
+    .region_valid(region_valid),
+    .region_sof(region_sof),
+    .region_eof(region_eof),
+    .region_ready(region_ready),
+    .link_symbol(link_symbol),
+    .link_lock(link_lock),
+    .backbone_in(backbone_in),
+    .backbone_out(backbone_out),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // REGISTER MAP
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] LINK_MASK_ADDRESS = 12'h004;
+  localparam logic [11:0] FRAME_LENGTH_ADDRESS = 12'h008;
+  localparam logic [11:0] CONTROL_ADDRESS = 12'h00C;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h010;
+  localparam logic [31:0] BLOCK_ID = 32'h524F_4301;
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int unsigned seed = 1;
+  longint watchdog_edges = 200000;
+  int stall_limit = 6000;
+
+  // STATE SHARED WITH THE TESTS
+  roc_model model;
+  line_code code;
+  longint edge_count = 0;
+  realtime core_edge_time = 0;
+  bit failed = 0;
+  bit [2:0] reset_history = 3'b000;   // core_rst_n at this edge and the two before
+
+  // RANDOM NUMBERS
+  // Own generators so that both simulators see the same stimulus.
+  int unsigned drive_state = 32'h1234_5678;
+  int unsigned test_state = 32'h8765_4321;
+
+  function automatic int unsigned drive_random();
+    drive_state ^= drive_state << 13;
+    drive_state ^= drive_state >> 17;
+    drive_state ^= drive_state << 5;
+    return drive_state;
+  endfunction
+
+  function automatic int unsigned test_random();
+    test_state ^= test_state << 13;
+    test_state ^= test_state >> 17;
+    test_state ^= test_state << 5;
+    return test_state;
+  endfunction
+
+  function automatic int test_range(int low, int high);
+    return low + int'(test_random() % (high - low + 1));
+  endfunction
+
+  function automatic int drive_range(int low, int high);
+    return low + int'(drive_random() % (high - low + 1));
+  endfunction
+
+  // FAILURE
+  function automatic void fail(string message);
+    if (!failed) begin
+      failed = 1;
+      $display("BENCH FAIL %s (test %s, edge %0d, %0t)", message, test_name, edge_count, $realtime);
+      $error("%s", message);
+      $finish;
+    end
+  endfunction
+
+  bit verbose = 0;
+
+  function automatic void note(string text);
+    if (verbose)
+      $display("INFO edge %0d: %s", edge_count, text);
+  endfunction
+
+  // CLOCK GENERATION
+  initial begin
+    realtime apb_phase;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    verbose = $test$plusargs("verbose");
+    drive_state ^= seed * 32'h9E37_79B9;
+    test_state ^= seed * 32'h85EB_CA6B;
+    if (drive_state == 0)
+      drive_state = 1;
+    if (test_state == 0)
+      test_state = 1;
+    apb_phase = 3.0 + (seed % 40);
+
+    // Both resets fall before the first clock edge, so asynchronous resets act at once
+    #0.001;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #(apb_phase);
+        forever #(APB_PERIOD / 2.0) apb_clk = ~apb_clk;
+      end
+    join_none
+  end
+
+  // REGION STIMULUS
+  typedef struct packed {
+    logic [31:0] data;
+    logic sof;
+    logic eof;
+    logic [15:0] gap;
+  } region_item_t;
+
+  region_item_t region_items [REGIONS][$];
+  bit presenting [REGIONS];
+  region_item_t offered_word [REGIONS];
+  longint presenting_since [REGIONS];
+  bit hold_starts = 0;
+  longint last_start_taken = 0;
+  logic [15:0] next_id [REGIONS];
+  logic [15:0] next_tag [REGIONS];
+
+  int stray_left [REGIONS];            // words of a long run outside any frame
+  bit generate_on [REGIONS];
+  int generate_length_min [REGIONS];
+  int generate_length_max [REGIONS];
+  int generate_word_gap [REGIONS];
+  int generate_frame_gap [REGIONS];
+  int generate_error_rate [REGIONS];   // per 1000 frames, each kind
+
+  function automatic void push_word(int region, logic [31:0] data, bit sof, bit eof, int gap);
+    region_item_t item;
+    item.data = data;
+    item.sof = sof;
+    item.eof = eof;
+    item.gap = 16'(gap);
+    region_items[region].push_back(item);
+  endfunction
+
+  function automatic void push_frame_with_id(int region, int length, logic [15:0] id, int frame_gap = 0, int word_gap = 0,
+                                            bit close = 1);
+    for (int index = 0; index < length; index++) begin
+      logic [31:0] data = (index == 0) ? {next_tag[region], id} : drive_random();
+      int gap = (index == 0) ? frame_gap : (word_gap > 0 ? drive_range(0, word_gap) : 0);
+      push_word(region, data, index == 0, close && index == length - 1, gap);
+    end
+    next_tag[region]++;
+    next_id[region] = id + 16'd1;
+  endfunction
+
+  function automatic void push_frame(int region, int length, int frame_gap = 0, int word_gap = 0, bit close = 1);
+    push_frame_with_id(region, length, next_id[region], frame_gap, word_gap, close);
+  endfunction
+
+  function automatic void push_stray(int region, int length, bit close, int gap = 0);
+    for (int index = 0; index < length; index++)
+      push_word(region, drive_random(), 1'b0, close && index == length - 1, gap);
+  endfunction
+
+  // Random frames with the errors that a region stream can carry
+  function automatic void generate_frame(int region);
+    int rate = generate_error_rate[region];
+    int roll = drive_range(0, 999);
+    int length = drive_range(generate_length_min[region], generate_length_max[region]);
+    int gap = drive_range(0, generate_frame_gap[region]);
+    if (roll < rate) begin
+      push_stray(region, drive_range(1, 3), drive_random() % 2 == 0, gap);
+      gap = 0;
+    end else if (roll < 2 * rate) begin
+      next_id[region] += 16'(drive_range(1, 7));
+    end else if (roll < 3 * rate) begin
+      push_stray(region, 1, 1'b1, gap);
+      gap = 0;
+    end
+    roll = drive_range(0, 999);
+    push_frame(region, length, gap, generate_word_gap[region], roll >= rate);
+  endfunction
+
+  // LINK LOCK
+  logic [15:0] lock_next = 16'hFFFF;
+  longint lock_change_edge [LINKS];
+  bit lock_change_value [LINKS];
+
+  // BACKBONE
+  logic [127:0] backbone_history [4];
+  int backbone_lag = -1;
+
+  // LINK MONITORS
+  typedef struct {
+    longint from_edge;
+    longint to_edge;
+  } bar_t;
+
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  link_checker checkers [LINKS];
+  longint link_last_end_edge [LINKS];
+  int region_count = REGIONS;
+  int link_count = LINKS;
+  logic [7:0] lock_history [LINKS];
+  bit locked_model [LINKS];
+  bar_t mask_bars [LINKS][$];
+  bar_t lock_bars [LINKS][$];
+  int last_number [REGIONS][LINKS];
+  logic [15:0] links_used = 0;
+  int link_frame_count [LINKS];
+
+  // DELIVERY COUNTS
+  int words_cut = 0;                   // taken on the edge where a core reset began
+  int frames_delivered = 0;
+  longint payload_delivered = 0;
+
+  // THROUGHPUT AND LATENCY
+  bit in_window = 0;
+  longint window_edges = 0;
+  bit latency_checked = 0;
+  bit latency_recorded = 0;
+  int latency_largest = 0;
+  int latency_clean_largest = 0;
+  int latency_late_largest = 0;
+
+  // SETTINGS AS THE CORE HOLDS THEM
+  logic [15:0] mask_current = 16'h0000;
+  int limit_current = FRAME_LENGTH_RESET;
+
+  // SNAPSHOT BANK AS EXPECTED
+  int snap_frames [REGIONS];
+  int snap_id_errors [REGIONS];
+  int snap_length_errors [REGIONS];
+  int snap_stray_words [REGIONS];
+  int snap_sent [LINKS];
+  int snap_lost_low [LINKS];
+  int snap_lost_high [LINKS];
+  int snap_lock_losses [LINKS];
+
+  function automatic void clear_snapshot();
+    for (int r = 0; r < region_count; r++) begin
+      snap_frames[r] = 0;
+      snap_id_errors[r] = 0;
+      snap_length_errors[r] = 0;
+      snap_stray_words[r] = 0;
+    end
+    for (int l = 0; l < link_count; l++) begin
+      snap_sent[l] = 0;
+      snap_lost_low[l] = 0;
+      snap_lost_high[l] = 0;
+      snap_lock_losses[l] = 0;
+    end
+  endfunction
+
+  function automatic void take_snapshot();
+    for (int r = 0; r < region_count; r++) begin
+      snap_frames[r] = model.regions[r].frames;
+      snap_id_errors[r] = model.regions[r].id_errors;
+      snap_length_errors[r] = model.regions[r].length_errors;
+      snap_stray_words[r] = model.regions[r].stray_words;
+    end
+    for (int l = 0; l < link_count; l++) begin
+      snap_sent[l] = model.link_sent[l];
+      snap_lost_low[l] = model.link_lost_low[l];
+      snap_lost_high[l] = model.link_lost_high[l];
+      snap_lock_losses[l] = model.link_lock_losses[l];
+    end
+  endfunction
+
+  // BARRED LINKS
+  function automatic void open_bar(input bit by_lock, input int link, input longint from_edge);
+    bar_t bar;
+    int last = by_lock ? lock_bars[link].size() - 1 : mask_bars[link].size() - 1;
+    if (last >= 0) begin
+      bar = by_lock ? lock_bars[link][last] : mask_bars[link][last];
+      if (bar.to_edge == NEVER)
+        return;
+    end
+    bar.from_edge = from_edge;
+    bar.to_edge = NEVER;
+    if (by_lock)
+      lock_bars[link].push_back(bar);
+    else
+      mask_bars[link].push_back(bar);
+  endfunction
+
+  function automatic void close_bar(input bit by_lock, input int link, input longint to_edge);
+    bar_t bar;
+    int last = by_lock ? lock_bars[link].size() - 1 : mask_bars[link].size() - 1;
+    if (last < 0)
+      return;
+    bar = by_lock ? lock_bars[link][last] : mask_bars[link][last];
+    if (bar.to_edge != NEVER)
+      return;
+    bar.to_edge = to_edge;
+    if (by_lock)
+      lock_bars[link][last] = bar;
+    else
+      mask_bars[link][last] = bar;
+  endfunction
+
+  // A grant lies at least two edges after acceptance and seven before the start character
+  function automatic bit granted_while_barred(input bit by_lock, input int link, input longint accept_edge,
+                                              input longint start_edge);
+    int count = by_lock ? lock_bars[link].size() : mask_bars[link].size();
+    for (int index = 0; index < count; index++) begin
+      bar_t bar = by_lock ? lock_bars[link][index] : mask_bars[link][index];
+      if (accept_edge + 2 >= bar.from_edge && start_edge - 6 < bar.to_edge)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // INITIAL STATE
+  initial begin
+    model = new();
+    code = new();
+    clear_snapshot();
+    region_data = '0;
+    region_valid = '0;
+    region_sof = '0;
+    region_eof = '0;
+    link_lock = 16'hFFFF;
+    backbone_in = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    for (int r = 0; r < region_count; r++) begin
+      presenting[r] = 0;
+      next_id[r] = 16'(r * 16'h1000);
+      next_tag[r] = 16'h0000;
+      generate_on[r] = 0;
+      stray_left[r] = 0;
+      generate_length_min[r] = 1;
+      generate_length_max[r] = 64;
+      generate_word_gap[r] = 0;
+      generate_frame_gap[r] = 0;
+      generate_error_rate[r] = 0;
+      for (int l = 0; l < link_count; l++)
+        last_number[r][l] = -1;
+    end
+    for (int l = 0; l < link_count; l++) begin
+      checkers[l] = new(code);
+      link_last_end_edge[l] = 0;
+      lock_history[l] = '1;
+      locked_model[l] = 0;
+      lock_change_edge[l] = -1;
+      link_frame_count[l] = 0;
+    end
+  end
+
+  // CORE RESET EVENTS
+  always @(negedge core_rst_n) begin
+    if (model != null) begin
+      model.core_reset();
+      clear_snapshot();
+    end
+    for (int l = 0; l < link_count; l++)
+      if (checkers[l] != null)
+        checkers[l].reset();
+  end
+
+  always @(posedge core_rst_n) begin
+    for (int l = 0; l < link_count; l++)
+      if (checkers[l] != null)
+        checkers[l].sync_deadline = edge_count + 10;
+  end
+
+  // Outputs move only with the clock, apart from a reset that clears them
+  always @(posedge core_clk)
+    core_edge_time = $realtime;
+
+  always @(region_ready) begin
+    if ($realtime != core_edge_time && $realtime > 0)
+      fail($sformatf("region_ready changed to %h between core_clk edges", region_ready));
+  end
+
+  always @(backbone_out) begin
+    if ($realtime != core_edge_time && $realtime > 0)
+      fail("backbone_out changed between core_clk edges");
+  end
+
+  // LINK FRAME CHECK
+  function automatic int lost_state(int link);
+    logic [5:0] window = lock_history[link][6:1];
+    if (window == 6'b111111)
+      return 0;
+    if (window == 6'b000000)
+      return 1;
+    return 2;
+  endfunction
+
+  function automatic void finish_link_frame(int link);
+    link_checker stream = checkers[link];
+    roc_frame frame;
+    string reason;
+    int latency;
+    bit clean;
+    int region = stream.region;
+
+    frame = model.regions[region].match(stream.words, reason);
+    if (frame == null) begin
+      fail($sformatf("link %0d: %s", link, reason));
+      return;
+    end
+    if (int'(frame.number) <= last_number[region][link]) begin
+      fail($sformatf("link %0d: frame %0d of region %0d after its frame %0d", link, frame.number, region,
+                     last_number[region][link]));
+      return;
+    end
+    last_number[region][link] = frame.number;
+
+    if (granted_while_barred(0, link, frame.accept_edge, stream.start_edge))
+      fail($sformatf("link %0d: frame %0d of region %0d, taken at edge %0d and started at edge %0d, granted while masked",
+                     link, frame.number, region, frame.accept_edge, stream.start_edge));
+    if (granted_while_barred(1, link, frame.accept_edge, stream.start_edge))
+      fail($sformatf("link %0d: frame %0d of region %0d, taken at edge %0d and started at edge %0d, granted while unlocked",
+                     link, frame.number, region, frame.accept_edge, stream.start_edge));
+
+    // Latency counts from the accepting edge to the edge that shows the start character
+    latency = int'(stream.start_edge - frame.accept_edge);
+    clean = link_last_end_edge[link] <= frame.accept_edge + 2;
+    if (latency_recorded && latency > latency_largest)
+      latency_largest = latency;
+    if (clean && latency > latency_clean_largest)
+      latency_clean_largest = latency;
+    if (!clean && latency > latency_late_largest)
+      latency_late_largest = latency;
+    if (latency_checked && clean && latency > 12)
+      fail($sformatf("link %0d: frame %0d of region %0d starts %0d cycles after its first word, on an empty link",
+                     link, frame.number, region, latency));
+
+    model.frame_sent(link, lost_state(link));
+    link_last_end_edge[link] = edge_count - 1;
+    links_used[link] = 1'b1;
+    link_frame_count[link]++;
+    frames_delivered++;
+    payload_delivered += stream.words.size();
+  endfunction
+
+  // CORE CLOCK EDGE
+  always @(posedge core_clk) begin
+    logic [15:0] ready_now;
+    logic [15:0] valid_now;
+    logic [159:0] symbols_now;
+    logic [127:0] backbone_now;
+    logic [15:0] lock_now;
+    string problem;
+    bit functional;
+    bit frame_done;
+    logic [511:0] data_next;
+    logic [15:0] valid_next;
+    logic [15:0] sof_next;
+    logic [15:0] eof_next;
+
+    ready_now = region_ready;
+    valid_now = region_valid;
+    symbols_now = link_symbol;
+    backbone_now = backbone_out;
+    lock_now = link_lock;
+    edge_count++;
+    reset_history = {reset_history[1:0], core_rst_n};
+    functional = &reset_history;
+
+    if (edge_count > watchdog_edges)
+      fail($sformatf("watchdog: the test ran past %0d core cycles", watchdog_edges));
+
+    // Ready while the core is in reset, once the reset has acted
+    // The edge where a reset begins may still take a word, since ready falls on that edge
+    if (edge_count > 2 && (reset_history[1:0] == 2'b00 || reset_history[1:0] == 2'b01 || reset_history == 3'b011)) begin
+      if (ready_now != 0)
+        fail($sformatf("region_ready %h during core reset or its synchronizer cycles", ready_now));
+    end else if (edge_count > 4 && $isunknown(ready_now)) begin
+      fail("region_ready is unknown");
+    end
+
+    // Words taken
+    for (int r = 0; r < region_count; r++) begin
+      if (valid_now[r] && ready_now[r]) begin
+        if (!presenting[r])
+          fail($sformatf("region %0d: word taken while none was offered", r));
+        presenting[r] = 0;
+        if (!reset_history[0])
+          words_cut++;
+        if (functional) begin
+          model.accept(r, region_data[32 * r +: 32], region_sof[r], region_eof[r], edge_count);
+          if (region_sof[r])
+            last_start_taken = edge_count;
+        end
+      end
+    end
+    if (model.has_problem)
+      fail({"stimulus is ambiguous: ", model.problem()});
+
+    // Link symbols
+    for (int l = 0; l < link_count; l++) begin
+      lock_history[l] = {lock_history[l][6:0], lock_now[l]};
+      if (functional && locked_model[l] && !lock_now[l])
+        model.lock_lost(l);
+      locked_model[l] = functional && lock_now[l];
+      if (lock_history[l][1:0] == 2'b10)
+        open_bar(1, l, edge_count + 7);
+      if (lock_history[l][1:0] == 2'b01)
+        close_bar(1, l, edge_count);
+      if (reset_history[0]) begin
+        problem = checkers[l].step(symbols_now[10 * l +: 10], edge_count, in_window, frame_done);
+        if (problem != "")
+          fail($sformatf("link %0d: %s", l, problem));
+        else if (frame_done)
+          finish_link_frame(l);
+      end
+    end
+    if (in_window)
+      window_edges++;
+
+    // Backbone, two edges behind its input
+    if (edge_count > 3) begin
+      if (backbone_now !== backbone_history[1])
+        fail($sformatf("backbone_out %h, %h expected from two edges earlier", backbone_now, backbone_history[1]));
+      if (backbone_lag < 0 && edge_count > 16) begin
+        for (int lag = 0; lag < 4; lag++)
+          if (backbone_now === backbone_history[lag] && backbone_lag < 0)
+            backbone_lag = lag + 1;
+      end
+    end
+    backbone_history[3] = backbone_history[2];
+    backbone_history[2] = backbone_history[1];
+    backbone_history[1] = backbone_history[0];
+    backbone_history[0] = backbone_in;
+    backbone_in <= {drive_random(), drive_random(), drive_random(), drive_random()};
+
+    // Region words offered for the next cycle
+    for (int r = 0; r < region_count; r++) begin
+      region_item_t item;
+      bit fresh;
+      fresh = 0;
+      if (!presenting[r]) begin
+        if (generate_on[r] && region_items[r].size() < 2)
+          generate_frame(r);
+        if (stray_left[r] > 0 && region_items[r].size() == 0) begin
+          push_word(r, drive_random(), 1'b0, stray_left[r] == 1, 0);
+          stray_left[r]--;
+        end
+        if (region_items[r].size() > 0) begin
+          item = region_items[r][0];
+          if (item.gap > 0) begin
+            item.gap--;
+            region_items[r][0] = item;
+          end else if (!(hold_starts && item.sof)) begin
+            offered_word[r] = region_items[r].pop_front();
+            presenting[r] = 1;
+            presenting_since[r] = edge_count;
+            fresh = 1;
+          end
+        end
+      end
+      if (fresh) begin
+        data_next[32 * r +: 32] = offered_word[r].data;
+        sof_next[r] = offered_word[r].sof;
+        eof_next[r] = offered_word[r].eof;
+        valid_next[r] = 1'b1;
+      end else if (presenting[r]) begin
+        data_next[32 * r +: 32] = region_data[32 * r +: 32];
+        sof_next[r] = region_sof[r];
+        eof_next[r] = region_eof[r];
+        valid_next[r] = 1'b1;
+        if (edge_count - presenting_since[r] > stall_limit)
+          fail($sformatf("region %0d: word not taken for %0d cycles", r, stall_limit));
+      end else begin
+        data_next[32 * r +: 32] = drive_random();
+        sof_next[r] = drive_random() % 2 == 1;
+        eof_next[r] = drive_random() % 2 == 1;
+        valid_next[r] = 1'b0;
+      end
+    end
+    region_data <= data_next;
+    region_valid <= valid_next;
+    region_sof <= sof_next;
+    region_eof <= eof_next;
+
+    // Lock changes, at a scheduled edge or as the test asks
+    for (int l = 0; l < link_count; l++)
+      if (lock_change_edge[l] == edge_count)
+        lock_next[l] = lock_change_value[l];
+    link_lock <= lock_next;
+  end
+
+  // APB MASTER
+  // One process drives every transfer, so the transfer code exists once.
+  typedef struct packed {
+    logic write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } apb_request_t;
+
+  apb_request_t apb_requests[$];
+  int apb_issued = 0;
+  int apb_completed = 0;
+  logic [31:0] apb_result_data;
+  bit apb_result_error;
+  event apb_kick;
+  event apb_done;
+  realtime apb_idle_edge = -1.0;
+  bit apb_start_now = 0;
+  bit apb_relaxed = 0;
+  int apb_last_waits = 0;
+
+  initial begin : apb_server
+    apb_request_t request;
+    int waits;
+    forever begin
+      while (apb_requests.size() == 0)
+        @(apb_kick);
+      request = apb_requests.pop_front();
+      if (apb_start_now)
+        apb_start_now = 0;
+      else if ($realtime != apb_idle_edge)
+        @(posedge apb_clk);
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite <= request.write;
+      apb_paddr <= request.address;
+      apb_pwdata <= request.data;
+      @(posedge apb_clk);
+      apb_penable <= 1'b1;
+      waits = 0;
+      forever begin
+        @(posedge apb_clk);
+        if (apb_pready === 1'b1)
+          break;
+        if (apb_pready !== 1'b0)
+          fail($sformatf("APB access to %h: apb_pready is unknown", request.address));
+        waits++;
+        if (waits > 8) begin
+          fail($sformatf("APB access to %h: no apb_pready after %0d cycles", request.address, waits));
+          break;
+        end
+      end
+      apb_result_data = apb_prdata;
+      apb_result_error = apb_pslverr;
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+      apb_idle_edge = $realtime;
+      apb_last_waits = waits;
+      if (waits == 0)
+        fail($sformatf("APB access to %h: apb_pready high in the first access cycle", request.address));
+      if (!apb_relaxed && waits != 1)
+        fail($sformatf("APB access to %h: %0d wait states, one expected", request.address, waits));
+      if (apb_relaxed && waits > 2)
+        fail($sformatf("APB access to %h right after reset: %0d wait states", request.address, waits));
+      if ($isunknown(apb_result_error) || (!request.write && $isunknown(apb_result_data)))
+        fail($sformatf("APB access to %h: unknown response %b %h", request.address, apb_result_error, apb_result_data));
+      apb_completed++;
+      ->apb_done;
+    end
+  end
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit slverr);
+    apb_request_t request;
+    int ticket;
+    request.write = write;
+    request.address = address;
+    request.data = wdata;
+    apb_requests.push_back(request);
+    apb_issued++;
+    ticket = apb_issued;
+    ->apb_kick;
+    while (apb_completed < ticket)
+      @(apb_done);
+    rdata = apb_result_data;
+    slverr = apb_result_error;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value, input bit expect_error = 0);
+    logic [31:0] ignored;
+    bit slverr;
+    apb_transfer(1'b1, address, value, ignored, slverr);
+    if (slverr !== expect_error)
+      fail($sformatf("APB write of %h to %h: pslverr %b, %b expected", value, address, slverr, expect_error));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] value, output bit slverr);
+    apb_transfer(1'b0, address, 32'h0, value, slverr);
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input bit expect_error = 0,
+                            input logic [31:0] care = 32'hFFFF_FFFF);
+    logic [31:0] value;
+    bit slverr;
+    apb_read(address, value, slverr);
+    if (slverr !== expect_error || (value & care) !== (expected & care))
+      fail($sformatf("APB read of %h: %h with pslverr %b, %h with pslverr %b expected", address, value, slverr, expected,
+                     expect_error));
+  endtask
+
+  // Settings and commands are done once STATUS shows them done after having been busy,
+  // or after long enough for a whole handshake if the busy phase was missed.
+  task automatic wait_settled(input bit command);
+    logic [31:0] status;
+    bit slverr;
+    bit seen_busy = 0;
+    longint started = edge_count;
+    int polls = 0;
+    forever begin
+      apb_read(STATUS_ADDRESS, status, slverr);
+      if (slverr || status[31:3] != 0)
+        fail($sformatf("STATUS reads %h with pslverr %b", status, slverr));
+      if (command ? status[1] : status[0])
+        seen_busy = 1;
+      else if ((command || status[2]) && (seen_busy || edge_count - started > 120))
+        break;
+      polls++;
+      if (polls > 400) begin
+        fail($sformatf("STATUS %h: the %s never completes", status, command ? "counter command" : "settings transfer"));
+        break;
+      end
+    end
+  endtask
+
+  // CORE CYCLES
+  task automatic core_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_starts_quiet();
+    longint started = edge_count;
+    forever begin
+      bit busy = 0;
+      @(negedge core_clk);
+      for (int r = 0; r < region_count; r++)
+        if (presenting[r] && offered_word[r].sof)
+          busy = 1;
+      if (!busy && edge_count - last_start_taken >= 8)
+        break;
+      if (edge_count - started > stall_limit) begin
+        fail("frame starts still waiting before a settings change");
+        break;
+      end
+    end
+  endtask
+
+  // SETTINGS
+  // Starts are held while the frame length crosses to the core, so that every
+  // frame start sees a known limit. A mask alone changes no frame content.
+  task automatic apply_settings(input logic [15:0] mask, input int limit, input logic [1:0] low_bits = 2'b00);
+    bit held = hold_starts;
+    if (limit != limit_current) begin
+      hold_starts = 1;
+      wait_starts_quiet();
+      model.limit_changing(limit);
+    end
+    for (int l = 0; l < link_count; l++)
+      if (mask_current[l] && !mask[l])
+        close_bar(0, l, edge_count);
+    if (mask != mask_current)
+      apb_write(LINK_MASK_ADDRESS | 12'(low_bits), {16'h0, mask});
+    if (limit != limit_current)
+      apb_write(FRAME_LENGTH_ADDRESS | 12'(low_bits), limit);
+    settings_written(mask, limit);
+    hold_starts = held;
+  endtask
+
+  task automatic settings_written(input logic [15:0] mask, input int limit);
+    wait_settled(0);
+    for (int l = 0; l < link_count; l++)
+      if (!mask_current[l] && mask[l])
+        open_bar(0, l, edge_count + 6);
+    mask_current = mask;
+    limit_current = limit;
+    core_cycles(8);
+    model.limit_settled(limit);
+  endtask
+
+  // After an APB reset the core may take the reset values at any time
+  function automatic void apb_reset_asserted();
+    for (int l = 0; l < link_count; l++)
+      close_bar(0, l, edge_count);
+    mask_current = 16'h0000;
+    model.limit_changing(FRAME_LENGTH_RESET);
+    limit_current = FRAME_LENGTH_RESET;
+  endfunction
+
+  // RESETS
+  realtime reset_phase;
+
+  task automatic assert_core_reset();
+    @(posedge core_clk);
+    reset_phase = core_period * (0.05 + 0.9 * real'(test_random() % 1000) / 1000.0);
+    #(reset_phase);
+    core_rst_n = 1'b0;
+  endtask
+
+  // Releases at the same phase, so the reset lasts whole core cycles
+  task automatic release_core_reset(input int cycles = 8);
+    repeat (cycles) @(posedge core_clk);
+    #(reset_phase);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset(input int cycles = 8);
+    assert_core_reset();
+    release_core_reset(cycles);
+  endtask
+
+  // Leaves the caller at the falling apb_clk edge where the reset ends
+  task automatic pulse_apb_reset(input int cycles = 4);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    apb_reset_asserted();
+    repeat (cycles) @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+  endtask
+
+  // An APB transfer whose setup phase falls in the given cycle after the reset ends
+  task automatic apb_after_reset(input int cycle, input bit write, input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    bit slverr;
+    pulse_apb_reset();
+    apb_relaxed = cycle < 2;
+    if (cycle == 0) begin
+      apb_start_now = 1;
+    end else begin
+      repeat (cycle) @(posedge apb_clk);
+      apb_idle_edge = $realtime;
+    end
+    apb_transfer(write, address, value, data, slverr);
+    apb_relaxed = 0;
+    note($sformatf("APB transfer from cycle %0d after reset: %0d wait states", cycle, apb_last_waits));
+    if (slverr)
+      fail($sformatf("APB access in cycle %0d after reset: pslverr", cycle));
+    if (!write && data !== BLOCK_ID)
+      fail($sformatf("APB read of ID in cycle %0d after reset: %h", cycle, data));
+  endtask
+
+  // DRAIN AND CHECKS
+  task automatic report_outstanding();
+    int shown = 0;
+    for (int r = 0; r < region_count; r++)
+      foreach (model.regions[r].pending[index]) begin
+        roc_frame frame = model.regions[r].pending[index];
+        if (shown < 6)
+          $display("pending: region %0d frame %0d, %0d words, %s, taken at edge %0d", r, frame.number, frame.words.size(),
+                   frame.closed ? "closed" : "open", frame.accept_edge);
+        shown++;
+      end
+  endtask
+
+  task automatic drain(input int limit = 8000);
+    longint started = edge_count;
+    note("drain");
+    hold_starts = 0;
+    for (int r = 0; r < region_count; r++)
+      generate_on[r] = 0;
+    forever begin
+      bit quiet = 1;
+      @(negedge core_clk);
+      for (int r = 0; r < region_count; r++) begin
+        if (region_items[r].size() > 0 || presenting[r] || stray_left[r] > 0) begin
+          quiet = 0;
+        end else if (model.regions[r].state == OPEN) begin
+          push_frame(r, 1);
+          quiet = 0;
+        end
+      end
+      for (int l = 0; l < link_count; l++)
+        if (checkers[l].state != LINK_IDLE)
+          quiet = 0;
+      if (quiet && model.outstanding() == 0)
+        break;
+      if (edge_count - started > limit) begin
+        report_outstanding();
+        fail($sformatf("%0d frames not delivered after %0d cycles", model.outstanding(), limit));
+        break;
+      end
+    end
+    core_cycles(12);
+  endtask
+
+  task automatic counter_command(input bit snapshot, input bit clear);
+    apb_write(CONTROL_ADDRESS, {30'h0, clear, snapshot});
+    if (snapshot)
+      take_snapshot();
+    if (clear)
+      model.clear_counters();
+    wait_settled(1);
+  endtask
+
+  task automatic expect_counter(input logic [11:0] address, input int low, input int high, input string name);
+    logic [31:0] value;
+    bit slverr;
+    apb_read(address, value, slverr);
+    if (slverr || value[31:16] != 0 || int'(value) < low || int'(value) > high)
+      fail($sformatf("%s reads %0d (pslverr %b), %0d to %0d expected", name, value, slverr, low, high));
+  endtask
+
+  task automatic read_counters();
+    for (int r = 0; r < region_count; r++) begin
+      expect_counter(12'h100 + 12'(16 * r), snap_frames[r], snap_frames[r], $sformatf("REGION_FRAMES[%0d]", r));
+      expect_counter(12'h104 + 12'(16 * r), snap_id_errors[r], snap_id_errors[r],
+                     $sformatf("REGION_ID_ERRORS[%0d]", r));
+      expect_counter(12'h108 + 12'(16 * r), snap_length_errors[r], snap_length_errors[r],
+                     $sformatf("REGION_LENGTH_ERRORS[%0d]", r));
+      expect_counter(12'h10C + 12'(16 * r), snap_stray_words[r], snap_stray_words[r],
+                     $sformatf("REGION_STRAY_WORDS[%0d]", r));
+    end
+    for (int l = 0; l < link_count; l++) begin
+      expect_counter(12'h200 + 12'(16 * l), snap_sent[l], snap_sent[l], $sformatf("LINK_FRAMES_SENT[%0d]", l));
+      expect_counter(12'h204 + 12'(16 * l), snap_lost_low[l], snap_lost_high[l], $sformatf("LINK_FRAMES_LOST[%0d]", l));
+      expect_counter(12'h208 + 12'(16 * l), snap_lock_losses[l], snap_lock_losses[l], $sformatf("LINK_LOCK_LOSSES[%0d]", l));
+    end
+  endtask
+
+  task automatic check_counters();
+    counter_command(1, 0);
+    read_counters();
+  endtask
+
+  // Every live link takes one of 16 simultaneous frames
+  task automatic check_pool(input logic [15:0] live);
+    drain();
+    links_used = 0;
+    for (int r = 0; r < region_count; r++)
+      push_frame(r, 1);
+    drain();
+    if (links_used !== live)
+      fail($sformatf("links %h took the 16 frames, %h are live", links_used, live));
+  endtask
+
+  task automatic finish_test();
+    drain();
+    check_counters();
+    $display("INFO %0d frames, %0d payload words delivered, latency %0d cycles at most on an empty link, %0d behind others",
+             frames_delivered, payload_delivered, latency_clean_largest, latency_late_largest);
+    if (words_cut > 0)
+      $display("INFO %0d words taken on the edge where a core reset began", words_cut);
+    $display("FIGURE cycles %0d", edge_count);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic generate_all(input int length_min, input int length_max, input int word_gap, input int frame_gap,
+                              input int error_rate);
+    for (int r = 0; r < region_count; r++) begin
+      generate_length_min[r] = length_min;
+      generate_length_max[r] = length_max;
+      generate_word_gap[r] = word_gap;
+      generate_frame_gap[r] = frame_gap;
+      generate_error_rate[r] = error_rate;
+      generate_on[r] = 1;
+    end
+  endtask
+
+  task automatic stop_generators();
+    for (int r = 0; r < region_count; r++)
+      generate_on[r] = 0;
+  endtask
+
+  task automatic wait_links_busy();
+    longint started = edge_count;
+    while (busy_links() != LINKS) begin
+      @(negedge core_clk);
+      if (edge_count - started > 2000) begin
+        fail("the links never all became busy");
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_region_idle(input int region);
+    while (region_items[region].size() > 0 || presenting[region])
+      @(negedge core_clk);
+  endtask
+
+  // Fifteen live links: fifteen regions inside frames and the last one waiting with its start
+  task automatic wait_regions_open();
+    longint started = edge_count;
+    forever begin
+      int open = 0;
+      int waiting = 0;
+      @(negedge core_clk);
+      for (int r = 0; r < region_count; r++) begin
+        if (model.regions[r].state == OPEN)
+          open++;
+        else if (presenting[r] && offered_word[r].sof)
+          waiting++;
+      end
+      if (open == REGIONS || open == REGIONS - 1 && waiting == 1)
+        break;
+      if (edge_count - started > 2000) begin
+        fail($sformatf("only %0d regions inside frames", open));
+        break;
+      end
+    end
+  endtask
+
+  function automatic int link_of_region(int region);
+    for (int l = 0; l < link_count; l++)
+      if (checkers[l].in_frame() && checkers[l].region == region)
+        return l;
+    return -1;
+  endfunction
+
+  function automatic int busy_links();
+    int count = 0;
+    for (int l = 0; l < link_count; l++)
+      if (checkers[l].in_frame())
+        count++;
+    return count;
+  endfunction
+
+  // REFERENCE VALUES
+  // Known answers from the specification and the 8b/10b standard guard the model itself
+  function automatic void check_model();
+    logic [31:0] digits[$];
+    logic [15:0] crc = 16'hFFFF;
+    bit rd;
+    string text = "123456789";
+    for (int index = 0; index < 9; index++)
+      crc = crc16_update(crc, text[index]);
+    if (crc != 16'h29B1 || crc16_update(16'hFFFF, 8'h00) != 16'hE1F0)
+      fail("model CRC-16 misses its check values");
+    if (code.encode(IDLE_CHAR, 1'b1, 1'b0, rd) != 10'b0011111010 || rd != 1'b1)
+      fail("model K28.5 code group is wrong");
+    if (code.encode(FILL_CHAR, 1'b1, 1'b1, rd) != 10'b1100001011 || rd != 1'b1)
+      fail("model K28.0 code group is wrong");
+    if (code.encode(8'h00, 1'b0, 1'b0, rd) != 10'b1001110100 || code.encode(8'hF1, 1'b0, 1'b0, rd) != 10'b1000110111)
+      fail("model data code groups are wrong");
+  endfunction
+
+  // START-UP
+  task automatic startup();
+    #(8.0 * APB_PERIOD);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b1;
+    core_cycles(4);
+    wait_settled(0);
+    apb_expect(ID_ADDRESS, BLOCK_ID);
+  endtask
+
+  // WORKLOAD
+  task automatic test_throughput(input bit degraded);
+    real link_rate;
+    real hit_rate;
+    longint symbols = 0;
+    longint payload_bytes = 0;
+    generate_all(64, 64, 0, 0, 0);
+    core_cycles(1000);
+    in_window = 1;
+    core_cycles(10000);
+    in_window = 0;
+    drain();
+    for (int l = 0; l < link_count; l++) begin
+      symbols += checkers[l].window_symbols;
+      payload_bytes += checkers[l].window_payload_bytes;
+    end
+    link_rate = real'(symbols) / 4.0 * 1000.0 / real'(window_edges);
+    hit_rate = real'(payload_bytes) / 4.0 * 1000.0 / real'(window_edges);
+    $display("INFO window of %0d cycles: %0d frame symbols, %0d payload bytes", window_edges, symbols, payload_bytes);
+    if (degraded) begin
+      $display("FIGURE degraded_link_words_per_kcycle %0.1f", link_rate);
+      $display("FIGURE degraded_hit_words_per_kcycle %0.1f", hit_rate);
+    end else begin
+      $display("FIGURE link_words_per_kcycle %0.1f", link_rate);
+      $display("FIGURE hit_words_per_kcycle %0.1f", hit_rate);
+    end
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    logic [15:0] dead = 16'h4284;
+
+    // One frame on each link in turn, the others masked
+    latency_checked = 1;
+    latency_recorded = 1;
+    for (int l = 0; l < link_count; l++) begin
+      int earlier = link_frame_count[l];
+      apply_settings(~(16'h0001 << l), limit_current);
+      core_cycles(10);
+      push_frame((5 * l + 3) % REGIONS, 4);
+      drain();
+      if (link_frame_count[l] != earlier + 1)
+        fail($sformatf("the frame for link %0d went elsewhere", l));
+    end
+    apply_settings(16'h0000, limit_current);
+
+    // With every queue empty the lowest index wins
+    core_cycles(10);
+    links_used = 0;
+    push_frame(12, 2);
+    drain();
+    if (links_used != 16'h0001)
+      fail($sformatf("a lone frame went to links %h, not link 0", links_used));
+
+    // Sixteen simultaneous starts
+    core_cycles(10);
+    links_used = 0;
+    for (int r = 0; r < region_count; r++)
+      push_frame(r, 4);
+    drain();
+    if (links_used != 16'hFFFF)
+      fail($sformatf("16 simultaneous frames used links %h", links_used));
+    latency_recorded = 0;
+    $display("FIGURE first_symbol_latency_cycles %0d", latency_largest);
+
+    // Two regions with one-word frames a few cycles apart
+    for (int gap = 2; gap <= 6; gap++) begin
+      push_frame(3, 1);
+      push_frame(9, 1, gap);
+      drain();
+    end
+
+    // One region with eight one-word frames back to back
+    for (int index = 0; index < 8; index++)
+      push_frame(5, 1);
+    drain();
+
+    // Four dead links and sixteen simultaneous starts
+    lock_next = ~dead;
+    core_cycles(20);
+    for (int r = 0; r < region_count; r++)
+      push_frame(r, 1);
+    drain();
+    for (int r = 0; r < region_count; r++)
+      push_frame(r, 2, 0, 1);
+    drain();
+    lock_next = 16'hFFFF;
+    core_cycles(20);
+
+    if (backbone_lag != 2)
+      fail($sformatf("backbone latency %0d cycles", backbone_lag));
+    $display("FIGURE backbone_latency_cycles %0d", backbone_lag);
+  endtask
+
+  // ERRORS
+  task automatic test_errors();
+    int link;
+
+    // Frame IDs, stray words, an end without a start, a missing end flag
+    push_frame_with_id(0, 3, 16'h0100);
+    push_frame_with_id(0, 2, 16'h0101);
+    push_frame_with_id(0, 2, 16'h0103);
+    push_frame_with_id(0, 1, 16'h0103);
+    push_frame_with_id(0, 2, 16'h0104);
+    push_frame_with_id(0, 1, 16'hFFFF);
+    push_frame_with_id(0, 1, 16'h0000);
+    push_stray(2, 3, 0);
+    push_stray(2, 1, 1);
+    push_frame(2, 3);
+    push_stray(2, 1, 1);
+    push_frame(2, 2);
+    push_stray(2, 2, 1, 5);
+    push_frame(3, 5, 0, 0, 0);
+    push_frame(3, 2);
+    push_frame(3, 1, 0, 0, 0);
+    push_frame(3, 3);
+    push_frame(3, 6, 4, 2, 0);
+    push_frame(3, 1, 3);
+    drain();
+
+    // Length limit reached
+    apply_settings(mask_current, 8);
+    push_frame(1, 12);
+    push_frame(1, 8);
+    push_frame(1, 9);
+    push_frame(1, 7, 0, 0, 0);
+    push_frame(1, 3);
+    push_frame(1, 10, 0, 0, 0);
+    push_frame(1, 2);
+    push_stray(1, 2, 1);
+    push_frame(1, 20, 0, 1);
+    drain();
+
+    // A limit of zero acts as one
+    apply_settings(mask_current, 0);
+    push_frame(4, 3);
+    push_frame(4, 1);
+    push_frame(4, 2, 0, 0, 0);
+    push_frame(4, 1);
+    drain();
+
+    // Limit lowered below the count of an open frame
+    apply_settings(mask_current, 64);
+    push_frame(6, 60, 0, 10);
+    core_cycles(40);
+    apply_settings(mask_current, 4);
+    push_frame(6, 30);
+    push_frame(6, 4);
+    drain();
+    apply_settings(mask_current, 1024);
+
+    // A start inside a frame while every link is busy and that frame's link is masked
+    for (int r = 0; r < region_count; r++)
+      push_frame(r, (r == 5) ? 12 : 160, 0, 4, r != 5);
+    wait_links_busy();
+    wait_region_idle(5);
+    link = link_of_region(5);
+    if (link < 0)
+      fail("region 5 has no link");
+    apply_settings(16'h0001 << link, limit_current);
+    if (busy_links() != LINKS)
+      fail("the links were not all busy at the start inside a frame");
+    push_frame(5, 3);
+    drain();
+
+    // The same with every region at once and two of their links masked
+    apply_settings(16'h0000, limit_current);
+    for (int r = 0; r < region_count; r++)
+      push_frame(r, 20, 0, 3, 0);
+    wait_links_busy();
+    for (int r = 0; r < region_count; r++)
+      wait_region_idle(r);
+    if (link_of_region(2) < 0 || link_of_region(11) < 0)
+      fail("regions 2 and 11 have no links");
+    apply_settings((16'h0001 << link_of_region(2)) | (16'h0001 << link_of_region(11)), limit_current);
+    for (int r = 0; r < region_count; r++)
+      push_frame(r, 3);
+    drain();
+    apply_settings(16'h0000, limit_current);
+    check_pool(16'hFFFF);
+    check_counters();
+
+    // Counters saturate, and a snapshot taken while they count lies between the
+    // values at the command and at its completion
+    counter_command(0, 1);
+    for (int r = 0; r < region_count; r++)
+      stray_left[r] = 65540;
+    core_cycles(30000);
+    begin
+      int counted_at_write = model.regions[0].stray_words;
+      int counted_at_done;
+      logic [31:0] value;
+      bit slverr;
+      apb_write(CONTROL_ADDRESS, 32'h1);
+      wait_settled(1);
+      counted_at_done = model.regions[0].stray_words;
+      apb_read(12'h10C, value, slverr);
+      if (slverr || int'(value) < counted_at_write - 4 || int'(value) > counted_at_done)
+        fail($sformatf("REGION_STRAY_WORDS[0] snapshot %0d while counting from %0d to %0d", value, counted_at_write,
+                       counted_at_done));
+    end
+    drain(70000);
+    check_counters();
+    counter_command(0, 1);
+    check_counters();
+  endtask
+
+  // MASK AND LOCK
+  task automatic test_mask_lock();
+    // Mask two links in mid-frame
+    for (int r = 0; r < region_count; r++)
+      push_frame(r, 40, 0, 1);
+    wait_links_busy();
+    apply_settings(16'h0808, limit_current);
+    for (int r = 0; r < region_count; r++) begin
+      push_frame(r, 8);
+      push_frame(r, 8, 3);
+    end
+    drain();
+    if (link_frame_count[3] != 1 || link_frame_count[11] != 1)
+      fail("a masked link took a new frame");
+    apply_settings(16'h0000, limit_current);
+
+    // Lock falls in mid-frame
+    for (int r = 0; r < region_count; r++)
+      push_frame(r, 40, 0, 1);
+    core_cycles(40);
+    lock_next[6] = 1'b0;
+    for (int r = 0; r < region_count; r++) begin
+      push_frame(r, 8, 0, 1);
+      push_frame(r, 8, 3);
+    end
+    drain();
+    lock_next[6] = 1'b1;
+    core_cycles(12);
+
+    // Lock drops of one to three cycles while frames pass, each counted once
+    for (int r = 0; r < region_count; r++)
+      push_frame(r, 12, 0, 2);
+    for (int pulse = 0; pulse < 12; pulse++) begin
+      lock_next[5] = 1'b0;
+      core_cycles(1 + pulse % 3);
+      lock_next[5] = 1'b1;
+      core_cycles(1 + pulse % 2);
+    end
+    drain();
+
+    // Lock falls between the accepting edge and the grant
+    for (int delay = -1; delay <= 3; delay++) begin
+      drain();
+      push_frame(2, 2);
+      lock_change_edge[0] = edge_count + 2 + delay;
+      lock_change_value[0] = 1'b0;
+      core_cycles(40);
+      lock_next[0] = 1'b1;
+      core_cycles(12);
+    end
+
+    // Sixteen simultaneous starts and the lock of link 7 falling with them
+    for (int delay = -1; delay <= 2; delay++) begin
+      drain();
+      for (int r = 0; r < region_count; r++)
+        push_frame(r, 4);
+      if (delay < 0)
+        lock_next[7] = 1'b0;
+      else begin
+        lock_change_edge[7] = edge_count + 1 + delay;
+        lock_change_value[7] = 1'b0;
+      end
+      core_cycles(60);
+      drain();
+      lock_next[7] = 1'b1;
+      core_cycles(12);
+    end
+
+    // Mask changes while short frames keep arriving
+    generate_all(1, 12, 1, 6, 0);
+    for (int step = 0; step < 12; step++) begin
+      logic [15:0] mask = 16'(test_random()) & 16'(test_random());
+      apply_settings(mask, limit_current);
+      core_cycles(test_range(20, 120));
+    end
+    stop_generators();
+    apply_settings(16'h0000, limit_current);
+    check_pool(16'hFFFF);
+  endtask
+
+  // BACK-PRESSURE
+  int backlog_largest = 0;
+  int words_taken [REGIONS];
+  bit backlog_probe = 0;
+
+  always @(negedge core_clk) begin
+    if (backlog_probe) begin
+      for (int l = 0; l < link_count; l++) begin
+        if (checkers[l].state == LINK_BODY) begin
+          int region;
+          int backlog;
+          region = checkers[l].region;
+          backlog = model.regions[region].open_frame != null
+                    ? model.regions[region].open_frame.words.size() - checkers[l].bytes.size() / 4 : 0;
+          if (backlog > backlog_largest)
+            backlog_largest = backlog;
+        end
+      end
+    end
+  end
+
+  task automatic test_backpressure();
+    // Long frames fill every queue, then short frames follow at once
+    backlog_probe = 1;
+    for (int r = 0; r < region_count; r++) begin
+      push_frame(r, 600);
+      for (int index = 0; index < 4; index++)
+        push_frame(r, 4);
+    end
+    drain(12000);
+    backlog_probe = 0;
+    $display("INFO largest backlog behind a link %0d words", backlog_largest);
+    if (backlog_largest < 230)
+      fail($sformatf("the queues never filled (largest backlog %0d words)", backlog_largest));
+
+    // Saturation with frames of 1 to 16 words, so queues hold many frames of other regions
+    generate_all(1, 16, 0, 0, 0);
+    core_cycles(3000);
+    drain();
+
+    // One live link: its boundary FIFO fills behind a long frame
+    apply_settings(~16'h0200, limit_current);
+    push_frame(0, 200);
+    for (int r = 1; r < region_count; r++)
+      for (int index = 0; index < 3; index++)
+        push_frame(r, 1, (index == 0) ? 10 : 0);
+    drain(12000);
+
+    // Only one-word frames on one link
+    apply_settings(~16'h0010, limit_current);
+    for (int r = 0; r < region_count; r++)
+      for (int index = 0; index < 4; index++)
+        push_frame(r, 1);
+    drain(12000);
+
+    apply_settings(16'h0000, limit_current);
+    check_pool(16'hFFFF);
+  endtask
+
+  // APB
+  task automatic test_apb();
+    logic [31:0] value;
+    bit slverr;
+    logic [11:0] unlisted [9] = '{12'h014, 12'h018, 12'h0FC, 12'h0F0, 12'h20C, 12'h2FC, 12'h300, 12'h400, 12'hFFC};
+
+    // Transfers starting in each of the first cycles after an APB reset
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      apb_after_reset(cycle, 1'b0, ID_ADDRESS, 32'h0);
+      apb_after_reset(cycle, 1'b1, LINK_MASK_ADDRESS, {16'h0, 16'h0100 << cycle});
+      apb_expect(LINK_MASK_ADDRESS, {16'h0, 16'h0100 << cycle}, 0, 32'h0000_FFFF);
+      settings_written(16'h0100 << cycle, FRAME_LENGTH_RESET);
+    end
+    pulse_apb_reset();
+
+    // Register map and reset values
+    apb_expect(ID_ADDRESS, BLOCK_ID);
+    apb_expect(12'h001, BLOCK_ID);
+    apb_expect(12'h003, BLOCK_ID);
+    apb_expect(LINK_MASK_ADDRESS, 32'h0, 0, 32'h0000_FFFF);
+    apb_expect(FRAME_LENGTH_ADDRESS, FRAME_LENGTH_RESET, 0, 32'h0000_FFFF);
+    apb_expect(CONTROL_ADDRESS, 32'h0);
+    settings_written(16'h0000, FRAME_LENGTH_RESET);
+    apb_expect(STATUS_ADDRESS, 32'h4);
+    apply_settings(16'hA5A5, 16'h1234);
+    apb_expect(LINK_MASK_ADDRESS, 32'h0000_A5A5, 0, 32'h0000_FFFF);
+    apb_expect(FRAME_LENGTH_ADDRESS, 32'h0000_1234, 0, 32'h0000_FFFF);
+    apply_settings(16'h5A5A, 16'h00C8, 2'b10);
+    apb_expect(LINK_MASK_ADDRESS, 32'h0000_5A5A, 0, 32'h0000_FFFF);
+    apb_expect(12'h00B, 32'h0000_00C8, 0, 32'h0000_FFFF);
+    apply_settings(16'h0000, 1024);
+
+    // Unlisted addresses and read-only registers
+    foreach (unlisted[index]) begin
+      apb_expect(unlisted[index], 32'h0, 1);
+      apb_write(unlisted[index], 32'hFFFF_FFFF, 1);
+    end
+    apb_write(ID_ADDRESS, 32'h0, 1);
+    apb_write(STATUS_ADDRESS, 32'h7, 1);
+    apb_write(12'h100, 32'h55, 1);
+    apb_write(12'h208, 32'h55, 1);
+    apb_expect(ID_ADDRESS, BLOCK_ID);
+    apb_expect(12'h100, 32'h0);
+    apb_expect(12'h208, 32'h0);
+    apb_expect(STATUS_ADDRESS, 32'h4);
+
+    // Settings written while the core is held in reset
+    apply_settings(16'h0000, 40);
+    core_rst_n = 1'b0;
+    core_cycles(4);
+    apb_write(LINK_MASK_ADDRESS, 32'h0000_00F0);
+    apb_write(FRAME_LENGTH_ADDRESS, 32'd12);
+    model.limit_changing(12);
+    apb_expect(LINK_MASK_ADDRESS, 32'h0000_00F0, 0, 32'h0000_FFFF);
+    core_cycles(20);
+    apb_read(STATUS_ADDRESS, value, slverr);
+    if (value[2])
+      fail($sformatf("STATUS %h shows settings valid while the core is in reset", value));
+
+    // A counter command cannot complete while the core is in reset
+    apb_write(CONTROL_ADDRESS, 32'h1);
+    apb_read(STATUS_ADDRESS, value, slverr);
+    if (!value[1])
+      fail($sformatf("STATUS %h: no command in flight while the core is in reset", value));
+    apb_expect(12'h100, 32'h0, 1);
+    apb_expect(12'h204, 32'h0, 1);
+    apb_write(CONTROL_ADDRESS, 32'h1);
+
+    // Starts waiting at the release see the settings written in reset, or those
+    // before them while the resend that was under way at the reset completes
+    links_used = 0;
+    for (int r = 0; r < region_count; r++)
+      push_frame(r, (r % 3 == 0) ? 50 : 6, r % 4);
+    core_cycles(10);
+    pulse_release_core();
+    wait_settled(1);
+    settings_written(16'h00F0, 12);
+    drain();
+
+    // Once sent, the settings written in reset hold
+    links_used = 0;
+    for (int r = 0; r < region_count; r++)
+      push_frame(r, (r % 3 == 0) ? 20 : 6, r % 4);
+    drain();
+    if (links_used & 16'h00F0)
+      fail($sformatf("links %h took frames with links 4 to 7 masked", links_used));
+
+    // Snapshot and clear
+    check_counters();
+    counter_command(0, 1);
+    read_counters();
+    check_counters();
+    for (int r = 0; r < region_count; r += 2) begin
+      push_stray(r, 2, 1);
+      push_frame(r, 14);
+      push_frame_with_id(r, 2, next_id[r] + 16'd3);
+    end
+    drain();
+    counter_command(1, 1);
+    read_counters();
+    check_counters();
+
+    // A counter read right behind a command either waits for it or reports the error
+    apb_write(CONTROL_ADDRESS, 32'h1);
+    apb_read(12'h100, value, slverr);
+    if (slverr && value !== 32'h0)
+      fail($sformatf("counter read during a command: %h with pslverr", value));
+    wait_settled(1);
+    apply_settings(16'h0000, 1024);
+  endtask
+
+  task automatic pulse_release_core();
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 1'b1;
+  endtask
+
+  // CORE RESET
+  task automatic test_core_reset();
+    apply_settings(16'h0080, 1024);
+
+    // Pulses in mid-traffic, with a word and an APB access in the first cycle after each
+    generate_all(1, 80, 2, 8, 0);
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      core_cycles(test_range(200, 500));
+      pulse_core_reset();
+      fork
+        apb_expect(STATUS_ADDRESS, 32'h0, 0, 32'hFFFF_FFF8);
+        push_frame(15, 3);
+      join
+      wait_settled(0);
+    end
+
+    // Every region in mid-frame at the pulse
+    note("every region in mid-frame");
+    stop_generators();
+    drain();
+    for (int r = 0; r < region_count; r++)
+      push_frame(r, 200, 0, 2);
+    wait_regions_open();
+    core_cycles(10);
+    pulse_core_reset();
+    wait_settled(0);
+    for (int r = 0; r < region_count; r++) begin
+      push_frame_with_id(r, 5, next_id[r] + 16'd100);
+      push_frame(r, 2);
+    end
+    drain();
+    check_counters();
+
+    // Pulses at each cycle of a settings transfer, with starts waiting through the reset.
+    // The transfer in flight may still carry the settings before the writes, so
+    // either set may hold until STATUS shows the last one through.
+    note("settings transfer offsets");
+    apply_settings(16'h0080, 24);
+    for (int offset = 0; offset < 48; offset += 3) begin
+      int limit = (offset % 2 == 0) ? 20 : 24;
+      logic [15:0] mask = (offset % 2 == 0) ? 16'h0080 : 16'h0088;
+      hold_starts = 1;
+      wait_starts_quiet();
+      model.limit_changing(limit);
+      for (int l = 0; l < link_count; l++)
+        if (mask_current[l] && !mask[l])
+          close_bar(0, l, edge_count);
+      apb_write(LINK_MASK_ADDRESS, {16'h0, mask});
+      apb_write(FRAME_LENGTH_ADDRESS, limit);
+      core_cycles(offset);
+      assert_core_reset();
+      hold_starts = 0;
+      for (int index = 0; index < 4; index++)
+        push_frame((offset + 5 * index) % REGIONS, (index == 0) ? 30 : 3);
+      release_core_reset();
+      settings_written(mask, limit);
+      drain();
+    end
+    apply_settings(16'h0080, limit_current);
+
+    // Pulses during a counter command
+    note("counter command offsets");
+    for (int offset = 0; offset < 24; offset += 4) begin
+      apb_write(CONTROL_ADDRESS, 32'h1);
+      core_cycles(offset);
+      pulse_core_reset();
+      wait_settled(1);
+      wait_settled(0);
+      apb_expect(12'h100, 32'h0);
+      apb_expect(12'h200, 32'h0);
+    end
+
+    generate_all(1, 40, 1, 10, 0);
+    core_cycles(400);
+    stop_generators();
+    check_pool(16'hFF7F);
+  endtask
+
+  // APB RESET
+  task automatic test_apb_reset();
+    apply_settings(16'h0000, 48);
+    generate_all(1, 40, 2, 12, 10);
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [15:0] mask = 16'(test_random()) & 16'(test_random()) & 16'(test_random());
+      int limit = 44 + 4 * (offset % 2);
+      core_cycles(test_range(50, 200));
+      hold_starts = 1;
+      wait_starts_quiet();
+      model.limit_changing(limit);
+      for (int l = 0; l < link_count; l++)
+        if (mask_current[l] && !mask[l])
+          close_bar(0, l, edge_count);
+      apb_write(LINK_MASK_ADDRESS, {16'h0, mask});
+      apb_write(FRAME_LENGTH_ADDRESS, limit);
+      repeat (offset) @(posedge apb_clk);
+      apb_after_reset(offset % 4, 1'b0, ID_ADDRESS, 32'h0);
+      apb_expect(LINK_MASK_ADDRESS, 32'h0, 0, 32'h0000_FFFF);
+      apb_expect(FRAME_LENGTH_ADDRESS, FRAME_LENGTH_RESET, 0, 32'h0000_FFFF);
+      settings_written(16'h0000, FRAME_LENGTH_RESET);
+      apply_settings(mask, limit);
+      hold_starts = 0;
+      push_frame(offset, limit + 6, 0, 1);
+    end
+
+    // An APB reset while a snapshot crosses
+    for (int offset = 0; offset < 4; offset++) begin
+      hold_starts = 1;
+      wait_starts_quiet();
+      apb_write(CONTROL_ADDRESS, 32'h1);
+      repeat (offset) @(posedge apb_clk);
+      pulse_apb_reset();
+      wait_settled(1);
+      settings_written(16'h0000, FRAME_LENGTH_RESET);
+      apply_settings(16'h0000, 48);
+      hold_starts = 0;
+    end
+    stop_generators();
+    check_pool(16'hFFFF);
+  endtask
+
+  // BOTH RESETS
+  task automatic test_resets_together();
+    apply_settings(16'h0000, 64);
+    generate_all(1, 50, 2, 10, 10);
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      realtime phase = core_period * (0.05 + 0.9 * real'(test_random() % 1000) / 1000.0);
+      core_cycles(test_range(200, 400));
+      @(posedge core_clk);
+      #(phase);
+      if (pulse % 2 == 0) begin
+        core_rst_n = 1'b0;
+        apb_rst_n = 1'b0;
+        apb_reset_asserted();
+        fork
+          begin
+            repeat (8) @(posedge core_clk);
+            #(phase);
+            core_rst_n = 1'b1;
+          end
+          begin
+            #(4.0 * APB_PERIOD);
+            apb_rst_n = 1'b1;
+          end
+        join
+      end else begin
+        realtime asserted = $realtime;
+        apb_rst_n = 1'b0;
+        apb_reset_asserted();
+        #(real'(test_range(0, 140)));
+        core_rst_n = 1'b0;
+        #(8.0 * core_period);
+        core_rst_n = 1'b1;
+        if ($realtime - asserted < 4.0 * APB_PERIOD)
+          #(4.0 * APB_PERIOD - ($realtime - asserted));
+        @(negedge apb_clk);
+        apb_rst_n = 1'b1;
+      end
+      settings_written(16'h0000, FRAME_LENGTH_RESET);
+      apply_settings(16'(test_random()) & 16'(test_random()), 64);
+    end
+    core_cycles(600);
+    stop_generators();
+    apply_settings(16'h0000, 64);
+    check_pool(16'hFFFF);
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic test_random_traffic();
+    apply_settings(16'h0000, 1024);
+    generate_all(1, 100, 3, 20, 30);
+    while (edge_count < 22000) begin
+      int action = test_range(0, 9);
+      if (action < 3) begin
+        logic [15:0] mask = 16'(test_random()) & 16'(test_random());
+        if ($countones(mask | ~lock_next) <= 10)
+          apply_settings(mask, limit_current);
+      end else if (action < 5) begin
+        apply_settings(mask_current, test_range(16, 120));
+      end else if (action < 8) begin
+        int link = test_range(0, LINKS - 1);
+        if ($countones(mask_current | ~lock_next) < 10) begin
+          lock_next[link] = 1'b0;
+          lock_change_edge[link] = edge_count + test_range(30, 600);
+          lock_change_value[link] = 1'b1;
+        end
+      end
+      core_cycles(test_range(100, 1200));
+    end
+    stop_generators();
+    for (int l = 0; l < link_count; l++)
+      lock_change_edge[l] = -1;
+    lock_next = 16'hFFFF;
+    apply_settings(16'h0000, limit_current);
+    check_pool(16'hFFFF);
+  endtask
+
+  // TEST SELECTION
+  initial begin
+    #0;
+    case (test_name)
+      "workload": watchdog_edges = 40000;
+      "degraded": begin
+        watchdog_edges = 40000;
+        lock_next = ~16'h4284;
+        link_lock = lock_next;
+      end
+      "random": watchdog_edges = 60000;
+      "errors": watchdog_edges = 120000;
+      default: watchdog_edges = 40000;
+    endcase
+    check_model();
+    startup();
+    case (test_name)
+      "workload": test_throughput(0);
+      "degraded": test_throughput(1);
+      "latency": test_latency();
+      "errors": test_errors();
+      "mask_lock": test_mask_lock();
+      "backpressure": test_backpressure();
+      "apb": test_apb();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "resets_together": test_resets_together();
+      "random": test_random_traffic();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_test();
+  end
+
+endmodule
