@@ -290,3 +290,10 @@ Where requests meet
      - stays at 0xFFFF until cleared
    * - two links with equal committed words
      - the lower index is ranked first
+   * - settings written while ``core_rst_n`` is low
+     - the writes complete; after the release the core may first take the
+       settings of a transfer that started before the writes, and takes the
+       new ones with the next transfer (STATUS bit 0 low)
+   * - frames of one region on different links
+     - no order between links; frames of a region on one link keep their
+       order

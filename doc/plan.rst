@@ -326,8 +326,11 @@ Settings, counters and APB
 --------------------------
 
 The APB slave lives in the ``apb_clk`` domain at the west end of the strip.
-Every transfer has exactly one wait state: ``apb_pready`` is low in the first
-access cycle and high in the second, from a register. Register addresses and
+Every transfer has one wait state: ``apb_pready`` is low in the first access
+cycle and high in the second, from a register. A transfer whose setup phase
+falls in the first or second APB cycle after ``apb_rst_n`` rises may take a
+second wait state, because the slave leaves reset through its synchronizer;
+it completes all the same. Register addresses and
 reset values are in ``doc/interface.rst``.
 
 The APB copy of each setting (link mask, frame length) is the only source. A

@@ -1,0 +1,231 @@
+Project checks
+==============
+
+Sign-off judges most of Piautos-ROC, but a few properties of the slice and
+the top are checked by short scripts of our own. Each prints one line that
+starts with ``PASS`` or ``FAIL`` and the figure behind it, and exits non-zero
+on a failure or on anything it cannot run (a missing file, a line it does not
+understand, a time-out). Each also has a bad case in ``tests/cases/`` that it
+must reject. The make targets are in ``mk/checks.mk``, and the reset run,
+which needs the simulator, in ``tools/checks.mk``. All output goes to
+``build/checks/``, and each target uses at most 3 threads.
+
+Scan shift
+----------
+
+``scripts/scan_shift.tcl`` shifts a pattern through every chain of a final
+netlist and checks that each bit arrives at the chain's ``scan_out`` after
+exactly the chain length listed in ``scan_chains.txt``. The testbench
+(``scripts/scan_shift_tb.sv``) holds ``scan_en``, ``test_mode`` and both
+resets high and runs every clock on the same 25 MHz edges. Each chain gets 256
+bits drawn from a hash of the cycle number, so a chain one flop too long or
+too short shows about half its bits wrong.
+
+We simulate in Verilator, two-state, with registers starting at random values.
+The kit's cell models are built on primitives that Verilator does not take,
+so the cells are rebuilt from the Liberty functions (Yosys ``read_liberty``).
+The clock gate ``sg13g2_slgcp_1`` has no function there, and its model is
+``scripts/scan_clock_gate.v``. The SRAM is the kit's functional model.
+
+At the top, a chain through a slice is listed as ``block u_sliceN
+scan_in[i]``, and its length is taken from the slice's own chain list, so
+the top's netlist is simulated with the slice's final netlist linked in.
+
+Reset
+-----
+
+``scripts/reset_sim_tb.sv`` runs the RTL in the four-state simulator from an
+all-X start. Both resets are asserted together and each is released after its
+minimum length (8 core cycles for ``core_rst_n``, 4 APB cycles for
+``apb_rst_n``). Data inputs stay X and the valid and select inputs stay low.
+From three APB cycles after the later release, the testbench samples the
+control outputs at every falling core edge for 200 core cycles and fails on
+any X:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outputs checked
+   * - ``piautos_roc``
+     - ``region_ready``, ``link_symbol``, ``apb_pready``, ``apb_pslverr``,
+       ``apb_prdata``, and each slice's ``queue_words``, ``link_locked`` and
+       ``link_event_*``
+   * - ``link_slice``
+     - ``link_symbol``, ``queue_words``, ``link_locked``, ``link_event_*``
+
+The slice's outputs are checked inside the top too, because they feed the
+allocator and counters. The kit's cell models stand in for the clock gates and
+the reset bypass mux, and the SRAM's model for the queues.
+
+TopMetal2 spacing
+-----------------
+
+``scripts/tm2_spacing.py`` checks the kit's recommended rule TM2.bR in a GDS:
+where a TopMetal2 shape (134/0) is wider than 5 um and runs beside another
+TopMetal2 shape for more than 50 um, they must be at least 5 um apart. Straps
+and rings are drawn shapes like any other and are included. The wide parts
+are found by shrinking the merged layer by 2.5 um and growing it back, and
+the spacing is measured by projection between the wide parts and the whole
+layer. Shielding is off, since every wide part lies on its own shape, so two
+wide lines that are too close give two edge pairs.
+
+The slice uses no TopMetal2, so its result is empty by design. The check
+matters at the top, where the straps and the backbone share the layer.
+
+Flow figures
+------------
+
+``scripts/correlation.tcl`` gives the two flow figures of the specification
+from the stage databases, in two sessions of the layout tool. The first opens
+the clock tree stage (``9_cts``), estimates the wires from the placement and
+writes a table. The second opens the routed stage (``10_route``) with its
+per-corner SPEF and compares.
+
+* Net delay. We take the 2,000 longest signal nets by half-perimeter, clock
+  nets left out, and compare the first 1,000 that the route stage left
+  unchanged (same driver and loads, none resized) and that are timed in both.
+  A net's delay is the driver's slowest arc into the net plus its slowest
+  wire to a load, at the slow corner, which is the part of a path that the
+  net's parasitics move. The error is (estimate - extracted) / extracted. The
+  mean of its magnitude must be at most 10%, and no net may be beyond 25%.
+* WNS. The post-CTS setup WNS at the slow corner, less the stage margin
+  ``tech_margin(cts,setup)`` (0.15 ns), must be within 150 ps of the routed,
+  extracted WNS. No endpoint whose post-CTS slack covers the margin may fail
+  after route.
+
+The port delays count from the mean clock arrival at the moment the
+constraints are read, so the first session reads them again once the wires are
+estimated, as the clock tree stage does. Without that, the post-CTS WNS read
+33 ps low.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` times the top's final netlist with the four slices
+linked in as their routed netlists, so no timing view of the slice is used.
+The top's SPEF is read for each corner, and the slice's SPEF once per copy
+with ``read_spef -path u_sliceN``. The constraints are read after the
+parasitics. One session runs per mode (``func``, ``shift``), and each reports
+setup WNS at the slow corner and hold WNS at both corners. Any negative slack
+fails, as does any net left without parasitics (STA-3366).
+
+Clock-path slew
+---------------
+
+No constraint file sets ``set_max_transition -clock_path``, so there is no
+clock-path slew limit of our own to measure. Sign-off's clock checks cover the
+clock slew.
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slice
+     - top
+     - bad case
+   * - scan shift
+     - ``check-scan-shift-link_slice``
+     - ``check-scan-shift-piautos_roc``
+     - ``check-scan-shift-bad``
+   * - reset
+     - ``check-reset-sim-link_slice``
+     - ``check-reset-sim-piautos_roc``
+     - ``check-reset-sim-bad``
+   * - TopMetal2 spacing
+     - ``check-tm2-spacing-link_slice``
+     - ``check-tm2-spacing-piautos_roc``
+     - ``check-tm2-spacing-bad``
+   * - flow figures
+     - ``check-correlation-link_slice``
+     - ``check-correlation-piautos_roc``
+     - ``check-correlation-bad``
+   * - flat timing
+     -
+     - ``check-flat-timing``
+     - ``check-flat-timing-bad``
+
+``make checks-link_slice``, ``make checks-piautos_roc`` and ``make
+checks-bad`` run each column. A bad-case target passes only when the check
+rejects its case for the expected reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad case
+     - expected rejection
+   * - scan shift
+     - ``tests/cases/scan_shift/chain_cut.v``: two chains of four flops, the
+       second cut after its second flop
+     - chain 1 only
+   * - reset
+     - ``tests/cases/reset_sim/queue_words_no_reset.patch``, applied to a copy
+       of the RTL: the queue word count loses its reset
+     - ``queue_words`` unknown
+   * - TopMetal2 spacing
+     - ``tests/cases/tm2_spacing/make_cases.py``: two 6 um lines 60 um long
+       and 4 um apart, and a second GDS of near misses that must pass
+     - the close lines, not the near misses
+   * - flow figures
+     - ``tests/cases/correlation/margin_minus_1ns.tcl``: a stage margin of
+       -1 ns
+     - the WNS bound
+   * - flat timing
+     - ``tests/cases/flat_timing/uncertainty_5ns.sdc``: 5 ns of setup
+       uncertainty on ``core_clk``
+     - setup at the slow corner
+
+Last results
+------------
+
+Read on commit 1cfda3e, on the slice's final databases (``11_eco``, with
+``9_cts`` and ``10_route`` for the flow figures). The top had reached its
+clock tree stage, so its checks on a routed layout have not run yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - scan shift, slice
+     - PASS
+     - 3 chains (673, 673, 674 flops), 256 bits each, no bit wrong
+   * - scan shift, top placed (``7_place``, trial)
+     - PASS
+     - 16 chains, 15,741 flops, with the routed slice linked in
+   * - reset, slice
+     - PASS
+     - no X in 200 core cycles
+   * - reset, top
+     - PASS
+     - no X in 200 core cycles
+   * - TopMetal2 spacing, slice
+     - PASS
+     - no TopMetal2 shape in the GDS
+   * - flow figures, slice
+     - FAIL
+     - mean net delay error 8.1%, 47 nets beyond 25%, WNS gap 0.145 ns
+       (0.623 ns against 0.768 ns), no endpoint failing only after route
+   * - flat timing, top placed (trial)
+     - FAIL, as it must
+     - the top's own wires have no SPEF before routing
+   * - every bad case
+     - rejected
+     - for the expected reason, except flat timing, which needs the routed top
+
+The slice misses the second net-delay bound. The mean error is within 10% and
+slightly pessimistic (+4.7% signed), but 47 of the 1,000 nets are beyond 25%.
+The worst is ``net1005`` (615 um), with 600 ps estimated against 400 ps
+extracted, so the estimate leans pessimistic on the longest buffered nets.
+Note that 110 of the longest nets were changed by the route stage's repair
+and are not compared. In a first trial on the same nets, the wire delay alone
+(driver pin to load pin) was estimated 45% below extraction on average, a
+bias that the figure above does not judge. The WNS gap of 145 ps leaves 5 ps to the bound.
+
+Not yet run: scan shift, TopMetal2 spacing, flow figures and flat timing on
+the routed top, and the flat-timing bad case, which reads the same files.
