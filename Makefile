@@ -10,6 +10,8 @@ all: ci
 
 include tools/tools.mk
 include tools/layout.mk
+include tools/checks.mk
+include mk/checks.mk
 
 # CI
 # The steps of the README's test command, each of which must pass.

@@ -82,9 +82,11 @@ the clock tree stage (``9_cts``), estimates the wires from the placement and
 writes a table. The second opens the routed stage (``10_route``) with its
 per-corner SPEF and compares.
 
-* Net delay. We take the 2,000 longest signal nets by half-perimeter, clock
-  nets left out, and compare the first 1,000 that the route stage left
+* Net delay. We take the 5,000 longest signal nets by half-perimeter, clock
+  nets left out, and compare the longest 1,000 that the route stage left
   unchanged (same driver and loads, none resized) and that are timed in both.
+  The top's route stage repairs so much that fewer than 1,000 of its 2,000
+  longest nets survive unchanged.
   A net's delay is the driver's slowest arc into the net plus its slowest
   wire to a load, at the slow corner, which is the part of a path that the
   net's parasitics move. The error is (estimate - extracted) / extracted. The
@@ -182,50 +184,53 @@ rejects its case for the expected reason:
 Last results
 ------------
 
-Read on commit 1cfda3e, on the slice's final databases (``11_eco``, with
-``9_cts`` and ``10_route`` for the flow figures). The top had reached its
-clock tree stage, so its checks on a routed layout have not run yet.
+Read on commit 1cfda3e with the layout scripts of the working tree at that
+time. The slice was read on its final databases (``11_eco``, with ``9_cts``
+and ``10_route`` for the flow figures), the top on its ``10_route`` database
+and the GDS that stood beside it.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result
-     - figure
-   * - scan shift, slice
-     - PASS
-     - 3 chains (673, 673, 674 flops), 256 bits each, no bit wrong
-   * - scan shift, top placed (``7_place``, trial)
-     - PASS
-     - 16 chains, 15,741 flops, with the routed slice linked in
-   * - reset, slice
-     - PASS
-     - no X in 200 core cycles
-   * - reset, top
-     - PASS
-     - no X in 200 core cycles
-   * - TopMetal2 spacing, slice
-     - PASS
-     - no TopMetal2 shape in the GDS
-   * - flow figures, slice
-     - FAIL
-     - mean net delay error 8.1%, 47 nets beyond 25%, WNS gap 0.145 ns
-       (0.623 ns against 0.768 ns), no endpoint failing only after route
-   * - flat timing, top placed (trial)
-     - FAIL, as it must
-     - the top's own wires have no SPEF before routing
-   * - every bad case
-     - rejected
-     - for the expected reason, except flat timing, which needs the routed top
+     - slice
+     - top
+   * - scan shift
+     - PASS: 3 chains (673, 673, 674 flops), 256 bits each, no bit wrong
+     - PASS: 16 chains, 15,753 flops, 256 bits each, no bit wrong
+   * - reset
+     - PASS: no X in 200 core cycles
+     - PASS: no X in 200 core cycles
+   * - TopMetal2 spacing
+     - PASS: no TopMetal2 shape in the GDS
+     - PASS: 445 shapes, 26 wider than 5 um, no pair too close
+   * - flow figures, net delay
+     - FAIL: mean error 8.1%, 47 nets beyond 25%
+     - FAIL: mean error 12.1%, 106 nets beyond 25%
+   * - flow figures, WNS
+     - met: 0.623 ns against 0.768 ns (gap 0.145 ns), no endpoint failing
+       only after route
+     - met: 0.146 ns against 0.241 ns (gap 0.095 ns), no endpoint failing
+       only after route
+   * - flat timing, ``func``
+     -
+     - PASS: setup 0.241 ns (slow), hold 0.057 ns (fast), 0.230 ns (slow)
+   * - flat timing, ``shift``
+     -
+     - FAIL: setup 2.668 ns (slow), hold -0.705 ns (fast), -1.573 ns (slow)
 
-The slice misses the second net-delay bound. The mean error is within 10% and
-slightly pessimistic (+4.7% signed), but 47 of the 1,000 nets are beyond 25%.
-The worst is ``net1005`` (615 um), with 600 ps estimated against 400 ps
-extracted, so the estimate leans pessimistic on the longest buffered nets.
-Note that 110 of the longest nets were changed by the route stage's repair
-and are not compared. In a first trial on the same nets, the wire delay alone
-(driver pin to load pin) was estimated 45% below extraction on average, a
-bias that the figure above does not judge. The WNS gap of 145 ps leaves 5 ps to the bound.
+Every bad case was rejected for its expected reason. The flat-timing bad case
+gave a setup WNS of -4.559 ns at the slow corner.
 
-Not yet run: scan shift, TopMetal2 spacing, flow figures and flat timing on
-the routed top, and the flat-timing bad case, which reads the same files.
+Both levels miss the second net-delay bound, and the top misses the first as
+well. The estimate leans pessimistic on the longest buffered nets: the worst
+are ``net1005`` in the slice (615 um, 600 ps estimated against 400 ps
+extracted) and ``net2535`` at the top (665 um, 763 ps against 518 ps). In the
+slice, 110 of the longest nets were changed by the route stage's repair and
+are not compared, and at the top 1,367. In a first trial on the slice, the
+wire delay alone (driver pin to load pin) was estimated 45% below extraction
+on average, a bias that the figure above does not judge.
+
+The flat ``shift`` run fails hold on the top's scan outputs. The worst path
+runs from ``u_apb.prdata_q[30]`` to ``scan_out[3]``, the end of the chain on
+``apb_clk``, at -0.705 ns (fast) and -1.573 ns (slow).

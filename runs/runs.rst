@@ -68,3 +68,13 @@ this file.
      - 0
      - 0
      - 219,403 um2 cells, 62.3%
+   * - R05
+     - ``37c80ff``
+     - link_slice
+     - rebuilt to final views
+     - +0.769
+     - 0
+     - +0.125
+     - 0
+     - not run
+     - 219,067 um2 cells, 62.2%

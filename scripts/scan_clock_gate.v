@@ -1,0 +1,16 @@
+// Kit clock gate for two-state simulation: enable latched while the clock is low.
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input  GATE,
+  input  CLK,
+  input  SCE
+);
+
+  reg enable;
+
+  always @(CLK or GATE or SCE)
+    if (!CLK) enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+
+endmodule

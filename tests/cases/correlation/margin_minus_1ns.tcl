@@ -1,0 +1,1 @@
+set ::tech_margin(cts,setup) -1.0
