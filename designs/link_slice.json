@@ -59,7 +59,8 @@
       "+test=core_reset +seed=6",
       "+test=apb_reset +seed=7",
       "+test=resets_together +seed=8",
-      "+test=random +seed=9"
+      "+test=random +seed=9",
+      "+test=fairness +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

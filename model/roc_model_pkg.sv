@@ -296,6 +296,7 @@ package roc_model_pkg;
     bit truncated;
     bit wordless_close;
     longint accept_edge;          // edge that took the start word
+    bit at_boundary;              // taken with the port side at a boundary, so under a reservation
     int limit_low;
     int limit_high;
     int short_length;             // the other possible length of a truncated frame
@@ -305,6 +306,7 @@ package roc_model_pkg;
       this.number = number;
       this.accept_edge = accept_edge;
       closed = 0;
+      at_boundary = 0;
       truncated = 0;
       wordless_close = 0;
       limit_low = 0;
@@ -320,11 +322,13 @@ package roc_model_pkg;
     int region;
     intake_state_e state;
     bit drop_counts_stray;        // DROP entered from a stray word
+    bit port_boundary;            // last word taken had the end flag
     int count;
     bit id_known;
     logic [15:0] last_id;
     int unsigned next_number;
     roc_frame open_frame;
+    roc_frame started;            // frame opened by the last accepted word, if any
     roc_frame pending[$];
     string problem;
 
@@ -354,6 +358,7 @@ package roc_model_pkg;
     function void reset();
       state = BOUNDARY;
       drop_counts_stray = 0;
+      port_boundary = 1;
       count = 0;
       id_known = 0;
       open_frame = null;
@@ -397,6 +402,7 @@ package roc_model_pkg;
       last_id = data[15:0];
       id_known = 1;
       open_frame = new(region, next_number++, edge_index);
+      started = open_frame;
       open_frame.limit_low = (limit_low == 0) ? 1 : limit_low;
       open_frame.limit_high = (limit_high == 0) ? 1 : limit_high;
       open_frame.words.push_back(data);
@@ -407,6 +413,9 @@ package roc_model_pkg;
     endfunction
 
     function void accept(logic [31:0] data, bit sof, bit eof, longint edge_index, int limit_low, int limit_high);
+      bit boundary_before = port_boundary;
+      port_boundary = eof;
+      started = null;
       case (state)
         BOUNDARY: begin
           if (sof) begin
@@ -444,6 +453,8 @@ package roc_model_pkg;
           end
         end
       endcase
+      if (started != null)
+        started.at_boundary = boundary_before;
     endfunction
 
     // The pending frame that a link delivered, or null and the reason

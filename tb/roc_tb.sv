@@ -257,6 +257,8 @@ module roc_tb;
   int last_number [REGIONS][LINKS];
   logic [15:0] links_used = 0;
   int link_frame_count [LINKS];
+  longint latest_accept [LINKS];       // latest start edge among the frames a link has sent
+  int expected_link [REGIONS];         // link each region's next frame must take, or -1
 
   // DELIVERY COUNTS
   int words_cut = 0;                   // taken on the edge where a core reset began
@@ -400,7 +402,10 @@ module roc_tb;
       locked_model[l] = 0;
       lock_change_edge[l] = -1;
       link_frame_count[l] = 0;
+      latest_accept[l] = 0;
     end
+    for (int r = 0; r < region_count; r++)
+      expected_link[r] = -1;
   end
 
   // CORE RESET EVENTS
@@ -409,9 +414,11 @@ module roc_tb;
       model.core_reset();
       clear_snapshot();
     end
-    for (int l = 0; l < link_count; l++)
+    for (int l = 0; l < link_count; l++) begin
       if (checkers[l] != null)
         checkers[l].reset();
+      latest_accept[l] = 0;
+    end
   end
 
   always @(posedge core_rst_n) begin
@@ -471,6 +478,20 @@ module roc_tb;
       fail($sformatf("link %0d: frame %0d of region %0d, taken at edge %0d and started at edge %0d, granted while unlocked",
                      link, frame.number, region, frame.accept_edge, stream.start_edge));
 
+    // A start taken at a boundary holds a reservation, so it is granted two edges
+    // later and no start taken after it can go ahead of it on the same link.
+    if (frame.at_boundary && latest_accept[link] > frame.accept_edge)
+      fail($sformatf("link %0d: frame %0d of region %0d, taken at a boundary at edge %0d, follows a frame taken at edge %0d",
+                     link, frame.number, region, frame.accept_edge, latest_accept[link]));
+    if (frame.accept_edge > latest_accept[link])
+      latest_accept[link] = frame.accept_edge;
+    if (expected_link[region] >= 0) begin
+      if (expected_link[region] != link)
+        fail($sformatf("frame %0d of region %0d went to link %0d, link %0d expected from the rotating order",
+                       frame.number, region, link, expected_link[region]));
+      expected_link[region] = -1;
+    end
+
     // Latency counts from the accepting edge to the edge that shows the start character
     latency = int'(stream.start_edge - frame.accept_edge);
     clean = link_last_end_edge[link] <= frame.accept_edge + 2;
@@ -492,6 +513,36 @@ module roc_tb;
     payload_delivered += stream.words.size();
   endfunction
 
+  // ROTATING ORDER ON ONE LIVE LINK
+  bit turn_check = 0;
+  int turn_takes = 0;
+  int turn_last = 0;
+  int in_flight_largest = 0;
+  longint start_taken_edge [REGIONS];
+  longint start_wait [REGIONS];        // edges from offering a start to taking it
+
+  // With one live link every reservation goes to the next waiting start after the
+  // last one served. The first two starts may use reservations held from before.
+  // A start counts as waiting once it has been on the port for three edges, since
+  // the port is registered before the decision and ready is registered after it.
+  function automatic void check_turn(int region, int starts_at_edge);
+    int expected = -1;
+    turn_takes++;
+    if (turn_takes > 2) begin
+      if (starts_at_edge > 1)
+        fail($sformatf("%0d starts taken in one cycle with one live link", starts_at_edge));
+      for (int step = 1; step <= REGIONS && expected < 0; step++) begin
+        int other = (turn_last + step) % REGIONS;
+        if (other == region || presenting[other] && offered_word[other].sof && presenting_since[other] <= edge_count - 3)
+          expected = other;
+      end
+      if (expected != region)
+        fail($sformatf("start of region %0d taken after region %0d, region %0d was next in rotating order", region,
+                       turn_last, expected));
+    end
+    turn_last = region;
+  endfunction
+
   // CORE CLOCK EDGE
   always @(posedge core_clk) begin
     logic [15:0] ready_now;
@@ -506,6 +557,7 @@ module roc_tb;
     logic [15:0] valid_next;
     logic [15:0] sof_next;
     logic [15:0] eof_next;
+    int starts_now;
 
     ready_now = region_ready;
     valid_now = region_valid;
@@ -529,6 +581,7 @@ module roc_tb;
     end
 
     // Words taken
+    starts_now = 0;
     for (int r = 0; r < region_count; r++) begin
       if (valid_now[r] && ready_now[r]) begin
         if (!presenting[r])
@@ -538,13 +591,21 @@ module roc_tb;
           words_cut++;
         if (functional) begin
           model.accept(r, region_data[32 * r +: 32], region_sof[r], region_eof[r], edge_count);
-          if (region_sof[r])
+          if (region_sof[r]) begin
             last_start_taken = edge_count;
+            start_taken_edge[r] = edge_count;
+            start_wait[r] = edge_count - presenting_since[r];
+            starts_now++;
+            if (turn_check)
+              check_turn(r, starts_now);
+          end
         end
       end
     end
     if (model.has_problem)
       fail({"stimulus is ambiguous: ", model.problem()});
+    if (turn_check && model.outstanding() > in_flight_largest)
+      in_flight_largest = model.outstanding();
 
     // Link symbols
     for (int l = 0; l < link_count; l++) begin
@@ -1403,11 +1464,37 @@ module roc_tb;
     end
   end
 
+  // Two one-word frames of the region before k on a single live link leave the
+  // round-robin pointer at k, whoever held a reservation before.
+  task automatic point_at(input int k);
+    push_frame((k + REGIONS - 1) % REGIONS, 1);
+    push_frame((k + REGIONS - 1) % REGIONS, 1);
+    drain();
+  endtask
+
+  task automatic place_pointer(input int k);
+    apply_settings(~(16'h0001 << k), limit_current);
+    point_at(k);
+    apply_settings(16'h0000, limit_current);
+  endtask
+
   task automatic test_backpressure();
-    // Long frames fill every queue, then short frames follow at once
+    // Every region streams into every link once. With empty queues and the
+    // pointer at k, region r takes link r - k. A 400-word frame at one word per
+    // cycle would leave about 300 words in a 256-word queue without back-pressure.
     backlog_probe = 1;
+    for (int k = 0; k < REGIONS; k++) begin
+      place_pointer(k);
+      for (int r = 0; r < region_count; r++) begin
+        expected_link[r] = (r - k + REGIONS) % REGIONS;
+        push_frame(r, 400);
+      end
+      drain(4000);
+    end
+
+    // Long frames fill every queue, then short frames follow at once
     for (int r = 0; r < region_count; r++) begin
-      push_frame(r, 600);
+      push_frame(r, 300);
       for (int index = 0; index < 4; index++)
         push_frame(r, 4);
     end
@@ -1437,6 +1524,59 @@ module roc_tb;
         push_frame(r, 1);
     drain(12000);
 
+    apply_settings(16'h0000, limit_current);
+    check_pool(16'hFFFF);
+  endtask
+
+  // ROTATING ORDER AND BOUNDARY FIFO
+  task automatic test_fairness();
+    // One live link at a time and every region waiting with a start. The link's
+    // boundary FIFO fills, so exactly 8 frames are taken and not yet sent at the peak.
+    for (int index = 0; index < link_count; index++) begin
+      int link = (7 * index + 5) % LINKS;
+      int earlier = link_frame_count[link];
+      apply_settings(~(16'h0001 << link), limit_current);
+      turn_check = 1;
+      turn_takes = 0;
+      in_flight_largest = 0;
+      for (int r = 0; r < region_count; r++) begin
+        push_frame(r, 1);
+        push_frame(r, (index % 2 == 0) ? 1 : test_range(1, 3));
+        push_frame(r, 1);
+      end
+      drain();
+      turn_check = 0;
+      if (link_frame_count[link] != earlier + 3 * REGIONS)
+        fail($sformatf("link %0d sent %0d of the %0d frames", link, link_frame_count[link] - earlier, 3 * REGIONS));
+      if (in_flight_largest != 8)
+        fail($sformatf("link %0d alone held %0d frames taken and not yet sent, 8 expected", link, in_flight_largest));
+    end
+
+    // From every pointer position, starts offered together on every region but
+    // the first few in rotating order. The first waiting region is served first,
+    // and no later than when it waits alone.
+    apply_settings(~16'h1000, limit_current);
+    for (int pointer = 0; pointer < REGIONS; pointer++) begin
+      for (int skip = 0; skip < 4; skip++) begin
+        int first = (pointer + skip) % REGIONS;
+        longint alone;
+        point_at(pointer);
+        push_frame(first, 1);
+        drain();
+        alone = start_wait[first];
+        point_at(pointer);
+        for (int step = skip; step < REGIONS; step++)
+          push_frame((pointer + step) % REGIONS, 1);
+        drain();
+        if (start_wait[first] != alone)
+          fail($sformatf("pointer at %0d: region %0d waited %0d cycles behind %0d other starts, %0d alone", pointer, first,
+                         start_wait[first], REGIONS - skip - 1, alone));
+        for (int step = skip + 1; step < REGIONS; step++)
+          if (start_taken_edge[(pointer + step) % REGIONS] <= start_taken_edge[first])
+            fail($sformatf("pointer at %0d: region %0d was served before region %0d", pointer,
+                           (pointer + step) % REGIONS, first));
+      end
+    end
     apply_settings(16'h0000, limit_current);
     check_pool(16'hFFFF);
   endtask
@@ -1590,6 +1730,38 @@ module roc_tb;
     end
     drain();
     check_counters();
+
+    // Pulses at each cycle offset from a burst of starts on fifteen regions. Words
+    // not yet offered are dropped at the reset and five regions offer new frames.
+    // Every committed count starts from zero, so the frames after the reset take
+    // the lowest live links.
+    note("reset offsets from a burst of starts");
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [15:0] lowest = 16'h0000;
+      drain();
+      for (int r = 0; r < REGIONS - 1; r++)
+        push_frame(r, 12 + (5 * r + offset) % 24, 0, (r + offset) % 3);
+      core_cycles(offset);
+      assert_core_reset();
+      for (int r = 0; r < region_count; r++)
+        region_items[r].delete();
+      for (int index = 0; index < 5; index++)
+        push_frame((offset + 3 * index) % REGIONS, 1 + index % 3);
+      release_core_reset();
+      links_used = 0;
+      drain();
+      note($sformatf("reset %0d cycles after the burst: the frames after it took links %h", offset, links_used));
+      for (int l = 0; l < link_count && $countones(lowest) < $countones(links_used); l++)
+        if (l != 7)
+          lowest[l] = 1'b1;
+      if (links_used != lowest)
+        fail($sformatf("the first starts after a reset took links %h, not the lowest live links %h", links_used, lowest));
+      links_used = 0;
+      push_frame(offset, 2);
+      drain();
+      if (links_used != 16'h0001)
+        fail($sformatf("a lone frame after a reset went to links %h, not link 0", links_used));
+    end
 
     // Pulses at each cycle of a settings transfer, with starts waiting through the reset.
     // The transfer in flight may still carry the settings before the writes, so
@@ -1766,6 +1938,8 @@ module roc_tb;
       end
       "random": watchdog_edges = 60000;
       "errors": watchdog_edges = 120000;
+      "backpressure": watchdog_edges = 90000;
+      "fairness": watchdog_edges = 60000;
       default: watchdog_edges = 40000;
     endcase
     check_model();
@@ -1780,6 +1954,7 @@ module roc_tb;
       "apb": test_apb();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
+      "fairness": test_fairness();
       "resets_together": test_resets_together();
       "random": test_random_traffic();
       default: fail({"unknown test ", test_name});
