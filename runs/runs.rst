@@ -78,3 +78,13 @@ this file.
      - 0
      - not run
      - 219,067 um2 cells, 62.2%
+   * - R06
+     - ``b2328d8``
+     - link_slice
+     - wire estimate calibration, separate build (not adopted)
+     - +0.748
+     - 0
+     - n/a
+     - n/a
+     - not run
+     - net delay: 7.1% mean, 22 nets beyond 25%
