@@ -28,11 +28,11 @@ ci:
 	test $$failed -eq 0
 
 # FUNCTION
-# Lock, design and testbench at both levels, with mutants.
+# Lock, design, testbench, coverage and mutants at both levels.
 bench:
 	@mkdir -p $(SIGNOFF_OUT)
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench_$$level > $(SIGNOFF_OUT)/bench_$$level.log 2>&1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench_$$level > $(SIGNOFF_OUT)/bench_$$level.log 2>&1; \
 	  status=$$?; tail -25 $(SIGNOFF_OUT)/bench_$$level.log; \
 	  grep -q "^SIGNOFF \(PARTIAL\|PASS\)" $(SIGNOFF_OUT)/bench_$$level.log && [ $$status -eq 0 ] || exit 1; \
 	done

@@ -408,7 +408,32 @@ The die is a 3:1 strip. The top strip along the north edge carries the
 intakes under their pins, the allocator and counters at the centre, and the APB
 slave at the west end. The four slices sit below it in a row with 40 um plain
 channels. The outline is derived in ``doc/floorplan.rst`` from the synthesized
-area and the SRAM stack.
+area and the SRAM stack, and was confirmed by the global and detailed routes
+of both levels.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``842a4f4``, with this outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 4,104.96 x 1,368.36 um (3.00:1)
+   * - slice (four in a row)
+     - 976.80 x 846.72 um, 50.1% starting utilization
+   * - top strip
+     - 484.42 um, the top's cells at 40% of its rows
+   * - channels between slices
+     - 39.84 um
+   * - margins west, east, south
+     - 38.88, 39.36, 37.22 um
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 Power
 -----
