@@ -88,3 +88,13 @@ this file.
      - n/a
      - not run
      - net delay: 7.1% mean, 22 nets beyond 25%
+   * - R07
+     - ``79aab6e``
+     - link_slice
+     - whole sign-off, SIGNOFF PASS
+     - +0.811
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 219,070 um2 cells
