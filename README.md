@@ -10,11 +10,9 @@ their queue SRAMs.
 
 ![Placed top level: the strip of the top's own logic over the four slices](doc/images/piautos_roc_placed.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size on the designed floorplan. The slice is routed, with a GDS, and has been
-through one whole sign-off run; the top is being taken through its clock tree
-and routing. Figures below come from the commits named in `runs/runs.rst`
-(latest `37c80ff`).
+**Status: not signed off.** The partition `link_slice` is signed off
+(SIGNOFF PASS, run R07). The top level is routed and its sign-off is open.
+Figures below come from the commits named in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -33,8 +31,8 @@ the run in `runs/` that made it.
 | backbone latency | exactly 2 cycles | 2 | R05 |
 | link / hit words per kcycle, 16 links | at least 3,960 / 3,900 | 4,000.0 / 3,922.0 | R05 |
 | link / hit words per kcycle, 12 links | at least 2,970 / 2,920 | 3,000.0 / 2,941.5 | R05 |
-| routed slice, setup / hold WNS | 0 / 0 | +0.769 / +0.125 ns | R05 |
-| static IR drop, slice | 1.5% | 0.07% (sign-off, workload activity) | R04 |
+| slice sign-off, setup / hold slack (extracted, 5% OCV) | 0 / 0 | +0.811 / +0.133 ns | R07 |
+| static IR drop, slice | 1.5% | 0.07% (sign-off, workload activity) | R07 |
 | post-CTS against routed WNS, slice | within 150 ps | 21 ps | R04 |
 | static IR drop, top | 1.5% | not run | |
 | net delay correlation, 1,000 longest nets | 10% mean, 25% worst | not run | |
@@ -48,14 +46,12 @@ Closed:
 - RTL of both levels, reference model and testbench (all runs pass at both
   levels), constraints by mode, technology set-up, synthesis, floorplan,
   power grid, pins, scan insertion and stitching, placement of both levels.
-- The slice's clock tree, routing, hold ECO, GDS and views. Its whole
-  sign-off passed every layout, timing, DRC and LVS check (R04).
+- The slice: clock tree, routing, hold ECO, GDS and views, signed off with
+  SIGNOFF PASS (R07).
+- RTL freeze at commit `842a4f4` with the derived outline (`doc/plan.rst`).
 
 Open (rows in `signoff/pending`):
 
-- The top's mutants check catches 24 of 30 mutants, short of 25 (R05).
-- The slice's gate-level runs failed on the testbench's reset at time 0
-  (R04); the testbench and RTL are fixed and wait for the next whole run.
 - The top's clock tree, routing, GDS and sign-off; the flow figures and the
   project's own checks (scan shift, four-state reset, flat timing, TopMetal2
   spacing).
