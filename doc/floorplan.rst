@@ -99,6 +99,39 @@ slice. The remaining overflow lies in the strip between x = 2,500 and 3,500
 um, where the allocator settles. The router rates its tightest spot at 104%
 of what detailed routing can fill, with 0.1% of the die above 100%.
 
+Once the intake data paths stand under their pins (see Top), the region
+data crosses the strip only once. We compared the global routes of one
+netlist (36,622 cells) placed with and without the intake and APB fences,
+and once more with the strip cut to 420.16 um and the slices unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - fences
+     - nets across the busiest column
+     - overflow
+     - tightest spot
+   * - 484.42 um
+     - none
+     - 1,646 (71.4%)
+     - 4,592
+     - not above 100%
+   * - 484.42 um
+     - intake and APB
+     - 1,440 (62.4%)
+     - 1,940
+     - 125%, 0.2% of the die above 100%
+   * - 420.16 um
+     - intake and APB
+     - 1,298 (64.9%)
+     - 5,183
+     - 134%, 0.2% of the die above 100%
+
+The shorter strip overflows more than the full one without fences, and it
+would break the 3:1 rule unless the slice were narrowed, so the strip stays
+at 484.42 um.
+
 The top netlist has 37,489 cells, 2.5 times the planned 15,000, so the
 outline has grown from the planned 3.93 x 1.31 mm. Note that every change of
 the top's synthesized area moves the strip and, through the 3:1 rule, the
@@ -151,16 +184,41 @@ Top
 ---
 
 - The slices stand at the south margin, west to east in name order, R0, on
-  the routing grid. Rows stop 10 um short of the slices' north edges.
-- The channels and the south margin carry hard placement blockages. The link
-  ports join the slice pins straight, so the south margin needs no cell, and
-  logic there pulled wires down through the channels.
+  the routing grid. Rows stop 10 um short of the slices' north edges and
+  0.96 um (two sites) short of their sides, because a rail or cell that
+  touches the slice's Metal1 obstruction is a short to the router.
+- The channels carry hard placement blockages, and so does the south margin
+  but for one window under each link's eleven pins. The window holds that
+  link's port buffers in a fence, 40.3 x 23.4 um, straight between the slice
+  pins and the ports. Other logic in the south margin pulled wires down
+  through the channels.
 - Signal routing uses Metal2 to TopMetal2. Over a slice only TopMetal2 is
   free.
 - Region r's 36 pins sit over the r-th sixteenth of the north edge, region 0
   west, with ``core_clk`` and ``core_rst_n`` at the centre. Every link port
   sits straight under its slice pin. APB, scan and ``test_mode`` sit at the
   west end of the strip.
+
+Every port but the clocks meets one buffer. The strip is placed by data
+flow, with fences that hold registers and the cells that feed nothing but
+them, port buffers included:
+
+- Region r's port buffers, skid entries, request and broadcast registers
+  and last frame ID, about 350 cells and 10,900 um2, stand under the
+  region's pins, so its data comes straight down from the edge. Each fence
+  spans the region's sixteenth of the edge less a 20 um gap for the clock
+  tree and repair buffers, and is as deep as its cells need at 40%,
+  117.2 um at the north edge.
+- The intake's control is left free, because it meets the admission and
+  allocator logic in the middle of the strip.
+- The ``apb_clk`` registers, 352 cells with their feeders, stand in a
+  69.6 x 353.5 um fence at the west end, beside the APB pins and under
+  region 0's fence, so that the ``apb_clk`` tree stays there.
+
+We also tried a fence for the admission, allocator and committed-word
+registers at the centre. It drew every decision wire through one column
+and the global routes overflowed by 39,403 tracks, so that logic is left to
+the placer, which settles it east of the centre.
 
 The backbone enters at the west and leaves at the east on TopMetal2, bit i on
 the same track at both edges, so neighbouring segments join by abutment. The
@@ -244,16 +302,17 @@ Results at placement
      - -0.263 ns
      - 14
    * - ``piautos_roc``
-     - 42.7% placed
-     - +0.42 ns on ``core_clk``, see below
-     - +0.046 ns
-     - 2,536
+     - 42.5% placed
+     - -0.525 ns, -1.04 ns
+     - +0.048 ns
+     - 1,940
 
 Clocks are ideal and wires estimated from the placement. On the global
-routes the slice keeps +0.388 ns and the top's ``core_clk`` reads -0.18 ns,
-on an allocator path. The top is timed on the placed slice's views, so its
-figures are estimates. The slice's hold misses are into the
-SRAMs and are left to the clock-tree stage. At the top, the worst slow-corner
-setup figure of the run, -3.41 ns, is the path from ``scan_in[3]`` to the
-first flop of the ``apb_clk`` chain: the constraints give every scan port a
-``core_clk`` delay, so that path crosses clocks.
+routes the slice keeps +0.388 ns. The top is timed on the routed slice's
+views. Its worst paths run from one region's intake through the admission
+logic to another region's ready register, and read -1.11 ns on the global
+routes of the placed design. That estimate is pessimistic here: behind the
+tree the same design reads +0.402 ns, and routed and extracted +0.061 ns.
+Without the fences the top read +0.242 ns placed and -0.227 ns on its
+global routes. The slice's hold misses are into the SRAMs and are left to
+the clock-tree stage.

@@ -29,15 +29,25 @@ puts [format "strip %.2f um, margins west %.2f, east %.2f, south %.2f um" \
   [expr {$die_height - $row_top}] $margin_west $margin_east $margin_south]
 
 # KEEP-OUTS
-# Rows end at the slices' sides and stop short of their north edges, which
-# leaves room to reach the slice pins. The channels stay empty. The south
-# margin takes no cells either: the link ports join the slice pins straight,
-# and logic placed there would pull wires down through the channels.
-cut_rows -halo_width_x 0 -halo_width_y $slice_halo_y
+# Rows end two sites short of the slices' sides, since a rail or cell that
+# touches the slice's Metal1 obstruction is a short to the router. They stop
+# short of the north edges too, which leaves room to reach the slice pins.
+# The channels stay empty.
+cut_rows -halo_width_x $slice_halo_x -halo_width_y $slice_halo_y
 for {set index 0} {$index < 3} {incr index} {
   set left [expr {$margin_west + ($index + 1) * $slice_width + $index * $channel_width}]
   create_blockage -region [list $left $margin_south [expr {$left + $channel_width}] $row_top]
 }
-create_blockage -region [list $core_inset_x $core_inset_y [expr {$die_width - $core_inset_x}] $margin_south]
+
+# The south margin takes only the link port buffers, in a window under each
+# link's eleven pins. Logic anywhere else there would pull wires down
+# through the channels.
+set left $core_inset_x
+foreach window [link_windows] {
+  lassign $window window_left window_right
+  create_blockage -region [list $left $core_inset_y $window_left $margin_south]
+  set left $window_right
+}
+create_blockage -region [list $left $core_inset_y [expr {$die_width - $core_inset_x}] $margin_south]
 
 save_stage 1_floorplan

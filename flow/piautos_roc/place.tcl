@@ -79,6 +79,154 @@ for {set bit 0} {$bit < $bits} {incr bit} {
 }
 route_backbone_on_top_metal
 
+# PORT BUFFERS
+# Every port but the clocks meets one buffer, so that the outside sees a
+# single cell's pin. The fences below take in the buffers of their regions.
+buffer_ports -inputs -outputs
+
+# FENCES
+# A fence holds a group of registers with the cells that feed nothing but
+# them, found by walking back from the registers' inputs.
+proc plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+proc feeds_only {inst members} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc with_feeders {registers levels} {
+  set members {}
+  foreach inst $registers {
+    dict set members $inst 1
+  }
+  for {set level 0} {$level < $levels} {incr level} {
+    foreach inst [dict keys $members] {
+      set sequential [[$inst getMaster] isSequential]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        if {$sequential && [[$iterm getMTerm] getName] ne "D"} {
+          continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+          set feeder [$driver getInst]
+          set master [$feeder getMaster]
+          if {![$driver isOutputSignal] || [dict exists $members $feeder] || [$master isSequential] ||
+              [$master isBlock] || [$master getName] in $::tech_tie_cells} {
+            continue
+          }
+          if {[feeds_only $feeder $members]} {
+            dict set members $feeder 1
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $members]
+}
+
+proc cell_area_of {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc fence {name insts left bottom right top} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value [list $left $bottom $right $top] {$block micronsToDbu $value}]
+  foreach inst $insts {
+    $region addInst $inst
+  }
+  puts [format "fence %s: %d cells, %.0f um2 in %.1f x %.1f um at (%.1f, %.1f)" $name [llength $insts] \
+    [cell_area_of $insts] [expr {$right - $left}] [expr {$top - $bottom}] $left $bottom]
+}
+
+set strip_top [microns [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] yMax}]]]
+set strip_bottom [expr {$margin_south + [microns [[[lindex [instances_of $slice_master] 0] getMaster] getHeight]] + $slice_halo_y}]
+
+# INTAKE DATA PATHS
+# Region r's skid entries, request and broadcast registers and last frame
+# ID stand under its pins, so that its 32 data wires come straight down
+# from the edge. Its control stays free, because it meets the admission and
+# allocator logic in the middle of the strip. Each fence is as deep as its
+# cells need at the fence fill, and neighbouring fences leave a gap for the
+# tree and the repair buffers.
+set data_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp $intake_data_registers [plain_name $inst] -> region]} {
+    dict lappend data_registers $region $inst
+  }
+}
+if {[dict size $data_registers] != 16} {
+  error "intake data registers found for [dict size $data_registers] regions, not 16"
+}
+set share [expr {$die_width / 16}]
+dict for {region registers} $data_registers {
+  set members [with_feeders $registers $fence_feeder_levels]
+  set left [expr {$region * $share + $intake_fence_gap / 2}]
+  set right [expr {($region + 1) * $share - $intake_fence_gap / 2}]
+  set depth [expr {3.78 * ceil([cell_area_of $members] / ($right - $left) / $fence_fill / 3.78)}]
+  set intake_depth($region) $depth
+  fence intake_$region $members $left [expr {$strip_top - $depth}] $right $strip_top
+}
+
+# LINK PORTS
+# Each link's port buffers stand in its window of the south margin, straight
+# between the slice pins and the ports, and are kept as they are.
+set link_buffers {}
+foreach port [ports_matching {^link_(symbol|lock)\[}] {
+  set bterm [$block findBTerm $port]
+  set x [microns [[[lindex [$bterm getBPins] 0] getBBox] xCenter]]
+  foreach iterm [[$bterm getNet] getITerms] {
+    dict lappend link_buffers $x [$iterm getInst]
+  }
+}
+set index 0
+foreach window [link_windows] {
+  lassign $window left right
+  set members {}
+  dict for {x buffers} $link_buffers {
+    if {$x > $left && $x < $right} {
+      lappend members {*}$buffers
+    }
+  }
+  set_dont_touch $members
+  fence link_$index $members $left $core_inset_y $right [expr {$margin_south - $slice_halo_y}]
+  incr index
+}
+
+# APB DOMAIN
+# The apb_clk registers stand at the west end, beside the APB pins and under
+# region 0's fence, so that the apb_clk tree stays there. Only the
+# handshakes and the snapshot read cross to core_clk, and their bounds
+# leave ample time for the wire.
+set apb_registers {}
+foreach iterm [[[$block findBTerm apb_clk] getNet] getITerms] {
+  if {[[[$iterm getInst] getMaster] isSequential]} {
+    lappend apb_registers [$iterm getInst]
+  }
+}
+set members [with_feeders $apb_registers $fence_feeder_levels]
+set top [expr {$strip_top - $intake_depth(0)}]
+set width [expr {0.48 * ceil([cell_area_of $members] / ($top - $strip_bottom) / $fence_fill / 0.48)}]
+fence apb $members $core_inset_x $strip_bottom [expr {$core_inset_x + $width}] $top
+
 # FIRST GLOBAL PLACEMENT
 global_placement -density $placement_density -skip_io
 save_stage 5_global
