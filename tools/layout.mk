@@ -215,8 +215,16 @@ $(piautos_roc_DIR)/9_cts.inputs: $(piautos_roc_COMMON) $(ROUTED_VIEW_FILES) flow
 $(piautos_roc_DIR)/9_cts.odb: $(piautos_roc_DIR)/9_cts.inputs
 	$(call layout_run,piautos_roc,flow/piautos_roc/cts.tcl,9_cts)
 
+# Hold under the shift constraints, in a session of its own so that no
+# functional constraint stays behind.
+$(piautos_roc_DIR)/9_shift.inputs: $(piautos_roc_COMMON) $(ROUTED_VIEW_FILES) constraints/piautos_roc.shift.sdc \
+  flow/piautos_roc/shift_hold.tcl $(piautos_roc_DIR)/9_cts.odb
+	$(layout_hashes)
+$(piautos_roc_DIR)/9_shift.odb: $(piautos_roc_DIR)/9_shift.inputs
+	$(call layout_run,piautos_roc,flow/piautos_roc/shift_hold.tcl,9_shift)
+
 $(piautos_roc_DIR)/10_route.inputs: $(piautos_roc_COMMON) $(ROUTED_VIEW_FILES) flow/piautos_roc/route.tcl \
-  $(piautos_roc_DIR)/9_cts.odb
+  $(piautos_roc_DIR)/9_shift.odb
 	$(layout_hashes)
 $(piautos_roc_DIR)/10_route.odb: private LAYOUT_ROUTER += --allow DRT-9890
 $(piautos_roc_DIR)/10_route.odb: $(piautos_roc_DIR)/10_route.inputs
@@ -240,3 +248,13 @@ cts-piautos_roc: $(piautos_roc_DIR)/9_cts.odb
 route-piautos_roc: $(piautos_roc_DIR)/10_route.odb
 gds-piautos_roc: $(piautos_roc_DIR)/piautos_roc.gds
 top-final: gds-piautos_roc doc/images/piautos_roc_routed.png
+
+# TYPICAL SLICE VIEW
+# For the top's sign-off, which times clock slew and power at the typical
+# corner.
+TOP_SLICE_TYPICAL := $(piautos_roc_DIR)/slice_views/link_slice_typ.lib
+$(TOP_SLICE_TYPICAL): flow/piautos_roc/slice_typical.tcl flow/piautos_roc/setup.tcl flow/common/session.tcl \
+  $(link_slice_DIR)/11_eco.odb $(ROUTED_VIEWS)/link_slice.lef
+	$(call layout_run,piautos_roc,flow/piautos_roc/slice_typical.tcl,slice_typical)
+
+top-final: $(TOP_SLICE_TYPICAL)
