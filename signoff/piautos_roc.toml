@@ -1,5 +1,7 @@
 include = "signoff/piautos_roc.limits.toml"
 design = "designs/piautos_roc.json"
+# The flat top is about 70,000 cells with four routed slices.
+patience = 2
 
 [[macro]]
 name = "link_slice"
@@ -92,6 +94,17 @@ scheme = "other"
 from = ["u_counters.*.snapshot_q"]
 to = ["u_apb.prdata_q"]
 reason = "the snapshot bank changes only in the core cycle after the snapshot command's acknowledge leaves the core, and an APB read of it completes at least two APB cycles after that acknowledge, so the bank is still whenever it is read; the constraints bound the path at half an APB period"
+
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_paddr[0]", "apb_paddr[1]",
+  "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+  "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+]
+reason = "apb_paddr is a byte address whose bits 1:0 the interface ignores, and no register holds more than 16 bits, so the upper half-word of the write data is never read"
 
 # SUPPLY
 # Neighbouring segments of the stitched sensor abut, and their TopMetal2
