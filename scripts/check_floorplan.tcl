@@ -47,6 +47,21 @@ proc overlaps {box x1 y1 x2 y2} {
   return [expr {[um [$box xMin]] < $x2 && $x1 < [um [$box xMax]] && [um [$box yMin]] < $y2 && $y1 < [um [$box yMax]]}]
 }
 
+proc on_link_port {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match link_* [$bterm getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set die [$block getDieArea]
 set die_x [um [$die xMax]]
 set die_y [um [$die yMax]]
@@ -175,8 +190,12 @@ if {$level eq "piautos_roc"} {
     result channel_empty [expr {$inside == 0}] "$inside cells between [$west getName] and [$east getName]"
   }
 
-  set below [llength [lmap inst $cells {if {[overlaps [$inst getBBox] 0 0 $die_x $row_low]} {set inst} else continue}]]
-  result south_margin_empty [expr {$below == 0}] "$below cells in the south margin"
+  # Each link's port buffers stand in a window of the south margin under its
+  # pins, so only cells on a link port's net may lie there.
+  set below [llength [lmap inst $cells {
+    if {[overlaps [$inst getBBox] 0 0 $die_x $row_low] && ![on_link_port $inst]} {set inst} else continue
+  }]]
+  result south_margin_empty [expr {$below == 0}] "$below cells in the south margin other than link port buffers"
   foreach slice $slices {
     set box [$slice getBBox]
     set above [llength [lmap inst $cells {if {[overlaps [$inst getBBox] [um [$box xMin]] $row_high \
