@@ -46,11 +46,13 @@ early: $(LAYOUT_BUILD)/link_slice/$(PLACE_STAGE).odb synth-piautos_roc
 
 # SIGN-OFF
 signoff-timing:
+	@mkdir -p $(SIGNOFF_OUT)
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only slack,electrical --out $(SIGNOFF_OUT)/timing_$$level || exit 1; \
 	done
 
-signoff:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || exit 1; \
-	done
+signoff: final-link_slice top-final
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/link_slice.toml --out $(SIGNOFF_OUT)/link_slice
+	signoff run signoff/piautos_roc.toml --out $(SIGNOFF_OUT)/piautos_roc
+	$(MAKE) -k checks-link_slice checks-piautos_roc checks-bad
