@@ -48,8 +48,10 @@ for cell in list(layout.each_cell()):
     original = layout.cell(cell.name.split("$")[0])
     if original is None or not same_layout(cell, original):
         continue
+    # inst() would give a copy, so the live instance is changed through
+    # child_inst(); otherwise delete_cell drops the slice's cells with it.
     for parent in list(cell.each_parent_inst()):
-        parent.inst().cell_index = original.cell_index()
+        parent.child_inst().cell_index = original.cell_index()
     layout.delete_cell(cell.cell_index())
 
 # CHECKS
