@@ -98,3 +98,13 @@ this file.
      - 0
      - 0
      - 219,070 um2 cells
+   * - R08
+     - ``143b38e``
+     - piautos_roc
+     - routed, GDS, whole sign-off (OPEN slack, FAIL lvs)
+     - +0.375
+     - 0
+     - -0.004 (shift)
+     - 1,940 (global route)
+     - 0 router
+     - 930,626 um2 cells, 46.7%

@@ -8,11 +8,14 @@ It is built in IHP SG13G2 at 140 MHz as a top level, `piautos_roc`, with four
 hardened copies of the partition `link_slice`, each holding four links and
 their queue SRAMs.
 
-![Placed top level: the strip of the top's own logic over the four slices](doc/images/piautos_roc_placed.png)
+![Routed top level: the strip of the top's own logic over the four slices](doc/images/piautos_roc_routed.png)
 
 **Status: not signed off.** The partition `link_slice` is signed off
-(SIGNOFF PASS, run R07). The top level is routed and its sign-off is open.
-Figures below come from the commits named in `runs/runs.rst`.
+(SIGNOFF PASS, run R07). The top level `piautos_roc` is routed to GDS and has
+been through one whole sign-off run (R08), which is open: a 4 ps hold miss in
+shift mode and an LVS fault of the GDS merge, fixed since and waiting for the
+next run, stand in `signoff/pending` with the misses of the project's own
+checks. Figures below come from the commits named in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -26,16 +29,18 @@ the run in `runs/` that made it.
 | slice starting utilization | 50% | 50.1% | R02 |
 | channels between slices | at most 40 um | 39.84 um | R02 |
 | placed WNS, `link_slice` (slow, 5% OCV, 0.2 ns uncertainty) | no worse than -0.36 ns | +0.886 ns | R02 |
-| placed WNS, `piautos_roc`, `core_clk` | no worse than -0.36 ns | +0.42 ns | R02 |
+| placed WNS, `piautos_roc`, `core_clk` | no worse than -0.36 ns | +0.42 ns (R02); -0.525 ns with the intake fences of R08 | R02, R08 |
 | first-symbol latency, queues empty | at most 12 cycles | 9 | R05 |
 | backbone latency | exactly 2 cycles | 2 | R05 |
 | link / hit words per kcycle, 16 links | at least 3,960 / 3,900 | 4,000.0 / 3,922.0 | R05 |
 | link / hit words per kcycle, 12 links | at least 2,970 / 2,920 | 3,000.0 / 2,941.5 | R05 |
-| slice sign-off, setup / hold slack (extracted, 5% OCV) | 0 / 0 | +0.811 / +0.133 ns | R07 |
-| static IR drop, slice | 1.5% | 0.07% (sign-off, workload activity) | R07 |
-| post-CTS against routed WNS, slice | within 150 ps | 21 ps | R04 |
-| static IR drop, top | 1.5% | not run | |
-| net delay correlation, 1,000 longest nets | 10% mean, 25% worst | not run | |
+| sign-off setup / hold slack, slice | 0 / 0 | +0.811 / +0.133 ns | R07 |
+| sign-off setup / hold slack, top | 0 / 0 | +0.375 ns / -0.004 ns (shift, fast) | R08 |
+| static IR drop, slice / top | 1.5% each | 0.07% / 0.35% | R07, R08 |
+| post-CTS WNS with margin against routed WNS | within 150 ps | slice 0.145 ns, top 0.191 ns | R08 |
+| net delay, 1,000 longest nets, estimate against extraction | mean 10%, none over 25% | slice 8.1% mean, 47 over 25%; top not measurable on 1,000 nets | R08 |
+| mutants caught, top / slice | 85% and 70% control | 27 of 30 and 17 of 20 / 29 of 30 and 18 of 20 | R08 |
+| line / branch coverage, top | 90% | 99.85% / 98.4% | R08 |
 
 ## What is closed and what is open
 
@@ -43,20 +48,30 @@ Closed:
 
 - Specification (`doc/plan.rst`), interface and register map
   (`doc/interface.rst`), design review (`doc/design_review.rst`).
-- RTL of both levels, reference model and testbench (all runs pass at both
-  levels), constraints by mode, technology set-up, synthesis, floorplan,
-  power grid, pins, scan insertion and stitching, placement of both levels.
-- The slice: clock tree, routing, hold ECO, GDS and views, signed off with
-  SIGNOFF PASS (R07).
-- RTL freeze at commit `842a4f4` with the derived outline (`doc/plan.rst`).
+- RTL of both levels, frozen at commit `842a4f4` with the derived outline
+  (`doc/plan.rst`, RTL freeze).
+- Reference model and testbench: 12 runs pass at both levels, with coverage
+  and mutants.
+- Constraints by mode, technology set-up, synthesis, floorplan, power grid,
+  pins, scan insertion and stitching, placement, clock trees, routing and
+  GDS of both levels.
+- The slice, signed off (R07).
+- Own checks that pass: scan shift through all 16 chains of the routed top,
+  four-state reset simulation, TopMetal2 spacing (TM2.bR) on both GDS files,
+  floorplan and scan targets.
 
 Open (rows in `signoff/pending`):
 
-- The top's clock tree, routing, GDS and sign-off; the flow figures and the
-  project's own checks (scan shift, four-state reset, flat timing, TopMetal2
-  spacing).
-- The top's intakes are not yet placed under their pins, and its strip grew
-  from 329 um to 484 um (review row B3).
+- Top shift-mode hold at the fast corner, -0.004 ns on one endpoint
+  (`scan_in[4]` into slice 0's chain).
+- Top LVS: the whole run judged a GDS whose merge had dropped most of the
+  slice's cells; the merge is fixed and its GDS holds the slice equal to its
+  own GDS, but no whole run has judged it yet.
+- Flat timing across the hierarchy misses hold by 6 ps (func) and 18 ps
+  (shift) at the fast corner.
+- The net-delay flow figure misses at both levels; the WNS figure misses at
+  the top (0.191 ns). A calibrated wire estimate (run R06) is the next change.
+- The top's DRC with the extra rules had not finished when this landed.
 
 ## Using the repository
 
@@ -64,9 +79,11 @@ The test command, which CI runs:
 
     make ci
 
-It runs the testbench at both levels with mutants, the slice's flow through
-placement, equivalence of the placed netlist with the RTL, early sign-off of
-both levels and the floorplan check. Other targets: `make synth-link_slice`,
+It runs the testbench at both levels with coverage and mutants, the slice's
+flow through placement, equivalence of the placed netlist with the RTL, early
+sign-off of both levels and the floorplan check (about 7 minutes on 15
+cores). `make signoff` builds both levels to GDS and runs the whole sign-off
+and the project's own checks (`doc/checks.rst`). Other targets: `make synth-link_slice`,
 `make place-piautos_roc`, `make layout`, `make signoff-timing`,
 `make signoff`.
 
