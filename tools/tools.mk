@@ -62,16 +62,16 @@ synth-piautos_roc: $(SYNTH_DIR)/piautos_roc/synth.v
 # The synthesized netlist is proved with the stages of its own run as hints.
 # A placed design is read from its DEF and carries stitched scan chains, so
 # its scan outputs are left out of the comparison.
-EQCHECK_SYNTH := eqcheck-link_slice eqcheck-piautos_roc
-EQCHECK_PLACE := eqcheck-place-link_slice eqcheck-place-piautos_roc
+EQCHECK_SYNTH := equiv-link_slice equiv-piautos_roc
+EQCHECK_PLACE := equiv-place-link_slice equiv-place-piautos_roc
 .PHONY: $(EQCHECK_SYNTH) $(EQCHECK_PLACE)
 
-$(EQCHECK_SYNTH): eqcheck-%: $(SYNTH_DIR)/%/synth.v
+$(EQCHECK_SYNTH): equiv-%: $(SYNTH_DIR)/%/synth.v
 	tclsh tools/eqcheck.tcl $* $< $(SYNTH_DIR)/$*/eqcheck $(SYNTH_DIR)/$*/stages
 
-eqcheck-place-link_slice: $(LAYOUT_BUILD)/link_slice/$(PLACE_STAGE).odb
+equiv-place-link_slice: $(LAYOUT_BUILD)/link_slice/$(PLACE_STAGE).odb
 	tclsh tools/eqcheck.tcl link_slice $(basename $<).def $(SYNTH_DIR)/link_slice/eqcheck_place --scan
 
-eqcheck-place-piautos_roc: $(LAYOUT_BUILD)/piautos_roc/$(PLACE_STAGE).odb
+equiv-place-piautos_roc: $(LAYOUT_BUILD)/piautos_roc/$(PLACE_STAGE).odb
 	tclsh tools/eqcheck.tcl piautos_roc $(basename $<).def $(SYNTH_DIR)/piautos_roc/eqcheck_place --scan \
 	  --lef $(LAYOUT_BUILD)/link_slice/abstract/link_slice.lef
