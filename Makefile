@@ -15,7 +15,7 @@ include mk/checks.mk
 
 # CI
 # The steps of the README's test command, each of which must pass.
-CI_STEPS := bench place-link_slice eqcheck-place-link_slice early check-floorplan
+CI_STEPS := bench place-link_slice equiv-place-link_slice early check-floorplan
 
 ci:
 	@failed=0; passed=0; \
