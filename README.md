@@ -104,7 +104,7 @@ so that runs start empty and large files stay out of the tree.
 | `constraints/` | SDC by level and mode |
 | `flow/` | technology set-up, floorplan, grid, scan and placement scripts |
 | `signoff/` | sign-off configurations, locked limits, pending items |
-| `doc/` | specification, interface, floorplan, constraints, review |
+| `doc/` | specification, interface, floorplan, constraints, technology set-up, own checks, review |
 | `runs/` | run table and records |
-| `scripts/`, `tests/cases/` | own checks and their bad inputs |
+| `scripts/`, `mk/`, `tests/cases/` | own checks, their make include and their bad inputs |
 | `tools/` | tool-specific make includes and scripts |
