@@ -83,8 +83,12 @@ LVS found the slice in the top's GDS unlike its own GDS. The merge script
 re-pointed the instances of shared via cells through a copy of each instance,
 so deleting the duplicate cells dropped 67 of the slice's 73 child cells. The
 script now changes the instances in place, and the slice in the merged GDS
-equals its own GDS on every layer (commit ``18e1d12``). The top's DRC had
-not finished when this record was written.
+equals its own GDS on every layer (commit ``18e1d12``). Both levels were
+then rebuilt to GDS from a clean checkout of ``3ee0e18`` in 10 minutes on
+6 threads, with the same slack figures to the picosecond, and an LVS-only
+run on that top GDS passed ``gds/macros`` and every other item that does not
+need the slice's own sign-off run in the same build folder. The top's DRC
+had not finished when this record was written.
 
 Own checks on the routed top
 ----------------------------
