@@ -23,7 +23,7 @@ script source ``build/tech/settings.tcl``.
    * - ``hold_cells.txt``, ``clock_cells.txt``
      - the cells kept for hold repair and for the clock tree
    * - ``layer_rc.txt``
-     - the per-layer values at the typical corner
+     - the per-layer values and the estimate's values at the typical corner
 
 Cell lists
 ----------
@@ -158,13 +158,118 @@ the vias into the wire, its Metal5 is that of a wire with no neighbour at all,
 and it gives Metal1 almost no capacitance and the two top metals nothing,
 while the top routes the backbone on TopMetal2.
 
-``set_wire_rc`` takes the mean of Metal2 and Metal3 for signal nets and of
-Metal3 and Metal4 for clock nets. ``layer_rc.tcl`` applies the values to the
-corners named in ``tech_rc_corners``, else in the stock flow's ``CORNERS``,
-with capacitance scaled as sign-off scales it. A session without named corners
-gets the slow corner's values. The net-delay correlation at both levels (the
-1,000 longest nets within 10% of extracted values on average) checks these
-values after the first route.
+``layer_rc.tcl`` applies the values to the corners named in
+``tech_rc_corners``, else in the stock flow's ``CORNERS``, with capacitance
+scaled as sign-off scales it. A session without named corners gets the slow
+corner's values.
+
+Wires before routing
+--------------------
+
+The estimate from placement (``set_wire_rc``) prices each net by the length
+of its taut route. The routed wire is longer, changes layer through vias, and
+has fewer neighbours than the per-layer values assume. With the mean of
+Metal2 and Metal3 (0.44 ohm/um, 0.180 fF/um) the wire delay of the longest
+nets came out about 45% below extraction, because the vias were missing,
+while the driver saw 17% too much capacitance.
+
+We fitted the per-um values on the routed slice (``10_route`` of the run
+recorded as R05, against its ``9_cts`` placement). Each net was estimated
+with 1 ohm/um and 1 fF/um, so the estimate's length could be read from its
+SPEF, and compared with the nominal extraction by least squares through the
+origin:
+
+- capacitance against the total extracted capacitance of the net,
+- resistance against the extracted resistance from the driver to the
+  farthest load, over paths longer than 20 um.
+
+Signal nets are the 1,200 longest that kept their driver and loads (96 to
+1,640 um). Clock nets are the 301 leaves of the tree. The tree's trunks are
+priced by their routing layers and take no part in this fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signal
+     - clock leaves
+   * - Metal2, Metal3, Metal4, Metal5 share of routed length
+     - 0.10, 0.23, 0.27, 0.39
+     - 0.39, 0.47, 0.11, 0.02
+   * - routed length per estimated um
+     - 1.08
+     - 1.10
+   * - extracted C per estimated um (fit)
+     - 0.154 fF
+     - 0.150 fF
+   * - extracted R to the farthest load per estimated um (fit)
+     - 0.988 ohm
+     - 1.28 ohm
+   * - next track occupied, share of length
+     - 0.29
+     - 0.215
+   * - vias on the path per um
+     - 0.0256
+     - 0.0397
+
+The set-up script keeps the last four rows as measured constants and builds
+the values from the kit. Resistance is the layer mix of the rules'
+resistance, lengthened by the detour, plus the vias on the path at the
+technology LEF's 20 ohm a cut. Capacitance is the layer mix of the rules'
+coupling and fringe, with the next track occupied for the measured share of
+the length, lengthened by the detour. That gives 0.987 ohm/um and
+0.154 fF/um for signal nets, and 1.28 ohm/um and 0.150 fF/um for clock
+nets, at the typical corner. A single path checks the model: ``net3788``
+runs 777 um on Metal3 and 27 um on Metal4 with six vias, which gives 474 ohm
+at 0.44 ohm/um and 20 ohm a cut, as extracted.
+
+The spread around the fit is wide and sets a floor under the net-delay
+figure. With the taut length known exactly, the extracted capacitance of the
+1,200 longest nets still differs from the fit by 17% on average, and by more
+than 25% on 312 of them. Long straight runs on Metal5 extract at about
+0.10 fF/um, and nets that the router takes round congestion come out 1.7
+times longer than estimated. Per-layer values fitted on the routed lengths
+narrow this only to 16%.
+
+Results on the slice, before and after, with the flow run again from the
+same netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - mean of Metal2 and Metal3
+     - fitted
+   * - net delay, mean error (bound 10%)
+     - 8.1%
+     - 7.1%
+   * - net delay, signed mean error
+     - +4.7%
+     - -0.5%
+   * - net delay, nets beyond 25% (bound 0)
+     - 47
+     - 22
+   * - post-CTS setup WNS
+     - 0.773 ns
+     - 0.733 ns
+   * - routed setup WNS
+     - 0.768 ns
+     - 0.750 ns
+   * - WNS gap with the 0.15 ns margin (bound 0.150 ns)
+     - 0.145 ns
+     - 0.167 ns
+   * - setup WNS after placement
+     - 0.618 ns
+     - -0.096 ns
+
+The net-delay figure is still missed on the second bound. The remaining nets
+beyond 25% are mostly long nets on Metal5 (estimated high) and detoured nets
+(estimated low), which a per-um value cannot follow. The post-CTS estimate
+now lands within 17 ps of the routed WNS, so the WNS gap is the clock tree
+stage's 0.15 ns margin itself, and that figure misses by 17 ps. The
+placement stage ends 0.10 ns short on ``g_link[2].u_framer.symbol_data[*]``
+after the last detailed placement. The clock tree stage repairs it, and the
+routed slice meets setup with 0.750 ns.
 
 Margins by stage
 ----------------
@@ -185,7 +290,7 @@ setup and hold margins of timing repair at each stage.
      - 0
      - 0
    * - after the clock tree (``cts``)
-     - 0.15 ns
+     - 0.10 ns (top: 0.35 ns)
      - 0.05 ns
      - 0.10 ns
    * - after global routing (``grt``)
@@ -204,9 +309,15 @@ They are derived as follows:
   not yet seen. Hold is not repaired before the tree.
 - Clock tree: the specification allows 150 ps between post-CTS and routed,
   extracted WNS, and no endpoint that met post-CTS timing with its margin may
-  fail after route. A setup margin of 0.15 ns makes the second rule follow
-  from the first. Hold gets 0.05 ns for routing's added coupling at the fast
-  corner.
+  fail after route. With the fitted wire values the slice's post-CTS estimate
+  lands within 20 ps of its routed WNS, so a margin of 0.15 ns would itself
+  be most of the allowance; 0.10 ns keeps the margin for routing and leaves
+  the figure inside the bound (0.094 ns in R09). The top routes its long
+  nets across the strip, where the router detours them round full tracks,
+  and lost 0.341 ns (R08) and 0.388 ns (R09) of setup WNS from the tree to
+  the routed layout. Its ``setup.tcl`` replaces the margin with 0.35 ns
+  (``level_margin``), which the clock tree stage then keeps in hand. Hold
+  gets 0.05 ns for routing's added coupling at the fast corner.
 - Global routing: the layers are known but not the neighbours, so two thirds
   of the tree's margin remain.
 - Detailed routing: the flow extracts with sign-off's rules and spread, and

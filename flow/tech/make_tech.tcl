@@ -287,9 +287,9 @@ foreach layer $routing_layers {
   lassign $table($metal,OVER,[expr {$metal - 1}]) width rows
   set next_track [expr {$pitch($layer) - $width}]
   set far [lindex $rows end 0]
-  set near_side [expr {[column_at $rows $next_track 1] + [column_at $rows $next_track 2]}]
-  set far_side [column_at $rows $far 2]
-  set capacitance($layer) [expr {$near_side + $far_side}]
+  set near_side($layer) [expr {[column_at $rows $next_track 1] + [column_at $rows $next_track 2]}]
+  set far_side($layer) [column_at $rows $far 2]
+  set capacitance($layer) [expr {$near_side($layer) + $far_side($layer)}]
   set resistance($layer) [lindex $table($metal,RESOVER,0) 1 0 3]
   set rule_width($layer) $width
 }
@@ -298,15 +298,41 @@ foreach layer $routing_layers {
 # and maximum rule sets and keeps their resistance, so the flow does the same.
 array set rc_scale {slow 1.12 typ 1.00 fast 0.88}
 
-set signal_layers {Metal2 Metal3}
-set clock_layers {Metal3 Metal4}
+# WIRES ESTIMATED FROM PLACEMENT
+# The estimate measures a net along its taut route, so its values carry the
+# router's layer mix, detours, vias and neighbour density, as fitted on the
+# routed slice.
+array set wire_layer_share {
+  signal {Metal2 0.103 Metal3 0.234 Metal4 0.272 Metal5 0.391}
+  clock {Metal2 0.394 Metal3 0.474 Metal4 0.109 Metal5 0.023}
+}
+array set wire_detour {signal 1.08 clock 1.10}         ;# routed um per estimated um
+array set wire_neighbours {signal 0.29 clock 0.215}    ;# next track occupied, share of length
+array set wire_path_vias {signal 0.0256 clock 0.0397}  ;# vias per um, driver to farthest load
+
+set cut_ohms 0.0
+foreach via {Via1 Via2 Via3 Via4} {
+  set cut_ohms [expr {$cut_ohms + $via_ohms($via) / 4000.0}]
+}
+foreach kind {signal clock} {
+  set layer_resistance 0.0
+  set layer_capacitance 0.0
+  foreach {layer share} $wire_layer_share($kind) {
+    set occupied $wire_neighbours($kind)
+    set layer_resistance [expr {$layer_resistance + $share * $resistance($layer)}]
+    set layer_capacitance [expr {$layer_capacitance + 2.0 * $share * \
+      ($occupied * $near_side($layer) + (1.0 - $occupied) * $far_side($layer))}]
+  }
+  set wire_resistance($kind) [expr {$wire_detour($kind) * $layer_resistance + $wire_path_vias($kind) * $cut_ohms}]
+  set wire_capacitance($kind) [expr {$wire_detour($kind) * $layer_capacitance}]
+}
 
 # MARGINS BY STAGE (ns)
 array set margin {
   place,setup 0.35
   place,hold 0.00
   place,sram_hold 0.00
-  cts,setup 0.15
+  cts,setup 0.10
   cts,hold 0.05
   cts,sram_hold 0.10
   grt,setup 0.10
@@ -352,8 +378,8 @@ foreach via $via_layers {
   append text [format "  %-7s %.4e\n" $via [expr {$via_ohms($via) / 1000.0}]]
 }
 append text "}\narray set ::tech_rc_scale {slow $rc_scale(slow) typ $rc_scale(typ) fast $rc_scale(fast)}\n"
-append text "set ::tech_signal_layers {$signal_layers}\n"
-append text "set ::tech_clock_layers {$clock_layers}\n"
+append text "array set ::tech_wire_resistance {signal [format %.4e $wire_resistance(signal)] clock [format %.4e $wire_resistance(clock)]}\n"
+append text "array set ::tech_wire_capacitance {signal [format %.4e $wire_capacitance(signal)] clock [format %.4e $wire_capacitance(clock)]}\n"
 append text {
 proc apply_tech_rc {scale corner_words} {
   global tech_layer_resistance tech_layer_capacitance tech_via_resistance
@@ -364,14 +390,9 @@ proc apply_tech_rc {scale corner_words} {
   foreach via [lsort [array names tech_via_resistance]] {
     set_layer_rc {*}$corner_words -via $via -resistance $tech_via_resistance($via)
   }
-  foreach {kind layers} [list -signal $::tech_signal_layers -clock $::tech_clock_layers] {
-    set resistance 0.0
-    set capacitance 0.0
-    foreach layer $layers {
-      set resistance [expr {$resistance + $tech_layer_resistance($layer) / [llength $layers]}]
-      set capacitance [expr {$capacitance + $scale * $tech_layer_capacitance($layer) / [llength $layers]}]
-    }
-    set_wire_rc {*}$corner_words $kind -resistance $resistance -capacitance $capacitance
+  foreach kind {signal clock} {
+    set capacitance [expr {$scale * $::tech_wire_capacitance($kind)}]
+    set_wire_rc {*}$corner_words -$kind -resistance $::tech_wire_resistance($kind) -capacitance $capacitance
   }
 }
 
@@ -419,6 +440,9 @@ set report "layer      width  pitch  R kohm/um   C pF/um (typ)\n"
 foreach layer $routing_layers {
   append report [format "%-10s %5.2f  %5.2f  %.3e  %.3e\n" $layer $rule_width($layer) $pitch($layer) \
     $resistance($layer) $capacitance($layer)]
+}
+foreach kind {signal clock} {
+  append report [format "%-10s estimate from placement  %.3e  %.3e\n" $kind $wire_resistance($kind) $wire_capacitance($kind)]
 }
 write_file $out_dir/layer_rc.txt $report
 
