@@ -54,30 +54,36 @@ check-tm2-spacing-bad:
 	@echo "check-tm2-spacing-bad: rejected as expected"
 
 # FLOW FIGURES
-# The estimate on the clock tree stage is written in one session and judged
+# The net estimates come from the netlist that enters detailed routing, the
+# endpoints from the clock tree stage, each written in one session and judged
 # against the routed stage's extraction in another.
 .PHONY: check-correlation-link_slice check-correlation-piautos_roc check-correlation-bad
-CORRELATION_ESTIMATE := 9_cts
+CORRELATION_NETS := 10_pre_route
+CORRELATION_ENDPOINTS := 9_cts
 CORRELATION_ROUTED := 10_route
+correlation_tables = $(CHECKS_BUILD)/correlation_$(1)/nets.tsv $(CHECKS_BUILD)/correlation_$(1)/endpoints.tsv
+# The netlist into routing is written by the route stage beside its own.
+.SECONDARY: $(foreach level,link_slice piautos_roc,$(LAYOUT_BUILD)/$(level)/$(CORRELATION_NETS).odb)
 
-# $(call correlation_run,LEVEL,PHASE,STAGE,LOG[,ENVIRONMENT]) is one shell
-# command, which prints the figures and returns the session's status.
-correlation_run = mkdir -p $(CHECKS_BUILD)/correlation_$(1) && { $(5) FLOW_LEVEL=$(1) CORRELATION_PHASE=$(2) \
-  CORRELATION_STAGE=$(3) CORRELATION_TABLE=$(abspath $(CHECKS_BUILD)/correlation_$(1)/$(CORRELATION_ESTIMATE).tsv) \
+# $(call correlation_run,LEVEL,PHASE,STAGE,LOG,TABLES[,ENVIRONMENT]) is one
+# shell command, which prints the figures and returns the session's status.
+correlation_run = mkdir -p $(CHECKS_BUILD)/correlation_$(1) && { $(6) FLOW_LEVEL=$(1) CORRELATION_PHASE=$(2) \
+  CORRELATION_STAGE=$(3) CORRELATION_TABLE="$(abspath $(5))" \
   $(CHECKS_SESSION) scripts/correlation.tcl > $(CHECKS_BUILD)/correlation_$(1)/$(4).log 2>&1; \
-  status=$$?; sed -n '/^figure/,$$p;/^FAIL/p' $(CHECKS_BUILD)/correlation_$(1)/$(4).log | uniq; test $$status -eq 0; }
+  status=$$?; sed -n '/^figure/,$$p;/^FAIL/p;/^correlation:/p' $(CHECKS_BUILD)/correlation_$(1)/$(4).log | uniq; test $$status -eq 0; }
 
-$(CHECKS_BUILD)/correlation_%/$(CORRELATION_ESTIMATE).tsv: $(LAYOUT_BUILD)/%/$(CORRELATION_ESTIMATE).odb scripts/correlation.tcl
-	@$(call correlation_run,$*,estimate,$(CORRELATION_ESTIMATE),estimate)
+$(CHECKS_BUILD)/correlation_%/nets.tsv: $(LAYOUT_BUILD)/%/$(CORRELATION_NETS).odb scripts/correlation.tcl
+	@$(call correlation_run,$*,estimate,$(CORRELATION_NETS),estimate_nets,$@,CORRELATION_PART=nets)
+$(CHECKS_BUILD)/correlation_%/endpoints.tsv: $(LAYOUT_BUILD)/%/$(CORRELATION_ENDPOINTS).odb scripts/correlation.tcl
+	@$(call correlation_run,$*,estimate,$(CORRELATION_ENDPOINTS),estimate_endpoints,$@,CORRELATION_PART=endpoints)
 
 check-correlation-link_slice check-correlation-piautos_roc: check-correlation-%: \
-  $(CHECKS_BUILD)/correlation_%/$(CORRELATION_ESTIMATE).tsv $(LAYOUT_BUILD)/%/$(CORRELATION_ROUTED).odb
-	@$(call correlation_run,$*,compare,$(CORRELATION_ROUTED),compare)
+  $(CHECKS_BUILD)/correlation_%/nets.tsv $(CHECKS_BUILD)/correlation_%/endpoints.tsv $(LAYOUT_BUILD)/%/$(CORRELATION_ROUTED).odb
+	@$(call correlation_run,$*,compare,$(CORRELATION_ROUTED),compare,$(call correlation_tables,$*))
 
 # A margin of -1 ns must break the WNS bound.
-check-correlation-bad: $(CHECKS_BUILD)/correlation_link_slice/$(CORRELATION_ESTIMATE).tsv \
-  $(LAYOUT_BUILD)/link_slice/$(CORRELATION_ROUTED).odb
-	@if $(call correlation_run,link_slice,compare,$(CORRELATION_ROUTED),compare_bad,\
+check-correlation-bad: $(call correlation_tables,link_slice) $(LAYOUT_BUILD)/link_slice/$(CORRELATION_ROUTED).odb
+	@if $(call correlation_run,link_slice,compare,$(CORRELATION_ROUTED),compare_bad,$(call correlation_tables,link_slice),\
 	  CORRELATION_SETTINGS=$(abspath tests/cases/correlation/margin_minus_1ns.tcl)); then \
 	  echo "check-correlation-bad: a margin of -1 ns passed"; exit 1; fi
 	@grep -q "^WNS gap .* MISSED$$" $(CHECKS_BUILD)/correlation_link_slice/compare_bad.log \

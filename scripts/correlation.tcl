@@ -98,9 +98,30 @@ proc endpoint_slacks {} {
 }
 
 # ESTIMATE
-# The longest signal nets by half-perimeter, clock nets left out, with their
-# delays on placement-estimated wires and every endpoint's setup slack.
+# Two tables, each from a session of its own. The nets: the longest signal
+# nets by half-perimeter, clock nets left out, with their delays on
+# placement-estimated wires, taken on the netlist that enters detailed
+# routing, so that repair and antenna cells added before it do not hide the
+# longest nets. The endpoints: the clock-tree stage's WNS, its margin and
+# every endpoint's setup slack.
 if {$phase eq "estimate"} {
+  set part $::env(CORRELATION_PART)
+  if {$part ni {nets endpoints}} {
+    fail "CORRELATION_PART must be nets or endpoints, not $part"
+  }
+  set channel [open $table w]
+  if {$part eq "endpoints"} {
+    puts $channel "stage\tendpoints\t$stage"
+    puts $channel "wns\t[slack_ns slow max]"
+    puts $channel "margin\t$tech_margin(cts,setup)"
+    foreach {pin slack} [endpoint_slacks] {
+      puts $channel "endpoint\t$pin\t$slack"
+    }
+    close $channel
+    puts "correlation: the endpoints of $stage written to $table"
+    exit 0
+  }
+  puts $channel "stage\tnets\t$stage"
   set lengths {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
@@ -128,9 +149,6 @@ if {$phase eq "estimate"} {
     lappend lengths [list [$net getName] [microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]]
   }
 
-  set channel [open $table w]
-  puts $channel "wns\t[slack_ns slow max]"
-  puts $channel "margin\t$tech_margin(cts,setup)"
   set written 0
   foreach entry [lsort -real -decreasing -index 1 $lengths] {
     lassign $entry name length
@@ -147,39 +165,42 @@ if {$phase eq "estimate"} {
       break
     }
   }
-  foreach {pin slack} [endpoint_slacks] {
-    puts $channel "endpoint\t$pin\t$slack"
-  }
   close $channel
-  puts "correlation: $written nets and the endpoints of $stage written to $table"
+  puts "correlation: $written nets of $stage written to $table"
   exit 0
 }
 
-# READ THE ESTIMATE
-if {![file exists $table]} {
-  fail "$table is missing"
-}
-set channel [open $table]
+# READ THE ESTIMATES
+# CORRELATION_TABLE names both tables, the nets' first.
 set estimated_nets {}
 array set estimated_slack {}
-set line_number 0
-while {[gets $channel line] >= 0} {
-  incr line_number
-  set fields [split $line \t]
-  switch -- [lindex $fields 0] {
-    wns {set estimated_wns [lindex $fields 1]}
-    margin {set margin [lindex $fields 1]}
-    net {lappend estimated_nets [lrange $fields 1 end]}
-    endpoint {set estimated_slack([lindex $fields 1]) [lindex $fields 2]}
-    default {
-      close $channel
-      fail "$table line $line_number not understood"
+array set estimate_stage {}
+foreach path $table {
+  if {![file exists $path]} {
+    fail "$path is missing"
+  }
+  set channel [open $path]
+  set line_number 0
+  while {[gets $channel line] >= 0} {
+    incr line_number
+    set fields [split $line \t]
+    switch -- [lindex $fields 0] {
+      stage {set estimate_stage([lindex $fields 1]) [lindex $fields 2]}
+      wns {set estimated_wns [lindex $fields 1]}
+      margin {set margin [lindex $fields 1]}
+      net {lappend estimated_nets [lrange $fields 1 end]}
+      endpoint {set estimated_slack([lindex $fields 1]) [lindex $fields 2]}
+      default {
+        close $channel
+        fail "$path line $line_number not understood"
+      }
     }
   }
+  close $channel
 }
-close $channel
-if {![info exists estimated_wns] || ![info exists margin] || [llength $estimated_nets] == 0} {
-  fail "$table is incomplete"
+if {![info exists estimated_wns] || ![info exists margin] || [llength $estimated_nets] == 0 ||
+    ![info exists estimate_stage(nets)] || ![info exists estimate_stage(endpoints)]} {
+  fail "the estimate tables $table are incomplete"
 }
 if {[info exists ::env(CORRELATION_SETTINGS)]} {
   set margin $tech_margin(cts,setup)
@@ -195,7 +216,7 @@ set signed_sum 0.0
 set worst_error 0.0
 set worst_net ""
 set beyond 0
-set bias_lines {}
+set beyond_nets {}
 foreach entry $estimated_nets {
   lassign $entry name length driver loads estimate
   set record [net_record $name]
@@ -213,6 +234,7 @@ foreach entry $estimated_nets {
   set signed_sum [expr {$signed_sum + $error}]
   if {abs($error) > 0.25} {
     incr beyond
+    lappend beyond_nets [list $error [format "%s (%.0f um, %.1f ps estimated, %.1f ps extracted)" $name $length $estimate $extracted]]
   }
   if {abs($error) > abs($worst_error)} {
     set worst_error $error
@@ -261,11 +283,14 @@ foreach row $rows {
     lappend failed $figure
   }
 }
-puts [format "%d nets compared, the longest that the route stage left as they were (%d changed and %d untimed skipped)" \
-  $compared $changed $untimed]
+puts [format "%d nets compared, the longest of %s that routing left as they were (%d changed and %d untimed skipped)" \
+  $compared $estimate_stage(nets) $changed $untimed]
 puts [format "signed mean error %+.1f%%, worst %+.1f%% on %s" [expr {100 * $mean_signed}] [expr {100 * $worst_error}] $worst_net]
-puts [format "post-CTS WNS %.3f ns with a margin of %.3f ns; %d routed endpoints had no post-CTS slack" \
-  $estimated_wns $margin $missing]
+puts [format "post-CTS WNS %.3f ns (%s) with a margin of %.3f ns; %d routed endpoints had no post-CTS slack" \
+  $estimated_wns $estimate_stage(endpoints) $margin $missing]
+foreach entry [lrange [lsort -real -decreasing -index 0 [lmap entry $beyond_nets {list [expr {abs([lindex $entry 0])}] {*}$entry}]] 0 19] {
+  puts [format "  beyond 25%%: %+.1f%% %s" [expr {100 * [lindex $entry 1]}] [lindex $entry 2]]
+}
 foreach failure [lrange $new_failures 0 9] {
   puts "  fails after route: $failure"
 }

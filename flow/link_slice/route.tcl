@@ -36,6 +36,11 @@ with_cells $tech_fill_cells {
 global_connect
 check_supplies
 
+# NETLIST INTO ROUTING
+# The database that the router starts from, for the net-delay flow figure:
+# its placement estimate is the last one before the wires exist.
+write_db [stage_file 10_pre_route]
+
 # DETAILED ROUTE
 detailed_route -output_drc $report_dir/10_route_drc.rpt \
   -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1

@@ -117,6 +117,11 @@ with_cells $tech_antenna_cells {
 detailed_placement
 check_placement
 
+# NETLIST INTO ROUTING
+# The database that the router starts from, for the net-delay flow figure:
+# its placement estimate is the last one before the wires exist.
+write_db [stage_file 10_pre_route]
+
 # DETAILED ROUTE
 # The router cures antenna violations at its end with diodes where there is
 # room, so the fill waits until the wires are done. What is left gets
