@@ -43,6 +43,16 @@ proc read_technology {} {
   set ::tech_rc_corners $::corners
   uplevel #0 [list source $::tech_layer_rc_file]
   set_dont_use $::tech_dont_use
+  # A level may replace a stage margin of the technology set-up with one
+  # measured on its own layouts (level_margin in its setup.tcl).
+  if {[array exists ::level_margin]} {
+    foreach key [array names ::level_margin] {
+      if {![info exists ::tech_margin($key)]} {
+        error "level_margin($key) names no stage margin of the technology set-up"
+      }
+      set ::tech_margin($key) $::level_margin($key)
+    }
+  }
 }
 
 proc open_netlist {} {

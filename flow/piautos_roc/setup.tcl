@@ -28,6 +28,14 @@ set channel_width 39.84
 set slice_halo_x 0.96   ;# two sites
 set slice_halo_y 10.0
 
+# MARGINS
+# Routing takes more from the top than from the slice: its long nets cross
+# the strip, where the router detours them round full tracks (a 1,568 um net
+# climbed 370 um and back). Setup WNS fell by 0.341 ns from the clock tree to
+# the routed top in run R08 and by 0.388 ns in R09, against 0.005 and
+# -0.006 ns in the slice. The clock tree stage keeps that much in hand.
+array set level_margin {cts,setup 0.35}
+
 # LAYERS
 set signal_layers Metal2-TopMetal2
 set pin_layer_vertical Metal4
