@@ -5,7 +5,7 @@ CHECKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECKS_SESSION ?= $(LAYOUT_ROUTER) -threads $(CHECKS_THREADS) -exit
 
 SLICE_FINAL := $(LAYOUT_BUILD)/link_slice/11_eco
-TOP_FINAL := $(LAYOUT_BUILD)/piautos_roc/10_route
+TOP_FINAL := $(LAYOUT_BUILD)/piautos_roc/11_eco
 
 .PHONY: checks-link_slice checks-piautos_roc checks-bad
 

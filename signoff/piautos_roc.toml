@@ -25,7 +25,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [files]
 synth = "build/synth/piautos_roc/synth.v"
-def = "build/flow/piautos_roc/10_route.def"
+def = "build/flow/piautos_roc/11_eco.def"
 gds = "build/flow/piautos_roc/piautos_roc.gds"
 
 [[mode]]
