@@ -230,22 +230,39 @@ $(piautos_roc_DIR)/10_route.odb: private LAYOUT_ROUTER += --allow DRT-9890
 $(piautos_roc_DIR)/10_route.odb: $(piautos_roc_DIR)/10_route.inputs
 	$(call layout_run,piautos_roc,flow/piautos_roc/route.tcl,10_route)
 
-$(piautos_roc_DIR)/piautos_roc.gds: flow/piautos_roc/gds.py $(piautos_roc_DIR)/10_route.odb \
+# ECO on the routed top: hold under the shift constraints, then setup and
+# hold under the functional ones, each round in a session of its own.
+$(piautos_roc_DIR)/11_shift.inputs: $(piautos_roc_COMMON) $(ROUTED_VIEW_FILES) constraints/piautos_roc.shift.sdc \
+  flow/piautos_roc/eco.tcl $(piautos_roc_DIR)/10_route.odb
+	$(layout_hashes)
+$(piautos_roc_DIR)/11_shift.odb: private LAYOUT_ROUTER += --allow DRT-9890
+$(piautos_roc_DIR)/11_shift.odb: $(piautos_roc_DIR)/11_shift.inputs
+	$(call layout_run,piautos_roc,flow/piautos_roc/eco.tcl,11_shift,ECO_MODE=shift)
+
+$(piautos_roc_DIR)/11_eco.inputs: $(piautos_roc_COMMON) $(ROUTED_VIEW_FILES) flow/piautos_roc/eco.tcl \
+  $(piautos_roc_DIR)/11_shift.odb
+	$(layout_hashes)
+$(piautos_roc_DIR)/11_eco.odb: private LAYOUT_ROUTER += --allow DRT-9890
+$(piautos_roc_DIR)/11_eco.odb: $(piautos_roc_DIR)/11_eco.inputs
+	$(call layout_run,piautos_roc,flow/piautos_roc/eco.tcl,11_eco,ECO_MODE=func)
+
+$(piautos_roc_DIR)/piautos_roc.gds: flow/piautos_roc/gds.py $(piautos_roc_DIR)/11_eco.odb \
   $(link_slice_DIR)/link_slice.gds $(ROUTED_VIEWS)/link_slice.lef
-	$(LAYOUT_PYTHON) flow/piautos_roc/gds.py $(piautos_roc_DIR)/10_route.def $(ROUTED_VIEWS)/link_slice.lef \
+	$(LAYOUT_PYTHON) flow/piautos_roc/gds.py $(piautos_roc_DIR)/11_eco.def $(ROUTED_VIEWS)/link_slice.lef \
 	  $(link_slice_DIR)/link_slice.gds $@ > $(piautos_roc_DIR)/logs/gds.log 2>&1 \
 	  || { rm -f $@; cat $(piautos_roc_DIR)/logs/gds.log; exit 1; }
 
-doc/images/piautos_roc_routed.png: $(piautos_roc_DIR)/10_route.odb
+doc/images/piautos_roc_routed.png: $(piautos_roc_DIR)/11_eco.odb
 	@mkdir -p doc/images
-	PICTURE_DEF=$(piautos_roc_DIR)/10_route.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=2.5 \
+	PICTURE_DEF=$(piautos_roc_DIR)/11_eco.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=2.5 \
 	  PICTURE_LEFS="$(KIT_LEFS) $(abspath $(ROUTED_VIEWS)/link_slice.lef)" \
 	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -gui flow/common/picture.tcl \
 	  > $(piautos_roc_DIR)/logs/picture_routed.log 2>&1
 
-.PHONY: cts-piautos_roc route-piautos_roc gds-piautos_roc top-final
+.PHONY: cts-piautos_roc route-piautos_roc eco-piautos_roc gds-piautos_roc top-final
 cts-piautos_roc: $(piautos_roc_DIR)/9_cts.odb
 route-piautos_roc: $(piautos_roc_DIR)/10_route.odb
+eco-piautos_roc: $(piautos_roc_DIR)/11_eco.odb
 gds-piautos_roc: $(piautos_roc_DIR)/piautos_roc.gds
 top-final: gds-piautos_roc doc/images/piautos_roc_routed.png
 
