@@ -108,3 +108,13 @@ this file.
      - 1,940 (global route)
      - 0 router
      - 930,626 um2 cells, 46.7%
+   * - R09
+     - ``8c62b1d``
+     - both
+     - rebuilt with the fitted estimate, top margin 0.35 ns, top ECO, GDS
+     - +0.774 (slice), +0.355 routed and +0.176 after ECO (top)
+     - 0
+     - +0.125 (slice), +0.062 (top)
+     - 0 router
+     - 0 router
+     - 217,396 / 917,687 um2 cells, 61.7% / 46.0%

@@ -150,3 +150,11 @@ lef = [
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
 ]
+
+# DECKS
+# The kit's extra rules are left out, as a release of over 10,000 cells
+# leaves them out. On the 5.6 mm2 top they had not ended after 75 minutes in
+# run R08, one of them on a single core. The slice, whose GDS the top holds
+# unchanged, is checked with them.
+[decks]
+extra_rules = false
