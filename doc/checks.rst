@@ -77,29 +77,34 @@ Flow figures
 ------------
 
 ``scripts/correlation.tcl`` gives the two flow figures of the specification
-from the stage databases, in two sessions of the layout tool. The first opens
-the clock tree stage (``9_cts``), estimates the wires from the placement and
-writes a table. The second opens the routed stage (``10_route``) with its
-per-corner SPEF and compares.
+from the stage databases, in three sessions of the layout tool. The first
+opens the netlist that enters detailed routing (``10_pre_route``, which the
+route stage writes just before the router starts), estimates its wires from
+the placement and writes a table of the longest nets. The second opens the
+clock tree stage (``9_cts``), estimates its wires the same way and writes its
+WNS, its setup margin and every endpoint's slack. The third opens the routed
+stage (``10_route``) with its per-corner SPEF and compares.
 
 * Net delay. We take the 5,000 longest signal nets by half-perimeter, clock
-  nets left out, and compare the longest 1,000 that the route stage left
-  unchanged (same driver and loads, none resized) and that are timed in both.
-  The top's route stage repairs so much that fewer than 1,000 of its 2,000
-  longest nets survive unchanged.
+  nets left out, and compare the longest 1,000 that routing left unchanged
+  (same driver and loads, none resized) and that are timed in both. On the
+  clock tree stage's netlist this was not possible at the top: its repair
+  and antenna cells changed 4,543 of the 5,000 longest nets before routing
+  (R08). On the netlist entering routing, 9 change.
   A net's delay is the driver's slowest arc into the net plus its slowest
   wire to a load, at the slow corner, which is the part of a path that the
   net's parasitics move. The error is (estimate - extracted) / extracted. The
   mean of its magnitude must be at most 10%, and no net may be beyond 25%.
+  The check lists the 20 worst nets beyond 25%.
 * WNS. The post-CTS setup WNS at the slow corner, less the stage margin
-  ``tech_margin(cts,setup)`` (0.15 ns), must be within 150 ps of the routed,
-  extracted WNS. No endpoint whose post-CTS slack covers the margin may fail
-  after route.
+  ``tech_margin(cts,setup)`` (0.10 ns in the slice, 0.35 ns at the top),
+  must be within 150 ps of the routed, extracted WNS. No endpoint whose
+  post-CTS slack covers the margin may fail after route.
 
 The port delays count from the mean clock arrival at the moment the
-constraints are read, so the first session reads them again once the wires are
-estimated, as the clock tree stage does. Without that, the post-CTS WNS read
-33 ps low.
+constraints are read, so the estimating sessions read them again once the
+wires are estimated, as the clock tree stage does. Without that, the post-CTS
+WNS read 33 ps low.
 
 Flat timing
 -----------
@@ -184,10 +189,11 @@ rejects its case for the expected reason:
 Last results
 ------------
 
-Read on commit 1cfda3e with the layout scripts of the working tree at that
-time. The slice was read on its final databases (``11_eco``, with ``9_cts``
-and ``10_route`` for the flow figures), the top on its ``10_route`` database
-and the GDS that stood beside it.
+Read on the layouts of commit ``8c62b1d`` (run R09), rebuilt from synthesis.
+The slice was read on its final databases (``11_eco``, with ``10_pre_route``,
+``9_cts`` and ``10_route`` for the flow figures), the top on its ``11_eco``
+database (``10_pre_route``, ``9_cts`` and ``10_route`` for the flow figures)
+and the GDS files built from them.
 
 .. list-table::
    :header-rows: 1
@@ -196,41 +202,36 @@ and the GDS that stood beside it.
      - slice
      - top
    * - scan shift
-     - PASS: 3 chains (673, 673, 674 flops), 256 bits each, no bit wrong
+     - PASS: 3 chains, 2,020 flops, 256 bits each, no bit wrong
      - PASS: 16 chains, 15,753 flops, 256 bits each, no bit wrong
    * - reset
      - PASS: no X in 200 core cycles
      - PASS: no X in 200 core cycles
    * - TopMetal2 spacing
      - PASS: no TopMetal2 shape in the GDS
-     - PASS: 445 shapes, 26 wider than 5 um, no pair too close
+     - PASS: 491 shapes, 26 wider than 5 um, no pair too close
    * - flow figures, net delay
-     - FAIL: mean error 8.1%, 47 nets beyond 25%
-     - FAIL: mean error 12.1%, 106 nets beyond 25%
+     - FAIL: mean error 7.3%, 14 nets beyond 25%
+     - FAIL: mean error 20.8%, 324 nets beyond 25%
    * - flow figures, WNS
-     - met: 0.623 ns against 0.768 ns (gap 0.145 ns), no endpoint failing
+     - met: 0.680 ns against 0.774 ns (gap 0.094 ns), no endpoint failing
        only after route
-     - met: 0.146 ns against 0.241 ns (gap 0.095 ns), no endpoint failing
+     - met: 0.225 ns against 0.355 ns (gap 0.130 ns), no endpoint failing
        only after route
    * - flat timing, ``func``
      -
-     - PASS: setup 0.241 ns (slow), hold 0.057 ns (fast), 0.230 ns (slow)
+     - PASS: setup 0.060 ns (slow), hold 0.095 ns (fast), 0.345 ns (slow)
    * - flat timing, ``shift``
      -
-     - FAIL: setup 2.668 ns (slow), hold -0.705 ns (fast), -1.573 ns (slow)
+     - PASS: setup 2.891 ns (slow), hold 0.095 ns (fast), 0.345 ns (slow)
 
 Every bad case was rejected for its expected reason. The flat-timing bad case
-gave a setup WNS of -4.559 ns at the slow corner.
+gave a setup WNS of -4.740 ns at the slow corner, the flow-figure bad case a
+WNS gap of 1.006 ns.
 
-Both levels miss the second net-delay bound, and the top misses the first as
-well. The estimate leans pessimistic on the longest buffered nets: the worst
-are ``net1005`` in the slice (615 um, 600 ps estimated against 400 ps
-extracted) and ``net2535`` at the top (665 um, 763 ps against 518 ps). In the
-slice, 110 of the longest nets were changed by the route stage's repair and
-are not compared, and at the top 1,367. In a first trial on the slice, the
-wire delay alone (driver pin to load pin) was estimated 45% below extraction
-on average, a bias that the figure above does not judge.
-
-The flat ``shift`` run fails hold on the top's scan outputs. The worst path
-runs from ``u_apb.prdata_q[30]`` to ``scan_out[3]``, the end of the chain on
-``apb_clk``, at -0.705 ns (fast) and -1.573 ns (slow).
+Both levels miss the net-delay figure. In the slice the worst net is an SRAM
+output, ``g_link[0].u_queue.read_word[29]`` (938 um, 1,094 ps estimated
+against 802 ps extracted). At the top the estimate runs 20% low on average,
+because the router detours long strip nets round full tracks: ``net3118``
+(1,568 um) went 370 um up the strip and back and extracted at 1,647 ps
+against 737 ps estimated. Run R09 records the estimates tried.
