@@ -118,3 +118,13 @@ this file.
      - 0 router
      - 0 router
      - 217,396 / 917,687 um2 cells, 61.7% / 46.0%
+   * - R10
+     - ``d1e60f5``
+     - both
+     - whole sign-off, SIGNOFF PASS at both levels
+     - +0.801 (slice), +0.211 (top)
+     - 0
+     - +0.141 (slice), +0.104 (top)
+     - 0 router
+     - 0
+     - 217,396 / 917,690 um2 cells

@@ -10,12 +10,14 @@ their queue SRAMs.
 
 ![Routed top level: the strip of the top's own logic over the four slices](doc/images/piautos_roc_routed.png)
 
-**Status: not signed off.** The partition `link_slice` is signed off
-(SIGNOFF PASS, run R07). The top level `piautos_roc` is routed to GDS and has
-been through one whole sign-off run (R08), which is open: a 4 ps hold miss in
-shift mode and an LVS fault of the GDS merge, fixed since and waiting for the
-next run, stand in `signoff/pending` with the misses of the project's own
-checks. Figures below come from the commits named in `runs/runs.rst`.
+**Status: not signed off.** Both levels pass the sign-off command: whole
+runs of `signoff run` on the layouts of run R09 gave SIGNOFF PASS for
+`link_slice` and for `piautos_roc` (run R10, commit `957a253`). The
+specification also asks the project's own checks to pass, and one of them,
+the net-delay flow figure, misses at both levels after three attempts. It
+stands in `signoff/pending` with its figures. The top's DRC ran without the
+kit's extra rules (below). Figures come from the commits named in
+`runs/runs.rst`.
 
 ## Targets and results
 
@@ -24,23 +26,24 @@ the run in `runs/` that made it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells, top's own logic + 4 slices | about 67,000 | 66,263 (37,083 + 4 x 7,295), 16 SRAMs | R01 |
+| cells, top's own logic + 4 slices | about 67,000 | 65,656 (36,672 + 4 x 7,246), 16 SRAMs | R10 |
 | `LINKS_PER_SLICE` | 3 to 5, nearest 67,000 cells | 4 | R01 |
 | slice starting utilization | 50% | 50.1% | R02 |
 | channels between slices | at most 40 um | 39.84 um | R02 |
 | placed WNS, `link_slice` (slow, 5% OCV, 0.2 ns uncertainty) | no worse than -0.36 ns | +0.886 ns | R02 |
-| placed WNS, `piautos_roc`, `core_clk` | no worse than -0.36 ns | +0.42 ns (R02); -0.525 ns with the intake fences of R08 | R02, R08 |
-| first-symbol latency, queues empty | at most 12 cycles | 9 | R05 |
-| backbone latency | exactly 2 cycles | 2 | R05 |
-| link / hit words per kcycle, 16 links | at least 3,960 / 3,900 | 4,000.0 / 3,922.0 | R05 |
-| link / hit words per kcycle, 12 links | at least 2,970 / 2,920 | 3,000.0 / 2,941.5 | R05 |
-| sign-off setup / hold slack, slice | 0 / 0 | +0.811 / +0.133 ns | R07 |
-| sign-off setup / hold slack, top | 0 / 0 | +0.375 ns / -0.004 ns (shift, fast) | R08 |
-| static IR drop, slice / top | 1.5% each | 0.07% / 0.35% | R07, R08 |
-| post-CTS WNS with margin against routed WNS | within 150 ps | slice 0.145 ns, top 0.191 ns | R08 |
-| net delay, 1,000 longest nets, estimate against extraction | mean 10%, none over 25% | slice 8.1% mean, 47 over 25%; top not measurable on 1,000 nets | R08 |
-| mutants caught, top / slice | 85% and 70% control | 27 of 30 and 17 of 20 / 29 of 30 and 18 of 20 | R08 |
-| line / branch coverage, top | 90% | 99.85% / 98.4% | R08 |
+| placed WNS, `piautos_roc`, `core_clk` | no worse than -0.36 ns | +0.571 ns | R09 |
+| first-symbol latency, queues empty | at most 12 cycles | 9 | R10 |
+| backbone latency | exactly 2 cycles | 2 | R10 |
+| link / hit words per kcycle, 16 links | at least 3,960 / 3,900 | 4,000.0 / 3,922.0 | R10 |
+| link / hit words per kcycle, 12 links | at least 2,970 / 2,920 | 3,000.0 / 2,941.5 | R10 |
+| sign-off setup / hold slack, slice | 0 / 0 | +0.801 / +0.141 ns | R10 |
+| sign-off setup / hold slack, top | 0 / 0 | +0.211 / +0.104 ns | R10 |
+| static IR drop, slice / top (VDD, VSS) | 1.5% per rail (requirements: 3%) | 0.07%, 0.05% / 0.31%, 0.35% | R10 |
+| post-CTS WNS with margin against routed WNS | within 150 ps | slice 0.094 ns, top 0.130 ns | R09 |
+| net delay, 1,000 longest nets, estimate against extraction | mean 10%, none over 25% | slice 7.3%, 14 over 25%; top 20.8%, 324 over 25% | R09 |
+| flat timing across the hierarchy, both modes | 0 | setup +0.060 ns, hold +0.095 ns (func) | R09 |
+| mutants caught, top / slice | 85% and 70% control | 27 of 30 and 17 of 20 / 29 of 30 and 18 of 20 | R10 |
+| line / branch coverage, top / slice | 90% | 99.85% / 98.4%, 99.68% / 97.0% | R10 |
 
 ## What is closed and what is open
 
@@ -52,26 +55,34 @@ Closed:
   (`doc/plan.rst`, RTL freeze).
 - Reference model and testbench: 12 runs pass at both levels, with coverage
   and mutants.
-- Constraints by mode, technology set-up, synthesis, floorplan, power grid,
-  pins, scan insertion and stitching, placement, clock trees, routing and
-  GDS of both levels.
-- The slice, signed off (R07).
-- Own checks that pass: scan shift through all 16 chains of the routed top,
-  four-state reset simulation, TopMetal2 spacing (TM2.bR) on both GDS files,
-  floorplan and scan targets.
+- Constraints by mode, technology set-up with a wire estimate fitted on the
+  routed slice, synthesis, floorplan, power grid, pins, scan insertion and
+  stitching, placement, clock trees, routing, ECOs and GDS of both levels.
+- Sign-off: SIGNOFF PASS at both levels (R10), in both modes at every corner,
+  LVS of the merged top GDS included.
+- Own checks that pass on the final layouts: scan shift through all 16
+  chains of the top and the 3 of the slice, four-state reset simulation,
+  TopMetal2 spacing (TM2.bR) on both GDS files, flat timing across the
+  hierarchy in both modes, the WNS flow figure at both levels, floorplan and
+  scan targets.
 
 Open (rows in `signoff/pending`):
 
-- Top shift-mode hold at the fast corner, -0.004 ns on one endpoint
-  (`scan_in[4]` into slice 0's chain).
-- Top LVS: the whole run judged a GDS whose merge had dropped most of the
-  slice's cells; the merge is fixed and its GDS holds the slice equal to its
-  own GDS, but no whole run has judged it yet.
-- Flat timing across the hierarchy misses hold by 6 ps (func) and 18 ps
-  (shift) at the fast corner.
-- The net-delay flow figure misses at both levels; the WNS figure misses at
-  the top (0.191 ns). A calibrated wire estimate (run R06) is the next change.
-- The top's DRC with the extra rules had not finished when this landed.
+- The net-delay flow figure misses at both levels. In the slice 14 of the
+  1,000 longest nets lie beyond 25%. At the top the estimate runs 20% low,
+  because the router detours long strip nets round full tracks. The fitted
+  wire estimate (R06), the estimate on the netlist entering routing and the
+  router's own forecast from the extraction rules (R09) were tried; the last
+  comes closest but gives both corners one capacitance, so it is not used.
+- The top's DRC leaves out the kit's extra rules (`[decks] extra_rules =
+  false`, as a release of over 10,000 cells does): they had not ended after
+  75 minutes on the top in R08. The slice, whose GDS the top holds
+  unchanged, passes them.
+- Limits that differ from the requirements: the locked cell counts are twice
+  the requirements' estimates, and the locked IR drop limit is half the
+  requirements' 3%.
+- Surviving mutants (6 at the top and 3 in the slice, across both draws) are
+  listed in the sign-off logs; better tests for them are the next work.
 
 ## Using the repository
 
@@ -81,9 +92,10 @@ The test command, which CI runs:
 
 It runs the testbench at both levels with coverage and mutants, the slice's
 flow through placement, equivalence of the placed netlist with the RTL, early
-sign-off of both levels and the floorplan check (about 7 minutes on 15
-cores). `make signoff` builds both levels to GDS and runs the whole sign-off
-and the project's own checks (`doc/checks.rst`). Other targets: `make synth-link_slice`,
+sign-off of both levels and the floorplan check (about 8 minutes on 15
+cores). `make signoff` builds both levels to GDS (about 9 minutes on 6 threads),
+and runs the whole sign-off (about 20 minutes) and the project's own checks
+(`doc/checks.rst`). Other targets: `make synth-link_slice`,
 `make place-piautos_roc`, `make layout`, `make signoff-timing`,
 `make signoff`.
 
@@ -102,7 +114,7 @@ so that runs start empty and large files stay out of the tree.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/` | top-level testbench and reference model |
 | `constraints/` | SDC by level and mode |
-| `flow/` | technology set-up, floorplan, grid, scan and placement scripts |
+| `flow/` | technology set-up and the layout scripts of both levels, from floorplan to ECO and GDS |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `doc/` | specification, interface, floorplan, constraints, technology set-up, own checks, review |
 | `runs/` | run table and records |
