@@ -4,7 +4,7 @@ LEVELS := link_slice piautos_roc
 BUILD := build
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: all ci bench mutants early signoff signoff-timing
+.PHONY: all ci bench mutants early signoff signoff-timing signoff-extra-rules
 
 all: ci
 
@@ -50,6 +50,12 @@ signoff-timing:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only slack,electrical --out $(SIGNOFF_OUT)/timing_$$level || exit 1; \
 	done
+
+# The top's DRC with the kit's extra rules, which the whole run leaves out,
+# alone: it takes hours.
+signoff-extra-rules:
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/piautos_roc.extra_rules.toml --only drc --out $(SIGNOFF_OUT)/piautos_roc_extra_rules
 
 signoff: final-link_slice top-final
 	@mkdir -p $(SIGNOFF_OUT)
