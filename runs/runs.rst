@@ -128,3 +128,13 @@ this file.
      - 0 router
      - 0
      - 217,396 / 917,690 um2 cells
+   * - R11
+     - ``8eb90d9``
+     - piautos_roc
+     - wire estimate fitted on the top, separate build (not adopted)
+     - +0.122 / +0.172 routed, +0.029 / +0.013 after ECO
+     - 0
+     - +0.064 / +0.086
+     - 0 router
+     - not run
+     - net delay: 9.5% / 10.6% mean, 49 / 78 nets beyond 25%
