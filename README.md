@@ -74,6 +74,9 @@ Open (rows in `signoff/pending`):
   wire estimate (R06), the estimate on the netlist entering routing and the
   router's own forecast from the extraction rules (R09) were tried; the last
   comes closest but gives both corners one capacitance, so it is not used.
+  A fit on the routed top itself (R11) brings the top's mean error to 9.5%
+  with 49 nets beyond 25%, but then misses the WNS figure and leaves the top
+  with 0.029 ns of setup, so it is not used either.
 - The top's DRC leaves out the kit's extra rules (`[decks] extra_rules =
   false`, as a release of over 10,000 cells does): they had not ended after
   75 minutes on the top in R08. The slice, whose GDS the top holds
