@@ -98,7 +98,8 @@ flow through placement, equivalence of the placed netlist with the RTL, early
 sign-off of both levels and the floorplan check (about 8 minutes on 15
 cores). `make signoff` builds both levels to GDS (about 9 minutes on 6 threads),
 and runs the whole sign-off (about 20 minutes) and the project's own checks
-(`doc/checks.rst`). Other targets: `make synth-link_slice`,
+(`doc/checks.rst`). `make signoff-extra-rules` runs the top's DRC with the
+kit's extra rules alone, which takes hours. Other targets: `make synth-link_slice`,
 `make place-piautos_roc`, `make layout`, `make signoff-timing`,
 `make signoff`.
 
