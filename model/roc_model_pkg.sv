@@ -328,7 +328,6 @@ package roc_model_pkg;
     logic [15:0] last_id;
     int unsigned next_number;
     roc_frame open_frame;
-    roc_frame started;            // frame opened by the last accepted word, if any
     roc_frame pending[$];
     string problem;
 
@@ -395,14 +394,15 @@ package roc_model_pkg;
       end
     endfunction
 
-    function void start_frame(logic [31:0] data, bit eof, longint edge_index, int limit_low, int limit_high);
+    function void start_frame(logic [31:0] data, bit eof, longint edge_index, int limit_low, int limit_high,
+                              bit at_boundary);
       frames = saturating_increment(frames);
       if (id_known && data[15:0] != last_id + 16'd1)
         id_errors = saturating_increment(id_errors);
       last_id = data[15:0];
       id_known = 1;
       open_frame = new(region, next_number++, edge_index);
-      started = open_frame;
+      open_frame.at_boundary = at_boundary;
       open_frame.limit_low = (limit_low == 0) ? 1 : limit_low;
       open_frame.limit_high = (limit_high == 0) ? 1 : limit_high;
       open_frame.words.push_back(data);
@@ -415,11 +415,10 @@ package roc_model_pkg;
     function void accept(logic [31:0] data, bit sof, bit eof, longint edge_index, int limit_low, int limit_high);
       bit boundary_before = port_boundary;
       port_boundary = eof;
-      started = null;
       case (state)
         BOUNDARY: begin
           if (sof) begin
-            start_frame(data, eof, edge_index, limit_low, limit_high);
+            start_frame(data, eof, edge_index, limit_low, limit_high, boundary_before);
           end else begin
             stray_words = saturating_increment(stray_words);
             if (!eof) begin
@@ -435,7 +434,7 @@ package roc_model_pkg;
             open_frame.wordless_close = 1;
             length_errors = saturating_increment(length_errors);
             close_frame();
-            start_frame(data, eof, edge_index, limit_low, limit_high);
+            start_frame(data, eof, edge_index, limit_low, limit_high, boundary_before);
           end else begin
             open_frame.words.push_back(data);
             count++;
@@ -444,7 +443,7 @@ package roc_model_pkg;
         end
         DROP: begin
           if (sof) begin
-            start_frame(data, eof, edge_index, limit_low, limit_high);
+            start_frame(data, eof, edge_index, limit_low, limit_high, boundary_before);
           end else begin
             if (drop_counts_stray)
               stray_words = saturating_increment(stray_words);
@@ -453,8 +452,6 @@ package roc_model_pkg;
           end
         end
       endcase
-      if (started != null)
-        started.at_boundary = boundary_before;
     endfunction
 
     // The pending frame that a link delivered, or null and the reason
