@@ -296,6 +296,8 @@ package roc_model_pkg;
     bit truncated;
     bit wordless_close;
     longint accept_edge;          // edge that took the start word
+    longint last_take_edge;
+    bit full_rate;                // every word taken on the edge after the one before
     bit at_boundary;              // taken with the port side at a boundary, so under a reservation
     int limit_low;
     int limit_high;
@@ -305,6 +307,8 @@ package roc_model_pkg;
       this.region = region;
       this.number = number;
       this.accept_edge = accept_edge;
+      last_take_edge = accept_edge;
+      full_rate = 1;
       closed = 0;
       at_boundary = 0;
       truncated = 0;
@@ -437,6 +441,9 @@ package roc_model_pkg;
             start_frame(data, eof, edge_index, limit_low, limit_high, boundary_before);
           end else begin
             open_frame.words.push_back(data);
+            if (edge_index != open_frame.last_take_edge + 1)
+              open_frame.full_rate = 0;
+            open_frame.last_take_edge = edge_index;
             count++;
             check_length(eof);
           end

@@ -457,6 +457,7 @@ module roc_tb;
     string reason;
     int latency;
     bit clean;
+    longint earliest_start;
     int region = stream.region;
 
     frame = model.regions[region].match(stream.words, reason);
@@ -504,6 +505,23 @@ module roc_tb;
     if (latency_checked && clean && latency > 12)
       fail($sformatf("link %0d: frame %0d of region %0d starts %0d cycles after its first word, on an empty link",
                      link, frame.number, region, latency));
+
+    // A start is granted two edges after it is taken at the earliest, and exactly
+    // then under a reservation. Its start character follows 9 cycles after the
+    // accepting edge on an idle link, or right behind the previous end character.
+    earliest_start = frame.accept_edge + 9;
+    if (link_last_end_edge[link] + 1 > earliest_start)
+      earliest_start = link_last_end_edge[link] + 1;
+    if (stream.start_edge < earliest_start || frame.at_boundary && stream.start_edge != earliest_start)
+      fail($sformatf("link %0d: frame %0d of region %0d, taken at edge %0d%s, starts at edge %0d, edge %0d expected",
+                     link, frame.number, region, frame.accept_edge, frame.at_boundary ? " at a boundary" : "",
+                     stream.start_edge, earliest_start));
+
+    // Words taken one per cycle reach the queue faster than the framer sends them,
+    // so the queue never runs dry and the frame carries no fill character.
+    if (frame.full_rate && !frame.wordless_close && stream.fills != 0)
+      fail($sformatf("link %0d: frame %0d of region %0d, taken at one word per cycle, carries %0d fill characters",
+                     link, frame.number, region, stream.fills));
 
     model.frame_sent(link, lost_state(link));
     link_last_end_edge[link] = edge_count - 1;
