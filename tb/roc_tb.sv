@@ -169,6 +169,7 @@ module roc_tb;
   region_item_t offered_word [REGIONS];
   longint presenting_since [REGIONS];
   bit hold_starts = 0;
+  bit no_settings = 0;                 // the core can hold no valid settings
   longint last_start_taken = 0;
   logic [15:0] next_id [REGIONS];
   logic [15:0] next_tag [REGIONS];
@@ -604,6 +605,8 @@ module roc_tb;
       if (valid_now[r] && ready_now[r]) begin
         if (!presenting[r])
           fail($sformatf("region %0d: word taken while none was offered", r));
+        if (no_settings && region_sof[r])
+          fail($sformatf("region %0d: start taken while the core has no valid settings", r));
         presenting[r] = 0;
         if (!reset_history[0])
           words_cut++;
@@ -1911,7 +1914,33 @@ module roc_tb;
     core_cycles(600);
     stop_generators();
     apply_settings(16'h0000, 64);
+    core_reset_without_settings();
     check_pool(16'hFFFF);
+  endtask
+
+  // A core reset while the APB side is held in reset clears the settings-valid
+  // flag, and no resend can start before apb_rst_n rises. No link is live until
+  // then, so no reservation is made and no start is taken.
+  task automatic core_reset_without_settings();
+    drain();
+    core_cycles(20);
+    if (region_ready !== 16'hFFFF)
+      fail($sformatf("region_ready %h on idle regions with every link live", region_ready));
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    apb_reset_asserted();
+    repeat (3) @(negedge apb_clk);
+    assert_core_reset();
+    no_settings = 1;
+    for (int r = 0; r < region_count; r++)
+      push_frame(r, 1 + r % 4);
+    release_core_reset();
+    core_cycles(40);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    no_settings = 0;
+    settings_written(16'h0000, FRAME_LENGTH_RESET);
+    drain();
   endtask
 
   // RANDOM TRAFFIC
