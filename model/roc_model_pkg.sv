@@ -296,6 +296,8 @@ package roc_model_pkg;
     bit truncated;
     bit wordless_close;
     longint accept_edge;          // edge that took the start word
+    longint last_take_edge;
+    bit full_rate;                // every word taken on the edge after the one before
     bit at_boundary;              // taken with the port side at a boundary, so under a reservation
     int limit_low;
     int limit_high;
@@ -305,6 +307,8 @@ package roc_model_pkg;
       this.region = region;
       this.number = number;
       this.accept_edge = accept_edge;
+      last_take_edge = accept_edge;
+      full_rate = 1;
       closed = 0;
       at_boundary = 0;
       truncated = 0;
@@ -328,7 +332,6 @@ package roc_model_pkg;
     logic [15:0] last_id;
     int unsigned next_number;
     roc_frame open_frame;
-    roc_frame started;            // frame opened by the last accepted word, if any
     roc_frame pending[$];
     string problem;
 
@@ -395,14 +398,15 @@ package roc_model_pkg;
       end
     endfunction
 
-    function void start_frame(logic [31:0] data, bit eof, longint edge_index, int limit_low, int limit_high);
+    function void start_frame(logic [31:0] data, bit eof, longint edge_index, int limit_low, int limit_high,
+                              bit at_boundary);
       frames = saturating_increment(frames);
       if (id_known && data[15:0] != last_id + 16'd1)
         id_errors = saturating_increment(id_errors);
       last_id = data[15:0];
       id_known = 1;
       open_frame = new(region, next_number++, edge_index);
-      started = open_frame;
+      open_frame.at_boundary = at_boundary;
       open_frame.limit_low = (limit_low == 0) ? 1 : limit_low;
       open_frame.limit_high = (limit_high == 0) ? 1 : limit_high;
       open_frame.words.push_back(data);
@@ -415,11 +419,10 @@ package roc_model_pkg;
     function void accept(logic [31:0] data, bit sof, bit eof, longint edge_index, int limit_low, int limit_high);
       bit boundary_before = port_boundary;
       port_boundary = eof;
-      started = null;
       case (state)
         BOUNDARY: begin
           if (sof) begin
-            start_frame(data, eof, edge_index, limit_low, limit_high);
+            start_frame(data, eof, edge_index, limit_low, limit_high, boundary_before);
           end else begin
             stray_words = saturating_increment(stray_words);
             if (!eof) begin
@@ -435,16 +438,19 @@ package roc_model_pkg;
             open_frame.wordless_close = 1;
             length_errors = saturating_increment(length_errors);
             close_frame();
-            start_frame(data, eof, edge_index, limit_low, limit_high);
+            start_frame(data, eof, edge_index, limit_low, limit_high, boundary_before);
           end else begin
             open_frame.words.push_back(data);
+            if (edge_index != open_frame.last_take_edge + 1)
+              open_frame.full_rate = 0;
+            open_frame.last_take_edge = edge_index;
             count++;
             check_length(eof);
           end
         end
         DROP: begin
           if (sof) begin
-            start_frame(data, eof, edge_index, limit_low, limit_high);
+            start_frame(data, eof, edge_index, limit_low, limit_high, boundary_before);
           end else begin
             if (drop_counts_stray)
               stray_words = saturating_increment(stray_words);
@@ -453,8 +459,6 @@ package roc_model_pkg;
           end
         end
       endcase
-      if (started != null)
-        started.at_boundary = boundary_before;
     endfunction
 
     // The pending frame that a link delivered, or null and the reason

@@ -169,6 +169,7 @@ module roc_tb;
   region_item_t offered_word [REGIONS];
   longint presenting_since [REGIONS];
   bit hold_starts = 0;
+  bit no_settings = 0;                 // the core can hold no valid settings
   longint last_start_taken = 0;
   logic [15:0] next_id [REGIONS];
   logic [15:0] next_tag [REGIONS];
@@ -457,6 +458,7 @@ module roc_tb;
     string reason;
     int latency;
     bit clean;
+    longint earliest_start;
     int region = stream.region;
 
     frame = model.regions[region].match(stream.words, reason);
@@ -504,6 +506,23 @@ module roc_tb;
     if (latency_checked && clean && latency > 12)
       fail($sformatf("link %0d: frame %0d of region %0d starts %0d cycles after its first word, on an empty link",
                      link, frame.number, region, latency));
+
+    // A start is granted two edges after it is taken at the earliest, and exactly
+    // then under a reservation. Its start character follows 9 cycles after the
+    // accepting edge on an idle link, or right behind the previous end character.
+    earliest_start = frame.accept_edge + 9;
+    if (link_last_end_edge[link] + 1 > earliest_start)
+      earliest_start = link_last_end_edge[link] + 1;
+    if (stream.start_edge < earliest_start || frame.at_boundary && stream.start_edge != earliest_start)
+      fail($sformatf("link %0d: frame %0d of region %0d, taken at edge %0d%s, starts at edge %0d, edge %0d expected",
+                     link, frame.number, region, frame.accept_edge, frame.at_boundary ? " at a boundary" : "",
+                     stream.start_edge, earliest_start));
+
+    // Words taken one per cycle reach the queue faster than the framer sends them,
+    // so the queue never runs dry and the frame carries no fill character.
+    if (frame.full_rate && !frame.wordless_close && stream.fills != 0)
+      fail($sformatf("link %0d: frame %0d of region %0d, taken at one word per cycle, carries %0d fill characters",
+                     link, frame.number, region, stream.fills));
 
     model.frame_sent(link, lost_state(link));
     link_last_end_edge[link] = edge_count - 1;
@@ -586,6 +605,8 @@ module roc_tb;
       if (valid_now[r] && ready_now[r]) begin
         if (!presenting[r])
           fail($sformatf("region %0d: word taken while none was offered", r));
+        if (no_settings && region_sof[r])
+          fail($sformatf("region %0d: start taken while the core has no valid settings", r));
         presenting[r] = 0;
         if (!reset_history[0])
           words_cut++;
@@ -1893,7 +1914,33 @@ module roc_tb;
     core_cycles(600);
     stop_generators();
     apply_settings(16'h0000, 64);
+    core_reset_without_settings();
     check_pool(16'hFFFF);
+  endtask
+
+  // A core reset while the APB side is held in reset clears the settings-valid
+  // flag, and no resend can start before apb_rst_n rises. No link is live until
+  // then, so no reservation is made and no start is taken.
+  task automatic core_reset_without_settings();
+    drain();
+    core_cycles(20);
+    if (region_ready !== 16'hFFFF)
+      fail($sformatf("region_ready %h on idle regions with every link live", region_ready));
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    apb_reset_asserted();
+    repeat (3) @(negedge apb_clk);
+    assert_core_reset();
+    no_settings = 1;
+    for (int r = 0; r < region_count; r++)
+      push_frame(r, 1 + r % 4);
+    release_core_reset();
+    core_cycles(40);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    no_settings = 0;
+    settings_written(16'h0000, FRAME_LENGTH_RESET);
+    drain();
   endtask
 
   // RANDOM TRAFFIC
