@@ -138,3 +138,13 @@ this file.
      - 0 router
      - not run
      - net delay: 9.5% / 10.6% mean, 49 / 78 nets beyond 25%
+   * - R12
+     - ``1d4e94f``
+     - both
+     - clean rebuild, whole sign-off, SIGNOFF PASS at both levels; top DRC with extra rules passes
+     - +0.801 (slice), +0.211 (top)
+     - 0
+     - +0.141 (slice), +0.104 (top)
+     - 0 router
+     - 0
+     - 217,396 / 917,690 um2 cells

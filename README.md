@@ -10,14 +10,14 @@ their queue SRAMs.
 
 ![Routed top level: the strip of the top's own logic over the four slices](doc/images/piautos_roc_routed.png)
 
-**Status: not signed off.** Both levels pass the sign-off command: whole
-runs of `signoff run` on the layouts of run R09 gave SIGNOFF PASS for
-`link_slice` and for `piautos_roc` (run R10, commit `957a253`). The
+**Status: not signed off.** Both levels pass the sign-off command: `make
+signoff` on a clean clone of commit `1d4e94f` rebuilt both levels to GDS and
+gave SIGNOFF PASS for `link_slice` and for `piautos_roc` (run R12, as R10
+before it). The
 specification also asks the project's own checks to pass, and one of them,
-the net-delay flow figure, misses at both levels after three attempts. It
-stands in `signoff/pending` with its figures. The top's DRC ran without the
-kit's extra rules (below). Figures come from the commits named in
-`runs/runs.rst`.
+the net-delay flow figure, misses at both levels after four attempts. It
+stands in `signoff/pending` with its figures. Figures come from the commits
+named in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -26,24 +26,24 @@ the run in `runs/` that made it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells, top's own logic + 4 slices | about 67,000 | 65,656 (36,672 + 4 x 7,246), 16 SRAMs | R10 |
+| cells, top's own logic + 4 slices | about 67,000 | 65,656 (36,672 + 4 x 7,246), 16 SRAMs | R12 |
 | `LINKS_PER_SLICE` | 3 to 5, nearest 67,000 cells | 4 | R01 |
 | slice starting utilization | 50% | 50.1% | R02 |
 | channels between slices | at most 40 um | 39.84 um | R02 |
 | placed WNS, `link_slice` (slow, 5% OCV, 0.2 ns uncertainty) | no worse than -0.36 ns | +0.886 ns | R02 |
 | placed WNS, `piautos_roc`, `core_clk` | no worse than -0.36 ns | +0.571 ns | R09 |
-| first-symbol latency, queues empty | at most 12 cycles | 9 | R10 |
-| backbone latency | exactly 2 cycles | 2 | R10 |
-| link / hit words per kcycle, 16 links | at least 3,960 / 3,900 | 4,000.0 / 3,922.0 | R10 |
-| link / hit words per kcycle, 12 links | at least 2,970 / 2,920 | 3,000.0 / 2,941.5 | R10 |
-| sign-off setup / hold slack, slice | 0 / 0 | +0.801 / +0.141 ns | R10 |
-| sign-off setup / hold slack, top | 0 / 0 | +0.211 / +0.104 ns | R10 |
-| static IR drop, slice / top (VDD, VSS) | 1.5% per rail (requirements: 3%) | 0.07%, 0.05% / 0.31%, 0.35% | R10 |
+| first-symbol latency, queues empty | at most 12 cycles | 9 | R12 |
+| backbone latency | exactly 2 cycles | 2 | R12 |
+| link / hit words per kcycle, 16 links | at least 3,960 / 3,900 | 4,000.0 / 3,922.0 | R12 |
+| link / hit words per kcycle, 12 links | at least 2,970 / 2,920 | 3,000.0 / 2,941.5 | R12 |
+| sign-off setup / hold slack, slice | 0 / 0 | +0.801 / +0.141 ns | R12 |
+| sign-off setup / hold slack, top | 0 / 0 | +0.211 / +0.104 ns | R12 |
+| static IR drop, slice / top (VDD, VSS) | 1.5% per rail (requirements: 3%) | 0.07%, 0.05% / 0.31%, 0.35% | R12 |
 | post-CTS WNS with margin against routed WNS | within 150 ps | slice 0.094 ns, top 0.130 ns | R09 |
 | net delay, 1,000 longest nets, estimate against extraction | mean 10%, none over 25% | slice 7.3%, 14 over 25%; top 20.8%, 324 over 25% | R09 |
 | flat timing across the hierarchy, both modes | 0 | setup +0.060 ns, hold +0.095 ns (func) | R09 |
-| mutants caught, top / slice | 85% and 70% control | 27 of 30 and 17 of 20 / 29 of 30 and 18 of 20 | R10 |
-| line / branch coverage, top / slice | 90% | 99.85% / 98.4%, 99.68% / 97.0% | R10 |
+| mutants caught, top / slice | 85% and 70% control | 27 of 30 and 17 of 20 / 30 of 30 and 19 of 20 | R12 |
+| line / branch coverage, top / slice | 90% | 99.85% / 98.4%, 99.68% / 97.0% | R12 |
 
 ## What is closed and what is open
 
@@ -53,13 +53,16 @@ Closed:
   (`doc/interface.rst`), design review (`doc/design_review.rst`).
 - RTL of both levels, frozen at commit `842a4f4` with the derived outline
   (`doc/plan.rst`, RTL freeze).
-- Reference model and testbench: 12 runs pass at both levels, with coverage
-  and mutants.
+- Reference model and testbench (`doc/verification.rst`): 12 runs pass at
+  both levels, with coverage and mutants.
 - Constraints by mode, technology set-up with a wire estimate fitted on the
   routed slice, synthesis, floorplan, power grid, pins, scan insertion and
   stitching, placement, clock trees, routing, ECOs and GDS of both levels.
-- Sign-off: SIGNOFF PASS at both levels (R10), in both modes at every corner,
-  LVS of the merged top GDS included.
+- Sign-off: SIGNOFF PASS at both levels (R12), in both modes at every
+  corner, LVS of the merged top GDS included. The top's whole run leaves out
+  the kit's extra DRC rules (`[decks] extra_rules = false`, as a release of
+  over 10,000 cells does), and a DRC-only run with them
+  (`make signoff-extra-rules`, 46 minutes) passes on the same GDS (R12).
 - Own checks that pass on the final layouts: scan shift through all 16
   chains of the top and the 3 of the slice, four-state reset simulation,
   TopMetal2 spacing (TM2.bR) on both GDS files, flat timing across the
@@ -77,15 +80,14 @@ Open (rows in `signoff/pending`):
   A fit on the routed top itself (R11) brings the top's mean error to 9.5%
   with 49 nets beyond 25%, but then misses the WNS figure and leaves the top
   with 0.029 ns of setup, so it is not used either.
-- The top's DRC leaves out the kit's extra rules (`[decks] extra_rules =
-  false`, as a release of over 10,000 cells does): they had not ended after
-  75 minutes on the top in R08. The slice, whose GDS the top holds
-  unchanged, passes them.
+- Not checked at either level: the kit's metal density rules, which need
+  fill; the GDS carries no metal fill, which is left to the chip's
+  assembly.
 - Limits that differ from the requirements: the locked cell counts are twice
   the requirements' estimates, and the locked IR drop limit is half the
   requirements' 3%.
-- Surviving mutants (6 at the top and 3 in the slice, across both draws) are
-  listed in the sign-off logs; better tests for them are the next work.
+- Seven surviving mutants (six at the top, one in the slice) change nothing
+  that the ports show; `doc/verification.rst` gives the reason for each.
 
 ## Using the repository
 
@@ -120,7 +122,7 @@ so that runs start empty and large files stay out of the tree.
 | `constraints/` | SDC by level and mode |
 | `flow/` | technology set-up and the layout scripts of both levels, from floorplan to ECO and GDS |
 | `signoff/` | sign-off configurations, locked limits, pending items |
-| `doc/` | specification, interface, floorplan, layout flow, constraints, technology set-up, own checks, review |
+| `doc/` | specification, interface, verification, floorplan, layout flow, constraints, technology set-up, own checks, review |
 | `runs/` | run table and records |
 | `scripts/`, `mk/`, `tests/cases/` | own checks, their make include and their bad inputs |
 | `tools/` | tool-specific make includes and scripts |
