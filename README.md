@@ -13,10 +13,9 @@ their queue SRAMs.
 **Status: not signed off.** Both levels pass the sign-off command: `make
 signoff` on a clean clone of commit `1d4e94f` rebuilt both levels to GDS and
 gave SIGNOFF PASS for `link_slice` and for `piautos_roc` (run R12, as R10
-before it). The
-specification also asks the project's own checks to pass, and one of them,
-the net-delay flow figure, misses at both levels after four attempts. It
-stands in `signoff/pending` with its figures. Figures come from the commits
+before it). The specification also asks the project's own checks to pass,
+and one of them, the net-delay flow figure, misses at both levels after four
+attempts. It stands in `signoff/pending` with its figures. Figures come from the commits
 named in `runs/runs.rst`.
 
 ## Targets and results
