@@ -76,6 +76,9 @@ Setup WNS at the slow corner, from the flow's own reports (``reports/*_summary.t
      - +0.355
      - +0.176
 
+After placement, with ideal clocks, setup WNS read +0.973 ns in the slice
+and +0.571 ns at the top (``7_place``).
+
 With the top's clock tree repairing every endpoint to 0.35 ns rather than
 0.10 ns, the routed top gained 0.258 ns. After the ECO its worst setup
 endpoints are scan data pins (``SCD``) and the slices' ``scan_in`` pins,

@@ -15,8 +15,8 @@ signoff` on a clean clone of commit `1d4e94f` rebuilt both levels to GDS and
 gave SIGNOFF PASS for `link_slice` and for `piautos_roc` (run R12, as R10
 before it). The specification also asks the project's own checks to pass,
 and one of them, the net-delay flow figure, misses at both levels after four
-attempts. It stands in `signoff/pending` with its figures. Figures come from the commits
-named in `runs/runs.rst`.
+attempts. It stands in `signoff/pending` with its figures. Figures come from
+the commits named in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ the run in `runs/` that made it.
 | `LINKS_PER_SLICE` | 3 to 5, nearest 67,000 cells | 4 | R01 |
 | slice starting utilization | 50% | 50.1% | R02 |
 | channels between slices | at most 40 um | 39.84 um | R02 |
-| placed WNS, `link_slice` (slow, 5% OCV, 0.2 ns uncertainty) | no worse than -0.36 ns | +0.886 ns | R02 |
+| placed WNS, `link_slice` (slow, 5% OCV, 0.2 ns uncertainty) | no worse than -0.36 ns | +0.973 ns | R09 |
 | placed WNS, `piautos_roc`, `core_clk` | no worse than -0.36 ns | +0.571 ns | R09 |
 | first-symbol latency, queues empty | at most 12 cycles | 9 | R12 |
 | backbone latency | exactly 2 cycles | 2 | R12 |
@@ -38,9 +38,9 @@ the run in `runs/` that made it.
 | sign-off setup / hold slack, slice | 0 / 0 | +0.801 / +0.141 ns | R12 |
 | sign-off setup / hold slack, top | 0 / 0 | +0.211 / +0.104 ns | R12 |
 | static IR drop, slice / top (VDD, VSS) | 1.5% per rail (requirements: 3%) | 0.07%, 0.05% / 0.31%, 0.35% | R12 |
-| post-CTS WNS with margin against routed WNS | within 150 ps | slice 0.094 ns, top 0.130 ns | R09 |
-| net delay, 1,000 longest nets, estimate against extraction | mean 10%, none over 25% | slice 7.3%, 14 over 25%; top 20.8%, 324 over 25% | R09 |
-| flat timing across the hierarchy, both modes | 0 | setup +0.060 ns, hold +0.095 ns (func) | R09 |
+| post-CTS WNS with margin against routed WNS | within 150 ps | slice 0.094 ns, top 0.130 ns | R12 |
+| net delay, 1,000 longest nets, estimate against extraction | mean 10%, none over 25% | slice 7.3%, 14 over 25%; top 20.8%, 324 over 25% | R12 |
+| flat timing across the hierarchy, both modes | 0 | setup +0.060 ns, hold +0.095 ns (func) | R12 |
 | mutants caught, top / slice | 85% and 70% control | 27 of 30 and 17 of 20 / 30 of 30 and 19 of 20 | R12 |
 | line / branch coverage, top / slice | 90% | 99.85% / 98.4%, 99.68% / 97.0% | R12 |
 
@@ -68,7 +68,7 @@ Closed:
   hierarchy in both modes, the WNS flow figure at both levels, floorplan and
   scan targets.
 
-Open (rows in `signoff/pending`):
+Open (the first and third items stand in `signoff/pending`):
 
 - The net-delay flow figure misses at both levels. In the slice 14 of the
   1,000 longest nets lie beyond 25%. At the top the estimate runs 20% low,
