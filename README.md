@@ -37,7 +37,7 @@ the run in `runs/` that made it.
 | link / hit words per kcycle, 12 links | at least 2,970 / 2,920 | 3,000.0 / 2,941.5 | R12 |
 | sign-off setup / hold slack, slice | 0 / 0 | +0.801 / +0.141 ns | R12 |
 | sign-off setup / hold slack, top | 0 / 0 | +0.211 / +0.104 ns | R12 |
-| static IR drop, slice / top (VDD, VSS) | 1.5% per rail (requirements: 3%) | 0.07%, 0.05% / 0.31%, 0.35% | R12 |
+| static IR drop, slice / top (VDD, VSS) | 1.5% per rail and level (3% shared by the two levels) | 0.07%, 0.05% / 0.31%, 0.35% | R12 |
 | post-CTS WNS with margin against routed WNS | within 150 ps | slice 0.094 ns, top 0.130 ns | R12 |
 | net delay, 1,000 longest nets, estimate against extraction | mean 10%, none over 25% | slice 7.3%, 14 over 25%; top 20.8%, 324 over 25% | R12 |
 | flat timing across the hierarchy, both modes | 0 | setup +0.060 ns, hold +0.095 ns (func) | R12 |
@@ -82,9 +82,8 @@ Open (the first and third items stand in `signoff/pending`):
 - Not checked at either level: the kit's metal density rules, which need
   fill; the GDS carries no metal fill, which is left to the chip's
   assembly.
-- Limits that differ from the requirements: the locked cell counts are twice
-  the requirements' estimates, and the locked IR drop limit is half the
-  requirements' 3%.
+- A limit that differs from the requirements: the locked cell counts are
+  twice the requirements' estimates.
 - Seven surviving mutants (six at the top, one in the slice) change nothing
   that the ports show; `doc/verification.rst` gives the reason for each.
 
