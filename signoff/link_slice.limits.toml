@@ -20,3 +20,15 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+[[goal]]
+figure = "die_area_um2"
+max = 827100
+
+[[goal]]
+figure = "die_width_um"
+max = 976.85
+
+[[goal]]
+figure = "die_height_um"
+max = 846.75

@@ -92,3 +92,15 @@ max = 12
 figure = "bench_backbone_latency_cycles"
 min = 2
 max = 2
+
+[[goal]]
+figure = "die_area_um2"
+max = 5617100
+
+[[goal]]
+figure = "die_width_um"
+max = 4105.0
+
+[[goal]]
+figure = "die_height_um"
+max = 1368.4
