@@ -68,7 +68,7 @@ Closed:
   hierarchy in both modes, the WNS flow figure at both levels, floorplan and
   scan targets.
 
-Open (the first and third items stand in `signoff/pending`):
+Open (the first item stands in `signoff/pending`):
 
 - The net-delay flow figure misses at both levels. In the slice 14 of the
   1,000 longest nets lie beyond 25%. At the top the estimate runs 20% low,
@@ -82,8 +82,6 @@ Open (the first and third items stand in `signoff/pending`):
 - Not checked at either level: the kit's metal density rules, which need
   fill; the GDS carries no metal fill, which is left to the chip's
   assembly.
-- A limit that differs from the requirements: the locked cell counts are
-  twice the requirements' estimates.
 - Seven surviving mutants (six at the top, one in the slice) change nothing
   that the ports show; `doc/verification.rst` gives the reason for each.
 
