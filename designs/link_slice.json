@@ -74,6 +74,7 @@
       ]
     }
   ],
+  "partitions": [],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": null,

@@ -99,6 +99,9 @@
       ]
     }
   ],
+  "partitions": [
+    "link_slice"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": null,

@@ -84,7 +84,8 @@ ECO on the routed database
 --------------------------
 
 The last violations are fixed on the routed, extracted database by a script
-(``flow/LEVEL/eco.tcl``), which reads the route stage's SPEF for each corner,
+shared by both levels (``flow/common/eco.tcl``, with each level's margins in
+``flow/LEVEL/eco.tcl``), which reads the route stage's SPEF for each corner,
 repairs, legalizes the new and resized cells only, and routes the touched
 nets again. The slice repairs setup and hold in one round. The top runs two
 rounds, each in a session of its own, because its functional constraints

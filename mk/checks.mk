@@ -4,22 +4,27 @@ CHECKS_THREADS ?= 3
 CHECKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECKS_SESSION ?= $(LAYOUT_ROUTER) -threads $(CHECKS_THREADS) -exit
 
-SLICE_FINAL := $(LAYOUT_BUILD)/link_slice/11_eco
-TOP_FINAL := $(LAYOUT_BUILD)/piautos_roc/11_eco
+final_stage = $(LAYOUT_BUILD)/$(1)/11_eco
+# The level on which the bad cases of the flow figures run, and the level
+# with partitions on which the bad case of flat timing runs.
+CHECKS_BAD_LEVEL ?= $(firstword $(LEVELS))
+CHECKS_BAD_TOP ?= $(firstword $(foreach level,$(LEVELS),$(if $($(level)_PARTITIONS),$(level))))
 
-.PHONY: checks-link_slice checks-piautos_roc checks-bad
+.PHONY: $(addprefix checks-,$(LEVELS)) checks-bad
 
 # SCAN SHIFT
-.PHONY: check-scan-shift-link_slice check-scan-shift-piautos_roc check-scan-shift-bad
+# The chains of a level run on through the chains of its partition, whose
+# routed netlist is read with the level's.
+.PHONY: $(addprefix check-scan-shift-,$(LEVELS)) check-scan-shift-bad
 
-check-scan-shift-link_slice: $(SLICE_FINAL).odb
-	tclsh scripts/scan_shift.tcl -top link_slice -threads $(CHECKS_THREADS) -out $(CHECKS_BUILD)/scan_shift_link_slice \
-	  -chains $(LAYOUT_BUILD)/link_slice/scan_chains.txt $(SLICE_FINAL).v
-
-check-scan-shift-piautos_roc: $(TOP_FINAL).odb $(SLICE_FINAL).odb
-	tclsh scripts/scan_shift.tcl -top piautos_roc -threads $(CHECKS_THREADS) -out $(CHECKS_BUILD)/scan_shift_piautos_roc \
-	  -chains $(LAYOUT_BUILD)/piautos_roc/scan_chains.txt -block_chains $(LAYOUT_BUILD)/link_slice/scan_chains.txt \
-	  $(TOP_FINAL).v $(SLICE_FINAL).v
+define scan_shift_level
+check-scan-shift-$(1): $(call final_stage,$(1)).odb $(foreach partition,$($(1)_PARTITIONS),$(call final_stage,$(partition)).odb)
+	tclsh scripts/scan_shift.tcl -top $(1) -threads $$(CHECKS_THREADS) -out $$(CHECKS_BUILD)/scan_shift_$(1) \
+	  -chains $(LAYOUT_BUILD)/$(1)/scan_chains.txt \
+	  $(foreach partition,$($(1)_PARTITIONS),-block_chains $(LAYOUT_BUILD)/$(partition)/scan_chains.txt) \
+	  $(call final_stage,$(1)).v $(foreach partition,$($(1)_PARTITIONS),$(call final_stage,$(partition)).v)
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_shift_level,$(level))))
 
 # A small netlist whose second chain is cut must be rejected on that chain
 # alone.
@@ -34,12 +39,10 @@ check-scan-shift-bad:
 	@echo "check-scan-shift-bad: rejected as expected"
 
 # TOPMETAL2 SPACING
-.PHONY: check-tm2-spacing-link_slice check-tm2-spacing-piautos_roc check-tm2-spacing-bad
+.PHONY: $(addprefix check-tm2-spacing-,$(LEVELS)) check-tm2-spacing-bad
 
-check-tm2-spacing-link_slice: $(LAYOUT_BUILD)/link_slice/link_slice.gds
-	$(CHECKS_PYTHON) scripts/tm2_spacing.py $<
-
-check-tm2-spacing-piautos_roc: $(LAYOUT_BUILD)/piautos_roc/piautos_roc.gds
+$(foreach level,$(LEVELS),$(eval check-tm2-spacing-$(level): $(LAYOUT_BUILD)/$(level)/$(level).gds))
+$(addprefix check-tm2-spacing-,$(LEVELS)):
 	$(CHECKS_PYTHON) scripts/tm2_spacing.py $<
 
 # Two 6 um lines 4 um apart over 60 um must fail, and the near misses beside
@@ -57,13 +60,13 @@ check-tm2-spacing-bad:
 # The net estimates come from the netlist that enters detailed routing, the
 # endpoints from the clock tree stage, each written in one session and judged
 # against the routed stage's extraction in another.
-.PHONY: check-correlation-link_slice check-correlation-piautos_roc check-correlation-bad
+.PHONY: $(addprefix check-correlation-,$(LEVELS)) check-correlation-bad
 CORRELATION_NETS := 10_pre_route
 CORRELATION_ENDPOINTS := 9_cts
 CORRELATION_ROUTED := 10_route
 correlation_tables = $(CHECKS_BUILD)/correlation_$(1)/nets.tsv $(CHECKS_BUILD)/correlation_$(1)/endpoints.tsv
 # The netlist into routing is written by the route stage beside its own.
-.SECONDARY: $(foreach level,link_slice piautos_roc,$(LAYOUT_BUILD)/$(level)/$(CORRELATION_NETS).odb)
+.SECONDARY: $(foreach level,$(LEVELS),$(LAYOUT_BUILD)/$(level)/$(CORRELATION_NETS).odb)
 
 # $(call correlation_run,LEVEL,PHASE,STAGE,LOG,TABLES[,ENVIRONMENT]) is one
 # shell command, which prints the figures and returns the session's status.
@@ -77,38 +80,44 @@ $(CHECKS_BUILD)/correlation_%/nets.tsv: $(LAYOUT_BUILD)/%/$(CORRELATION_NETS).od
 $(CHECKS_BUILD)/correlation_%/endpoints.tsv: $(LAYOUT_BUILD)/%/$(CORRELATION_ENDPOINTS).odb scripts/correlation.tcl
 	@$(call correlation_run,$*,estimate,$(CORRELATION_ENDPOINTS),estimate_endpoints,$@,CORRELATION_PART=endpoints)
 
-check-correlation-link_slice check-correlation-piautos_roc: check-correlation-%: \
+$(addprefix check-correlation-,$(LEVELS)): check-correlation-%: \
   $(CHECKS_BUILD)/correlation_%/nets.tsv $(CHECKS_BUILD)/correlation_%/endpoints.tsv $(LAYOUT_BUILD)/%/$(CORRELATION_ROUTED).odb
 	@$(call correlation_run,$*,compare,$(CORRELATION_ROUTED),compare,$(call correlation_tables,$*))
 
 # A margin of -1 ns must break the WNS bound.
-check-correlation-bad: $(call correlation_tables,link_slice) $(LAYOUT_BUILD)/link_slice/$(CORRELATION_ROUTED).odb
-	@if $(call correlation_run,link_slice,compare,$(CORRELATION_ROUTED),compare_bad,$(call correlation_tables,link_slice),\
+check-correlation-bad: $(call correlation_tables,$(CHECKS_BAD_LEVEL)) $(LAYOUT_BUILD)/$(CHECKS_BAD_LEVEL)/$(CORRELATION_ROUTED).odb
+	@if $(call correlation_run,$(CHECKS_BAD_LEVEL),compare,$(CORRELATION_ROUTED),compare_bad,$(call correlation_tables,$(CHECKS_BAD_LEVEL)),\
 	  CORRELATION_SETTINGS=$(abspath tests/cases/correlation/margin_minus_1ns.tcl)); then \
 	  echo "check-correlation-bad: a margin of -1 ns passed"; exit 1; fi
-	@grep -q "^WNS gap .* MISSED$$" $(CHECKS_BUILD)/correlation_link_slice/compare_bad.log \
+	@grep -q "^WNS gap .* MISSED$$" $(CHECKS_BUILD)/correlation_$(CHECKS_BAD_LEVEL)/compare_bad.log \
 	  || { echo "check-correlation-bad: the WNS bound held"; exit 1; }
 	@echo "check-correlation-bad: rejected as expected"
 
 # FLAT TIMING
-# Both modes on the routed top with the routed slices linked in.
-.PHONY: check-flat-timing check-flat-timing-bad
-flat_timing_run = FLAT_MODE=$(1) FLAT_TOP=$(TOP_FINAL) FLAT_SLICE=$(SLICE_FINAL) FLAT_REPORTS=$(abspath $(CHECKS_BUILD)/flat_timing) \
+# Both modes on a routed level with its routed partition linked in.
+FLAT_LEVELS := $(foreach level,$(LEVELS),$(if $($(level)_PARTITIONS),$(level)))
+.PHONY: check-flat-timing $(addprefix check-flat-timing-,$(FLAT_LEVELS)) check-flat-timing-bad
+flat_timing_run = FLOW_LEVEL=$(4) FLAT_MODE=$(1) FLAT_TOP=$(call final_stage,$(4)) \
+  FLAT_SLICE=$(call final_stage,$($(4)_PARTITIONS)) FLAT_REPORTS=$(abspath $(CHECKS_BUILD)/flat_timing) \
   $(2) $(CHECKS_SESSION) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing/$(1)$(3).log 2>&1
 
-check-flat-timing: $(TOP_FINAL).odb $(SLICE_FINAL).odb
-	@mkdir -p $(CHECKS_BUILD)/flat_timing
+define flat_timing_level
+check-flat-timing-$(1): $(call final_stage,$(1)).odb $(foreach partition,$($(1)_PARTITIONS),$(call final_stage,$(partition)).odb)
+	@mkdir -p $$(CHECKS_BUILD)/flat_timing
 	@failed=0; for mode in func shift; do \
-	  $(call flat_timing_run,$$mode); status=$$?; grep -h "^PASS\|^FAIL" $(CHECKS_BUILD)/flat_timing/$$mode.log; \
-	  if [ $$status -ne 0 ]; then failed=1; \
-	  elif grep -q "STA-3366" $(CHECKS_BUILD)/flat_timing/$$mode.log; then \
-	    echo "FAIL flat_timing $$mode: nets without parasitics"; failed=1; fi; \
-	done; exit $$failed
+	  $$(call flat_timing_run,$$$$mode,,,$(1)); status=$$$$?; grep -h "^PASS\|^FAIL" $$(CHECKS_BUILD)/flat_timing/$$$$mode.log; \
+	  if [ $$$$status -ne 0 ]; then failed=1; \
+	  elif grep -q "STA-3366" $$(CHECKS_BUILD)/flat_timing/$$$$mode.log; then \
+	    echo "FAIL flat_timing $$$$mode: nets without parasitics"; failed=1; fi; \
+	done; exit $$$$failed
+endef
+$(foreach level,$(FLAT_LEVELS),$(eval $(call flat_timing_level,$(level))))
+check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_LEVELS))
 
 # A setup uncertainty of 5 ns on core_clk must fail the flat setup check.
-check-flat-timing-bad: $(TOP_FINAL).odb $(SLICE_FINAL).odb
+check-flat-timing-bad: $(call final_stage,$(CHECKS_BAD_TOP)).odb $(call final_stage,$($(CHECKS_BAD_TOP)_PARTITIONS)).odb
 	@mkdir -p $(CHECKS_BUILD)/flat_timing
-	@if $(call flat_timing_run,func,FLAT_SDC=$(abspath tests/cases/flat_timing/uncertainty_5ns.sdc),_bad); then \
+	@if $(call flat_timing_run,func,FLAT_SDC=$(abspath tests/cases/flat_timing/uncertainty_5ns.sdc),_bad,$(CHECKS_BAD_TOP)); then \
 	  echo "check-flat-timing-bad: a 5 ns uncertainty passed"; exit 1; fi
 	@grep -q "^FAIL flat_timing func: .*setup slow -" $(CHECKS_BUILD)/flat_timing/func_bad.log \
 	  || { tail -5 $(CHECKS_BUILD)/flat_timing/func_bad.log; echo "check-flat-timing-bad: failed for another reason"; exit 1; }
@@ -116,8 +125,6 @@ check-flat-timing-bad: $(TOP_FINAL).odb $(SLICE_FINAL).odb
 	@echo "check-flat-timing-bad: rejected as expected"
 
 # ALL CHECKS OF A LEVEL
-checks-link_slice: check-scan-shift-link_slice check-reset-sim-link_slice check-tm2-spacing-link_slice \
-  check-correlation-link_slice
-checks-piautos_roc: check-scan-shift-piautos_roc check-reset-sim-piautos_roc check-tm2-spacing-piautos_roc \
-  check-correlation-piautos_roc check-flat-timing
+$(foreach level,$(LEVELS),$(eval checks-$(level): check-scan-shift-$(level) check-reset-sim-$(level) \
+  check-tm2-spacing-$(level) check-correlation-$(level) $(if $($(level)_PARTITIONS),check-flat-timing-$(level))))
 checks-bad: check-scan-shift-bad check-reset-sim-bad check-tm2-spacing-bad check-correlation-bad check-flat-timing-bad

@@ -1,11 +1,16 @@
-set level piautos_roc
+set level $::env(FLOW_LEVEL)
+set read_partition_views 0
 source [file join [file dirname [info script]] ../flow/common/session.tcl]
 
 set mode $::env(FLAT_MODE)
 set top_prefix $::env(FLAT_TOP)
 set slice_prefix $::env(FLAT_SLICE)
 set trial [expr {[info exists ::env(FLAT_TRIAL)] && $::env(FLAT_TRIAL)}]
-set slice_master link_slice
+if {[llength $partitions] != 1} {
+  puts "FAIL flat_timing $mode: links one partition, the design file lists '$partitions'"
+  exit 1
+}
+set slice_master [lindex $partitions 0]
 set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$root/constraints/$level.$mode.sdc"}]
 
 proc fail {message} {

@@ -12,7 +12,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-if {$level eq "piautos_roc"} {
+if {[string match *TopMetal2 $signal_layers]} {
   set_global_routing_layer_adjustment TopMetal1 0.15
   set_global_routing_layer_adjustment TopMetal2 0.15
 }

@@ -19,6 +19,21 @@ set lib_files(fast) [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
 
+# PARTITIONS
+# A level places the hardened blocks that its design file lists under
+# partitions and reads their routed views, whose clock latency its tree
+# balances against and whose input gate areas its antenna repair needs. A
+# script that links them as netlists sets read_partition_views to 0.
+set partitions [exec python3 -c {import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("partitions") or []))} \
+  $root/designs/$level.json]
+foreach partition [expr {[info exists read_partition_views] && !$read_partition_views ? {} : $partitions}] {
+  set views $root/build/flow/$partition/views
+  lappend lef_files $views/$partition.lef
+  foreach corner $corners {
+    lappend lib_files($corner) $views/${partition}_$corner.lib
+  }
+}
+
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
 
 # OPENING AND SAVING STAGES

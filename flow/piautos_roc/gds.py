@@ -8,7 +8,7 @@ def_file, slice_lef, slice_gds, gds_file = (os.path.abspath(path) for path in sy
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 kit_ref = os.path.join(kit, "libs.ref")
 sram = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-slice_name = "link_slice"
+slice_name = os.path.splitext(os.path.basename(slice_lef))[0]
 
 # TOP FROM ITS DEF
 # Standard cells and the SRAM come from the kit's GDS, the slice from its

@@ -5,15 +5,12 @@ set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$root/constraints/$level.func.sdc"}]
 set shift_sdc_file $root/constraints/$level.shift.sdc
 
-# SLICE VIEWS
-# The routed slice's views carry its clock latency, which the top's tree
-# balances against, and the gate areas of its inputs for antenna repair.
-set slice_master link_slice
-set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "$root/build/flow/link_slice/views"}]
-lappend lef_files $slice_views/$slice_master.lef
-foreach corner $corners {
-  lappend lib_files($corner) $slice_views/${slice_master}_$corner.lib
+# SLICES
+# The partition that the design file lists, placed four times.
+if {[llength $partitions] != 1} {
+  error "the top places one partition, the design file lists '$partitions'"
 }
+set slice_master [lindex $partitions 0]
 
 # OUTLINE
 # Derived by make outline, as the Floorplan note sets out under Outline. The

@@ -1,5 +1,4 @@
-set level link_slice
-source [file join [file dirname [info script]] ../link_slice/setup.tcl]
+source [file join [file dirname [info script]] setup.tcl]
 open_stage 2_scan
 
 # INPUTS

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] ../$::env(FLOW_LEVEL)/setup.tcl]
 
 # One corner a session: with both loaded, the fast view would take the slow
 # clock-to-output and hide hold misses at the top.
