@@ -2,8 +2,8 @@ CHECKS_BUILD ?= $(BUILD)/checks
 CHECKS_THREADS ?= 3
 
 # FOUR-STATE RESET RUNS
-# The simulator starts every register at X. The slice's run and the top's
-# share one testbench file, and the kit's own cell and SRAM models are read.
+# The simulator starts every register at X. The levels' runs share one
+# testbench file, and the kit's own cell and SRAM models are read.
 RESET_SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 RESET_SIM_MODELS := $(RESET_SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(RESET_SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -20,21 +20,20 @@ reset_sim_run = mkdir -p $(CHECKS_BUILD)/reset_sim && { poppy sim -nospecify -DF
   grep -h "PASS reset_sim\|FAIL reset_sim" $(CHECKS_BUILD)/reset_sim/$(4).log; \
   test $$status -eq 0 && grep -q "^PASS reset_sim" $(CHECKS_BUILD)/reset_sim/$(4).log; }
 
-.PHONY: check-reset-sim-link_slice check-reset-sim-piautos_roc check-reset-sim-bad
-check-reset-sim-link_slice:
-	@$(call reset_sim_run,link_slice,reset_sim_slice_tb,rtl,link_slice)
+# A level's testbench module is LEVEL_RESET_SIM_TB.
+.PHONY: $(addprefix check-reset-sim-,$(LEVELS)) check-reset-sim-bad
+$(addprefix check-reset-sim-,$(LEVELS)): check-reset-sim-%:
+	@$(call reset_sim_run,$*,$($*_RESET_SIM_TB),rtl,$*)
 
-check-reset-sim-piautos_roc:
-	@$(call reset_sim_run,piautos_roc,reset_sim_top_tb,rtl,piautos_roc)
-
-# A copy of the RTL whose queue word count has lost its reset must fail.
+# A copy of the RTL with RESET_SIM_BAD_PATCH applied must fail on the level
+# RESET_SIM_BAD_LEVEL with RESET_SIM_BAD_FAILURE in its message.
 RESET_SIM_BAD := $(CHECKS_BUILD)/reset_sim/bad
 check-reset-sim-bad:
 	@rm -rf $(RESET_SIM_BAD) && mkdir -p $(RESET_SIM_BAD)
 	@cp -r rtl $(RESET_SIM_BAD)/
-	@patch -s -d $(RESET_SIM_BAD) -p1 < tests/cases/reset_sim/queue_words_no_reset.patch
-	@if $(call reset_sim_run,link_slice,reset_sim_slice_tb,$(RESET_SIM_BAD)/rtl,bad); then \
+	@patch -s -d $(RESET_SIM_BAD) -p1 < $(RESET_SIM_BAD_PATCH)
+	@if $(call reset_sim_run,$(RESET_SIM_BAD_LEVEL),$($(RESET_SIM_BAD_LEVEL)_RESET_SIM_TB),$(RESET_SIM_BAD)/rtl,bad); then \
 	  echo "check-reset-sim-bad: the RTL without the reset passed"; exit 1; fi
-	@grep -q "FAIL reset_sim link_slice: .* first queue_words" $(CHECKS_BUILD)/reset_sim/bad.log \
+	@grep -q "FAIL reset_sim $(RESET_SIM_BAD_LEVEL): .* $(RESET_SIM_BAD_FAILURE)" $(CHECKS_BUILD)/reset_sim/bad.log \
 	  || { tail -5 $(CHECKS_BUILD)/reset_sim/bad.log; echo "check-reset-sim-bad: failed for another reason"; exit 1; }
 	@echo "check-reset-sim-bad: rejected as expected"

@@ -14,8 +14,9 @@ for {set index 0} {$index < [llength $argv]} {incr index} {
   }
 }
 lassign $words level netlist work stages
-if {$level ni {link_slice piautos_roc} || $netlist eq "" || $work eq ""} {
-  puts stderr "usage: tclsh tools/eqcheck.tcl link_slice|piautos_roc NETLIST|DEF WORK_FOLDER \[STAGES_FOLDER\] \[--scan\] \[--lef FILE\]..."
+set root [file normalize [file join [file dirname [info script]] ..]]
+if {![file exists $root/designs/$level.json] || $netlist eq "" || $work eq ""} {
+  puts stderr "usage: tclsh tools/eqcheck.tcl LEVEL NETLIST|DEF WORK_FOLDER \[STAGES_FOLDER\] \[--scan\] \[--lef FILE\]..."
   exit 5
 }
 if {![file exists $netlist]} {
@@ -23,7 +24,22 @@ if {![file exists $netlist]} {
   exit 5
 }
 set netlist [file normalize $netlist]
-set root [file normalize [file join [file dirname [info script]] ..]]
+
+# DESIGN FILE
+# Clocks, resets and the partitions, which are compared at their pins.
+package require json
+set channel [open $root/designs/$level.json]
+set design [json::json2dict [read $channel]]
+close $channel
+set clocks [lmap clock [dict get $design clocks] {dict get $clock port}]
+set resets [list [dict get $design reset]]
+if {[dict exists $design more_resets] && [dict get $design more_resets] ne "null"} {
+  lappend resets {*}[dict get $design more_resets]
+}
+set partitions {}
+if {[dict exists $design partitions] && [dict get $design partitions] ne "null"} {
+  set partitions [dict get $design partitions]
+}
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set libraries [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -38,7 +54,7 @@ file delete -force $work/in $work/report.json $work/eqcheck.log
 file mkdir $work/in
 
 # REFERENCE
-set sources [list $root/rtl/roc_pkg.sv]
+set sources [lsort [glob $root/rtl/*_pkg.sv]]
 foreach file [lsort [glob $root/rtl/*.sv]] {
   if {$file ni $sources} {
     lappend sources $file
@@ -48,8 +64,8 @@ set command [list gatesyn ref --top $level -o $work/in/reference.v --findings $w
 foreach library $libraries {
   lappend command --lib $library
 }
-if {$level eq "piautos_roc"} {
-  lappend command --blackbox link_slice
+foreach partition $partitions {
+  lappend command --blackbox $partition
 }
 # Stitched chains drive scan_out, which the RTL ties low, so the port is
 # compared in neither design.
@@ -97,13 +113,9 @@ if {$stages ne ""} {
 }
 
 # JOB
-if {$level eq "piautos_roc"} {
-  set clocks {'core_clk', 'apb_clk'}
-  set resets {core_rst_n: 0, apb_rst_n: 0}
-} else {
-  set clocks {'core_clk'}
-  set resets {core_rst_n: 0}
-}
+set reset_values [lmap reset $resets {
+  format "%s: %d" [dict get $reset port] [expr {[dict get $reset active] eq "high"}]
+}]
 set job "input_paths:\n"
 append job "  - \['in/reference.v', 'in/reference.v.boxes'\]\n"
 append job "  - \['in/netlist.v', 'in/reference.v.boxes'\]\n"
@@ -113,13 +125,13 @@ append job "liberty_files: \['[join $libraries "', '"]'\]\n"
 append job "mode: replace\n"
 append job "golden_x: $golden_x\n"
 append job "coarse_cells: true\n"
-append job "clock: \[$clocks\]\n"
-append job "reset: {$resets}\n"
+append job "clock: \['[join $clocks "', '"]'\]\n"
+append job "reset: {[join $reset_values {, }]}\n"
 append job "reset_cycles: 2\n"
 append job "constants: {scan_en: 0}\n"
-# With two clocks the glitch guard has no single reference, so it is off and
-# crossings are left to sign-off.
-if {$level eq "piautos_roc"} {
+# With more than one clock the glitch guard has no single reference, so it
+# is off and crossings are left to sign-off.
+if {[llength $clocks] > 1} {
   append job "control_rule: off\n"
 }
 append job $hints

@@ -1,6 +1,17 @@
+# The resets and the partitions, which stay black boxes, come from the
+# level's design file through make.
 lassign $argv level out_dir
-if {$level ni {link_slice piautos_roc} || $out_dir eq ""} {
-  error "usage: gatesyn tools/synth.tcl link_slice|piautos_roc OUTPUT_FOLDER"
+set resets {}
+set blackboxes {}
+foreach {option value} [lrange $argv 2 end] {
+  switch -- $option {
+    -reset {lappend resets $value}
+    -blackbox {lappend blackboxes $value}
+    default {error "unknown option $option"}
+  }
+}
+if {$level eq "" || $out_dir eq "" || ![llength $resets]} {
+  error "usage: gatesyn tools/synth.tcl LEVEL OUTPUT_FOLDER -reset PORT... \[-blackbox MODULE\]..."
 }
 set root [file normalize [file join [file dirname [info script]] ..]]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -25,25 +36,21 @@ set_dont_use $tech_synthesis_dont_use
 set_tie_cells -high [lrange $tech_tie_cells 0 1] -low [lrange $tech_tie_cells 2 3]
 
 # SOURCES
-# The package goes first and the slice is a black box at the top.
-set sources [list $root/rtl/roc_pkg.sv]
+# Packages go first.
+set sources [lsort [glob $root/rtl/*_pkg.sv]]
 foreach file [lsort [glob $root/rtl/*.sv]] {
   if {$file ni $sources} {
     lappend sources $file
   }
 }
-if {$level eq "piautos_roc"} {
-  read_rtl -top $level -blackbox link_slice {*}$sources
-} else {
-  read_rtl -top $level {*}$sources
+set options {}
+foreach module $blackboxes {
+  lappend options -blackbox $module
 }
+read_rtl -top $level {*}$options {*}$sources
 
 # RESETS AND REGISTERS
-if {$level eq "piautos_roc"} {
-  set_reset_inputs {core_rst_n apb_rst_n}
-} else {
-  set_reset_inputs core_rst_n
-}
+set_reset_inputs $resets
 
 # Every register of the RTL keeps its name and polarity, so that sign-off's
 # register checks and the equivalence check can pair them.
