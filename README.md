@@ -118,9 +118,9 @@ so that runs start empty and large files stay out of the tree.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/` | top-level testbench and reference model |
 | `constraints/` | SDC by level and mode |
-| `flow/` | technology set-up and the layout scripts of both levels, from floorplan to ECO and GDS |
+| `flow/` | technology set-up, shared stage scripts and the layout scripts of both levels, from floorplan to ECO and GDS, kept as a library for later blocks (`doc/flow.rst`) |
 | `signoff/` | sign-off configurations, locked limits, pending items |
-| `doc/` | specification, interface, verification, floorplan, layout flow, constraints, technology set-up, own checks, review |
+| `doc/` | specification, interface, verification, floorplan, layout flow, flow library, constraints, technology set-up, own checks, review |
 | `runs/` | run table and records |
 | `scripts/`, `mk/`, `tests/cases/` | own checks, their make include and their bad inputs |
 | `tools/` | tool-specific make includes and scripts |
