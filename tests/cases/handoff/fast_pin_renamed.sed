@@ -1,0 +1,1 @@
+s/pin("link_symbol\[0\]")/pin("link_symbol_renamed[0]")/

@@ -1,0 +1,1 @@
+s/^  cell ("link_slice") {/  cell ("link_slice_renamed") {/
