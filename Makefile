@@ -11,7 +11,9 @@ all: ci
 include tools/tools.mk
 include tools/layout.mk
 include tools/checks.mk
+include tools/handoff.mk
 include mk/checks.mk
+include mk/handoff.mk
 
 # CI
 # The steps of the README's test command, each of which must pass.

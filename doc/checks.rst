@@ -124,6 +124,32 @@ No constraint file sets ``set_max_transition -clock_path``, so there is no
 clock-path slew limit of our own to measure. Sign-off's clock checks cover the
 clock slew.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/``
+from their final databases and then reads them back in the layout tool
+(``scripts/check_handoff.tcl``, targets in ``tools/handoff.mk``). The session
+stops at any warning, so an unmatched object or a dropped constraint fails it
+like an error. It checks that:
+
+- each level's LEF abstract and its Liberty at both corners hold the same
+  signal pins;
+- each level's netlist, plain and with supplies, links with no unresolved
+  cell, and every cell has a Liberty view. The top links the slice as a macro
+  from the slice's hand-off LEF and Liberty;
+- the constraints of each mode, as written for the hand-off, read against the
+  level's netlist with no unmatched object and no error.
+
+No warning had to be let through in these sessions. Where the top's timing
+views are written, one message is let through: the model leaves out the
+exceptions between the top's own registers (the clock-domain crossings). An
+extracted model holds only paths that touch a port, so these exceptions have
+nothing to act on there. The exceptions on the two reset inputs name only a
+start point and are kept. The manifest of each level is written only after
+the checks and the bad cases pass. The logs are in
+``build/flow/LEVEL/logs/handoff_read_*.log``.
+
 Running
 -------
 
@@ -154,9 +180,15 @@ Running
      -
      - ``check-flat-timing``
      - ``check-flat-timing-bad``
+   * - hand-off views
+     - ``check-handoff-link_slice-func``, ``-shift``, ``-supplies``
+     - ``check-handoff-piautos_roc-func``, ``-shift``, ``-supplies``,
+       ``check-handoff-views``
+     - ``check-handoff-bad``
 
 ``make checks-link_slice``, ``make checks-piautos_roc`` and ``make
-checks-bad`` run each column. A bad-case target passes only when the check
+checks-bad`` run each column, except the hand-off checks, which ``make
+handoff`` runs with their bad case (``make check-handoff`` alone). A bad-case target passes only when the check
 rejects its case for the expected reason:
 
 .. list-table::
@@ -185,6 +217,16 @@ rejects its case for the expected reason:
      - ``tests/cases/flat_timing/uncertainty_5ns.sdc``: 5 ns of setup
        uncertainty on ``core_clk``
      - setup at the slow corner
+   * - hand-off views
+     - ``tests/cases/handoff/unknown_cell.sed``, applied to a copy of the
+       top's netlist: ``u_slice2`` becomes ``link_slice_unknown``.
+       ``missing_port.sdc``, added to the top's functional constraints: an
+       input delay on ``region_data[512]``. ``fast_pin_renamed.sed`` and
+       ``slow_cell_renamed.sed``, each applied to a copy of one of the
+       slice's Liberty files: ``link_symbol[0]`` renamed, and the cell renamed
+     - each case for its own reason: the unknown cell at link, the missing
+       port, the pin only in the LEF, and the slice without a slow Liberty
+       cell
 
 Last results
 ------------

@@ -1,0 +1,47 @@
+# FILES OF EACH LEVEL
+handoff_files = $(foreach suffix,.gds .lef _slow.lib _fast.lib .v .pg.v _slow.spef _fast.spef .func.sdc .shift.sdc .scan_chains.txt,\
+  $(HANDOFF_DIR)/$(1)/$(1)$(suffix))
+
+# COPIES OF FLOW RESULTS
+# The slice's LEF and Liberty are its routed views, on which the top was
+# built.
+$(SLICE_HANDOFF_VIEWS): $(HANDOFF_DIR)/link_slice/%: $(ROUTED_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Each level's GDS, the top's with the slices merged, the SPEF of each
+# corner, which is the nominal extraction with its capacitance unit scaled by
+# the corner's spread, and the scan chain list of the placement stage, which
+# the ECO rounds keep. The manifest is written once the read-back checks
+# pass. A tree that differs from its commit, untracked files included, is
+# marked as modified.
+define handoff_level_files
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(LAYOUT_BUILD)/$(1)/$(1).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_slow.spef $(HANDOFF_DIR)/$(1)/$(1)_fast.spef &: $(LAYOUT_BUILD)/$(1)/11_eco.odb
+	@mkdir -p $$(@D)
+	cp $(LAYOUT_BUILD)/$(1)/11_eco_slow.spef $(HANDOFF_DIR)/$(1)/$(1)_slow.spef
+	cp $(LAYOUT_BUILD)/$(1)/11_eco_fast.spef $(HANDOFF_DIR)/$(1)/$(1)_fast.spef
+
+$(HANDOFF_DIR)/$(1)/$(1).scan_chains.txt: $(LAYOUT_BUILD)/$(1)/11_eco.odb
+	@mkdir -p $$(@D)
+	cp $(LAYOUT_BUILD)/$(1)/scan_chains.txt $$@
+
+$(HANDOFF_DIR)/$(1)/manifest.txt: $(call handoff_files,$(1)) check-handoff check-handoff-bad FORCE
+	@{ echo "level $(1)"; \
+	  echo "commit $$$$(git rev-parse HEAD)"; \
+	  if [ -z "$$$$(git status --porcelain)" ]; then echo "tree clean"; \
+	  else echo "tree modified ($$$$(git status --porcelain | wc -l) paths)"; fi; \
+	  echo; printf "%-28s %12s  %s\n" file bytes sha256; \
+	  for file in $(notdir $(call handoff_files,$(1))); do \
+	    printf "%-28s %12s  %s\n" $$$$file $$$$(stat -c %s $$(@D)/$$$$file) $$$$(sha256sum $$(@D)/$$$$file | cut -d' ' -f1); \
+	  done; } > $$@.new && mv $$@.new $$@
+	@sed -n '1,3p' $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_files,$(level))))
+
+# HAND-OFF
+.PHONY: handoff
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/manifest.txt)

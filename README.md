@@ -98,7 +98,11 @@ flow through placement, equivalence of the placed netlist with the RTL, early
 sign-off of both levels and the floorplan check (about 8 minutes on 15
 cores). `make signoff` builds both levels to GDS (about 9 minutes on 6 threads),
 and runs the whole sign-off (about 20 minutes) and the project's own checks
-(`doc/checks.rst`). `make signoff-extra-rules` runs the top's DRC with the
+(`doc/checks.rst`). `make handoff` writes the hand-off views of both levels
+(GDS, LEF, Liberty, netlists, SPEF, SDC and a manifest) into `build/handoff/`
+from the final databases and reads them back, in under a minute once the
+layouts exist. The integration notes describe these views.
+`make signoff-extra-rules` runs the top's DRC with the
 kit's extra rules alone, which takes hours. Other targets: `make synth-link_slice`,
 `make place-piautos_roc`, `make layout`, `make signoff-timing`,
 `make signoff`.
