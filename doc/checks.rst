@@ -6,9 +6,10 @@ the top are checked by short scripts of our own. Each prints one line that
 starts with ``PASS`` or ``FAIL`` and the figure behind it, and exits non-zero
 on a failure or on anything it cannot run (a missing file, a line it does not
 understand, a time-out). Each also has a bad case in ``tests/cases/`` that it
-must reject. The make targets are in ``mk/checks.mk``, and the reset run,
-which needs the simulator, in ``tools/checks.mk``. All output goes to
-``build/checks/``, and each target uses at most 3 threads.
+must reject. The make targets are in ``mk/checks.mk``, and the reset run and
+the scan shift's simulator options, which name the simulator, are in
+``tools/checks.mk``. All output goes to ``build/checks/``, and each target
+uses at most 3 threads.
 
 Scan shift
 ----------
@@ -21,11 +22,40 @@ resets high and runs every clock on the same 25 MHz edges. Each chain gets 256
 bits drawn from a hash of the cycle number, so a chain one flop too long or
 too short shows about half its bits wrong.
 
-We simulate in Verilator, two-state, with registers starting at random values.
-The kit's cell models are built on primitives that Verilator does not take,
-so the cells are rebuilt from the Liberty functions (Yosys ``read_liberty``).
-The clock gate ``sg13g2_slgcp_1`` has no function there, and its model is
-``scripts/scan_clock_gate.v``. The SRAM is the kit's functional model.
+The simulator runs the netlist in four states from an all-X start, with the
+kit's cell models (timing paths and checks off) and the SRAM's functional
+model. Only the bits that arrive after the chain's length are compared, and a
+bit counts as wrong when it differs from the pattern or is unknown. A chain
+that a clock gate, a reset or the scan enable leaves at X therefore fails in
+the same way as a cut one.
+
+The simulator command and the cell models reach the script through
+``SCAN_SHIFT_OPTIONS`` in ``tools/checks.mk``. Without them the script builds
+the same testbench in Verilator, two-state with registers starting at random
+values. Verilator does not run the kit's cell models, so on that route the
+cells are rebuilt from the Liberty functions (Yosys ``read_liberty``), and the
+clock gate ``sg13g2_slgcp_1``, which has no function there, is modelled in
+``scripts/scan_clock_gate.v``. Both routes gave the same result on the final
+netlists of R12, with 3 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - slice
+     - top
+     - bad case
+   * - four-state, kit models, X start
+     - PASS, 0.3 s
+     - PASS, 1.7 s
+     - chain 1 only, 0.05 s
+   * - Verilator, Liberty cells, random start
+     - PASS, 15 s
+     - PASS, 88 s
+     - chain 1 only, 5 s
+
+The times are wall-clock times of the make targets. Nearly all of Verilator's
+time goes to building the model (87 s at the top).
 
 At the top, a chain through a slice is listed as ``block u_sliceN
 scan_in[i]``, and its length is taken from the slice's own chain list, so
@@ -225,9 +255,10 @@ and the GDS files built from them.
      -
      - PASS: setup 2.891 ns (slow), hold 0.095 ns (fast), 0.345 ns (slow)
 
-Every bad case was rejected for its expected reason. The flat-timing bad case
-gave a setup WNS of -4.740 ns at the slow corner, the flow-figure bad case a
-WNS gap of 1.006 ns.
+The scan shift figures were read again on the final netlists of R12 with the
+four-state run and came out the same. Every bad case was rejected for its
+expected reason. The flat-timing bad case gave a setup WNS of -4.740 ns at
+the slow corner, the flow-figure bad case a WNS gap of 1.006 ns.
 
 Both levels miss the net-delay figure. In the slice the worst net is an SRAM
 output, ``g_link[0].u_queue.read_word[29]`` (938 um, 1,094 ps estimated

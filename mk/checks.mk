@@ -10,14 +10,16 @@ TOP_FINAL := $(LAYOUT_BUILD)/piautos_roc/11_eco
 .PHONY: checks-link_slice checks-piautos_roc checks-bad
 
 # SCAN SHIFT
+# SCAN_SHIFT_OPTIONS names the simulator and its cell models. Left empty,
+# the script runs Verilator on cells rebuilt from the Liberty.
 .PHONY: check-scan-shift-link_slice check-scan-shift-piautos_roc check-scan-shift-bad
 
 check-scan-shift-link_slice: $(SLICE_FINAL).odb
-	tclsh scripts/scan_shift.tcl -top link_slice -threads $(CHECKS_THREADS) -out $(CHECKS_BUILD)/scan_shift_link_slice \
+	tclsh scripts/scan_shift.tcl -top link_slice -threads $(CHECKS_THREADS) $(SCAN_SHIFT_OPTIONS) -out $(CHECKS_BUILD)/scan_shift_link_slice \
 	  -chains $(LAYOUT_BUILD)/link_slice/scan_chains.txt $(SLICE_FINAL).v
 
 check-scan-shift-piautos_roc: $(TOP_FINAL).odb $(SLICE_FINAL).odb
-	tclsh scripts/scan_shift.tcl -top piautos_roc -threads $(CHECKS_THREADS) -out $(CHECKS_BUILD)/scan_shift_piautos_roc \
+	tclsh scripts/scan_shift.tcl -top piautos_roc -threads $(CHECKS_THREADS) $(SCAN_SHIFT_OPTIONS) -out $(CHECKS_BUILD)/scan_shift_piautos_roc \
 	  -chains $(LAYOUT_BUILD)/piautos_roc/scan_chains.txt -block_chains $(LAYOUT_BUILD)/link_slice/scan_chains.txt \
 	  $(TOP_FINAL).v $(SLICE_FINAL).v
 
@@ -25,7 +27,7 @@ check-scan-shift-piautos_roc: $(TOP_FINAL).odb $(SLICE_FINAL).odb
 # alone.
 check-scan-shift-bad:
 	@mkdir -p $(CHECKS_BUILD)
-	@if tclsh scripts/scan_shift.tcl -top scan_case -out $(CHECKS_BUILD)/scan_shift_bad \
+	@if tclsh scripts/scan_shift.tcl -top scan_case $(SCAN_SHIFT_OPTIONS) -out $(CHECKS_BUILD)/scan_shift_bad \
 	  -chains tests/cases/scan_shift/scan_chains.txt tests/cases/scan_shift/chain_cut.v > $(CHECKS_BUILD)/scan_shift_bad.log 2>&1; then \
 	  echo "check-scan-shift-bad: a cut chain passed"; exit 1; fi
 	@grep -q "^FAIL scan_shift scan_case: chain 1 " $(CHECKS_BUILD)/scan_shift_bad.log \

@@ -1,4 +1,4 @@
-set options [dict create -top "" -chains "" -out "" -block_chains "" -threads 3]
+set options [dict create -top "" -chains "" -out "" -block_chains "" -threads 3 -models liberty -simulator ""]
 set netlists {}
 for {set index 0} {$index < [llength $argv]} {incr index} {
   set word [lindex $argv $index]
@@ -23,7 +23,7 @@ foreach name {-top -chains -out} {
   }
 }
 if {[llength $netlists] == 0} {
-  fail "usage: scan_shift.tcl -top NAME -chains FILE -out DIR \[-block_chains FILE\] \[-threads N\] NETLIST..."
+  fail "usage: scan_shift.tcl -top NAME -chains FILE -out DIR \[-block_chains FILE\] \[-threads N\] \[-models kit|liberty\] \[-simulator COMMAND\] NETLIST..."
 }
 foreach file [concat $netlists [dict get $options -chains] [dict get $options -block_chains]] {
   if {$file ne "" && ![file exists $file]} {
@@ -124,29 +124,59 @@ puts $channel "  $top dut (\n[join $connections ",\n"]\n  );"
 close $channel
 
 # CELL MODELS
-# The kit's own cell models are built on primitives that the two-state
-# simulator does not take, so the cells are rebuilt from the functions in
-# the Liberty, and the clock gate, which has none there, is modelled here.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-if {[catch {exec yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $liberty; write_verilog -noattr $out_dir/cells.v" \
-    >& $out_dir/cells.log}]} {
-  fail "cell models not written, see $out_dir/cells.log"
+switch -- [dict get $options -models] {
+  kit {
+    set cells [list $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v]
+  }
+  liberty {
+    # Verilator does not run the kit's cell models, which are built on
+    # primitives, so the cells are rebuilt from the functions in the Liberty.
+    # The clock gate has none there and is modelled in scan_clock_gate.v.
+    set liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+    if {[catch {exec yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $liberty; write_verilog -noattr $out_dir/cells.v" \
+        >& $out_dir/cells.log}]} {
+      fail "cell models not written, see $out_dir/cells.log"
+    }
+    set cells [list $out_dir/cells.v $script_dir/scan_clock_gate.v]
+  }
+  default {
+    fail "cell models [dict get $options -models] unknown, kit or liberty"
+  }
 }
 
-# BUILD AND RUN
+# SOURCES
 set sram $kit/sg13g2_sram/verilog
-set sources [list $script_dir/scan_shift_tb.sv $script_dir/scan_clock_gate.v $out_dir/cells.v \
-  $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v {*}$netlists]
-set threads [dict get $options -threads]
-if {[catch {exec timeout 3600 verilator --binary --timing -j $threads --top-module scan_shift_tb \
-    -DFUNCTIONAL --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-    -I$out_dir --Mdir $out_dir/obj -o scan_shift {*}$sources >& $out_dir/build.log}]} {
-  fail "simulation not built, see $out_dir/build.log"
+set channel [open $out_dir/sources.f w]
+puts $channel "--top-module scan_shift_tb"
+puts $channel "+define+FUNCTIONAL"
+puts $channel "+incdir+$out_dir"
+foreach file [list $script_dir/scan_shift_tb.sv {*}$cells $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+    $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v {*}$netlists] {
+  puts $channel [file normalize $file]
 }
-if {[catch {exec timeout 1800 $out_dir/obj/scan_shift +verilator+rand+reset+2 +verilator+seed+7 \
-    > $out_dir/run.log 2>@1}]} {
-  fail "simulation did not finish, see $out_dir/run.log"
+close $channel
+
+# BUILD AND RUN
+# A simulator command given with -simulator builds and runs the testbench
+# from the source list in one call. Without one, Verilator runs it two-state
+# from random register values.
+set simulator [dict get $options -simulator]
+if {$simulator ne ""} {
+  if {[catch {exec timeout 3600 {*}$simulator -f $out_dir/sources.f > $out_dir/run.log 2>@1}]} {
+    fail "simulation did not finish, see $out_dir/run.log"
+  }
+} else {
+  set threads [dict get $options -threads]
+  if {[catch {exec timeout 3600 verilator --binary --timing -j $threads \
+      --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+      --Mdir $out_dir/obj -o scan_shift -f $out_dir/sources.f >& $out_dir/build.log}]} {
+    fail "simulation not built, see $out_dir/build.log"
+  }
+  if {[catch {exec timeout 1800 $out_dir/obj/scan_shift +verilator+rand+reset+2 +verilator+seed+7 \
+      > $out_dir/run.log 2>@1}]} {
+    fail "simulation did not finish, see $out_dir/run.log"
+  }
 }
 
 # VERDICT

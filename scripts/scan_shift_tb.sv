@@ -1,6 +1,9 @@
 // Scan shift testbench: a pattern through every chain, checked at its output.
 module scan_shift_tb;
 
+  timeunit 1ns;
+  timeprecision 10ps;
+
   `include "scan_chains.svh"
 
   localparam time HALF_PERIOD = 20ns;  // 25 MHz shift clock
