@@ -38,3 +38,9 @@ check-reset-sim-bad:
 	@grep -q "FAIL reset_sim link_slice: .* first queue_words" $(CHECKS_BUILD)/reset_sim/bad.log \
 	  || { tail -5 $(CHECKS_BUILD)/reset_sim/bad.log; echo "check-reset-sim-bad: failed for another reason"; exit 1; }
 	@echo "check-reset-sim-bad: rejected as expected"
+
+# SCAN SHIFT RUNS
+# The kit's cell models run from X, so a chain that a clock gate or a reset
+# leaves unknown fails too. The targets are in mk/checks.mk.
+SCAN_SHIFT_OPTIONS = -models kit \
+  -simulator "poppy sim -nospecify --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS)"
