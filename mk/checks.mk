@@ -14,12 +14,14 @@ CHECKS_BAD_TOP ?= $(firstword $(foreach level,$(LEVELS),$(if $($(level)_PARTITIO
 
 # SCAN SHIFT
 # The chains of a level run on through the chains of its partition, whose
-# routed netlist is read with the level's.
+# routed netlist is read with the level's. SCAN_SHIFT_OPTIONS names the
+# simulator and its cell models. Left empty, the script runs Verilator on
+# cells rebuilt from the Liberty.
 .PHONY: $(addprefix check-scan-shift-,$(LEVELS)) check-scan-shift-bad
 
 define scan_shift_level
 check-scan-shift-$(1): $(call final_stage,$(1)).odb $(foreach partition,$($(1)_PARTITIONS),$(call final_stage,$(partition)).odb)
-	tclsh scripts/scan_shift.tcl -top $(1) -threads $$(CHECKS_THREADS) -out $$(CHECKS_BUILD)/scan_shift_$(1) \
+	tclsh scripts/scan_shift.tcl -top $(1) -threads $$(CHECKS_THREADS) $$(SCAN_SHIFT_OPTIONS) -out $$(CHECKS_BUILD)/scan_shift_$(1) \
 	  -chains $(LAYOUT_BUILD)/$(1)/scan_chains.txt \
 	  $(foreach partition,$($(1)_PARTITIONS),-block_chains $(LAYOUT_BUILD)/$(partition)/scan_chains.txt) \
 	  $(call final_stage,$(1)).v $(foreach partition,$($(1)_PARTITIONS),$(call final_stage,$(partition)).v)
@@ -30,7 +32,7 @@ $(foreach level,$(LEVELS),$(eval $(call scan_shift_level,$(level))))
 # alone.
 check-scan-shift-bad:
 	@mkdir -p $(CHECKS_BUILD)
-	@if tclsh scripts/scan_shift.tcl -top scan_case -out $(CHECKS_BUILD)/scan_shift_bad \
+	@if tclsh scripts/scan_shift.tcl -top scan_case $(SCAN_SHIFT_OPTIONS) -out $(CHECKS_BUILD)/scan_shift_bad \
 	  -chains tests/cases/scan_shift/scan_chains.txt tests/cases/scan_shift/chain_cut.v > $(CHECKS_BUILD)/scan_shift_bad.log 2>&1; then \
 	  echo "check-scan-shift-bad: a cut chain passed"; exit 1; fi
 	@grep -q "^FAIL scan_shift scan_case: chain 1 " $(CHECKS_BUILD)/scan_shift_bad.log \
