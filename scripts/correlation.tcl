@@ -217,6 +217,7 @@ set worst_error 0.0
 set worst_net ""
 set beyond 0
 set beyond_nets {}
+set compared_rows {}
 foreach entry $estimated_nets {
   lassign $entry name length driver loads estimate
   set record [net_record $name]
@@ -230,6 +231,9 @@ foreach entry $estimated_nets {
     continue
   }
   set error [expr {($estimate - $extracted) / $extracted}]
+  set wire [[[ord::get_db_block] findNet $name] getWire]
+  set routed_length [expr {$wire eq "NULL" ? 0.0 : [microns [$wire getLength]]}]
+  lappend compared_rows [join [list $name $length [format %.1f $routed_length] [format %.1f $estimate] [format %.1f $extracted] [format %.4f $error] $driver $loads] \t]
   set error_sum [expr {$error_sum + abs($error)}]
   set signed_sum [expr {$signed_sum + $error}]
   if {abs($error) > 0.25} {
@@ -256,14 +260,33 @@ set predicted_wns [expr {$estimated_wns - $margin}]
 set wns_gap [expr {abs($routed_wns - $predicted_wns)}]
 set new_failures {}
 set missing 0
+set endpoint_rows {}
 foreach {pin slack} [endpoint_slacks] {
   if {![info exists estimated_slack($pin)]} {
     incr missing
     continue
   }
+  lappend endpoint_rows [join [list $pin $estimated_slack($pin) $slack] \t]
   if {$estimated_slack($pin) - $margin >= 0.0 && $slack < 0.0} {
     lappend new_failures [format "%s (%.3f ns)" $pin $slack]
   }
+}
+
+# PER NET AND ENDPOINT
+# Written beside the estimate tables for the distributions in the
+# correlation record (scripts/correlation_table.tcl). A run with other
+# settings, such as the bad case, leaves them alone.
+if {![info exists ::env(CORRELATION_SETTINGS)]} {
+  set folder [file dirname [lindex $table 0]]
+  set channel [open $folder/compared_nets.tsv w]
+  puts $channel [join {net length_um routed_um estimate_ps extracted_ps error driver loads} \t]
+  puts $channel [join $compared_rows \n]
+  close $channel
+  set channel [open $folder/compared_endpoints.tsv w]
+  puts $channel "margin\t$margin"
+  puts $channel [join {endpoint post_cts_ns routed_ns} \t]
+  puts $channel [join $endpoint_rows \n]
+  close $channel
 }
 
 # TABLE
