@@ -1,0 +1,357 @@
+Integration notes
+=================
+
+The stitched sensor carries ten Piautos-ROC segments in a row under its pixel
+matrix. Each segment is one hard block, ``piautos_roc``, with four copies of
+the hardened ``link_slice`` inside it. Segments abut west to east, and the
+only signals that pass from one segment to the next are the 128-bit backbone
+and the supply straps. Everything else connects to the matrix above (north)
+or to the serializers below (south).
+
+Layout figures come from the build of run R12, which rebuilt the layout of
+R09 figure for figure. Sign-off figures that ``runs/signoff.csv`` does not
+keep (port slacks, clock arrivals, power by group) are read from the reports
+of the R10 runs, made on that same layout. Each table names its run.
+
+Outline and orientation
+-----------------------
+
+.. csv-table::
+   :header: item, value
+
+   die, "4,104.96 x 1,368.36 um, placed R0 only"
+   segment pitch, "4,104.96 um, segments abut with no gap"
+   north edge, "faces the matrix, region 0 at the west end"
+   south edge, "faces the serializers, link 0 at the west end"
+   west and east edges, "backbone in at the west, out at the east, supply straps at both"
+   slices inside, "``u_slice0`` to ``u_slice3``, west to east along the south, 976.80 x 846.72 um each"
+   own logic, "the strip along the north edge, 484.42 um high"
+
+Every segment must be placed R0. A mirrored segment would put its backbone
+input on the east edge and reverse the region and link order.
+
+Pins
+----
+
+Each signal port has one pin on the die edge. The orders below run from west
+to east on the north and south edges and from south to north on the west
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer, pin size
+     - ports
+     - order and place
+   * - north
+     - Metal4, 0.20 x 0.72 um
+     - ``region_data``, ``region_valid``, ``region_sof``, ``region_eof``,
+       ``region_ready``
+     - region r's 36 pins over the r-th sixteenth of the edge (256.56 um),
+       data bits 32r to 32r+31, then valid, sof, eof, ready, about 7 um apart
+       (region 0 from x = 6.24 to 250.56 um)
+   * - north
+     - Metal4, 0.20 x 0.72 um
+     - ``core_rst_n``, ``core_clk``
+     - at the centre, x = 2,048.64 and 2,056.32 um
+   * - south
+     - Metal4, 0.20 x 0.72 um
+     - ``link_symbol``, ``link_lock``
+     - link l's 11 pins straight under its slice pins, 2.4 um apart, bit
+       10l+9 at the west, ``link_lock[l]`` at the east (link 0 from x =
+       148.8 to 172.8 um)
+   * - west
+     - Metal3, 0.72 x 0.20 um
+     - APB, test and scan ports
+     - y = 893.76 to 1,358.28 um, about 4.2 um apart: ``apb_clk``,
+       ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
+       ``apb_pslverr``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``, buses from bit 0 up
+   * - west
+     - TopMetal2, 2 x 2 um
+     - ``backbone_in``
+     - bit i at y = 66 um for bit 0 to 870 um for bit 127, on 4 um tracks
+       that keep clear of the supply straps
+   * - east
+     - TopMetal2, 2 x 2 um
+     - ``backbone_out``
+     - bit i at exactly the y of ``backbone_in[i]``
+
+The ports and their meaning are in the interface note (Top ports).
+
+Port budgets
+------------
+
+The budgets are the specification's and are derived in the constraints note
+(Top port budgets). Every port delay counts from the clock edge as it
+arrives at the register nearest the mean arrival of that clock's registers,
+not from the clock pin (see Clocks below). Minimum delays are 0 on every
+port. Inputs are timed with an ``sg13g2_buf_4`` driving them and outputs
+with 10 fF of load, so a chip wire that adds more load takes it from the
+output slack below.
+
+Sign-off slack in ``func``, setup at the slow corner and hold at the fast
+one (run R10, R12 layout):
+
+.. csv-table::
+   :header: ports, clock, input max, output max, setup slack (ns), hold slack (ns)
+
+   "``region_data``, ``region_valid``, ``region_sof``, ``region_eof``", ``core_clk``, 2.9 ns, , +0.616, +0.160
+   ``region_ready``, ``core_clk``, , 2.5 ns, +2.292, +0.287
+   ``link_lock``, ``core_clk``, 2.9 ns, , +0.668, +0.104
+   ``link_symbol``, ``core_clk``, , 2.5 ns, +3.269, +0.276
+   ``backbone_in``, ``core_clk``, 3.9 ns, , +1.308, +0.256
+   ``backbone_out``, ``core_clk``, , 3.9 ns, +1.990, +0.249
+   "``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``", ``apb_clk``, 25 ns, , +14.587, +0.154
+   "``apb_prdata``, ``apb_pready``, ``apb_pslverr``", ``apb_clk``, , 25 ns, +23.971, +0.151
+   "``scan_in``, ``scan_out`` (chain 3 on ``apb_clk`` at 20 ns)", ``core_clk``, 2.857 ns, 2.857 ns, +0.211, +0.140
+
+In ``shift`` every port gets 40% of the 40 ns period (16 ns) both ways, and
+sign-off passed in R10 with +2.936 ns of setup slack at the slow corner and
++0.104 ns of hold slack at the fast one. The resets are bounded by one
+``core_clk`` period and half an ``apb_clk`` period from the pin to their
+synchronizers.
+
+Clocks
+------
+
+``core_clk`` enters at the centre of the north edge and its tree runs along
+the strip to the top's registers and to one ``sg13g2_buf_2`` in front of each
+slice's clock pin, which brings the slices level with the top's registers.
+``apb_clk`` enters at the west edge and stays in the west end of the strip,
+where its 352 cells are fenced. The two clocks are asynchronous.
+
+Insertion delay from the clock pin to the mean register arrival, which is
+what the port budgets count from (R10, R12 layout):
+
+.. csv-table::
+   :header: clock, period, slow, typical, fast, "skew at the port registers, slow"
+
+   ``core_clk``, 7.142 ns (140 MHz), 2.204 ns, 1.395 ns, 0.935 ns, "0.100 ns (1,473 registers)"
+   ``apb_clk``, 50 ns (20 MHz), 0.458 ns, 0.288 ns, 0.195 ns, 0.004 ns (70 registers)
+
+The chip's clock tree should treat each segment's ``core_clk`` pin as a sink
+with this insertion delay, so that the segment's registers see the edge
+together with the chip's registers that drive and capture its ports. Any
+difference moves the port budgets one for one. The worst clock slew in the
+block is 71 ps at the typical corner (R10).
+
+Resets and start-up
+-------------------
+
+Both resets are active low, assert asynchronously, and are released through
+a two-flop synchronizer on their own clock, so their release needs no timing
+against the clocks. The clocks must run while a reset is low, because the
+minimum lengths count clock cycles.
+
+.. csv-table::
+   :header: reset, minimum low time, clears
+
+   ``core_rst_n``, 8 ``core_clk`` cycles (57 ns), "intakes, allocator, counters, slices, settings-valid in the core"
+   ``apb_rst_n``, 4 ``apb_clk`` cycles (200 ns), APB registers and the APB side of both handshakes
+
+The backbone registers have no reset, so a core reset of one segment does
+not disturb the bus that passes through it. ``region_ready`` is low from the
+first edge after ``core_rst_n`` falls until the intake leaves reset.
+
+Start-up:
+
+1. Hold ``test_mode`` and ``scan_en`` low, run both clocks, and hold both
+   resets low for at least their minimum lengths.
+2. Release the resets in any order. An APB transfer may start in the first
+   ``apb_clk`` cycle after ``apb_rst_n`` rises. Every transfer has one wait
+   state, and one that starts in the first two cycles after the release may
+   take a second.
+3. Write LINK_MASK (0x004) and FRAME_LENGTH (0x008) if the reset values (all
+   links live, 1,024 words) do not suit.
+4. Read STATUS (0x010) until bit 0 (transfer in flight) is 0 and bit 2
+   (settings valid in the core) is 1. The APB side sends the settings to the
+   core by itself after either reset, and until they arrive no frame start
+   is accepted.
+5. Raise ``link_lock`` of each link whose serializer has locked. A link
+   takes new frames only while its lock is high.
+
+The register map is in the interface note (APB registers).
+
+Backbone between segments
+-------------------------
+
+Bit i of ``backbone_out`` of one segment meets bit i of ``backbone_in`` of
+the next on the same TopMetal2 track, so the hop is a butt joint with no wire
+of the chip's own. Inside a segment the bus passes two registers, one in the
+west margin and one in the east margin, and ``backbone_out`` equals
+``backbone_in`` two cycles earlier. Across ten segments the bus takes 20
+cycles. The chip drives ``backbone_in`` of the westmost segment and receives
+``backbone_out`` of the eastmost, each within the port budgets above.
+
+The two budgets add to 7.8 ns, more than the period, so the joint closes on
+the actual slacks rather than on the budgets. From the port slacks above
+(R10, R12 layout), with equal mean clock arrivals in both segments, the
+joint has 4.16 ns of setup slack at the slow corner and 0.55 ns of hold
+slack at the fast corner. The receiving segment's ``core_clk`` may therefore
+arrive at most 0.55 ns later than the sending segment's, and at most 4.16 ns
+earlier. These two figures are our own derivation from the segment's
+sign-off and were not timed on an abutted pair.
+
+Scan and test
+-------------
+
+Every flip-flop is a scan flip-flop, and the chains are stitched by
+placement, one clock per chain. ``test_mode`` high bypasses both reset
+synchronizers, so the reset pins drive the flops directly, and opens every
+clock gate. In shift every clock runs at 25 MHz on the same edges, with
+``scan_en`` and ``test_mode`` high.
+
+.. csv-table::
+   :header: ports, chain, flops (R12)
+
+   ``scan_in[0]`` to ``scan_in[2]``, the top's own ``core_clk`` flops, "2,518, 2,518, 2,519"
+   ``scan_in[3]``, the top's ``apb_clk`` flops, 118
+   ``scan_in[4 + 3s + c]``, chain c of ``u_slice<s>``, "673, 673, 674"
+
+``scan_out[i]`` ends the chain of ``scan_in[i]``. The scan shift check
+passed 256 bits through every chain of the final netlist in exactly its
+length (R12). Only the ``func`` and ``shift`` modes are constrained. No
+capture mode with ``test_mode`` high is timed, and no test patterns were
+generated.
+
+Power
+-----
+
+The supply pins are the ends of the TopMetal2 straps, 2 um deep, at the west
+and east edges. Each strap crosses the die, so each pin has a partner at the
+same y on the other edge.
+
+.. csv-table::
+   :header: rail, over the slice row (10 um straps), over the strip (16 um straps)
+
+   ``VDD``, "y = 52.22 + 150k um, k = 0 to 4", "y = 898.94 + 60k um, k = 0 to 6"
+   ``VSS``, "y = 127.22 + 150k um, k = 0 to 4", "y = 928.94 + 60k um, k = 0 to 6"
+
+The y values are strap centres. Below the straps, TopMetal1 stripes 4 um
+wide at a 60 um pitch feed the Metal1 rails of the strip and the margins,
+and vias join the straps to the TopMetal1 supply pins of the slices. ``VDD``
+and ``VSS`` straps stand at least 14 um apart, which keeps the kit's TM2.bR
+rule.
+
+The specification's 3% static IR drop per rail is shared as 1.5% to the top
+and 1.5% to the slice, because their drops add. Sign-off analysed the top
+with ideal supplies at all 24 strap ends of a rail, and the slice with ideal
+supplies at the 80 points of a rail where the top's straps cross its
+TopMetal1 stripes (R10, R12 layout):
+
+.. csv-table::
+   :header: level, ``VDD``, ``VSS``, limit
+
+   ``piautos_roc``, 0.31% (3.78 mV), 0.35% (4.21 mV), 1.5%
+   ``link_slice``, 0.07% (0.79 mV), 0.05% (0.61 mV), 1.5%
+
+The 3% starts at the strap ends. The drop in the chip's own supply path up
+to them is outside it and must be budgeted by the chip. Note that the
+straps of one segment have about 0.28 ohm per rail from edge to edge (12
+straps in parallel, TopMetal2 at about 0.011 ohm per square from the
+technology note's per-layer values, an estimate). A segment that passes
+100 mA on to its neighbours therefore drops about 28 mV, over 2% of 1.2 V,
+so the chip should feed the rails at every joint rather than through the
+segments.
+
+Power on the workload run (``test=workload``, 104,379 ns of sustained
+traffic on all 16 links), typical corner, from the sign-off reports (R10,
+R12 layout, totals recorded again in R12):
+
+.. csv-table::
+   :header: figure (mW), ``link_slice``, "``piautos_roc``, own logic", "``piautos_roc``, total"
+
+   total, 19.56, 45.02, 123.26
+   "internal, switching, leakage", "15.58, 3.98, 0.003", "26.71, 18.30, 0.011",
+   clock network, 4.37, 10.99,
+   "sequential, combinational", "12.25, 1.35", "20.97, 13.06",
+   "SRAMs, or the four slices at the top", 1.60, 78.24,
+
+The top's total is an estimate, because each slice counts there with the
+figure of its own run, not with its activity inside this top. The activity
+comes from a simulation without cell delays, so glitch power is left out at
+both levels. At 1.2 V a segment draws about 103 mA, and ten segments about
+1.2 W.
+
+Routing over the block
+----------------------
+
+The top routes signals on Metal2 to TopMetal2 everywhere, and over the
+slices on TopMetal2, which carries the backbone hops and the top's own
+wires there. Its grid uses Metal1, TopMetal1 and TopMetal2. No layer is free
+over the block, so the chip routes nothing over it and connects only at the
+pins on the die edge.
+
+Beside the block, every TopMetal2 shape of the chip that runs parallel to
+one of ours for over 50 um, where either is wider than 5 um, must keep
+5 um from it (TM2.bR). Our own TopMetal2 passed this check with 491 shapes,
+26 of them wider than 5 um (R12). The straps and backbone pins continue
+straight into the next segment, so only the joints and the chip's own
+shapes need it.
+
+Our DRC and LVS checked one segment alone. The joint between two abutted
+segments (strap ends, backbone pins, rows that start 4.8 um from each side
+edge) was not checked.
+
+Metal fill and density
+----------------------
+
+The GDS carries no metal fill, only the kit's filler cells in the rows. The
+kit's density rules were not checked at either level, and fill is left to
+the chip's assembly. Fill adds capacitance that our extraction leaves out,
+so the chip's timing after fill should extract the block with its fill in
+place. The sign-off slack that fill may use is +0.211 ns of setup (slow) and
++0.104 ns of hold (fast) at the top, and +0.801 and +0.141 ns in the slice
+(R12).
+
+Antenna diodes
+--------------
+
+Every input port net but the two clocks has one ``sg13g2_antennanp`` diode
+beside the gate nearest the pin, because the chip's wire joins at the pin
+and the hold cells behind many ports have little gate area. The clock pins
+meet the first buffer of their tree, and outputs are driven by port buffers.
+Diodes also stand beside every slice input and every gate that a slice
+drives, 3,433 edge diodes in all, and antenna repair placed 19 more (R12).
+Sign-off found no net that breaks an antenna rule (R12). The chip's own
+antenna check must still count its wire on each pin against that gate and
+diode.
+
+What is open
+------------
+
+- The design is not signed off. Both levels pass the sign-off command
+  (R12), but the net-delay flow figure misses at both levels (slice mean
+  error 7.3% with 14 nets beyond 25%, top 20.8% with 324, R12). The
+  correlation record has the figures and the four estimates tried.
+- The locked cell counts (26,000 for the slice, 30,000 for the top) are
+  twice the specification's estimates of 13,000 and 15,000. The top's own
+  logic has 36,672 synthesized cells and the slice 7,246 (R12).
+- The kit's metal density rules are not checked, since there is no fill.
+- Seven mutants survive (six at the top, one in the slice), each changing
+  nothing that the ports show (verification note).
+- No capture mode is constrained and no test patterns exist.
+- The joint between abutted segments was not checked by DRC or LVS.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level into
+``build/handoff/LEVEL/``:
+
+- GDS, the top's with the four slices merged in,
+- LEF abstract,
+- Liberty at the slow and fast corners, extracted timing models and so
+  abstracts of the routed layout,
+- Verilog netlist with the scan chains,
+- SPEF at the slow and fast corners,
+- the SDC of each mode (``func``, ``shift``),
+- a manifest with the SHA-256 of each file and the commit it was built from.
+
+The LEF and Liberty views are abstracts, and figures taken on them are
+estimates. Inside the top, flat timing with the routed slices linked in
+read +0.060 ns of setup slack in ``func`` at the slow corner, against
++0.211 ns through the slice's own Liberty views (R12).

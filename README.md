@@ -120,7 +120,7 @@ so that runs start empty and large files stay out of the tree.
 | `constraints/` | SDC by level and mode |
 | `flow/` | technology set-up and the layout scripts of both levels, from floorplan to ECO and GDS |
 | `signoff/` | sign-off configurations, locked limits, pending items |
-| `doc/` | specification, interface, verification, floorplan, layout flow, constraints, technology set-up, own checks, review |
+| `doc/` | specification, interface, verification, floorplan, layout flow, constraints, technology set-up, own checks, review, integration notes, correlation record |
 | `runs/` | run table and records |
 | `scripts/`, `mk/`, `tests/cases/` | own checks, their make include and their bad inputs |
 | `tools/` | tool-specific make includes and scripts |
