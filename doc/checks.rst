@@ -106,6 +106,11 @@ constraints are read, so the estimating sessions read them again once the
 wires are estimated, as the clock tree stage does. Without that, the post-CTS
 WNS read 33 ps low.
 
+The comparing session also writes every compared net and endpoint to
+``compared_nets.tsv`` and ``compared_endpoints.tsv`` beside the estimate
+tables. ``scripts/correlation_table.tcl`` makes the distribution tables of
+the correlation record from them.
+
 Flat timing
 -----------
 
