@@ -31,4 +31,17 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# ROUTING KEEP-OUTS
+# Metal5 over an SRAM carries the straps above and no signal. A signal there
+# runs alone over the SRAM's own Metal4, which extraction does not see, so
+# it extracts about a third below what the estimate before routing prices.
+# The keep-outs come after the grid, which would otherwise leave the straps
+# out.
+set block [ord::get_db_block]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach sram [instances_of $sram_master] {
+  set box [$sram getBBox]
+  odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 save_stage 3_pdn
