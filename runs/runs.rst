@@ -148,3 +148,13 @@ this file.
      - 0 router
      - 0
      - 217,396 / 917,690 um2 cells
+   * - R13
+     - ``4896c25``
+     - link_slice
+     - routed, GDS, sign-off slack and electrical only; Metal5 kept off the SRAMs, six attempts at the net-delay figure
+     - +0.743 routed, +0.775 sign-off
+     - 0
+     - +0.115 flow, +0.130 sign-off
+     - 0 router
+     - 0 router
+     - 218,350 um2 cells, 62.0%; net delay 7.1% mean, 11 nets beyond 25%

@@ -38,8 +38,8 @@ the run in `runs/` that made it.
 | sign-off setup / hold slack, slice | 0 / 0 | +0.801 / +0.141 ns | R12 |
 | sign-off setup / hold slack, top | 0 / 0 | +0.211 / +0.104 ns | R12 |
 | static IR drop, slice / top (VDD, VSS) | 1.5% per rail and level (3% shared by the two levels) | 0.07%, 0.05% / 0.31%, 0.35% | R12 |
-| post-CTS WNS with margin against routed WNS | within 150 ps | slice 0.094 ns, top 0.130 ns | R12 |
-| net delay, 1,000 longest nets, estimate against extraction | mean 10%, none over 25% | slice 7.3%, 14 over 25%; top 20.8%, 324 over 25% | R12 |
+| post-CTS WNS with margin against routed WNS | within 150 ps | slice 0.132 ns (R13), top 0.130 ns (R12) | R13, R12 |
+| net delay, 1,000 longest nets, estimate against extraction | mean 10%, none over 25% | slice 7.1%, 11 over 25% (R13); top 20.8%, 324 over 25% (R12) | R13, R12 |
 | flat timing across the hierarchy, both modes | 0 | setup +0.060 ns, hold +0.095 ns (func) | R12 |
 | mutants caught, top / slice | 85% and 70% control | 27 of 30 and 17 of 20 / 30 of 30 and 19 of 20 | R12 |
 | line / branch coverage, top / slice | 90% | 99.85% / 98.4%, 99.68% / 97.0% | R12 |
@@ -70,15 +70,20 @@ Closed:
 
 Open (the first and third items stand in `signoff/pending`):
 
-- The net-delay flow figure misses at both levels. In the slice 14 of the
-  1,000 longest nets lie beyond 25%. At the top the estimate runs 20% low,
-  because the router detours long strip nets round full tracks. The fitted
-  wire estimate (R06), the estimate on the netlist entering routing and the
-  router's own forecast from the extraction rules (R09) were tried; the last
-  comes closest but gives both corners one capacitance, so it is not used.
-  A fit on the routed top itself (R11) brings the top's mean error to 9.5%
-  with 49 nets beyond 25%, but then misses the WNS figure and leaves the top
-  with 0.029 ns of setup, so it is not used either.
+- The net-delay flow figure misses at both levels. In the slice 11 of the
+  1,000 longest nets lie beyond 25% (R13), all but one of them wires that
+  run with no neighbour along an SRAM halo or on Metal5, which the per-um
+  estimate prices too high. Keeping signals off Metal5 over the SRAMs
+  removed the four such nets that crossed Q0 in R12 (14 beyond 25%); keeping
+  wires out of the halos made the router detour other nets, and was not
+  adopted. At the top the estimate runs 20% low, because the router detours
+  long strip nets round full tracks. The fitted wire estimate (R06), the
+  estimate on the netlist entering routing and the router's own forecast
+  from the extraction rules (R09) were tried; the last comes closest but
+  gives both corners one capacitance, so it is not used. A fit on the routed
+  top itself (R11) brings the top's mean error to 9.5% with 49 nets beyond
+  25%, but then misses the WNS figure and leaves the top with 0.029 ns of
+  setup, so it is not used either.
 - Not checked at either level: the kit's metal density rules, which need
   fill; the GDS carries no metal fill, which is left to the chip's
   assembly.
