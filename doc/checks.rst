@@ -229,9 +229,12 @@ Every bad case was rejected for its expected reason. The flat-timing bad case
 gave a setup WNS of -4.740 ns at the slow corner, the flow-figure bad case a
 WNS gap of 1.006 ns.
 
-Both levels miss the net-delay figure. In the slice the worst net is an SRAM
-output, ``g_link[0].u_queue.read_word[29]`` (938 um, 1,094 ps estimated
-against 802 ps extracted). At the top the estimate runs 20% low on average,
-because the router detours long strip nets round full tracks: ``net3118``
-(1,568 um) went 370 um up the strip and back and extracted at 1,647 ps
-against 737 ps estimated. Run R09 records the estimates tried.
+Both levels miss the net-delay figure. In the slice the worst net was the
+read-word register's output ``g_link[0].u_queue.read_word[29]`` (938 um, 1,094
+ps estimated against 802 ps extracted), which ran alone on Metal5 over its
+SRAM. With Metal5 kept off the SRAMs (run R13) the slice reads 7.1% and 11
+nets beyond 25%, with a WNS gap of 0.132 ns; the nets left run alone along an
+SRAM halo or on Metal5 in band B. At the top the estimate runs 20% low on
+average, because the router detours long strip nets round full tracks:
+``net3118`` (1,568 um) went 370 um up the strip and back and extracted at
+1,647 ps against 737 ps estimated. Runs R09 and R13 record the attempts.

@@ -62,7 +62,10 @@ one for one.
      - no net changed
 
 ``select_open``'s long branch is a scan connection, to ``select_valid`` on
-the far side of Q0.
+the far side of Q0. ``read_word[29]``, which R09 and R12 called an SRAM
+output, is the output of the read-word register behind Q0. The 13 nets of
+the 1,000 that drive SRAM inputs are estimated 7.3% high on average, so the
+SRAM's pin capacitance is not a cause of its own.
 
 Attempts
 --------
@@ -91,7 +94,11 @@ Attempts
 - F: D with ``repair_design -slew_margin 75`` (a 0.63 ns slew limit) at
   every stage, for the size-1 drivers. At the clock tree stage hold repair
   then added 858 delay cells and took setup down to its 0.10 ns margin, so
-  the WNS figure failed by far.
+  the WNS figure failed by far. With the limit at placement alone (F2) the
+  WNS figure held, but 24 nets came out beyond 25%, of both signs.
+- G: D with the halo capacity cut of B. Repair on the new global routes made
+  buffered nets that the router then took round the pairs, estimated low to
+  -41.7%, and 20 nets came out beyond 25%.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +151,18 @@ Attempts
      - +33.5% ``net1207``
      - 0.964 / 0.103 / 0.539 / 0.721
      - 0.718
+   * - F2, D and slew margin at placement
+     - 7.8%
+     - 24
+     - +41.8% ``net1304``
+     - 0.964 / 0.767 / 0.701 / 0.770
+     - 0.102
+   * - G, D and halo capacity
+     - 7.5%
+     - 20
+     - -41.7% ``net2506``
+     - 1.044 / 0.719 / 0.669 / 0.727
+     - 0.116
 
 The global route column is the route stage's repair on global routes
 (``10_grt``). One more estimate was tried on R12's netlist into routing:
@@ -164,18 +183,22 @@ With D the figure reads::
     endpoints failing only after route            0        0  met
     signed mean error -0.8%, worst +33.7% on _01127_ (374 um, 386.5 ps estimated, 289.0 ps extracted)
 
-Ten of the 11 are estimated high and run alone: seven along a halo, and
-three (``_00809_``, ``net1306``, ``net3866``) on long straight Metal5 runs in
-band B, where few wires use that layer. One, ``net3639`` (-27.5%), is a
-router detour in the east side channel beside Q0 and up into band A (154 um
-apart, routed 349 um with 31 vias). The halo class stays open after B, C and E; keeping wires out
-of the halos costs more in unforeseen detours than it gains. The spread of
-neighbour occupancy on long nets, which no per-um value follows, remains the
-floor noted under Wires before routing in the technology note.
+Ten of the 11 are estimated high and run alone: seven along a halo, and three
+(``_00809_``, ``net1306``, ``net3866``) on long straight Metal5 runs in band
+B, where few wires use that layer. One, ``net3639`` (-27.5%), is a router
+detour in the east side channel beside Q0 and up into band A (154 um apart,
+routed 349 um with 31 vias). ``read_word[29]`` now goes round Q0 (1,357 um
+routed) and is estimated within 1%, because the estimate leads it round as
+well. The halo class stays open after B, C, E and G; keeping wires out of the
+halos costs more in unforeseen detours than it gains. The spread of neighbour
+occupancy on long nets, which no per-um value follows, remains the floor noted
+under Wires before routing in the technology note.
 
 ``signoff run signoff/link_slice.toml --only slack,electrical`` passes on the
 layout of D: setup +0.775 ns at the slow corner and hold +0.130 ns at the
-fast one, in the functional mode; ``check-floorplan-link_slice`` passes.
+fast one, in the functional mode. ``check-floorplan-link_slice``, the
+equivalence check of the placed netlist (``equiv-place-link_slice``) and
+``signoff run --early`` on the placed slice pass.
 
 Not run: the whole sign-off of the slice and the top on this slice. The top
 reads the slice's routed views, so it must be laid out again on them before
