@@ -152,8 +152,8 @@ band C faces Q3. The SRAMs of a pair abut, so no cell sits between them.
   south, so write data for Q1 to Q3 and the symbols of links 0 to 2 use the
   side channels. Metal5 over an SRAM is a routing keep-out but for the
   SRAM's straps, so no signal crosses an SRAM east to west either: such a
-  wire ran alone over SRAM metal that extraction does not see, and its
-  delay estimate before routing came out up to 36% high (R13).
+  wire ran alone, with no neighbour to couple to, and its delay estimate
+  before routing came out up to 36% high (R13).
 - The grid has Metal1 rails, TopMetal1 stripes 4 um wide at a 60 um pitch
   (VDD and VSS 30 um apart) over the whole slice, and Metal5 straps 2 um wide
   at a 20 um pitch over each SRAM, which join its Metal4 supply pins

@@ -151,7 +151,7 @@ this file.
    * - R13
      - ``4896c25``
      - link_slice
-     - routed, GDS, sign-off slack and electrical only; Metal5 kept off the SRAMs, six attempts at the net-delay figure
+     - routed, GDS, whole sign-off of the slice (all pass but the record, since updated); Metal5 kept off the SRAMs, eight attempts at the net-delay figure
      - +0.743 routed, +0.775 sign-off
      - 0
      - +0.115 flow, +0.130 sign-off

@@ -32,11 +32,11 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # ROUTING KEEP-OUTS
-# Metal5 over an SRAM carries the straps above and no signal. A signal there
-# runs alone over the SRAM's own Metal4, which extraction does not see, so
-# it extracts about a third below what the estimate before routing prices.
-# The keep-outs come after the grid, which would otherwise leave the straps
-# out.
+# Metal5 over an SRAM carries the straps above and no signal. Only Metal5
+# crosses an SRAM, and so few wires do that a signal there runs alone and
+# extracts about a third below what the estimate before routing prices. Kept
+# off, such a net goes round the pair, as the estimate already leads it. The
+# keep-outs come after the grid, which would otherwise leave the straps out.
 set block [ord::get_db_block]
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 foreach sram [instances_of $sram_master] {

@@ -35,7 +35,7 @@ the run in `runs/` that made it.
 | backbone latency | exactly 2 cycles | 2 | R12 |
 | link / hit words per kcycle, 16 links | at least 3,960 / 3,900 | 4,000.0 / 3,922.0 | R12 |
 | link / hit words per kcycle, 12 links | at least 2,970 / 2,920 | 3,000.0 / 2,941.5 | R12 |
-| sign-off setup / hold slack, slice | 0 / 0 | +0.801 / +0.141 ns | R12 |
+| sign-off setup / hold slack, slice | 0 / 0 | +0.775 / +0.130 ns | R13 |
 | sign-off setup / hold slack, top | 0 / 0 | +0.211 / +0.104 ns | R12 |
 | static IR drop, slice / top (VDD, VSS) | 1.5% per rail and level (3% shared by the two levels) | 0.07%, 0.05% / 0.31%, 0.35% | R12 |
 | post-CTS WNS with margin against routed WNS | within 150 ps | slice 0.132 ns (R13), top 0.130 ns (R12) | R13, R12 |
