@@ -1,5 +1,5 @@
 R13 slice net delay: the nets beyond 25% by cause
-================================================
+=================================================
 
 On the slice of R12, rebuilt in a separate build folder from the same
 netlist and technology set-up. Each attempt was laid out from the stage that
