@@ -31,4 +31,17 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# ROUTING KEEP-OUTS
+# Metal5 over an SRAM carries the straps above and no signal. Only Metal5
+# crosses an SRAM, and so few wires do that a signal there runs alone and
+# extracts about a third below what the estimate before routing prices. Kept
+# off, such a net goes round the pair, as the estimate already leads it. The
+# keep-outs come after the grid, which would otherwise leave the straps out.
+set block [ord::get_db_block]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach sram [instances_of $sram_master] {
+  set box [$sram getBBox]
+  odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 save_stage 3_pdn
