@@ -221,7 +221,17 @@ them, port buffers included:
 We also tried a fence for the admission, allocator and committed-word
 registers at the centre. It drew every decision wire through one column
 and the global routes overflowed by 39,403 tracks, so that logic is left to
-the placer, which settles it east of the centre.
+the placer, which settles it east of the centre. The same fence tried again
+in run R14 left placement 3.2 ns short on the reset tree's recovery paths.
+
+The rest of the strip is placed at a density of 0.45, a little above the
+strip's 42% of cells, so that the placer spreads the admission, allocator
+and queue-count logic over the strip's ends instead of packing it east of
+the centre, where R12's global route overflowed. That only works with the
+margins beside the slices closed to strip logic: each backbone port buffer
+is placed beside its stage, the input's behind the hop driver, and soft
+placement blockages cover the rest of both margins. Without them, a lower
+density filled the 34 um margins and overflowed them (run R14).
 
 The backbone enters at the west and leaves at the east on TopMetal2, bit i on
 the same track at both edges, so neighbouring segments join by abutment. The

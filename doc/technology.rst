@@ -271,6 +271,46 @@ placement stage ends 0.10 ns short on ``g_link[2].u_framer.symbol_data[*]``
 after the last detailed placement. The clock tree stage repairs it, and the
 routed slice meets setup with 0.750 ns.
 
+Wires of the top
+~~~~~~~~~~~~~~~~
+
+The strip's long nets have more neighbours than the slice's, so the
+slice's values read them low: 16% on average on the routed top of R14's
+E12 layout, straight nets included. The top therefore sets its own signal
+values in its ``setup.tcl`` (``level_wire``), and every stage of the top
+plans with them. They were chosen on that layout from three settings, R and
+C scaled in the ratio of R11's physical fit on the routed top, as the one
+with the smallest signed error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal wire, per um
+     - mean error
+     - signed mean
+     - nets beyond 25%
+   * - 0.987 ohm, 0.154 fF (slice fit)
+     - 17.8%
+     - -16.1%
+     - 205
+   * - 1.10 ohm, 0.178 fF
+     - 10.8%
+     - -4.5%
+     - 72
+   * - 1.16 ohm, 0.190 fF (in use)
+     - 10.2%
+     - +1.5%
+     - 64
+   * - 1.228 ohm, 0.204 fF (R11 fit)
+     - 12.5%
+     - +8.5%
+     - 92
+
+Laid out with them from the floorplan, the top read 10.0% and 55 nets
+beyond 25% (R14, E17). The nets left are the same two kinds as in the
+slice, detoured nets estimated low and straight nets with few neighbours
+estimated high, which no per-um value follows.
+
 Margins by stage
 ----------------
 
@@ -290,7 +330,7 @@ setup and hold margins of timing repair at each stage.
      - 0
      - 0
    * - after the clock tree (``cts``)
-     - 0.10 ns (top: 0.35 ns)
+     - 0.10 ns
      - 0.05 ns
      - 0.10 ns
    * - after global routing (``grt``)
@@ -312,12 +352,13 @@ They are derived as follows:
   fail after route. With the fitted wire values the slice's post-CTS estimate
   lands within 20 ps of its routed WNS, so a margin of 0.15 ns would itself
   be most of the allowance; 0.10 ns keeps the margin for routing and leaves
-  the figure inside the bound (0.094 ns in R09). The top routes its long
-  nets across the strip, where the router detours them round full tracks,
-  and lost 0.341 ns (R08) and 0.388 ns (R09) of setup WNS from the tree to
-  the routed layout. Its ``setup.tcl`` replaces the margin with 0.35 ns
-  (``level_margin``), which the clock tree stage then keeps in hand. Hold
-  gets 0.05 ns for routing's added coupling at the fast corner.
+  the figure inside the bound (0.094 ns in R09, 0.132 ns in R13). The top
+  lost 0.341 ns (R08) and 0.388 ns (R09) of setup WNS from the tree to the
+  routed layout while it planned with the slice's wire values, and kept a
+  margin of 0.35 ns for it. With its own wire values (above) the loss is
+  0.014 to 0.020 ns (R14), so the top keeps the technology set-up's 0.10 ns,
+  which also covers the 0.05 ns by which two layouts of one netlist differ
+  (R11). Hold gets 0.05 ns for routing's added coupling at the fast corner.
 - Global routing: the layers are known but not the neighbours, so two thirds
   of the tree's margin remain.
 - Detailed routing: the flow extracts with sign-off's rules and spread, and

@@ -68,6 +68,15 @@ proc read_technology {} {
       set ::tech_margin($key) $::level_margin($key)
     }
   }
+  # Likewise the signal wire estimate, per um, fitted on its routed layouts
+  # (level_wire, with resistance in kilohm and capacitance in pF).
+  if {[array exists ::level_wire]} {
+    set ::tech_wire_resistance(signal) $::level_wire(resistance)
+    set ::tech_wire_capacitance(signal) $::level_wire(capacitance)
+    foreach corner $::corners {
+      apply_tech_rc $::tech_rc_scale($corner) [list -corner $corner]
+    }
+  }
 }
 
 proc open_netlist {} {

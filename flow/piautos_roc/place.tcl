@@ -84,6 +84,41 @@ route_backbone_on_top_metal
 # single cell's pin. The fences below take in the buffers of their regions.
 buffer_ports -inputs -outputs
 
+# MARGINS
+# The margins beside the slices hold the backbone stages alone. Each port
+# buffer stands beside its stage, the input's behind the hop driver, and a
+# soft blockage keeps every other cell out, or the placer fills the narrow
+# margins with strip logic whose wires then crowd them.
+proc other_cell {net inst} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      return [$iterm getInst]
+    }
+  }
+  error "net [$net getName] has no cell but [$inst getName]"
+}
+
+foreach port [ports_matching {^backbone_(in|out)\[}] {
+  set buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  if {[string match backbone_in* $port]} {
+    set stage [other_cell [[$buffer findITerm X] getNet] $buffer]
+    set neighbour [other_cell [[$stage findITerm Q] getNet] $stage]
+    lassign [$neighbour getLocation] x y
+    set x [expr {$x + [[$neighbour getMaster] getWidth]}]
+  } else {
+    set neighbour [other_cell [[$buffer findITerm A] getNet] $buffer]
+    lassign [$neighbour getLocation] x y
+    set x [expr {$x - [[$buffer getMaster] getWidth]}]
+  }
+  $buffer setOrient [$neighbour getOrient]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus FIRM
+}
+set row_top [expr {$margin_south + [microns [[[lindex [instances_of $slice_master] 0] getMaster] getHeight]]}]
+create_blockage -soft -region [list $core_inset_x $margin_south [expr {$margin_west - $slice_halo_x}] $row_top]
+create_blockage -soft -region [list [expr {[microns $row_east] + $slice_halo_x}] $margin_south \
+  [expr {$die_width - $core_inset_x}] $row_top]
+
 # FENCES
 # A fence holds a group of registers with the cells that feed nothing but
 # them, found by walking back from the registers' inputs.
@@ -232,7 +267,39 @@ global_placement -density $placement_density -skip_io
 save_stage 5_global
 
 # SCAN CHAINS
+# Stitching hangs each scan_out port on its chain's end, where the last
+# flop's output may feed logic as well, and leaves the port's buffer driving
+# nothing. The buffer is moved onto the chain's end and takes the port
+# again, so that the outside sees one cell's pin and no logic.
+set scan_port_buffers {}
+foreach port [ports_matching {^scan_out\[}] {
+  set buffer ""
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    error "$port is not driven by a buffer before stitching"
+  }
+  dict set scan_port_buffers $port $buffer
+}
+
 source $root/flow/scan/stitch_chains.tcl
+
+dict for {port buffer} $scan_port_buffers {
+  set bterm [$block findBTerm $port]
+  set chain_net [$bterm getNet]
+  set input [$buffer findITerm A]
+  set old_input [$input getNet]
+  if {$old_input ne $chain_net} {
+    $input disconnect
+    $input connect $chain_net
+    release_tie_net $old_input
+  }
+  $bterm connect [[$buffer findITerm X] getNet]
+}
+global_connect
 check_flow_inputs
 save_stage 6_scan
 

@@ -25,13 +25,12 @@ set channel_width 39.84
 set slice_halo_x 0.96   ;# two sites
 set slice_halo_y 10.0
 
-# MARGINS
-# Routing takes more from the top than from the slice: its long nets cross
-# the strip, where the router detours them round full tracks (a 1,568 um net
-# climbed 370 um and back). Setup WNS fell by 0.341 ns from the clock tree to
-# the routed top in run R08 and by 0.388 ns in R09, against 0.005 and
-# -0.006 ns in the slice. The clock tree stage keeps that much in hand.
-array set level_margin {cts,setup 0.35}
+# WIRE ESTIMATE
+# The strip's long nets are crowded and couple to their neighbours more than
+# the slice's, on which the technology set-up's values were fitted, so the
+# top uses its own (run R14). With them the clock tree stage keeps the
+# technology set-up's margin.
+array set level_wire {resistance 1.16e-03 capacitance 1.90e-04}
 
 # LAYERS
 set signal_layers Metal2-TopMetal2
@@ -49,7 +48,11 @@ set scan_blocks [list $slice_master]
 set synchronizer_first_stages {*sync.meta*}
 
 # PLACEMENT
-set placement_density 0.60
+# The strip's cells fill about 42% of its rows. At 0.60 the placer packed the
+# admission, allocator and queue-count logic east of the centre, where the
+# global route overflowed (run R12); 0.45 spreads it over the strip's ends,
+# which only works with the margins beside the slices closed to it.
+set placement_density 0.45
 set intake_data_registers {^g_intake\[(\d+)\]\.u_intake\.(?:entry_data|request_data_q|bcast_data_q|last_id_q)}
 set fence_feeder_levels 2
 set fence_fill 0.40
