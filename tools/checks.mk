@@ -38,3 +38,50 @@ check-reset-sim-bad:
 	@grep -q "FAIL reset_sim link_slice: .* first queue_words" $(CHECKS_BUILD)/reset_sim/bad.log \
 	  || { tail -5 $(CHECKS_BUILD)/reset_sim/bad.log; echo "check-reset-sim-bad: failed for another reason"; exit 1; }
 	@echo "check-reset-sim-bad: rejected as expected"
+
+# MUTANT PROOFS
+# Each surviving mutant of the sign-off draw is compared with the RTL at the
+# ports of the unit named here: a level, the top with the units that the
+# mutant cannot reach left as boxes, or a harness that puts the unit behind
+# the top's reset synchronizer. Patches and harnesses are in
+# tests/cases/mutants/. The open ones end without a proof.
+MUTANT_CASES := tests/cases/mutants
+MUTANT_PROOFS := queue_head_valid_no_reset queue_end_write_valid intake_request_valid_no_reset \
+  queue_write_open_no_reset intake_reserved_no_reset
+MUTANT_OPEN := committed_sent_line_no_reset queue_region_write_open
+MUTANT_SLICE := --top link_slice --clock core_clk --reset core_rst_n --hold scan_en
+MUTANT_CORE := --top piautos_roc --box link_slice --box status_counters --box apb_slave --box command_sync \
+  --box backbone --clock core_clk --clock apb_clk --reset core_rst_n --reset apb_rst_n --hold scan_en --hold test_mode \
+  --unset coupled --race hold
+MUTANT_ARGS_queue_head_valid_no_reset := $(MUTANT_SLICE)
+MUTANT_ARGS_queue_end_write_valid := $(MUTANT_SLICE)
+MUTANT_ARGS_intake_request_valid_no_reset := --top intake_reset_path --harness $(MUTANT_CASES)/intake_reset_path.sv \
+  --clock core_clk --reset core_rst_n
+MUTANT_ARGS_queue_write_open_no_reset := --top slice_reset_path --harness $(MUTANT_CASES)/slice_reset_path.sv \
+  --clock core_clk --reset core_rst_n --unset coupled --race hold
+MUTANT_ARGS_intake_reserved_no_reset := $(MUTANT_CORE) --budget 900
+MUTANT_ARGS_committed_sent_line_no_reset := $(MUTANT_CORE) --budget 600
+MUTANT_ARGS_queue_region_write_open := $(MUTANT_SLICE)
+MUTANT_TARGETS := $(addprefix mutant-proof-,$(MUTANT_PROOFS) $(MUTANT_OPEN))
+
+.PHONY: mutant-proofs check-mutant-proof-bad $(MUTANT_TARGETS)
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+
+$(MUTANT_TARGETS): mutant-proof-%:
+	@mkdir -p $(CHECKS_BUILD)/mutant_proofs
+	@tclsh tools/mutant_proof.tcl $(MUTANT_CASES)/$*.patch $(CHECKS_BUILD)/mutant_proofs/$* $(MUTANT_ARGS_$*) \
+	  --threads $(CHECKS_THREADS) \
+	  > $(CHECKS_BUILD)/mutant_proofs/$*.log 2>&1; status=$$?; grep -h "^PASS\|^FAIL" $(CHECKS_BUILD)/mutant_proofs/$*.log; \
+	  test $$status -eq 0
+
+# The queue word count without its reset keeps its count through a reset, so
+# the slice must be found unequal, not merely unproved.
+check-mutant-proof-bad:
+	@mkdir -p $(CHECKS_BUILD)/mutant_proofs
+	@if tclsh tools/mutant_proof.tcl tests/cases/reset_sim/queue_words_no_reset.patch $(CHECKS_BUILD)/mutant_proofs/bad \
+	  $(MUTANT_SLICE) --threads $(CHECKS_THREADS) > $(CHECKS_BUILD)/mutant_proofs/bad.log 2>&1; then \
+	  echo "check-mutant-proof-bad: the slice without the count's reset was proved equal"; exit 1; fi
+	@grep -q "^FAIL mutant_proof .*NOT-EQUIVALENT (exit 1)" $(CHECKS_BUILD)/mutant_proofs/bad.log \
+	  || { tail -5 $(CHECKS_BUILD)/mutant_proofs/bad.log; echo "check-mutant-proof-bad: failed for another reason"; exit 1; }
+	@grep -h "^FAIL" $(CHECKS_BUILD)/mutant_proofs/bad.log
+	@echo "check-mutant-proof-bad: rejected as expected"
