@@ -7,7 +7,8 @@ starts with ``PASS`` or ``FAIL`` and the figure behind it, and exits non-zero
 on a failure or on anything it cannot run (a missing file, a line it does not
 understand, a time-out). Each also has a bad case in ``tests/cases/`` that it
 must reject. The make targets are in ``mk/checks.mk``, and the reset run,
-which needs the simulator, in ``tools/checks.mk``. All output goes to
+which needs the simulator, and the mutant proofs, which need the equivalence
+checker, in ``tools/checks.mk``. All output goes to
 ``build/checks/``, and each target uses at most 3 threads.
 
 Scan shift
@@ -117,6 +118,16 @@ parasitics. One session runs per mode (``func``, ``shift``), and each reports
 setup WNS at the slow corner and hold WNS at both corners. Any negative slack
 fails, as does any net left without parasitics (STA-3366).
 
+Mutant proofs
+-------------
+
+``tools/mutant_proof.tcl`` applies a patch to a copy of ``rtl/`` and
+compares the mutant with the RTL at the ports of a level, of the top with
+some modules left as boxes, or of a harness in ``tests/cases/mutants/``. It
+prints ``PASS`` only on the checker's ``EQUIVALENT (exit 0)``, and ``FAIL``
+with the checker's verdict otherwise. The units, options and results of the
+surviving mutants are in Verification, section Mutants.
+
 Clock-path slew
 ---------------
 
@@ -154,6 +165,10 @@ Running
      -
      - ``check-flat-timing``
      - ``check-flat-timing-bad``
+   * - mutant proofs
+     - ``mutant-proofs``, both levels
+     -
+     - ``check-mutant-proof-bad``
 
 ``make checks-link_slice``, ``make checks-piautos_roc`` and ``make
 checks-bad`` run each column. A bad-case target passes only when the check
@@ -185,6 +200,10 @@ rejects its case for the expected reason:
      - ``tests/cases/flat_timing/uncertainty_5ns.sdc``: 5 ns of setup
        uncertainty on ``core_clk``
      - setup at the slow corner
+   * - mutant proofs
+     - ``tests/cases/reset_sim/queue_words_no_reset.patch`` again, compared
+       with the RTL at the slice's ports
+     - not equal, not merely unproved
 
 Last results
 ------------

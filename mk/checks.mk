@@ -120,4 +120,5 @@ checks-link_slice: check-scan-shift-link_slice check-reset-sim-link_slice check-
   check-correlation-link_slice
 checks-piautos_roc: check-scan-shift-piautos_roc check-reset-sim-piautos_roc check-tm2-spacing-piautos_roc \
   check-correlation-piautos_roc check-flat-timing
-checks-bad: check-scan-shift-bad check-reset-sim-bad check-tm2-spacing-bad check-correlation-bad check-flat-timing-bad
+checks-bad: check-scan-shift-bad check-reset-sim-bad check-tm2-spacing-bad check-correlation-bad check-flat-timing-bad \
+  check-mutant-proof-bad
