@@ -54,30 +54,190 @@ of that:
 Mutants
 -------
 
-The last draws (run R12) left seven survivors. None of them can change what
-the ports show, for the reasons below, so no check is written for them.
+Sign-off draws 30 mutants over all modules and 20 more in control logic at
+each level, and runs the 12 testbench runs on each. The draw follows the
+text of each expression, so it does not move while the RTL stays as it is.
+Two draws on the same RTL and testbench (run R13) gave the same mutants with
+the same verdicts, and the same figures as R12:
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - mutant
-     - why the ports cannot show it
-   * - slice
-     - ``write_open`` stuck at 1 in a queue's ``region_next``
-     - it only overwrites the boundary entry when the queue's boundary FIFO
-       is full before its head frame has started, and the top's frame count
-       keeps the slice below that
-   * - top
-     - ``write_valid`` stuck at 1 for ``end_next[last_index]``
-     - the forced write stores the value that the entry already holds
-   * - top
-     - ``request_valid_q``, ``reserved_q``, ``head_valid``, ``write_open``
-       and ``sent_line`` never reset
-     - the clock and the clock gates run during reset, and each register is
-       reloaded within four edges from registers that are held at their
-       reset values; none reaches a port directly
+     - all modules
+     - control logic
+   * - ``link_slice``
+     - 30 of 30 caught, 2 more proved equal by sign-off and redrawn
+     - 19 of 20 caught, 1 more set aside (a queue SRAM's idle pins) and
+       redrawn
+   * - ``piautos_roc``
+     - 27 of 30 caught, 1 more set aside (a clock gate's test pin) and
+       redrawn
+     - 17 of 20 caught
 
-Two earlier survivors in the slice, a write gate clocked on the wrong edge
-and a framer that waits when it need not, are caught by the first two checks
-above.
+Two earlier survivors of the slice, a write gate clocked on the wrong edge
+and a framer that waits when it need not, are caught since R12 by the first
+two checks above.
+
+Seven mutants survive. Five are registers that have lost their reset. While
+a reset is low the clocks and clock gates keep running, and each of these
+registers reloads from registers that the reset holds, so it is back at its
+reset value within a few edges of a reset that meets the minimum length.
+The other two rewrite a boundary FIFO field with the value that it already
+holds, or in an entry that is not in use. No stimulus within the
+specification shows any of them at the ports, so no test can kill them. We
+prove them equal to the RTL with the equivalence checker instead, or list
+them as open where the proof was not found. A proof at the slice's ports
+covers the mutant in any of the four slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, number
+     - mutant
+     - compared at the ports of
+     - result
+   * - top, 4
+     - ``u_slice3.g_link[0].u_queue.head_valid`` never reset
+     - ``link_slice``, with link 0 mutated
+     - proved equal
+   * - top, 91
+     - ``write_valid`` stuck at 1 for ``end_next[last_index]`` in
+       ``u_slice2.g_link[3].u_queue``
+     - ``link_slice``, with link 3 mutated
+     - proved equal
+   * - top, 3
+     - ``g_intake[3].u_intake.request_valid_q`` never reset
+     - ``intake_reset_path``: one intake behind the core reset synchronizer
+     - proved equal
+   * - top, 104
+     - ``u_slice0.g_link[2].u_queue.write_open`` never reset
+     - ``slice_reset_path``: one slice behind the core reset synchronizer,
+       with link 2 mutated
+     - proved equal
+   * - top, 98
+     - ``g_intake[15].u_intake.reserved_q`` never reset
+     - ``piautos_roc`` with the slices, counters, APB slave, command
+       handshake and backbone as boxes, with region 15 mutated
+     - proved equal
+   * - top, 10
+     - ``u_committed_words.sent_line`` never reset
+     - ``piautos_roc`` with the same boxes
+     - open, no answer
+   * - slice, 98
+     - ``write_open`` stuck at 1 for ``region_next`` in
+       ``g_link[1].u_queue``
+     - ``link_slice``, with link 1 mutated, and ``piautos_roc`` with the
+       four slices
+     - open: not equal at the slice's ports, no answer at the top
+
+Proofs
+~~~~~~
+
+Each mutant is a patch in ``tests/cases/mutants/`` that changes a copy of
+``rtl/`` and touches only the drawn instance, which a parameter selects. The
+intake harness holds a single intake, which stands for any of the 16, so its
+patch changes the module itself. The original and the mutant are elaborated
+alike and compared in the checker's reset mode: both start from reset, and
+from then on every input, the resets included, is free. A proof therefore covers
+a reset pulse of any length at any time. ``scan_en`` is held low, and so is
+``test_mode`` wherever the top's reset synchronizer is part of the unit, as
+in functional operation. A module left as a box is compared at its pins, so
+a difference that reaches a slice, the counters or the APB slave fails the
+proof as it would at a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target (``mutant-proof-`` and the patch's name)
+     - result
+     - checker options
+     - time
+   * - ``queue_head_valid_no_reset``
+     - ``EQUIVALENT (exit 0)``
+     -
+     - 26.1 s
+   * - ``queue_end_write_valid``
+     - ``EQUIVALENT (exit 0)``
+     -
+     - 25.8 s
+   * - ``intake_request_valid_no_reset``
+     - ``EQUIVALENT (exit 0)``
+     -
+     - 37.8 s
+   * - ``queue_write_open_no_reset``
+     - ``EQUIVALENT (exit 0)``
+     - ``unset_registers: coupled``, ``race: hold``
+     - 41.6 s
+   * - ``intake_reserved_no_reset``
+     - ``EQUIVALENT (exit 0)``
+     - ``unset_registers: coupled``, ``race: hold``, ``control_rule: off``
+     - 6.9 s
+   * - ``committed_sent_line_no_reset``
+     - ``INCONCLUSIVE (exit 2)``, budget used up
+     - ``unset_registers: coupled``, ``race: hold``, ``control_rule: off``
+     - 512.9 s
+   * - ``queue_region_write_open``
+     - ``NOT-EQUIVALENT (exit 1)`` at the slice's ports
+     -
+     - 4.2 s
+
+``make mutant-proofs`` runs the five proofs (3 threads), and ``make
+mutant-proof-NAME`` one of them. Each target calls ``tools/mutant_proof.tcl``
+with the patch and the unit's arguments, which ``tools/checks.mk`` lists.
+The five result lines of run R13:
+
+::
+
+    PASS mutant_proof queue_head_valid_no_reset at link_slice: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the run starts from a reset, 2 ticks of core_clk: core_rst_n=0; coarse_cells: true (the golden's controls are not looked at for their form or for logic that cancels); boxes, compared at their pins alone: 4; the control rule is a best-effort guard, no clock-crossing sign-off (26.1 s)
+    PASS mutant_proof queue_end_write_valid at link_slice: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the run starts from a reset, 2 ticks of core_clk: core_rst_n=0; coarse_cells: true (the golden's controls are not looked at for their form or for logic that cancels); boxes, compared at their pins alone: 4; the control rule is a best-effort guard, no clock-crossing sign-off (25.8 s)
+    PASS mutant_proof intake_request_valid_no_reset at intake_reset_path: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, with registers free (not paired one to one), assuming the run starts from a reset, 2 ticks of core_clk: core_rst_n=0; coarse_cells: true (the golden's controls are not looked at for their form or for logic that cancels); the control rule is a best-effort guard, no clock-crossing sign-off (37.8 s)
+    PASS mutant_proof queue_write_open_no_reset at slice_reset_path: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, from any two power-ups that are alike or opposite in paired bits, as paired, with registers free (not paired one to one), assuming the run starts from a reset, 2 ticks of core_clk: core_rst_n=0; race: hold (what a clear or preset does at the clock's edge is taken as settled); unset_registers: coupled (some bits power up alike or opposite, one to one; what the others hold never shows); coarse_cells: true (the golden's controls are not looked at for their form or for logic that cancels); boxes, compared at their pins alone: 4; the control rule is a best-effort guard, no clock-crossing sign-off (41.6 s)
+    PASS mutant_proof intake_reserved_no_reset at piautos_roc: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, from any two power-ups that are alike or opposite in paired bits, as paired, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0, test_mode=0; the run starts from a reset, no tick of any clock counted: core_rst_n=0, apb_rst_n=0, all at once; race: hold (what a clear or preset does at the clock's edge is taken as settled); unset_registers: coupled (some bits power up alike or opposite, one to one; what the others hold never shows); control_rule: off (glitches on clocks and resets are not looked for); boxes, compared at their pins alone: 8 (6.9 s)
+
+The options narrow a proof, and its result line names them:
+
+- ``unset_registers: coupled``: registers without a reset power up alike in
+  both designs, as the original and the mutant stand for the same chip.
+- ``race: hold``: a clear that ends at a clock edge is taken as settled,
+  which the recovery and removal checks of timing sign-off guarantee.
+- ``control_rule: off``: with two clocks the checker has no single reference
+  for glitches, which are left to sign-off's crossing checks.
+
+A register without its reset differs from the original from the reset's
+falling edge to the first clock edge inside the reset. At the ports of a
+slice or of an intake alone a reset pulse can fall between two edges, and
+then the lost reset shows (``write_open`` at the slice's ports, for
+example). In the top every reset reaches the slices and the intakes through
+the core reset synchronizer, which holds it low for at least two edges. The
+harnesses ``intake_reset_path`` and ``slice_reset_path`` connect the unit to
+that synchronizer exactly as the top does and leave every other input free,
+so equality at their ports gives equality at the top's.
+
+The proof script is seen to fail: ``make check-mutant-proof-bad`` compares
+the slice with a copy whose queue word count has lost its reset, and passes
+only when that ends ``NOT-EQUIVALENT (exit 1)``.
+
+Open survivors
+~~~~~~~~~~~~~~
+
+- ``sent_line``: a reset of the specification's minimum length (8 core
+  cycles) holds the allocator's word flags low for more than the four stages
+  of the delay line, so the line is empty when the reset ends. After a
+  shorter pulse, two stale bits can leave the committed counts wrong for two
+  cycles, and we expect no grant to use them, because the core's
+  settings-valid flag is still low then. The checker found no relation
+  between the registers within its budget, at the top and in a harness of
+  the allocator, the committed counts and the settings handshake
+  (``allocation_reset_path``, 640 s), so this stays open.
+- ``region_next`` (slice): the mutant rewrites the region of the boundary
+  FIFO entry at the tail. That entry is in use only while the FIFO holds
+  8 frames, and a region is read only when the framer starts a frame. At the
+  slice's own ports the checker finds a difference: a ninth grant on the edge
+  that pops the head frame hands the next head frame the new frame's region.
+  The top never grants a link that has 8 frames granted and not yet sent,
+  and counts a frame as sent only after its end character, so the case does
+  not arise there. At the top with its four slices (counters, APB slave,
+  command handshake and backbone as boxes) the checker found no relation
+  between the registers (``INCONCLUSIVE (exit 2)`` after 522 s of a 600 s
+  budget), so this stays open.

@@ -148,3 +148,13 @@ this file.
      - 0 router
      - 0
      - 217,396 / 917,690 um2 cells
+   * - R13
+     - ``bdf4f8d``
+     - both
+     - mutants drawn twice, 5 of 7 survivors proved equal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

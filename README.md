@@ -41,7 +41,7 @@ the run in `runs/` that made it.
 | post-CTS WNS with margin against routed WNS | within 150 ps | slice 0.094 ns, top 0.130 ns | R12 |
 | net delay, 1,000 longest nets, estimate against extraction | mean 10%, none over 25% | slice 7.3%, 14 over 25%; top 20.8%, 324 over 25% | R12 |
 | flat timing across the hierarchy, both modes | 0 | setup +0.060 ns, hold +0.095 ns (func) | R12 |
-| mutants caught, top / slice | 85% and 70% control | 27 of 30 and 17 of 20 / 30 of 30 and 19 of 20 | R12 |
+| mutants caught, top / slice | 85% and 70% control | 27 of 30 and 17 of 20 / 30 of 30 and 19 of 20 | R13 |
 | line / branch coverage, top / slice | 90% | 99.85% / 98.4%, 99.68% / 97.0% | R12 |
 
 ## What is closed and what is open
@@ -84,8 +84,12 @@ Open (the first and third items stand in `signoff/pending`):
   assembly.
 - A limit that differs from the requirements: the locked cell counts are
   twice the requirements' estimates.
-- Seven surviving mutants (six at the top, one in the slice) change nothing
-  that the ports show; `doc/verification.rst` gives the reason for each.
+- Seven mutants survive the testbench (six at the top, one in the slice).
+  Five are proved equal to the RTL by the equivalence checker (run R13).
+  Two are open, because the proof found no answer: a lost reset of the
+  committed-word delay line, and a change to the slice's boundary FIFO that
+  differs at the slice's own ports and that the top's allocator should keep
+  from the top's ports. Verification, section Mutants, gives the reasons.
 
 ## Using the repository
 
