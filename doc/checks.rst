@@ -6,10 +6,10 @@ the top are checked by short scripts of our own. Each prints one line that
 starts with ``PASS`` or ``FAIL`` and the figure behind it, and exits non-zero
 on a failure or on anything it cannot run (a missing file, a line it does not
 understand, a time-out). Each also has a bad case in ``tests/cases/`` that it
-must reject. The make targets are in ``mk/checks.mk``, and the reset run and
-the scan shift's simulator options, which name the simulator, are in
-``tools/checks.mk``. All output goes to ``build/checks/``, and each target
-uses at most 3 threads.
+must reject. The make targets are in ``mk/checks.mk``. The reset run and
+the scan shift's simulator options, which name the simulator, and the mutant
+proofs, which need the equivalence checker, are in ``tools/checks.mk``. All
+output goes to ``build/checks/``, and each target uses at most 3 threads.
 
 Scan shift
 ----------
@@ -152,6 +152,16 @@ parasitics. One session runs per mode (``func``, ``shift``), and each reports
 setup WNS at the slow corner and hold WNS at both corners. Any negative slack
 fails, as does any net left without parasitics (STA-3366).
 
+Mutant proofs
+-------------
+
+``tools/mutant_proof.tcl`` applies a patch to a copy of ``rtl/`` and
+compares the mutant with the RTL at the ports of a level, of the top with
+some modules left as boxes, or of a harness in ``tests/cases/mutants/``. It
+prints ``PASS`` only on the checker's ``EQUIVALENT (exit 0)``, and ``FAIL``
+with the checker's verdict otherwise. The units, options and results of the
+surviving mutants are in Verification, section Mutants.
+
 Clock-path slew
 ---------------
 
@@ -220,6 +230,10 @@ Running
      - ``check-handoff-piautos_roc-func``, ``-shift``, ``-supplies``,
        ``check-handoff-views``
      - ``check-handoff-bad``
+   * - mutant proofs
+     - ``mutant-proofs``, both levels
+     -
+     - ``check-mutant-proof-bad``
 
 ``make checks-link_slice``, ``make checks-piautos_roc`` and ``make
 checks-bad`` run each column, except the hand-off checks, which ``make
@@ -262,6 +276,10 @@ rejects its case for the expected reason:
      - each case for its own reason: the unknown cell at link, the missing
        port, the pin only in the LEF, and the slice without a slow Liberty
        cell
+   * - mutant proofs
+     - ``tests/cases/reset_sim/queue_words_no_reset.patch`` again, compared
+       with the RTL at the slice's ports
+     - not equal, not merely unproved
 
 Last results
 ------------

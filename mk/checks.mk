@@ -129,4 +129,5 @@ check-flat-timing-bad: $(call final_stage,$(CHECKS_BAD_TOP)).odb $(call final_st
 # ALL CHECKS OF A LEVEL
 $(foreach level,$(LEVELS),$(eval checks-$(level): check-scan-shift-$(level) check-reset-sim-$(level) \
   check-tm2-spacing-$(level) check-correlation-$(level) $(if $($(level)_PARTITIONS),check-flat-timing-$(level))))
-checks-bad: check-scan-shift-bad check-reset-sim-bad check-tm2-spacing-bad check-correlation-bad check-flat-timing-bad
+checks-bad: check-scan-shift-bad check-reset-sim-bad check-tm2-spacing-bad check-correlation-bad check-flat-timing-bad \
+  check-mutant-proof-bad

@@ -158,3 +158,13 @@ this file.
      - 0 router
      - 0 router
      - 218,350 um2 cells, 62.0%; net delay 7.1% mean, 11 nets beyond 25%
+   * - R15
+     - ``bdf4f8d``
+     - both
+     - mutants drawn twice, 5 of 7 survivors proved equal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
