@@ -110,6 +110,13 @@ detailed_placement
 global_route -end_incremental
 report_stage_timing 10_grt global_routing
 
+# WHOLE GLOBAL ROUTE
+# The detailed router starts from a new global route of the repaired
+# netlist, not from the incremental update. In run R14 that left the routed
+# top with more setup slack after the ECO (0.147 against 0.077 ns), although
+# its overflow was not always lower.
+global_route -congestion_report_file $report_dir/10_route_congestion.rpt
+
 # ANTENNAS
 with_cells $tech_antenna_cells {
   repair_antennas [lindex $tech_antenna_cells 0] -ratio_margin 10
