@@ -71,6 +71,16 @@ tracks follow the cell grid (0.48 um across the vertical layers and
 0.42 um across the horizontal ones). The backbone's hops from the first to
 the second stage are routed on TopMetal2 over the slices.
 
+At the top, timing repair on the global routes adds and resizes cells, and
+the detailed router then starts from a new global route of the whole
+repaired netlist rather than from the incremental update. Neither reaches a
+global route without overflow. Run R14 entered detailed routing with 240 to
+1,067 tracks over the adjusted capacity, all on gcell edges that still had
+free tracks, and the router closed with no violations. The global router
+also lays some of the backbone hops along the foot of the strip, where the
+detailed router does not follow it, so those guides hold strip tracks that
+stay empty (Runs, R14).
+
 The slice view carries no diffusion for the slice's drivers, and the kit's
 deck counts the top's wires on the slice's gates more strictly than the
 router does. At the top an antenna diode therefore stands beside every slice

@@ -112,6 +112,13 @@ against the adjusted capacity), and routed only where that looked better.
      - two-pin nets straighter (1.21 to 1.10), multi-pin nets longer (1.30
        to 1.41), no gain in the figure (20.4%, 19.5%, 19.7%) and routed WNS
        down to -0.086 ns; not adopted
+   * - E18
+     - E17 with the admission, allocator and queue-count registers fenced at
+       the centre, to shorten the queue-count nets
+     - -3.205
+     - n/a
+     - the reset tree's recovery paths to the counters missed by 3.2 ns at
+       placement; stopped there, as the same fence had overflowed in R03
    * - E16
      - E8 with the top's own wire estimate (below) and the clock tree
        margin of the technology set-up
@@ -178,42 +185,60 @@ Result
      - R12 flow, R13 slice
      - E12
      - E16
-     - E17 (adopted)
+     - E17
+     - adopted
    * - setup WNS placed / clock tree / global route / routed (ns)
      - 0.571 / 0.550 / -0.331 / -0.042
      - 0.565 / 0.469 / -0.400 / 0.125
      - 0.460 / 0.327 / -0.194 / 0.313
      - 0.460 / 0.327 / -0.194 / 0.307
+     - 0.361 / 0.264 / -0.342 / 0.148
    * - route-stage global-route overflow, first / entering detailed routing
      - 389 / 381
      - 526 / 1,544
      - 282 / 333
      - 282 / 240
+     - 1,246 / 1,067
    * - routed length over half-perimeter, all compared / longest 100
      - 1.25 / 1.26
      - 1.19 / 1.18
      - 1.21 / 1.22
      - 1.20 / 1.22
+     - 1.16 / 1.14
    * - net delay, mean error (bound 10%)
      - 20.1%
      - 17.8%
      - 10.4%
      - 10.0%
+     - 9.9%
    * - nets beyond 25% (bound 0)
      - 283
      - 205
      - 60
      - 55
+     - 63
    * - WNS gap (bound 0.150 ns)
      - 0.241 ns
      - 0.006 ns
      - 0.087 ns
      - 0.081 ns
+     - 0.016 ns
    * - endpoints failing only after route
      - 1
      - 0
      - 0
      - 0
+     - 0
+
+The adopted layout is E17 with one more change: each ``scan_out`` port
+stays behind its port buffer after stitching (sign-off's port-buffer check
+had found ``scan_out[2]`` on a flop's output that also feeds logic). That
+moved the placement, and with it every figure after it, by about as much as
+two layouts of one netlist differ. On it the whole global route after repair
+left more overflow than the incremental update (1,067 against 685 tracks),
+but 0.147 ns of setup after the ECO against 0.077 ns, so it was kept. Setup
+after the ECO is 0.147 ns, hold 0.079 ns, and flat timing across the
+hierarchy passes in both modes (func setup +0.065 ns, hold +0.005 ns).
 
 Of the 55 nets left beyond 25% in E17, 22 are queue-count nets and other
 single-load nets that the router detoured 1.3 to 1.9 times (estimated low),
@@ -225,9 +250,13 @@ What was not done
 -----------------
 
 - The global route never reached zero overflow. What enters detailed
-  routing is 240 tracks over the adjusted capacity (Metal2 65%, Metal3 50%
-  held back), on edges that all still have free tracks; the router closes
-  with no violations. Our rule of an overflow-free global route is not met.
+  routing is 240 (E17) to 1,067 (adopted) tracks over the adjusted capacity
+  (Metal2 65%, Metal3 50% held back), on edges that all still have free
+  tracks, and the router closes with no violations. Our rule of an
+  overflow-free global route is not met. The overflow moves by a factor of
+  three between layouts that differ only in a few port buffers.
+- The backbone's phantom guides stay: keeping the hops out of global
+  routing cleared them, but the detailed router did not converge without
+  their guides.
 - The queue-count registers stay where the placer puts them, east of the
-  centre. Fencing them and the allocator at the centre would shorten those
-  nets and was not tried.
+  centre (E18).

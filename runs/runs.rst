@@ -158,6 +158,16 @@ this file.
      - 0 router
      - 0 router
      - 218,350 um2 cells, 62.0%; net delay 7.1% mean, 11 nets beyond 25%
+   * - R14
+     - ``6c2daa7``
+     - piautos_roc
+     - routed, ECO; 18 layouts of the top judged at global route or routed, margins closed, density 0.45, the top's own wire values
+     - +0.148 routed, +0.147 ECO
+     - 0
+     - +0.079 ECO
+     - 1,067 entering detailed routing, 0 router
+     - 0 router
+     - 935,673 um2 cells, 47.0%; net delay 9.9% mean, 63 nets beyond 25%
    * - R15
      - ``bdf4f8d``
      - both
