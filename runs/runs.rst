@@ -178,3 +178,13 @@ this file.
      - n/a
      - n/a
      - n/a
+   * - R16
+     - ``6c2daa7``
+     - both
+     - clean rebuild, whole sign-off with the record written, SIGNOFF PASS at both levels; net-delay figure missed at both
+     - +0.775 (slice), +0.145 (top)
+     - 0
+     - +0.130 (slice), +0.076 (top)
+     - 0 router
+     - 0
+     - 218,350 / 935,673 um2 cells
