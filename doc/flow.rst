@@ -81,7 +81,7 @@ What a block provides
        outline, the routing and pin layers (``signal_layers``, and
        ``supply_layer`` in a partition), the scan chains by clock
        (``scan_clocks``, ``scan_blocks``, ``synchronizer_first_stages``),
-       the placement density and any ``level_margin``
+       the placement density and any ``level_margin`` or ``level_wire``
    * - ``floorplan.tcl``, ``pdn.tcl``, ``pins.tcl``
      - die, rows, macros and keep-outs, the power grid, the pins by edge
    * - ``place.tcl``, ``cts.tcl``, ``route.tcl``
@@ -124,8 +124,12 @@ set-up note, and a block takes them unchanged:
   from placement (Wires before routing).
 - Setup and hold margins for each stage (Margins by stage). A level may
   replace one with a figure measured on its own layouts
-  (``level_margin`` in its ``setup.tcl``), as our top does at the clock
-  tree. The session stops if the name matches no margin of the set-up.
+  (``level_margin`` in its ``setup.tcl``). The session stops if the name
+  matches no margin of the set-up.
+- The signal wire values of the estimate, which a level whose wires are
+  more crowded than the slice's may replace with values fitted on its own
+  routed layout (``level_wire``, resistance in kilohm and capacitance in pF
+  per um), as our top does (Technology set-up, Wires of the top).
 
 The session (``flow/common/session.tcl``) reads the libraries of both
 corners, opens and saves stages, extracts with the corners' spread, and
