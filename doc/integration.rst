@@ -8,10 +8,15 @@ only signals that pass from one segment to the next are the 128-bit backbone
 and the supply straps. Everything else connects to the matrix above (north)
 or to the serializers below (south).
 
-Layout figures come from the build of run R12, which rebuilt the layout of
-R09 figure for figure. Sign-off figures that ``runs/signoff.csv`` does not
-keep (port slacks, clock arrivals, power by group) are read from the reports
-of the R10 runs, made on that same layout. Each table names its run.
+Figures come from run R16, a clean rebuild of both levels from commit
+``6c2daa7`` (the slice of R13 and the top of R14), with the whole sign-off of
+each level and the project's own checks. Sign-off figures that
+``runs/signoff.csv`` does not keep (port slacks, clock arrivals, power by
+group) are read from R16's sign-off reports. The outline, pins and supply
+straps are set by the floorplan scripts, and R16's routed top has them where
+the tables below give them. Each table names its run. Only the proofs of
+the surviving mutants still come from an earlier run (R15), because ``make
+signoff`` does not run them. R16 drew the same survivors.
 
 Outline and orientation
 -----------------------
@@ -93,24 +98,24 @@ with 10 fF of load, so a chip wire that adds more load takes it from the
 output slack below.
 
 Sign-off slack in ``func``, setup at the slow corner and hold at the fast
-one (run R10, R12 layout):
+one, the worst endpoint of each group of ports (run R16):
 
 .. csv-table::
    :header: ports, clock, input max, output max, setup slack (ns), hold slack (ns)
 
-   "``region_data``, ``region_valid``, ``region_sof``, ``region_eof``", ``core_clk``, 2.9 ns, , +0.616, +0.160
-   ``region_ready``, ``core_clk``, , 2.5 ns, +2.292, +0.287
-   ``link_lock``, ``core_clk``, 2.9 ns, , +0.668, +0.104
-   ``link_symbol``, ``core_clk``, , 2.5 ns, +3.269, +0.276
-   ``backbone_in``, ``core_clk``, 3.9 ns, , +1.308, +0.256
-   ``backbone_out``, ``core_clk``, , 3.9 ns, +1.990, +0.249
-   "``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``", ``apb_clk``, 25 ns, , +14.587, +0.154
-   "``apb_prdata``, ``apb_pready``, ``apb_pslverr``", ``apb_clk``, , 25 ns, +23.971, +0.151
-   "``scan_in``, ``scan_out`` (chain 3 on ``apb_clk`` at 20 ns)", ``core_clk``, 2.857 ns, 2.857 ns, +0.211, +0.140
+   "``region_data``, ``region_valid``, ``region_sof``, ``region_eof``", ``core_clk``, 2.9 ns, , +0.589, +0.107
+   ``region_ready``, ``core_clk``, , 2.5 ns, +2.236, +0.301
+   ``link_lock``, ``core_clk``, 2.9 ns, , +2.136, +0.149
+   ``link_symbol``, ``core_clk``, , 2.5 ns, +3.109, +0.287
+   ``backbone_in``, ``core_clk``, 3.9 ns, , +1.526, +0.224
+   ``backbone_out``, ``core_clk``, , 3.9 ns, +2.448, +0.137
+   "``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``", ``apb_clk``, 25 ns, , +14.779, +0.157
+   "``apb_prdata``, ``apb_pready``, ``apb_pslverr``", ``apb_clk``, , 25 ns, +23.816, +0.162
+   "``scan_in``, ``scan_out`` (chain 3 on ``apb_clk`` at 20 ns)", ``core_clk``, 2.857 ns, 2.857 ns, +0.145, +0.145
 
 In ``shift`` every port gets 40% of the 40 ns period (16 ns) both ways, and
-sign-off passed in R10 with +2.936 ns of setup slack at the slow corner and
-+0.104 ns of hold slack at the fast one. The resets are bounded by one
+sign-off passed in R16 with +2.198 ns of setup slack at the slow corner and
++0.076 ns of hold slack at the fast one. The resets are bounded by one
 ``core_clk`` period and half an ``apb_clk`` period from the pin to their
 synchronizers.
 
@@ -121,22 +126,22 @@ Clocks
 the strip to the top's registers and to one ``sg13g2_buf_2`` in front of each
 slice's clock pin, which brings the slices level with the top's registers.
 ``apb_clk`` enters at the west edge and stays in the west end of the strip,
-where its 352 cells are fenced. The two clocks are asynchronous.
+where its 364 cells are fenced (R16). The two clocks are asynchronous.
 
 Insertion delay from the clock pin to the mean register arrival, which is
-what the port budgets count from (R10, R12 layout):
+what the port budgets count from (R16):
 
 .. csv-table::
    :header: clock, period, slow, typical, fast, "skew at the port registers, slow"
 
-   ``core_clk``, 7.142 ns (140 MHz), 2.204 ns, 1.395 ns, 0.935 ns, "0.100 ns (1,473 registers)"
-   ``apb_clk``, 50 ns (20 MHz), 0.458 ns, 0.288 ns, 0.195 ns, 0.004 ns (70 registers)
+   ``core_clk``, 7.142 ns (140 MHz), 2.330 ns, 1.479 ns, 1.002 ns, "0.077 ns (1,475 registers)"
+   ``apb_clk``, 50 ns (20 MHz), 0.497 ns, 0.312 ns, 0.208 ns, 0.003 ns (70 registers)
 
 The chip's clock tree should treat each segment's ``core_clk`` pin as a sink
 with this insertion delay, so that the segment's registers see the edge
 together with the chip's registers that drive and capture its ports. Any
 difference moves the port budgets one for one. The worst clock slew in the
-block is 71 ps at the typical corner (R10).
+block is 68 ps at the typical corner (R16).
 
 Resets and start-up
 -------------------
@@ -188,10 +193,10 @@ cycles. The chip drives ``backbone_in`` of the westmost segment and receives
 
 The two budgets add to 7.8 ns, more than the period, so the joint closes on
 the actual slacks rather than on the budgets. From the port slacks above
-(R10, R12 layout), with equal mean clock arrivals in both segments, the
-joint has 4.16 ns of setup slack at the slow corner and 0.55 ns of hold
-slack at the fast corner. The receiving segment's ``core_clk`` may therefore
-arrive at most 0.55 ns later than the sending segment's, and at most 4.16 ns
+(R16), with equal mean clock arrivals in both segments, the joint has
+4.83 ns of setup slack at the slow corner and 0.41 ns of hold slack at the
+fast corner. The receiving segment's ``core_clk`` may therefore arrive at
+most 0.41 ns later than the sending segment's, and at most 4.83 ns
 earlier. These two figures are our own derivation from the segment's
 sign-off and were not timed on an abutted pair.
 
@@ -205,7 +210,7 @@ clock gate. In shift every clock runs at 25 MHz on the same edges, with
 ``scan_en`` and ``test_mode`` high.
 
 .. csv-table::
-   :header: ports, chain, flops (R12)
+   :header: ports, chain, flops (R16)
 
    ``scan_in[0]`` to ``scan_in[2]``, the top's own ``core_clk`` flops, "2,518, 2,518, 2,519"
    ``scan_in[3]``, the top's ``apb_clk`` flops, 118
@@ -213,7 +218,7 @@ clock gate. In shift every clock runs at 25 MHz on the same edges, with
 
 ``scan_out[i]`` ends the chain of ``scan_in[i]``. The scan shift check
 passed 256 bits through every chain of the final netlist in exactly its
-length (R12). Only the ``func`` and ``shift`` modes are constrained. No
+length (R16). Only the ``func`` and ``shift`` modes are constrained. No
 capture mode with ``test_mode`` high is timed, and no test patterns were
 generated.
 
@@ -240,13 +245,13 @@ The specification's 3% static IR drop per rail is shared as 1.5% to the top
 and 1.5% to the slice, because their drops add. Sign-off analysed the top
 with ideal supplies at all 24 strap ends of a rail, and the slice with ideal
 supplies at the 80 points of a rail where the top's straps cross its
-TopMetal1 stripes (R10, R12 layout):
+TopMetal1 stripes (R16):
 
 .. csv-table::
    :header: level, ``VDD``, ``VSS``, limit
 
-   ``piautos_roc``, 0.31% (3.78 mV), 0.35% (4.21 mV), 1.5%
-   ``link_slice``, 0.07% (0.79 mV), 0.05% (0.61 mV), 1.5%
+   ``piautos_roc``, 0.32% (3.88 mV), 0.35% (4.23 mV), 1.5%
+   ``link_slice``, 0.07% (0.82 mV), 0.07% (0.85 mV), 1.5%
 
 The 3% starts at the strap ends. The drop in the chip's own supply path up
 to them is outside it and must be budgeted by the chip. Note that the
@@ -258,23 +263,23 @@ so the chip should feed the rails at every joint rather than through the
 segments.
 
 Power on the workload run (``test=workload``, 104,379 ns of sustained
-traffic on all 16 links), typical corner, from the sign-off reports (R10,
-R12 layout, totals recorded again in R12):
+traffic on all 16 links), typical corner, from the sign-off reports
+(R16):
 
 .. csv-table::
    :header: figure (mW), ``link_slice``, "``piautos_roc``, own logic", "``piautos_roc``, total"
 
-   total, 19.56, 45.02, 123.26
-   "internal, switching, leakage", "15.58, 3.98, 0.003", "26.71, 18.30, 0.011",
-   clock network, 4.37, 10.99,
-   "sequential, combinational", "12.25, 1.35", "20.97, 13.06",
-   "SRAMs, or the four slices at the top", 1.60, 78.24,
+   total, 20.14, 47.35, 127.91
+   "internal, switching, leakage", "16.16, 3.97, 0.003", "28.89, 18.44, 0.012",
+   clock network, 4.92, 13.20,
+   "sequential, combinational", "12.21, 1.41", "20.90, 13.25",
+   "SRAMs, or the four slices at the top", 1.60, 80.56,
 
 The top's total is an estimate, because each slice counts there with the
 figure of its own run, not with its activity inside this top. The activity
 comes from a simulation without cell delays, so glitch power is left out at
-both levels. At 1.2 V a segment draws about 103 mA, and ten segments about
-1.2 W.
+both levels. At 1.2 V a segment draws about 107 mA, and ten segments about
+1.3 W.
 
 Routing over the block
 ----------------------
@@ -287,8 +292,8 @@ pins on the die edge.
 
 Beside the block, every TopMetal2 shape of the chip that runs parallel to
 one of ours for over 50 um, where either is wider than 5 um, must keep
-5 um from it (TM2.bR). Our own TopMetal2 passed this check with 491 shapes,
-26 of them wider than 5 um (R12). The straps and backbone pins continue
+5 um from it (TM2.bR). Our own TopMetal2 passed this check with 465 shapes,
+26 of them wider than 5 um (R16). The straps and backbone pins continue
 straight into the next segment, so only the joints and the chip's own
 shapes need it.
 
@@ -303,9 +308,10 @@ The GDS carries no metal fill, only the kit's filler cells in the rows. The
 kit's density rules were not checked at either level, and fill is left to
 the chip's assembly. Fill adds capacitance that our extraction leaves out,
 so the chip's timing after fill should extract the block with its fill in
-place. The sign-off slack that fill may use is +0.211 ns of setup (slow) and
-+0.104 ns of hold (fast) at the top, and +0.801 and +0.141 ns in the slice
-(R12).
+place. The sign-off slack that fill may use is +0.145 ns of setup (slow) and
++0.076 ns of hold (fast) at the top, and +0.775 and +0.130 ns in the slice
+(R16). Timed flat with the routed slices, the top keeps only +0.065 ns of
+setup and +0.005 ns of hold (see Hand-off views).
 
 Antenna diodes
 --------------
@@ -315,8 +321,8 @@ beside the gate nearest the pin, because the chip's wire joins at the pin
 and the hold cells behind many ports have little gate area. The clock pins
 meet the first buffer of their tree, and outputs are driven by port buffers.
 Diodes also stand beside every slice input and every gate that a slice
-drives, 3,433 edge diodes in all, and antenna repair placed 19 more (R12).
-Sign-off found no net that breaks an antenna rule (R12). The chip's own
+drives, 3,433 edge diodes in all, and antenna repair placed 20 more (R16).
+Sign-off found no net that breaks an antenna rule (R16). The chip's own
 antenna check must still count its wire on each pin against that gate and
 diode.
 
@@ -324,15 +330,16 @@ What is open
 ------------
 
 - The design is not signed off. Both levels pass the sign-off command
-  (R12), but the net-delay flow figure misses at both levels (slice mean
-  error 7.3% with 14 nets beyond 25%, top 20.8% with 324, R12). The
-  correlation record has the figures and the four estimates tried.
+  (R16), but the net-delay flow figure misses at both levels on the nets
+  beyond 25% (slice mean error 7.1% with 11 nets beyond 25%, top 9.9% with
+  63, R16). The correlation record has the figures and the attempts.
 - The locked cell counts (26,000 for the slice, 30,000 for the top) are
   twice the specification's estimates of 13,000 and 15,000. The top's own
-  logic has 36,672 synthesized cells and the slice 7,246 (R12).
+  logic has 36,672 synthesized cells and the slice 7,246 (R16).
 - The kit's metal density rules are not checked, since there is no fill.
-- Seven mutants survive (six at the top, one in the slice), each changing
-  nothing that the ports show (verification note).
+- Seven mutants survive the testbench (six at the top, one in the slice,
+  the same in R16's draw as in R12's). Five are proved equal to the RTL
+  (R15), and two are open (verification note).
 - No capture mode is constrained and no test patterns exist.
 - The joint between abutted segments was not checked by DRC or LVS.
 
@@ -353,5 +360,6 @@ Hand-off views
 
 The LEF and Liberty views are abstracts, and figures taken on them are
 estimates. Inside the top, flat timing with the routed slices linked in
-read +0.060 ns of setup slack in ``func`` at the slow corner, against
-+0.211 ns through the slice's own Liberty views (R12).
+read +0.065 ns of setup slack in ``func`` at the slow corner and +0.005 ns
+of hold at the fast corner, against +0.145 and +0.107 ns through the slice's
+own Liberty views (R16).
