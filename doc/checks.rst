@@ -120,14 +120,14 @@ stage (``10_route``) with its per-corner SPEF and compares.
   (same driver and loads, none resized) and that are timed in both. On the
   clock tree stage's netlist this was not possible at the top: its repair
   and antenna cells changed 4,543 of the 5,000 longest nets before routing
-  (R08). On the netlist entering routing, 9 change.
+  (R08). On the netlist entering routing, 18 change (R16).
   A net's delay is the driver's slowest arc into the net plus its slowest
   wire to a load, at the slow corner, which is the part of a path that the
   net's parasitics move. The error is (estimate - extracted) / extracted. The
   mean of its magnitude must be at most 10%, and no net may be beyond 25%.
   The check lists the 20 worst nets beyond 25%.
 * WNS. The post-CTS setup WNS at the slow corner, less the stage margin
-  ``tech_margin(cts,setup)`` (0.10 ns in the slice, 0.35 ns at the top),
+  ``tech_margin(cts,setup)`` (0.10 ns at both levels),
   must be within 150 ps of the routed, extracted WNS. No endpoint whose
   post-CTS slack covers the margin may fail after route.
 
@@ -284,11 +284,10 @@ rejects its case for the expected reason:
 Last results
 ------------
 
-Read on the layouts of commit ``8c62b1d`` (run R09), rebuilt from synthesis.
-The slice was read on its final databases (``11_eco``, with ``10_pre_route``,
-``9_cts`` and ``10_route`` for the flow figures), the top on its ``11_eco``
-database (``10_pre_route``, ``9_cts`` and ``10_route`` for the flow figures)
-and the GDS files built from them.
+Read in run R16, on a clean clone of commit ``6c2daa7`` rebuilt from
+synthesis. Each level was read on its final database (``11_eco``, with
+``10_pre_route``, ``9_cts`` and ``10_route`` for the flow figures) and the GDS
+built from it.
 
 .. list-table::
    :header-rows: 1
@@ -304,33 +303,30 @@ and the GDS files built from them.
      - PASS: no X in 200 core cycles
    * - TopMetal2 spacing
      - PASS: no TopMetal2 shape in the GDS
-     - PASS: 491 shapes, 26 wider than 5 um, no pair too close
+     - PASS: 465 shapes, 26 wider than 5 um, no pair too close
    * - flow figures, net delay
-     - FAIL: mean error 7.3%, 14 nets beyond 25%
-     - FAIL: mean error 20.8%, 324 nets beyond 25%
+     - FAIL: mean error 7.1%, 11 nets beyond 25%
+     - FAIL: mean error 9.9%, 63 nets beyond 25%
    * - flow figures, WNS
-     - met: 0.680 ns against 0.774 ns (gap 0.094 ns), no endpoint failing
+     - met: 0.611 ns against 0.743 ns (gap 0.132 ns), no endpoint failing
        only after route
-     - met: 0.225 ns against 0.355 ns (gap 0.130 ns), no endpoint failing
+     - met: 0.164 ns against 0.148 ns (gap 0.016 ns), no endpoint failing
        only after route
    * - flat timing, ``func``
      -
-     - PASS: setup 0.060 ns (slow), hold 0.095 ns (fast), 0.345 ns (slow)
+     - PASS: setup 0.065 ns (slow), hold 0.005 ns (fast), 0.094 ns (slow)
    * - flat timing, ``shift``
      -
-     - PASS: setup 2.891 ns (slow), hold 0.095 ns (fast), 0.345 ns (slow)
+     - PASS: setup 2.196 ns (slow), hold 0.005 ns (fast), 0.094 ns (slow)
 
-The scan shift figures were read again on the final netlists of R12 with the
-four-state run and came out the same. Every bad case was rejected for its
-expected reason. The flat-timing bad case gave a setup WNS of -4.740 ns at
-the slow corner, the flow-figure bad case a WNS gap of 1.006 ns.
+Every bad case was rejected for its expected reason. The flat-timing bad
+case gave a setup WNS of -4.735 ns at the slow corner, the flow-figure bad
+case a WNS gap of 0.968 ns.
 
-Both levels miss the net-delay figure. In the slice the worst net was the
-read-word register's output ``g_link[0].u_queue.read_word[29]`` (938 um, 1,094
-ps estimated against 802 ps extracted), which ran alone on Metal5 over its
-SRAM. With Metal5 kept off the SRAMs (run R13) the slice reads 7.1% and 11
-nets beyond 25%, with a WNS gap of 0.132 ns; the nets left run alone along an
-SRAM halo or on Metal5 in band B. At the top the estimate runs 20% low on
-average, because the router detours long strip nets round full tracks:
-``net3118`` (1,568 um) went 370 um up the strip and back and extracted at
-1,647 ps against 737 ps estimated. Runs R09 and R13 record the attempts.
+Both levels miss the net-delay figure on its second bound. In the slice the
+nets left beyond 25% run alone along an SRAM halo or on Metal5 in band B and
+read high (R13). At the top the mean is inside its bound since R14, and the
+nets left are single-load nets that the router detours round the crowded
+strip, which read low, and straight nets with few neighbours, which read
+high. The correlation record has the distributions, and runs R09, R13 and
+R14 record the attempts.
