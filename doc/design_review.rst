@@ -119,7 +119,7 @@ Budgets
        780 wires at the centre.
      - high
      - The strip is sized by tracks, about 330 um.
-     - global route of the top floorplan (``doc/floorplan.rst``)
+     - global route of the top floorplan (Floorplan note)
    * - B2
      - The first outline did not add up (4,140 um for 4,100) and left 3 um
        pin-side halos.

@@ -303,7 +303,7 @@ Results at placement
 
 The figures below are those of runs R02 and R08, on which the outline was
 confirmed. The current layouts (R09) placed at +0.973 ns in the slice and
-+0.571 ns at the top, and are described in ``doc/layout.rst``.
++0.571 ns at the top, and are described in the Layout flow note.
 
 .. list-table::
    :header-rows: 1

@@ -7,8 +7,8 @@ its own that reads the database of the stage before and saves its own
 the content of one of its inputs changes. The slice is laid out first, and
 its routed views (LEF, and Liberty for the slow and fast corners, each corner
 written in a session of its own) are what the top reads from its floorplan
-on. Floorplan, grid, pins, scan and placement are in ``doc/floorplan.rst``;
-wire values and stage margins in ``doc/technology.rst``.
+on. Floorplan, grid, pins, scan and placement are in the Floorplan note;
+wire values and stage margins in the Technology set-up note.
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,7 @@ partition, ``link_slice`` (``u_slice0`` to ``u_slice3``). The neighbour
 segment's 128-bit backbone passes through the top in exactly two cycles.
 
 This note is the specification. Ports and registers are tabled in
-``doc/interface.rst``, the review findings in ``doc/design_review.rst``.
+the interface note, the review findings in the Design review.
 
 Sizes and names
 ---------------
@@ -336,7 +336,7 @@ cycle and high in the second, from a register. A transfer whose setup phase
 falls in the first or second APB cycle after ``apb_rst_n`` rises may take a
 second wait state, because the slave leaves reset through its synchronizer;
 it completes all the same. Register addresses and
-reset values are in ``doc/interface.rst``.
+reset values are in the interface note.
 
 The APB copy of each setting (link mask, frame length) is the only source. A
 write completes into the APB copy at once. A separate transfer register carries
@@ -412,7 +412,7 @@ Floorplan
 The die is a 3:1 strip. The top strip along the north edge carries the
 intakes under their pins, the allocator and counters at the centre, and the APB
 slave at the west end. The four slices sit below it in a row with 40 um plain
-channels. The outline is derived in ``doc/floorplan.rst`` from the synthesized
+channels. The outline is derived in the Floorplan note from the synthesized
 area and the SRAM stack, and was confirmed by the global and detailed routes
 of both levels.
 

@@ -3,7 +3,7 @@ R02 first placement of both levels
 
 The slice was placed from the trial netlist of R01 (the tree before commit
 ``75e3950``; the top's netlist then had 37,489 cells) on the floorplan of
-``doc/floorplan.rst``: flops swapped to scan flops after the floorplan, chains
+the Floorplan note: flops swapped to scan flops after the floorplan, chains
 stitched after the first global placement, then timing-driven placement and
 repair. The top was placed with the slice's placed views as four macros.
 

@@ -10,7 +10,7 @@ What changed
 
 - The placement wire estimate fitted on the routed slice (R06) is now the
   technology set-up's, and the clock tree stage's setup margin is 0.10 ns
-  (``doc/technology.rst``, Wires before routing and Margins by stage).
+  (Technology set-up note, Wires before routing and Margins by stage).
 - The net-delay figure estimates the longest nets on the netlist that enters
   detailed routing (``10_pre_route``), not on the clock tree stage's: at the
   top, repair and antenna cells had changed 4,543 of the 5,000 longest nets

@@ -18,7 +18,7 @@ folder; it passed in the runs of R10.
 
 The testbench now checks the start character's cycle and the absence of fill
 characters on every frame, and takes a core reset while the APB side is held
-in reset (``doc/verification.rst``). The slice's draw lost two survivors:
+in reset (Verification note). The slice's draw lost two survivors:
 
 .. list-table::
    :header-rows: 1
