@@ -29,7 +29,7 @@ $(HANDOFF_DIR)/$(1)/$(1).shift.sdc: $(LAYOUT_BUILD)/$(1)/handoff.inputs
 endef
 
 $(eval $(call handoff_level,link_slice,))
-$(eval $(call handoff_level,piautos_roc,$(ROUTED_VIEW_FILES)))
+$(eval $(call handoff_level,piautos_roc,$(call partition_views,views,$(piautos_roc_PARTITIONS))))
 
 # The timing model leaves out the exceptions between the top's own registers
 # (the clock-domain crossings), which it would not hold in any case, and says
