@@ -5,7 +5,7 @@ handoff_files = $(foreach suffix,.gds .lef _slow.lib _fast.lib .v .pg.v _slow.sp
 # COPIES OF FLOW RESULTS
 # The slice's LEF and Liberty are its routed views, on which the top was
 # built.
-$(SLICE_HANDOFF_VIEWS): $(HANDOFF_DIR)/link_slice/%: $(ROUTED_VIEWS)/%
+$(SLICE_HANDOFF_VIEWS): $(HANDOFF_DIR)/link_slice/%: $(LAYOUT_BUILD)/link_slice/views/%
 	@mkdir -p $(@D)
 	cp $< $@
 
