@@ -188,3 +188,13 @@ this file.
      - 0 router
      - 0
      - 218,350 / 935,673 um2 cells
+   * - R17
+     - ``c9b636a``, hand-off at ``a8e4b73``
+     - both
+     - release 1.0: clean rebuild, whole sign-off against the record, hand-off views, release runs; SIGNOFF PASS at both levels, net-delay figure missed at both
+     - as R16
+     - 0
+     - as R16
+     - 0 router
+     - 0
+     - as R16

@@ -10,9 +10,11 @@ their queue SRAMs.
 
 ![Routed top level: the strip of the top's own logic over the four slices](doc/images/piautos_roc_routed.png)
 
-**Status: not signed off.** Both levels pass the sign-off command: a clean
-clone of commit `6c2daa7` rebuilt both levels to GDS and gave SIGNOFF PASS
-for `link_slice` and for `piautos_roc` (run R16). The specification also
+**Release 1.0. Status: not signed off.** Both levels pass the sign-off
+command: a clean clone of commit `c9b636a` rebuilt both levels to GDS, gave
+SIGNOFF PASS for `link_slice` and for `piautos_roc` against the recorded
+figures, built and read back the hand-off views, and passed the release runs
+of both levels (run R17, with the figures of R16). The specification also
 asks the project's own checks to pass, and one of them, the net-delay flow
 figure, misses at both levels on its second bound (nets beyond 25%) after
 the attempts recorded in runs R06 to R14. It stands in `signoff/pending`
