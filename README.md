@@ -65,8 +65,8 @@ Closed:
   corner, LVS of the merged top GDS included, with the record written. The
   top's whole run leaves out the kit's extra DRC rules (`[decks]
   extra_rules = false`, as a release of over 10,000 cells does); a DRC-only
-  run with them (`make signoff-extra-rules`) passed on R12's GDS and was
-  run again on R16's (below).
+  run with them (`make signoff-extra-rules`) passed on R12's GDS; the same
+  run on R16's GDS is listed under Open.
 - Own checks that pass on the final layouts (R16): scan shift through all
   16 chains of the top and the 3 of the slice, in the simulator from an
   unknown start, four-state reset simulation, TopMetal2 spacing (TM2.bR) on
@@ -100,6 +100,9 @@ Open:
   ports (R15, Verification, section Mutants).
 - Flat timing of the top holds hold at the fast corner by 5 ps only (R16),
   on a path that the view-based sign-off does not see.
+- The top's DRC with the kit's extra rules has no verdict on the release
+  GDS yet: the DRC-only run on R16's GDS had not ended when the release
+  landed (two hours, against 46 minutes on R12's GDS).
 - Not checked at either level: the kit's metal density rules, which need
   fill; the GDS carries no metal fill, which is left to the chip's
   assembly.
