@@ -36,7 +36,11 @@ with_cells $tech_clock_cells {
 }
 
 # CONSTRAINTS BEHIND THE TREE
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when read, so the tree's wires are estimated
+# first.
 set clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $sdc_file
 estimate_parasitics -placement
 report_slice_clock_arrivals 9_cts

@@ -262,6 +262,32 @@ set top [expr {$strip_top - $intake_depth(0)}]
 set width [expr {0.48 * ceil([cell_area_of $members] / ($top - $strip_bottom) / $fence_fill / 0.48)}]
 fence apb $members $core_inset_x $strip_bottom [expr {$core_inset_x + $width}] $top
 
+# QUEUE COUNTS
+# The registers that take a slice's queue counts and lock-loss flags stand
+# above the slice's pins, so that these nets are short and straight. From
+# there the registered counts run to the committed-word logic with the
+# whole cycle to spare, on nets that repair may buffer.
+foreach slice [instances_of $slice_master] {
+  set members {}
+  set xs {}
+  foreach iterm [$slice getITerms] {
+    if {![$iterm isOutputSignal] || ![regexp $slice_count_pins [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs [microns $x]
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+        lappend members [$load getInst]
+      }
+    }
+  }
+  set left [expr {0.48 * floor(([tcl::mathfunc::min {*}$xs] - $count_fence_margin) / 0.48)}]
+  set right [expr {0.48 * ceil(([tcl::mathfunc::max {*}$xs] + $count_fence_margin) / 0.48)}]
+  set depth [expr {3.78 * ceil([cell_area_of $members] / ($right - $left) / $fence_fill / 3.78)}]
+  fence counts_[$slice getName] $members $left $strip_bottom $right [expr {$strip_bottom + $depth}]
+}
+
 # FIRST GLOBAL PLACEMENT
 global_placement -density $placement_density -skip_io
 save_stage 5_global
@@ -305,6 +331,8 @@ save_stage 6_scan
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $placement_density
+source $root/flow/common/reset_tree.tcl
+build_reset_tree [[$block findInst u_core_reset.u_bypass] findITerm X]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $tech_margin(place,setup)

@@ -59,6 +59,14 @@ set fence_fill 0.40
 set intake_fence_gap 20.0
 set link_window_margin 8.0
 
+# Slice outputs whose registers stand above the slice.
+set slice_count_pins {^(queue_words|link_event_lock_loss)\[}
+set count_fence_margin 10.0
+
+# RESET TREE
+set reset_tree_leaf_cell sg13g2_buf_4
+set reset_tree_branch_cell sg13g2_buf_8
+
 # The hops from stage one to stage two run on TopMetal2 over the slices, the
 # only layer that the top may use there. They are the nets of the buffers
 # that stand beside the stage-one registers.
