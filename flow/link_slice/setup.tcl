@@ -17,6 +17,12 @@ set halo_pin 20.0
 set halo_side 10.0
 set starting_utilization 0.50
 
+# WIRE ESTIMATE
+# The layers' own resistance and the slice's capacitance per um, which read
+# the slice's straight nets along the SRAM halos and on Metal5 far better
+# than the technology set-up's values (runs R21 and R22).
+array set level_wire {resistance 4.72e-04 capacitance 1.47e-04}
+
 # LAYERS
 set signal_layers Metal2-Metal5
 set pin_layer Metal4
