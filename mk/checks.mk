@@ -96,34 +96,54 @@ check-correlation-bad: $(call correlation_tables,$(CHECKS_BAD_LEVEL)) $(LAYOUT_B
 	@echo "check-correlation-bad: rejected as expected"
 
 # FLAT TIMING
-# Both modes on a routed level with its routed partition linked in.
+# Each mode and corner is read twice, in sessions of their own: first with
+# the slices' timing views, as sign-off reads the top, then flat with the
+# routed slices linked in, under the constraints as the first reading
+# resolved them. The flat reading compares the slack at every slice pin.
 FLAT_LEVELS := $(foreach level,$(LEVELS),$(if $($(level)_PARTITIONS),$(level)))
+FLAT_CORNERS := slow fast
 .PHONY: check-flat-timing $(addprefix check-flat-timing-,$(FLAT_LEVELS)) check-flat-timing-bad
-flat_timing_run = FLOW_LEVEL=$(4) FLAT_MODE=$(1) FLAT_TOP=$(call final_stage,$(4)) \
-  FLAT_SLICE=$(call final_stage,$($(4)_PARTITIONS)) FLAT_REPORTS=$(abspath $(CHECKS_BUILD)/flat_timing) \
-  $(2) $(CHECKS_SESSION) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing/$(1)$(3).log 2>&1
+# $(call flat_timing_run,MODE,ENVIRONMENT,FOLDER,LEVEL,CORNER,LINK)
+flat_timing_run = FLOW_LEVEL=$(4) FLAT_MODE=$(1) FLAT_CORNER=$(5) FLAT_LINK=$(6) FLAT_TOP=$(call final_stage,$(4)) \
+  FLAT_SLICE=$(call final_stage,$($(4)_PARTITIONS)) FLAT_REPORTS=$(abspath $(CHECKS_BUILD)/$(3)) \
+  $(2) $(CHECKS_SESSION) scripts/flat_timing.tcl > $(CHECKS_BUILD)/$(3)/$(1)_$(5)_$(6).log 2>&1
 
 define flat_timing_level
-check-flat-timing-$(1): $(call final_stage,$(1)).odb $(foreach partition,$($(1)_PARTITIONS),$(call final_stage,$(partition)).odb)
+check-flat-timing-$(1): $(call final_stage,$(1)).odb $(foreach partition,$($(1)_PARTITIONS),$(call final_stage,$(partition)).odb \
+  $(call partition_views,views,$(partition)))
 	@mkdir -p $$(CHECKS_BUILD)/flat_timing
-	@failed=0; for mode in func shift; do \
-	  $$(call flat_timing_run,$$$$mode,,,$(1)); status=$$$$?; grep -h "^PASS\|^FAIL" $$(CHECKS_BUILD)/flat_timing/$$$$mode.log; \
-	  if [ $$$$status -ne 0 ]; then failed=1; \
-	  elif grep -q "STA-3366" $$(CHECKS_BUILD)/flat_timing/$$$$mode.log; then \
-	    echo "FAIL flat_timing $$$$mode: nets without parasitics"; failed=1; fi; \
-	done; exit $$$$failed
+	@failed=0; for mode in func shift; do for corner in $$(FLAT_CORNERS); do for link in views flat; do \
+	  $$(call flat_timing_run,$$$${mode},,flat_timing,$(1),$$$${corner},$$$${link}); status=$$$$?; \
+	  log=$$(CHECKS_BUILD)/flat_timing/$$$${mode}_$$$${corner}_$$$$link.log; grep -h "^PASS\|^FAIL" $$$$log; \
+	  if [ $$$$status -ne 0 ]; then failed=1; break; \
+	  elif grep -q "STA-3366" $$$$log; then \
+	    echo "FAIL flat_timing $$$$mode $$$$corner: nets without parasitics ($$$$link)"; failed=1; fi; \
+	done; done; done; exit $$$$failed
 endef
 $(foreach level,$(FLAT_LEVELS),$(eval $(call flat_timing_level,$(level))))
 check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_LEVELS))
 
-# A setup uncertainty of 5 ns on core_clk must fail the flat setup check.
-check-flat-timing-bad: $(call final_stage,$(CHECKS_BAD_TOP)).odb $(call final_stage,$($(CHECKS_BAD_TOP)_PARTITIONS)).odb
-	@mkdir -p $(CHECKS_BUILD)/flat_timing
-	@if $(call flat_timing_run,func,FLAT_SDC=$(abspath tests/cases/flat_timing/uncertainty_5ns.sdc),_bad,$(CHECKS_BAD_TOP)); then \
+# A setup uncertainty of 5 ns on core_clk must fail the flat setup check, and
+# the slow view of the slice read at the fast corner must fail the agreement
+# with flat timing.
+FLAT_BAD_CASES := $(call final_stage,$(CHECKS_BAD_TOP)).odb $(call final_stage,$($(CHECKS_BAD_TOP)_PARTITIONS)).odb \
+  $(call partition_views,views,$($(CHECKS_BAD_TOP)_PARTITIONS))
+check-flat-timing-bad: $(FLAT_BAD_CASES)
+	@mkdir -p $(CHECKS_BUILD)/flat_timing_bad
+	@$(call flat_timing_run,func,FLAT_SDC=$(abspath tests/cases/flat_timing/uncertainty_5ns.sdc),flat_timing_bad,$(CHECKS_BAD_TOP),slow,views) \
+	  || { tail -5 $(CHECKS_BUILD)/flat_timing_bad/func_slow_views.log; echo "check-flat-timing-bad: the views reading failed"; exit 1; }
+	@if $(call flat_timing_run,func,,flat_timing_bad,$(CHECKS_BAD_TOP),slow,flat); then \
 	  echo "check-flat-timing-bad: a 5 ns uncertainty passed"; exit 1; fi
-	@grep -q "^FAIL flat_timing func: .*setup slow -" $(CHECKS_BUILD)/flat_timing/func_bad.log \
-	  || { tail -5 $(CHECKS_BUILD)/flat_timing/func_bad.log; echo "check-flat-timing-bad: failed for another reason"; exit 1; }
-	@grep -h "^FAIL" $(CHECKS_BUILD)/flat_timing/func_bad.log
+	@grep -q "^FAIL flat_timing func slow: .*setup -" $(CHECKS_BUILD)/flat_timing_bad/func_slow_flat.log \
+	  || { tail -5 $(CHECKS_BUILD)/flat_timing_bad/func_slow_flat.log; echo "check-flat-timing-bad: failed for another reason"; exit 1; }
+	@grep -h "^FAIL" $(CHECKS_BUILD)/flat_timing_bad/func_slow_flat.log
+	@$(call flat_timing_run,func,FLAT_VIEW=$(abspath $(LAYOUT_BUILD)/$($(CHECKS_BAD_TOP)_PARTITIONS)/views/$($(CHECKS_BAD_TOP)_PARTITIONS)_slow.lib),flat_timing_bad,$(CHECKS_BAD_TOP),fast,views) \
+	  || { tail -5 $(CHECKS_BUILD)/flat_timing_bad/func_fast_views.log; echo "check-flat-timing-bad: the views reading failed"; exit 1; }
+	@if $(call flat_timing_run,func,,flat_timing_bad,$(CHECKS_BAD_TOP),fast,flat); then \
+	  echo "check-flat-timing-bad: the slow view passed at the fast corner"; exit 1; fi
+	@grep -q "^FAIL flat_timing func fast: .*disagree with the views" $(CHECKS_BUILD)/flat_timing_bad/func_fast_flat.log \
+	  || { tail -5 $(CHECKS_BUILD)/flat_timing_bad/func_fast_flat.log; echo "check-flat-timing-bad: failed for another reason"; exit 1; }
+	@grep -h "^FAIL" $(CHECKS_BUILD)/flat_timing_bad/func_fast_flat.log
 	@echo "check-flat-timing-bad: rejected as expected"
 
 # ALL CHECKS OF A LEVEL
