@@ -2,12 +2,29 @@
 # Hold under the shift constraints first, which the functional ones hide by
 # holding scan_en at 0, then setup and hold under the functional ones.
 #
-# The margins cover what the slices' timing views do not show: flat timing
-# across the hierarchy read the shift path from scan_in[4] into slice 0
-# 14 ps worse than the view did, and a backbone output 6 ps short at the
-# fast corner where the view gave it a few picoseconds to spare.
+# The margin is the technology set-up's route margin of 0.03 ns and 0.02 ns
+# for the slice pins whose own long wire the views lump into the pin's
+# capacitance, where flat timing read hold up to 16 ps worse than the views
+# (run R18).
 array set eco_hold_margin {
-  shift 0.06
+  shift 0.05
   func  0.05
 }
 set eco_margin_report report_top_margins
+source [file join [file dirname [info script]] setup.tcl]
+
+# CONSTRAINTS BEHIND THE WIRES
+# The port delays count from the register nearest the mean clock arrival,
+# chosen when the constraints are read. Each round reads them again behind
+# the extracted wires of the stage that it starts from, as sign-off does.
+# Read on the bare database, the choice fell on a register 80 ps early at
+# the fast corner, and the repair did not see a backbone output 21 ps from
+# its hold (run R18).
+rename open_stage open_stage_without_wires
+proc open_stage {stage} {
+  open_stage_without_wires $stage
+  foreach corner $::corners {
+    read_spef -corner $corner [stage_file ${stage}_$corner spef]
+  }
+  read_sdc $::sdc_file
+}

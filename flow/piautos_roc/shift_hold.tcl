@@ -11,6 +11,11 @@ open_stage 9_cts
 set_routing_layers -signal $signal_layers
 route_backbone_on_top_metal
 estimate_parasitics -placement
+
+# The port delays count from the register nearest the mean clock arrival,
+# chosen when the constraints are read, so they are read again behind the
+# estimated wires.
+read_sdc $sdc_file
 with_cells $tech_hold_cells {
   repair_timing -hold -hold_margin $tech_margin(cts,hold)
 }
