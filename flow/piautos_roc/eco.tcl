@@ -15,14 +15,15 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # CONSTRAINTS BEHIND THE WIRES
 # The port delays count from the register nearest the mean clock arrival,
-# chosen when the constraints are read. Each round reads them again behind
+# chosen when the constraints are read. Each round reads them behind
 # the extracted wires of the stage that it starts from, as sign-off does.
 # Read on the bare database, the choice fell on a register 80 ps early at
 # the fast corner, and the repair did not see a backbone output 21 ps from
 # its hold (run R18).
-rename open_stage open_stage_without_wires
 proc open_stage {stage} {
-  open_stage_without_wires $stage
+  read_libraries
+  read_db [stage_file $stage]
+  read_technology
   foreach corner $::corners {
     read_spef -corner $corner [stage_file ${stage}_$corner spef]
   }

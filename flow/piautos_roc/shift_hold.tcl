@@ -4,18 +4,17 @@ source [file join [file dirname [info script]] setup.tcl]
 # shift uses (scan ports against the other clock's tree, the reset bypass)
 # get no hold repair at the tree stage. They are repaired here under the
 # shift constraints alone, and the next stage reads the functional ones
-# afresh.
+# afresh. The port delays count from the register nearest the mean clock arrival,
+# chosen when the constraints are read, so the shift constraints are read
+# behind the estimated wires.
 set clock_tree_built 1
-set sdc_file $shift_sdc_file
-open_stage 9_cts
+read_libraries
+read_db [stage_file 9_cts]
+read_technology
 set_routing_layers -signal $signal_layers
 route_backbone_on_top_metal
 estimate_parasitics -placement
-
-# The port delays count from the register nearest the mean clock arrival,
-# chosen when the constraints are read, so they are read again behind the
-# estimated wires.
-read_sdc $sdc_file
+read_sdc $shift_sdc_file
 with_cells $tech_hold_cells {
   repair_timing -hold -hold_margin $tech_margin(cts,hold)
 }
