@@ -4,9 +4,9 @@ source [file join [file dirname [info script]] setup.tcl]
 # shift uses (scan ports against the other clock's tree, the reset bypass)
 # get no hold repair at the tree stage. They are repaired here under the
 # shift constraints alone, and the next stage reads the functional ones
-# afresh. The port delays count from the register nearest the mean clock arrival,
-# chosen when the constraints are read, so the shift constraints are read
-# behind the estimated wires.
+# afresh. The port delays count from the register nearest the mean clock
+# arrival, chosen when the constraints are read, so they are read behind
+# the estimated wires.
 set clock_tree_built 1
 read_libraries
 read_db [stage_file 9_cts]
