@@ -144,13 +144,27 @@ the correlation record from them.
 Flat timing
 -----------
 
-``scripts/flat_timing.tcl`` times the top's final netlist with the four slices
-linked in as their routed netlists, so no timing view of the slice is used.
-The top's SPEF is read for each corner, and the slice's SPEF once per copy
-with ``read_spef -path u_sliceN``. The constraints are read after the
-parasitics. One session runs per mode (``func``, ``shift``), and each reports
-setup WNS at the slow corner and hold WNS at both corners. Any negative slack
-fails, as does any net left without parasitics (STA-3366).
+``scripts/flat_timing.tcl`` times the top's final netlist twice for each mode
+(``func``, ``shift``) and corner, each time in a session of its own with only
+that corner loaded, as sign-off does. The first reading links the slices as
+their routed Liberty views, reads the top's SPEF and then the constraints, and
+writes the constraints back out with the reference register of every port
+delay resolved. The second links the four slices as their routed netlists,
+reads the slice's SPEF once per copy with ``read_spef -path u_sliceN``, and
+reads the constraints written by the first. Both readings then count the
+port budgets from the same register among the top's own, which is where
+sign-off and the chip count them. Counted over the slices' registers as well,
+the mean arrival moves with the top's clock tree balance, which run R18 found
+58 ps late at the slow corner.
+
+The flat reading fails on any negative setup or hold slack, on any net left
+without parasitics (STA-3366), and where a slice pin within 0.3 ns of the
+worst pin slack reads more than 20 ps better through the views than flat.
+The 20 ps cover the slice's own wire behind a pin, which a view lumps into
+the pin's capacitance (Integration notes, Hand-off views). The pin slacks of
+both readings are kept in ``build/checks/flat_timing/MODE_CORNER_boundary.txt``.
+The flat reading also prints the mean ``core_clk`` arrival at each slice's
+registers against the top's own, which no view shows.
 
 Mutant proofs
 -------------
@@ -264,8 +278,10 @@ rejects its case for the expected reason:
      - the WNS bound
    * - flat timing
      - ``tests/cases/flat_timing/uncertainty_5ns.sdc``: 5 ns of setup
-       uncertainty on ``core_clk``
-     - setup at the slow corner
+       uncertainty on ``core_clk``. The slice's slow view read at the fast
+       corner
+     - setup at the slow corner, and the pins that read better through the
+       views than flat
    * - hand-off views
      - ``tests/cases/handoff/unknown_cell.sed``, applied to a copy of the
        top's netlist: ``u_slice2`` becomes ``link_slice_unknown``.

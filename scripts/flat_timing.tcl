@@ -169,6 +169,33 @@ if {$link eq "views"} {
   exit 0
 }
 
+# CLOCK BALANCE
+# Mean clock arrival at each slice's registers against the top's own, which
+# the port budgets count from. The views reading cannot see it.
+set arrivals {}
+foreach pin [all_registers -clock_pins -rise_clock [get_clocks -quiet core_clk]] {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    continue
+  }
+  set group top
+  regexp "^([join $slices |])/" [get_full_name $pin] -> group
+  dict lappend arrivals $group [expr {($early + $late) / 2}]
+}
+if {![dict exists $arrivals top]} {
+  fail "no register of the top is clocked by core_clk"
+}
+set top_mean [expr {[tcl::mathop::+ {*}[dict get $arrivals top]] / [llength [dict get $arrivals top]]}]
+set balance {}
+foreach slice $slices {
+  if {[dict exists $arrivals $slice]} {
+    set times [dict get $arrivals $slice]
+    lappend balance [format "%s %+.3f" $slice [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $top_mean}]]
+  }
+}
+puts "flat_timing $name: slice registers' mean core_clk arrival against the top's own ([format %.3f $top_mean] ns): [join $balance {, }] ns"
+
 # AGREEMENT
 # Each slice pin's flat slack against the views', for the pins whose flat
 # slack lies within a window of the worst. The views may not read better
