@@ -308,10 +308,10 @@ The GDS carries no metal fill, only the kit's filler cells in the rows. The
 kit's density rules were not checked at either level, and fill is left to
 the chip's assembly. Fill adds capacitance that our extraction leaves out,
 so the chip's timing after fill should extract the block with its fill in
-place. The sign-off slack that fill may use is +0.145 ns of setup (slow) and
-+0.076 ns of hold (fast) at the top, and +0.775 and +0.130 ns in the slice
-(R16). Timed flat with the routed slices, the top keeps only +0.065 ns of
-setup and +0.005 ns of hold (see Hand-off views).
+place. The sign-off slack that fill may use is +0.132 ns of setup (slow) and
++0.065 ns of hold (fast) at the top (R18), and +0.775 and +0.130 ns in the
+slice (R16). Timed flat with the routed slices, the top keeps +0.094 ns of
+setup and +0.054 ns of hold (R18, see Hand-off views).
 
 Antenna diodes
 --------------
@@ -359,7 +359,79 @@ Hand-off views
 - a manifest with the SHA-256 of each file and the commit it was built from.
 
 The LEF and Liberty views are abstracts, and figures taken on them are
-estimates. Inside the top, flat timing with the routed slices linked in
-read +0.065 ns of setup slack in ``func`` at the slow corner and +0.005 ns
-of hold at the fast corner, against +0.145 and +0.107 ns through the slice's
-own Liberty views (R16).
+estimates.
+
+Views against flat timing
+-------------------------
+
+The slice's Liberty views are extracted timing models of the routed slice.
+Each corner's view is written in a session with only that corner loaded,
+from the slice's own SPEF at that corner and its functional constraints
+without the port drivers. They carry the clock latency inside the slice in
+their setup, hold and clock-to-output arcs, and give it as the clock tree
+path of ``core_clk``, against which the top's clock tree balances the slice
+pins. Compared arc by arc with the same pin pairs in flat timing (R18),
+they agree to a few picoseconds:
+
+.. csv-table::
+   :header: slice pin, arc, corner, view (ns), flat (ns)
+
+   "``u_slice2/scan_in[1]``", setup to ``core_clk``, slow, -0.291, -0.294
+   "``u_slice3/link_lock[0]``", hold to ``core_clk``, fast, 0.278, 0.274
+   "``u_slice2/link_symbol[30]``", ``core_clk`` to output, slow, 2.218, 2.211
+
+The flat figure is the slice's share of the flat path, from its pin to the
+register's check less the clock latency inside the slice, or from the clock
+pin to the output pin. The views carry the 5% derates once and the fast view
+no slow delay.
+
+Two effects are not in the views:
+
+- A view lumps the slice's own wire behind a pin into the pin's
+  capacitance. Where that wire is long (``alloc_start`` and
+  ``link_lock[2]``, 0.09 to 0.11 pF over 0.6 to 1.3 kohm) the top's driver
+  reads slower through the view than flat, and hold up to 16 ps better.
+  The top's ECO keeps 0.02 ns of hold margin for this.
+- Clock reconvergence pessimism inside a slice's tree is not removed on a
+  path that leaves the slice and comes back to it, because the view starts
+  every path at its clock pin. This makes the views pessimistic only.
+
+The port budgets count from the register nearest the mean clock arrival.
+Sign-off and the chip choose it among the top's own registers, since a view
+hides the slice's registers, and the flat timing check uses the same
+register (Own checks, Flat timing). The choice is made when the constraints
+are read, so every reading must read them behind the wires. The top's ECO
+read them on the bare database until run R18, chose a register 80 ps early
+at the fast corner, and left a backbone output 21 ps from its hold, which
+the flat timing check of R16 read at +0.005 ns.
+
+The slices' registers sit after the top's own: at the slow corner by 79 to
+122 ps, and at the fast corner by 42 to 63 ps (R18). The buffer in front of
+each slice's clock pin delays them by 0.17 ns at the slow corner and
+0.07 ns at the fast one, more than the 0.05 to 0.09 ns and 0.02 to 0.03 ns
+that the top's tree leaves them ahead of its own registers. Both readings
+include this skew on every path into and out of a slice. A mean taken over
+all registers of the segment lies 53 ps later at the slow corner than the
+one that sign-off reports, and the chip must balance against the latter.
+
+Worst slice pins, view-based against flat timing, read by the flat timing
+check on the same routed top with the same constraints (setup at the slow
+corner, hold at the fast one; run R18 on the ECO database of that run):
+
+.. csv-table::
+   :header: mode, check, slice pin, views (ns), flat (ns)
+
+   ``func``, setup, "``u_slice2/scan_in[0]``", +0.096, +0.094
+   ``func``, setup, "``u_slice2/scan_in[1]``", +0.175, +0.173
+   ``func``, hold, "``u_slice3/link_lock[0]``", +0.130, +0.133
+   ``func``, hold, "``u_slice0/link_lock[0]``", +0.135, +0.138
+   ``shift``, setup, "``u_slice0/core_rst_n``", +17.890, +17.888
+   ``shift``, hold, "``u_slice3/scan_in[1]``", +0.093, +0.096
+   ``shift``, hold, "``u_slice3/scan_in[2]``", +0.109, +0.110
+
+Over every slice pin within 0.3 ns of the worst, the views read between
+4 ps worse and 16 ps better than flat. The whole top, through the views
+and flat, reads +0.096 and +0.094 ns of setup and +0.054 ns of hold in
+both readings in ``func``, and +2.023 ns of setup and +0.054 ns of hold in
+``shift``. Sign-off, which extracts the top afresh, read +0.132 ns of setup
+and +0.065 ns of hold over both modes (R18).
