@@ -198,3 +198,13 @@ this file.
      - 0 router
      - 0
      - as R16
+   * - R18
+     - ``a266398``
+     - piautos_roc
+     - slice views against flat timing; flat check and ECO read the port reference behind the wires, top rebuilt from its shift hold stage; slack and electrical only
+     - +0.132
+     - 0
+     - +0.065
+     - 0 router
+     - not run
+     - 940,293 um2 cells
