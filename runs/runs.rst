@@ -198,3 +198,13 @@ this file.
      - 0 router
      - 0
      - as R16
+   * - R21
+     - ``8541892``
+     - both
+     - offline, on the release layouts: wire estimates from the layers' own values (placement by direction, global routes), none adopted
+     - as R16
+     - 0
+     - as R16
+     - as R16
+     - n/a
+     - net delay, best of both: 6.3% mean, 9 nets beyond 25% (slice, global routes); 9.8%, 62 (top, cuts per mm)
