@@ -25,11 +25,16 @@ if {[info exists ::env(CORRELATION_SETTINGS)]} {
 # PARASITICS
 # The port delays count from the mean clock arrival, which the constraints
 # take when read. They are read again on estimated wires, as the clock tree
-# stage does.
+# stage does. CORRELATION_WIRES=global_routing reads the nets on the global
+# routes that the stage holds, for an estimate that prices them by layer.
 if {$phase eq "estimate"} {
-  estimate_parasitics -placement
+  set wires [expr {[info exists ::env(CORRELATION_WIRES)] ? $::env(CORRELATION_WIRES) : "placement"}]
+  if {$wires ni {placement global_routing}} {
+    fail "CORRELATION_WIRES must be placement or global_routing, not $wires"
+  }
+  estimate_parasitics -$wires
   read_sdc $sdc_file
-  estimate_parasitics -placement
+  estimate_parasitics -$wires
 } else {
   foreach corner $corners {
     set spef [expr {[info exists ::env(CORRELATION_SPEF_$corner)] ? $::env(CORRELATION_SPEF_$corner) : [stage_file ${stage}_$corner spef]}]
@@ -166,7 +171,7 @@ if {$phase eq "estimate"} {
     }
   }
   close $channel
-  puts "correlation: $written nets of $stage written to $table"
+  puts "correlation: $written nets of $stage on $wires wires written to $table"
   exit 0
 }
 

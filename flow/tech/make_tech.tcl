@@ -436,10 +436,13 @@ foreach stage {place cts grt route} {
 }
 write_file $out_dir/settings.tcl $text
 
-set report "layer      width  pitch  R kohm/um   C pF/um (typ)\n"
+# The last two columns are one side's coupling and fringe with the next
+# track taken and with no neighbour, from which a wire's capacitance at any
+# neighbour share follows (flow/tech/wire_fit.py).
+set report "layer      width  pitch  R kohm/um   C pF/um (typ)  side, next track  side, alone\n"
 foreach layer $routing_layers {
-  append report [format "%-10s %5.2f  %5.2f  %.3e  %.3e\n" $layer $rule_width($layer) $pitch($layer) \
-    $resistance($layer) $capacitance($layer)]
+  append report [format "%-10s %5.2f  %5.2f  %.3e  %.3e      %.3e         %.3e\n" $layer $rule_width($layer) $pitch($layer) \
+    $resistance($layer) $capacitance($layer) $near_side($layer) $far_side($layer)]
 }
 foreach kind {signal clock} {
   append report [format "%-10s estimate from placement  %.3e  %.3e\n" $kind $wire_resistance($kind) $wire_capacitance($kind)]
