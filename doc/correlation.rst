@@ -325,6 +325,8 @@ for the net-delay figure, and the WNS gap for the other.
    R13, "slice only, eight layouts: Metal5 over each SRAM kept for its straps, so that no signal crosses an SRAM", "from 7.3%, 14 to 7.1%, 11", not run, "from 0.094 to 0.132 (slice)", "adopted. Halo keep-outs and capacity cuts made the router detour other nets"
    R14, "top only, 18 layouts on the R13 slice: margins beside the slices closed to strip logic, placement density 0.45, the top's own wire values (1.16 ohm/um, 0.190 fF/um) with a 0.10 ns clock tree margin, a whole global route after repair, each ``scan_out`` behind its buffer", , "from 20.1%, 283 (R12 flow on the R13 slice) to 9.9%, 63", "from 0.241 to 0.016 (top)", "mean met, 63 nets beyond 25%, adopted"
    R16, "clean rebuild of the R13 slice and the R14 top", "7.1%, 11", "9.9%, 63", 0.132 / 0.016, as R13 and R14
+   "R21, offline", "the layers' own values: per direction from placement, with and without cuts per mm", "7.5%, 3 and 7.4%, 3", "10.6%, 88 and 11.3%, 95", 0.124 / 0.285 and 0.125 / 0.302, "WNS bound broken at the top, not adopted"
+   "R21, offline", "nets read on the global routes, each layer at the level's neighbour share, 20 ohm a cut", "6.2%, 6", "16.0%, 105", 0.112 / 0.016, "the backbone hops' global routes leave TopMetal2, not adopted"
 
 R06 showed that a per-um value fitted on routed wires clears most of the
 error but not its spread. R08 showed that the top's clock tree stage adds
@@ -353,3 +355,17 @@ them the region flags and ready outputs. Keeping wires out of the halos
 (R13) made the router detour other nets, and bounding the length of long
 nets (R14) lengthened the nets with several loads and cost routed setup,
 so neither was adopted.
+
+R21 built the estimate from the layers' own R and C instead of per-um fits.
+The extracted resistance is the layers' own plus 20 ohm a cut, and the cuts
+grow with the length of a run through occupied tracks, from 5 to 38 per mm
+between nets of the same length at the top. Values per um, per direction or
+not, trade the straight nets against the detoured ones as before. The
+global routes, which ``CORRELATION_WIRES=global_routing`` has the check read
+on ``10_pre_route``, follow the detours (nets routed 1.3 times their
+half-perimeter read +1.7% at the top against -16.0%) and give the slice 6
+nets beyond 25%. At the top the global routes of 106 of the 128 backbone
+hops leave TopMetal2, which the detailed router keeps to, and the hops read
+65% high. With the hops on their layer the top would read 8.5% with 29 nets
+beyond 25%, so the global routes become the better estimate at both levels
+once the hops' global routes keep to TopMetal2.

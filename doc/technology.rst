@@ -23,7 +23,11 @@ script source ``build/tech/settings.tcl``.
    * - ``hold_cells.txt``, ``clock_cells.txt``
      - the cells kept for hold repair and for the clock tree
    * - ``layer_rc.txt``
-     - the per-layer values and the estimate's values at the typical corner
+     - the per-layer values, each side's coupling and fringe with the next
+       track taken and with none, and the estimate's values at the typical
+       corner
+   * - ``wire_fit/``
+     - written by ``flow/tech/wire_fit.py`` from a routed level (below)
 
 Cell lists
 ----------
@@ -310,6 +314,61 @@ Laid out with them from the floorplan, the top read 10.0% and 55 nets
 beyond 25% (R14, E17). The nets left are the same two kinds as in the
 slice, detoured nets estimated low and straight nets with few neighbours
 estimated high, which no per-um value follows.
+
+Cuts and neighbours
+~~~~~~~~~~~~~~~~~~~
+
+The per-um values are 2.2 to 2.6 times the resistance of Metal2 to Metal5,
+and we measured what makes up the rest on the release layouts (run R21).
+The slow corner accounts for none of it, because the extraction keeps the
+rules' resistance at every corner. The kit's maximum rule set would add 17%
+(0.520 against 0.444 ohm/um), and is not used.
+
+``flow/tech/wire_fit.py LEVEL`` reads the routed DEF and nominal SPEF of a
+level, the nets that its flow-figure check compared, and the length that the
+placement estimate gives each of them on ``10_pre_route``
+(``flow/tech/wire_lengths.tcl``, run in the layout tool that
+``LAYOUT_ROUTER`` names). Nets that the estimate prices far shorter than
+their half-perimeter run on layers of their own (the backbone hops) and are
+left out. It fits the extracted resistance on wire and cuts, the cuts on pins and
+on horizontal and vertical wire, and the capacitance per routed um of each
+layer, from which the share of length with the next track taken follows
+through the two side values of ``layer_rc.txt``. It writes its report and a
+settings file for each model that R21 tried into ``build/tech/wire_fit/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (R21)
+     - link_slice
+     - piautos_roc
+   * - extracted resistance
+     - 0.440 ohm/um, 20.0 ohm a cut
+     - 0.412 ohm/um, 20.6 ohm a cut
+   * - cuts per pin, per mm horizontal, per mm vertical
+     - 2.7, 14.6, 8.5
+     - none, 24.6, 28.4
+   * - routed length over the estimate's
+     - 1.073
+     - 1.150
+   * - next track taken, share of length
+     - 0.25
+     - 0.56
+
+The extracted resistance is the layers' own plus the LEF's 20 ohm a cut. The
+cuts grow with length because the router changes layer along a run wherever
+the next track is taken, so the per-um values are no fitting error. What no
+per-um value follows is the spread of that density between nets of the same
+length, from 5 to 38 cuts per mm at the top.
+
+The estimators can carry the cuts only in part. Placement and the clock tree
+stage have no routes, and the placement estimate takes values per um, per
+direction if needed, plus one cut at each pin at the mean resistance of the
+cut layers between the signal layers. The route stage prices its global
+routes by layer and each layer change by its cut. R21 found the global
+routes the closest estimate of the slice's longest nets (6.2%, 6 nets beyond
+25%), but not of the top's while the backbone hops' global routes leave
+TopMetal2, and kept the per-um values at both levels.
 
 Margins by stage
 ----------------

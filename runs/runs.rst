@@ -207,4 +207,4 @@ this file.
      - as R16
      - as R16
      - n/a
-     - net delay, best of both: 6.3% mean, 9 nets beyond 25% (slice, global routes); 9.8%, 62 (top, cuts per mm)
+     - net delay offline: slice 6.2% mean, 6 nets beyond 25% on global routes; top no better than the release values
