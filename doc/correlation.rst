@@ -366,6 +366,7 @@ on ``10_pre_route``, follow the detours (nets routed 1.3 times their
 half-perimeter read +1.7% at the top against -16.0%) and give the slice 6
 nets beyond 25%. At the top the global routes of 106 of the 128 backbone
 hops leave TopMetal2, which the detailed router keeps to, and the hops read
-65% high. With the hops on their layer the top would read 8.5% with 29 nets
-beyond 25%, so the global routes become the better estimate at both levels
-once the hops' global routes keep to TopMetal2.
+65% high. They leave it even with TopMetal2 fully open to the global router. With
+the hops priced on their layer the top would read 8.5% with 29 nets beyond
+25%, so the global routes become the better estimate at both levels once
+the nets given their own layers are priced on them.

@@ -202,6 +202,46 @@ In the slice the global routes leave 6, all straight: five nets of 125 to
 ``sg13g2_inv_1``), one of them low, and ``net2489`` (840 um from an
 ``sg13g2_buf_1``, +26%).
 
+One layout with TopMetal2 open to global routing
+------------------------------------------------
+
+To see whether the hops' global routes can be kept on their layer, the
+top's route stage was run once more from the release ``9_shift`` with the
+TopMetal2 adjustment at 0 instead of 0.15, in a separate build folder and
+with no other change. The global routes of 103 of the 128 hops still leave
+TopMetal2. The layout itself came out better, which bears on the top's
+global-route settings rather than on the estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (top)
+     - release
+     - TopMetal2 adjustment 0
+   * - global-route overflow entering detailed routing
+     - 1,067
+     - 252
+   * - setup WNS on global routes / routed (ns)
+     - -0.342 / 0.148
+     - -0.103 / 0.177
+   * - router violations
+     - 0
+     - 0
+   * - net delay with the release values: mean, beyond 25%
+     - 9.9%, 63
+     - 10.2%, 58
+   * - net delay on global routes (share 0.56): mean, beyond 25%
+     - 16.0%, 105
+     - 16.5%, 108
+   * - the same, hops left out: mean, beyond 25% of 872 nets
+     - 8.3%, 28
+     - 8.6%, 30
+   * - WNS gap (ns)
+     - 0.016
+     - 0.013
+
+The ECO and sign-off were not run on that layout.
+
 Outcome
 -------
 
@@ -209,9 +249,11 @@ Not adopted, and no layout was made, because no model is better at both
 levels. The placement models are worse than the release values at the top,
 and two of them break the WNS bound there. The global routes are better in
 the slice (6.2%, 6 nets) but worse at the top (16.0%, 105) for as long as
-the hops' global routes leave their layer. With the hops on TopMetal2 they
-would be better at both levels (6 and 29 nets), and that is the change that
-would make them worth laying out. None of the models reaches zero, because
+the hops' global routes leave their layer, which they do even with
+TopMetal2 fully open. With the hops priced on TopMetal2 they would be
+better at both levels (6 and 29 nets), so the estimate on global routes
+needs the nets given their own layers priced on those layers before it is
+worth laying out. None of the models reaches zero, because
 the cut density that the router chooses, and its use of the top metals for
 nets whose global routes stay below them, are not known before detailed
 routing.
