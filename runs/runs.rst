@@ -201,7 +201,7 @@ this file.
    * - R21
      - ``8541892``
      - both
-     - offline, on the release layouts: wire estimates from the layers' own values (placement by direction, global routes), none adopted
+     - offline, on the release layouts: wire estimates from the layers' own values (placement by direction, global routes), none adopted; one top route stage with TopMetal2 open to global routing (+0.177 routed, 252 overflow)
      - as R16
      - 0
      - as R16
