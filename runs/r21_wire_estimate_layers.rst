@@ -179,8 +179,8 @@ half-perimeter or more read +1.7% (4 beyond) against -16.0% (24) with the
 release values, and the slice gets its lowest mean error, 6.2%. At the top
 the backbone spoils it. At ``10_pre_route`` the global routes of 106 of the
 128 hops leave TopMetal2 (by the router's own report of nets given their
-layers, up to 4,296 um off it), while the detailed router keeps them on it, so the hops read +65% on
-average and 77 of them beyond 25%. With the hops taken on their layer the
+layers, up to 4,296 um off it), while the detailed router keeps them on it,
+so the hops read +65% on average and 77 of them beyond 25%. With the hops taken on their layer the
 top reads 8.5% and 29 nets. On the global routes the top's setup WNS reads
 -0.358 to -0.462 ns against 0.148 ns routed, on allocator and intake paths,
 as R16 recorded at ``10_grt``, so the route stage repairs the top against a
@@ -245,18 +245,17 @@ The ECO and sign-off were not run on that layout.
 Outcome
 -------
 
-Not adopted, and no layout was made, because no model is better at both
-levels. The placement models are worse than the release values at the top,
+Not adopted, and no layout was built with any of the models, because none
+is better at both levels. The placement models are worse than the release values at the top,
 and two of them break the WNS bound there. The global routes are better in
 the slice (6.2%, 6 nets) but worse at the top (16.0%, 105) for as long as
 the hops' global routes leave their layer, which they do even with
 TopMetal2 fully open. With the hops priced on TopMetal2 they would be
 better at both levels (6 and 29 nets), so the estimate on global routes
 needs the nets given their own layers priced on those layers before it is
-worth laying out. None of the models reaches zero, because
-the cut density that the router chooses, and its use of the top metals for
-nets whose global routes stay below them, are not known before detailed
-routing.
+worth laying out. None of the models reaches zero, because the cut density
+that the router chooses, and its use of the top metals for nets whose global
+routes stay below them, are not known before detailed routing.
 
 The factor of 2.2 to 2.6 is the resistance of cuts, which grows with the
 length of a run through occupied tracks. The release values stand.
