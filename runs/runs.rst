@@ -208,3 +208,13 @@ this file.
      - 0 router
      - not run
      - 940,293 um2 cells
+   * - R21
+     - ``8541892``
+     - both
+     - offline, on the release layouts: wire estimates from the layers' own values (placement by direction, global routes), none adopted; one top route stage with TopMetal2 open to global routing (+0.177 routed, 252 overflow)
+     - as R16
+     - 0
+     - as R16
+     - as R16
+     - n/a
+     - net delay offline: slice 6.2% mean, 6 nets beyond 25% on global routes; top no better than the release values
