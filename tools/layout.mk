@@ -94,7 +94,7 @@ $$(eval $$(call layout_stage,$(1),1_floorplan,flow/$(1)/floorplan.tcl,build/synt
 $$(eval $$(call layout_stage,$(1),2_scan,flow/scan/insert_scan.tcl,$$($(1)_DIR)/1_floorplan.odb))
 $$(eval $$(call layout_stage,$(1),3_pdn,flow/$(1)/pdn.tcl,$$($(1)_DIR)/2_scan.odb))
 $$(eval $$(call layout_stage,$(1),4_pins,flow/$(1)/pins.tcl,$$($(1)_DIR)/3_pdn.odb))
-$$(eval $$(call layout_stage,$(1),7_place,flow/$(1)/place.tcl,flow/scan/stitch_chains.tcl $$($(1)_DIR)/4_pins.odb))
+$$(eval $$(call layout_stage,$(1),7_place,flow/$(1)/place.tcl,flow/scan/stitch_chains.tcl flow/common/spares.tcl $$($(1)_DIR)/4_pins.odb))
 $$(eval $$(call layout_stage,$(1),8_global_route,flow/common/global_route.tcl,$$($(1)_DIR)/7_place.odb))
 $$(eval $$(call layout_stage,$(1),9_cts,flow/$(1)/cts.tcl,$$($(1)_DIR)/7_place.odb))
 $(1)_ROUTE_FROM := $$(strip $$(call after_cts,$(1),$$($(1)_AFTER_CTS),9_cts))
