@@ -13,6 +13,12 @@ save_stage 6_scan
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $placement_density
+
+# SPARE CELLS
+set spare_reach 180.0
+set spare_area [list $core_inset_x $core_inset_y [expr {$die_width - $core_inset_x}] [expr {$die_height - $core_inset_y}]]
+source $root/flow/common/spares.tcl
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $tech_margin(place,setup)

@@ -305,6 +305,13 @@ save_stage 6_scan
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $placement_density
+
+# SPARE CELLS
+# Over the strip only: the slices hold their own.
+set spare_reach 145.0
+set spare_area [list $core_inset_x $strip_bottom [expr {$die_width - $core_inset_x}] $strip_top]
+source $root/flow/common/spares.tcl
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $tech_margin(place,setup)
