@@ -169,6 +169,30 @@ No constraint file sets ``set_max_transition -clock_path``, so there is no
 clock-path slew limit of our own to measure. Sign-off's clock checks cover the
 clock slew.
 
+Spare cells
+-----------
+
+``scripts/check_spares.tcl`` reads a level's final database and the record
+that its place stage wrote (``build/flow/LEVEL/spares.txt``: the reach, the
+area and each group with its place), and checks the spare cells that the
+Layout flow note describes:
+
+- every recorded group is there with its 12 cells and their masters, and no
+  other cell is named as a spare;
+- every input of a spare is on a net that a tie cell of its own group alone
+  drives, which reaches no port, no cell outside the group and at most 8
+  inputs, and no spare output other than a tie cell's drives a net;
+- no spare has a scan input and none is listed in the level's
+  ``scan_chains.txt``;
+- gates and tie cells carry dont_touch and flops do not;
+- every spare is fixed on a row at its recorded place, off every blockage;
+- every other cell whose centre lies in the recorded area is within the
+  reach (Manhattan) of both ends of some group.
+
+Its first lines count the spares by master, in cells and area, against the
+other cells of the level (``make spare-count`` prints these lines alone for
+both levels).
+
 Hand-off views
 --------------
 
@@ -234,6 +258,10 @@ Running
      - ``mutant-proofs``, both levels
      -
      - ``check-mutant-proof-bad``
+   * - spare cells
+     - ``check-spares-link_slice``
+     - ``check-spares-piautos_roc``
+     - ``check-spares-bad``
 
 ``make checks-link_slice``, ``make checks-piautos_roc`` and ``make
 checks-bad`` run each column, except the hand-off checks, which ``make
@@ -280,6 +308,13 @@ rejects its case for the expected reason:
      - ``tests/cases/reset_sim/queue_words_no_reset.patch`` again, compared
        with the RTL at the slice's ports
      - not equal, not merely unproved
+   * - spare cells
+     - ``tests/cases/spares/broken_group.tcl``, sourced on the slice's final
+       database: a spare output joined to a logic net, a spare input
+       disconnected, dont_touch taken off a spare buffer, a spare flop
+       replaced by a scan flop and one group removed
+     - each fault under its own item: groups, inputs, outputs, chains,
+       dont_touch and reach
 
 Last results
 ------------

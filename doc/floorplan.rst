@@ -293,7 +293,9 @@ hold the placed designs to the rules above: starting utilization 50% +- 3%
 at the first placement, SRAM order, orientation and halos, slice order,
 channel width and emptiness, pin edges and order, routing and supply layers
 against the limits, routes over the slices, and chain count, clock, cover and
-balance, traced through the netlist. ``make check-floorplan-bad`` runs the
+balance, traced through the netlist. It also holds that the only flops
+outside the chains are the spare flops, which have no scan input (Layout
+flow, Spare cells). ``make check-floorplan-bad`` runs the
 check on ``tests/cases/floorplan_bad``, a slice with a turned SRAM, a cell in
 a halo and a pin on the wrong edge, and passes only if the check fails on all
 three.

@@ -126,8 +126,42 @@ check-flat-timing-bad: $(call final_stage,$(CHECKS_BAD_TOP)).odb $(call final_st
 	@grep -h "^FAIL" $(CHECKS_BUILD)/flat_timing/func_bad.log
 	@echo "check-flat-timing-bad: rejected as expected"
 
+# SPARE CELLS
+# A level's spares on its final database: whole groups, inputs on their
+# group's tie cells, outputs open, outside the chains, gates held and flops
+# free, at their places, and every cell of the spare area within reach of a
+# group. The first lines count the spares and the other cells.
+.PHONY: $(addprefix check-spares-,$(LEVELS)) check-spares-bad spare-count
+SPARES_LINES := ^(spares |  sg13g2_|PASS |FAIL |check_spares )
+spares_run = mkdir -p $(CHECKS_BUILD) && { FLOW_LEVEL=$(1) $(3) $(CHECKS_SESSION) scripts/check_spares.tcl \
+  > $(CHECKS_BUILD)/spares_$(1)$(2).log 2>&1; status=$$?; grep -E "$(SPARES_LINES)" $(CHECKS_BUILD)/spares_$(1)$(2).log; \
+  test $$status -eq 0 && grep -q "^check_spares $(1) .*: 0 failed" $(CHECKS_BUILD)/spares_$(1)$(2).log; }
+
+$(foreach level,$(LEVELS),$(eval check-spares-$(level): $(call final_stage,$(level)).odb))
+$(addprefix check-spares-,$(LEVELS)): check-spares-%:
+	@$(call spares_run,$*)
+
+spare-count: $(foreach level,$(LEVELS),$(call final_stage,$(level)).odb)
+	@for level in $(LEVELS); do \
+	  { $(call spares_run,$$level); } | grep -E "^(spares |  sg13g2_)"; \
+	done
+
+# The slice's database with a spare output on a logic net, a floating input,
+# a gate left free, a scan flop among the spares and a group removed must
+# fail on each.
+check-spares-bad: $(call final_stage,$(CHECKS_BAD_LEVEL)).odb
+	@if $(call spares_run,$(CHECKS_BAD_LEVEL),_bad,SPARES_CASE=$(abspath tests/cases/spares/broken_group.tcl)) > /dev/null; then \
+	  echo "check-spares-bad: a broken group passed"; exit 1; fi
+	@for item in spare_groups spare_inputs spare_outputs spare_chains spare_dont_touch spare_reach; do \
+	  grep -q "^FAIL $$item:" $(CHECKS_BUILD)/spares_$(CHECKS_BAD_LEVEL)_bad.log \
+	    || { grep -E "$(SPARES_LINES)" $(CHECKS_BUILD)/spares_$(CHECKS_BAD_LEVEL)_bad.log; \
+	      echo "check-spares-bad: $$item was not found at fault"; exit 1; }; \
+	done
+	@grep -h "^FAIL" $(CHECKS_BUILD)/spares_$(CHECKS_BAD_LEVEL)_bad.log
+	@echo "check-spares-bad: rejected as expected"
+
 # ALL CHECKS OF A LEVEL
 $(foreach level,$(LEVELS),$(eval checks-$(level): check-scan-shift-$(level) check-reset-sim-$(level) \
-  check-tm2-spacing-$(level) check-correlation-$(level) $(if $($(level)_PARTITIONS),check-flat-timing-$(level))))
+  check-tm2-spacing-$(level) check-correlation-$(level) check-spares-$(level) $(if $($(level)_PARTITIONS),check-flat-timing-$(level))))
 checks-bad: check-scan-shift-bad check-reset-sim-bad check-tm2-spacing-bad check-correlation-bad check-flat-timing-bad \
-  check-mutant-proof-bad
+  check-mutant-proof-bad check-spares-bad

@@ -504,6 +504,25 @@ if {$stage ne "5_global"} {
   result chains [expr {[llength $faults] == 0}] "$own own chains, $block_chains through blocks [lrange $faults 0 2]"
   result chain_count [expr {$own == $own_expected}] "$own own chains, expected $own_expected"
   result chain_cover [expr {$covered == $scan_flops}] "$covered of $scan_flops scan flops on a chain"
+
+  # The place stage adds spare flops after stitching. They and no other
+  # flops lie outside the chains.
+  set spare_flops 0
+  set loose {}
+  foreach inst $cells {
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set spare [string match spare_* [$inst getName]]
+    set scan [expr {[$inst findITerm SCD] ne "NULL"}]
+    if {$spare && !$scan} {
+      incr spare_flops
+    } elseif {$spare || !$scan} {
+      lappend loose [$inst getName]
+    }
+  }
+  result chain_spares [expr {[llength $loose] == 0}] \
+    "$spare_flops spare flops outside the chains, [llength $loose] other flops off the chains or spares with a scan input [lrange $loose 0 2]"
   dict for {clock list} $lengths {
     set longest [tcl::mathfunc::max {*}$list]
     set shortest [tcl::mathfunc::min {*}$list]
