@@ -400,7 +400,7 @@ foreach plan $plans {
       $fence addInst $inst
     }
     if {$tie eq ""} {
-      set tie_net($name) [odb::dbNet_create $block ${prefix}_$name]
+      set tie_net($name) [odb::dbNet_create $block ${prefix}_[string map {tie low} $name]]
       [$inst findITerm [dict get $tech_tie_cells $master_name]] connect $tie_net($name)
     } else {
       foreach iterm [$inst getITerms] {
