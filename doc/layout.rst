@@ -108,6 +108,206 @@ These margins cover what the slice views hide. Flat timing of the R08 top
 read the shift path from ``scan_in[4]`` into slice 0 14 ps worse than the
 view did, and one backbone output 6 ps short at the fast corner.
 
+Spare cells
+-----------
+
+The segment is placed ten times on the stitched sensor, so a late fix must
+be made in metal and vias alone. Both levels therefore carry groups of spare
+cells in their base layers, the slice over its whole core and the top over
+its strip. A group is 12 cells in one row, 52.3 um long and 197.8 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a group
+     - use
+   * - ``sg13g2_dfrbp_1``
+     - 2
+     - flops with reset. Q and Q_N give both polarities without an inverter
+   * - ``sg13g2_mux2_1``
+     - 1
+     - select, or a flop's hold path
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - and-or and or-and with inversion. With one input tied they also
+       serve as NAND and NOR gates
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion, at drive strength 2
+   * - ``sg13g2_buf_2``
+     - 1
+     - drive for the longest wires of a fix
+   * - ``sg13g2_tielo``
+     - 3
+     - tie cells, each holding at most 8 inputs (the fanout limit of the
+       constraints)
+
+None of these cells is barred by the technology set-up, which bars
+``sg13g2_dfrbp_2``, the clock and delay cells, the tri-state cells and the
+clock gates. The script stops if a spare is on that list. Every input is tied
+low, so the flops sit in reset with their clock pins low, off every clock
+tree, and every gate is constant. Outputs are left open. The gates and tie
+cells carry dont_touch. The flops do not, because a dont_touch flop stops the
+clock tree builder. Cells are named ``spare_<group>_<cell>`` (for example
+``spare_12_mux``), and the nets of tie cell ``tie<n>`` are named
+``spare_<group>_low<n>``, since a net may not share a cell's name in
+Verilog.
+
+Reach
+~~~~~
+
+A metal-only fix cannot add a repeater, so each wire that it adds is driven
+either by the cell that it taps or by a spare. Most of these have drive
+strength 1, about 4.4 kohm at the slow corner (the slope of rise delay over
+load in the kit's Liberty for ``sg13g2_buf_1``, ``sg13g2_inv_1``,
+``sg13g2_mux2_1`` and ``sg13g2_dfrbp_1``). A fix runs one wire from its
+source to the spare and one from the spare to its load. With both of length
+d, they add 2 R c d + r c d^2 at the slow corner. We allow 0.3 ns for this,
+about 4% of the 7.142 ns period. The wire values are those of the placement
+estimate, with the capacitance scaled by 1.12 for the slow corner, and the
+router's detour of 1.08 turns routed length into Manhattan distance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slice
+     - top
+   * - wire capacitance, slow (fF/um)
+     - 0.173
+     - 0.213
+   * - wire resistance (ohm/um)
+     - 0.99
+     - 1.16
+   * - delay of both wires per um of d
+     - 1.52 ps
+     - 1.87 ps
+   * - routed d for 0.3 ns
+     - 193 um
+     - 157 um
+   * - reach, Manhattan
+     - 179 um, set to 180 um
+     - 145 um
+
+The inverting and-or cells rise at 9 to 11 kohm, so at the full reach they
+take about twice the budget. A fix that needs one there drives its load
+through the group's ``sg13g2_buf_2`` (2.2 kohm). A fix on a path with less
+than 0.3 ns of slack needs a nearer group. The top's worst paths hold
++0.145 ns at sign-off.
+
+Grid
+~~~~
+
+The points within reach r of a group form a diamond. Diamonds tile the plane
+on a staggered grid, with rows r apart and groups 2r apart along a row, every
+other row shifted by r. In general every point is within reach when the row
+pitch p and the step q along a row meet q/4 + p/2 <= r. We take r as the
+reach less half a group (26.2 um), so that all of a group lies within reach.
+The first and last rows lie on the south and north edges of the area, the
+end groups of a row half a group inside its west and east edges, and both
+pitches are rounded down to divide the area evenly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slice
+     - top
+   * - area
+     - core, 967.2 x 839.2 um
+     - strip, 4,095.4 x 470.6 um
+   * - r
+     - 153.8 um
+     - 118.8 um
+   * - rows, pitch
+     - 7, 139.9 um
+     - 5, 117.7 um
+   * - groups along a row, step
+     - 4 and 3, 305.0 um
+     - 18 and 17, 237.8 um
+   * - grid points
+     - 25
+     - 88
+
+Placement
+~~~~~~~~~
+
+The place stage of each level creates the groups (``flow/common/spares.tcl``,
+with the reach and area set in the level's ``place.tcl``) right after the
+timing-driven global placement. This is after the scan chains are stitched
+and before the placement estimate is read and the design repaired, so every
+later figure is measured with the spares in. Each group goes by query to the
+free stretch of a row nearest its grid point: off every blockage and fixed
+cell, and wholly inside one fence or outside all of them. A group in an
+intake fence joins it. The SRAM halos and the top's margins and channels
+hold no rows, so no spare can stand there. The groups are FIRM, so the
+legalizer places the logic round them and no later stage moves them.
+
+Grid points over an SRAM, and groups moved off their points, leave free
+rows out of reach. A second pass therefore adds a group, among places tried
+every 10 um, where it brings the most free length within reach of the first
+stretch still out of reach, until none is. A third pass takes out every
+group whose free length lies within reach of other groups, the groups moved
+furthest from their points first. Each level's groups, their points and
+places, the reach and the area are written to
+``build/flow/LEVEL/spares.txt``, which the spare check reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups (grid, gaps, taken out)
+     - cells
+     - area
+     - share of the level's cells, area
+     - farthest cell from a whole group
+   * - ``link_slice``
+     - 26 (25, 6, 5)
+     - 312
+     - 5,142 um2
+     - 2.7%, 2.3%
+     - 179.9 um, reach 180 um
+   * - ``piautos_roc``, own logic
+     - 98 (88, 10, 0)
+     - 1,176
+     - 19,381 um2
+     - 2.1%, 2.1%
+     - 144.4 um, reach 145 um
+   * - die, top and 4 slices
+     - 202
+     - 2,424
+     - 39,949 um2
+     -
+     -
+
+The shares count against each level's final cells, tree, repair and fill
+cells included (run R20). The synthesized cell counts of the README stay as
+they are, because the spares are added after synthesis. ``make spare-count``
+prints the counts of both levels from the final databases.
+
+Through the flow and in a fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the final databases of R20 every spare stands where the place stage put
+it, with its master and its connections. Repair, the clock tree builder and
+the ECO rounds left them alone. The flow has no buffer removal of its own.
+Repair removes only buffers that it inserted itself, and the spare buffers
+are dont_touch. The spare flops drive nothing and sit on no clock, so
+neither the tree builder nor repair touches them.
+
+The spare flops are plain ``sg13g2_dfrbp_1``, created after stitching, so
+they have no scan input, are on no chain and are not in ``scan_chains.txt``.
+The floorplan check allows no other flop outside the chains, and the scan
+shift simulation reads only the listed chains.
+
+A fix lifts a spare's inputs off the tie net and joins them and its output to
+the logic. A spare flop that joins ``core_clk`` must take a leaf buffer of
+the tree with fewer than 8 sinks, because the kit's fanout limit of 8 holds
+on clock nets, and its ``RESET_B`` joins the level's reset. The equivalence
+checker proves the slice's placed netlist, spares included, equal to the
+RTL, since the spares drive nothing.
+
 Results
 -------
 
