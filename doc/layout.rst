@@ -193,8 +193,8 @@ router's detour of 1.08 turns routed length into Manhattan distance:
 The inverting and-or cells rise at 9 to 11 kohm, so at the full reach they
 take about twice the budget. A fix that needs one there drives its load
 through the group's ``sg13g2_buf_2`` (2.2 kohm). A fix on a path with less
-than 0.3 ns of slack needs a nearer group. The top's worst paths hold
-+0.145 ns at sign-off.
+than 0.3 ns of slack needs a nearer group. The top's worst paths held
++0.145 ns at sign-off in R16 and +0.490 ns in R20.
 
 Grid
 ~~~~
@@ -281,8 +281,8 @@ places, the reach and the area are written to
      -
      -
 
-The shares count against each level's final cells, tree, repair and fill
-cells included (run R20). The synthesized cell counts of the README stay as
+The shares count against each level's final cells, tree and repair cells
+included, fill and antenna cells not (run R20). The synthesized cell counts of the README stay as
 they are, because the spares are added after synthesis. ``make spare-count``
 prints the counts of both levels from the final databases.
 
@@ -292,9 +292,10 @@ Through the flow and in a fix
 On the final databases of R20 every spare stands where the place stage put
 it, with its master and its connections. Repair, the clock tree builder and
 the ECO rounds left them alone. The flow has no buffer removal of its own.
-Repair removes only buffers that it inserted itself, and the spare buffers
-are dont_touch. The spare flops drive nothing and sit on no clock, so
-neither the tree builder nor repair touches them.
+Repair removes buffers on timing paths (2,138 in the top's place stage), and
+the spare buffers are dont_touch and on no path. The spare flops drive
+nothing and sit on no clock, so neither the tree builder nor repair touches
+them.
 
 The spare flops are plain ``sg13g2_dfrbp_1``, created after stitching, so
 they have no scan input, are on no chain and are not in ``scan_chains.txt``.

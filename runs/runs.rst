@@ -198,3 +198,13 @@ this file.
      - 0 router
      - 0
      - as R16
+   * - R20
+     - ``359f567``
+     - both
+     - spare cells in both levels; place stage to GDS, sign-off groups slack, electrical, logic, clocks, layout with LVS, early; top LVS waits for a whole slice run on the new GDS; WNS flow figure missed at the top by 3 ps
+     - +0.813 (slice), +0.490 (top)
+     - 0
+     - +0.148 (slice), +0.099 (top)
+     - 0 router
+     - 0 (slice); top not run
+     - 222,601 / 961,320 um2 cells, of which spares 5,142 / 19,381 um2
