@@ -16,14 +16,22 @@ if {$mode ne "func"} {
   set sdc_file $root/constraints/$level.$mode.sdc
 }
 
+# The port delays count from the register nearest the mean clock arrival,
+# which the constraints pick when read, so they are read behind the
+# extracted wires, as sign-off reads them. Read on the bare database, the
+# pick fell on a register 80 ps early at the fast corner, and the top's
+# repair missed a backbone output 21 ps from its hold (run R18).
 set clock_tree_built 1
-open_stage $from_stage
+read_libraries
+read_db [stage_file $from_stage]
+read_technology
+foreach corner $corners {
+  read_spef -corner $corner [stage_file ${from_stage}_$corner spef]
+}
+read_sdc $sdc_file
 set_routing_layers -signal $signal_layers
 if {[info procs route_backbone_on_top_metal] ne ""} {
   route_backbone_on_top_metal
-}
-foreach corner $corners {
-  read_spef -corner $corner [stage_file ${from_stage}_$corner spef]
 }
 puts [format "%s before: setup WNS %.3f ns (slow), hold WNS %.3f ns (fast), %.3f ns (slow)" \
   $mode [slack_ns slow max] [slack_ns fast min] [slack_ns slow min]]

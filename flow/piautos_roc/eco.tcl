@@ -11,21 +11,3 @@ array set eco_hold_margin {
   func  0.05
 }
 set eco_margin_report report_top_margins
-source [file join [file dirname [info script]] setup.tcl]
-
-# CONSTRAINTS BEHIND THE WIRES
-# The port delays count from the register nearest the mean clock arrival,
-# chosen when the constraints are read. Each round reads them behind
-# the extracted wires of the stage that it starts from, as sign-off does.
-# Read on the bare database, the choice fell on a register 80 ps early at
-# the fast corner, and the repair did not see a backbone output 21 ps from
-# its hold (run R18).
-proc open_stage {stage} {
-  read_libraries
-  read_db [stage_file $stage]
-  read_technology
-  foreach corner $::corners {
-    read_spef -corner $corner [stage_file ${stage}_$corner spef]
-  }
-  read_sdc $::sdc_file
-}
