@@ -23,6 +23,11 @@ set starting_utilization 0.50
 # than the technology set-up's values (runs R21 and R22).
 array set level_wire {resistance 4.72e-04 capacitance 1.47e-04}
 
+# With these values the clock tree stage reads setup 0.02 to 0.06 ns below
+# the routed layout, so its setup margin is the 0.05 ns by which two layouts
+# of one netlist differ (Technology set-up, Margins by stage).
+array set level_margin {cts,setup 0.05}
+
 # LAYERS
 set signal_layers Metal2-Metal5
 set pin_layer Metal4
