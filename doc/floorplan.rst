@@ -218,11 +218,20 @@ them, port buffers included:
   69.6 x 353.5 um fence at the west end, beside the APB pins and under
   region 0's fence, so that the ``apb_clk`` tree stays there.
 
+- Each slice's queue-count and lock-loss registers, the 36 and 4 top
+  registers that take its ``queue_words`` and ``link_event_lock_loss``
+  outputs, stand in a fence at the foot of the strip straight above those
+  pins (81.6 x 79.4 um at 40%), so that the nets from the slice are short and
+  straight. The registered counts then cross to the committed-word logic
+  with a whole cycle for the wire. With the registers where the placer put
+  them, 6 to 9 of the top's nets beyond 25% in the net-delay figure ran into
+  them, detoured along the strip; with the fence 0 to 2 (run R22).
+
 We also tried a fence for the admission, allocator and committed-word
 registers at the centre. It drew every decision wire through one column
-and the global routes overflowed by 39,403 tracks, so that logic is left to
-the placer, which settles it east of the centre. The same fence tried again
-in run R14 left placement 3.2 ns short on the reset tree's recovery paths.
+and the global routes overflowed by 39,403 tracks in R03, and 2,002 nets
+had to cross a 1,715-track cut beside it in R22, so that logic is left to
+the placer, which settles it east of the centre.
 
 The rest of the strip is placed at a density of 0.45, a little above the
 strip's 42% of cells, so that the placer spreads the admission, allocator

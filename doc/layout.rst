@@ -61,6 +61,27 @@ the slices' registers (about 1.30 ns slow). It leaves the slices about
 pin to bring them level with the top's mean arrival of 2.43 ns. ``apb_clk``
 stays in the west end, where its registers are fenced.
 
+Reset tree
+----------
+
+The synchronized core reset reaches about 5,250 sinks at the top: every
+register's reset pin and the four slices' ``core_rst_n``. It is built after
+timing-driven placement as a planned tree (``flow/common/reset_tree.tcl``),
+which first takes out the buffers that synthesis put on the net. The sinks
+are split in halves by location, across the longer side each time, until no
+group holds more than eight, which is the kit's fanout limit. Each group gets
+an ``sg13g2_buf_4`` at its centre, and the buffers are grouped the same way
+with ``sg13g2_buf_8`` until eight or fewer are left for the synchronizer's
+bypass mux. The tree's buffers are dont_touch, so that repair cannot chain
+them again. Repair may still buffer the tree's long nets for slew. The slice
+keeps the reset net that synthesis and repair give it, since its registers
+lie within 1 mm of its reset pin.
+
+Left to repair, the net had become chains of up to 20 buffers, and when the
+queue-count registers were fenced away from the synchronizer their recovery
+missed by 3.2 ns at placement (R14, E18). With the planned tree the worst
+recovery slack after the clock tree is about 2 ns at the slow corner (R22).
+
 Routing
 -------
 
@@ -74,12 +95,23 @@ the second stage are routed on TopMetal2 over the slices.
 At the top, timing repair on the global routes adds and resizes cells, and
 the detailed router then starts from a new global route of the whole
 repaired netlist rather than from the incremental update. Neither reaches a
-global route without overflow. Run R14 entered detailed routing with 240 to
-1,067 tracks over the adjusted capacity, all on gcell edges that still had
-free tracks, and the router closed with no violations. The global router
-also lays some of the backbone hops along the foot of the strip, where the
-detailed router does not follow it, so those guides hold strip tracks that
-stay empty (Runs, R14).
+global route without overflow: the release layouts entered detailed routing
+with 240 to 1,067 tracks over the adjusted capacity (R14), and R22's 336 to
+845. We measured where that overflow comes from (``scripts/routed_usage.py``
+on the routed DEF and the route stage's congestion report, R22). In the
+routing cells that the global route counts as over capacity, the detailed
+router uses up to 85% of Metal3's tracks (82% at the 99th percentile) and up
+to 49% of Metal2's, and routes them without a violation. The global route
+allows 50% and 35%. The overflow is therefore the adjustment's, not the
+design's. Taking the adjustments from that usage (0.50 on Metal2 and 0.25 on
+Metal3) brought the overflow entering detailed routing down to 33 and 83
+tracks, but the routes then ran straighter and on fewer cuts than the wire
+estimate's per-um values assume, and the net-delay figure missed its mean
+bound (11.4% and 12.0%). The flow keeps 0.65 and 0.50, which the estimate
+was fitted to, and enters detailed routing with the overflow that this
+leaves. The global router also lays most backbone hops along the strip on
+Metal3 and Metal5 instead of TopMetal2, even with TopMetal2's adjustment at
+0 (R21, R22), and the detailed router does not follow those guides.
 
 The slice view carries no diffusion for the slice's drivers, and the kit's
 deck counts the top's wires on the slice's gates more strictly than the

@@ -370,6 +370,53 @@ routes the closest estimate of the slice's longest nets (6.2%, 6 nets beyond
 25%), but not of the top's while the backbone hops' global routes leave
 TopMetal2, and kept the per-um values at both levels.
 
+Repeaters on long wires
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's own logic has nets of 1,000 to 2,000 um across the strip. We
+derived the spacing at which a repeated wire is fastest at the slow corner
+from the layers and the cells alone. ``scripts/repeater_spacing.py`` takes
+the slow Liberty tables of a buffer, drives a wire of length L into the next
+copy of the same buffer, and iterates the input slew to its steady value.
+The wire is priced at the horizontal layers' own values at the slow corner
+(0.44 ohm/um, 0.203 fF/um: the typical Metal3 capacitance times 1.12, the
+resistance unscaled, as the extraction does), with the distributed delay
+0.38 rcL² plus 0.69 rL times the next input's capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - best spacing
+     - delay per mm
+     - slew at the next input
+     - within 5% of the best
+   * - ``sg13g2_buf_4``
+     - 2,250 um
+     - 0.49 ns
+     - 0.89 ns
+     - 1,290 to 3,880 um
+   * - ``sg13g2_buf_8``
+     - 1,710 um
+     - 0.32 ns
+     - 0.42 ns
+     - 1,010 to 2,780 um
+   * - ``sg13g2_buf_16``
+     - 1,340 um
+     - 0.26 ns
+     - 0.24 ns
+     - 890 to 2,220 um
+
+The curve is flat around its best, and the strip's longest nets lie on the
+flat part: a wire's own term, 0.38 rcL², is 122 ps at 1,900 um against 200 to
+400 ps for the driver that charges it. Repeaters therefore gain the strip
+little delay. Bounding the top's nets at 1,000 um, about the shortest spacing
+within 5% for ``sg13g2_buf_8``, added 2,807 buffers at placement and 1,404
+more on the global routes, and the net-delay figure went from 9.9% with 63
+nets beyond 25% to 12.6% with 108 (run R22, A). The nets that the estimate
+misses differ in cuts and neighbours, not in length, so a bound on length
+does not reach them. The flow sets no repeater spacing.
+
 Margins by stage
 ----------------
 
