@@ -61,6 +61,27 @@ the slices' registers (about 1.30 ns slow). It leaves the slices about
 pin to bring them level with the top's mean arrival of 2.43 ns. ``apb_clk``
 stays in the west end, where its registers are fenced.
 
+Reset tree
+----------
+
+The synchronized core reset reaches about 5,250 sinks at the top: every
+register's reset pin and the four slices' ``core_rst_n``. It is built after
+timing-driven placement as a planned tree (``flow/common/reset_tree.tcl``),
+which first takes out the buffers that synthesis put on the net. The sinks
+are split in halves by location, across the longer side each time, until no
+group holds more than eight, which is the kit's fanout limit. Each group gets
+an ``sg13g2_buf_4`` at its centre, and the buffers are grouped the same way
+with ``sg13g2_buf_8`` until eight or fewer are left for the synchronizer's
+bypass mux. The tree's buffers are dont_touch, so that repair cannot chain
+them again. Repair may still buffer the tree's long nets for slew. The slice
+keeps the reset net that synthesis and repair give it, since its registers
+lie within 1 mm of its reset pin.
+
+Left to repair, the net had become chains of up to 20 buffers, and when the
+queue-count registers were fenced away from the synchronizer their recovery
+missed by 3.2 ns at placement (R14, E18). With the planned tree the worst
+recovery slack after the clock tree is about 2 ns at the slow corner (R22).
+
 Routing
 -------
 
@@ -74,12 +95,23 @@ the second stage are routed on TopMetal2 over the slices.
 At the top, timing repair on the global routes adds and resizes cells, and
 the detailed router then starts from a new global route of the whole
 repaired netlist rather than from the incremental update. Neither reaches a
-global route without overflow. Run R14 entered detailed routing with 240 to
-1,067 tracks over the adjusted capacity, all on gcell edges that still had
-free tracks, and the router closed with no violations. The global router
-also lays some of the backbone hops along the foot of the strip, where the
-detailed router does not follow it, so those guides hold strip tracks that
-stay empty (Runs, R14).
+global route without overflow: the release layouts entered detailed routing
+with 240 to 1,067 tracks over the adjusted capacity (R14), and R22's 336 to
+845. We measured where that overflow comes from (``scripts/routed_usage.py``
+on the routed DEF and the route stage's congestion report, R22). In the
+routing cells that the global route counts as over capacity, the detailed
+router uses up to 85% of Metal3's tracks (82% at the 99th percentile) and up
+to 49% of Metal2's, and routes them without a violation. The global route
+allows 50% and 35%. The overflow is therefore the adjustment's, not the
+design's. Taking the adjustments from that usage (0.50 on Metal2 and 0.25 on
+Metal3) brought the overflow entering detailed routing down to 33 and 83
+tracks, but the routes then ran straighter and on fewer cuts than the wire
+estimate's per-um values assume, and the net-delay figure missed its mean
+bound (11.4% and 12.0%). The flow keeps 0.65 and 0.50, which the estimate
+was fitted to, and enters detailed routing with the overflow that this
+leaves. The global router also lays most backbone hops along the strip on
+Metal3 and Metal5 instead of TopMetal2, even with TopMetal2's adjustment at
+0 (R21, R22), and the detailed router does not follow those guides.
 
 The slice view carries no diffusion for the slice's drivers, and the kit's
 deck counts the top's wires on the slice's gates more strictly than the
@@ -107,6 +139,207 @@ hold ``scan_en`` at 0 and hide the shift paths:
 These margins cover what the slice views hide. Flat timing of the R08 top
 read the shift path from ``scan_in[4]`` into slice 0 14 ps worse than the
 view did, and one backbone output 6 ps short at the fast corner.
+
+Spare cells
+-----------
+
+The segment is placed ten times on the stitched sensor, so a late fix must
+be made in metal and vias alone. Both levels therefore carry groups of spare
+cells in their base layers, the slice over its whole core and the top over
+its strip. A group is 12 cells in one row, 52.3 um long and 197.8 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a group
+     - use
+   * - ``sg13g2_dfrbp_1``
+     - 2
+     - flops with reset. Q and Q_N give both polarities without an inverter
+   * - ``sg13g2_mux2_1``
+     - 1
+     - select, or a flop's hold path
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - and-or and or-and with inversion. With one input tied they also
+       serve as NAND and NOR gates
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion, at drive strength 2
+   * - ``sg13g2_buf_2``
+     - 1
+     - drive for the longest wires of a fix
+   * - ``sg13g2_tielo``
+     - 3
+     - tie cells, each holding at most 8 inputs (the fanout limit of the
+       constraints)
+
+None of these cells is barred by the technology set-up, which bars
+``sg13g2_dfrbp_2``, the clock and delay cells, the tri-state cells and the
+clock gates. The script stops if a spare is on that list. Every input is tied
+low, so the flops sit in reset with their clock pins low, off every clock
+tree, and every gate is constant. Outputs are left open. The gates and tie
+cells carry dont_touch. The flops do not, because a dont_touch flop stops the
+clock tree builder. Cells are named ``spare_<group>_<cell>`` (for example
+``spare_12_mux``), and the nets of tie cell ``tie<n>`` are named
+``spare_<group>_low<n>``, since a net may not share a cell's name in
+Verilog.
+
+Reach
+~~~~~
+
+A metal-only fix cannot add a repeater, so each wire that it adds is driven
+either by the cell that it taps or by a spare. Most of these have drive
+strength 1, about 4.4 kohm at the slow corner (the slope of rise delay over
+load in the kit's Liberty for ``sg13g2_buf_1``, ``sg13g2_inv_1``,
+``sg13g2_mux2_1`` and ``sg13g2_dfrbp_1``). A fix runs one wire from its
+source to the spare and one from the spare to its load. With both of length
+d, they add 2 R c d + r c d^2 at the slow corner. We allow 0.3 ns for this,
+about 4% of the 7.142 ns period. The wire values are those of the placement
+estimate, with the capacitance scaled by 1.12 for the slow corner, and the
+router's detour of 1.08 turns routed length into Manhattan distance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slice
+     - top
+   * - wire capacitance, slow (fF/um)
+     - 0.173
+     - 0.213
+   * - wire resistance (ohm/um)
+     - 0.99
+     - 1.16
+   * - delay of both wires per um of d
+     - 1.52 ps
+     - 1.87 ps
+   * - routed d for 0.3 ns
+     - 193 um
+     - 157 um
+   * - reach, Manhattan
+     - 179 um, set to 180 um
+     - 145 um
+
+The inverting and-or cells rise at 9 to 11 kohm, so at the full reach they
+take about twice the budget. A fix that needs one there drives its load
+through the group's ``sg13g2_buf_2`` (2.2 kohm). A fix on a path with less
+than 0.3 ns of slack needs a nearer group. The top's worst paths held
++0.145 ns at sign-off in R16 and +0.490 ns in R20.
+
+Grid
+~~~~
+
+The points within reach r of a group form a diamond. Diamonds tile the plane
+on a staggered grid, with rows r apart and groups 2r apart along a row, every
+other row shifted by r. In general every point is within reach when the row
+pitch p and the step q along a row meet q/4 + p/2 <= r. We take r as the
+reach less half a group (26.2 um), so that all of a group lies within reach.
+The first and last rows lie on the south and north edges of the area, the
+end groups of a row half a group inside its west and east edges, and both
+pitches are rounded down to divide the area evenly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slice
+     - top
+   * - area
+     - core, 967.2 x 839.2 um
+     - strip, 4,095.4 x 470.6 um
+   * - r
+     - 153.8 um
+     - 118.8 um
+   * - rows, pitch
+     - 7, 139.9 um
+     - 5, 117.7 um
+   * - groups along a row, step
+     - 4 and 3, 305.0 um
+     - 18 and 17, 237.8 um
+   * - grid points
+     - 25
+     - 88
+
+Placement
+~~~~~~~~~
+
+The place stage of each level creates the groups (``flow/common/spares.tcl``,
+with the reach and area set in the level's ``place.tcl``) right after the
+timing-driven global placement. This is after the scan chains are stitched
+and before the placement estimate is read and the design repaired, so every
+later figure is measured with the spares in. Each group goes by query to the
+free stretch of a row nearest its grid point: off every blockage and fixed
+cell, and wholly inside one fence or outside all of them. A group in an
+intake fence joins it. The SRAM halos and the top's margins and channels
+hold no rows, so no spare can stand there. The groups are FIRM, so the
+legalizer places the logic round them and no later stage moves them.
+
+Grid points over an SRAM, and groups moved off their points, leave free
+rows out of reach. A second pass therefore adds a group, among places tried
+every 10 um, where it brings the most free length within reach of the first
+stretch still out of reach, until none is. A third pass takes out every
+group whose free length lies within reach of other groups, the groups moved
+furthest from their points first. Each level's groups, their points and
+places, the reach and the area are written to
+``build/flow/LEVEL/spares.txt``, which the spare check reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups (grid, gaps, taken out)
+     - cells
+     - area
+     - share of the level's cells, area
+     - farthest cell from a whole group
+   * - ``link_slice``
+     - 26 (25, 6, 5)
+     - 312
+     - 5,142 um2
+     - 2.7%, 2.3%
+     - 179.9 um, reach 180 um
+   * - ``piautos_roc``, own logic
+     - 98 (88, 10, 0)
+     - 1,176
+     - 19,381 um2
+     - 2.1%, 2.1%
+     - 144.4 um, reach 145 um
+   * - die, top and 4 slices
+     - 202
+     - 2,424
+     - 39,949 um2
+     -
+     -
+
+The shares count against each level's final cells, tree and repair cells
+included, fill and antenna cells not (run R20). The synthesized cell counts of the README stay as
+they are, because the spares are added after synthesis. ``make spare-count``
+prints the counts of both levels from the final databases.
+
+Through the flow and in a fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the final databases of R20 every spare stands where the place stage put
+it, with its master and its connections. Repair, the clock tree builder and
+the ECO rounds left them alone. The flow has no buffer removal of its own.
+Repair removes buffers on timing paths (2,138 in the top's place stage), and
+the spare buffers are dont_touch and on no path. The spare flops drive
+nothing and sit on no clock, so neither the tree builder nor repair touches
+them.
+
+The spare flops are plain ``sg13g2_dfrbp_1``, created after stitching, so
+they have no scan input, are on no chain and are not in ``scan_chains.txt``.
+The floorplan check allows no other flop outside the chains, and the scan
+shift simulation reads only the listed chains.
+
+A fix lifts a spare's inputs off the tie net and joins them and its output to
+the logic. A spare flop that joins ``core_clk`` must take a leaf buffer of
+the tree with fewer than 8 sinks, because the kit's fanout limit of 8 holds
+on clock nets, and its ``RESET_B`` joins the level's reset. The equivalence
+checker proves the slice's placed netlist, spares included, equal to the
+RTL, since the spares drive nothing.
 
 Results
 -------
