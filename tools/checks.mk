@@ -90,3 +90,40 @@ check-mutant-proof-bad:
 	  || { tail -5 $(CHECKS_BUILD)/mutant_proofs/bad.log; echo "check-mutant-proof-bad: failed for another reason"; exit 1; }
 	@grep -h "^FAIL" $(CHECKS_BUILD)/mutant_proofs/bad.log
 	@echo "check-mutant-proof-bad: rejected as expected"
+
+# SLICE INPUT RULE
+# tb/slice_input_check.sv binds the check of the slice input rule to every
+# link_slice. The sign-off bench refuses a bind into the design, so the
+# testbench's runs are repeated here with it, on the top's RTL.
+SLICE_INPUT_RUNS = python3 -c "import json; [print(run) for run in json.load(open('designs/piautos_roc.json'))['bench']['plusargs']]"
+slice_input_sim = poppy sim -nospecify -DFUNCTIONAL --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
+  $(RESET_SIM_MODELS) $(call RESET_SIM_FILES,$(1)) $(2) tb/slice_input_check.sv --top $(3)
+
+.PHONY: check-slice-input check-slice-input-bad
+check-slice-input:
+	@mkdir -p $(CHECKS_BUILD)/slice_input
+	@failed=0; $(SLICE_INPUT_RUNS) | while read -r run; do \
+	  name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
+	  $(call slice_input_sim,piautos_roc,model/roc_model_pkg.sv tb/roc_tb.sv,roc_tb) $$run +period_ns=7.142 \
+	    > $(CHECKS_BUILD)/slice_input/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $(CHECKS_BUILD)/slice_input/$$name.log)" = "BENCH PASS" ] \
+	    && ! grep -q "slice input rule" $(CHECKS_BUILD)/slice_input/$$name.log; then echo "PASS slice_input $$name"; \
+	  else grep -h -m 3 "slice input rule\|BENCH FAIL\|ERROR" $(CHECKS_BUILD)/slice_input/$$name.log; \
+	    echo "FAIL slice_input $$name"; echo fail >> $(CHECKS_BUILD)/slice_input/failed; fi; \
+	done; test ! -e $(CHECKS_BUILD)/slice_input/failed || { rm -f $(CHECKS_BUILD)/slice_input/failed; exit 1; }
+
+# Eight one-word frames granted back to back to one link must pass, and a
+# ninth must be rejected by the rule.
+SLICE_INPUT_CASE := tests/cases/slice_input/grants_tb.sv
+check-slice-input-bad:
+	@mkdir -p $(CHECKS_BUILD)/slice_input
+	@$(call slice_input_sim,link_slice,$(SLICE_INPUT_CASE),slice_grants_tb) +grants=8 \
+	  > $(CHECKS_BUILD)/slice_input/grants_8.log 2>&1 \
+	  || { tail -5 $(CHECKS_BUILD)/slice_input/grants_8.log; echo "check-slice-input-bad: eight grants were rejected"; exit 1; }
+	@if $(call slice_input_sim,link_slice,$(SLICE_INPUT_CASE),slice_grants_tb) +grants=9 \
+	  > $(CHECKS_BUILD)/slice_input/grants_9.log 2>&1; then \
+	  echo "check-slice-input-bad: a ninth grant passed"; exit 1; fi
+	@grep -q "slice input rule: .* link 0 granted with 8 frames" $(CHECKS_BUILD)/slice_input/grants_9.log \
+	  || { tail -5 $(CHECKS_BUILD)/slice_input/grants_9.log; echo "check-slice-input-bad: failed for another reason"; exit 1; }
+	@grep -h "slice input rule" $(CHECKS_BUILD)/slice_input/grants_9.log
+	@echo "check-slice-input-bad: rejected as expected"
