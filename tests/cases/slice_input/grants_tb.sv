@@ -19,6 +19,7 @@ module slice_grants_tb;
   logic [LINKS_PER_SLICE*10-1:0]       link_symbol;
   logic [SLICE_CHAINS-1:0]             scan_out;
   int                                  grants = 9;
+  bit                                  unfinished = 0;      // the first frame has no last word
 
   link_slice dut (
     .core_clk(core_clk),
@@ -45,12 +46,14 @@ module slice_grants_tb;
 
   initial begin
     void'($value$plusargs("grants=%d", grants));
+    unfinished = $test$plusargs("unfinished");
     repeat (4) @(posedge core_clk);
     #1.0 core_rst_n = 1'b1;
     repeat (4) @(posedge core_clk);
 
     // ONE-WORD FRAMES TO LINK 0
-    // One grant a cycle and none sent in between, so the ninth breaks the rule.
+    // One grant a cycle and none sent in between, so the ninth breaks the rule,
+    // and so does the second if the first frame is still open.
     for (int frame = 0; frame < grants; frame++) begin
       #1.0;
       alloc_start = 4'b0001;
@@ -59,7 +62,7 @@ module slice_grants_tb;
       bcast_valid = '0;
       bcast_last = '0;
       bcast_valid[frame] = 1'b1;
-      bcast_last[frame] = 1'b1;
+      bcast_last[frame] = !(unfinished && frame == 0);
       bcast_data[frame*WORD_BITS +: WORD_BITS] = 32'hC0DE_0000 + frame;
       @(posedge core_clk);
     end
