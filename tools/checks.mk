@@ -112,8 +112,8 @@ check-slice-input:
 	    echo "FAIL slice_input $$name"; echo fail >> $(CHECKS_BUILD)/slice_input/failed; fi; \
 	done; test ! -e $(CHECKS_BUILD)/slice_input/failed || { rm -f $(CHECKS_BUILD)/slice_input/failed; exit 1; }
 
-# Eight one-word frames granted back to back to one link must pass, and a
-# ninth must be rejected by the rule.
+# Eight one-word frames granted back to back to one link must pass. A ninth
+# must be rejected, and so must a second grant while the first frame is open.
 SLICE_INPUT_CASE := tests/cases/slice_input/grants_tb.sv
 check-slice-input-bad:
 	@mkdir -p $(CHECKS_BUILD)/slice_input
@@ -125,5 +125,10 @@ check-slice-input-bad:
 	  echo "check-slice-input-bad: a ninth grant passed"; exit 1; fi
 	@grep -q "slice input rule: .* link 0 granted with 8 frames" $(CHECKS_BUILD)/slice_input/grants_9.log \
 	  || { tail -5 $(CHECKS_BUILD)/slice_input/grants_9.log; echo "check-slice-input-bad: failed for another reason"; exit 1; }
-	@grep -h "slice input rule" $(CHECKS_BUILD)/slice_input/grants_9.log
+	@if $(call slice_input_sim,link_slice,$(SLICE_INPUT_CASE),slice_grants_tb) +grants=2 +unfinished \
+	  > $(CHECKS_BUILD)/slice_input/grants_open.log 2>&1; then \
+	  echo "check-slice-input-bad: a grant to a link taking a frame passed"; exit 1; fi
+	@grep -q "slice input rule: .* link 0 granted while it takes a frame" $(CHECKS_BUILD)/slice_input/grants_open.log \
+	  || { tail -5 $(CHECKS_BUILD)/slice_input/grants_open.log; echo "check-slice-input-bad: failed for another reason"; exit 1; }
+	@grep -h "slice input rule" $(CHECKS_BUILD)/slice_input/grants_9.log $(CHECKS_BUILD)/slice_input/grants_open.log
 	@echo "check-slice-input-bad: rejected as expected"
