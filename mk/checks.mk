@@ -131,3 +131,45 @@ $(foreach level,$(LEVELS),$(eval checks-$(level): check-scan-shift-$(level) chec
   check-tm2-spacing-$(level) check-correlation-$(level) $(if $($(level)_PARTITIONS),check-flat-timing-$(level))))
 checks-bad: check-scan-shift-bad check-reset-sim-bad check-tm2-spacing-bad check-correlation-bad check-flat-timing-bad \
   check-mutant-proof-bad
+
+# MUTANT MITERS
+# Surviving mutants that no stimulus within the specification reaches are
+# proved with the formal tools: the modules that the patch changes are renamed
+# and set beside the originals in a harness of tests/cases/mutants/, whose
+# script NAME.sby holds the engine, the depth and the assumptions. Only a
+# finished proof passes; a failure, an undecided induction or the time-out
+# fails.
+MITER_CASES := tests/cases/mutants
+MITER_BUILD := $(CHECKS_BUILD)/mutant_miters
+MITER_TIMEOUT := 1800
+MUTANT_MITERS := committed_sent_line_no_reset allocator_idle queue_region_write_open
+
+# $(call miter_run,NAME,SCRIPT,FOLDER[,SCRIPT_EDIT]) is one shell command.
+miter_run = rm -rf $(3) && mkdir -p $(3) \
+  && if [ -e $(MITER_CASES)/$(1).patch ]; then \
+    mkdir -p $(3)/mutant && cp -r rtl $(3)/mutant/ && patch -s -d $(3)/mutant -p1 < $(MITER_CASES)/$(1).patch \
+    && changed=$$(sed -n 's|^+++ b/rtl/\(.*\)\.sv|\1|p' $(MITER_CASES)/$(1).patch | sort -u) \
+    && rename=$$(for module in $$changed; do printf 's/\\<%s\\>/%s_mutant/g;' $$module $$module; done) \
+    && for module in $$changed; do sed "$$rename" $(3)/mutant/rtl/$$module.sv > $(3)/$${module}_mutant.sv; done; \
+  fi \
+  && sed "s|^rtl/|$(CURDIR)/rtl/|; s|^tests/|$(CURDIR)/tests/|; s|^\([a-z_]*_mutant\.sv\)$$|$(abspath $(3))/\1|; $(4)" $(2) > $(3)/proof.sby \
+  && timeout $(MITER_TIMEOUT) sby -f -d $(3)/sby $(3)/proof.sby > $(3)/sby.log 2>&1; \
+  status=$$?; grep -h "summary: \|DONE" $(3)/sby.log | sed 's/^SBY [0-9: ]*\[[^]]*\] //' | grep -v "Elapsed process"; \
+  test $$status -eq 0 && grep -q "DONE (PASS, rc=0)" $(3)/sby.log
+
+.PHONY: mutant-miters check-mutant-miter-bad $(addprefix mutant-miter-,$(MUTANT_MITERS))
+mutant-miters: $(addprefix mutant-miter-,$(MUTANT_MITERS))
+
+$(addprefix mutant-miter-,$(MUTANT_MITERS)): mutant-miter-%:
+	@if $(call miter_run,$*,$(MITER_CASES)/$*.sby,$(MITER_BUILD)/$*); then echo "PASS mutant_miter $*"; \
+	else echo "FAIL mutant_miter $*"; exit 1; fi
+
+# With a core reset of one edge, which the top's synchronizer never gives, the
+# mutant's counts must meet valid settings, and the proof of sent_line must
+# fail on that assertion when it stands alone.
+check-mutant-miter-bad:
+	@if $(call miter_run,committed_sent_line_no_reset,$(MITER_CASES)/committed_sent_line_no_reset.sby,$(MITER_BUILD)/bad,s/^read_slang /read_slang -G HOLD_RESET=0 -G LEMMAS=0 /; s/^depth .*/depth 8/); then \
+	  echo "check-mutant-miter-bad: the proof passed with a reset of one edge"; exit 1; fi
+	@grep -q "failed assertion sent_line_counts.*sent_line_counts.sv:$$(grep -n 'assert (!counts_apart' $(MITER_CASES)/sent_line_counts.sv | cut -d: -f1)\." $(MITER_BUILD)/bad/sby.log \
+	  || { tail -5 $(MITER_BUILD)/bad/sby.log; echo "check-mutant-miter-bad: failed for another reason"; exit 1; }
+	@echo "check-mutant-miter-bad: rejected as expected"
