@@ -153,6 +153,25 @@ L is ``LINKS_PER_SLICE``.
      - north
      - the slice's three chains
 
+Slice input rule
+~~~~~~~~~~~~~~~~
+
+The slice relies on two rules for the grants on its pins, which the top's
+allocator keeps on every link l:
+
+- ``alloc_start[l]`` is never high while link l still takes a frame, that is
+  from the cycle of its grant up to and including the broadcast cycle that
+  carries ``bcast_last`` for the frame's region.
+- ``alloc_start[l]`` is never high while 8 frames of link l are granted and
+  not yet counted as sent. A frame counts as sent from the third cycle after
+  its ``link_event_sent[l]`` pulse, which is when a grant made on the top's
+  lowered frame count reaches the slice.
+
+The boundary FIFO of a link holds 8 frames. Under these rules a ninth frame
+opens its entry at least 10 cycles after the head frame has left the FIFO, so
+no grant meets a full FIFO and no entry is rewritten while it waits for its
+start character.
+
 Slice timing
 ~~~~~~~~~~~~
 
