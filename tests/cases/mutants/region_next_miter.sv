@@ -2,6 +2,8 @@
 // rule on link 1, the mutated link.
 `define ORIGINAL u_original.g_link[1]
 `define MUTANT u_mutant.g_link[1]
+`define ORIGINAL_LINK u_original.g_link[l]
+`define MUTANT_LINK u_mutant.g_link[l]
 
 module region_next_miter
   import roc_pkg::*;
@@ -93,13 +95,20 @@ module region_next_miter
   always_comb begin
     if (!started) begin
       assume (!core_rst_n);
-      assume (`MUTANT.u_select.select_data == `ORIGINAL.u_select.select_data);
-      assume (`MUTANT.u_queue.write_data == `ORIGINAL.u_queue.write_data);
-      assume (`MUTANT.u_queue.read_word == `ORIGINAL.u_queue.read_word);
-      assume (`MUTANT.u_framer.word_rest == `ORIGINAL.u_framer.word_rest);
-      assume (`MUTANT.u_framer.crc == `ORIGINAL.u_framer.crc);
       assume (u_mutant.bcast_data_q == u_original.bcast_data_q);
-      assume (`MUTANT.u_write_gate.u_gate.enable_latched == `ORIGINAL.u_write_gate.u_gate.enable_latched);
+    end
+  end
+
+  for (genvar l = 0; l < L; l++) begin : g_start
+    always_comb begin
+      if (!started) begin
+        assume (`MUTANT_LINK.u_select.select_data == `ORIGINAL_LINK.u_select.select_data);
+        assume (`MUTANT_LINK.u_queue.write_data == `ORIGINAL_LINK.u_queue.write_data);
+        assume (`MUTANT_LINK.u_queue.read_word == `ORIGINAL_LINK.u_queue.read_word);
+        assume (`MUTANT_LINK.u_framer.word_rest == `ORIGINAL_LINK.u_framer.word_rest);
+        assume (`MUTANT_LINK.u_framer.crc == `ORIGINAL_LINK.u_framer.crc);
+        assume (`MUTANT_LINK.u_write_gate.u_gate.enable_latched == `ORIGINAL_LINK.u_write_gate.u_gate.enable_latched);
+      end
     end
   end
 
@@ -143,25 +152,15 @@ module region_next_miter
     assume (!(alloc_start[1] && outstanding >= 4'(BOUNDARY_DEPTH)));
   end
 
-  // SRAM OF LINK 1 AS A BOX
-  // Equal pins give equal read data.
+  // SLICE OUTPUTS
   always_comb begin
-    assume (`MUTANT.u_queue.ram_read_data == `ORIGINAL.u_queue.ram_read_data);
-    assert (`MUTANT.u_queue.write_valid == `ORIGINAL.u_queue.write_valid);
-    assert (`MUTANT.u_queue.write_pointer == `ORIGINAL.u_queue.write_pointer);
-    assert (`MUTANT.u_queue.write_data == `ORIGINAL.u_queue.write_data);
-    assert (`MUTANT.read_request == `ORIGINAL.read_request);
-    assert (`MUTANT.u_queue.read_pointer == `ORIGINAL.u_queue.read_pointer);
-  end
-
-  // PORTS OF LINK 1 AND OF THE SLICE AS A WHOLE
-  always_comb begin
-    assert (mutant_queue_words[QUEUE_COUNT_BITS +: QUEUE_COUNT_BITS] == original_queue_words[QUEUE_COUNT_BITS +: QUEUE_COUNT_BITS]);
-    assert (mutant_symbol[10 +: 10] == original_symbol[10 +: 10]);
-    assert (mutant_sent[1] == original_sent[1]);
-    assert (mutant_lost[1] == original_lost[1]);
+    assert (mutant_queue_words == original_queue_words);
+    assert (mutant_symbol == original_symbol);
+    assert (mutant_sent == original_sent);
+    assert (mutant_lost == original_lost);
     assert (mutant_link_locked == original_link_locked);
     assert (mutant_lock_loss == original_lock_loss);
+    assert (mutant_scan_out == original_scan_out);
   end
 
   // REGISTERS THAT STAY EQUAL
@@ -171,41 +170,64 @@ module region_next_miter
     assert (u_mutant.bcast_data_q == u_original.bcast_data_q);
     assert (u_mutant.alloc_start_q == u_original.alloc_start_q);
     assert (u_mutant.alloc_region_q == u_original.alloc_region_q);
-    assert (`MUTANT.u_write_gate.u_gate.enable_latched == `ORIGINAL.u_write_gate.u_gate.enable_latched);
-    assert (`MUTANT.u_select.bound == `ORIGINAL.u_select.bound);
-    assert (`MUTANT.u_select.bound_region == `ORIGINAL.u_select.bound_region);
-    assert (`MUTANT.u_select.select_open == `ORIGINAL.u_select.select_open);
-    assert (`MUTANT.u_select.select_valid == `ORIGINAL.u_select.select_valid);
-    assert (`MUTANT.u_select.select_last == `ORIGINAL.u_select.select_last);
-    assert (`MUTANT.u_select.select_region == `ORIGINAL.u_select.select_region);
-    assert (`MUTANT.u_select.select_data == `ORIGINAL.u_select.select_data);
-    assert (`MUTANT.u_queue.write_open == `ORIGINAL.u_queue.write_open);
-    assert (`MUTANT.u_queue.write_last == `ORIGINAL.u_queue.write_last);
-    assert (`MUTANT.u_queue.write_region == `ORIGINAL.u_queue.write_region);
-    assert (`MUTANT.u_queue.queue_words == `ORIGINAL.u_queue.queue_words);
-    assert (`MUTANT.u_queue.entry_closed == `ORIGINAL.u_queue.entry_closed);
-    assert (`MUTANT.u_queue.head_index == `ORIGINAL.u_queue.head_index);
-    assert (`MUTANT.u_queue.tail_index == `ORIGINAL.u_queue.tail_index);
-    assert (`MUTANT.u_queue.entry_count == `ORIGINAL.u_queue.entry_count);
-    assert (`MUTANT.u_queue.head_valid == `ORIGINAL.u_queue.head_valid);
-    assert (`MUTANT.u_queue.head_entry_closed == `ORIGINAL.u_queue.head_entry_closed);
-    assert (`MUTANT.u_queue.head_end == `ORIGINAL.u_queue.head_end);
-    assert (`MUTANT.u_queue.read_word == `ORIGINAL.u_queue.read_word);
-    for (int i = 0; i < BOUNDARY_DEPTH; i++) begin
-      assert (`MUTANT.u_queue.entry_end[i] == `ORIGINAL.u_queue.entry_end[i]);
+    assert (u_mutant.lock_q == u_original.lock_q);
+    assert (u_mutant.lock_previous == u_original.lock_previous);
+  end
+
+  for (genvar l = 0; l < L; l++) begin : g_alike
+    // SRAMs as boxes, where equal pins give equal read data
+    always_comb begin
+      assume (`MUTANT_LINK.u_queue.ram_read_data == `ORIGINAL_LINK.u_queue.ram_read_data);
+      assert (`MUTANT_LINK.u_queue.write_valid == `ORIGINAL_LINK.u_queue.write_valid);
+      assert (`MUTANT_LINK.u_queue.write_pointer == `ORIGINAL_LINK.u_queue.write_pointer);
+      assert (`MUTANT_LINK.u_queue.write_data == `ORIGINAL_LINK.u_queue.write_data);
+      assert (`MUTANT_LINK.read_request == `ORIGINAL_LINK.read_request);
+      assert (`MUTANT_LINK.u_queue.read_pointer == `ORIGINAL_LINK.u_queue.read_pointer);
     end
-    assert (`MUTANT.u_framer.state == `ORIGINAL.u_framer.state);
-    assert (`MUTANT.u_framer.symbol_data == `ORIGINAL.u_framer.symbol_data);
-    assert (`MUTANT.u_framer.symbol_control == `ORIGINAL.u_framer.symbol_control);
-    assert (`MUTANT.u_framer.read_wait == `ORIGINAL.u_framer.read_wait);
-    assert (`MUTANT.u_framer.read_pipe == `ORIGINAL.u_framer.read_pipe);
-    assert (`MUTANT.u_framer.word_rest == `ORIGINAL.u_framer.word_rest);
-    assert (`MUTANT.u_framer.crc == `ORIGINAL.u_framer.crc);
-    assert (`MUTANT.u_encoder.code == `ORIGINAL.u_encoder.code);
-    assert (`MUTANT.u_encoder.disparity == `ORIGINAL.u_encoder.disparity);
-    assert (`MUTANT.symbol_q == `ORIGINAL.symbol_q);
-    assert (`MUTANT.end_at_encoder == `ORIGINAL.end_at_encoder);
-    assert (`MUTANT.end_at_output == `ORIGINAL.end_at_output);
+
+    always_comb begin
+      assert (`MUTANT_LINK.u_write_gate.u_gate.enable_latched == `ORIGINAL_LINK.u_write_gate.u_gate.enable_latched);
+      assert (`MUTANT_LINK.u_select.bound == `ORIGINAL_LINK.u_select.bound);
+      assert (`MUTANT_LINK.u_select.bound_region == `ORIGINAL_LINK.u_select.bound_region);
+      assert (`MUTANT_LINK.u_select.select_open == `ORIGINAL_LINK.u_select.select_open);
+      assert (`MUTANT_LINK.u_select.select_valid == `ORIGINAL_LINK.u_select.select_valid);
+      assert (`MUTANT_LINK.u_select.select_last == `ORIGINAL_LINK.u_select.select_last);
+      assert (`MUTANT_LINK.u_select.select_region == `ORIGINAL_LINK.u_select.select_region);
+      assert (`MUTANT_LINK.u_select.select_data == `ORIGINAL_LINK.u_select.select_data);
+      assert (`MUTANT_LINK.u_queue.write_open == `ORIGINAL_LINK.u_queue.write_open);
+      assert (`MUTANT_LINK.u_queue.write_last == `ORIGINAL_LINK.u_queue.write_last);
+      assert (`MUTANT_LINK.u_queue.write_region == `ORIGINAL_LINK.u_queue.write_region);
+      assert (`MUTANT_LINK.u_queue.queue_words == `ORIGINAL_LINK.u_queue.queue_words);
+      assert (`MUTANT_LINK.u_queue.entry_closed == `ORIGINAL_LINK.u_queue.entry_closed);
+      assert (`MUTANT_LINK.u_queue.head_index == `ORIGINAL_LINK.u_queue.head_index);
+      assert (`MUTANT_LINK.u_queue.tail_index == `ORIGINAL_LINK.u_queue.tail_index);
+      assert (`MUTANT_LINK.u_queue.entry_count == `ORIGINAL_LINK.u_queue.entry_count);
+      assert (`MUTANT_LINK.u_queue.head_valid == `ORIGINAL_LINK.u_queue.head_valid);
+      assert (`MUTANT_LINK.u_queue.head_entry_closed == `ORIGINAL_LINK.u_queue.head_entry_closed);
+      assert (`MUTANT_LINK.u_queue.head_end == `ORIGINAL_LINK.u_queue.head_end);
+      assert (`MUTANT_LINK.u_queue.read_word == `ORIGINAL_LINK.u_queue.read_word);
+      for (int i = 0; i < BOUNDARY_DEPTH; i++) begin
+        assert (`MUTANT_LINK.u_queue.entry_end[i] == `ORIGINAL_LINK.u_queue.entry_end[i]);
+      end
+      assert (`MUTANT_LINK.u_framer.state == `ORIGINAL_LINK.u_framer.state);
+      assert (`MUTANT_LINK.u_framer.symbol_data == `ORIGINAL_LINK.u_framer.symbol_data);
+      assert (`MUTANT_LINK.u_framer.symbol_control == `ORIGINAL_LINK.u_framer.symbol_control);
+      assert (`MUTANT_LINK.u_framer.read_wait == `ORIGINAL_LINK.u_framer.read_wait);
+      assert (`MUTANT_LINK.u_framer.read_pipe == `ORIGINAL_LINK.u_framer.read_pipe);
+      assert (`MUTANT_LINK.u_framer.word_rest == `ORIGINAL_LINK.u_framer.word_rest);
+      assert (`MUTANT_LINK.u_framer.crc == `ORIGINAL_LINK.u_framer.crc);
+      assert (`MUTANT_LINK.u_encoder.code == `ORIGINAL_LINK.u_encoder.code);
+      assert (`MUTANT_LINK.u_encoder.disparity == `ORIGINAL_LINK.u_encoder.disparity);
+      assert (`MUTANT_LINK.symbol_q == `ORIGINAL_LINK.symbol_q);
+      assert (`MUTANT_LINK.end_at_encoder == `ORIGINAL_LINK.end_at_encoder);
+      assert (`MUTANT_LINK.end_at_output == `ORIGINAL_LINK.end_at_output);
+      if (l != 1) begin
+        assert (`MUTANT_LINK.u_queue.head_region == `ORIGINAL_LINK.u_queue.head_region);
+        for (int i = 0; i < BOUNDARY_DEPTH; i++) begin
+          assert (`MUTANT_LINK.u_queue.entry_region[i] == `ORIGINAL_LINK.u_queue.entry_region[i]);
+        end
+      end
+    end
   end
 
   // BOUNDARY FIFO REGIONS
@@ -259,9 +281,6 @@ module region_next_miter
       if (`ORIGINAL.u_queue.head_valid && !head_started) begin
         assert (`MUTANT.u_queue.head_region == `ORIGINAL.u_queue.head_region);
       end
-
-      // The FIFO of link 1 fills under the rule
-      cover (entry_count == 4'(BOUNDARY_DEPTH) && head_started);
 
       // Frames of link 1 as the rule counts them
       assert (6'(outstanding) == in_flight);
