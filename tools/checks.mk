@@ -49,7 +49,8 @@ SCAN_SHIFT_OPTIONS = -models kit \
 # ports of the unit named here: a level, the top with the units that the
 # mutant cannot reach left as boxes, or a harness that puts the unit behind
 # the top's reset synchronizer. Patches and harnesses are in
-# tests/cases/mutants/. The open ones end without a proof.
+# tests/cases/mutants/. The two in MUTANT_OPEN end without a proof here and
+# are proved by the formal miters of mk/checks.mk.
 MUTANT_CASES := tests/cases/mutants
 MUTANT_PROOFS := queue_head_valid_no_reset queue_end_write_valid intake_request_valid_no_reset \
   queue_write_open_no_reset intake_reserved_no_reset
@@ -102,7 +103,7 @@ slice_input_sim = poppy sim -nospecify -DFUNCTIONAL --threads $(CHECKS_THREADS) 
 .PHONY: check-slice-input check-slice-input-bad
 check-slice-input:
 	@mkdir -p $(CHECKS_BUILD)/slice_input
-	@failed=0; $(SLICE_INPUT_RUNS) | while read -r run; do \
+	@$(SLICE_INPUT_RUNS) | while read -r run; do \
 	  name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
 	  $(call slice_input_sim,piautos_roc,model/roc_model_pkg.sv tb/roc_tb.sv,roc_tb) $$run +period_ns=7.142 \
 	    > $(CHECKS_BUILD)/slice_input/$$name.log 2>&1; status=$$?; \
