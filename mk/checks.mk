@@ -173,3 +173,8 @@ check-mutant-miter-bad:
 	@grep -q "failed assertion sent_line_counts.*sent_line_counts.sv:$$(grep -n 'assert (!counts_apart' $(MITER_CASES)/sent_line_counts.sv | cut -d: -f1)\." $(MITER_BUILD)/bad/sby.log \
 	  || { tail -5 $(MITER_BUILD)/bad/sby.log; echo "check-mutant-miter-bad: failed for another reason"; exit 1; }
 	@echo "check-mutant-miter-bad: rejected as expected"
+
+# The slice input check runs with the testbench, and the bad cases of the
+# miters and of that check join the others.
+bench: check-slice-input
+checks-bad: check-mutant-miter-bad check-slice-input-bad
