@@ -169,8 +169,7 @@ allocator keeps on every link l:
 
 The boundary FIFO of a link holds 8 frames. Under these rules a ninth frame
 opens its entry at least 10 cycles after the head frame has left the FIFO, so
-no grant meets a full FIFO and no entry is rewritten while it waits for its
-start character.
+no grant meets a full FIFO.
 
 Slice timing
 ~~~~~~~~~~~~
