@@ -51,14 +51,24 @@ of that:
 - While the APB side is held in reset across a core reset, no start is
   taken, because the core holds no valid settings.
 
+The slice input rule (Piautos-ROC interface, section Slice input rule) is
+checked on every slice by ``tb/slice_input_check.sv``, which is bound to
+``link_slice``. Sign-off's design check refuses a bind into the design
+(``bench/inside``), so sign-off's bench leaves it out, and ``make
+check-slice-input`` repeats the 12 runs with it in the simulator. All 12
+passed in run R19. ``make check-slice-input-bad`` drives a lone slice with
+one-word frames granted to one link in consecutive cycles: eight must pass,
+and the check must reject a ninth, and a second grant while the first frame
+is still open.
+
 Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic at
 each level, and runs the 12 testbench runs on each. The draw follows the
 text of each expression, so it does not move while the RTL stays as it is.
-Two draws on the same RTL and testbench (run R15) gave the same mutants with
-the same verdicts, and the same figures as R12:
+Draws on the same RTL and testbench (runs R15 and R19) gave the same
+mutants with the same verdicts, and the same figures as R12:
 
 .. list-table::
    :header-rows: 1
@@ -85,10 +95,11 @@ registers reloads from registers that the reset holds, so it is back at its
 reset value within a few edges of a reset that meets the minimum length.
 The other two rewrite a boundary FIFO field with the value that it already
 holds, or in an entry that is not in use. No stimulus within the
-specification shows any of them at the ports, so no test can kill them. We
-prove them equal to the RTL with the equivalence checker instead, or list
-them as open where the proof was not found. A proof at the slice's ports
-covers the mutant in any of the four slices.
+specification shows any of them at the ports, so no test can kill them, and
+we prove each of them equal to the RTL instead. The equivalence checker
+proves five. For the other two it found no answer, and a miter in the formal
+tools proves them (below). A proof at the slice's ports covers the mutant in
+any of the four slices.
 
 .. list-table::
    :header-rows: 1
@@ -122,14 +133,14 @@ covers the mutant in any of the four slices.
      - proved equal
    * - top, 10
      - ``u_committed_words.sent_line`` never reset
-     - ``piautos_roc`` with the same boxes
-     - open, no answer
+     - the allocator with its committed counts and the settings handshake,
+       in two miters
+     - proved equal (run R19)
    * - slice, 98
      - ``write_open`` stuck at 1 for ``region_next`` in
        ``g_link[1].u_queue``
-     - ``link_slice``, with link 1 mutated, and ``piautos_roc`` with the
-       four slices
-     - open: not equal at the slice's ports, no answer at the top
+     - ``link_slice`` beside its mutant, under the slice input rule
+     - proved equal (run R19)
 
 Proofs
 ~~~~~~
@@ -183,7 +194,8 @@ proof as it would at a port.
      - 4.2 s
 
 ``make mutant-proofs`` runs the five proofs (3 threads), and ``make
-mutant-proof-NAME`` one of them. Each target calls ``tools/mutant_proof.tcl``
+mutant-proof-NAME`` one of them. The two that end without a proof are kept
+as targets of their own. Each target calls ``tools/mutant_proof.tcl``
 with the patch and the unit's arguments, which ``tools/checks.mk`` lists.
 The five result lines of run R15:
 
@@ -218,26 +230,93 @@ The proof script is seen to fail: ``make check-mutant-proof-bad`` compares
 the slice with a copy whose queue word count has lost its reset, and passes
 only when that ends ``NOT-EQUIVALENT (exit 1)``.
 
-Open survivors
-~~~~~~~~~~~~~~
+Miters in the formal tools
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``sent_line``: a reset of the specification's minimum length (8 core
-  cycles) holds the allocator's word flags low for more than the four stages
-  of the delay line, so the line is empty when the reset ends. After a
-  shorter pulse, two stale bits can leave the committed counts wrong for two
-  cycles, and we expect no grant to use them, because the core's
-  settings-valid flag is still low then. The checker found no relation
-  between the registers within its budget, at the top and in a harness of
-  the allocator, the committed counts and the settings handshake
-  (``allocation_reset_path``, 640 s), so this stays open.
-- ``region_next`` (slice): the mutant rewrites the region of the boundary
-  FIFO entry at the tail. That entry is in use only while the FIFO holds
-  8 frames, and a region is read only when the framer starts a frame. At the
-  slice's own ports the checker finds a difference: a ninth grant on the edge
-  that pops the head frame hands the next head frame the new frame's region.
-  The top never grants a link that has 8 frames granted and not yet sent,
-  and counts a frame as sent only after its end character, so the case does
-  not arise there. At the top with its four slices (counters, APB slave,
-  command handshake and backbone as boxes) the checker found no relation
-  between the registers (``INCONCLUSIVE (exit 2)`` after 522 s of a 600 s
-  budget), so this stays open.
+For the two mutants that the checker left open, a harness in
+``tests/cases/mutants/`` sets the original modules beside the mutant's on
+shared inputs. ``make`` applies the mutant's patch to a copy of ``rtl/`` and
+renames the modules that it changes (``committed_words_mutant``, for
+example). Each harness asserts that what the rest of the design sees stays
+equal, and asserts along with it the registers that stay equal and the
+invariants that the induction needs, so the k-induction closes within a few
+steps. The script ``NAME.sby`` beside each harness holds the engine, the
+depth and the commands that read the design. ``make mutant-miters`` runs the three proofs and
+``make mutant-miter-NAME`` one of them. Only a finished proof passes: a
+failed or undecided induction and the time-out (30 minutes) fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target (``mutant-miter-`` and the name)
+     - what is proved
+     - depth and engine
+     - result, run R19
+   * - ``committed_sent_line_no_reset``
+     - One allocator with the settings handshake and its committed counts,
+       and beside them the mutant's counts, which take the same words sent.
+       The two sets of counts (committed, ranking, frame and word room)
+       differ only in cycles in which the settings are not valid and no link
+       is receiving.
+     - k-induction, depth 4, closed at 2 steps; smtbmc with Yices
+     - PASS, 7 s
+   * - ``allocator_idle``
+     - Two allocators in the same state, which is otherwise free, with the
+       same inputs but for the counts and their ranking, while the settings
+       are not valid and no link is receiving. All outputs are equal in that
+       cycle and every register after the edge.
+     - one edge from any state (bounded check of 2 steps, which is complete
+       for it); smtbmc with Yices
+     - PASS, 7 s
+   * - ``queue_region_write_open``
+     - ``link_slice`` beside ``link_slice_mutant``. Every output of the
+       slice is equal in every cycle.
+     - k-induction on the global clock, depth 12 steps (6 core cycles),
+       closed at 5 steps; smtbmc with Yices
+     - PASS, 540 s
+
+The first two give the top mutant: the allocator reads the counts only
+through the settings-valid flag and the receiving links, so with equal
+counts wherever they are read its outputs, and with them the rest of the
+top, stay equal. The reason is a margin of timing. A core reset leaves the
+synchronizer low for at least two edges, so the mutant's delay line keeps at
+most its two upper bits. They are shifted out two edges after the release,
+and the counts they touch are registered once more. The settings-valid flag
+rises no earlier than the third edge after the release, because the
+handshake's request passes a two-flop synchronizer that the reset has
+cleared, so it first meets equal counts. No grant is made while the flag is
+low, so no link receives.
+
+What the proofs assume, each stated in its harness:
+
+- The slice proof assumes the slice input rule on link 1, the mutated link
+  (Piautos-ROC interface, section Slice input rule).
+- In the ``sent_line`` harness the core reset is low for at least two edges
+  of ``core_clk`` and released just after an edge, as the top's
+  synchronizer gives it with ``test_mode`` low. A reset request holds it for
+  its own cycle and the next, and asynchronous clears are taken at the edge,
+  which the recovery and removal checks of timing sign-off guarantee (the
+  equivalence checker's ``race: hold``). The slice proof leaves its reset
+  free.
+- The APB side of the settings handshake (request toggle and held settings)
+  is free in every cycle, which covers any APB traffic and either reset.
+- Each run starts in reset. In the slice proof, registers without a reset
+  power up alike in both slices, as the two stand for one chip, and
+  ``scan_en``, ``test_mode`` and ``scan_in`` are held low.
+- The queue SRAMs are boxes: their pins are compared, and equal pins give
+  both slices the same read data. The kit's clock gate cell is modelled as a
+  latch that takes the enable while the clock is low and gates the clock
+  with it, and ``core_clk`` changes at every step of the global clock.
+- The RTL's own assertions are left out of the miters, so inputs that break
+  them are covered too.
+
+In test mode the reset bypasses the synchronizer, and a pulse between two
+edges leaves the mutant's delay line as it was. Its counts can then differ
+when the settings become valid, but test mode carries no traffic.
+
+The miters are seen to fail: ``make check-mutant-miter-bad`` runs the
+``sent_line`` harness with a reset of one edge and without its invariants,
+and must fail on the counts. In run R19 it failed at step 4 of the base
+case, where the mutant's counts meet valid settings. Without the slice input
+rule the equivalence checker finds the slice's difference at its ports
+(a ninth grant on the edge that pops the head frame, run R15).
