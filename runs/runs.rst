@@ -198,3 +198,13 @@ this file.
      - 0 router
      - 0
      - as R16
+   * - R19
+     - RTL of ``c9b636a``, checks at the R19 commits
+     - both
+     - last two surviving mutants proved equal by miters in the formal tools; slice input rule checked in every testbench run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
