@@ -15,9 +15,9 @@ module slice_input_check
   logic [REGION_BITS-1:0]     taking_region [LINKS_PER_SLICE];
 
   // FRAMES GRANTED AND NOT YET SENT
-  // A sent frame leaves the count two cycles after its link_event_sent pulse,
-  // because the top sees the pulse through its return register and its frame
-  // count.
+  // A sent frame leaves the count in the third cycle after its
+  // link_event_sent pulse, as the top sees the pulse through its return
+  // register and its frame count.
   logic [LINKS_PER_SLICE-1:0] sent_early;
   logic [LINKS_PER_SLICE-1:0] sent_late;
   int                         outstanding [LINKS_PER_SLICE];
