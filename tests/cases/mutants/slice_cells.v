@@ -1,4 +1,4 @@
-// The queue SRAM box and the clock rule of the slice proof, for the formal
+// The queue SRAM box and the clock source of the slice proof, for the formal
 // frontend that knows the global clock.
 
 // The queue SRAM as a box: its pins are compared, its read data is free.
