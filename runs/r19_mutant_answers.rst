@@ -7,7 +7,7 @@ mutant 10, ``u_committed_words.sent_line`` never reset, and slice mutant 98,
 RTL and the layout are those of release 1.0. This run adds a check of the
 slice's input rule to the testbench, and proves both mutants equal to the
 RTL with miters in the formal tools, where the equivalence checker had found
-no answer.
+no proof.
 
 Slice mutant 98 rewrites the region of the boundary FIFO entry at the tail
 in every cycle without an open. That entry is in use only while the FIFO
