@@ -228,3 +228,13 @@ this file.
      - 0 router
      - 0 (slice); top not run
      - 222,601 / 961,320 um2 cells, of which spares 5,142 / 19,381 um2
+   * - R19
+     - RTL of ``c9b636a``, checks at the R19 commits
+     - both
+     - last two surviving mutants proved equal by miters in the formal tools; slice input rule checked in every testbench run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -49,7 +49,8 @@ SCAN_SHIFT_OPTIONS = -models kit \
 # ports of the unit named here: a level, the top with the units that the
 # mutant cannot reach left as boxes, or a harness that puts the unit behind
 # the top's reset synchronizer. Patches and harnesses are in
-# tests/cases/mutants/. The open ones end without a proof.
+# tests/cases/mutants/. The two in MUTANT_OPEN end without a proof here and
+# are proved by the formal miters of mk/checks.mk.
 MUTANT_CASES := tests/cases/mutants
 MUTANT_PROOFS := queue_head_valid_no_reset queue_end_write_valid intake_request_valid_no_reset \
   queue_write_open_no_reset intake_reserved_no_reset
@@ -90,3 +91,45 @@ check-mutant-proof-bad:
 	  || { tail -5 $(CHECKS_BUILD)/mutant_proofs/bad.log; echo "check-mutant-proof-bad: failed for another reason"; exit 1; }
 	@grep -h "^FAIL" $(CHECKS_BUILD)/mutant_proofs/bad.log
 	@echo "check-mutant-proof-bad: rejected as expected"
+
+# SLICE INPUT RULE
+# tb/slice_input_check.sv binds the check of the slice input rule to every
+# link_slice. The sign-off bench refuses a bind into the design, so the
+# testbench's runs are repeated here with it, on the top's RTL.
+SLICE_INPUT_RUNS = python3 -c "import json; [print(run) for run in json.load(open('designs/piautos_roc.json'))['bench']['plusargs']]"
+slice_input_sim = poppy sim -nospecify -DFUNCTIONAL --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
+  $(RESET_SIM_MODELS) $(call RESET_SIM_FILES,$(1)) $(2) tb/slice_input_check.sv --top $(3)
+
+.PHONY: check-slice-input check-slice-input-bad
+check-slice-input:
+	@mkdir -p $(CHECKS_BUILD)/slice_input
+	@$(SLICE_INPUT_RUNS) | while read -r run; do \
+	  name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
+	  $(call slice_input_sim,piautos_roc,model/roc_model_pkg.sv tb/roc_tb.sv,roc_tb) $$run +period_ns=7.142 \
+	    > $(CHECKS_BUILD)/slice_input/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $(CHECKS_BUILD)/slice_input/$$name.log)" = "BENCH PASS" ] \
+	    && ! grep -q "slice input rule" $(CHECKS_BUILD)/slice_input/$$name.log; then echo "PASS slice_input $$name"; \
+	  else grep -h -m 3 "slice input rule\|BENCH FAIL\|ERROR" $(CHECKS_BUILD)/slice_input/$$name.log; \
+	    echo "FAIL slice_input $$name"; echo fail >> $(CHECKS_BUILD)/slice_input/failed; fi; \
+	done; test ! -e $(CHECKS_BUILD)/slice_input/failed || { rm -f $(CHECKS_BUILD)/slice_input/failed; exit 1; }
+
+# Eight one-word frames granted back to back to one link must pass. A ninth
+# must be rejected, and so must a second grant while the first frame is open.
+SLICE_INPUT_CASE := tests/cases/slice_input/grants_tb.sv
+check-slice-input-bad:
+	@mkdir -p $(CHECKS_BUILD)/slice_input
+	@$(call slice_input_sim,link_slice,$(SLICE_INPUT_CASE),slice_grants_tb) +grants=8 \
+	  > $(CHECKS_BUILD)/slice_input/grants_8.log 2>&1 \
+	  || { tail -5 $(CHECKS_BUILD)/slice_input/grants_8.log; echo "check-slice-input-bad: eight grants were rejected"; exit 1; }
+	@if $(call slice_input_sim,link_slice,$(SLICE_INPUT_CASE),slice_grants_tb) +grants=9 \
+	  > $(CHECKS_BUILD)/slice_input/grants_9.log 2>&1; then \
+	  echo "check-slice-input-bad: a ninth grant passed"; exit 1; fi
+	@grep -q "slice input rule: .* link 0 granted with 8 frames" $(CHECKS_BUILD)/slice_input/grants_9.log \
+	  || { tail -5 $(CHECKS_BUILD)/slice_input/grants_9.log; echo "check-slice-input-bad: failed for another reason"; exit 1; }
+	@if $(call slice_input_sim,link_slice,$(SLICE_INPUT_CASE),slice_grants_tb) +grants=2 +unfinished \
+	  > $(CHECKS_BUILD)/slice_input/grants_open.log 2>&1; then \
+	  echo "check-slice-input-bad: a grant to a link taking a frame passed"; exit 1; fi
+	@grep -q "slice input rule: .* link 0 granted while it takes a frame" $(CHECKS_BUILD)/slice_input/grants_open.log \
+	  || { tail -5 $(CHECKS_BUILD)/slice_input/grants_open.log; echo "check-slice-input-bad: failed for another reason"; exit 1; }
+	@grep -h "slice input rule" $(CHECKS_BUILD)/slice_input/grants_9.log $(CHECKS_BUILD)/slice_input/grants_open.log
+	@echo "check-slice-input-bad: rejected as expected"
