@@ -96,12 +96,12 @@ At the top, timing repair on the global routes adds and resizes cells, and
 the detailed router then starts from a new global route of the whole
 repaired netlist rather than from the incremental update. Neither reaches a
 global route without overflow: the release layouts entered detailed routing
-with 240 to 1,067 tracks over the adjusted capacity (R14), and R22's 336 to
-845. We measured where that overflow comes from (``scripts/routed_usage.py``
+with 240 to 1,067 tracks over the adjusted capacity (R14), and the
+layouts of R22 with 33 to 1,992. We measured where that overflow comes from (``scripts/routed_usage.py``
 on the routed DEF and the route stage's congestion report, R22). In the
 routing cells that the global route counts as over capacity, the detailed
-router uses up to 85% of Metal3's tracks (82% at the 99th percentile) and up
-to 49% of Metal2's, and routes them without a violation. The global route
+router uses up to 82% to 85% of Metal3's tracks and up to 53% of Metal2's,
+and routes them without a violation. The global route
 allows 50% and 35%. The overflow is therefore the adjustment's, not the
 design's. Taking the adjustments from that usage (0.50 on Metal2 and 0.25 on
 Metal3) brought the overflow entering detailed routing down to 33 and 83

@@ -275,6 +275,19 @@ placement stage ends 0.10 ns short on ``g_link[2].u_framer.symbol_data[*]``
 after the last detailed placement. The clock tree stage repairs it, and the
 routed slice meets setup with 0.750 ns.
 
+Wires of the slice
+~~~~~~~~~~~~~~~~~~
+
+Since run R22 the slice plans with its own values in its ``setup.tcl``
+(``level_wire``): the layers' own resistance, 0.472 ohm/um, which is
+Metal2 to Metal5 at 0.44 ohm/um lengthened by the slice's detour, and the
+capacitance of its layer mix at its neighbour share, 0.147 fF/um (R21's
+layer model, one value for both directions). The cuts are left out. The
+slice's nets beyond 25% were nearly all straight lone wires along the SRAM
+halos and on Metal5, which have few cuts and read high with the fitted
+values. With the layers' values they went from 11 and 17 to 6 and 7 in four
+layouts, at a mean error of 7.0% to 7.6% (R22).
+
 Wires of the top
 ~~~~~~~~~~~~~~~~
 
@@ -464,7 +477,11 @@ They are derived as follows:
   margin of 0.35 ns for it. With its own wire values (above) the loss is
   0.014 to 0.020 ns (R14), so the top keeps the technology set-up's 0.10 ns,
   which also covers the 0.05 ns by which two layouts of one netlist differ
-  (R11). Hold gets 0.05 ns for routing's added coupling at the fast corner.
+  (R11). With its own wire values (Wires of the slice) the slice's clock
+  tree stage reads 0.02 to 0.06 ns below its routed WNS, so the 0.10 ns
+  margin would only widen the gap, and the slice keeps 0.05 ns for the
+  difference between layouts (``level_margin``, R22). Hold gets 0.05 ns for
+  routing's added coupling at the fast corner.
 - Global routing: the layers are known but not the neighbours, so two thirds
   of the tree's margin remain.
 - Detailed routing: the flow extracts with sign-off's rules and spread, and

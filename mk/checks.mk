@@ -232,3 +232,16 @@ check-mutant-miter-bad:
 # miters and of that check join the others.
 bench: check-slice-input
 checks-bad: check-mutant-miter-bad check-slice-input-bad
+
+# FIGURES FOR THE NOTES
+# Not checks: the repeater spacing of the Technology set-up note, and the
+# detailed routes' track use against the global route's overflow of the
+# Layout flow note, for a level's route stage.
+.PHONY: repeater-spacing $(addprefix routed-usage-,$(LEVELS))
+repeater-spacing:
+	python3 scripts/repeater_spacing.py $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --resistance 0.44e-3 --capacitance 2.03e-4 --cells sg13g2_buf_4,sg13g2_buf_8,sg13g2_buf_16
+
+$(addprefix routed-usage-,$(LEVELS)): routed-usage-%: $(LAYOUT_BUILD)/%/10_route.odb
+	python3 scripts/routed_usage.py $(LAYOUT_BUILD)/$*/10_route.def $(LAYOUT_BUILD)/$*/reports/10_route_congestion.rpt \
+	  --strip-bottom $(if $(filter piautos_roc,$*),894,0)
