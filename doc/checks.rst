@@ -176,6 +176,28 @@ prints ``PASS`` only on the checker's ``EQUIVALENT (exit 0)``, and ``FAIL``
 with the checker's verdict otherwise. The units, options and results of the
 surviving mutants are in Verification, section Mutants.
 
+Mutant miters
+-------------
+
+Two surviving mutants cannot be shown by any stimulus that keeps the
+specification, and the equivalence checker found no proof for them at the
+ports. Each is proved with the formal tools instead, in a harness of
+``tests/cases/mutants/`` whose ``.sby`` script holds the engine, depth and
+assumptions (Verification, section Mutants). ``make mutant-miters`` renames
+the modules that a mutant's patch changes, sets them beside the originals,
+and passes only on a finished proof. A failed or undecided induction and the
+30-minute time-out fail.
+
+Slice input rule
+----------------
+
+``tb/slice_input_check.sv`` binds the rule that the top's allocator keeps on
+every slice's inputs (Interface, section Slice input rule) to each
+``link_slice`` and reports a break with ``$error``. ``make
+check-slice-input`` runs the testbench's 12 runs with it bound in, and ``make
+bench`` runs it first. The sign-off command builds the testbench without the
+bind, which it does not accept.
+
 Clock-path slew
 ---------------
 
@@ -276,6 +298,15 @@ Running
      - ``check-spares-link_slice``
      - ``check-spares-piautos_roc``
      - ``check-spares-bad``
+   * - mutant miters
+     - ``mutant-miter-queue_region_write_open``
+     - ``mutant-miter-committed_sent_line_no_reset``,
+       ``mutant-miter-allocator_idle``
+     - ``check-mutant-miter-bad``
+   * - slice input rule
+     - ``check-slice-input``, with the top's testbench
+     -
+     - ``check-slice-input-bad``
 
 ``make checks-link_slice``, ``make checks-piautos_roc`` and ``make
 checks-bad`` run each column, except the hand-off checks, which ``make
@@ -324,6 +355,15 @@ rejects its case for the expected reason:
      - ``tests/cases/reset_sim/queue_words_no_reset.patch`` again, compared
        with the RTL at the slice's ports
      - not equal, not merely unproved
+   * - mutant miters
+     - the proof of ``sent_line`` alone with a core reset of one edge, which
+       the synchronizer never gives
+     - the assertion that the mutant's counts never meet valid settings
+   * - slice input rule
+     - ``tests/cases/slice_input/grants_tb.sv``: one slice alone, with eight
+       one-word grants to a link, a ninth, and a second grant to a link whose
+       first frame is still open
+     - the ninth grant and the grant to the open link, not the eight
    * - spare cells
      - ``tests/cases/spares/broken_group.tcl``, sourced on the slice's final
        database: a spare output joined to a logic net, a spare input

@@ -208,26 +208,6 @@ this file.
      - 0 router
      - not run
      - 940,293 um2 cells
-   * - R21
-     - ``8541892``
-     - both
-     - offline, on the release layouts: wire estimates from the layers' own values (placement by direction, global routes), none adopted; one top route stage with TopMetal2 open to global routing (+0.177 routed, 252 overflow)
-     - as R16
-     - 0
-     - as R16
-     - as R16
-     - n/a
-     - net delay offline: slice 6.2% mean, 6 nets beyond 25% on global routes; top no better than the release values
-   * - R20
-     - ``359f567``
-     - both
-     - spare cells in both levels; place stage to GDS, sign-off groups slack, electrical, logic, clocks, layout with LVS, early; top LVS waits for a whole slice run on the new GDS; WNS flow figure missed at the top by 3 ps
-     - +0.813 (slice), +0.490 (top)
-     - 0
-     - +0.148 (slice), +0.099 (top)
-     - 0 router
-     - 0 (slice); top not run
-     - 222,601 / 961,320 um2 cells, of which spares 5,142 / 19,381 um2
    * - R19
      - RTL of ``c9b636a``, checks at the R19 commits
      - both
@@ -238,3 +218,33 @@ this file.
      - n/a
      - n/a
      - n/a
+   * - R20
+     - ``359f567``
+     - both
+     - spare cells in both levels; place stage to GDS, sign-off groups slack, electrical, logic, clocks, layout with LVS, early; top LVS waits for a whole slice run on the new GDS; WNS flow figure missed at the top by 3 ps
+     - +0.813 (slice), +0.490 (top)
+     - 0
+     - +0.148 (slice), +0.099 (top)
+     - 0 router
+     - 0 (slice); top not run
+     - 222,601 / 961,320 um2 cells, of which spares 5,142 / 19,381 um2
+   * - R21
+     - ``8541892``
+     - both
+     - offline, on the release layouts: wire estimates from the layers' own values (placement by direction, global routes), none adopted; one top route stage with TopMetal2 open to global routing (+0.177 routed, 252 overflow)
+     - as R16
+     - 0
+     - as R16
+     - as R16
+     - n/a
+     - net delay offline: slice 6.2% mean, 6 nets beyond 25% on global routes; top no better than the release values
+   * - R22
+     - ``2a61a56`` (adopted layout)
+     - both
+     - routed with ECO, 13 layouts of the top and 4 of the slice judged on the flow figures; fences and reset tree at the top, the layers' wire values in the slice and spares adopted; slack and electrical only
+     - +0.680 (slice), +0.141 (top)
+     - 0
+     - +0.143 (slice), +0.055 (top)
+     - 1,992 tracks entering detailed routing (top), 0 router
+     - not run
+     - net delay: slice 7.6% mean, 7 nets beyond 25%; top 9.5%, 44
