@@ -10,10 +10,10 @@ The specification sets two flow figures, which must hold at both levels:
   150 ps of the routed, extracted WNS, and no endpoint that met post-CTS
   timing with its margin may fail after routing.
 
-At run R16, a clean rebuild of both levels from commit ``6c2daa7``, the WNS
-figure holds at both levels. The net-delay figure meets its mean at both
-levels and misses its second bound at both, with 11 nets beyond 25% in the
-slice and 63 at the top. The miss stands in ``signoff/pending``. Every table
+At run R23, the clean rebuild of both levels from commit ``752b028`` for
+release 1.1, the WNS figure holds at both levels. The net-delay figure meets
+its mean at both levels and misses its second bound at both, with 7 nets
+beyond 25% in the slice and 44 at the top. The miss stands in ``signoff/pending``. Every table
 below names its run. The distribution tables are generated, and are
 replaced whole when the check runs again.
 
@@ -33,9 +33,9 @@ tool, as the project checks note describes (Flow figures).
    * - estimate
      - placement wires priced per um of signal net at the typical corner,
        capacitance times 1.12 at the slow corner. The slice takes the
-       technology set-up's fitted values (0.987 ohm/um, 0.154 fF/um), the
-       top its own (1.16 ohm/um, 0.190 fF/um, chosen on the routed top in
-       R14)
+       layers' own resistance and its own capacitance (0.472 ohm/um,
+       0.147 fF/um, R21 and R22), the top its own values (1.16 ohm/um,
+       0.190 fF/um, chosen on the routed top in R14)
      - the same estimate, clocks propagated, constraints read again on the
        estimated wires so that the port delays move to the mean clock
        arrival
@@ -50,8 +50,8 @@ tool, as the project checks note describes (Flow figures).
      - a net's delay is its driver's slowest arc into the net plus its
        slowest wire to a load, and the error is (estimate - extracted) /
        extracted
-     - post-CTS WNS less ``tech_margin(cts,setup)``, 0.10 ns at both
-       levels, against routed WNS
+     - post-CTS WNS less the clock tree stage's setup margin, 0.05 ns in
+       the slice and 0.10 ns at the top, against routed WNS
    * - population
      - the longest signal nets by half-perimeter, clock nets left out, of
        which the 1,000 longest that routing left with the same driver and
@@ -62,49 +62,56 @@ The check writes each compared net and endpoint to ``compared_nets.tsv``
 and ``compared_endpoints.tsv`` beside its estimate tables in
 ``build/checks/correlation_LEVEL/``. ``tclsh scripts/correlation_table.tcl
 LEVEL [FOLDER]`` turns them into the distribution tables below. The tables
-of R16 were made from that run's own check folder.
+of R23 were made from that run's own check folder.
 
 Results
 -------
 
-Run R16 (``make check-correlation-LEVEL``):
+Run R23 (``make check-correlation-LEVEL``):
 
 .. csv-table::
    :header: figure, link_slice, piautos_roc, bound
 
-   "net delay, mean error", 7.1%, 9.9%, 10%
-   "net delay, signed mean error", -0.8%, -2.0%,
-   "net delay, nets beyond 25%", 11, 63, 0
-   "longest nets skipped, changed by routing or untimed", "0, 71", "18, 5",
-   post-CTS WNS (ns), 0.711, 0.264,
-   stage margin (ns), 0.10, 0.10,
-   post-CTS WNS less margin (ns), 0.611, 0.164,
-   routed WNS (ns), 0.743, 0.148,
-   WNS gap (ns), 0.132, 0.016, 0.150
+   "net delay, mean error", 7.6%, 9.5%, 10%
+   "net delay, signed mean error", -3.9%, -1.8%,
+   "net delay, nets beyond 25%", 7, 44, 0
+   "longest nets skipped, changed by routing or untimed", "0, 67", "4, 6",
+   post-CTS WNS (ns), 0.682, 0.352,
+   stage margin (ns), 0.05, 0.10,
+   post-CTS WNS less margin (ns), 0.632, 0.252,
+   routed WNS (ns), 0.643, 0.141,
+   WNS gap (ns), 0.011, 0.111, 0.150
    endpoints failing only after routing, 0, 0, 0
 
-The check reads the slice's clock tree stage at 0.711 ns, 8 ps below the
+At both levels the check reads the clock tree stage at the WNS of the
 stage's own report in the table below.
 
 Setup WNS at each stage, slow corner, against the stage's repair margin
-(run R16, the flow's stage reports). The sign-off row is from the sign-off
+(run R23, the flow's stage reports). The sign-off row is from the sign-off
 command, with the kit's extraction at every corner.
 
 .. csv-table::
    :header: stage, setup margin (ns), link_slice WNS (ns), piautos_roc WNS (ns)
 
-   placement (``7_place``), 0.35, +1.044, +0.361
-   clock tree (``9_cts``), 0.10, +0.719, +0.264
-   global routes in the route stage (``10_grt``), 0.10, +0.685, -0.342
-   routed (``10_route``), 0.03, +0.743, +0.148
-   ECO (``11_eco``), 0.03, +0.741, +0.147
-   sign-off, 0, +0.775, +0.145
+   placement (``7_place``), 0.35, +0.804, +0.458
+   clock tree (``9_cts``), "0.05 in the slice, 0.10 at the top", +0.682, +0.352
+   global routes in the route stage (``10_grt``), 0.10, +0.586, -0.285
+   routed (``10_route``), 0.03, +0.643, +0.141
+   ECO (``11_eco``), 0.03, +0.647, +0.141
+   sign-off, 0, +0.680, +0.522
 
 At the top the timing on the global routes of the route stage reads
-0.49 ns below the routed result, and the WNS figure does not read that
-stage. The top's ECO now costs 1 ps of setup. Its worst sign-off path runs
-from ``scan_in[11]`` into ``u_slice2``, a scan path that the functional
-constraints also time.
+0.43 ns below the routed result, and the WNS figure does not read that
+stage. The ECO leaves the top's setup WNS as it was and adds 4 ps in the
+slice.
+
+Sign-off reads the top's worst path, from
+``g_intake[13].u_intake.boundary_q`` to
+``g_intake[3].u_intake.last_id_q[10]``, at +0.522 ns, where the flow's own
+timing reads +0.141 ns on the same path. About 0.05 ns of the difference
+comes from the flow's extraction, whose SPEF has about 2.5% more
+capacitance, and the rest from the flow timer's delay calculation, which
+reads the cells of this 45-stage path about 5% slower.
 
 Net classes
 -----------
@@ -138,127 +145,127 @@ grows with the number of loads.
 Distributions in the slice
 --------------------------
 
-Run R16.
+Run R23.
 
 .. Generated by scripts/correlation_table.tcl from the flow-figure check of link_slice.
 
 .. csv-table::
    :header: half-perimeter length, nets, mean error, signed mean, beyond 25%, routed length / half-perimeter
 
-   under 250 um, 595, 6.0%, -3.0%, 2, 1.06
-   250 to 500 um, 309, 8.6%, +1.9%, 8, 1.42
-   500 to 1000 um, 92, 8.1%, +3.3%, 0, 1.15
-   1000 to 1500 um, 4, 20.3%, +20.3%, 1, 1.21
-   all, 1000, 7.1%, -0.8%, 11, 1.18
+   under 250 um, 596, 6.9%, -5.1%, 1, 1.07
+   250 to 500 um, 313, 8.7%, -2.5%, 6, 1.43
+   500 to 1000 um, 88, 8.4%, -0.4%, 0, 1.15
+   1000 to 1500 um, 3, 6.5%, +2.4%, 0, 1.23
+   all, 1000, 7.6%, -3.9%, 7, 1.19
 
 .. csv-table::
    :header: class, nets, mean error, signed mean, beyond 25%, routed length / half-perimeter
 
-   SRAM input, 14, 9.2%, +7.9%, 0, 1.05
-   logic, 204, 7.2%, -0.4%, 4, 1.40
-   port, 29, 7.8%, +7.3%, 0, 1.35
-   register output, 335, 6.2%, +0.4%, 2, 1.12
-   repair buffer, 418, 7.6%, -2.8%, 5, 1.11
+   SRAM input, 5, 4.9%, +0.3%, 0, 1.05
+   logic, 243, 8.7%, -4.2%, 5, 1.36
+   port, 29, 7.2%, +5.3%, 0, 1.37
+   register output, 291, 5.8%, -1.3%, 0, 1.14
+   repair buffer, 432, 8.2%, -6.2%, 2, 1.12
 
 .. csv-table::
    :header: "single-load nets, routed length / half-perimeter", nets, mean error, signed mean, beyond 25%, routed length / half-perimeter
 
-   under 1.05, 106, 7.3%, +1.6%, 3, 1.01
-   1.05 to 1.3, 10, 9.8%, -0.5%, 0, 1.14
-   1.3 and over, 74, 8.1%, -2.0%, 1, 2.25
+   under 1.05, 112, 6.0%, -2.0%, 0, 1.01
+   1.05 to 1.3, 27, 9.5%, -7.7%, 0, 1.16
+   1.3 and over, 78, 11.9%, -7.1%, 2, 2.16
 
 .. csv-table::
    :header: net, class, loads, length (um), routed (um), estimate (ps), extracted (ps), error
 
-   ``_01127_``, logic, 4, 374, 376, 386.5, 289.0, +33.7%
-   ``g_link[3].u_queue.write_data[18]``, register output, 2, 374, 882, 1015.7, 779.9, +30.2%
-   ``net1315``, repair buffer, 2, 380, 383, 163.0, 126.6, +28.8%
-   ``_05469_``, logic, 1, 472, 474, 602.8, 471.1, +28.0%
-   ``net3639``, repair buffer, 6, 154, 350, 368.3, 508.2, -27.5%
-   ``net2559``, repair buffer, 6, 1009, 1408, 584.2, 459.9, +27.0%
-   ``_00809_``, logic, 3, 322, 330, 811.8, 641.3, +26.6%
-   ``g_link[3].u_queue.write_data[10]``, register output, 2, 380, 988, 1050.0, 829.7, +26.6%
-   ``net1428``, repair buffer, 1, 334, 903, 765.7, 609.0, +25.7%
-   ``net1306``, repair buffer, 1, 167, 167, 340.8, 271.3, +25.6%
+   ``net2230``, repair buffer, 1, 401, 722, 353.7, 548.9, -35.5%
+   ``_01127_``, logic, 4, 380, 385, 373.8, 284.8, +31.3%
+   ``_02691_``, logic, 3, 411, 412, 411.2, 320.3, +28.4%
+   ``_00419_``, logic, 2, 429, 430, 180.5, 140.8, +28.2%
+   ``net1703``, repair buffer, 6, 157, 424, 260.2, 353.1, -26.3%
+   ``_03394_``, logic, 1, 360, 474, 479.1, 641.1, -25.3%
+   ``_02616_``, logic, 2, 497, 678, 509.8, 680.3, -25.1%
+   ``g_link[3].u_queue.write_data[11]``, register output, 1, 350, 1016, 1026.3, 823.1, +24.7%
+   ``net1466``, repair buffer, 5, 255, 270, 445.0, 583.6, -23.8%
+   ``_05469_``, logic, 1, 556, 557, 704.1, 570.8, +23.4%
 
 .. csv-table::
-   :header: from post-CTS to routed (0.10 ns margin), endpoints, post-CTS slack under 1.0 ns
+   :header: from post-CTS to routed (0.05 ns margin), endpoints, post-CTS slack under 1.0 ns
 
-   gained slack, 2913, 562
-   lost up to the margin, 2089, 5
-   lost one to two margins, 210, 0
-   lost over two margins, 99, 0
-   all, 5311, 567
+   gained slack, 2567, 555
+   lost up to the margin, 1763, 49
+   lost one to two margins, 342, 1
+   lost over two margins, 639, 1
+   all, 5311, 606
 
 .. csv-table::
    :header: figure, value
 
    post-CTS slack below the margin, 0
    "met post-CTS with the margin, fail after routing", 0
-   largest loss under 1.0 ns, "0.047 ns, ``alloc_region_q[10]$_DFF_PN0_/D`` (0.961 to 0.915 ns)"
+   largest loss under 1.0 ns, "0.104 ns, ``alloc_start_q[2]$_DFF_PN0_/D`` (0.991 to 0.888 ns)"
 
 Distributions at the top
 ------------------------
 
-Run R16.
+Run R23.
 
 .. Generated by scripts/correlation_table.tcl from the flow-figure check of piautos_roc.
 
 .. csv-table::
    :header: half-perimeter length, nets, mean error, signed mean, beyond 25%, routed length / half-perimeter
 
-   1000 to 1500 um, 693, 9.8%, -2.5%, 45, 1.16
-   1500 to 2000 um, 159, 11.3%, -2.3%, 16, 1.14
-   2000 to 3000 um, 20, 7.3%, -4.4%, 1, 1.18
-   3000 um and over, 128, 9.5%, +1.2%, 1, 1.00
-   all, 1000, 9.9%, -2.0%, 63, 1.14
+   1000 to 1500 um, 694, 8.6%, -2.0%, 27, 1.18
+   1500 to 2000 um, 164, 11.0%, -4.3%, 9, 1.19
+   2000 to 3000 um, 14, 9.9%, -5.1%, 0, 1.15
+   3000 um and over, 128, 12.1%, +3.3%, 8, 1.00
+   all, 1000, 9.5%, -1.8%, 44, 1.16
 
 .. csv-table::
    :header: class, nets, mean error, signed mean, beyond 25%, routed length / half-perimeter
 
-   backbone hop, 128, 9.5%, +1.2%, 1, 1.00
-   into a slice, 386, 9.6%, -2.7%, 20, 1.21
-   logic, 17, 15.0%, +9.4%, 3, 1.06
-   port, 14, 31.6%, +31.5%, 7, 1.04
-   register output, 4, 9.7%, +5.5%, 0, 1.07
-   repair buffer, 451, 9.5%, -3.9%, 32, 1.13
+   backbone hop, 128, 12.1%, +3.3%, 8, 1.00
+   into a slice, 357, 8.9%, -3.9%, 7, 1.22
+   logic, 12, 19.9%, +1.7%, 3, 1.15
+   port, 15, 22.6%, +22.6%, 6, 1.03
+   register output, 2, 3.2%, -0.6%, 0, 1.06
+   repair buffer, 486, 8.5%, -2.3%, 20, 1.15
 
 .. csv-table::
    :header: "single-load nets, routed length / half-perimeter", nets, mean error, signed mean, beyond 25%, routed length / half-perimeter
 
-   under 1.05, 123, 7.2%, +0.6%, 6, 1.03
-   1.05 to 1.3, 107, 9.5%, -7.3%, 0, 1.11
-   1.3 and over, 24, 26.3%, -26.3%, 14, 1.52
+   under 1.05, 85, 7.4%, +4.0%, 5, 1.03
+   1.05 to 1.3, 87, 6.7%, -2.8%, 2, 1.15
+   1.3 and over, 23, 11.5%, -11.1%, 2, 1.38
 
 .. csv-table::
    :header: net, class, loads, length (um), routed (um), estimate (ps), extracted (ps), error
 
-   ``_28400_``, logic, 3, 1913, 1924, 625.4, 315.1, +98.5%
-   ``net855``, port, 3, 1992, 2014, 909.0, 477.4, +90.4%
-   ``net19580``, repair buffer, 4, 1638, 1669, 763.5, 447.3, +70.7%
-   ``net858``, port, 3, 1280, 1303, 836.8, 521.6, +60.4%
-   ``net5066``, repair buffer, 2, 1980, 2168, 669.3, 432.1, +54.9%
-   ``net12780``, port, 1, 1300, 1314, 1071.5, 715.7, +49.7%
-   ``net3731``, port, 4, 1326, 1358, 928.8, 626.4, +48.3%
-   ``net10549``, repair buffer, 5, 1200, 1226, 943.1, 647.7, +45.6%
-   ``net13238``, repair buffer, 1, 1727, 1749, 706.1, 490.7, +43.9%
-   ``net859``, port, 3, 1219, 1306, 569.8, 403.1, +41.4%
+   ``net20839``, repair buffer, 1, 1294, 1304, 859.4, 560.4, +53.3%
+   ``_29116_``, logic, 3, 1386, 1444, 785.0, 516.7, +51.9%
+   ``net816``, port, 1, 1288, 1297, 559.5, 368.4, +51.9%
+   ``u_backbone.west_stage_q[56]``, backbone hop, 1, 4060, 4071, 585.0, 387.1, +51.1%
+   ``u_backbone.west_stage_q[103]``, backbone hop, 1, 4060, 4340, 569.4, 383.1, +48.6%
+   ``net858``, port, 3, 1401, 1413, 619.9, 418.0, +48.3%
+   ``u_backbone.west_stage_q[34]``, backbone hop, 1, 4060, 4061, 580.4, 394.2, +47.2%
+   ``net5999``, into a slice, 4, 1475, 1508, 702.3, 478.9, +46.7%
+   ``u_backbone.west_stage_q[67]``, backbone hop, 1, 4060, 4070, 585.0, 403.1, +45.1%
+   ``net859``, port, 3, 1389, 1440, 916.8, 633.1, +44.8%
 
 .. csv-table::
    :header: from post-CTS to routed (0.10 ns margin), endpoints, post-CTS slack under 1.0 ns
 
-   gained slack, 12600, 289
-   lost up to the margin, 5778, 356
-   lost one to two margins, 1864, 238
-   lost over two margins, 3142, 79
-   all, 23384, 962
+   gained slack, 12637, 535
+   lost up to the margin, 6244, 205
+   lost one to two margins, 3216, 175
+   lost over two margins, 1287, 57
+   all, 23384, 972
 
 .. csv-table::
    :header: figure, value
 
    post-CTS slack below the margin, 0
    "met post-CTS with the margin, fail after routing", 0
-   largest loss under 1.0 ns, "0.475 ns, ``g_intake[9].u_intake.request_start_q$_DFF_PN0_/D`` (0.902 to 0.427 ns)"
+   largest loss under 1.0 ns, "0.429 ns, ``g_intake[9].u_intake.event_length_error_q$_DFF_PN0_/D`` (0.753 to 0.325 ns)"
 
 Reading the tables
 ------------------
