@@ -270,45 +270,44 @@ Run R23.
 Reading the tables
 ------------------
 
-In the slice (R16) the estimate is unbiased overall (-0.8%) and every
-class stays under 10% on average. The 11 nets beyond 25% are the same as
-in R13, whose record gives their causes. Ten are estimated high, by 25.1%
-to 33.7%. Seven run along an SRAM halo, where no cell stands and few
-wires run beside them, and three run straight on Metal5 in band B, where
-few wires use that layer. The eleventh, ``net3639`` (-27.5%), is a router
-detour beside Q0, 154 um apart and routed 350 um. Since R13 no signal
-crosses an SRAM. No net beyond 25% now drives an SRAM input, and the
-register output class fell from 7 such nets (R12) to 2. Single-load nets
-routed 1.3 times their half-perimeter or more still read only 2.0% low, so
-in the slice the misses are the spread around the fit rather than a bias.
+In the slice (R23) the estimate reads 3.9% low overall, and every class
+stays under 10% on average. Of the 7 nets beyond 25%, three are estimated
+high (+28.2% to +31.3%). They are logic nets of single gates
+(``sg13g2_inv_1``, ``sg13g2_inv_4``) routed within 1% of their
+half-perimeter. The other four are estimated low (-25.1% to -35.5%), and
+the router took each of them 1.32 to 2.70 times its half-perimeter. No SRAM
+input and no register output is beyond 25%. In R16 ten of the 11 were
+straight nets along an SRAM halo or on Metal5 that read high, and since R22
+the slice's estimate takes the layers' own resistance (R21), which follows
+them.
+Single-load nets routed 1.3 times their half-perimeter or more read 7.1%
+low.
 
-At the top (R16) the bias of R12 is gone. With the top's own wire values
-the signed mean is -2.0%, and the backbone hops, which read 12% low in R12, read
-1.2% high. The 63 nets beyond 25% are of two kinds:
+At the top (R23) the signed mean is -1.8%, and the backbone hops read 3.3%
+high. The 44 nets beyond 25% are of two kinds:
 
-- 26 are estimated low, and all are routed 1.19 to 2.05 times their
-  half-perimeter. Fourteen are single-load nets of repair buffers routed
-  1.31 to 1.84 times it, seven of them into the queue-count registers
-  (``u_committed_words.queue_words_q``) and two into the lock-loss registers
-  (``link_lock_loss_q``). Nine go into a slice. Single-load nets routed 1.3
-  times their half-perimeter or more read 26.3% low on average.
-- 37 are estimated high, and all are routed within 13% of their
-  half-perimeter: 15 nets of repair buffers, 11 into a slice, 7 port nets,
-  3 of logic and one backbone hop (+26.2%). The port nets are the flags of
-  regions 1, 4 and 5 (``region_valid``, ``region_sof``, ``region_eof``) and
-  ``region_ready[3]`` and ``region_ready[4]``, which run 1,200 to 2,000 um
-  across the strip. R14 found the straight nets beyond 25% to have few
-  neighbours, which a per-um value chosen for the smallest signed error
-  over all 1,000 nets prices too high. The worst, ``_28400_`` (+98.5%), is
-  an ``sg13g2_inv_8`` driving 1,913 um of straight wire.
+- 13 are estimated low (-25.8% to -33.0%), and all are routed 1.39 to 1.77
+  times their half-perimeter: 9 nets of repair buffers, 3 into a slice and
+  one of logic.
+- 31 are estimated high (+25.1% to +53.3%), and all are routed within 1.23
+  times their half-perimeter: 11 nets of repair buffers, 8 backbone hops,
+  6 port nets, 4 into a slice and 2 of logic. R14 found the straight nets
+  beyond 25% to have few neighbours, which a per-um value chosen for the
+  smallest signed error over all 1,000 nets prices too high.
 
-The WNS figure holds with margin to spare in the slice, where no endpoint
-under 1 ns lost more than 47 ps. At the top the gap is 0.016 ns, because
-the clock tree stage now plans with the top's own wire values (R14). Yet
-317 endpoints with less than 1 ns post-CTS lost more than the 0.10 ns
-margin, the most 0.475 ns. None of them failed, because each had enough
-slack after the clock tree stage. The margin therefore holds the figure on
-this layout and is not a bound on every endpoint.
+Two of the 44 go into the queue-count and lock-loss registers, against 9 in
+R16, since these registers are fenced above the slice pins that they take
+(R22). Single-load nets routed 1.3 times their half-perimeter or more read
+11.1% low on average, against 26.3% in R16.
+
+The WNS figure holds at both levels. In the slice the clock tree stage
+reads 0.682 ns against 0.643 ns routed, and with the slice's 0.05 ns margin
+the gap is 0.011 ns. Only two endpoints under 1 ns lost more than that
+margin, the most 0.104 ns. At the top the gap is 0.111 ns. Yet 232
+endpoints with less than 1 ns post-CTS lost more than the 0.10 ns margin,
+the most 0.429 ns. None of them failed, because each had enough slack after
+the clock tree stage. The margin therefore holds the figure on this layout
+and is not a bound on every endpoint.
 
 Attempts
 --------
@@ -334,6 +333,12 @@ for the net-delay figure, and the WNS gap for the other.
    R16, "clean rebuild of the R13 slice and the R14 top", "7.1%, 11", "9.9%, 63", 0.132 / 0.016, as R13 and R14
    "R21, offline", "the layers' own values: per direction from placement, with and without cuts per mm", "7.5%, 3 and 7.4%, 3", "10.6%, 88 and 11.3%, 95", 0.124 / 0.285 and 0.125 / 0.302, "WNS bound broken at the top, not adopted"
    "R21, offline", "nets read on the global routes, each layer at the level's neighbour share, 20 ohm a cut", "6.2%, 6", "16.0%, 105", 0.112 / 0.016, "the backbone hops' global routes leave TopMetal2, not adopted"
+   R22, "top only, repeaters every 1,000 um on the top's own nets", , "12.6%, 108", 0.029 (top), "worse at every count, not adopted"
+   R22, "top only, queue-count and lock-loss registers fenced above the slice pins they take, with a planned reset tree", , "9.6%, 50", 0.081 (top), adopted
+   R22, "top only, global-route capacity from the detailed router's track use, with and without TopMetal2 at 0", , "12.0%, 88 and 11.4%, 72", 0.103 and 0.042 (top), "mean missed, not adopted"
+   R22, "slice only, the layers' own resistance and the slice's capacitance (0.472 ohm/um, 0.147 fF/um)", "7.3%, 6", , 0.123 (slice), adopted
+   R22, "the adopted changes with the spare cells, constraints read behind the wires in every ECO round, the slice's clock tree margin at 0.05 ns", "7.6%, 7", "9.5%, 44", 0.011 / 0.111, "adopted, release 1.1"
+   R23, "clean rebuild of commit ``752b028``", "7.6%, 7", "9.5%, 44", 0.011 / 0.111, as R22
 
 R06 showed that a per-um value fitted on routed wires clears most of the
 error but not its spread. R08 showed that the top's clock tree stage adds
@@ -353,15 +358,13 @@ removed the bias while keeping the WNS figure.
 
 What now limits the figure at both levels is the two kinds of net that one
 per-um value cannot follow together. Nets that the router detours read
-low, and straight nets with few neighbours read high. In the slice 10 of
-the 11 are straight runs alone along a halo or on Metal5, and one is a
-detour. At the top 26 of the 63 are detours, 14 of them single-load nets
-taken round the crowded strip (seven to the queue-count registers) and nine
-into the slices. The other 37 are straight nets across the strip, among
-them the region flags and ready outputs. Keeping wires out of the halos
-(R13) made the router detour other nets, and bounding the length of long
-nets (R14) lengthened the nets with several loads and cost routed setup,
-so neither was adopted.
+low, and straight nets with few neighbours read high. In the slice (R23) 4
+of the 7 are detours and 3 are straight logic nets. At the top 13 of the 44
+are detours and 31 are straight nets across the strip, among them 8
+backbone hops and 6 port nets. Keeping wires out of the halos (R13) made
+the router detour other nets, and bounding the length of long nets (R14)
+lengthened the nets with several loads and cost routed setup, so neither
+was adopted.
 
 R21 built the estimate from the layers' own R and C instead of per-um fits.
 The extracted resistance is the layers' own plus 20 ohm a cut, and the cuts
@@ -377,3 +380,20 @@ hops leave TopMetal2, which the detailed router keeps to, and the hops read
 the hops priced on their layer the top would read 8.5% with 29 nets beyond
 25%, so the global routes become the better estimate at both levels once
 the nets given their own layers are priced on them.
+
+R22 changed the layout at the causes that R13, R14 and R21 had left.
+Repeaters on the top's long nets made the figure worse at every count,
+because the nets that the estimate misses differ from their neighbours of
+the same length in cuts and neighbours, not in length. Fencing the
+queue-count and lock-loss registers above their slice pins took most of
+their nets out of the misses, and needed the planned reset tree to meet
+their recovery. Global-route capacity taken from the detailed router's
+track use straightened the routes, but the top's per-um values carry the
+cut density of the old routing, so they read the straighter nets high. In
+the slice the layers' own resistance follows the straight nets along the
+halos and on Metal5. The spare cells went in at the same time, and between
+layouts of the same flows the top's figure moved by up to 2.7 points of
+mean error and 37 nets (R22). With the slice's new estimate its clock tree
+stage moved against the routed layout, and its setup margin at that stage
+was derived again as 0.05 ns (Technology set-up, Margins by stage). R23
+rebuilt the adopted flows from a clean clone and read the same figures.
