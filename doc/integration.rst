@@ -8,15 +8,15 @@ only signals that pass from one segment to the next are the 128-bit backbone
 and the supply straps. Everything else connects to the matrix above (north)
 or to the serializers below (south).
 
-Figures come from run R16, a clean rebuild of both levels from commit
-``6c2daa7`` (the slice of R13 and the top of R14), with the whole sign-off of
-each level and the project's own checks. Sign-off figures that
-``runs/signoff.csv`` does not keep (port slacks, clock arrivals, power by
-group) are read from R16's sign-off reports. The outline, pins and supply
-straps are set by the floorplan scripts, and R16's routed top has them where
-the tables below give them. Each table names its run. Only the proofs of
-the surviving mutants still come from an earlier run (R15), because ``make
-signoff`` does not run them. R16 drew the same survivors.
+Figures come from run R23, the clean rebuild of both levels from commit
+``752b028`` for release 1.1, with the whole sign-off of each level and the
+project's own checks. Sign-off figures that ``runs/signoff.csv`` does not
+keep (port slacks, clock arrivals, power by group) are read from R23's
+sign-off reports. The outline, pins and supply straps are set by the
+floorplan scripts, and R23's routed top has them where the tables below
+give them. Each table names its run. Only the proofs of the surviving
+mutants still come from earlier runs (R15 and R19), because ``make
+signoff`` does not run them. R23 drew the same survivors.
 
 Outline and orientation
 -----------------------
@@ -98,24 +98,24 @@ with 10 fF of load, so a chip wire that adds more load takes it from the
 output slack below.
 
 Sign-off slack in ``func``, setup at the slow corner and hold at the fast
-one, the worst endpoint of each group of ports (run R16):
+one, the worst endpoint of each group of ports (run R23):
 
 .. csv-table::
    :header: ports, clock, input max, output max, setup slack (ns), hold slack (ns)
 
-   "``region_data``, ``region_valid``, ``region_sof``, ``region_eof``", ``core_clk``, 2.9 ns, , +0.589, +0.107
-   ``region_ready``, ``core_clk``, , 2.5 ns, +2.236, +0.301
-   ``link_lock``, ``core_clk``, 2.9 ns, , +2.136, +0.149
-   ``link_symbol``, ``core_clk``, , 2.5 ns, +3.109, +0.287
-   ``backbone_in``, ``core_clk``, 3.9 ns, , +1.526, +0.224
-   ``backbone_out``, ``core_clk``, , 3.9 ns, +2.448, +0.137
-   "``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``", ``apb_clk``, 25 ns, , +14.779, +0.157
-   "``apb_prdata``, ``apb_pready``, ``apb_pslverr``", ``apb_clk``, , 25 ns, +23.816, +0.162
-   "``scan_in``, ``scan_out`` (chain 3 on ``apb_clk`` at 20 ns)", ``core_clk``, 2.857 ns, 2.857 ns, +0.145, +0.145
+   "``region_data``, ``region_valid``, ``region_sof``, ``region_eof``", ``core_clk``, 2.9 ns, , +0.692, +0.104
+   ``region_ready``, ``core_clk``, , 2.5 ns, +1.949, +0.287
+   ``link_lock``, ``core_clk``, 2.9 ns, , +2.533, +0.154
+   ``link_symbol``, ``core_clk``, , 2.5 ns, +3.320, +0.282
+   ``backbone_in``, ``core_clk``, 3.9 ns, , +1.672, +0.249
+   ``backbone_out``, ``core_clk``, , 3.9 ns, +2.147, +0.242
+   "``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``", ``apb_clk``, 25 ns, , +14.554, +0.148
+   "``apb_prdata``, ``apb_pready``, ``apb_pslverr``", ``apb_clk``, , 25 ns, +23.913, +0.161
+   "``scan_in``, ``scan_out`` (chain 3 on ``apb_clk`` at 20 ns)", ``core_clk``, 2.857 ns, 2.857 ns, +0.688, +0.065
 
 In ``shift`` every port gets 40% of the 40 ns period (16 ns) both ways, and
-sign-off passed in R16 with +2.198 ns of setup slack at the slow corner and
-+0.076 ns of hold slack at the fast one. The resets are bounded by one
+sign-off passed in R23 with +2.314 ns of setup slack at the slow corner and
++0.065 ns of hold slack at the fast one. The resets are bounded by one
 ``core_clk`` period and half an ``apb_clk`` period from the pin to their
 synchronizers.
 
@@ -126,22 +126,23 @@ Clocks
 the strip to the top's registers and to one ``sg13g2_buf_2`` in front of each
 slice's clock pin, which brings the slices level with the top's registers.
 ``apb_clk`` enters at the west edge and stays in the west end of the strip,
-where its 364 cells are fenced (R16). The two clocks are asynchronous.
+where its 364 cells are fenced (R23). The two clocks are asynchronous.
 
 Insertion delay from the clock pin to the mean register arrival, which is
-what the port budgets count from (R16):
+what the port budgets count from (R23):
 
 .. csv-table::
    :header: clock, period, slow, typical, fast, "skew at the port registers, slow"
 
-   ``core_clk``, 7.142 ns (140 MHz), 2.330 ns, 1.479 ns, 1.002 ns, "0.077 ns (1,475 registers)"
-   ``apb_clk``, 50 ns (20 MHz), 0.497 ns, 0.312 ns, 0.208 ns, 0.003 ns (70 registers)
+   ``core_clk``, 7.142 ns (140 MHz), 1.936 ns, 1.216 ns, 0.805 ns, "0.128 ns (1,476 registers)"
+   ``apb_clk``, 50 ns (20 MHz), 0.467 ns, 0.293 ns, 0.197 ns, 0.004 ns (69 registers)
 
 The chip's clock tree should treat each segment's ``core_clk`` pin as a sink
 with this insertion delay, so that the segment's registers see the edge
 together with the chip's registers that drive and capture its ports. Any
-difference moves the port budgets one for one. The worst clock slew in the
-block is 68 ps at the typical corner (R16).
+difference moves the port budgets one for one. The worst clock slew at the
+typical corner is 67 ps among the top's own registers and 71 ps inside the
+slice (R23).
 
 Resets and start-up
 -------------------
@@ -193,10 +194,10 @@ cycles. The chip drives ``backbone_in`` of the westmost segment and receives
 
 The two budgets add to 7.8 ns, more than the period, so the joint closes on
 the actual slacks rather than on the budgets. From the port slacks above
-(R16), with equal mean clock arrivals in both segments, the joint has
-4.83 ns of setup slack at the slow corner and 0.41 ns of hold slack at the
+(R23), with equal mean clock arrivals in both segments, the joint has
+4.68 ns of setup slack at the slow corner and 0.54 ns of hold slack at the
 fast corner. The receiving segment's ``core_clk`` may therefore arrive at
-most 0.41 ns later than the sending segment's, and at most 4.83 ns
+most 0.54 ns later than the sending segment's, and at most 4.68 ns
 earlier. These two figures are our own derivation from the segment's
 sign-off and were not timed on an abutted pair.
 
@@ -210,7 +211,7 @@ clock gate. In shift every clock runs at 25 MHz on the same edges, with
 ``scan_en`` and ``test_mode`` high.
 
 .. csv-table::
-   :header: ports, chain, flops (R16)
+   :header: ports, chain, flops (R23)
 
    ``scan_in[0]`` to ``scan_in[2]``, the top's own ``core_clk`` flops, "2,518, 2,518, 2,519"
    ``scan_in[3]``, the top's ``apb_clk`` flops, 118
@@ -218,7 +219,7 @@ clock gate. In shift every clock runs at 25 MHz on the same edges, with
 
 ``scan_out[i]`` ends the chain of ``scan_in[i]``. The scan shift check
 passed 256 bits through every chain of the final netlist in exactly its
-length (R16). Only the ``func`` and ``shift`` modes are constrained. No
+length (R23). Spare flops are on no chain. Only the ``func`` and ``shift`` modes are constrained. No
 capture mode with ``test_mode`` high is timed, and no test patterns were
 generated.
 
@@ -245,13 +246,13 @@ The specification's 3% static IR drop per rail is shared as 1.5% to the top
 and 1.5% to the slice, because their drops add. Sign-off analysed the top
 with ideal supplies at all 24 strap ends of a rail, and the slice with ideal
 supplies at the 80 points of a rail where the top's straps cross its
-TopMetal1 stripes (R16):
+TopMetal1 stripes (R23):
 
 .. csv-table::
    :header: level, ``VDD``, ``VSS``, limit
 
-   ``piautos_roc``, 0.32% (3.88 mV), 0.35% (4.23 mV), 1.5%
-   ``link_slice``, 0.07% (0.82 mV), 0.07% (0.85 mV), 1.5%
+   ``piautos_roc``, 0.31% (3.76 mV), 0.34% (4.09 mV), 1.5%
+   ``link_slice``, 0.06% (0.76 mV), 0.05% (0.58 mV), 1.5%
 
 The 3% starts at the strap ends. The drop in the chip's own supply path up
 to them is outside it and must be budgeted by the chip. Note that the
@@ -264,22 +265,22 @@ segments.
 
 Power on the workload run (``test=workload``, 104,379 ns of sustained
 traffic on all 16 links), typical corner, from the sign-off reports
-(R16):
+(R23):
 
 .. csv-table::
    :header: figure (mW), ``link_slice``, "``piautos_roc``, own logic", "``piautos_roc``, total"
 
-   total, 20.14, 47.35, 127.91
-   "internal, switching, leakage", "16.16, 3.97, 0.003", "28.89, 18.44, 0.012",
-   clock network, 4.92, 13.20,
-   "sequential, combinational", "12.21, 1.41", "20.90, 13.25",
-   "SRAMs, or the four slices at the top", 1.60, 80.56,
+   total, 19.51, 45.45, 123.48
+   "internal, switching, leakage", "15.55, 3.96, 0.004", "26.42, 19.02, 0.012",
+   clock network, 4.32, 11.42,
+   "sequential, combinational", "12.18, 1.40", "20.87, 13.16",
+   "SRAMs, or the four slices at the top", 1.61, 78.03,
 
 The top's total is an estimate, because each slice counts there with the
 figure of its own run, not with its activity inside this top. The activity
 comes from a simulation without cell delays, so glitch power is left out at
-both levels. At 1.2 V a segment draws about 107 mA, and ten segments about
-1.3 W.
+both levels. At 1.2 V a segment draws about 103 mA, and ten segments about
+1.2 W.
 
 Routing over the block
 ----------------------
@@ -292,8 +293,8 @@ pins on the die edge.
 
 Beside the block, every TopMetal2 shape of the chip that runs parallel to
 one of ours for over 50 um, where either is wider than 5 um, must keep
-5 um from it (TM2.bR). Our own TopMetal2 passed this check with 465 shapes,
-26 of them wider than 5 um (R16). The straps and backbone pins continue
+5 um from it (TM2.bR). Our own TopMetal2 passed this check with 430 shapes,
+26 of them wider than 5 um (R23). The straps and backbone pins continue
 straight into the next segment, so only the joints and the chip's own
 shapes need it.
 
@@ -308,10 +309,10 @@ The GDS carries no metal fill, only the kit's filler cells in the rows. The
 kit's density rules were not checked at either level, and fill is left to
 the chip's assembly. Fill adds capacitance that our extraction leaves out,
 so the chip's timing after fill should extract the block with its fill in
-place. The sign-off slack that fill may use is +0.132 ns of setup (slow) and
-+0.065 ns of hold (fast) at the top (R18), and +0.775 and +0.130 ns in the
-slice (R16). Timed flat with the routed slices, the top keeps +0.094 ns of
-setup and +0.054 ns of hold (R18, see Hand-off views).
+place. The sign-off slack that fill may use is +0.522 ns of setup (slow) and
++0.065 ns of hold (fast) at the top, and +0.680 and +0.143 ns in the slice
+(R23). Timed flat with the routed slices in the flow's own timer, the top
+keeps +0.141 ns of setup and +0.055 ns of hold (R23, see Hand-off views).
 
 Antenna diodes
 --------------
@@ -321,25 +322,43 @@ beside the gate nearest the pin, because the chip's wire joins at the pin
 and the hold cells behind many ports have little gate area. The clock pins
 meet the first buffer of their tree, and outputs are driven by port buffers.
 Diodes also stand beside every slice input and every gate that a slice
-drives, 3,433 edge diodes in all, and antenna repair placed 20 more (R16).
-Sign-off found no net that breaks an antenna rule (R16). The chip's own
+drives, 3,433 edge diodes in all, and antenna repair placed 6 more (R23).
+Sign-off found no net that breaks an antenna rule at either level (R23). The chip's own
 antenna check must still count its wire on each pin against that gate and
 diode.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells in their base layers, so that a
+late fix can be made in metal and vias alone. The slice has 26 groups
+(312 cells, 5,142 um2) spread over its core, and the top 99 groups (1,188
+cells, 19,579 um2) over its strip (R23, ``make spare-count``). A group is 12
+cells in one row: two flops with reset, a mux, three and-or or or-and
+gates, two inverters, a buffer and three tie cells. Every input is tied
+low and every output is open, so the spares add no timing path, and the
+flops sit in reset off every clock tree and every scan chain. The gates
+and tie cells carry dont_touch. Every other cell lies within 180 um of a
+whole group in the slice and within 145 um at the top. The Layout flow note
+(Spare cells) gives the groups, their names and the derivation of the
+reach.
 
 What is open
 ------------
 
 - The design is not signed off. Both levels pass the sign-off command
-  (R16), but the net-delay flow figure misses at both levels on the nets
-  beyond 25% (slice mean error 7.1% with 11 nets beyond 25%, top 9.9% with
-  63, R16). The correlation record has the figures and the attempts.
+  (R23), but the net-delay flow figure misses at both levels on the nets
+  beyond 25% (slice mean error 7.6% with 7 nets beyond 25%, top 9.5% with
+  44, R23). The correlation record has the figures and the attempts.
 - The locked cell counts (26,000 for the slice, 30,000 for the top) are
   twice the specification's estimates of 13,000 and 15,000. The top's own
-  logic has 36,672 synthesized cells and the slice 7,246 (R16).
+  logic has 36,672 synthesized cells and the slice 7,246 (R23).
 - The kit's metal density rules are not checked, since there is no fill.
 - Seven mutants survive the testbench (six at the top, one in the slice,
-  the same in R16's draw as in R12's). Five are proved equal to the RTL
-  (R15), and two are open (verification note).
+  the same in R23's draw as in R12's). Five are proved equal to the RTL by
+  the equivalence checker (R15), and the other two by formal proofs under
+  recorded assumptions (R19, verification note). Neither kind of proof is
+  part of the sign-off command.
 - No capture mode is constrained and no test patterns exist.
 - The joint between abutted segments was not checked by DRC or LVS.
 
@@ -390,8 +409,8 @@ Two effects are not in the views:
 - A view lumps the slice's own wire behind a pin into the pin's
   capacitance. Where that wire is long (``alloc_start`` and
   ``link_lock[2]``, 0.09 to 0.11 pF over 0.6 to 1.3 kohm) the top's driver
-  reads slower through the view than flat, and hold up to 16 ps better.
-  The top's ECO keeps 0.02 ns of hold margin for this.
+  reads slower through the view than flat, and hold up to 16 ps better
+  (R18). The top's ECO keeps 0.02 ns of hold margin for this.
 - Clock reconvergence pessimism inside a slice's tree is not removed on a
   path that leaves the slice and comes back to it, because the view starts
   every path at its clock pin. This makes the views pessimistic only.
@@ -403,35 +422,40 @@ register (Own checks, Flat timing). The choice is made when the constraints
 are read, so every reading must read them behind the wires. The top's ECO
 read them on the bare database until run R18, chose a register 80 ps early
 at the fast corner, and left a backbone output 21 ps from its hold, which
-the flat timing check of R16 read at +0.005 ns.
+the flat timing check of R16 read at +0.005 ns. Since R18 the ECO reads them
+behind the wires in every round, and the flat timing check of R23 reads
++0.055 ns of hold at the fast corner.
 
-The slices' registers sit after the top's own: at the slow corner by 79 to
-122 ps, and at the fast corner by 42 to 63 ps (R18). The buffer in front of
-each slice's clock pin delays them by 0.17 ns at the slow corner and
-0.07 ns at the fast one, more than the 0.05 to 0.09 ns and 0.02 to 0.03 ns
-that the top's tree leaves them ahead of its own registers. Both readings
-include this skew on every path into and out of a slice. A mean taken over
-all registers of the segment lies 53 ps later at the slow corner than the
-one that sign-off reports, and the chip must balance against the latter.
+The slices' registers sit after the top's own: at the slow corner by 90 to
+140 ps, and at the fast corner by 54 to 78 ps (R23). In R18 the buffer in
+front of each slice's clock pin delayed them by 0.17 ns at the slow corner
+and 0.07 ns at the fast one, more than the 0.05 to 0.09 ns and 0.02 to
+0.03 ns that the top's tree left them ahead of its own registers. Both
+readings include this skew on every path into and out of a slice. In R18 a
+mean taken over all registers of the segment lay 53 ps later at the slow
+corner than the one that sign-off reports, and the chip must balance
+against the latter.
 
 Worst slice pins, view-based against flat timing, read by the flat timing
 check on the same routed top with the same constraints (setup at the slow
-corner, hold at the fast one; run R18 on the ECO database of that run):
+corner, hold at the fast one; run R23 on its final database):
 
 .. csv-table::
    :header: mode, check, slice pin, views (ns), flat (ns)
 
-   ``func``, setup, "``u_slice2/scan_in[0]``", +0.096, +0.094
-   ``func``, setup, "``u_slice2/scan_in[1]``", +0.175, +0.173
-   ``func``, hold, "``u_slice3/link_lock[0]``", +0.130, +0.133
-   ``func``, hold, "``u_slice0/link_lock[0]``", +0.135, +0.138
-   ``shift``, setup, "``u_slice0/core_rst_n``", +17.890, +17.888
-   ``shift``, hold, "``u_slice3/scan_in[1]``", +0.093, +0.096
-   ``shift``, hold, "``u_slice3/scan_in[2]``", +0.109, +0.110
+   ``func``, setup, "``u_slice2/scan_in[0]``", +0.650, +0.649
+   ``func``, setup, "``u_slice3/core_rst_n``", +0.660, +0.659
+   ``func``, hold, "``u_slice0/link_lock[1]``", +0.130, +0.131
+   ``func``, hold, "``u_slice0/link_lock[0]``", +0.132, +0.133
+   ``shift``, setup, "``u_slice3/core_rst_n``", +17.192, +17.191
+   ``shift``, hold, "``u_slice0/link_lock[1]``", +0.130, +0.131
+   ``shift``, hold, "``u_slice0/link_lock[0]``", +0.132, +0.133
 
 Over every slice pin within 0.3 ns of the worst, the views read between
-4 ps worse and 16 ps better than flat. The whole top, through the views
-and flat, reads +0.096 and +0.094 ns of setup and +0.054 ns of hold in
-both readings in ``func``, and +2.023 ns of setup and +0.054 ns of hold in
-``shift``. Sign-off, which extracts the top afresh, read +0.132 ns of setup
-and +0.065 ns of hold over both modes (R18).
+1 ps worse and 14 ps better than flat, within the check's 20 ps. The whole
+top reads +0.141 ns of setup and +0.215 ns of hold at the slow corner in
+``func`` in both readings, and +0.055 ns of hold at the fast corner in
+both modes. In ``shift`` it reads +2.300 ns of setup. Sign-off, which
+extracts the top afresh with its own timer, read +0.522 ns of setup and
++0.065 ns of hold over both modes (R23). The correlation record (Results)
+gives the cause of the difference in setup.
