@@ -279,9 +279,8 @@ the router took each of them 1.32 to 2.70 times its half-perimeter. No SRAM
 input and no register output is beyond 25%. In R16 ten of the 11 were
 straight nets along an SRAM halo or on Metal5 that read high, and since R22
 the slice's estimate takes the layers' own resistance (R21), which follows
-them.
-Single-load nets routed 1.3 times their half-perimeter or more read 7.1%
-low.
+them. Single-load nets routed 1.3 times their half-perimeter or more read
+7.1% low.
 
 At the top (R23) the signed mean is -1.8%, and the backbone hops read 3.3%
 high. The 44 nets beyond 25% are of two kinds:
