@@ -310,7 +310,11 @@ Running
 
 ``make checks-link_slice``, ``make checks-piautos_roc`` and ``make
 checks-bad`` run each column, except the hand-off checks, which ``make
-handoff`` runs with their bad case (``make check-handoff`` alone). A bad-case target passes only when the check
+handoff`` runs with their bad case (``make check-handoff`` alone), and the
+mutant proofs, the mutant miters and the slice input rule, which run from
+their own targets (``make mutant-proofs``, ``make mutant-miters``, and
+``make bench`` for the slice input rule) while their bad cases run in
+``make checks-bad``. A bad-case target passes only when the check
 rejects its case for the expected reason:
 
 .. list-table::
@@ -375,10 +379,11 @@ rejects its case for the expected reason:
 Last results
 ------------
 
-Read in run R16, on a clean clone of commit ``6c2daa7`` rebuilt from
-synthesis. Each level was read on its final database (``11_eco``, with
-``10_pre_route``, ``9_cts`` and ``10_route`` for the flow figures) and the GDS
-built from it.
+Read in run R23, on a clean clone of commit ``752b028`` rebuilt from
+synthesis for release 1.1. Each level was read on its final database
+(``11_eco``, with ``10_pre_route``, ``9_cts`` and ``10_route`` for the flow
+figures) and the GDS built from it, by ``make -k checks-link_slice
+checks-piautos_roc checks-bad`` and then ``make handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -394,30 +399,55 @@ built from it.
      - PASS: no X in 200 core cycles
    * - TopMetal2 spacing
      - PASS: no TopMetal2 shape in the GDS
-     - PASS: 465 shapes, 26 wider than 5 um, no pair too close
+     - PASS: 430 shapes, 26 wider than 5 um, no pair too close
    * - flow figures, net delay
-     - FAIL: mean error 7.1%, 11 nets beyond 25%
-     - FAIL: mean error 9.9%, 63 nets beyond 25%
+     - FAIL: mean error 7.6%, 7 nets beyond 25%
+     - FAIL: mean error 9.5%, 44 nets beyond 25%
    * - flow figures, WNS
-     - met: 0.611 ns against 0.743 ns (gap 0.132 ns), no endpoint failing
+     - met: 0.632 ns against 0.643 ns (gap 0.011 ns), no endpoint failing
        only after route
-     - met: 0.164 ns against 0.148 ns (gap 0.016 ns), no endpoint failing
+     - met: 0.252 ns against 0.141 ns (gap 0.111 ns), no endpoint failing
        only after route
+   * - spare cells
+     - PASS: 26 groups, 312 cells, every item clean, farthest cell
+       179.9 um from a whole group (reach 180 um)
+     - PASS: 99 groups, 1,188 cells, every item clean, farthest cell
+       144.7 um from a whole group (reach 145 um)
    * - flat timing, ``func``
      -
-     - PASS: setup 0.065 ns (slow), hold 0.005 ns (fast), 0.094 ns (slow)
+     - PASS: setup 0.141 ns (slow), hold 0.055 ns (fast), 0.215 ns (slow),
+       views agree within 0.020 ns
    * - flat timing, ``shift``
      -
-     - PASS: setup 2.196 ns (slow), hold 0.005 ns (fast), 0.094 ns (slow)
+     - PASS: setup 2.300 ns (slow), hold 0.055 ns (fast), 0.215 ns (slow),
+       views agree within 0.020 ns
+   * - hand-off views
+     - PASS: 670 pins agree in LEF and Liberty, netlists and constraints
+       read
+     - PASS: 1,127 pins agree in LEF and Liberty, netlists and constraints
+       read with the four slices linked
 
-Every bad case was rejected for its expected reason. The flat-timing bad
-case gave a setup WNS of -4.735 ns at the slow corner, the flow-figure bad
-case a WNS gap of 0.968 ns.
+Every bad case was rejected for its expected reason, among them the three
+that are new since R16:
 
-Both levels miss the net-delay figure on its second bound. In the slice the
-nets left beyond 25% run alone along an SRAM halo or on Metal5 in band B and
-read high (R13). At the top the mean is inside its bound since R14, and the
-nets left are single-load nets that the router detours round the crowded
-strip, which read low, and straight nets with few neighbours, which read
-high. The correlation record has the distributions, and runs R09, R13 and
-R14 record the attempts.
+- spare cells: each fault under its own item, for example ``spare_10 is
+  missing``, ``spare_0_mux/X drives _00001_`` and 523 cells beyond 180 um of
+  a whole group;
+- mutant miters: the proof of ``sent_line`` with a reset of one edge failed
+  its assertion at step 4;
+- slice input rule: the ninth grant and the grant to a link that still
+  takes a frame were reported, and the eight grants passed.
+
+The flat-timing bad case gave a setup WNS of -4.659 ns at the slow corner,
+and the flow-figure bad case a WNS gap of 1.039 ns. The mutant proofs, the
+mutant miters and the slice input rule on the testbench have targets of
+their own outside these, and R23 ran only their bad cases. Their last
+results are those of R15 and R19 (Verification, section Mutants).
+
+Both levels miss the net-delay figure on its second bound. In the slice
+three of the nets left are straight logic nets that read high and four are
+detoured by the router and read low. At the top the mean is inside its
+bound, and the nets left are detoured nets, which read low, and straight
+nets with few neighbours, backbone hops and port nets among them, which
+read high. The correlation record has the distributions, and runs R09,
+R13, R14, R21 and R22 record the attempts.
