@@ -194,9 +194,10 @@ proof as it would at a port.
      - 4.2 s
 
 ``make mutant-proofs`` runs the five proofs (3 threads), and ``make
-mutant-proof-NAME`` one of them. The two that end without a proof are kept
-as targets of their own. Each target calls ``tools/mutant_proof.tcl``
-with the patch and the unit's arguments, which ``tools/checks.mk`` lists.
+mutant-proof-NAME`` one of them. The two that end without a proof here are
+kept as targets of their own, and are proved by the miters below. Each
+target calls ``tools/mutant_proof.tcl`` with the patch and the unit's
+arguments, which ``tools/checks.mk`` lists.
 The five result lines of run R15:
 
 ::
