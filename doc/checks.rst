@@ -120,15 +120,17 @@ stage (``10_route``) with its per-corner SPEF and compares.
   (same driver and loads, none resized) and that are timed in both. On the
   clock tree stage's netlist this was not possible at the top: its repair
   and antenna cells changed 4,543 of the 5,000 longest nets before routing
-  (R08). On the netlist entering routing, 18 change (R16).
+  (R08). On the netlist entering routing, 4 change at the top and none in
+  the slice (R23).
   A net's delay is the driver's slowest arc into the net plus its slowest
   wire to a load, at the slow corner, which is the part of a path that the
   net's parasitics move. The error is (estimate - extracted) / extracted. The
   mean of its magnitude must be at most 10%, and no net may be beyond 25%.
   The check lists the 20 worst nets beyond 25%.
 * WNS. The post-CTS setup WNS at the slow corner, less the stage margin
-  ``tech_margin(cts,setup)`` (0.10 ns at both levels),
-  must be within 150 ps of the routed, extracted WNS. No endpoint whose
+  ``tech_margin(cts,setup)`` (0.10 ns at the top, and 0.05 ns in the slice,
+  whose setup sets its own), must be within 150 ps of the routed, extracted
+  WNS. No endpoint whose
   post-CTS slack covers the margin may fail after route.
 
 The port delays count from the mean clock arrival at the moment the
