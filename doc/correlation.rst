@@ -13,9 +13,9 @@ The specification sets two flow figures, which must hold at both levels:
 At run R23, the clean rebuild of both levels from commit ``752b028`` for
 release 1.1, the WNS figure holds at both levels. The net-delay figure meets
 its mean at both levels and misses its second bound at both, with 7 nets
-beyond 25% in the slice and 44 at the top. The miss stands in ``signoff/pending``. Every table
-below names its run. The distribution tables are generated, and are
-replaced whole when the check runs again.
+beyond 25% in the slice and 44 at the top. The miss stands in
+``signoff/pending``. Every table below names its run. The distribution
+tables are generated, and are replaced whole when the check runs again.
 
 Method
 ------
@@ -334,7 +334,7 @@ for the net-delay figure, and the WNS gap for the other.
    "R21, offline", "nets read on the global routes, each layer at the level's neighbour share, 20 ohm a cut", "6.2%, 6", "16.0%, 105", 0.112 / 0.016, "the backbone hops' global routes leave TopMetal2, not adopted"
    R22, "top only, repeaters every 1,000 um on the top's own nets", , "12.6%, 108", 0.029 (top), "worse at every count, not adopted"
    R22, "top only, queue-count and lock-loss registers fenced above the slice pins they take, with a planned reset tree", , "9.6%, 50", 0.081 (top), adopted
-   R22, "top only, global-route capacity from the detailed router's track use, with and without TopMetal2 at 0", , "12.0%, 88 and 11.4%, 72", 0.103 and 0.042 (top), "mean missed, not adopted"
+   R22, "top only, global-route capacity from the detailed router's track use, alone and with the fences and TopMetal2 at 0", , "12.0%, 88 and 11.4%, 72", 0.103 and 0.042 (top), "mean missed, not adopted"
    R22, "slice only, the layers' own resistance and the slice's capacitance (0.472 ohm/um, 0.147 fF/um)", "7.3%, 6", , 0.123 (slice), adopted
    R22, "the adopted changes with the spare cells, constraints read behind the wires in every ECO round, the slice's clock tree margin at 0.05 ns", "7.6%, 7", "9.5%, 44", 0.011 / 0.111, "adopted, release 1.1"
    R23, "clean rebuild of commit ``752b028``", "7.6%, 7", "9.5%, 44", 0.011 / 0.111, as R22
