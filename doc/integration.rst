@@ -219,9 +219,9 @@ clock gate. In shift every clock runs at 25 MHz on the same edges, with
 
 ``scan_out[i]`` ends the chain of ``scan_in[i]``. The scan shift check
 passed 256 bits through every chain of the final netlist in exactly its
-length (R23). Spare flops are on no chain. Only the ``func`` and ``shift`` modes are constrained. No
-capture mode with ``test_mode`` high is timed, and no test patterns were
-generated.
+length (R23). The spare flops are on no chain. Only the ``func`` and
+``shift`` modes are constrained. No capture mode with ``test_mode`` high is
+timed, and no test patterns were generated.
 
 Power
 -----
@@ -323,9 +323,9 @@ and the hold cells behind many ports have little gate area. The clock pins
 meet the first buffer of their tree, and outputs are driven by port buffers.
 Diodes also stand beside every slice input and every gate that a slice
 drives, 3,433 edge diodes in all, and antenna repair placed 6 more (R23).
-Sign-off found no net that breaks an antenna rule at either level (R23). The chip's own
-antenna check must still count its wire on each pin against that gate and
-diode.
+Sign-off found no net that breaks an antenna rule at either level (R23).
+The chip's own antenna check must still count its wire on each pin against
+that gate and diode.
 
 Spare cells
 -----------
