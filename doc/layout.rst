@@ -56,9 +56,12 @@ feeding registers.
 At the top, ``core_clk`` enters at the centre of the north edge and runs
 along the strip to the top's registers and the four slice clock pins. The
 builder counts the latency that the slice views give from the clock pin to
-the slices' registers (about 1.30 ns slow). It leaves the slices about
-0.12 ns early, so one ``sg13g2_buf_2`` stands in front of each slice clock
-pin to bring them level with the top's mean arrival of 2.43 ns. ``apb_clk``
+the slices' registers. One ``sg13g2_buf_2`` stands in front of each slice
+clock pin, sized when the builder left the slices about 0.12 ns early. On
+the layout of R23 it leaves the slices' registers 90 to 140 ps after the
+top's own mean arrival of 1.936 ns at the slow corner, and 54 to 78 ps at
+the fast corner, so the pad is now too large. Sign-off and flat timing pass
+with it, and it is listed as open. ``apb_clk``
 stays in the west end, where its registers are fenced.
 
 Reset tree
@@ -197,8 +200,11 @@ load in the kit's Liberty for ``sg13g2_buf_1``, ``sg13g2_inv_1``,
 source to the spare and one from the spare to its load. With both of length
 d, they add 2 R c d + r c d^2 at the slow corner. We allow 0.3 ns for this,
 about 4% of the 7.142 ns period. The wire values are those of the placement
-estimate, with the capacitance scaled by 1.12 for the slow corner, and the
-router's detour of 1.08 turns routed length into Manhattan distance:
+estimate when the grid was derived (R20), with the capacitance scaled by 1.12
+for the slow corner, and the router's detour of 1.08 turns routed length into
+Manhattan distance. The slice has since moved to lower values (Technology
+set-up, Wires of the slice), which would give a longer reach, so its grid
+errs on the near side:
 
 .. list-table::
    :header-rows: 1
@@ -225,8 +231,8 @@ router's detour of 1.08 turns routed length into Manhattan distance:
 The inverting and-or cells rise at 9 to 11 kohm, so at the full reach they
 take about twice the budget. A fix that needs one there drives its load
 through the group's ``sg13g2_buf_2`` (2.2 kohm). A fix on a path with less
-than 0.3 ns of slack needs a nearer group. The top's worst paths held
-+0.145 ns at sign-off in R16 and +0.490 ns in R20.
+than 0.3 ns of slack needs a nearer group. The top's worst path held
++0.145 ns at sign-off in R16 and +0.522 ns in R23.
 
 Grid
 ~~~~

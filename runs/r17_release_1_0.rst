@@ -86,3 +86,13 @@ Open at the release, and why:
   as a release of over 10,000 cells does. A DRC-only run with them on the
   same layout (R16's GDS) was still running when this record was written.
 - Metal density, checked at neither level, because the GDS carries no fill.
+
+The DRC-only run with the extra rules was started again on this clone's
+GDS (``make signoff-extra-rules``) after the release and passed in
+4,637 s::
+
+    PASS  drc          3 of 3 items passed, 4637 s
+            note: black boxes, not checked inside: link_slice (passed in build/signoff/link_slice/report.json)
+            note: density was not checked
+
+The deck ran its 862 rules with no violation.
