@@ -36,7 +36,10 @@ and their scripts are:
      - ``flow/LEVEL/pdn.tcl``, ``pins.tcl``
      - block
    * - ``5_global``, ``6_scan``, ``7_place``
-     - ``flow/LEVEL/place.tcl``, which sources ``flow/scan/stitch_chains.tcl``
+     - ``flow/LEVEL/place.tcl``, which sources ``flow/scan/stitch_chains.tcl``,
+       ``flow/common/spares.tcl`` (spare-cell groups, with the level's reach
+       and area) and, where the level plans its reset tree,
+       ``flow/common/reset_tree.tcl``
      - block
    * - ``8_global_route`` (trial, for CI)
      - ``flow/common/global_route.tcl``

@@ -248,3 +248,13 @@ this file.
      - 1,992 tracks entering detailed routing (top), 0 router
      - not run
      - net delay: slice 7.6% mean, 7 nets beyond 25%; top 9.5%, 44
+   * - R23
+     - ``752b028``, extra-rules DRC on ``2a61a56`` (same layout)
+     - both
+     - release 1.1: clean rebuild, whole sign-off with the record written, own checks, hand-off views, release runs; SIGNOFF PASS at both levels, net-delay figure missed at both
+     - +0.680 (slice), +0.522 (top)
+     - 0
+     - +0.143 (slice), +0.065 (top)
+     - 0 router
+     - 0
+     - 223,193 / 960,785 um2 cells, of which spares 5,142 / 19,579 um2
