@@ -27,7 +27,7 @@ proc on_row {y} {
 }
 
 set lower_pair_y [on_row [expr {$core_inset_y + $band_height(C) + $halo_pin}]]
-set upper_pair_y [on_row [expr {$lower_pair_y + 2 * $sram_height + 2 * $halo_pin + $band_height(B)}]]
+set upper_pair_y [on_row [expr {$lower_pair_y + 2 * $sram_height + $sram_pair_gap + 2 * $halo_pin + $band_height(B)}]]
 set sram_place [list \
   [list $upper_pair_y MX 1] \
   [list $upper_pair_y R0 0] \
@@ -36,21 +36,22 @@ set sram_place [list \
 
 foreach sram $srams place $sram_place {
   lassign $place pair_y orientation upper
-  set y [expr {$pair_y + $upper * $sram_height}]
+  set y [expr {$pair_y + $upper * ($sram_height + $sram_pair_gap)}]
   place_macro -macro_name [$sram getName] -location [list $sram_x $y] -orientation $orientation -exact
   $sram setPlacementStatus FIRM
 }
 
 set band_a_top [expr {$die_height - $core_inset_y}]
-set band_a_bottom [expr {$upper_pair_y + 2 * $sram_height + $halo_pin}]
+set band_a_bottom [expr {$upper_pair_y + 2 * $sram_height + $sram_pair_gap + $halo_pin}]
 puts [format "band A %.2f um, band B %.2f um, band C %.2f um" \
   [expr {$band_a_top - $band_a_bottom}] \
-  [expr {$upper_pair_y - $halo_pin - ($lower_pair_y + 2 * $sram_height + $halo_pin)}] \
+  [expr {$upper_pair_y - $halo_pin - ($lower_pair_y + 2 * $sram_height + $sram_pair_gap + $halo_pin)}] \
   [expr {$lower_pair_y - $halo_pin - $core_inset_y}]]
 
 # KEEP-OUTS
-# The vertical halo applies to both long edges. Back to back, the non-pin edge
-# of one SRAM lies on the other, so only the pin edges get it in effect.
+# The vertical halo applies to both long edges. Back to back, the non-pin
+# edges of a pair face each other across the pair gap, so only the pin edges
+# get the halo in effect.
 cut_rows -halo_width_x $halo_side -halo_width_y $halo_pin
 
 save_stage 1_floorplan

@@ -14,6 +14,11 @@ set core_inset_y 3.78
 set band_height(B) 60.48
 set band_height(C) 41.58
 set halo_pin 20.0
+# The two SRAMs of a pair stand 0.84 um apart (two horizontal tracks). Abutted,
+# the Metal2 and NWell shapes along their edges came 0.06 um apart, against
+# the kit's 0.21 um (M2.b) and 0.62 um (NW.b); only a check that sees inside
+# both the slice and its SRAMs finds it (run R23).
+set sram_pair_gap 0.84
 set halo_side 10.0
 set starting_utilization 0.50
 
