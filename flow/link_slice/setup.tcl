@@ -14,11 +14,12 @@ set core_inset_y 3.78
 set band_height(B) 60.48
 set band_height(C) 41.58
 set halo_pin 20.0
-# The two SRAMs of a pair stand 0.84 um apart (two horizontal tracks). Abutted,
-# the Metal2 and NWell shapes along their edges came 0.06 um apart, against
-# the kit's 0.21 um (M2.b) and 0.62 um (NW.b); only a check that sees inside
-# both the slice and its SRAMs finds it (run R23).
-set sram_pair_gap 0.84
+# The two SRAMs of a pair stand 2.52 um apart (six horizontal tracks).
+# Abutted, the Metal2 and NWell shapes along their edges came 0.06 um apart,
+# against the kit's 0.21 um (M2.b) and 0.62 um (NW.b); 0.84 um apart, their
+# NWells broke the 1.8 um of PWell that NW.b1 asks between NWells of
+# different nets (run R23).
+set sram_pair_gap 2.52
 set halo_side 10.0
 set starting_utilization 0.50
 
