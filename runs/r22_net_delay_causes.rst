@@ -225,3 +225,40 @@ What was not done
 - The global routes' reading of the figure could not be made with the hops
   priced on their layer in one session, so it stays a record.
 
+
+After this run
+--------------
+
+The release run of the adopted set (R23) found that the slice's SRAM pairs
+broke two spacing rules where they abut, and the pairs were set apart, first
+by 0.84 um and then by 2.52 um (R24). That moved every cell of the slice a
+little, and the top was laid out again on the new slice views with nothing
+else changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pair gap
+     - slice: mean, beyond 25%, WNS gap
+     - top: mean, beyond 25%, WNS gap
+     - top's broadcast nets beyond 25%, read low
+   * - 0 (R23)
+     - 7.6%, 7, 0.011
+     - 9.5%, 44, 0.111
+     - 3
+   * - 0.84 um
+     - 7.5%, 8, 0.019
+     - 12.1%, 91, 0.145
+     - 29
+   * - 2.52 um (R24, released)
+     - 8.8%, 11, 0.137
+     - 9.7%, 47, 0.185
+     - 13
+
+The detoured broadcast nets of the 0.84 um layout climb to 1,077 to 1,366 um
+(median 1,284 um) on their way between the intake and the slice pins at the
+foot of the strip (884 um), that is, to the top of the strip. The top's WNS
+figure also moves with the layout: the loss of setup from the clock tree
+stage to the routed top was 0.211, -0.045 and 0.285 ns on the three layouts,
+so the 0.10 ns margin left gaps of 0.111, 0.145 and 0.185 ns, and the
+released one misses the bound.
