@@ -10,11 +10,12 @@ The specification sets two flow figures, which must hold at both levels:
   150 ps of the routed, extracted WNS, and no endpoint that met post-CTS
   timing with its margin may fail after routing.
 
-At run R23, the clean rebuild of both levels from commit ``752b028`` for
-release 1.1, the WNS figure holds at both levels. The net-delay figure meets
-its mean at both levels and misses its second bound at both, with 7 nets
-beyond 25% in the slice and 44 at the top. The miss stands in
-``signoff/pending``. Every table below names its run. The distribution
+Run R24, the clean rebuild of the released layout from commit ``284ecbd``
+for release 1.1, reads both figures on the layout that is delivered. The
+net-delay figure meets its mean at both levels and misses its second bound at
+both, with 11 nets beyond 25% in the slice and 47 at the top. The WNS figure
+holds in the slice (0.137 ns) and misses its bound at the top (0.185 ns
+against 150 ps). The net-delay miss stands in ``signoff/pending``. Every table below names its run. The distribution
 tables are generated, and are replaced whole when the check runs again.
 
 Method
@@ -62,56 +63,55 @@ The check writes each compared net and endpoint to ``compared_nets.tsv``
 and ``compared_endpoints.tsv`` beside its estimate tables in
 ``build/checks/correlation_LEVEL/``. ``tclsh scripts/correlation_table.tcl
 LEVEL [FOLDER]`` turns them into the distribution tables below. The tables
-of R23 were made from that run's own check folder.
+of R24 were made from that run's own check folder.
 
 Results
 -------
 
-Run R23 (``make check-correlation-LEVEL``):
+Run R24 (``make check-correlation-LEVEL``):
 
 .. csv-table::
    :header: figure, link_slice, piautos_roc, bound
 
-   "net delay, mean error", 7.6%, 9.5%, 10%
-   "net delay, signed mean error", -3.9%, -1.8%,
-   "net delay, nets beyond 25%", 7, 44, 0
-   "longest nets skipped, changed by routing or untimed", "0, 67", "4, 6",
-   post-CTS WNS (ns), 0.682, 0.352,
+   "net delay, mean error", 8.8%, 9.7%, 10%
+   "net delay, signed mean error", -6.0%, -1.6%,
+   "net delay, nets beyond 25%", 11, 47, 0
+   "longest nets skipped, changed by routing or untimed", "0, 59", "8, 6",
+   post-CTS WNS (ns), 0.529, 0.325,
    stage margin (ns), 0.05, 0.10,
-   post-CTS WNS less margin (ns), 0.632, 0.252,
-   routed WNS (ns), 0.643, 0.141,
-   WNS gap (ns), 0.011, 0.111, 0.150
+   post-CTS WNS less margin (ns), 0.479, 0.225,
+   routed WNS (ns), 0.616, 0.040,
+   WNS gap (ns), 0.137, 0.185, 0.150
    endpoints failing only after routing, 0, 0, 0
 
 At both levels the check reads the clock tree stage at the WNS of the
 stage's own report in the table below.
 
 Setup WNS at each stage, slow corner, against the stage's repair margin
-(run R23, the flow's stage reports). The sign-off row is from the sign-off
+(run R24, the flow's stage reports). The sign-off row is from the sign-off
 command, with the kit's extraction at every corner.
 
 .. csv-table::
    :header: stage, setup margin (ns), link_slice WNS (ns), piautos_roc WNS (ns)
 
-   placement (``7_place``), 0.35, +0.804, +0.458
-   clock tree (``9_cts``), "0.05 in the slice, 0.10 at the top", +0.682, +0.352
-   global routes in the route stage (``10_grt``), 0.10, +0.586, -0.285
-   routed (``10_route``), 0.03, +0.643, +0.141
-   ECO (``11_eco``), 0.03, +0.647, +0.141
-   sign-off, 0, +0.680, +0.522
+   placement (``7_place``), 0.35, +0.909, +0.274
+   clock tree (``9_cts``), "0.05 in the slice, 0.10 at the top", +0.529, +0.325
+   global routes in the route stage (``10_grt``), 0.10, +0.211, +0.058
+   routed (``10_route``), 0.03, +0.616, +0.040
+   ECO (``11_eco``), 0.03, +0.616, +0.084
+   sign-off, 0, +0.632, +0.323
 
-At the top the timing on the global routes of the route stage reads
-0.43 ns below the routed result, and the WNS figure does not read that
-stage. The ECO leaves the top's setup WNS as it was and adds 4 ps in the
-slice.
+In the slice the timing on the global routes of the route stage reads
+0.41 ns below the routed result, and the WNS figure does not read that
+stage. The ECO leaves the slice's setup WNS as it was and adds 44 ps at the
+top.
 
-Sign-off reads the top's worst path, from
-``g_intake[13].u_intake.boundary_q`` to
-``g_intake[3].u_intake.last_id_q[10]``, at +0.522 ns, where the flow's own
-timing reads +0.141 ns on the same path. About 0.05 ns of the difference
-comes from the flow's extraction, whose SPEF has about 2.5% more
-capacitance, and the rest from the flow timer's delay calculation, which
-reads the cells of this 45-stage path about 5% slower.
+Sign-off reads the top's worst path, from ``u_slice3/scan_out[2]`` to the
+output ``scan_out[15]``, at +0.323 ns, where the flow's ECO reads +0.08 ns
+on the same path. Both put the data at the port 6.12 to 6.13 ns after the
+edge. The difference lies in the required time. The output delay counts
+from the register nearest the mean clock arrival, and sign-off's timing has
+that register's clock 2.35 ns after the pin, against 2.09 ns in the flow's.
 
 Net classes
 -----------
@@ -145,168 +145,179 @@ grows with the number of loads.
 Distributions in the slice
 --------------------------
 
-Run R23.
+Run R24.
 
 .. Generated by scripts/correlation_table.tcl from the flow-figure check of link_slice.
 
 .. csv-table::
    :header: half-perimeter length, nets, mean error, signed mean, beyond 25%, routed length / half-perimeter
 
-   under 250 um, 596, 6.9%, -5.1%, 1, 1.07
-   250 to 500 um, 313, 8.7%, -2.5%, 6, 1.43
-   500 to 1000 um, 88, 8.4%, -0.4%, 0, 1.15
-   1000 to 1500 um, 3, 6.5%, +2.4%, 0, 1.23
-   all, 1000, 7.6%, -3.9%, 7, 1.19
+   under 250 um, 620, 8.7%, -7.5%, 5, 1.07
+   250 to 500 um, 287, 8.6%, -3.0%, 4, 1.51
+   500 to 1000 um, 91, 9.3%, -4.8%, 2, 1.14
+   1000 to 1500 um, 2, 7.8%, -7.8%, 0, 1.17
+   all, 1000, 8.8%, -6.0%, 11, 1.20
 
 .. csv-table::
    :header: class, nets, mean error, signed mean, beyond 25%, routed length / half-perimeter
 
-   SRAM input, 5, 4.9%, +0.3%, 0, 1.05
-   logic, 243, 8.7%, -4.2%, 5, 1.36
-   port, 29, 7.2%, +5.3%, 0, 1.37
-   register output, 291, 5.8%, -1.3%, 0, 1.14
-   repair buffer, 432, 8.2%, -6.2%, 2, 1.12
+   SRAM input, 7, 4.8%, +1.4%, 0, 1.02
+   logic, 188, 9.5%, -5.0%, 4, 1.45
+   port, 35, 6.6%, -4.4%, 0, 1.70
+   register output, 346, 6.7%, -3.1%, 2, 1.11
+   repair buffer, 424, 10.3%, -9.0%, 5, 1.12
 
 .. csv-table::
    :header: "single-load nets, routed length / half-perimeter", nets, mean error, signed mean, beyond 25%, routed length / half-perimeter
 
-   under 1.05, 112, 6.0%, -2.0%, 0, 1.01
-   1.05 to 1.3, 27, 9.5%, -7.7%, 0, 1.16
-   1.3 and over, 78, 11.9%, -7.1%, 2, 2.16
+   under 1.05, 106, 6.3%, -2.9%, 1, 1.01
+   1.05 to 1.3, 21, 9.3%, -4.5%, 0, 1.12
+   1.3 and over, 79, 11.4%, -8.9%, 2, 2.37
 
 .. csv-table::
    :header: net, class, loads, length (um), routed (um), estimate (ps), extracted (ps), error
 
-   ``net2230``, repair buffer, 1, 401, 722, 353.7, 548.9, -35.5%
-   ``_01127_``, logic, 4, 380, 385, 373.8, 284.8, +31.3%
-   ``_02691_``, logic, 3, 411, 412, 411.2, 320.3, +28.4%
-   ``_00419_``, logic, 2, 429, 430, 180.5, 140.8, +28.2%
-   ``net1703``, repair buffer, 6, 157, 424, 260.2, 353.1, -26.3%
-   ``_03394_``, logic, 1, 360, 474, 479.1, 641.1, -25.3%
-   ``_02616_``, logic, 2, 497, 678, 509.8, 680.3, -25.1%
-   ``g_link[3].u_queue.write_data[11]``, register output, 1, 350, 1016, 1026.3, 823.1, +24.7%
-   ``net1466``, repair buffer, 5, 255, 270, 445.0, 583.6, -23.8%
-   ``_05469_``, logic, 1, 556, 557, 704.1, 570.8, +23.4%
+   ``net2358``, repair buffer, 1, 373, 641, 361.6, 639.1, -43.4%
+   ``g_link[1].u_select.select_valid``, register output, 3, 828, 829, 955.0, 705.5, +35.4%
+   ``net1742``, repair buffer, 5, 207, 217, 417.5, 580.5, -28.1%
+   ``_00519_``, logic, 4, 663, 727, 676.4, 921.4, -26.6%
+   ``net1830``, repair buffer, 6, 207, 218, 490.5, 668.1, -26.6%
+   ``net3715``, repair buffer, 6, 157, 218, 373.4, 506.0, -26.2%
+   ``_05374_``, logic, 1, 153, 153, 559.8, 443.9, +26.1%
+   ``g_link[0].u_queue.read_word[15]``, register output, 2, 478, 781, 701.0, 941.5, -25.6%
+   ``net1645``, repair buffer, 5, 206, 217, 425.8, 571.3, -25.5%
+   ``_01967_``, logic, 3, 468, 765, 665.7, 530.9, +25.4%
 
 .. csv-table::
    :header: from post-CTS to routed (0.05 ns margin), endpoints, post-CTS slack under 1.0 ns
 
-   gained slack, 2567, 555
-   lost up to the margin, 1763, 49
-   lost one to two margins, 342, 1
-   lost over two margins, 639, 1
-   all, 5311, 606
+   gained slack, 1893, 548
+   lost up to the margin, 1732, 11
+   lost one to two margins, 642, 2
+   lost over two margins, 1044, 1
+   all, 5311, 562
 
 .. csv-table::
    :header: figure, value
 
    post-CTS slack below the margin, 0
    "met post-CTS with the margin, fail after routing", 0
-   largest loss under 1.0 ns, "0.104 ns, ``alloc_start_q[2]$_DFF_PN0_/D`` (0.991 to 0.888 ns)"
+   largest loss under 1.0 ns, "0.103 ns, ``alloc_region_q[9]$_DFF_PN0_/D`` (0.975 to 0.872 ns)"
 
 Distributions at the top
 ------------------------
 
-Run R23.
+Run R24.
 
 .. Generated by scripts/correlation_table.tcl from the flow-figure check of piautos_roc.
 
 .. csv-table::
    :header: half-perimeter length, nets, mean error, signed mean, beyond 25%, routed length / half-perimeter
 
-   1000 to 1500 um, 694, 8.6%, -2.0%, 27, 1.18
-   1500 to 2000 um, 164, 11.0%, -4.3%, 9, 1.19
-   2000 to 3000 um, 14, 9.9%, -5.1%, 0, 1.15
-   3000 um and over, 128, 12.1%, +3.3%, 8, 1.00
-   all, 1000, 9.5%, -1.8%, 44, 1.16
+   1000 to 1500 um, 670, 9.4%, -3.1%, 30, 1.19
+   1500 to 2000 um, 175, 10.6%, +2.1%, 14, 1.14
+   2000 to 3000 um, 27, 9.8%, -1.5%, 0, 1.20
+   3000 um and over, 128, 9.9%, +1.3%, 3, 1.00
+   all, 1000, 9.7%, -1.6%, 47, 1.16
 
 .. csv-table::
    :header: class, nets, mean error, signed mean, beyond 25%, routed length / half-perimeter
 
-   backbone hop, 128, 12.1%, +3.3%, 8, 1.00
-   into a slice, 357, 8.9%, -3.9%, 7, 1.22
-   logic, 12, 19.9%, +1.7%, 3, 1.15
-   port, 15, 22.6%, +22.6%, 6, 1.03
-   register output, 2, 3.2%, -0.6%, 0, 1.06
-   repair buffer, 486, 8.5%, -2.3%, 20, 1.15
+   backbone hop, 128, 9.9%, +1.3%, 3, 1.00
+   into a slice, 380, 9.4%, -5.1%, 15, 1.25
+   logic, 10, 16.7%, -0.1%, 2, 1.19
+   port, 17, 34.9%, +34.9%, 12, 1.04
+   register output, 2, 9.6%, +4.2%, 0, 1.06
+   repair buffer, 463, 8.8%, -0.8%, 15, 1.14
 
 .. csv-table::
    :header: "single-load nets, routed length / half-perimeter", nets, mean error, signed mean, beyond 25%, routed length / half-perimeter
 
-   under 1.05, 85, 7.4%, +4.0%, 5, 1.03
-   1.05 to 1.3, 87, 6.7%, -2.8%, 2, 1.15
-   1.3 and over, 23, 11.5%, -11.1%, 2, 1.38
+   under 1.05, 97, 8.7%, +3.4%, 6, 1.03
+   1.05 to 1.3, 77, 8.2%, -1.7%, 1, 1.10
+   1.3 and over, 14, 12.5%, -8.2%, 0, 1.46
 
 .. csv-table::
    :header: net, class, loads, length (um), routed (um), estimate (ps), extracted (ps), error
 
-   ``net20839``, repair buffer, 1, 1294, 1304, 859.4, 560.4, +53.3%
-   ``_29116_``, logic, 3, 1386, 1444, 785.0, 516.7, +51.9%
-   ``net816``, port, 1, 1288, 1297, 559.5, 368.4, +51.9%
-   ``u_backbone.west_stage_q[56]``, backbone hop, 1, 4060, 4071, 585.0, 387.1, +51.1%
-   ``u_backbone.west_stage_q[103]``, backbone hop, 1, 4060, 4340, 569.4, 383.1, +48.6%
-   ``net858``, port, 3, 1401, 1413, 619.9, 418.0, +48.3%
-   ``u_backbone.west_stage_q[34]``, backbone hop, 1, 4060, 4061, 580.4, 394.2, +47.2%
-   ``net5999``, into a slice, 4, 1475, 1508, 702.3, 478.9, +46.7%
-   ``u_backbone.west_stage_q[67]``, backbone hop, 1, 4060, 4070, 585.0, 403.1, +45.1%
-   ``net859``, port, 3, 1389, 1440, 916.8, 633.1, +44.8%
+   ``_29116_``, logic, 3, 1416, 1422, 662.6, 380.0, +74.4%
+   ``net14536``, repair buffer, 1, 1741, 1786, 737.3, 436.6, +68.9%
+   ``net832``, port, 1, 1584, 1614, 696.5, 438.7, +58.8%
+   ``net857``, port, 4, 1708, 1844, 580.8, 369.3, +57.2%
+   ``net859``, port, 3, 1397, 1434, 656.1, 420.2, +56.1%
+   ``net823``, port, 1, 1306, 1324, 568.9, 364.8, +56.0%
+   ``u_backbone.west_stage_q[112]``, backbone hop, 1, 4060, 4241, 569.4, 374.1, +52.2%
+   ``net843``, port, 4, 1388, 1411, 926.1, 610.3, +51.7%
+   ``net16160``, repair buffer, 5, 1348, 1406, 541.6, 378.3, +43.1%
+   ``net858``, port, 3, 1391, 1455, 609.0, 428.9, +42.0%
 
 .. csv-table::
    :header: from post-CTS to routed (0.10 ns margin), endpoints, post-CTS slack under 1.0 ns
 
-   gained slack, 12637, 535
-   lost up to the margin, 6244, 205
-   lost one to two margins, 3216, 175
-   lost over two margins, 1287, 57
-   all, 23384, 972
+   gained slack, 14182, 659
+   lost up to the margin, 5846, 160
+   lost one to two margins, 1360, 100
+   lost over two margins, 1996, 60
+   all, 23384, 979
 
 .. csv-table::
    :header: figure, value
 
    post-CTS slack below the margin, 0
    "met post-CTS with the margin, fail after routing", 0
-   largest loss under 1.0 ns, "0.429 ns, ``g_intake[9].u_intake.event_length_error_q$_DFF_PN0_/D`` (0.753 to 0.325 ns)"
+   largest loss under 1.0 ns, "0.505 ns, ``g_intake[13].u_intake.ready_q$_SDFF_PP0_/D`` (0.544 to 0.040 ns)"
 
 Reading the tables
 ------------------
 
-In the slice (R23) the estimate reads 3.9% low overall, and every class
-stays under 10% on average. Of the 7 nets beyond 25%, three are estimated
-high (+28.2% to +31.3%). They are logic nets of single gates
-(``sg13g2_inv_1``, ``sg13g2_inv_4``) routed within 1% of their
-half-perimeter. The other four are estimated low (-25.1% to -35.5%), and
-the router took each of them 1.32 to 2.70 times its half-perimeter. No SRAM
-input and no register output is beyond 25%. In R16 ten of the 11 were
-straight nets along an SRAM halo or on Metal5 that read high, and since R22
-the slice's estimate takes the layers' own resistance (R21), which follows
-them. Single-load nets routed 1.3 times their half-perimeter or more read
-7.1% low.
+In the slice (R24) the estimate reads 6.0% low overall, and every class
+but the repair buffers (10.3%) stays under 10% on average. Of the 11 nets
+beyond 25%, eight are estimated low (-25.2% to -43.4%). Four of them the
+router took 1.39 to 3.30 times their half-perimeter, and the other four are
+nets of four to six loads routed within 1.10 times it. Three are estimated
+high (+25.4% to +35.4%): two logic nets and ``select_valid`` of one link's
+selector. No SRAM input is beyond 25%, and two register outputs are. In R16
+ten of the 11 were straight nets along an SRAM halo or on Metal5 that read
+high, and since R22 the slice's estimate takes the layers' own resistance
+(R21), which follows them. Single-load nets routed 1.3 times their
+half-perimeter or more read 8.9% low.
 
-At the top (R23) the signed mean is -1.8%, and the backbone hops read 3.3%
-high. The 44 nets beyond 25% are of two kinds:
+At the top (R24) the signed mean is -1.6%, and the backbone hops read 1.3%
+high. The 47 nets beyond 25% are of two kinds:
 
-- 13 are estimated low (-25.8% to -33.0%), and all are routed 1.39 to 1.77
-  times their half-perimeter: 9 nets of repair buffers, 3 into a slice and
-  one of logic.
-- 31 are estimated high (+25.1% to +53.3%), and all are routed within 1.23
-  times their half-perimeter: 11 nets of repair buffers, 8 backbone hops,
-  6 port nets, 4 into a slice and 2 of logic. R14 found the straight nets
-  beyond 25% to have few neighbours, which a per-um value chosen for the
-  smallest signed error over all 1,000 nets prices too high.
+- 14 are estimated low (-25.1% to -33.6%), and all are routed 1.49 to 2.01
+  times their half-perimeter: 13 broadcast nets into a slice and one of
+  logic.
+- 33 are estimated high (+25.0% to +74.4%), and all but one are routed
+  within 1.15 times their half-perimeter: 15 nets of repair buffers, 12
+  port nets, 3 backbone hops, 2 into a slice and one of logic. R14 found
+  the straight nets beyond 25% to have few neighbours, which a per-um value
+  chosen for the smallest signed error over all 1,000 nets prices too high.
 
-Two of the 44 go into the queue-count and lock-loss registers, against 9 in
+Two of the 47 go into the queue-count and lock-loss registers, against 9 in
 R16, since these registers are fenced above the slice pins that they take
 (R22). Single-load nets routed 1.3 times their half-perimeter or more read
-11.1% low on average, against 26.3% in R16.
+8.2% low on average, against 26.3% in R16.
 
-The WNS figure holds at both levels. In the slice the clock tree stage
-reads 0.682 ns against 0.643 ns routed, and with the slice's 0.05 ns margin
-the gap is 0.011 ns. Only two endpoints under 1 ns lost more than that
-margin, the most 0.104 ns. At the top the gap is 0.111 ns. Yet 232
-endpoints with less than 1 ns post-CTS lost more than the 0.10 ns margin,
-the most 0.429 ns. None of them failed, because each had enough slack after
-the clock tree stage. The margin therefore holds the figure on this layout
-and is not a bound on every endpoint.
+The top's figures move from layout to layout more than the slice's. The
+SRAM pairs were set apart after R23, which moved every cell of the slice a
+little, and the top laid out again on the new slice views read 9.5% with
+44 nets beyond 25%, 12.1% with 91 and 9.7% with 47 on the three SRAM gaps
+(0, 0.84 and 2.52 um, follow-up table of R22). Most of the spread is in the
+broadcast nets into the slices, which the router detours or not.
+
+The WNS figure holds in the slice and misses at the top. In the slice the
+clock tree stage reads 0.529 ns against 0.616 ns routed, and with the
+slice's 0.05 ns margin the gap is 0.137 ns. Only three endpoints under 1 ns
+lost more than that margin, the most 0.103 ns. At the top the clock tree
+stage reads 0.325 ns, which less the 0.10 ns margin is 0.225 ns, against
+0.040 ns routed, so the gap is 0.185 ns and misses the 0.150 ns bound. 160
+endpoints with less than 1 ns post-CTS lost more than the margin, the most
+0.505 ns (``g_intake[13].u_intake.ready_q``, 0.544 to 0.040 ns). None of
+them failed, because each had enough slack after the clock tree stage. The
+same margin gave gaps of 0.111, 0.145 and 0.185 ns on the three SRAM gaps
+(R22), so it holds the figure on some layouts only and is not a bound on
+every endpoint. The top's WNS figure is open on the released layout.
 
 Attempts
 --------
@@ -337,7 +348,8 @@ for the net-delay figure, and the WNS gap for the other.
    R22, "top only, global-route capacity from the detailed router's track use, alone and with the fences and TopMetal2 at 0", , "12.0%, 88 and 11.4%, 72", 0.103 and 0.042 (top), "mean missed, not adopted"
    R22, "slice only, the layers' own resistance and the slice's capacitance (0.472 ohm/um, 0.147 fF/um)", "7.3%, 6", , 0.123 (slice), adopted
    R22, "the adopted changes with the spare cells, constraints read behind the wires in every ECO round, the slice's clock tree margin at 0.05 ns", "7.6%, 7", "9.5%, 44", 0.011 / 0.111, "adopted, release 1.1"
-   R23, "clean rebuild of commit ``752b028``", "7.6%, 7", "9.5%, 44", 0.011 / 0.111, as R22
+   R23, "clean rebuild of commit ``752b028``", "7.6%, 7", "9.5%, 44", 0.011 / 0.111, "as R22, but the abutted SRAM pairs broke the kit's spacing rules"
+   R24, "clean rebuild of commit ``284ecbd``, the SRAM pairs 2.52 um apart", "8.8%, 11", "9.7%, 47", 0.137 / 0.185, "released, WNS figure missed at the top"
 
 R06 showed that a per-um value fitted on routed wires clears most of the
 error but not its spread. R08 showed that the top's clock tree stage adds
@@ -357,10 +369,10 @@ removed the bias while keeping the WNS figure.
 
 What now limits the figure at both levels is the two kinds of net that one
 per-um value cannot follow together. Nets that the router detours read
-low, and straight nets with few neighbours read high. In the slice (R23) 4
-of the 7 are detours and 3 are straight logic nets. At the top 13 of the 44
-are detours and 31 are straight nets across the strip, among them 8
-backbone hops and 6 port nets. Keeping wires out of the halos (R13) made
+low, and straight nets with few neighbours read high. In the slice (R24) 8
+of the 11 read low, four of them detoured and four with several loads, and
+3 read high. At the top 14 of the 47 are detours and 33 are straight nets
+across the strip, among them 12 port nets and 3 backbone hops. Keeping wires out of the halos (R13) made
 the router detour other nets, and bounding the length of long nets (R14)
 lengthened the nets with several loads and cost routed setup, so neither
 was adopted.
@@ -395,4 +407,9 @@ layouts of the same flows the top's figure moved by up to 2.7 points of
 mean error and 37 nets (R22). With the slice's new estimate its clock tree
 stage moved against the routed layout, and its setup margin at that stage
 was derived again as 0.05 ns (Technology set-up, Margins by stage). R23
-rebuilt the adopted flows from a clean clone and read the same figures.
+rebuilt the adopted flows from a clean clone and read the same figures. Its
+DRC found the SRAMs of each back-to-back pair too close, and the pairs now
+stand 2.52 um apart. No flow setting changed with the gap, but the slice's
+net-delay figure moved to 8.8% with 11 nets, the top's to 9.7% with 47, and
+the top lost 0.285 ns of setup from its clock tree stage to routing, more
+than its 0.10 ns margin covers (R24).
