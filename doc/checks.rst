@@ -120,8 +120,8 @@ stage (``10_route``) with its per-corner SPEF and compares.
   (same driver and loads, none resized) and that are timed in both. On the
   clock tree stage's netlist this was not possible at the top: its repair
   and antenna cells changed 4,543 of the 5,000 longest nets before routing
-  (R08). On the netlist entering routing, 4 change at the top and none in
-  the slice (R23).
+  (R08). On the netlist entering routing, 8 change at the top and none in
+  the slice (R24).
   A net's delay is the driver's slowest arc into the net plus its slowest
   wire to a load, at the slow corner, which is the part of a path that the
   net's parasitics move. The error is (estimate - extracted) / extracted. The
@@ -381,8 +381,9 @@ rejects its case for the expected reason:
 Last results
 ------------
 
-Read in run R23, on a clean clone of commit ``752b028`` rebuilt from
-synthesis for release 1.1. Each level was read on its final database
+Read in run R24, on a clean clone of commit ``284ecbd`` rebuilt from
+synthesis for release 1.1, the layout that is delivered, with the SRAM pairs
+of the slice 2.52 um apart. Each level was read on its final database
 (``11_eco``, with ``10_pre_route``, ``9_cts`` and ``10_route`` for the flow
 figures) and the GDS built from it, by ``make -k checks-link_slice
 checks-piautos_roc checks-bad`` and then ``make handoff``.
@@ -401,28 +402,29 @@ checks-piautos_roc checks-bad`` and then ``make handoff``.
      - PASS: no X in 200 core cycles
    * - TopMetal2 spacing
      - PASS: no TopMetal2 shape in the GDS
-     - PASS: 430 shapes, 26 wider than 5 um, no pair too close
+     - PASS: 483 shapes, 26 wider than 5 um, no pair too close
    * - flow figures, net delay
-     - FAIL: mean error 7.6%, 7 nets beyond 25%
-     - FAIL: mean error 9.5%, 44 nets beyond 25%
+     - FAIL: mean error 8.8%, 11 nets beyond 25%
+     - FAIL: mean error 9.7%, 47 nets beyond 25%
    * - flow figures, WNS
-     - met: 0.632 ns against 0.643 ns (gap 0.011 ns), no endpoint failing
+     - met: 0.479 ns against 0.616 ns (gap 0.137 ns), no endpoint failing
        only after route
-     - met: 0.252 ns against 0.141 ns (gap 0.111 ns), no endpoint failing
-       only after route
+     - FAIL: 0.225 ns against 0.040 ns (gap 0.185 ns, bound 0.150 ns), no
+       endpoint failing only after route
    * - spare cells
      - PASS: 26 groups, 312 cells, every item clean, farthest cell
        179.9 um from a whole group (reach 180 um)
      - PASS: 99 groups, 1,188 cells, every item clean, farthest cell
-       144.7 um from a whole group (reach 145 um)
+       144.6 um from a whole group (reach 145 um)
    * - flat timing, ``func``
      -
-     - PASS: setup 0.141 ns (slow), hold 0.055 ns (fast), 0.215 ns (slow),
+     - PASS: setup 0.121 ns (slow), hold 0.053 ns (fast), 0.216 ns (slow),
        views agree within 0.020 ns
    * - flat timing, ``shift``
      -
-     - PASS: setup 2.300 ns (slow), hold 0.055 ns (fast), 0.215 ns (slow),
-       views agree within 0.020 ns
+     - FAIL: setup 2.187 ns (slow), hold 0.053 ns (fast), 0.216 ns (slow),
+       but ``scan_in[2]`` of slices 0, 1 and 2 reads 45 to 133 ps more hold
+       slack through the views than flat
    * - hand-off views
      - PASS: 670 pins agree in LEF and Liberty, netlists and constraints
        read
@@ -433,23 +435,34 @@ Every bad case was rejected for its expected reason, among them the three
 that are new since R16:
 
 - spare cells: each fault under its own item, for example ``spare_10 is
-  missing``, ``spare_0_mux/X drives _00001_`` and 523 cells beyond 180 um of
+  missing``, ``spare_0_mux/X drives _00001_`` and 436 cells beyond 180 um of
   a whole group;
 - mutant miters: the proof of ``sent_line`` with a reset of one edge failed
   its assertion at step 4;
 - slice input rule: the ninth grant and the grant to a link that still
   takes a frame were reported, and the eight grants passed.
 
-The flat-timing bad case gave a setup WNS of -4.659 ns at the slow corner,
-and the flow-figure bad case a WNS gap of 1.039 ns. The mutant proofs, the
+The flat-timing bad case gave a setup WNS of -4.679 ns at the slow corner,
+and the flow-figure bad case a WNS gap of 0.913 ns. The mutant proofs, the
 mutant miters and the slice input rule on the testbench have targets of
-their own outside these, and R23 ran only their bad cases. Their last
+their own outside these, and R24 ran only their bad cases. Their last
 results are those of R15 and R19 (Verification, section Mutants).
 
 Both levels miss the net-delay figure on its second bound. In the slice
-three of the nets left are straight logic nets that read high and four are
-detoured by the router and read low. At the top the mean is inside its
-bound, and the nets left are detoured nets, which read low, and straight
-nets with few neighbours, backbone hops and port nets among them, which
-read high. The correlation record has the distributions, and runs R09,
-R13, R14, R21 and R22 record the attempts.
+eight of the nets left read low, four of them detoured by the router, and
+three read high. At the top the mean is inside its bound, and the nets left
+are detoured nets, which read low, and straight nets with few neighbours,
+port nets and backbone hops among them, which read high. The top also
+misses the WNS figure, because it lost 0.285 ns of setup from the clock
+tree stage to routing against a 0.10 ns margin. The correlation record has
+the distributions, and runs R09, R13, R14, R21 and R22 record the attempts.
+
+The flat timing check fails in ``shift`` on the views' agreement alone.
+Flat timing itself meets setup and hold in both modes, with 0.053 ns of
+hold at the fast corner. The failing pins are ``scan_in[2]`` of
+``u_slice0``, ``u_slice1`` and ``u_slice2``, whose hold reads better through
+the views than flat by 113, 133 and 45 ps at the slow corner and 48 and
+57 ps (slices 0 and 1) at the fast one
+(``build/checks/flat_timing/shift_CORNER_boundary.txt``). Every other slice
+pin agrees within 20 ps, in ``func`` within 5 ps. The Integration notes
+(Views against flat timing) give the cause.

@@ -15,8 +15,9 @@ for release 1.1, reads both figures on the layout that is delivered. The
 net-delay figure meets its mean at both levels and misses its second bound at
 both, with 11 nets beyond 25% in the slice and 47 at the top. The WNS figure
 holds in the slice (0.137 ns) and misses its bound at the top (0.185 ns
-against 150 ps). The net-delay miss stands in ``signoff/pending``. Every table below names its run. The distribution
-tables are generated, and are replaced whole when the check runs again.
+against 150 ps). The net-delay miss stands in ``signoff/pending``. Every
+table below names its run. The distribution tables are generated, and are
+replaced whole when the check runs again.
 
 Method
 ------
