@@ -58,9 +58,9 @@ along the strip to the top's registers and the four slice clock pins. The
 builder counts the latency that the slice views give from the clock pin to
 the slices' registers. One ``sg13g2_buf_2`` stands in front of each slice
 clock pin, sized when the builder left the slices about 0.12 ns early. On
-the layout of R23 it leaves the slices' registers 90 to 140 ps after the
-top's own mean arrival of 1.936 ns at the slow corner, and 54 to 78 ps at
-the fast corner, so the pad is now too large. Sign-off and flat timing pass
+the released layout (R24) it leaves the slices' registers 58 to 93 ps after
+the top's own mean arrival of 2.241 ns at the slow corner, and 32 to 65 ps
+at the fast corner, so the pad is now too large. Sign-off and flat timing pass
 with it, and it is listed as open. ``apb_clk``
 stays in the west end, where its registers are fenced.
 
@@ -100,7 +100,7 @@ the detailed router then starts from a new global route of the whole
 repaired netlist rather than from the incremental update. Neither reaches a
 global route without overflow: the release layouts entered detailed routing
 with 240 to 1,067 tracks over the adjusted capacity (R14), and the
-layouts of R22 with 33 to 1,992. We measured where that overflow comes from (``scripts/routed_usage.py``
+layouts of R22 with 33 to 1,992, and the released one (R24) with 1,897. We measured where that overflow comes from (``scripts/routed_usage.py``
 on the routed DEF and the route stage's congestion report, R22). In the
 routing cells that the global route counts as over capacity, the detailed
 router uses up to 82% to 85% of Metal3's tracks and up to 53% of Metal2's,
@@ -232,7 +232,7 @@ The inverting and-or cells rise at 9 to 11 kohm, so at the full reach they
 take about twice the budget. A fix that needs one there drives its load
 through the group's ``sg13g2_buf_2`` (2.2 kohm). A fix on a path with less
 than 0.3 ns of slack needs a nearer group. The top's worst path held
-+0.145 ns at sign-off in R16 and +0.522 ns in R23.
++0.145 ns at sign-off in R16 and +0.323 ns in R24.
 
 Grid
 ~~~~

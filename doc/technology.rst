@@ -285,8 +285,8 @@ capacitance of its layer mix at its neighbour share, 0.147 fF/um (R21's
 layer model, one value for both directions). The cuts are left out. The
 slice's nets beyond 25% were nearly all straight lone wires along the SRAM
 halos and on Metal5, which have few cuts and read high with the fitted
-values. With the layers' values they went from 11 and 17 to 6 and 7 in four
-layouts, at a mean error of 7.0% to 7.6% (R22).
+values. With the layers' values they went from 11 and 17 to between 6 and
+11 on the layouts of R22 to R24, at a mean error of 7.0% to 8.8%.
 
 Wires of the top
 ~~~~~~~~~~~~~~~~
@@ -478,7 +478,7 @@ They are derived as follows:
   0.014 to 0.020 ns (R14), so the top keeps the technology set-up's 0.10 ns,
   which also covers the 0.05 ns by which two layouts of one netlist differ
   (R11). With its own wire values (Wires of the slice) the slice's clock
-  tree stage reads 0.02 to 0.06 ns below its routed WNS, so the 0.10 ns
+  tree stage reads 0.02 to 0.09 ns below its routed WNS (R22, R24), so the 0.10 ns
   margin would only widen the gap, and the slice keeps 0.05 ns for the
   difference between layouts (``level_margin``, R22). Hold gets 0.05 ns for
   routing's added coupling at the fast corner.
