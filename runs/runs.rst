@@ -251,10 +251,20 @@ this file.
    * - R23
      - ``752b028``, extra-rules DRC on ``2a61a56`` (same layout)
      - both
-     - release 1.1: clean rebuild, whole sign-off with the record written, own checks, hand-off views, release runs; SIGNOFF PASS at both levels, net-delay figure missed at both
+     - first release run of 1.1: clean rebuild, whole sign-off with the record written, own checks, hand-off views, release runs, SIGNOFF PASS at both levels; the top's DRC with the extra rules, read flat, failed at the abutting SRAM pairs
      - +0.680 (slice), +0.522 (top)
      - 0
      - +0.143 (slice), +0.065 (top)
      - 0 router
-     - 0
+     - 8,272 M2.b and 32 NW.b (extra rules, flat)
      - 223,193 / 960,785 um2 cells, of which spares 5,142 / 19,579 um2
+   * - R24
+     - ``284ecbd``
+     - both
+     - release 1.1: SRAM pairs 2.52 um apart; clean rebuild, whole sign-off with the record written, own checks, hand-off views, release runs; SIGNOFF PASS at both levels; net-delay figure missed at both, WNS figure at the top
+     - +0.632 (slice), +0.323 (top)
+     - 0
+     - +0.151 (slice), +0.064 (top)
+     - 1,897 tracks entering detailed routing (top), 0 router
+     - EXTRA_RULES_DRC
+     - 224,013 / 968,677 um2 cells, of which spares 5,142 / 19,579 um2
