@@ -135,7 +135,8 @@ if {$level eq "link_slice"} {
   result orientation_summary 1 [join $facing ", "]
   foreach {upper lower} $srams {
     set gap [expr {[um [[$upper getBBox] yMin]] - [um [[$lower getBBox] yMax]]}]
-    result back_to_back [expr {abs($gap) < 0.01}] "[$upper getName] over [$lower getName], gap [format %.2f $gap] um"
+    result back_to_back [expr {abs($gap - $sram_pair_gap) < 0.01}] \
+      "[$upper getName] over [$lower getName], gap [format %.2f $gap] um, planned [format %.2f $sram_pair_gap] um"
   }
 
   # Cells of the first placement are not yet on rows, so halos are checked
