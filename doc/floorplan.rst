@@ -145,13 +145,14 @@ From north to south the slice holds band A, the pair Q0 and Q1, band B, the
 pair Q2 and Q3, and band C. Queue l belongs to link l. In each pair the
 upper SRAM is mirrored (MX) so that its pins face up, and the lower one
 keeps R0 with its pins down, so band A faces Q0, band B faces Q1 and Q2, and
-band C faces Q3. The SRAMs of a pair stand 0.84 um apart, two horizontal
+band C faces Q3. The SRAMs of a pair stand 2.52 um apart, six horizontal
 tracks, so no cell sits between them. Abutted, as they were up to release
 1.0, the Metal2 and NWell shapes along their facing edges came 0.06 um
 apart, against the kit's 0.21 um (M2.b) and 0.62 um (NW.b), along both pair
 boundaries of every slice. The sign-off runs read the SRAMs in the slice,
 and the slice at the top, as black boxes, so only the top's DRC read flat
-found them (R23).
+found them (R23). At 0.84 um apart the two SRAMs' NWells count as regions
+of different nets, which need 1.8 um of PWell between them (NW.b1).
 
 - Rows are cut 20 um from each long edge and 10 um from each side of an SRAM.
 - Signal routing uses Metal2 to Metal5. Nothing crosses an SRAM north to
