@@ -96,7 +96,10 @@ checks-bad``::
     FAIL flat_timing shift fast: 4 slices flat, setup 5.381 ns, hold 0.053 ns; 2 slice pins disagree with the views, such as u_slice0/scan_in[2] (min) reads 0.048 ns better through the views
 
 Scan shift, reset, TopMetal2 spacing and the spare cells pass at both
-levels, and every bad case was rejected for its expected reason.
+levels, and every bad case was rejected for its expected reason. CI's
+floorplan check still held the SRAMs of a pair to abutment and failed on a
+clean clone of the release candidate; it now holds them to the planned gap
+(commit ``b7e085b``, which changes no layout), and CI passed again.
 
 What moved, and why
 -------------------
