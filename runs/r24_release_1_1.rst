@@ -7,7 +7,7 @@ threads (about 8 minutes), the whole sign-off of each level with
 ``--record`` (282 s for the slice, 764 s for the top), the project's own
 checks and their bad cases (58 s), ``make handoff`` (28 s), ``signoff run
 signoff/LEVEL.toml --release`` at both levels (178 s and 792 s),
-and the formal proofs of R19 with the slice input rule (PROOFS_S s). Both
+and the formal proofs of R19 with the slice input rule (535 s). Both
 levels pass::
 
     N/A   record       19 figures were written to runs/signoff.csv, not compared
@@ -18,6 +18,11 @@ levels pass::
     SIGNOFF PASS link_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS piautos_roc: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    PASS mutant_miter committed_sent_line_no_reset
+    PASS mutant_miter allocator_idle
+    PASS mutant_miter queue_region_write_open
+
+The slice input rule held in all 12 testbench runs.
 
 Before the whole runs, the slice's DRC alone (``--only drc``) passed on the
 new spacing, and the check of R23 found no Metal2 or NWell pair too close
@@ -25,7 +30,11 @@ near either pair boundary. The top's DRC with the kit's extra rules ran on a
 second clone of the same commit, with this clone's layout copied in and no
 sign-off of the slice, so that it read the slice and its SRAMs flat::
 
-    EXTRA_RULES_LINES
+    PASS  drc          3 of 3 items passed, 6219 s
+            note: density was not checked
+    SIGNOFF PARTIAL piautos_roc-extra_rules (not signed off): 1 passed; not run: lock, design, ...
+
+No note names a black box, so the slice and its SRAMs were read whole.
 
 The lock check has nothing to compare in a clone outside the project's
 folder; ``signoff lock`` passes in the project's checkout.

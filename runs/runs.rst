@@ -266,5 +266,5 @@ this file.
      - 0
      - +0.151 (slice), +0.064 (top)
      - 1,897 tracks entering detailed routing (top), 0 router
-     - EXTRA_RULES_DRC
+     - 0 (extra rules, flat)
      - 224,013 / 968,677 um2 cells, of which spares 5,142 / 19,579 um2

@@ -15,7 +15,7 @@ command: a clean clone of commit `284ecbd` rebuilt both levels to GDS, gave
 SIGNOFF PASS for `link_slice` and for `piautos_roc` with the record written,
 built and read back the hand-off views, and passed the release runs of both
 levels (run R24). The top's DRC with the kit's extra rules, read flat with the
-slice and its SRAMs, EXTRA_RULES_STATUS. The specification also asks the
+slice and its SRAMs, passed on the same layout. The specification also asks the
 project's own checks to pass. Three of them miss, and stand in
 `signoff/pending` with their figures: the net-delay flow figure at both
 levels on its second bound (nets beyond 25%), after the attempts recorded in
@@ -85,8 +85,8 @@ Closed:
   (`[decks] extra_rules = false`, as a release of over 10,000 cells does).
   The top's DRC with the extra rules, run flat in a build without the
   slice's sign-off (`make signoff-extra-rules`), found the abutting SRAM
-  pairs of release 1.0 and 1.1's first layout (R23); on the released layout
-  it EXTRA_RULES_CLOSED.
+  pairs of release 1.0 and 1.1's first layout (R23), and passed on the
+  released layout in 6,219 s (R24).
 - Own checks that pass on the final layouts (R24): scan shift through all
   16 chains of the top and the 3 of the slice, in the simulator from an
   unknown start, four-state reset simulation, TopMetal2 spacing (TM2.bR) on
