@@ -134,11 +134,15 @@ proc free_runs {row} {
   return $runs
 }
 
+# A row belongs to the area when its centre does, as a cell's centre decides
+# for the cell. The top's lowest strip row starts below the area's edge, and
+# taken only whole, its cells were left out of reach (run R25).
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= [lindex $area_box 1] && [$box yMax] <= [lindex $area_box 3]} {
-    lappend rows [list $row [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$centre >= [lindex $area_box 1] && $centre <= [lindex $area_box 3]} {
+    lappend rows [list $row [microns $centre]]
   }
 }
 
