@@ -25,6 +25,7 @@ set clock_tree_built 1
 read_libraries
 read_db [stage_file $from_stage]
 read_technology
+apply_stage_settings
 foreach corner $corners {
   read_spef -corner $corner [stage_file ${from_stage}_$corner spef]
 }

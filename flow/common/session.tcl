@@ -102,11 +102,20 @@ proc with_cells {cells body} {
   return -options $options $result
 }
 
+# Settings of the layout tool that take effect only with a design loaded.
+# The tool's own stage script gives them as stage_settings.
+proc apply_stage_settings {} {
+  if {[info exists ::stage_settings]} {
+    uplevel #0 $::stage_settings
+  }
+}
+
 proc open_stage {stage} {
   read_libraries
   read_db [stage_file $stage]
   read_technology
   read_sdc $::sdc_file
+  apply_stage_settings
 }
 
 proc save_stage {stage} {
