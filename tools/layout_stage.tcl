@@ -18,4 +18,13 @@ switch -glob $::env(FLOW_SCRIPT) {
 }
 check_run -allow STA-1556 $checks
 
+# REPAIR PRICE
+# The top's core is half empty, so its repairs may buy slack with area. At
+# laypnr's default price (1.2% of area for 1% of period) the repair on
+# global routes stopped 0.07 to 0.12 ns short of its margin (RSZ-9933); at
+# 20% the routed top kept 0.24 ns of setup where it had lost 0.03 ns (R25).
+if {$::env(FLOW_LEVEL) eq "piautos_roc"} {
+  set stage_settings {set_opt_config -area_per_period 20}
+}
+
 source $::env(FLOW_SCRIPT)
