@@ -17,7 +17,8 @@ wire values and stage margins in the Technology set-up note.
      - slice
      - top
    * - ``1_floorplan`` to ``7_place``
-     - outline, SRAMs, grid, pins, scan swap, placement, chains
+     - outline, SRAMs, grid, pins, scan swap, placement, chains, spares,
+       input buffers
      - outline, slices, grid, pins, fences, placement, chains
    * - ``8_global_route``
      - trial global route, for the outline
@@ -37,6 +38,21 @@ wire values and stage margins in the Technology set-up note.
    * - GDS
      - streamed with the kit's cells and the SRAM
      - streamed with the slice's GDS merged in
+
+Port buffers
+------------
+
+Every port of both levels but the clocks meets one buffer, so that the
+outside sees a single cell's pin. The top places its buffers before the
+fences, the slice after the spare cells (``buffer_ports``). In the slice
+the output buffers went in first, at the clock tree stage, and the inputs
+fed their loads straight until R25. A slice input then carried the whole
+wire behind it, up to 0.236 pF on ``scan_in[2]`` (R24), which the slice's
+timing view lumps into the pin's capacitance, so the top's driver read
+slower through the view than flat and hold read up to 133 ps better. With
+a buffer beside each input the largest timed pin load is 0.051 pF, and the
+views agree with flat timing within 1.2 ps (R26). ``test_mode`` is constant
+in every mode and keeps its four clock-gate loads (0.24 pF).
 
 Clock trees
 -----------
@@ -97,10 +113,17 @@ the second stage are routed on TopMetal2 over the slices.
 
 At the top, timing repair on the global routes adds and resizes cells, and
 the detailed router then starts from a new global route of the whole
-repaired netlist rather than from the incremental update. Neither reaches a
+repaired netlist rather than from the incremental update. The top's
+repairs may pay up to 20% of area for 1% of the period (the tool's setting
+in ``tools/``, applied when a stage opens its database), since its core is
+under half used. At the default price the repair on the global routes
+stopped 0.12 ns short of its margin on the intake and admission paths of
+about 40 gates, and the routed top read -0.032 ns before its ECO. At 20% it
+read +0.238 ns, and the global route entered detailed routing with 512
+tracks of overflow instead of 1,185 (R25). Neither reaches a
 global route without overflow: the release layouts entered detailed routing
 with 240 to 1,067 tracks over the adjusted capacity (R14), and the
-layouts of R22 with 33 to 1,992, and the released one (R24) with 1,897. We measured where that overflow comes from (``scripts/routed_usage.py``
+layouts of R22 with 33 to 1,992, R24 with 1,897 and the released one (R26) with 512. We measured where that overflow comes from (``scripts/routed_usage.py``
 on the routed DEF and the route stage's congestion report, R22). In the
 routing cells that the global route counts as over capacity, the detailed
 router uses up to 82% to 85% of Metal3's tracks and up to 53% of Metal2's,
@@ -280,7 +303,11 @@ free stretch of a row nearest its grid point: off every blockage and fixed
 cell, and wholly inside one fence or outside all of them. A group in an
 intake fence joins it. The SRAM halos and the top's margins and channels
 hold no rows, so no spare can stand there. The groups are FIRM, so the
-legalizer places the logic round them and no later stage moves them.
+legalizer places the logic round them and no later stage moves them. A row
+belongs to the area when its centre lies in it, as the spare check counts a
+cell by its centre. The top's lowest strip row starts 1.86 um below the
+area, and until R25 it was left out, so a repair buffer placed there lay
+145.5 um from a group, beyond the reach.
 
 Grid points over an SRAM, and groups moved off their points, leave free
 rows out of reach. A second pass therefore adds a group, among places tried
