@@ -8,17 +8,18 @@ only signals that pass from one segment to the next are the 128-bit backbone
 and the supply straps. Everything else connects to the matrix above (north)
 or to the serializers below (south).
 
-Figures come from run R24, the clean rebuild of both levels from commit
-``284ecbd`` for release 1.1, with the whole sign-off of each level and the
-project's own checks. This is the layout that is delivered, with the two
-SRAMs of each back-to-back pair in the slice 2.52 um apart. Sign-off figures
-that ``runs/signoff.csv`` does not keep (port slacks, power by group) are
-read from R24's sign-off reports. The outline, pins and supply straps are
-set by the floorplan scripts, and R24's routed top has them where the tables
-below give them. Each table names its run, and the few figures that R24 did
-not read again name R23. Only the proofs of the surviving mutants still come
-from earlier runs (R15 and R19), because ``make signoff`` does not run them.
-R24 drew the same survivors.
+Figures come from run R26, the clean rebuild of both levels from commit
+``2beb8cc`` for release 1.1, with the whole sign-off of each level, the
+project's own checks and the hand-off views. This is the layout that is
+delivered, with the two SRAMs of each back-to-back pair in the slice
+2.52 um apart and every slice input buffered at its pin. Sign-off figures
+that ``runs/signoff.csv`` does not keep (port slacks, clock arrivals, power
+by group) are read from R26's sign-off reports. The outline, pins and
+supply straps are set by the floorplan scripts, and R26's routed top has
+them where the tables below give them. Each table names its run. The
+arc-by-arc comparison of the views stays from R18, and the proofs of the
+surviving mutants from R15 and R19, because ``make signoff`` does not run
+them. R26 drew the same survivors.
 
 Outline and orientation
 -----------------------
@@ -100,24 +101,24 @@ with 10 fF of load, so a chip wire that adds more load takes it from the
 output slack below.
 
 Sign-off slack in ``func``, setup at the slow corner and hold at the fast
-one, the worst endpoint of each group of ports (run R24):
+one, the worst endpoint of each group of ports (run R26):
 
 .. csv-table::
    :header: ports, clock, input max, output max, setup slack (ns), hold slack (ns)
 
-   "``region_data``, ``region_valid``, ``region_sof``, ``region_eof``", ``core_clk``, 2.9 ns, , +0.772, +0.151
-   ``region_ready``, ``core_clk``, , 2.5 ns, +1.884, +0.297
-   ``link_lock``, ``core_clk``, 2.9 ns, , +2.704, +0.141
-   ``link_symbol``, ``core_clk``, , 2.5 ns, +3.260, +0.260
-   ``backbone_in``, ``core_clk``, 3.9 ns, , +1.562, +0.213
-   ``backbone_out``, ``core_clk``, , 3.9 ns, +1.838, +0.275
-   "``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``", ``apb_clk``, 25 ns, , +14.679, +0.142
-   "``apb_prdata``, ``apb_pready``, ``apb_pslverr``", ``apb_clk``, , 25 ns, +23.988, +0.155
-   "``scan_in``, ``scan_out`` (chain 3 on ``apb_clk`` at 20 ns)", ``core_clk``, 2.857 ns, 2.857 ns, +0.323, +0.064
+   "``region_data``, ``region_valid``, ``region_sof``, ``region_eof``", ``core_clk``, 2.9 ns, , +0.578, +0.098
+   ``region_ready``, ``core_clk``, , 2.5 ns, +1.877, +0.252
+   ``link_lock``, ``core_clk``, 2.9 ns, , +2.717, +0.144
+   ``link_symbol``, ``core_clk``, , 2.5 ns, +3.123, +0.291
+   ``backbone_in``, ``core_clk``, 3.9 ns, , +1.304, +0.202
+   ``backbone_out``, ``core_clk``, , 3.9 ns, +2.153, +0.251
+   "``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``", ``apb_clk``, 25 ns, , +17.692, +0.141
+   "``apb_prdata``, ``apb_pready``, ``apb_pslverr``", ``apb_clk``, , 25 ns, +23.937, +0.152
+   "``scan_in``, ``scan_out`` (chain 3 on ``apb_clk`` at 20 ns)", ``core_clk``, 2.857 ns, 2.857 ns, +0.301, +0.063
 
 In ``shift`` every port gets 40% of the 40 ns period (16 ns) both ways, and
-sign-off passed in R24 with +2.143 ns of setup slack at the slow corner and
-+0.064 ns of hold slack at the fast one. The resets are bounded by one
+sign-off passed in R26 with +1.742 ns of setup slack at the slow corner and
++0.063 ns of hold slack at the fast one. The resets are bounded by one
 ``core_clk`` period and half an ``apb_clk`` period from the pin to their
 synchronizers.
 
@@ -128,29 +129,33 @@ Clocks
 the strip to the top's registers and to one ``sg13g2_buf_2`` in front of each
 slice's clock pin, which brings the slices level with the top's registers.
 ``apb_clk`` enters at the west edge and stays in the west end of the strip,
-where its 364 cells are fenced (R23). The two clocks are asynchronous.
+where its 364 cells are fenced (R26). The two clocks are asynchronous.
 
 Insertion delay from the clock pin to the mean register arrival, which is
 what the port budgets count from. The ``core_clk`` figures at the slow and
-fast corners are the flat timing check's mean over the top's own registers
-in R24. The others were read on the layout of R23 and not again:
+fast corners are the flat timing check's mean over the top's own registers.
+The typical ``core_clk`` figure and those of ``apb_clk`` are sign-off's
+mean over the port registers of each clock, which for ``core_clk`` at the
+slow corner reads 1.988 ns, 8 ps before the flat timing check's mean. The
+skew is sign-off's spread over the same port registers. Every figure was
+read in R26, so none stays from an earlier run:
 
 .. csv-table::
    :header: clock, period, slow, typical, fast, "skew at the port registers, slow"
 
-   ``core_clk``, 7.142 ns (140 MHz), 2.241 ns (R24), 1.216 ns (R23), 0.953 ns (R24), "0.128 ns (1,476 registers, R23)"
-   ``apb_clk``, 50 ns (20 MHz), 0.467 ns (R23), 0.293 ns (R23), 0.197 ns (R23), "0.004 ns (69 registers, R23)"
+   ``core_clk``, 7.142 ns (140 MHz), 1.996 ns, 1.241 ns, 0.820 ns, "0.136 ns (1,476 registers)"
+   ``apb_clk``, 50 ns (20 MHz), 0.469 ns, 0.293 ns, 0.196 ns, "0.005 ns (69 registers)"
 
-The ``core_clk`` arrival moved from 1.936 ns (slow) and 0.806 ns (fast) in
-R23 to the figures above, so the chip must take the insertion delay of the
-delivered layout, not an older one.
+On the layout of R24 the ``core_clk`` arrival was 2.241 ns (slow) and
+0.953 ns (fast), so the chip must take the insertion delay of the delivered
+layout, not an older one.
 
 The chip's clock tree should treat each segment's ``core_clk`` pin as a sink
 with this insertion delay, so that the segment's registers see the edge
 together with the chip's registers that drive and capture its ports. Any
 difference moves the port budgets one for one. The worst clock slew at the
-typical corner was 67 ps among the top's own registers and 71 ps inside the
-slice on the layout of R23, and was not read again.
+typical corner is 64 ps among the top's own registers and 60 ps inside the
+slice (R26).
 
 Resets and start-up
 -------------------
@@ -202,10 +207,10 @@ cycles. The chip drives ``backbone_in`` of the westmost segment and receives
 
 The two budgets add to 7.8 ns, more than the period, so the joint closes on
 the actual slacks rather than on the budgets. From the port slacks above
-(R24), with equal mean clock arrivals in both segments, the joint has
-4.26 ns of setup slack at the slow corner and 0.54 ns of hold slack at the
+(R26), with equal mean clock arrivals in both segments, the joint has
+4.32 ns of setup slack at the slow corner and 0.50 ns of hold slack at the
 fast corner. The receiving segment's ``core_clk`` may therefore arrive at
-most 0.54 ns later than the sending segment's, and at most 4.26 ns
+most 0.50 ns later than the sending segment's, and at most 4.32 ns
 earlier. These two figures are our own derivation from the segment's
 sign-off and were not timed on an abutted pair.
 
@@ -219,7 +224,7 @@ clock gate. In shift every clock runs at 25 MHz on the same edges, with
 ``scan_en`` and ``test_mode`` high.
 
 .. csv-table::
-   :header: ports, chain, flops (R24)
+   :header: ports, chain, flops (R26)
 
    ``scan_in[0]`` to ``scan_in[2]``, the top's own ``core_clk`` flops, "2,518, 2,518, 2,519"
    ``scan_in[3]``, the top's ``apb_clk`` flops, 118
@@ -227,7 +232,7 @@ clock gate. In shift every clock runs at 25 MHz on the same edges, with
 
 ``scan_out[i]`` ends the chain of ``scan_in[i]``. The scan shift check
 passed 256 bits through every chain of the final netlist in exactly its
-length (R24). The spare flops are on no chain. Only the ``func`` and
+length (R26). The spare flops are on no chain. Only the ``func`` and
 ``shift`` modes are constrained. No capture mode with ``test_mode`` high is
 timed, and no test patterns were generated.
 
@@ -254,13 +259,13 @@ The specification's 3% static IR drop per rail is shared as 1.5% to the top
 and 1.5% to the slice, because their drops add. Sign-off analysed the top
 with ideal supplies at all 24 strap ends of a rail, and the slice with ideal
 supplies at the 80 points of a rail where the top's straps cross its
-TopMetal1 stripes (R24):
+TopMetal1 stripes (R26):
 
 .. csv-table::
    :header: level, ``VDD``, ``VSS``, limit
 
-   ``piautos_roc``, 0.33% (3.94 mV), 0.36% (4.29 mV), 1.5%
-   ``link_slice``, 0.07% (0.80 mV), 0.05% (0.57 mV), 1.5%
+   ``piautos_roc``, 0.317% (3.80 mV), 0.345% (4.13 mV), 1.5%
+   ``link_slice``, 0.076% (0.91 mV), 0.049% (0.59 mV), 1.5%
 
 The 3% starts at the strap ends. The drop in the chip's own supply path up
 to them is outside it and must be budgeted by the chip. Note that the
@@ -273,22 +278,22 @@ segments.
 
 Power on the workload run (``test=workload``, 104,379 ns of sustained
 traffic on all 16 links), typical corner, from the sign-off reports
-(R24):
+(R26):
 
 .. csv-table::
    :header: figure (mW), ``link_slice``, "``piautos_roc``, own logic", "``piautos_roc``, total"
 
-   total, 20.46, 45.87, 127.69
-   "internal, switching, leakage", "16.36, 4.10, 0.004", "26.52, 19.34, 0.012",
-   clock network, 5.20, 11.42,
-   "sequential, combinational", "12.26, 1.39", "20.90, 13.55",
-   "SRAMs, or the four slices at the top", 1.60, 81.82,
+   total, 19.68, 46.35, 125.07
+   "internal, switching, leakage", "15.62, 4.06, 0.003", "27.37, 18.97, 0.013",
+   clock network, 4.39, 11.96,
+   "sequential, combinational", "12.25, 1.43", "20.89, 13.50",
+   "SRAMs, or the four slices at the top", 1.60, 78.72,
 
 The top's total is an estimate, because each slice counts there with the
 figure of its own run, not with its activity inside this top. The activity
 comes from a simulation without cell delays, so glitch power is left out at
-both levels. At 1.2 V a segment draws about 106 mA, and ten segments about
-1.3 W.
+both levels. At 1.2 V a segment draws about 104 mA, and ten segments about
+1.25 W.
 
 Routing over the block
 ----------------------
@@ -301,14 +306,16 @@ pins on the die edge.
 
 Beside the block, every TopMetal2 shape of the chip that runs parallel to
 one of ours for over 50 um, where either is wider than 5 um, must keep
-5 um from it (TM2.bR). Our own TopMetal2 passed this check with 483 shapes,
-26 of them wider than 5 um (R24). The straps and backbone pins continue
+5 um from it (TM2.bR). Our own TopMetal2 passed this check with 464 shapes,
+26 of them wider than 5 um (R26). The straps and backbone pins continue
 straight into the next segment, so only the joints and the chip's own
 shapes need it.
 
-Our DRC and LVS checked one segment alone. The joint between two abutted
-segments (strap ends, backbone pins, rows that start 4.8 um from each side
-edge) was not checked.
+Our DRC and LVS checked one segment alone. The top's sign-off DRC leaves out
+the kit's extra rules, which a run of its own reads flat with the slice and
+its SRAMs (R26, verdict to follow). The joint between two abutted segments
+(strap ends, backbone pins, rows that start 4.8 um from each side edge) was
+not checked.
 
 Metal fill and density
 ----------------------
@@ -317,10 +324,10 @@ The GDS carries no metal fill, only the kit's filler cells in the rows. The
 kit's density rules were not checked at either level, and fill is left to
 the chip's assembly. Fill adds capacitance that our extraction leaves out,
 so the chip's timing after fill should extract the block with its fill in
-place. The sign-off slack that fill may use is +0.323 ns of setup (slow) and
-+0.064 ns of hold (fast) at the top, and +0.632 and +0.151 ns in the slice
-(R24). Timed flat with the routed slices in the flow's own timer, the top
-keeps +0.121 ns of setup and +0.053 ns of hold (R24, see Views against flat
+place. The sign-off slack that fill may use is +0.301 ns of setup (slow) and
++0.063 ns of hold (fast) at the top, and +0.765 and +0.133 ns in the slice
+(R26). Timed flat with the routed slices in the flow's own timer, the top
+keeps +0.238 ns of setup and +0.054 ns of hold (R26, see Views against flat
 timing).
 
 Antenna diodes
@@ -331,8 +338,8 @@ beside the gate nearest the pin, because the chip's wire joins at the pin
 and the hold cells behind many ports have little gate area. The clock pins
 meet the first buffer of their tree, and outputs are driven by port buffers.
 Diodes also stand beside every slice input and every gate that a slice
-drives, 3,433 edge diodes in all, and antenna repair placed 12 more (R24).
-Sign-off found no net that breaks an antenna rule at either level (R24).
+drives, 3,433 edge diodes in all, and antenna repair placed 22 more (R26).
+Sign-off found no net that breaks an antenna rule at either level (R26).
 The chip's own antenna check must still count its wire on each pin against
 that gate and diode.
 
@@ -341,8 +348,8 @@ Spare cells
 
 Both levels carry groups of spare cells in their base layers, so that a
 late fix can be made in metal and vias alone. The slice has 26 groups
-(312 cells, 5,142 um2) spread over its core, and the top 99 groups (1,188
-cells, 19,579 um2) over its strip (R24, ``make spare-count``). A group is 12
+(312 cells, 5,142 um2) spread over its core, and the top 100 groups (1,200
+cells, 19,777 um2) over its strip (R26, ``make spare-count``). A group is 12
 cells in one row: two flops with reset, a mux, three and-or or or-and
 gates, two inverters, a buffer and three tie cells. Every input is tied
 low and every output is open, so the spares add no timing path, and the
@@ -356,20 +363,29 @@ What is open
 ------------
 
 - The design is not signed off. Both levels pass the sign-off command
-  (R24), but the net-delay flow figure misses at both levels on the nets
-  beyond 25% (slice mean error 8.8% with 11 nets beyond 25%, top 9.7% with
-  47, R24), and the WNS flow figure misses at the top (0.185 ns against
-  150 ps, R24). The correlation record has the figures and the attempts.
-- The project's flat timing check fails in ``shift``, because the views
-  read the hold of ``scan_in[2]`` of three slices up to 133 ps better than
-  flat timing (R24, Views against flat timing). Flat timing itself meets
-  hold there.
+  (R26), but the net-delay flow figure misses at both levels: the slice's
+  mean error is 8.6% with 21 nets beyond 25%, and the top's 10.2% with 49,
+  so the top now misses the mean as well (R26). The WNS flow figure holds
+  at both levels. The correlation record has the figures and the attempts.
+- The top's global route enters detailed routing with 512 tracks over the
+  adjusted capacity (R26). The detailed router still closes with no
+  violations.
+- The slices' registers receive ``core_clk`` after the top's own, by 52 to
+  122 ps at the slow corner and 37 to 95 ps at the fast one (R26), because
+  the buffer in front of each slice's clock pin was sized on an earlier
+  layout (R18, R23). Sign-off and flat timing pass with this skew.
+- The flow's own timer reads the top's longest paths slower than sign-off
+  does: +0.225 ns of setup on the routed top after the ECO, against
+  +0.301 ns in sign-off (R26).
+- The top's placed WNS is -0.514 ns after the place stage's legalization,
+  which misses the project's own target of -0.36 ns (R26). The clock tree
+  stage reads +0.280 ns.
 - The locked cell counts (26,000 for the slice, 30,000 for the top) are
   twice the specification's estimates of 13,000 and 15,000. The top's own
-  logic has 36,672 synthesized cells and the slice 7,246 (R24).
+  logic has 36,672 synthesized cells and the slice 7,246 (R26).
 - The kit's metal density rules are not checked, since there is no fill.
 - Seven mutants survive the testbench (six at the top, one in the slice,
-  the same in R24's draw as in R12's). Five are proved equal to the RTL by
+  the same in R26's draw as in R12's). Five are proved equal to the RTL by
   the equivalence checker (R15), and the other two by formal proofs under
   recorded assumptions (R19, verification note). Neither kind of proof is
   part of the sign-off command.
@@ -418,31 +434,39 @@ register's check less the clock latency inside the slice, or from the clock
 pin to the output pin. The views carry the 5% derates once and the fast view
 no slow delay.
 
-Two effects are not in the views:
+Since R25 every slice input but the clock and ``test_mode`` drives one
+buffer beside its pin, so the slice's wire behind an input lies inside the
+view's arcs, and a view no longer carries it as pin capacitance. The pin's
+load is one buffer input. In the slow view of R26, ``scan_in[2]`` has
+0.018 pF and the largest timed pin load is 0.051 pF (``alloc_region[2]``).
+``test_mode`` is constant in every mode and keeps 0.244 pF. Before R25 a
+view lumped the wire into the pin's capacitance, so the top's driver read
+slower through the view than flat, and hold up to 16 ps better on
+``alloc_start`` and ``link_lock[2]`` (R18). The top's ECO still keeps the
+0.02 ns of hold margin that was added for this.
 
-- A view lumps the slice's own wire behind a pin into the pin's
-  capacitance. Where that wire is long (``alloc_start`` and
-  ``link_lock[2]``, 0.09 to 0.11 pF over 0.6 to 1.3 kohm) the top's driver
-  reads slower through the view than flat, and hold up to 16 ps better
-  (R18). The top's ECO keeps 0.02 ns of hold margin for this, which does
-  not cover the slice's ``scan_in[2]`` in R24 (below).
+Two differences remain, and both are small:
+
 - Clock reconvergence pessimism inside a slice's tree is not removed on a
   path that leaves the slice and comes back to it, because the view starts
   every path at its clock pin. This makes the views pessimistic only.
+- A view gives each arc as a table over input slew and output load, so the
+  top's slews and loads are read between table points rather than timed
+  through the slice's own cells.
 
 The port budgets count from the register nearest the mean clock arrival.
 Sign-off and the chip choose it among the top's own registers, since a view
 hides the slice's registers, and the flat timing check uses the same
-register (Own checks, Flat timing). The choice is made when the constraints
+register (Project checks, Flat timing). The choice is made when the constraints
 are read, so every reading must read them behind the wires. The top's ECO
 read them on the bare database until run R18, chose a register 80 ps early
 at the fast corner, and left a backbone output 21 ps from its hold, which
 the flat timing check of R16 read at +0.005 ns. Since R18 the ECO reads them
-behind the wires in every round, and the flat timing check of R24 reads
-+0.053 ns of hold at the fast corner.
+behind the wires in every round, and the flat timing check of R26 reads
++0.054 ns of hold at the fast corner.
 
-The slices' registers sit after the top's own: at the slow corner by 58 to
-93 ps, and at the fast corner by 32 to 65 ps (R24). In R18 the buffer in
+The slices' registers sit after the top's own: at the slow corner by 52 to
+122 ps, and at the fast corner by 37 to 95 ps (R26). In R18 the buffer in
 front of each slice's clock pin delayed them by 0.17 ns at the slow corner
 and 0.07 ns at the fast one, more than the 0.05 to 0.09 ns and 0.02 to
 0.03 ns that the top's tree left them ahead of its own registers. Both
@@ -453,39 +477,34 @@ against the latter.
 
 Worst slice pins, view-based against flat timing, read by the flat timing
 check on the same routed top with the same constraints (setup at the slow
-corner, hold at the fast one unless marked; run R24 on its final
-database):
+corner, hold at the fast one unless marked; run R26 on its final database,
+figures as the check writes them):
 
 .. csv-table::
    :header: mode, check, slice pin, views (ns), flat (ns)
 
-   ``func``, setup, "``u_slice3/scan_out[2]``", +0.123, +0.121
-   ``func``, setup, "``u_slice2/scan_out[2]``", +0.342, +0.342
-   ``func``, hold, "``u_slice3/link_lock[3]``", +0.122, +0.123
-   ``func``, hold, "``u_slice3/link_lock[1]``", +0.133, +0.134
-   ``shift``, setup, "``u_slice0/core_rst_n``", +16.518, +16.518
-   ``shift``, hold, "``u_slice3/link_lock[3]``", +0.122, +0.123
-   ``shift``, hold, "``u_slice0/scan_in[2]``", +0.178, +0.130
-   ``shift``, "hold, slow", "``u_slice1/scan_in[2]``", +0.592, +0.459
+   ``func``, setup, "``u_slice3/scan_in[0]``", +0.2434, +0.2426
+   ``func``, setup, "``u_slice3/scan_in[1]``", +0.2641, +0.2633
+   ``func``, hold, "``u_slice3/link_lock[1]``", +0.1268, +0.1276
+   ``func``, hold, "``u_slice3/link_lock[3]``", +0.1306, +0.1315
+   ``shift``, setup, "``u_slice1/core_rst_n``", +17.6300, +17.6294
+   ``shift``, hold, "``u_slice3/link_lock[1]``", +0.1268, +0.1276
+   ``shift``, hold, "``u_slice2/scan_in[2]``", +0.1695, +0.1704
+   ``shift``, "hold, slow", "``u_slice0/scan_in[2]``", +0.6678, +0.6679
 
-Over every other slice pin within 0.3 ns of the worst, the views read
-between 1 ps worse and 5 ps better than flat, within the check's 20 ps. The
-whole top reads +0.121 ns of setup flat (+0.123 ns through the views) and
-+0.216 ns of hold at the slow corner in ``func``, and +0.053 ns of hold at
-the fast corner in both modes and both readings. In ``shift`` it reads
-+2.187 ns of setup. Sign-off, which extracts the top afresh with its own
-timer, read +0.323 ns of setup and +0.064 ns of hold over both modes (R24).
-The correlation record (Results) gives the cause of the difference in
-setup.
+Over every slice pin within 0.3 ns of the worst, in both modes and at both
+corners, the views read between 1.2 ps worse and 0.9 ps better than flat,
+well inside the check's 20 ps. The whole top reads +0.238 ns of setup and
++0.212 ns of hold at the slow corner in ``func``, and +0.054 ns of hold at
+the fast corner in both modes, through the views and flat alike. In
+``shift`` it reads +1.743 ns of setup. Sign-off, which extracts the top
+afresh with its own timer, read +0.301 ns of setup and +0.063 ns of hold
+over both modes (R26). The correlation record (Results) gives the cause of
+the difference in setup.
 
-The slice's ``scan_in[2]`` is the exception. Through the views its hold
-reads better than flat by up to 133 ps, at ``u_slice0``, ``u_slice1`` and
-``u_slice2`` (45 to 133 ps at the slow corner, 48 and 57 ps at the fast
-one), and the flat timing check fails in ``shift`` for it (R24). The view
-lumps the slice's own wire behind the pin into the pin's capacitance, the
-effect that R18 measured at 14 to 16 ps on ``alloc_start`` and
-``link_lock[2]``. In R24's slice the net behind the pin carries about
-0.23 pF at the slow corner, against 0.02 pF in R23. The flat reading still
-meets hold, with 0.130 ns at the fast corner. An integrator who times the
-segment with the views must keep that margin on the scan inputs and take
-their hold from the flat figures.
+In R24 the views read the hold of ``scan_in[2]`` of three slices 45 to
+133 ps better than flat, and the check failed in ``shift``. That input then
+fed its loads straight, and the view lumped 0.236 pF of wire into the pin.
+The input buffers of R25 removed the difference. In R26 the check compares
+``scan_in[2]`` of all four slices at the fast corner and of ``u_slice0`` at
+the slow one, and each agrees within 1 ps.
