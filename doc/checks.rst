@@ -120,8 +120,8 @@ stage (``10_route``) with its per-corner SPEF and compares.
   (same driver and loads, none resized) and that are timed in both. On the
   clock tree stage's netlist this was not possible at the top: its repair
   and antenna cells changed 4,543 of the 5,000 longest nets before routing
-  (R08). On the netlist entering routing, 8 change at the top and none in
-  the slice (R24).
+  (R08). On the netlist entering routing, 19 change at the top and none in
+  the slice (R26).
   A net's delay is the driver's slowest arc into the net plus its slowest
   wire to a load, at the slow corner, which is the part of a path that the
   net's parasitics move. The error is (estimate - extracted) / extracted. The
@@ -162,8 +162,11 @@ the mean arrival moves with the top's clock tree balance, which run R18 found
 The flat reading fails on any negative setup or hold slack, on any net left
 without parasitics (STA-3366), and where a slice pin within 0.3 ns of the
 worst pin slack reads more than 20 ps better through the views than flat.
-The 20 ps cover the slice's own wire behind a pin, which a view lumps into
-the pin's capacitance (Integration notes, Hand-off views). The pin slacks of
+Every slice input but the clock and ``test_mode`` is buffered at its pin, so
+the slice's wire lies inside the view's arcs, and the 20 ps cover what still
+differs: clock reconvergence inside a slice, which flat timing removes and a
+view cannot, and the interpolation of the view's delay and check tables
+(Integration notes, Views against flat timing). The pin slacks of
 both readings are kept in ``build/checks/flat_timing/MODE_CORNER_boundary.txt``.
 The flat reading also prints the mean ``core_clk`` arrival at each slice's
 registers against the top's own, which no view shows.
@@ -381,12 +384,13 @@ rejects its case for the expected reason:
 Last results
 ------------
 
-Read in run R24, on a clean clone of commit ``284ecbd`` rebuilt from
-synthesis for release 1.1, the layout that is delivered, with the SRAM pairs
-of the slice 2.52 um apart. Each level was read on its final database
-(``11_eco``, with ``10_pre_route``, ``9_cts`` and ``10_route`` for the flow
-figures) and the GDS built from it, by ``make -k checks-link_slice
-checks-piautos_roc checks-bad`` and then ``make handoff``.
+Read in run R26, on a clean clone of commit ``2beb8cc`` rebuilt from
+synthesis for release 1.1, the layout that is delivered, with every slice
+input but the clock and ``test_mode`` buffered at its pin. Each level was
+read on its final database (``11_eco``, with ``10_pre_route``, ``9_cts``
+and ``10_route`` for the flow figures) and the GDS built from it, by ``make
+-k checks-link_slice checks-piautos_roc checks-bad`` and then ``make
+handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -402,67 +406,88 @@ checks-piautos_roc checks-bad`` and then ``make handoff``.
      - PASS: no X in 200 core cycles
    * - TopMetal2 spacing
      - PASS: no TopMetal2 shape in the GDS
-     - PASS: 483 shapes, 26 wider than 5 um, no pair too close
+     - PASS: 464 shapes, 26 wider than 5 um, no pair too close
    * - flow figures, net delay
-     - FAIL: mean error 8.8%, 11 nets beyond 25%
-     - FAIL: mean error 9.7%, 47 nets beyond 25%
+     - FAIL: mean error 8.6%, 21 nets beyond 25%
+     - FAIL: mean error 10.2%, 49 nets beyond 25%
    * - flow figures, WNS
-     - met: 0.479 ns against 0.616 ns (gap 0.137 ns), no endpoint failing
+     - met: 0.658 ns against 0.720 ns (gap 0.061 ns), no endpoint failing
        only after route
-     - FAIL: 0.225 ns against 0.040 ns (gap 0.185 ns, bound 0.150 ns), no
-       endpoint failing only after route
+     - met: 0.180 ns against 0.238 ns (gap 0.058 ns), no endpoint failing
+       only after route
    * - spare cells
      - PASS: 26 groups, 312 cells, every item clean, farthest cell
-       179.9 um from a whole group (reach 180 um)
-     - PASS: 99 groups, 1,188 cells, every item clean, farthest cell
-       144.6 um from a whole group (reach 145 um)
+       179.8 um from a whole group (reach 180 um)
+     - PASS: 100 groups, 1,200 cells, every item clean, farthest cell
+       144.7 um from a whole group (reach 145 um)
    * - flat timing, ``func``
      -
-     - PASS: setup 0.121 ns (slow), hold 0.053 ns (fast), 0.216 ns (slow),
-       views agree within 0.020 ns
+     - PASS: setup 0.238 ns (slow), hold 0.054 ns (fast), 0.212 ns (slow),
+       views agree within 0.020 ns (at most 1.2 ps apart)
    * - flat timing, ``shift``
      -
-     - FAIL: setup 2.187 ns (slow), hold 0.053 ns (fast), 0.216 ns (slow),
-       but ``scan_in[2]`` of slices 0, 1 and 2 reads 45 to 133 ps more hold
-       slack through the views than flat
+     - PASS: setup 1.743 ns (slow), hold 0.054 ns (fast), 0.212 ns (slow),
+       views agree within 0.020 ns (at most 1.2 ps apart)
    * - hand-off views
      - PASS: 670 pins agree in LEF and Liberty, netlists and constraints
        read
      - PASS: 1,127 pins agree in LEF and Liberty, netlists and constraints
        read with the four slices linked
 
-Every bad case was rejected for its expected reason, among them the three
-that are new since R16:
+Every bad case was rejected for its expected reason:
 
-- spare cells: each fault under its own item, for example ``spare_10 is
-  missing``, ``spare_0_mux/X drives _00001_`` and 436 cells beyond 180 um of
-  a whole group;
-- mutant miters: the proof of ``sent_line`` with a reset of one edge failed
-  its assertion at step 4;
-- slice input rule: the ninth grant and the grant to a link that still
-  takes a frame were reported, and the eight grants passed.
+.. list-table::
+   :header-rows: 1
 
-The flat-timing bad case gave a setup WNS of -4.679 ns at the slow corner,
-and the flow-figure bad case a WNS gap of 0.913 ns. The mutant proofs, the
-mutant miters and the slice input rule on the testbench have targets of
-their own outside these, and R24 ran only their bad cases. Their last
-results are those of R15 and R19 (Verification, section Mutants).
+   * - check
+     - rejection in R26
+   * - scan shift
+     - chain 1 only, 4 flops with 132 bits wrong
+   * - reset
+     - ``queue_words`` unknown from 57.1 ns, in all 200 samples
+   * - TopMetal2 spacing
+     - two edge pairs closer than 5 um between the two close lines, and
+       none among the near misses, which pass
+   * - flow figures
+     - a WNS gap of 0.989 ns against 0.150 ns
+   * - flat timing
+     - setup at -4.562 ns at the slow corner, and at the fast corner 335
+       slice pins that read better through the views than flat, such as
+       the setup of ``u_slice2/scan_in[1]`` by 75 ps
+   * - hand-off views
+     - ``link_slice_unknown`` not found at link, no port
+       ``region_data[512]``, ``link_symbol[0]`` only in the LEF, and the
+       renamed slow cell
+   * - mutant proofs
+     - not equal at the slice's ports, in 2.6 s
+   * - mutant miters
+     - the assertion on the counts failed at step 4 of the base case
+   * - slice input rule
+     - the ninth grant and the grant to a link that still takes a frame of
+       region 0, and not the eight grants
+   * - spare cells
+     - every item, for example ``spare_10 is missing``, ``spare_0_mux/X
+       drives _00001_``, ``spare_2_buf free`` and 420 cells beyond 180 um
+       of a whole group (worst 259.4 um)
 
-Both levels miss the net-delay figure on its second bound. In the slice
-eight of the nets left read low, four of them detoured by the router, and
-three read high. At the top the mean is inside its bound, and the nets left
-are detoured nets, which read low, and straight nets with few neighbours,
-port nets and backbone hops among them, which read high. The top also
-misses the WNS figure, because it lost 0.285 ns of setup from the clock
-tree stage to routing against a 0.10 ns margin. The correlation record has
-the distributions, and runs R09, R13, R14, R21 and R22 record the attempts.
+The mutant proofs, the mutant miters and the slice input rule on the
+testbench have targets of their own outside these, and R26 ran only their
+bad cases with the checks. Their last results are those of R15 and R19
+(Verification, section Mutants).
 
-The flat timing check fails in ``shift`` on the views' agreement alone.
-Flat timing itself meets setup and hold in both modes, with 0.053 ns of
-hold at the fast corner. The failing pins are ``scan_in[2]`` of
-``u_slice0``, ``u_slice1`` and ``u_slice2``, whose hold reads better through
-the views than flat by 113, 133 and 45 ps at the slow corner and 48 and
-57 ps (slices 0 and 1) at the fast one
-(``build/checks/flat_timing/shift_CORNER_boundary.txt``). Every other slice
-pin agrees within 20 ps, in ``func`` within 5 ps. The Integration notes
-(Views against flat timing) give the cause.
+Both levels miss the net-delay figure on its second bound, and the top now
+misses its mean as well. In the slice 19 of the 21 nets beyond 25% read
+low, 15 of them routed over a quarter longer than their half-perimeter, and
+two read high. At the top 29 read high, five of them backbone hops, and 20
+read low, each routed over a quarter longer than its half-perimeter. The
+WNS figure holds at both levels, and no endpoint fails only after routing.
+The correlation record has the distributions, and runs R09, R13, R14, R21,
+R22 and R25 record the attempts.
+
+The flat timing check passes in both modes. Flat timing meets setup and
+hold with 0.054 ns of hold at the fast corner, and over every slice pin
+within 0.3 ns of the worst the views agree with flat timing within 1.2 ps
+(``build/checks/flat_timing/MODE_CORNER_boundary.txt``). The
+``scan_in[2]`` pins that failed in R24 now agree within 1 ps, because the
+slice buffers its inputs at their pins since R25. The Integration notes
+(Views against flat timing) give the figures.
