@@ -489,5 +489,5 @@ hold with 0.054 ns of hold at the fast corner, and over every slice pin
 within 0.3 ns of the worst the views agree with flat timing within 1.2 ps
 (``build/checks/flat_timing/MODE_CORNER_boundary.txt``). The
 ``scan_in[2]`` pins that failed in R24 now agree within 1 ps, because the
-slice buffers its inputs at their pins since R25. The Integration notes
+slice has buffered its inputs at their pins since R25. The Integration notes
 (Views against flat timing) give the figures.
