@@ -471,9 +471,12 @@ Every bad case was rejected for its expected reason:
        of a whole group (worst 259.4 um)
 
 The mutant proofs, the mutant miters and the slice input rule on the
-testbench have targets of their own outside these, and R26 ran only their
-bad cases with the checks. Their last results are those of R15 and R19
-(Verification, section Mutants).
+testbench have targets of their own outside these. After the release runs,
+R26 also ran ``make mutant-miters`` and ``make check-slice-input``. The
+three mutant miters passed, in 8 s, 8 s and 497 s
+(``queue_region_write_open``), and the testbench's 12 runs passed with the
+slice input rule bound in. The mutant proofs ran only their bad case, so
+their last results are those of R15 (Verification, section Mutants).
 
 Both levels miss the net-delay figure on its second bound, and the top now
 misses its mean as well. In the slice 19 of the 21 nets beyond 25% read

@@ -17,9 +17,10 @@ that ``runs/signoff.csv`` does not keep (port slacks, clock arrivals, power
 by group) are read from R26's sign-off reports. The outline, pins and
 supply straps are set by the floorplan scripts, and R26's routed top has
 them where the tables below give them. Each table names its run. The
-arc-by-arc comparison of the views stays from R18, and the proofs of the
-surviving mutants from R15 and R19, because ``make signoff`` does not run
-them. R26 drew the same survivors.
+arc-by-arc comparison of the views stays from R18, and the equivalence
+proofs of five surviving mutants from R15, because ``make signoff`` does not
+run them. R26 drew the same survivors and ran the formal proofs of the
+other two again.
 
 Outline and orientation
 -----------------------
@@ -387,7 +388,7 @@ What is open
 - Seven mutants survive the testbench (six at the top, one in the slice,
   the same in R26's draw as in R12's). Five are proved equal to the RTL by
   the equivalence checker (R15), and the other two by formal proofs under
-  recorded assumptions (R19, verification note). Neither kind of proof is
+  recorded assumptions (R19, again in R26, verification note). Neither kind of proof is
   part of the sign-off command.
 - No capture mode is constrained and no test patterns exist.
 - The joint between abutted segments was not checked by DRC or LVS.
