@@ -10,14 +10,15 @@ The specification sets two flow figures, which must hold at both levels:
   150 ps of the routed, extracted WNS, and no endpoint that met post-CTS
   timing with its margin may fail after routing.
 
-Run R24, the clean rebuild of the released layout from commit ``284ecbd``
+Run R26, the clean rebuild of the released layout from commit ``2beb8cc``
 for release 1.1, reads both figures on the layout that is delivered. The
-net-delay figure meets its mean at both levels and misses its second bound at
-both, with 11 nets beyond 25% in the slice and 47 at the top. The WNS figure
-holds in the slice (0.137 ns) and misses its bound at the top (0.185 ns
-against 150 ps). The net-delay miss stands in ``signoff/pending``. Every
-table below names its run. The distribution tables are generated, and are
-replaced whole when the check runs again.
+WNS figure holds at both levels (0.061 ns in the slice, 0.058 ns at the
+top), with no endpoint failing only after routing. The net-delay figure
+meets its mean in the slice (8.6%) and misses it at the top (10.2%), and
+misses its second bound at both, with 21 nets beyond 25% in the slice and
+49 at the top. The miss stands in ``signoff/pending``. Every table below
+names its run. The distribution tables are generated, and are replaced
+whole when the check runs again.
 
 Method
 ------
@@ -64,55 +65,49 @@ The check writes each compared net and endpoint to ``compared_nets.tsv``
 and ``compared_endpoints.tsv`` beside its estimate tables in
 ``build/checks/correlation_LEVEL/``. ``tclsh scripts/correlation_table.tcl
 LEVEL [FOLDER]`` turns them into the distribution tables below. The tables
-of R24 were made from that run's own check folder.
+of R26 were made from that run's own check folder.
 
 Results
 -------
 
-Run R24 (``make check-correlation-LEVEL``):
+Run R26 (``make check-correlation-LEVEL``):
 
 .. csv-table::
    :header: figure, link_slice, piautos_roc, bound
 
-   "net delay, mean error", 8.8%, 9.7%, 10%
-   "net delay, signed mean error", -6.0%, -1.6%,
-   "net delay, nets beyond 25%", 11, 47, 0
-   "longest nets skipped, changed by routing or untimed", "0, 59", "8, 6",
-   post-CTS WNS (ns), 0.529, 0.325,
+   "net delay, mean error", 8.6%, 10.2%, 10%
+   "net delay, signed mean error", -5.8%, -3.0%,
+   "net delay, nets beyond 25%", 21, 49, 0
+   "longest nets skipped, changed by routing or untimed", "0, 53", "19, 7",
+   post-CTS WNS (ns), 0.708, 0.280,
    stage margin (ns), 0.05, 0.10,
-   post-CTS WNS less margin (ns), 0.479, 0.225,
-   routed WNS (ns), 0.616, 0.040,
-   WNS gap (ns), 0.137, 0.185, 0.150
+   post-CTS WNS less margin (ns), 0.658, 0.180,
+   routed WNS (ns), 0.720, 0.238,
+   WNS gap (ns), 0.061, 0.058, 0.150
    endpoints failing only after routing, 0, 0, 0
 
-At both levels the check reads the clock tree stage at the WNS of the
-stage's own report in the table below.
-
 Setup WNS at each stage, slow corner, against the stage's repair margin
-(run R24, the flow's stage reports). The sign-off row is from the sign-off
+(run R26, the flow's stage reports). The sign-off row is from the sign-off
 command, with the kit's extraction at every corner.
 
 .. csv-table::
    :header: stage, setup margin (ns), link_slice WNS (ns), piautos_roc WNS (ns)
 
-   placement (``7_place``), 0.35, +0.909, +0.274
-   clock tree (``9_cts``), "0.05 in the slice, 0.10 at the top", +0.529, +0.325
-   global routes in the route stage (``10_grt``), 0.10, +0.211, +0.058
-   routed (``10_route``), 0.03, +0.616, +0.040
-   ECO (``11_eco``), 0.03, +0.616, +0.084
-   sign-off, 0, +0.632, +0.323
+   placement (``7_place``), 0.35, +0.921, -0.514
+   clock tree (``9_cts``), "0.05 in the slice, 0.10 at the top", +0.710, +0.280
+   global routes in the route stage (``10_grt``), 0.10, +0.453, -0.260
+   routed (``10_route``), 0.03, +0.720, +0.238
+   ECO (``11_eco``), 0.03, +0.707, +0.225
+   sign-off, 0, +0.765, +0.301
 
-In the slice the timing on the global routes of the route stage reads
-0.41 ns below the routed result, and the WNS figure does not read that
-stage. The ECO leaves the slice's setup WNS as it was and adds 44 ps at the
-top.
-
-Sign-off reads the top's worst path, from ``u_slice3/scan_out[2]`` to the
-output ``scan_out[15]``, at +0.323 ns, where the flow's ECO reads +0.08 ns
-on the same path. Both put the data at the port 6.12 to 6.13 ns after the
-edge. The difference lies in the required time. The output delay counts
-from the register nearest the mean clock arrival, and sign-off's timing has
-that register's clock 2.35 ns after the pin, against 2.09 ns in the flow's.
+At both levels the timing on the global routes of the route stage reads
+below the routed result, by 0.27 ns in the slice and 0.50 ns at the top,
+and the WNS figure does not read that stage. At the top the repair on the
+global routes left -0.260 ns, 0.36 ns short of its margin, on intake and
+admission paths of about 40 gates, and the routed, extracted top read
++0.238 ns. Since R25 the top's repairs pay up to 20% of area for 1% of
+period, which took the routed top from -0.032 to +0.238 ns on the same
+slice (Layout flow, Routing).
 
 Net classes
 -----------
@@ -146,179 +141,171 @@ grows with the number of loads.
 Distributions in the slice
 --------------------------
 
-Run R24.
+Run R26.
 
 .. Generated by scripts/correlation_table.tcl from the flow-figure check of link_slice.
 
 .. csv-table::
    :header: half-perimeter length, nets, mean error, signed mean, beyond 25%, routed length / half-perimeter
 
-   under 250 um, 620, 8.7%, -7.5%, 5, 1.07
-   250 to 500 um, 287, 8.6%, -3.0%, 4, 1.51
-   500 to 1000 um, 91, 9.3%, -4.8%, 2, 1.14
-   1000 to 1500 um, 2, 7.8%, -7.8%, 0, 1.17
-   all, 1000, 8.8%, -6.0%, 11, 1.20
+   under 250 um, 596, 8.3%, -7.2%, 6, 1.07
+   250 to 500 um, 307, 8.8%, -3.6%, 8, 1.47
+   500 to 1000 um, 94, 10.4%, -3.6%, 7, 1.17
+   1000 to 1500 um, 3, 6.2%, -6.2%, 0, 1.25
+   all, 1000, 8.6%, -5.8%, 21, 1.20
 
 .. csv-table::
    :header: class, nets, mean error, signed mean, beyond 25%, routed length / half-perimeter
 
-   SRAM input, 7, 4.8%, +1.4%, 0, 1.02
-   logic, 188, 9.5%, -5.0%, 4, 1.45
-   port, 35, 6.6%, -4.4%, 0, 1.70
-   register output, 346, 6.7%, -3.1%, 2, 1.11
-   repair buffer, 424, 10.3%, -9.0%, 5, 1.12
+   SRAM input, 7, 8.6%, -1.7%, 0, 1.01
+   logic, 178, 8.9%, -6.2%, 3, 1.47
+   port, 60, 5.6%, -3.3%, 1, 1.44
+   register output, 344, 6.9%, -3.0%, 4, 1.12
+   repair buffer, 411, 10.5%, -8.3%, 13, 1.12
 
 .. csv-table::
    :header: "single-load nets, routed length / half-perimeter", nets, mean error, signed mean, beyond 25%, routed length / half-perimeter
 
-   under 1.05, 106, 6.3%, -2.9%, 1, 1.01
-   1.05 to 1.3, 21, 9.3%, -4.5%, 0, 1.12
-   1.3 and over, 79, 11.4%, -8.9%, 2, 2.37
+   under 1.05, 117, 7.5%, -3.3%, 2, 1.01
+   1.05 to 1.3, 22, 8.8%, -6.6%, 1, 1.14
+   1.3 and over, 89, 12.1%, -9.9%, 6, 2.21
 
 .. csv-table::
    :header: net, class, loads, length (um), routed (um), estimate (ps), extracted (ps), error
 
-   ``net2358``, repair buffer, 1, 373, 641, 361.6, 639.1, -43.4%
-   ``g_link[1].u_select.select_valid``, register output, 3, 828, 829, 955.0, 705.5, +35.4%
-   ``net1742``, repair buffer, 5, 207, 217, 417.5, 580.5, -28.1%
-   ``_00519_``, logic, 4, 663, 727, 676.4, 921.4, -26.6%
-   ``net1830``, repair buffer, 6, 207, 218, 490.5, 668.1, -26.6%
-   ``net3715``, repair buffer, 6, 157, 218, 373.4, 506.0, -26.2%
-   ``_05374_``, logic, 1, 153, 153, 559.8, 443.9, +26.1%
-   ``g_link[0].u_queue.read_word[15]``, register output, 2, 478, 781, 701.0, 941.5, -25.6%
-   ``net1645``, repair buffer, 5, 206, 217, 425.8, 571.3, -25.5%
-   ``_01967_``, logic, 3, 468, 765, 665.7, 530.9, +25.4%
+   ``net2366``, repair buffer, 1, 190, 357, 272.6, 432.4, -37.0%
+   ``g_link[1].u_select.select_valid``, register output, 3, 819, 820, 968.1, 714.4, +35.5%
+   ``net1334``, repair buffer, 2, 254, 523, 218.6, 327.5, -33.3%
+   ``net2461``, repair buffer, 2, 432, 574, 562.5, 828.5, -32.1%
+   ``net2362``, repair buffer, 1, 592, 893, 150.4, 217.3, -30.8%
+   ``net4720``, repair buffer, 1, 497, 760, 536.8, 771.8, -30.4%
+   ``net1337``, repair buffer, 2, 268, 556, 220.8, 314.9, -29.9%
+   ``net4743``, repair buffer, 1, 702, 705, 741.6, 574.6, +29.1%
+   ``net4726``, repair buffer, 5, 170, 192, 415.2, 584.8, -29.0%
+   ``g_link[0].u_select.select_data[26]``, register output, 2, 134, 383, 437.1, 605.7, -27.8%
 
 .. csv-table::
    :header: from post-CTS to routed (0.05 ns margin), endpoints, post-CTS slack under 1.0 ns
 
-   gained slack, 1893, 548
-   lost up to the margin, 1732, 11
-   lost one to two margins, 642, 2
-   lost over two margins, 1044, 1
-   all, 5311, 562
+   gained slack, 1660, 413
+   lost up to the margin, 1892, 91
+   lost one to two margins, 653, 5
+   lost over two margins, 1106, 2
+   all, 5311, 511
 
 .. csv-table::
    :header: figure, value
 
    post-CTS slack below the margin, 0
    "met post-CTS with the margin, fail after routing", 0
-   largest loss under 1.0 ns, "0.103 ns, ``alloc_region_q[9]$_DFF_PN0_/D`` (0.975 to 0.872 ns)"
+   largest loss under 1.0 ns, "0.128 ns, ``alloc_region_q[2]$_DFF_PN0_/D`` (0.911 to 0.783 ns)"
 
 Distributions at the top
 ------------------------
 
-Run R24.
+Run R26.
 
 .. Generated by scripts/correlation_table.tcl from the flow-figure check of piautos_roc.
 
 .. csv-table::
    :header: half-perimeter length, nets, mean error, signed mean, beyond 25%, routed length / half-perimeter
 
-   1000 to 1500 um, 670, 9.4%, -3.1%, 30, 1.19
-   1500 to 2000 um, 175, 10.6%, +2.1%, 14, 1.14
-   2000 to 3000 um, 27, 9.8%, -1.5%, 0, 1.20
-   3000 um and over, 128, 9.9%, +1.3%, 3, 1.00
-   all, 1000, 9.7%, -1.6%, 47, 1.16
+   1000 to 1500 um, 698, 9.7%, -4.0%, 30, 1.22
+   1500 to 2000 um, 155, 12.6%, -2.6%, 14, 1.19
+   2000 to 3000 um, 19, 9.3%, -5.1%, 0, 1.28
+   3000 um and over, 128, 10.4%, +2.2%, 5, 1.00
+   all, 1000, 10.2%, -3.0%, 49, 1.19
 
 .. csv-table::
    :header: class, nets, mean error, signed mean, beyond 25%, routed length / half-perimeter
 
-   backbone hop, 128, 9.9%, +1.3%, 3, 1.00
-   into a slice, 380, 9.4%, -5.1%, 15, 1.25
-   logic, 10, 16.7%, -0.1%, 2, 1.19
-   port, 17, 34.9%, +34.9%, 12, 1.04
-   register output, 2, 9.6%, +4.2%, 0, 1.06
-   repair buffer, 463, 8.8%, -0.8%, 15, 1.14
+   backbone hop, 128, 10.4%, +2.2%, 5, 1.00
+   into a slice, 380, 11.4%, -6.5%, 24, 1.28
+   logic, 10, 11.0%, -4.5%, 0, 1.17
+   port, 13, 18.1%, +18.1%, 3, 1.04
+   register output, 3, 4.0%, -1.5%, 0, 1.23
+   repair buffer, 466, 9.0%, -2.1%, 17, 1.17
 
 .. csv-table::
    :header: "single-load nets, routed length / half-perimeter", nets, mean error, signed mean, beyond 25%, routed length / half-perimeter
 
-   under 1.05, 97, 8.7%, +3.4%, 6, 1.03
-   1.05 to 1.3, 77, 8.2%, -1.7%, 1, 1.10
-   1.3 and over, 14, 12.5%, -8.2%, 0, 1.46
+   under 1.05, 88, 7.0%, +3.7%, 3, 1.03
+   1.05 to 1.3, 95, 8.0%, -1.5%, 3, 1.14
+   1.3 and over, 21, 13.2%, -12.4%, 1, 1.44
 
 .. csv-table::
    :header: net, class, loads, length (um), routed (um), estimate (ps), extracted (ps), error
 
-   ``_29116_``, logic, 3, 1416, 1422, 662.6, 380.0, +74.4%
-   ``net14536``, repair buffer, 1, 1741, 1786, 737.3, 436.6, +68.9%
-   ``net832``, port, 1, 1584, 1614, 696.5, 438.7, +58.8%
-   ``net857``, port, 4, 1708, 1844, 580.8, 369.3, +57.2%
-   ``net859``, port, 3, 1397, 1434, 656.1, 420.2, +56.1%
-   ``net823``, port, 1, 1306, 1324, 568.9, 364.8, +56.0%
-   ``u_backbone.west_stage_q[112]``, backbone hop, 1, 4060, 4241, 569.4, 374.1, +52.2%
-   ``net843``, port, 4, 1388, 1411, 926.1, 610.3, +51.7%
-   ``net16160``, repair buffer, 5, 1348, 1406, 541.6, 378.3, +43.1%
-   ``net858``, port, 3, 1391, 1455, 609.0, 428.9, +42.0%
+   ``net17813``, repair buffer, 3, 1623, 1636, 704.3, 405.9, +73.5%
+   ``net13955``, repair buffer, 1, 1636, 1803, 882.8, 532.9, +65.6%
+   ``net4218``, into a slice, 5, 1856, 1907, 706.2, 461.6, +53.0%
+   ``u_backbone.west_stage_q[88]``, backbone hop, 1, 4060, 4061, 571.8, 380.6, +50.3%
+   ``u_backbone.west_stage_q[66]``, backbone hop, 1, 4060, 4061, 569.4, 391.4, +45.5%
+   ``u_backbone.west_stage_q[127]``, backbone hop, 1, 4060, 4070, 570.3, 392.8, +45.2%
+   ``net22574``, repair buffer, 1, 1263, 1273, 582.5, 404.1, +44.1%
+   ``u_backbone.west_stage_q[77]``, backbone hop, 1, 4060, 4062, 572.1, 401.3, +42.5%
+   ``net22984``, repair buffer, 1, 1952, 2013, 897.3, 634.2, +41.5%
+   ``net11882``, repair buffer, 1, 1309, 1317, 662.2, 476.6, +38.9%
 
 .. csv-table::
    :header: from post-CTS to routed (0.10 ns margin), endpoints, post-CTS slack under 1.0 ns
 
-   gained slack, 14182, 659
-   lost up to the margin, 5846, 160
-   lost one to two margins, 1360, 100
-   lost over two margins, 1996, 60
-   all, 23384, 979
+   gained slack, 15343, 764
+   lost up to the margin, 5612, 113
+   lost one to two margins, 1158, 74
+   lost over two margins, 1271, 25
+   all, 23384, 976
 
 .. csv-table::
    :header: figure, value
 
    post-CTS slack below the margin, 0
    "met post-CTS with the margin, fail after routing", 0
-   largest loss under 1.0 ns, "0.505 ns, ``g_intake[13].u_intake.ready_q$_SDFF_PP0_/D`` (0.544 to 0.040 ns)"
+   largest loss under 1.0 ns, "0.409 ns, ``g_intake[12].u_intake.request_start_q$_DFF_PN0_/D`` (0.961 to 0.552 ns)"
 
 Reading the tables
 ------------------
 
-In the slice (R24) the estimate reads 6.0% low overall, and every class
-but the repair buffers (10.3%) stays under 10% on average. Of the 11 nets
-beyond 25%, eight are estimated low (-25.2% to -43.4%). Four of them the
-router took 1.39 to 3.30 times their half-perimeter, and the other four are
-nets of four to six loads routed within 1.10 times it. Three are estimated
-high (+25.4% to +35.4%): two logic nets and ``select_valid`` of one link's
-selector. No SRAM input is beyond 25%, and two register outputs are. In R16
-ten of the 11 were straight nets along an SRAM halo or on Metal5 that read
-high, and since R22 the slice's estimate takes the layers' own resistance
-(R21), which follows them. Single-load nets routed 1.3 times their
-half-perimeter or more read 8.9% low.
+In the slice (R26) the estimate reads 5.8% low overall, and every class
+but the repair buffers (10.5%) stays under 10% on average. Of the 21 nets
+beyond 25%, 19 are estimated low (-25.4% to -37.0%), 14 of them routed 1.3
+to 2.9 times their half-perimeter, and 2 are estimated high, both straight
+(``select_valid`` of one link's selector and one repair buffer's net). Thirteen
+are nets of repair buffers, one is an input buffer's and none is an SRAM
+input. The input buffers of R25 moved every cell of the slice. On R24's
+layout, without them, 11 nets lay beyond 25%, 8 of them low.
 
-At the top (R24) the signed mean is -1.6%, and the backbone hops read 1.3%
-high. The 47 nets beyond 25% are of two kinds:
+At the top (R26) the signed mean is -3.0%, and the backbone hops read 2.2%
+high. The 49 nets beyond 25% are of two kinds:
 
-- 14 are estimated low (-25.1% to -33.6%), and all are routed 1.49 to 2.01
-  times their half-perimeter: 13 broadcast nets into a slice and one of
-  logic.
-- 33 are estimated high (+25.0% to +74.4%), and all but one are routed
-  within 1.15 times their half-perimeter: 15 nets of repair buffers, 12
-  port nets, 3 backbone hops, 2 into a slice and one of logic. R14 found
-  the straight nets beyond 25% to have few neighbours, which a per-um value
-  chosen for the smallest signed error over all 1,000 nets prices too high.
+- 20 are estimated low (-25.5% to -35.5%), and all are routed 1.3 times
+  their half-perimeter or more, most of them broadcast nets into a slice.
+- 29 are estimated high (+25.2% to +73.5%), and 26 of them are routed
+  within 1.15 times their half-perimeter: nets of repair buffers, backbone
+  hops, port nets and nets into a slice. R14 found the straight nets beyond
+  25% to have few neighbours, which a per-um value chosen for the smallest
+  signed error over all 1,000 nets prices too high.
 
-Two of the 47 go into the queue-count and lock-loss registers, against 9 in
-R16, since these registers are fenced above the slice pins that they take
-(R22). Single-load nets routed 1.3 times their half-perimeter or more read
-8.2% low on average, against 26.3% in R16.
+The nets into a slice read 11.4% on average and hold 24 of the 49; the mean
+error of the whole top is 10.2%, just over its bound. Single-load nets
+routed 1.3 times their half-perimeter or more read 12.4% low on average.
 
-The top's figures move from layout to layout more than the slice's. The
-SRAM pairs were set apart after R23, which moved every cell of the slice a
-little, and the top laid out again on the new slice views read 9.5% with
-44 nets beyond 25%, 12.1% with 91 and 9.7% with 47 on the three SRAM gaps
-(0, 0.84 and 2.52 um, follow-up table of R22). Most of the spread is in the
+The top's figures move from layout to layout more than the slice's. On the
+layouts of R22 to R25, which differ in the SRAM pairs' spacing, the slice's
+input buffers, a row of spare cells or the repair price, the top read 9.2%
+to 12.1% with 44 to 91 nets beyond 25%. Most of the spread is in the
 broadcast nets into the slices, which the router detours or not.
 
-The WNS figure holds in the slice and misses at the top. In the slice the
-clock tree stage reads 0.529 ns against 0.616 ns routed, and with the
-slice's 0.05 ns margin the gap is 0.137 ns. Only three endpoints under 1 ns
-lost more than that margin, the most 0.103 ns. At the top the clock tree
-stage reads 0.325 ns, which less the 0.10 ns margin is 0.225 ns, against
-0.040 ns routed, so the gap is 0.185 ns and misses the 0.150 ns bound. 160
-endpoints with less than 1 ns post-CTS lost more than the margin, the most
-0.505 ns (``g_intake[13].u_intake.ready_q``, 0.544 to 0.040 ns). None of
-them failed, because each had enough slack after the clock tree stage. The
-same margin gave gaps of 0.111, 0.145 and 0.185 ns on the three SRAM gaps
-(R22), so it holds the figure on some layouts only and is not a bound on
-every endpoint. The top's WNS figure is open on the released layout.
+The WNS figure holds at both levels. In the slice the clock tree stage
+reads 0.708 ns against 0.720 ns routed, and with the slice's 0.05 ns margin
+the gap is 0.061 ns. At the top the clock tree stage reads 0.280 ns, which
+less the 0.10 ns margin is 0.180 ns, against 0.238 ns routed, a gap of
+0.058 ns. 25 endpoints with less than 1 ns post-CTS lost more than two
+margins, the most 0.409 ns (``g_intake[12].u_intake.request_start_q``,
+0.961 to 0.552 ns), and none failed. On earlier layouts of the same margins
+the top's gap ran from 0.016 to 0.185 ns (R16 to R25), since the routed WNS
+is set by where the repair on the global routes ends, so the figure is met
+here and not held on every layout.
 
 Attempts
 --------
@@ -350,7 +337,11 @@ for the net-delay figure, and the WNS gap for the other.
    R22, "slice only, the layers' own resistance and the slice's capacitance (0.472 ohm/um, 0.147 fF/um)", "7.3%, 6", , 0.123 (slice), adopted
    R22, "the adopted changes with the spare cells, constraints read behind the wires in every ECO round, the slice's clock tree margin at 0.05 ns", "7.6%, 7", "9.5%, 44", 0.011 / 0.111, "adopted, release 1.1"
    R23, "clean rebuild of commit ``752b028``", "7.6%, 7", "9.5%, 44", 0.011 / 0.111, "as R22, but the abutted SRAM pairs broke the kit's spacing rules"
-   R24, "clean rebuild of commit ``284ecbd``, the SRAM pairs 2.52 um apart", "8.8%, 11", "9.7%, 47", 0.137 / 0.185, "released, WNS figure missed at the top"
+   R24, "clean rebuild of commit ``284ecbd``, the SRAM pairs 2.52 um apart", "8.8%, 11", "9.7%, 47", 0.137 / 0.185, "first landing of release 1.1, WNS figure missed at the top"
+   R25, "every slice input buffered at its pin, a spare row at the strip's foot", "8.6%, 21", "10.4%, 61", 0.061 / 0.140, "adopted for the views' agreement; 14 top endpoints failed only after routing"
+   R25, "the same with a slew limit at 60% of the library's for every repair", "8.8%, 19", "11.6%, 101", 0.016 / 0.105, "flat setup -0.018 ns, not adopted"
+   R25, "the same with the top's repairs at 20% of area for 1% of period", "8.6%, 21", "10.2%, 49", 0.061 / 0.058, "adopted"
+   R26, "clean rebuild of commit ``2beb8cc``", "8.6%, 21", "10.2%, 49", 0.061 / 0.058, "released"
 
 R06 showed that a per-um value fitted on routed wires clears most of the
 error but not its spread. R08 showed that the top's clock tree stage adds
@@ -370,10 +361,10 @@ removed the bias while keeping the WNS figure.
 
 What now limits the figure at both levels is the two kinds of net that one
 per-um value cannot follow together. Nets that the router detours read
-low, and straight nets with few neighbours read high. In the slice (R24) 8
-of the 11 read low, four of them detoured and four with several loads, and
-3 read high. At the top 14 of the 47 are detours and 33 are straight nets
-across the strip, among them 12 port nets and 3 backbone hops. Keeping wires out of the halos (R13) made
+low, and straight nets with few neighbours read high. In the slice (R26) 19
+of the 21 read low, 14 of them detoured, and 2 read high. At the top 20 of
+the 49 are detours and 29 read high, 26 of them straight nets across the
+strip. Keeping wires out of the halos (R13) made
 the router detour other nets, and bounding the length of long nets (R14)
 lengthened the nets with several loads and cost routed setup, so neither
 was adopted.
@@ -413,4 +404,10 @@ DRC found the SRAMs of each back-to-back pair too close, and the pairs now
 stand 2.52 um apart. No flow setting changed with the gap, but the slice's
 net-delay figure moved to 8.8% with 11 nets, the top's to 9.7% with 47, and
 the top lost 0.285 ns of setup from its clock tree stage to routing, more
-than its 0.10 ns margin covers (R24).
+than its 0.10 ns margin covers (R24). R25 buffered every slice input at its
+pin for the views' sake, which moved the slice's figure to 8.6% with 21
+nets, and raised the price that the top's repairs may pay in area, which
+took the top's routed setup from -0.032 to +0.238 ns and its WNS gap to
+0.058 ns. A slew limit tighter than the library's, aimed at the weak gates
+on long wires behind the worst-predicted paths, buffered the long nets as
+R22's repeaters did and did as badly.

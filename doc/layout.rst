@@ -74,8 +74,8 @@ along the strip to the top's registers and the four slice clock pins. The
 builder counts the latency that the slice views give from the clock pin to
 the slices' registers. One ``sg13g2_buf_2`` stands in front of each slice
 clock pin, sized when the builder left the slices about 0.12 ns early. On
-the released layout (R24) it leaves the slices' registers 58 to 93 ps after
-the top's own mean arrival of 2.241 ns at the slow corner, and 32 to 65 ps
+the released layout (R26) it leaves the slices' registers 52 to 122 ps after
+the top's own mean arrival of 1.996 ns at the slow corner, and 37 to 95 ps
 at the fast corner, so the pad is now too large. Sign-off and flat timing pass
 with it, and it is listed as open. ``apb_clk``
 stays in the west end, where its registers are fenced.
@@ -255,7 +255,7 @@ The inverting and-or cells rise at 9 to 11 kohm, so at the full reach they
 take about twice the budget. A fix that needs one there drives its load
 through the group's ``sg13g2_buf_2`` (2.2 kohm). A fix on a path with less
 than 0.3 ns of slack needs a nearer group. The top's worst path held
-+0.145 ns at sign-off in R16 and +0.323 ns in R24.
++0.145 ns at sign-off in R16, +0.323 ns in R24 and +0.301 ns in R26.
 
 Grid
 ~~~~

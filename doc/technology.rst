@@ -286,7 +286,9 @@ layer model, one value for both directions). The cuts are left out. The
 slice's nets beyond 25% were nearly all straight lone wires along the SRAM
 halos and on Metal5, which have few cuts and read high with the fitted
 values. With the layers' values they went from 11 and 17 to between 6 and
-11 on the layouts of R22 to R24, at a mean error of 7.0% to 8.8%.
+11 on the layouts of R22 to R24, at a mean error of 7.0% to 8.8%. With every
+input buffered at its pin (R25) the count rose to 21 at 8.6% (R26), nearly
+all of them nets that the router detours, read low.
 
 Wires of the top
 ~~~~~~~~~~~~~~~~
@@ -477,8 +479,13 @@ They are derived as follows:
   margin of 0.35 ns for it. With its own wire values (above) the loss is
   0.014 to 0.020 ns (R14), so the top keeps the technology set-up's 0.10 ns,
   which also covers the 0.05 ns by which two layouts of one netlist differ
-  (R11). With its own wire values (Wires of the slice) the slice's clock
-  tree stage reads 0.02 to 0.09 ns below its routed WNS (R22, R24), so the 0.10 ns
+  (R11). On the layouts of R22 to R25 the loss ran from -0.045 to
+  +0.285 ns, because the routed WNS is set by where the repair on the
+  global routes stops. With the repair price of R25 the released top's
+  clock tree stage reads 0.280 ns against 0.238 ns routed (R26), so the
+  0.10 ns margin gives a gap of 0.058 ns, but no one margin holds every
+  layout of R22 to R25 within the bound. With its own wire values (Wires of the slice) the slice's clock
+  tree stage reads 0.01 to 0.09 ns below its routed WNS (R22, R24, R26), so the 0.10 ns
   margin would only widen the gap, and the slice keeps 0.05 ns for the
   difference between layouts (``level_margin``, R22). Hold gets 0.05 ns for
   routing's added coupling at the fast corner.
