@@ -56,7 +56,7 @@ checked on every slice by ``tb/slice_input_check.sv``, which is bound to
 ``link_slice``. Sign-off's design check refuses a bind into the design
 (``bench/inside``), so sign-off's bench leaves it out, and ``make
 check-slice-input`` repeats the 12 runs with it in the simulator. All 12
-passed in run R19. ``make check-slice-input-bad`` drives a lone slice with
+passed in runs R19 and R26. ``make check-slice-input-bad`` drives a lone slice with
 one-word frames granted to one link in consecutive cycles: eight must pass,
 and the check must reject a ninth, and a second grant while the first frame
 is still open.
@@ -252,7 +252,7 @@ failed or undecided induction and the time-out (30 minutes) fail.
    * - target (``mutant-miter-`` and the name)
      - what is proved
      - depth and engine
-     - result, run R19
+     - result, runs R19 and R26
    * - ``committed_sent_line_no_reset``
      - One allocator with the settings handshake and its committed counts,
        and beside them the mutant's counts, which take the same words sent.
@@ -260,7 +260,7 @@ failed or undecided induction and the time-out (30 minutes) fail.
        differ only in cycles in which the settings are not valid and no link
        is receiving.
      - k-induction, depth 4, closed at 2 steps; smtbmc with Yices
-     - PASS, 7 s
+     - PASS, 7 s and 8 s
    * - ``allocator_idle``
      - Two allocators in the same state, which is otherwise free, with the
        same inputs but for the counts and their ranking, while the settings
@@ -268,13 +268,13 @@ failed or undecided induction and the time-out (30 minutes) fail.
        cycle and every register after the edge.
      - one edge from any state (bounded check of 2 steps, which is complete
        for it); smtbmc with Yices
-     - PASS, 7 s
+     - PASS, 7 s and 8 s
    * - ``queue_region_write_open``
      - ``link_slice`` beside ``link_slice_mutant``. Every output of the
        slice is equal in every cycle.
      - k-induction on the global clock, depth 12 steps (6 core cycles),
        closed at 5 steps; smtbmc with Yices
-     - PASS, 540 s
+     - PASS, 540 s and 497 s
 
 The first two give the top mutant: the allocator reads the counts only
 through the settings-valid flag and the receiving links, so with equal
