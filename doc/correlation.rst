@@ -109,6 +109,11 @@ admission paths of about 40 gates, and the routed, extracted top read
 period, which took the routed top from -0.032 to +0.238 ns on the same
 slice (Layout flow, Routing).
 
+Sign-off reads the top at +0.301 ns where the flow's ECO reads +0.225 ns on
+the same database. The flow's timer is the slower of the two on every
+release layout so far (+0.084 against +0.323 ns in R24), and the difference
+stays open.
+
 Net classes
 -----------
 
