@@ -378,9 +378,9 @@ What is open
 - The flow's own timer reads the top's longest paths slower than sign-off
   does: +0.225 ns of setup on the routed top after the ECO, against
   +0.301 ns in sign-off (R26).
-- The top's placed WNS is -0.514 ns after the place stage's legalization,
-  which misses the project's own target of -0.36 ns (R26). The clock tree
-  stage reads +0.280 ns.
+- The top's placed WNS is -0.514 ns after the place stage's placement
+  improvement, which misses the project's own target of -0.36 ns (R26,
+  R27). The clock tree stage reads +0.280 ns.
 - The locked cell counts (26,000 for the slice, 30,000 for the top) are
   twice the specification's estimates of 13,000 and 15,000. The top's own
   logic has 36,672 synthesized cells and the slice 7,246 (R26).
