@@ -313,8 +313,8 @@ straight into the next segment, so only the joints and the chip's own
 shapes need it.
 
 Our DRC and LVS checked one segment alone. The top's sign-off DRC leaves out
-the kit's extra rules, which a run of its own reads flat with the slice and
-its SRAMs (R26, verdict to follow). The joint between two abutted segments
+the kit's extra rules. A run of its own checks them flat, with the slice and
+its SRAMs, and passed on this layout (R26). The joint between two abutted segments
 (strap ends, backbone pins, rows that start 4.8 um from each side edge) was
 not checked.
 

@@ -261,10 +261,40 @@ this file.
    * - R24
      - ``284ecbd``
      - both
-     - release 1.1: SRAM pairs 2.52 um apart; clean rebuild, whole sign-off with the record written, own checks, hand-off views, release runs; SIGNOFF PASS at both levels; net-delay figure missed at both, WNS figure at the top
+     - release 1.1, first landing: SRAM pairs 2.52 um apart; clean rebuild, whole sign-off with the record written, own checks, hand-off views, release runs; SIGNOFF PASS at both levels; net-delay figure missed at both, WNS figure at the top
      - +0.632 (slice), +0.323 (top)
      - 0
      - +0.151 (slice), +0.064 (top)
      - 1,897 tracks entering detailed routing (top), 0 router
      - 0 (extra rules, flat)
      - 224,013 / 968,677 um2 cells, of which spares 5,142 / 19,579 um2
+   * - R25
+     - working trees on ``96b6b87``, adopted as ``8d71dcf`` to ``2beb8cc``
+     - both
+     - five layouts to the ECO with flat timing and flow figures: slice inputs buffered at their pins (adopted, views agree with flat timing), a spare row at the strip's foot, a tighter slew limit (not adopted), the top's repairs at a higher area price (adopted)
+     - +0.707 (slice), +0.225 (top, flow timer)
+     - 0
+     - +0.104 (slice), +0.053 (top, flow timer)
+     - 512 tracks entering detailed routing (top), 0 router
+     - not run
+     - 223,485 / 973,632 um2 cells
+   * - R26
+     - ``2beb8cc``
+     - both
+     - release 1.1: clean rebuild, whole sign-off with the record written, own checks, hand-off views, release runs; SIGNOFF PASS at both levels; views agree with flat timing; net-delay figure missed at both levels
+     - +0.765 (slice), +0.301 (top)
+     - 0
+     - +0.133 (slice), +0.063 (top)
+     - 512 tracks entering detailed routing (top), 0 router
+     - 0 (extra rules, flat)
+     - 223,485 / 973,632 um2 cells, of which spares 5,142 / 19,777 um2
+   * - R27
+     - working tree on ``dc69284``
+     - piautos_roc
+     - the top's placement improved before its repair instead of after: placed WNS from -0.514 to +0.373 ns, but flat setup +0.035 against +0.238 ns; not adopted
+     - +0.034 (flow timer, after the ECO)
+     - 0
+     - +0.091 (flow timer)
+     - 1,464 tracks entering detailed routing, 0 router
+     - not run
+     - 993,908 um2 cells
