@@ -45,7 +45,8 @@ Top ports
      - in
      - 16
      - south
-     - serializer lock, synchronous to ``core_clk``
+     - serializer lock, synchronous to ``core_clk``; from release 1.2 a
+       one-cycle low leaves the link live (plan, Revision B)
    * - ``backbone_in``
      - in
      - 128
@@ -294,6 +295,12 @@ Where requests meet
    * - mask or lock falls in the cycle of a grant
      - the grant stands; an idle link stays in the grant pool for 4 cycles
        after it stops being live, a receiving link keeps its frame
+   * - lock pin low for one cycle (release 1.2)
+     - the link stays live and in the grant pool; the slice still counts the
+       fall as a lock loss, and a frame ending in that cycle as lost
+   * - lock pin low for two cycles or more (release 1.2)
+     - the link stops being live three cycles after the pin falls (release
+       1.1: two cycles), and then leaves the pool as above
    * - APB write during a settings transfer
      - the write completes at once; a new transfer follows the one in flight
    * - counter event in the cycle of a snapshot

@@ -173,7 +173,8 @@ Terms, each for one core cycle t and from registers:
   full, and committed words at most 256 - 32 (below).
 - live link: settings valid, not masked, ``link_locked`` high from its slice
   (registered once more in the top, so liveness follows the lock pin by two
-  cycles).
+  cycles). From release 1.2 the lock term is filtered, as Revision B below
+  states.
 - pending start: a start accepted at the port or waiting at the skid head that
   has not been granted.
 - reserved region: a region at a boundary (its next word may be a start) whose
@@ -446,3 +447,39 @@ Power
 The 3% static IR-drop limit is split 1.5% to the top and 1.5% to a slice,
 because their drops add. Supplies enter at the west and east ends of the
 TopMetal2 straps, where the stitched segments join.
+
+Revisions
+---------
+
+Revision B: lock filter (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A serializer can drop its lock for a single cycle, for example while it
+adjusts its phase. Under release 1.1 such a glitch takes the link out of the
+grant pool, so that a frame start can find one link fewer for a few cycles.
+For the next mask revision a link leaves the pool only when its lock has read
+low in two consecutive core cycles. The change is made by an ECO on the
+release 1.1 layout (ECO note).
+
+- The top keeps, beside its sample ``link_locked_q`` of each slice's
+  ``link_locked``, a filtered lock ``link_locked_filtered_q``, which is high
+  while either of the last two samples is high. It takes the place of the
+  sample in the live-link term above.
+- Liveness falls after the second consecutive low sample of ``link_locked``
+  and rises with the first high sample, as before. With L(t) the lock pin in
+  cycle t, a link is live in cycle t only if L(t-2) or L(t-3) is high (release
+  1.1: L(t-2)). A one-cycle low on the lock pin therefore never reaches the
+  allocator, and a longer low takes the link out three cycles after the pin
+  falls, one cycle later than before. The pin's rise makes the link live two
+  cycles later, as before.
+- Masking over APB acts as before, and so do the grant pool's four cycles
+  for a link that stops being live while idle.
+- The lock-loss and lost-frame counters are kept in the slice and do not
+  change: every fall of ``link_locked`` counts a lock loss, including a
+  one-cycle glitch, and a frame whose end character goes out while
+  ``link_locked`` is low counts as lost.
+- The latency bound (12 cycles), the backbone's two cycles and the
+  throughput with 16 and with 12 live links hold as before. The filter delays
+  only a link's departure from the pool, and a link is taken out no earlier
+  than under release 1.1.
+
