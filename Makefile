@@ -32,6 +32,8 @@ include tools/checks.mk
 include tools/handoff.mk
 include mk/checks.mk
 include mk/handoff.mk
+include mk/eco.mk
+include tools/eco.mk
 
 # CI
 # The steps of the README's test command, each of which must pass.
