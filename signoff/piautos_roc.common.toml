@@ -18,11 +18,6 @@ lib = { slow = "build/flow/link_slice/views/link_slice_slow.lib", typical = "bui
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-[files]
-synth = "build/synth/piautos_roc/synth.v"
-def = "build/flow/piautos_roc/11_eco.def"
-gds = "build/flow/piautos_roc/piautos_roc.gds"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/piautos_roc.func.sdc"]

@@ -5,3 +5,8 @@ patience = 8
 
 # The top's DRC with the kit's extra rules, which the whole run leaves out.
 # They take hours on the 5.6 mm2 top, so they run alone with --only drc.
+
+[files]
+synth = "build/synth/piautos_roc/synth.v"
+def = "build/flow/piautos_roc/11_eco.def"
+gds = "build/flow/piautos_roc/piautos_roc.gds"

@@ -11,3 +11,8 @@ patience = 2
 # piautos_roc.extra_rules.toml (make signoff-extra-rules).
 [decks]
 extra_rules = false
+
+[files]
+synth = "build/synth/piautos_roc/synth.v"
+def = "build/flow/piautos_roc/11_eco.def"
+gds = "build/flow/piautos_roc/piautos_roc.gds"
