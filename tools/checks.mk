@@ -11,11 +11,13 @@ RESET_SIM_MODELS := $(RESET_SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(RESET_SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 RESET_SIM_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 
-# $(call reset_sim_run,LEVEL,TESTBENCH,RTL_FOLDER,LOG) is one shell command,
-# which passes only on the testbench's PASS line.
+# $(call reset_sim_run,LEVEL,TESTBENCH,SOURCES,LOG) is one shell command,
+# which passes only on the testbench's PASS line. SOURCES is a level's RTL,
+# $(call reset_sim_rtl,LEVEL,RTL_FOLDER), or a netlist with the package.
+reset_sim_rtl = $(patsubst rtl/%,$(2)/%,$(call RESET_SIM_FILES,$(1)))
 reset_sim_run = mkdir -p $(CHECKS_BUILD)/reset_sim && { poppy sim -nospecify -DFUNCTIONAL \
   --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) $(RESET_SIM_MODELS) \
-  $(patsubst rtl/%,$(3)/%,$(call RESET_SIM_FILES,$(1))) scripts/reset_sim_tb.sv --top $(2) \
+  $(3) scripts/reset_sim_tb.sv --top $(2) \
   > $(CHECKS_BUILD)/reset_sim/$(4).log 2>&1; status=$$?; \
   grep -h "PASS reset_sim\|FAIL reset_sim" $(CHECKS_BUILD)/reset_sim/$(4).log; \
   test $$status -eq 0 && grep -q "^PASS reset_sim" $(CHECKS_BUILD)/reset_sim/$(4).log; }
@@ -23,7 +25,7 @@ reset_sim_run = mkdir -p $(CHECKS_BUILD)/reset_sim && { poppy sim -nospecify -DF
 # A level's testbench module is LEVEL_RESET_SIM_TB.
 .PHONY: $(addprefix check-reset-sim-,$(LEVELS)) check-reset-sim-bad
 $(addprefix check-reset-sim-,$(LEVELS)): check-reset-sim-%:
-	@$(call reset_sim_run,$*,$($*_RESET_SIM_TB),rtl,$*)
+	@$(call reset_sim_run,$*,$($*_RESET_SIM_TB),$(call reset_sim_rtl,$*,rtl),$*)
 
 # A copy of the RTL with RESET_SIM_BAD_PATCH applied must fail on the level
 # RESET_SIM_BAD_LEVEL with RESET_SIM_BAD_FAILURE in its message.
@@ -32,7 +34,8 @@ check-reset-sim-bad:
 	@rm -rf $(RESET_SIM_BAD) && mkdir -p $(RESET_SIM_BAD)
 	@cp -r rtl $(RESET_SIM_BAD)/
 	@patch -s -d $(RESET_SIM_BAD) -p1 < $(RESET_SIM_BAD_PATCH)
-	@if $(call reset_sim_run,$(RESET_SIM_BAD_LEVEL),$($(RESET_SIM_BAD_LEVEL)_RESET_SIM_TB),$(RESET_SIM_BAD)/rtl,bad); then \
+	@if $(call reset_sim_run,$(RESET_SIM_BAD_LEVEL),$($(RESET_SIM_BAD_LEVEL)_RESET_SIM_TB),\
+	  $(call reset_sim_rtl,$(RESET_SIM_BAD_LEVEL),$(RESET_SIM_BAD)/rtl),bad); then \
 	  echo "check-reset-sim-bad: the RTL without the reset passed"; exit 1; fi
 	@grep -q "FAIL reset_sim $(RESET_SIM_BAD_LEVEL): .* $(RESET_SIM_BAD_FAILURE)" $(CHECKS_BUILD)/reset_sim/bad.log \
 	  || { tail -5 $(CHECKS_BUILD)/reset_sim/bad.log; echo "check-reset-sim-bad: failed for another reason"; exit 1; }

@@ -15,3 +15,61 @@ $(ECO_BUILD)/$(1)/synth/piautos_roc/synth.v: $(ECO_BUILD)/$(1)/src/stamp $(TECH_
 eco-synth-$(1): $(ECO_BUILD)/$(1)/synth/piautos_roc/synth.v
 endef
 $(foreach eco,$(ECOS),$(eval $(call eco_synthesis,$(eco))))
+
+# ECO LAYOUT
+# The lock filter ECO is a variant of the top's flow that starts from the
+# top's final database (release 1.1's layout, rebuilt by the stages above)
+# and writes its own: the patched netlist on spares, the touched nets routed
+# in a scratch session with every other wire held, the routes spliced in,
+# and the final database, extraction and reports. Stages that run the router
+# let DRT-9890 through, as the top's routed stages do.
+LOCK_FILTER_DIR := $(LAYOUT_BUILD)/piautos_roc_lock_filter
+LOCK_FILTER_FLOW := flow/piautos_roc_lock_filter
+LOCK_FILTER_COMMON := tools/layout_stage.tcl flow/common/session.tcl flow/piautos_roc/setup.tcl \
+  $(LOCK_FILTER_FLOW)/settings.tcl designs/piautos_roc.json constraints/piautos_roc.func.sdc \
+  $(TECH_SETTINGS_FILES) $(piautos_roc_VIEWS)
+lock_filter_environment = ECO_BASE_DIR=$(abspath $(piautos_roc_DIR)) \
+  ECO_BASE_NETLIST=$(abspath $(SYNTH_DIR)/piautos_roc/synth.v) \
+  ECO_NETLIST=$(abspath $(ECO_BUILD)/lock_filter/synth/piautos_roc/synth.v)
+
+$(LOCK_FILTER_DIR)/12_patch.inputs: $(LOCK_FILTER_COMMON) $(LOCK_FILTER_FLOW)/patch.tcl \
+  $(piautos_roc_DIR)/11_eco.odb $(piautos_roc_DIR)/11_eco_slow.spef $(piautos_roc_DIR)/11_eco_fast.spef \
+  $(SYNTH_DIR)/piautos_roc/synth.v $(ECO_BUILD)/lock_filter/synth/piautos_roc/synth.v
+	$(layout_hashes)
+# The patch stage reads the base's parasitics to rank groups and clock nets,
+# and then edits nets that they cover; nothing is timed after the first
+# edit, so STA-3192 on those nets is let through.
+$(LOCK_FILTER_DIR)/12_patch.odb: private LAYOUT_ROUTER += --allow STA-3192
+$(LOCK_FILTER_DIR)/12_patch.odb: $(LOCK_FILTER_DIR)/12_patch.inputs
+	$(call layout_run,piautos_roc_lock_filter,$(LOCK_FILTER_FLOW)/patch.tcl,12_patch,$(lock_filter_environment))
+
+$(LOCK_FILTER_DIR)/12_scratch.inputs: $(LOCK_FILTER_COMMON) $(LOCK_FILTER_FLOW)/route.tcl $(LOCK_FILTER_DIR)/12_patch.odb
+	$(layout_hashes)
+# The scratch session loads no timing, so the global router's notice that it
+# routes without slack (GRT-0300, GRT-0301) is let through as well.
+$(LOCK_FILTER_DIR)/12_scratch.def: private LAYOUT_ROUTER += --allow DRT-9890 --allow GRT-0300 --allow GRT-0301
+$(LOCK_FILTER_DIR)/12_scratch.def: $(LOCK_FILTER_DIR)/12_scratch.inputs
+	$(call layout_run,piautos_roc_lock_filter,$(LOCK_FILTER_FLOW)/route.tcl,12_scratch)
+
+$(LOCK_FILTER_DIR)/12_spliced.def: $(LOCK_FILTER_FLOW)/splice_routes.py $(LOCK_FILTER_DIR)/12_scratch.def
+	$(LAYOUT_PYTHON) $(LOCK_FILTER_FLOW)/splice_routes.py $(LOCK_FILTER_DIR)/12_patch.def $(LOCK_FILTER_DIR)/12_scratch.def \
+	  $(LOCK_FILTER_DIR)/12_lock_filter_routed.txt $(LOCK_FILTER_DIR)/12_lock_filter_neighbours.txt \
+	  $(LOCK_FILTER_DIR)/12_lock_filter_tap_nets.txt $@ > $(LOCK_FILTER_DIR)/logs/splice.log 2>&1 \
+	  || { rm -f $@; cat $(LOCK_FILTER_DIR)/logs/splice.log; exit 1; }
+	@cat $(LOCK_FILTER_DIR)/logs/splice.log
+
+$(LOCK_FILTER_DIR)/12_lock_filter.inputs: $(LOCK_FILTER_COMMON) $(LOCK_FILTER_FLOW)/finish.tcl $(LOCK_FILTER_DIR)/12_spliced.def
+	$(layout_hashes)
+$(LOCK_FILTER_DIR)/12_lock_filter.odb: private LAYOUT_ROUTER += --allow DRT-9890
+$(LOCK_FILTER_DIR)/12_lock_filter.odb: $(LOCK_FILTER_DIR)/12_lock_filter.inputs
+	$(call layout_run,piautos_roc_lock_filter,$(LOCK_FILTER_FLOW)/finish.tcl,12_lock_filter)
+	@grep "^12_lock_filter:" $(LOCK_FILTER_DIR)/logs/12_lock_filter.log
+
+$(LOCK_FILTER_DIR)/piautos_roc.gds: flow/piautos_roc/gds.py $(LOCK_FILTER_DIR)/12_lock_filter.odb \
+  $(LAYOUT_BUILD)/link_slice/link_slice.gds $(LAYOUT_BUILD)/link_slice/views/link_slice.lef
+	$(LAYOUT_PYTHON) flow/piautos_roc/gds.py $(LOCK_FILTER_DIR)/12_lock_filter.def \
+	  $(LAYOUT_BUILD)/link_slice/views/link_slice.lef $(LAYOUT_BUILD)/link_slice/link_slice.gds \
+	  $@ > $(LOCK_FILTER_DIR)/logs/gds.log 2>&1 || { rm -f $@; cat $(LOCK_FILTER_DIR)/logs/gds.log; exit 1; }
+
+.PHONY: eco-lock_filter
+eco-lock_filter: $(LOCK_FILTER_DIR)/piautos_roc.gds

@@ -1,57 +1,88 @@
 # SETTINGS
-HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_LEVELS := link_slice piautos_roc
 
+# RELEASES
+# Each level of a release comes from a final database, FLOW/STAGE under the
+# flow's build folder. Release 1.2 takes the top from the lock filter ECO
+# and keeps release 1.1's slice. make handoff builds the current release into
+# build/handoff, and HANDOFF_RELEASE=1.1 builds the one before into
+# build/handoff_1.1.
+HANDOFF_CURRENT := 1.2
+HANDOFF_PREVIOUS := 1.1
+HANDOFF_SOURCES_1.1 := link_slice:link_slice/11_eco piautos_roc:piautos_roc/11_eco
+HANDOFF_SOURCES_1.2 := link_slice:link_slice/11_eco piautos_roc:piautos_roc_lock_filter/12_lock_filter
+HANDOFF_RELEASE ?= $(HANDOFF_CURRENT)
+handoff_release_dir = $(BUILD)/handoff$(if $(filter-out $(HANDOFF_CURRENT),$(1)),_$(1))
+HANDOFF_DIR ?= $(call handoff_release_dir,$(HANDOFF_RELEASE))
+ifeq ($(HANDOFF_SOURCES_$(HANDOFF_RELEASE)),)
+$(error no hand-off sources for release $(HANDOFF_RELEASE))
+endif
+
+# $(call handoff_source,LEVEL[,RELEASE]) is the level's FLOW/STAGE.
+handoff_source = $(patsubst $(1):%,%,$(filter $(1):%,$(HANDOFF_SOURCES_$(or $(2),$(HANDOFF_RELEASE)))))
+handoff_flow = $(patsubst %/,%,$(dir $(call handoff_source,$(1))))
+handoff_stage = $(notdir $(call handoff_source,$(1)))
+
 $(HANDOFF_DIR)/% check-handoff% handoff-read: private LAYOUT_THREADS = $(HANDOFF_THREADS)
 
-# $(call handoff_run,LEVEL,PART) writes part of a level's hand-off views from
-# its final database, in a session of its own.
-handoff_run = $(call layout_run,$(1),flow/common/handoff.tcl,handoff_$(2),HANDOFF_PART=$(2) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)/$(1)))
+# $(call handoff_run,LEVEL,PART[,ENVIRONMENT]) writes part of a level's
+# hand-off views from its final database, in a session of its own.
+handoff_run = $(call layout_run,$(call handoff_flow,$(1)),flow/common/handoff.tcl,handoff_$(HANDOFF_RELEASE)_$(2),\
+  HANDOFF_PART=$(2) HANDOFF_LEVEL=$(1) HANDOFF_STAGE=$(call handoff_stage,$(1)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)/$(1)) $(3))
+handoff_inputs = $(LAYOUT_BUILD)/$(call handoff_flow,$(1))/handoff_$(HANDOFF_RELEASE).inputs
 
 # VIEWS FROM THE FINAL DATABASE
 # A level's sessions start again only when a script, a constraint or the
 # final database changes. The slice's LEF and Liberty are its routed views,
 # which the top was built on, so only the top writes its own here.
 define handoff_level
-$(LAYOUT_BUILD)/$(1)/handoff.inputs: flow/common/handoff.tcl flow/common/session.tcl flow/$(1)/setup.tcl \
-  constraints/$(1).func.sdc constraints/$(1).shift.sdc $(TECH_SETTINGS_FILES) $(LAYOUT_BUILD)/$(1)/11_eco.odb $(2)
+$(call handoff_inputs,$(1)): flow/common/handoff.tcl flow/common/session.tcl flow/$(1)/setup.tcl \
+  constraints/$(1).func.sdc constraints/$(1).shift.sdc $(TECH_SETTINGS_FILES) $(LAYOUT_BUILD)/$(call handoff_source,$(1)).odb $(2)
 	$$(layout_hashes)
 
-$(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).pg.v &: $(LAYOUT_BUILD)/$(1)/handoff.inputs
+$(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).pg.v &: $(call handoff_inputs,$(1))
 	$$(call handoff_run,$(1),netlist)
 
-$(HANDOFF_DIR)/$(1)/$(1).func.sdc: $(LAYOUT_BUILD)/$(1)/handoff.inputs
+$(HANDOFF_DIR)/$(1)/$(1).func.sdc: $(call handoff_inputs,$(1))
 	$$(call handoff_run,$(1),func)
 
-$(HANDOFF_DIR)/$(1)/$(1).shift.sdc: $(LAYOUT_BUILD)/$(1)/handoff.inputs
+$(HANDOFF_DIR)/$(1)/$(1).shift.sdc: $(call handoff_inputs,$(1))
 	$$(call handoff_run,$(1),shift)
 endef
 
 $(eval $(call handoff_level,link_slice,))
 $(eval $(call handoff_level,piautos_roc,$(call partition_views,views,$(piautos_roc_PARTITIONS))))
 
+# The lock filter ECO leaves the top's abstract as it was, so the current
+# release hands off release 1.1's LEF once the abstract of its own database,
+# written beside that database, is found equal to it (mk/handoff.mk).
+HANDOFF_LEF_KEPT := $(filter $(HANDOFF_CURRENT),$(HANDOFF_RELEASE))
+HANDOFF_TOP_ABSTRACT := $(if $(HANDOFF_LEF_KEPT),$(LAYOUT_BUILD)/$(call handoff_flow,piautos_roc)/handoff/piautos_roc.lef,\
+  $(HANDOFF_DIR)/piautos_roc/piautos_roc.lef)
+
 # The timing model leaves out the exceptions between the top's own registers
 # (the clock-domain crossings), which it would not hold in any case, and says
 # so (LPN-0006). Its port exceptions, on the two reset inputs, are kept.
 TOP_HANDOFF_VIEWS := $(HANDOFF_DIR)/piautos_roc/piautos_roc.lef $(HANDOFF_DIR)/piautos_roc/piautos_roc_slow.lib \
   $(HANDOFF_DIR)/piautos_roc/piautos_roc_fast.lib
-$(TOP_HANDOFF_VIEWS): private LAYOUT_ROUTER += --allow LPN-0006
+$(sort $(TOP_HANDOFF_VIEWS) $(HANDOFF_TOP_ABSTRACT)): private LAYOUT_ROUTER += --allow LPN-0006
 
-$(HANDOFF_DIR)/piautos_roc/piautos_roc.lef $(HANDOFF_DIR)/piautos_roc/piautos_roc_slow.lib &: \
-  $(LAYOUT_BUILD)/piautos_roc/handoff.inputs
-	$(call handoff_run,piautos_roc,slow)
+$(HANDOFF_TOP_ABSTRACT) $(HANDOFF_DIR)/piautos_roc/piautos_roc_slow.lib &: $(call handoff_inputs,piautos_roc)
+	$(call handoff_run,piautos_roc,slow,HANDOFF_LEF=$(abspath $(HANDOFF_TOP_ABSTRACT)))
 
-$(HANDOFF_DIR)/piautos_roc/piautos_roc_fast.lib: $(LAYOUT_BUILD)/piautos_roc/handoff.inputs
+$(HANDOFF_DIR)/piautos_roc/piautos_roc_fast.lib: $(call handoff_inputs,piautos_roc)
 	$(call handoff_run,piautos_roc,fast)
 
 # READ-BACK
 # $(call handoff_read,LEVEL,MODE,LOG[,ENVIRONMENT]) links a hand-off netlist
 # with the hand-off views and reads one mode's constraints, or compares each
 # level's LEF with its Liberty (MODE views). Under --no-guess any unmatched
-# object, unknown cell or dropped constraint stops the session.
-handoff_read = $(call layout_run,$(1),scripts/check_handoff.tcl,$(3),CHECK_MODE=$(2) HANDOFF_ROOT=$(abspath $(HANDOFF_DIR)) $(4))
-handoff_pass = @grep -h "^PASS handoff" $(LAYOUT_BUILD)/$(1)/logs/$(2).log
+# object, unknown cell or dropped constraint stops the session. The log
+# carries the release's name.
+handoff_read = $(call layout_run,$(1),scripts/check_handoff.tcl,$(3)_$(HANDOFF_RELEASE),\
+  CHECK_MODE=$(2) HANDOFF_ROOT=$(abspath $(HANDOFF_DIR)) $(4))
+handoff_pass = @grep -h "^PASS handoff" $(LAYOUT_BUILD)/$(1)/logs/$(2)_$(HANDOFF_RELEASE).log
 
 SLICE_HANDOFF_VIEWS := $(HANDOFF_DIR)/link_slice/link_slice.lef $(HANDOFF_DIR)/link_slice/link_slice_slow.lib \
   $(HANDOFF_DIR)/link_slice/link_slice_fast.lib
@@ -89,8 +120,8 @@ handoff-read:
 # a port that the top lacks, a copy of the views in which the slice's fast
 # Liberty has a pin renamed, and one in which its slow Liberty names another
 # cell.
-HANDOFF_BAD := $(LAYOUT_BUILD)/piautos_roc/handoff_bad
-handoff_bad_log = $(LAYOUT_BUILD)/piautos_roc/logs/$(1).log
+HANDOFF_BAD := $(LAYOUT_BUILD)/piautos_roc/handoff_bad_$(HANDOFF_RELEASE)
+handoff_bad_log = $(LAYOUT_BUILD)/piautos_roc/logs/$(1)_$(HANDOFF_RELEASE).log
 handoff_bad_views = mkdir -p $(1)/link_slice $(1)/piautos_roc && cp $(SLICE_HANDOFF_VIEWS) $(1)/link_slice/ \
   && cp $(TOP_HANDOFF_VIEWS) $(1)/piautos_roc/
 
