@@ -1,6 +1,7 @@
 set level $::env(FLOW_LEVEL)
 source [file join [file dirname [info script]] ../flow/$level/setup.tcl]
 set stage [expr {[info exists ::env(SPARES_STAGE)] ? $::env(SPARES_STAGE) : "11_eco"}]
+set stage_dir [expr {[info exists ::env(SPARES_BUILD)] ? $::env(SPARES_BUILD) : $build_dir}]
 source $tech_settings
 
 proc fail {message} {
@@ -49,12 +50,28 @@ if {[dict size $groups] == 0} {
   fail "$record_file lists no group"
 }
 
-foreach file [list [stage_file $stage] $build_dir/scan_chains.txt] {
+# SPARES IN USE
+# An ECO names the spares that it has put to work, one instance a line. They
+# answer to the rule on used spares in place of the rules on ties, open
+# outputs and dont_touch.
+set used_file [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
+set database $stage_dir/$stage.odb
+foreach file [concat [list $database $build_dir/scan_chains.txt] $used_file] {
   if {![file exists $file]} {
     fail "$file is missing"
   }
 }
-read_db [stage_file $stage]
+set used {}
+if {$used_file ne ""} {
+  set channel [open $used_file]
+  set used [lsort -unique [split [string trim [read $channel]] "\n"]]
+  close $channel
+  if {[llength $used] == 0} {
+    fail "$used_file lists no spare"
+  }
+}
+
+read_db $database
 if {[info exists ::env(SPARES_CASE)]} {
   source $::env(SPARES_CASE)
 }
@@ -81,10 +98,18 @@ proc is_flop {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL"}]
 }
 
+proc is_used {inst} {
+  return [expr {[lsearch -exact -sorted $::used [$inst getName]] >= 0}]
+}
+
 # COUNTS
 set counts [dict create]
+set used_counts [dict create]
 set spare_area 0.0
 set spare_cells 0
+set used_groups {}
+set used_area 0.0
+set used_cells 0
 dict for {group cells} $spares {
   dict for {cell inst} $cells {
     set master [$inst getMaster]
@@ -92,8 +117,15 @@ dict for {group cells} $spares {
     dict incr counts [$master getName]
     set spare_area [expr {$spare_area + $cell_area}]
     incr spare_cells
+    if {[is_used $inst]} {
+      dict incr used_counts [$master getName]
+      set used_area [expr {$used_area + $cell_area}]
+      incr used_cells
+      lappend used_groups $group
+    }
   }
 }
+set used_groups [lsort -unique $used_groups]
 set logic_area 0.0
 foreach inst $logic {
   set master [$inst getMaster]
@@ -102,8 +134,18 @@ foreach inst $logic {
 puts [format "spares %s %s: %d groups, %d cells, %.0f um2; other cells %d, %.0f um2 (spares %.1f%% of the cells, %.1f%% of the area)" \
   $level $stage [dict size $spares] $spare_cells $spare_area [llength $logic] $logic_area \
   [expr {100.0 * $spare_cells / ($spare_cells + [llength $logic])}] [expr {100.0 * $spare_area / ($spare_area + $logic_area)}]]
+if {$used_file ne ""} {
+  puts [format "spares %s %s in use: %d groups, %d cells, %.0f um2; free: %d whole groups, %d cells, %.0f um2" \
+    $level $stage [llength $used_groups] $used_cells $used_area [expr {[dict size $spares] - [llength $used_groups]}] \
+    [expr {$spare_cells - $used_cells}] [expr {$spare_area - $used_area}]]
+}
 foreach master [lsort [dict keys $counts]] {
-  puts [format "  %-16s %5d" $master [dict get $counts $master]]
+  set line [format "  %-16s %5d" $master [dict get $counts $master]]
+  if {$used_file ne ""} {
+    set in_use [expr {[dict exists $used_counts $master] ? [dict get $used_counts $master] : 0}]
+    append line [format " %5d used %5d free" $in_use [expr {[dict get $counts $master] - $in_use}]]
+  }
+  puts $line
 }
 
 # GROUPS
@@ -141,6 +183,9 @@ set loaded {}
 set tie_loads {}
 dict for {group cells} $spares {
   dict for {cell inst} $cells {
+    if {[is_used $inst]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {[$iterm isInputSignal]} {
@@ -178,8 +223,60 @@ dict for {group cells} $spares {
   }
 }
 result spare_inputs [expr {[llength $floating] == 0 && [llength $tie_loads] == 0}] \
-  "$spare_cells spares, [llength $floating] inputs not on their group's tie cell [lrange $floating 0 2], [llength $tie_loads] tie cells with other or more than 8 loads [lrange $tie_loads 0 2]"
+  "[expr {$spare_cells - $used_cells}] spares, [llength $floating] inputs not on their group's tie cell [lrange $floating 0 2], [llength $tie_loads] tie cells with other or more than 8 loads [lrange $tie_loads 0 2]"
 result spare_outputs [expr {[llength $loaded] == 0}] "[llength $loaded] spare outputs drive a net [lrange $loaded 0 2]"
+
+# USED SPARES
+# Each listed spare is a spare, every input of it is driven, and some output
+# of it drives a load.
+if {$used_file ne ""} {
+  set spare_names {}
+  dict for {group cells} $spares {
+    dict for {cell inst} $cells {
+      lappend spare_names [$inst getName]
+    }
+  }
+  set wrong {}
+  foreach name $used {
+    if {$name ni $spare_names} {
+      lappend wrong "$name is not a spare"
+      continue
+    }
+    set inst [$block findInst $name]
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin "$name/[[$iterm getMTerm] getName]"
+      if {[$iterm isInputSignal]} {
+        if {$net eq "NULL"} {
+          lappend wrong "$pin open"
+          continue
+        }
+        set drivers 0
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            incr drivers
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "INPUT"} {
+            incr drivers
+          }
+        }
+        if {$drivers != 1} {
+          lappend wrong "$pin on [$net getName] with $drivers drivers"
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      }
+    }
+    if {$loads == 0} {
+      lappend wrong "$name drives nothing"
+    }
+  }
+  result spare_used [expr {[llength $wrong] == 0}] \
+    "[llength $used] spares in use in [llength $used_groups] groups, [llength $wrong] wrong [lrange $wrong 0 2]"
+}
 
 # OUTSIDE THE SCAN CHAINS
 set scan_spares {}
@@ -203,6 +300,9 @@ set held 0
 set free 0
 dict for {group cells} $spares {
   dict for {cell inst} $cells {
+    if {[is_used $inst]} {
+      continue
+    }
     if {[is_flop $inst]} {
       incr free
       if {[$inst isDoNotTouch]} {

@@ -1,8 +1,11 @@
-source [file join [file dirname [info script]] ../$::env(FLOW_LEVEL)/setup.tcl]
+# An ECO's flow folder holds its level's final database under a stage of its
+# own, and has no setup of its own.
+set setup_level [expr {[info exists ::env(HANDOFF_LEVEL)] ? $::env(HANDOFF_LEVEL) : $::env(FLOW_LEVEL)}]
+source [file join [file dirname [info script]] ../$setup_level/setup.tcl]
 
 set part $::env(HANDOFF_PART)
 set handoff_dir $::env(HANDOFF_DIR)
-set final_stage 11_eco
+set final_stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "11_eco"}]
 set clock_tree_built 1
 file mkdir $handoff_dir
 
@@ -67,5 +70,5 @@ write_timing_model -corner $part -library_name ${level}_$part $handoff_dir/${lev
 # Every layer that the level uses is blocked over the die, and only the pins
 # stay open.
 if {$part eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $handoff_dir/$level.lef
+  write_abstract_lef -bloat_occupied_layers [expr {[info exists ::env(HANDOFF_LEF)] ? $::env(HANDOFF_LEF) : "$handoff_dir/$level.lef"}]
 }
