@@ -19,3 +19,21 @@ synth = "build/eco/lock_filter/synth/piautos_roc/synth.v"
 def = "build/flow/piautos_roc_lock_filter/12_lock_filter.def"
 gds = "build/flow/piautos_roc_lock_filter/piautos_roc.gds"
 
+
+# FROZEN
+# Release 1.1's routed top is the start. Every base layer, pin, the pin
+# order, the outline and the ports stay as they are, and so do the grid's
+# layers. The patch reroutes its own nets and the few neighbours in the way
+# of the spares it uses on Metal1 to Metal5 and Via1 to Via4 (ECO note).
+[frozen]
+start = "build/flow/piautos_roc/11_eco.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# LOCK FILTER CASES
+# The directed cases of Revision B run as a thirteenth run of the same
+# testbench, since the design file holds the bench's maximum of 12.
+[[extra_bench]]
+top = "roc_tb"
+files = ["build/eco/lock_filter/src/model/roc_model_pkg.sv", "build/eco/lock_filter/src/tb/roc_tb.sv"]
+plusargs = ["+test=lock_glitch +seed=11"]
