@@ -105,6 +105,11 @@ signoff-extra-rules:
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/piautos_roc.extra_rules.toml --only drc --out $(SIGNOFF_OUT)/piautos_roc_extra_rules
 
+.PHONY: signoff-extra-rules-lock_filter
+signoff-extra-rules-lock_filter:
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/piautos_roc_lock_filter.extra_rules.toml --only drc --out $(SIGNOFF_OUT)/piautos_roc_lock_filter_extra_rules
+
 signoff: final-link_slice top-final
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/link_slice.toml --out $(SIGNOFF_OUT)/link_slice
