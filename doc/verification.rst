@@ -321,3 +321,171 @@ and must fail on the counts. In run R19 it failed at step 4 of the base
 case, where the mutant's counts meet valid settings. Without the slice input
 rule the equivalence checker finds the slice's difference at its ports
 (a ninth grant on the edge that pops the head frame, run R15).
+
+Lock filter ECO (release 1.2)
+-----------------------------
+
+Release 1.2 filters the lock term of the live-link rule (Piautos-ROC
+implementation plan, section Revisions, Revision B). Its testbench and
+reference model are release 1.1's with the patch ``eco/lock_filter/bench.patch``,
+which make applies to the copy under ``build/eco/lock_filter/src``.
+
+The model now takes one sample of every ``link_lock`` pin per core edge. It
+counts each fall as a lock loss, as before, and gives the lock term of the
+live-link rule: a link is live by its lock in cycle t when the pin was high in
+cycle t-2 or t-3. The testbench opens a link's lock bar when that term falls,
+that is at the second low sample in a row, 7 edges after it as before, and
+closes the bar with the first high sample. Under release 1.1 the bar opened
+at the first low sample, so a one-cycle low now opens none. This is the only
+existing expectation that changed.
+
+Two runs of the 12 carry random lows on all links. ``random`` adds 6 lows per
+1,000 edges, half of them one cycle long and the others one to three cycles,
+on any link whose lock is high, beside the long lows (30 to 600 cycles) that
+it already had. ``degraded`` adds 4 one-cycle lows per 1,000 edges on its 12
+live links. Its throughput figures stay exactly as in release 1.1 (3000.0
+link words and 2941.5 hit words per 1,000 cycles), because a one-cycle low
+never reaches the allocator.
+
+Directed cases
+~~~~~~~~~~~~~~
+
+The directed cases run as ``+test=lock_glitch +seed=11``, a 13th run of the
+same testbench, which the ECO's sign-off configuration adds as an extra bench
+because the design file already lists 12 runs. Two checks are new:
+
+- While every region is idle at a boundary and every link is idle, the
+  testbench predicts the number of ready regions in every cycle from the
+  model's lock term and the mask. In cycle t the reservations shrink to the
+  countable links when these are fewer, and all 16 regions are reserved when
+  every link is countable (rules 3 and 4 of the admission). A link that the
+  filter keeps must therefore leave ``region_ready`` unchanged, and a longer
+  low must lower it in exactly the cycle that the rule gives.
+- A burst of 16 one-word starts is offered a few cycles before or after a
+  low. Starts on reserved regions must all be taken two edges after they are
+  offered, or without reservations the first ones together on as many regions
+  as links are live. The live links take the frames and, with every link
+  live, each region gets the link that it got in a burst without a low.
+
+Every case also keeps the checks of every run: no grant while a lock bar is
+open, the first symbol at most 12 cycles after the start on an idle link, and
+the counters read over APB after a snapshot at the end of each case. In this
+run a frame counts as lost exactly when the pin was low in the cycle before
+its end character goes out, since ``link_locked`` is the pin registered once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - links
+     - what is checked
+   * - one-cycle low on an idle link
+     - each link alone
+     - ready regions unchanged, lock losses
+   * - one-cycle low around 16 starts
+     - each link alone, the low from 4 cycles before to 3 cycles after the
+       starts are offered
+     - starts taken together, 16 links used, same link per region, 9 cycles
+       to the first symbol
+   * - one- and two-cycle lows while receiving
+     - every link, at staggered times, with a second frame behind each
+     - lock bars, all 16 links in the pool afterwards, counters
+   * - one-cycle lows at frame boundaries
+     - every link, in seven rounds of 16 simultaneous four-word frames: near
+       the last words and the next grants, and within two cycles of the
+       cycle that decides a lost frame
+     - lost frames and lock losses exactly, the pool afterwards
+   * - one-cycle low with a mask change
+     - each link masked, then unmasked, with lows on it and on a second link
+       while the change crosses to the core
+     - ready regions with 15 countable links, the pool with 15 and with 16
+       links
+   * - two-, three- and eight-cycle lows
+     - each link alone, and three pairs for eight cycles
+     - ready regions fall in the cycle after the link stops being live, three
+       cycles after the pin falls, and recover when it is live again, two
+       cycles after the pin rises
+   * - lows on several links in one cycle
+     - groups of four, alternate links, one link per slice and all 16, for
+       one and two cycles, and with 16 starts
+     - ready regions, starts as in the second case
+   * - one-cycle lows with four dead links
+     - the 12 live links alone and together, with 16 starts from 4 cycles
+       after to 6 cycles before the low, and two-cycle lows on two of them
+     - 12 starts taken together, 12 links used, ready regions (12, then 11
+       after a two-cycle low, since no start waits)
+
+The run counts 1,007 lock losses and 22 lost frames over 32,769 cycles.
+
+Filter mutants
+~~~~~~~~~~~~~~
+
+Sign-off's mutant draw did not land on the filter register, so each
+plausible fault of the filter is kept as a patch in
+``eco/lock_filter/mutants/``. ``make eco-mutants-lock_filter`` applies each
+one to its own copy of the patched sources, builds the testbench in Verilator
+and runs ``lock_glitch`` and ``random``. A mutant is caught when a run fails.
+The copy without a mutant must pass both runs, and the target fails on a
+survivor. Four builds run at a time, and the whole target took 2 min 47 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - fault
+     - caught by, time
+   * - ``no_filter``
+     - the allocator still reads ``link_locked_q`` (the release 1.1 rule)
+     - ``lock_glitch``, a one-cycle low lowers a ready region; 87 s
+   * - ``and_filter``
+     - the two samples ANDed instead of ORed
+     - ``lock_glitch``, as above; 88 s
+   * - ``sample_twice``
+     - both operands are the older sample, so liveness lags the pin by
+       three cycles and a one-cycle low still reaches the allocator
+     - ``lock_glitch``, as above; 60 s
+   * - ``unregistered``
+     - the allocator reads the OR of the two samples without its register
+     - ``lock_glitch``, a two-cycle low lowers a ready region one cycle
+       early; 77 s
+   * - ``held_high``
+     - the filter ORs the pin sample with its own output and never falls
+     - ``lock_glitch`` (ready regions unchanged after a two-cycle low) and
+       ``random`` (grant to an unlocked link); 86 s
+   * - ``wrong_link``
+     - the older sample is taken from the neighbouring link
+     - ``lock_glitch`` and ``random``, as for ``held_high``; 74 s
+
+The target was seen to fail: with a seventh mutant that sets the filter
+register to one in reset, both runs passed and the target stopped with
+``FAIL eco lock_filter mutant reset_one survives``. That register is loaded
+from the slice's ``link_locked``, which is low in reset, at the first edge
+after the release, and the settings are not yet valid then, so no stimulus
+shows that mutant. It is not kept.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/piautos_roc_lock_filter.toml --only
+lock,design,bench,coverage,mutants`` on the patched copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - bench
+     - PASS, 16 of 16 items (the 12 runs, clocks and reset)
+   * - coverage
+     - PASS, lines 99.85% (666 of 667), branches 98.39% (244 of 248)
+   * - mutants
+     - PASS, all modules 28 of 30 caught (1 more proved equal, 1 set aside),
+       control logic 17 of 20 caught
+
+The extra bench is not one of the bench group's items. It runs in the
+coverage and mutant groups, whose mutant-free pass includes it. No drawn
+mutant fell on the filter register, and the survivors are the five of
+release 1.1 (above). The 12 runs took 11.2 s in Verilator and
+``lock_glitch`` 0.7 s to 1.0 s. Release 1.1's own bench (``signoff run
+signoff/piautos_roc.toml --only bench``) still passes on the released
+sources, with the same figures.
