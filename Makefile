@@ -37,7 +37,7 @@ include tools/eco.mk
 
 # CI
 # The steps of the README's test command, each of which must pass.
-CI_STEPS := bench place-link_slice equiv-place-link_slice early check-floorplan
+CI_STEPS := bench bench-lock_filter eco-mutants-lock_filter place-link_slice equiv-place-link_slice early check-floorplan
 
 ci:
 	@failed=0; passed=0; \
@@ -58,6 +58,16 @@ bench:
 	  status=$$?; tail -25 $(SIGNOFF_OUT)/bench_$$level.log; \
 	  grep -q "^SIGNOFF \(PARTIAL\|PASS\)" $(SIGNOFF_OUT)/bench_$$level.log && [ $$status -eq 0 ] || exit 1; \
 	done
+
+# The lock filter ECO's top on its patched sources, with the ECO's own
+# directed test as an extra bench.
+.PHONY: bench-lock_filter
+bench-lock_filter: eco-sources-lock_filter
+	@mkdir -p $(SIGNOFF_OUT)
+	@signoff run signoff/piautos_roc_lock_filter.toml --only lock,design,bench,coverage,mutants \
+	  --out $(SIGNOFF_OUT)/bench_piautos_roc_lock_filter > $(SIGNOFF_OUT)/bench_piautos_roc_lock_filter.log 2>&1; \
+	status=$$?; tail -25 $(SIGNOFF_OUT)/bench_piautos_roc_lock_filter.log; \
+	grep -q "^SIGNOFF \(PARTIAL\|PASS\)" $(SIGNOFF_OUT)/bench_piautos_roc_lock_filter.log && [ $$status -eq 0 ]
 
 # OUTLINE
 # Slice and die from the slice's scan netlist and the top's synthesized one.
@@ -110,8 +120,17 @@ signoff-extra-rules-lock_filter:
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/piautos_roc_lock_filter.extra_rules.toml --only drc --out $(SIGNOFF_OUT)/piautos_roc_lock_filter_extra_rules
 
-signoff: final-link_slice top-final
+# Release 1.2 is the slice of release 1.1 and the top with the lock filter
+# ECO, which starts from release 1.1's top as the flow rebuilds it. Release
+# 1.1's top is signed off alone by signoff-1.1.
+signoff: final-link_slice top-final eco-lock_filter
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/link_slice.toml --out $(SIGNOFF_OUT)/link_slice
+	signoff run signoff/piautos_roc_lock_filter.toml --out $(SIGNOFF_OUT)/piautos_roc_lock_filter
+	$(MAKE) -k checks-link_slice checks-lock_filter checks-bad
+
+.PHONY: signoff-1.1
+signoff-1.1: final-link_slice top-final
+	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/piautos_roc.toml --out $(SIGNOFF_OUT)/piautos_roc
-	$(MAKE) -k checks-link_slice checks-piautos_roc checks-bad
+	$(MAKE) -k checks-piautos_roc
