@@ -73,3 +73,45 @@ $(LOCK_FILTER_DIR)/piautos_roc.gds: flow/piautos_roc/gds.py $(LOCK_FILTER_DIR)/1
 
 .PHONY: eco-lock_filter
 eco-lock_filter: $(LOCK_FILTER_DIR)/piautos_roc.gds
+
+# ECO REPORTS
+# The wire that the patch added, per link and per net; the load, arrival and
+# skew changes on the tapped clock and reset nets in both modes, each stage
+# and mode read in a session of its own; the picture of the patch.
+LOCK_FILTER_REPORTS := $(LOCK_FILTER_DIR)/reports
+
+$(LOCK_FILTER_REPORTS)/12_lock_filter_wires.txt: $(LOCK_FILTER_FLOW)/wire_report.py $(LOCK_FILTER_DIR)/12_lock_filter.odb
+	$(LAYOUT_PYTHON) $(LOCK_FILTER_FLOW)/wire_report.py $(piautos_roc_DIR)/11_eco.def $(LOCK_FILTER_DIR)/12_lock_filter.def \
+	  $(LOCK_FILTER_REPORTS)/12_lock_filter_mapping.txt $(LOCK_FILTER_DIR)/12_lock_filter_routed.txt \
+	  $(LOCK_FILTER_DIR)/12_lock_filter_neighbours.txt $(LOCK_FILTER_DIR)/12_lock_filter_tap_nets.txt $@
+
+# $(call tap_arrivals,STAGE_DIR,STAGE,MODE,OUTPUT) is one shell command.
+tap_arrivals = FLOW_LEVEL=piautos_roc TAP_STAGE_DIR=$(abspath $(1)) TAP_STAGE=$(2) TAP_MODE=$(3) \
+  TAP_LIST=$(abspath $(LOCK_FILTER_DIR)/12_lock_filter_taps.txt) TAP_OUT=$(abspath $(4)) \
+  $(LAYOUT_ROUTER) -threads 3 -exit $(LOCK_FILTER_FLOW)/tap_arrivals.tcl > $(4).log 2>&1
+
+$(LOCK_FILTER_REPORTS)/12_lock_filter_taps.txt: $(LOCK_FILTER_FLOW)/tap_arrivals.tcl $(LOCK_FILTER_FLOW)/tap_report.py \
+  $(LOCK_FILTER_DIR)/12_lock_filter.odb $(piautos_roc_DIR)/11_eco.odb
+	@mkdir -p $(LOCK_FILTER_REPORTS)/taps
+	@failed=0; pids=""; for mode in func shift; do \
+	  $(call tap_arrivals,$(piautos_roc_DIR),11_eco,$$mode,$(LOCK_FILTER_REPORTS)/taps/base_$$mode.txt) & pids="$$pids $$!"; \
+	  $(call tap_arrivals,$(LOCK_FILTER_DIR),12_lock_filter,$$mode,$(LOCK_FILTER_REPORTS)/taps/changed_$$mode.txt) & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed -ne 0 ]; then tail -5 $(LOCK_FILTER_REPORTS)/taps/*.log; exit 1; fi
+	$(LAYOUT_PYTHON) $(LOCK_FILTER_FLOW)/tap_report.py $@ \
+	  func $(LOCK_FILTER_REPORTS)/taps/base_func.txt $(LOCK_FILTER_REPORTS)/taps/changed_func.txt \
+	  shift $(LOCK_FILTER_REPORTS)/taps/base_shift.txt $(LOCK_FILTER_REPORTS)/taps/changed_shift.txt
+
+doc/images/piautos_roc_lock_filter.png: $(LOCK_FILTER_FLOW)/picture.tcl $(LOCK_FILTER_DIR)/12_lock_filter.odb
+	@mkdir -p doc/images
+	cat $(LOCK_FILTER_DIR)/12_lock_filter_routed.txt $(LOCK_FILTER_DIR)/12_lock_filter_neighbours.txt > $(LOCK_FILTER_DIR)/picture_nets.txt
+	sed 's/ .*//' $(LOCK_FILTER_DIR)/12_lock_filter_taps.txt >> $(LOCK_FILTER_DIR)/picture_nets.txt
+	PICTURE_DEF=$(LOCK_FILTER_DIR)/12_lock_filter.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=1.0 \
+	  PICTURE_CELLS=$(LOCK_FILTER_DIR)/12_lock_filter_cells.txt PICTURE_NETS=$(LOCK_FILTER_DIR)/picture_nets.txt \
+	  PICTURE_LEFS="$(KIT_LEFS) $(call partition_lefs,views,$(piautos_roc_PARTITIONS))" \
+	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -gui $(LOCK_FILTER_FLOW)/picture.tcl \
+	  > $(LOCK_FILTER_DIR)/logs/picture.log 2>&1
+
+.PHONY: eco-reports-lock_filter
+eco-reports-lock_filter: $(LOCK_FILTER_REPORTS)/12_lock_filter_wires.txt $(LOCK_FILTER_REPORTS)/12_lock_filter_taps.txt \
+  doc/images/piautos_roc_lock_filter.png
