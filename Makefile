@@ -123,7 +123,7 @@ signoff-extra-rules-lock_filter:
 # Release 1.2 is the slice of release 1.1 and the top with the lock filter
 # ECO, which starts from release 1.1's top as the flow rebuilds it. Release
 # 1.1's top is signed off alone by signoff-1.1.
-signoff: final-link_slice top-final eco-lock_filter
+signoff: final-link_slice top-final eco-lock_filter eco-reports-lock_filter
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/link_slice.toml --out $(SIGNOFF_OUT)/link_slice
 	signoff run signoff/piautos_roc_lock_filter.toml --out $(SIGNOFF_OUT)/piautos_roc_lock_filter

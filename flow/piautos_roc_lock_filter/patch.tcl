@@ -618,7 +618,7 @@ proc join_pin {inst pin net} {
 
 set used_cells {}
 set mapping [open $report_dir/12_lock_filter_mapping.txt w]
-puts $mapping "link group flop or_cells clock_net reset_leaf source_um loads_um"
+puts $mapping "link group flop or_cells lock_net clock_net reset_leaf source_um loads_um"
 for {set link 0} {$link < $filter_links} {incr link} {
   if {![info exists assigned($link)]} {
     error "link $link has no spare group"
@@ -675,8 +675,8 @@ for {set link 0} {$link < $filter_links} {incr link} {
   touch $previous
   touch $locked
   lappend used_cells [$flop getName] {*}$or_cells
-  puts $mapping [format "%d %s %s {%s} %s %s %.1f %.1f" $link $group [$flop getName] $or_cells \
-    [$clock_net getName] [$reset_leaf getName] [distance $place [centre $sample($link)]] $farthest]
+  puts $mapping [format "%d %s %s %s %s %s %s %.1f %.1f" $link $group [$flop getName] [join $or_cells ,] \
+    [$locked getName] [$clock_net getName] [$reset_leaf getName] [distance $place [centre $sample($link)]] $farthest]
 }
 close $mapping
 
