@@ -16,6 +16,29 @@ eco-synth-$(1): $(ECO_BUILD)/$(1)/synth/piautos_roc/synth.v
 endef
 $(foreach eco,$(ECOS),$(eval $(call eco_synthesis,$(eco))))
 
+# ECO NETLIST
+# Release 1.1's synthesized netlist with the changed registers' cones of the
+# resynthesis copied in, which the sign-off's equivalence check compares
+# with the layout. A session of the router's own, with no layout.
+$(ECO_BUILD)/lock_filter/netlist/piautos_roc.v: flow/piautos_roc_lock_filter/synth_patch.tcl \
+  flow/piautos_roc_lock_filter/settings.tcl flow/piautos_roc/setup.tcl flow/common/session.tcl \
+  $(SYNTH_DIR)/piautos_roc/synth.v $(ECO_BUILD)/lock_filter/synth/piautos_roc/synth.v $(call partition_views,views,link_slice)
+	@mkdir -p $(@D)
+	FLOW_LEVEL=piautos_roc FLOW_BUILD=$(abspath $(@D)) ECO_BASE_NETLIST=$(abspath $(SYNTH_DIR)/piautos_roc/synth.v) \
+	  ECO_NETLIST=$(abspath $(ECO_BUILD)/lock_filter/synth/piautos_roc/synth.v) ECO_SYNTH_OUT=$(abspath $@) \
+	  $(LAYOUT_ROUTER) -threads 2 -exit flow/piautos_roc_lock_filter/synth_patch.tcl > $(@D)/synth_patch.log 2>&1 \
+	  || { rm -f $@; tail -20 $(@D)/synth_patch.log; exit 1; }
+	@grep "^synth_patch:" $(@D)/synth_patch.log
+
+# The ECO netlist and the changed top's layout against the patched RTL, with
+# release 1.1's synthesis stages as hints.
+.PHONY: equiv-lock_filter
+equiv-lock_filter: $(ECO_BUILD)/lock_filter/netlist/piautos_roc.v $(LAYOUT_BUILD)/piautos_roc_lock_filter/12_lock_filter.odb
+	tclsh tools/eqcheck.tcl piautos_roc $(ECO_BUILD)/lock_filter/netlist/piautos_roc.v $(ECO_BUILD)/lock_filter/eqcheck_netlist \
+	  $(SYNTH_DIR)/piautos_roc/stages --rtl $(ECO_BUILD)/lock_filter/src/rtl
+	tclsh tools/eqcheck.tcl piautos_roc $(LAYOUT_BUILD)/piautos_roc_lock_filter/12_lock_filter.def $(ECO_BUILD)/lock_filter/eqcheck_layout \
+	  $(SYNTH_DIR)/piautos_roc/stages --scan --lef $(LAYOUT_BUILD)/link_slice/abstract/link_slice.lef --rtl $(ECO_BUILD)/lock_filter/src/rtl
+
 # ECO LAYOUT
 # The lock filter ECO is a variant of the top's flow that starts from the
 # top's final database (release 1.1's layout, rebuilt by the stages above)
@@ -72,7 +95,7 @@ $(LOCK_FILTER_DIR)/piautos_roc.gds: flow/piautos_roc/gds.py $(LOCK_FILTER_DIR)/1
 	  $@ > $(LOCK_FILTER_DIR)/logs/gds.log 2>&1 || { rm -f $@; cat $(LOCK_FILTER_DIR)/logs/gds.log; exit 1; }
 
 .PHONY: eco-lock_filter
-eco-lock_filter: $(LOCK_FILTER_DIR)/piautos_roc.gds
+eco-lock_filter: $(LOCK_FILTER_DIR)/piautos_roc.gds $(ECO_BUILD)/lock_filter/netlist/piautos_roc.v
 
 # ECO REPORTS
 # The wire that the patch added, per link and per net; the load, arrival and

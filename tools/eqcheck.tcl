@@ -7,6 +7,8 @@ for {set index 0} {$index < [llength $argv]} {incr index} {
   set word [lindex $argv $index]
   if {$word eq "--scan"} {
     set scan 1
+  } elseif {$word eq "--rtl"} {
+    set rtl_dir [file normalize [lindex $argv [incr index]]]
   } elseif {$word eq "--lef"} {
     lappend lefs [file normalize [lindex $argv [incr index]]]
   } else {
@@ -15,8 +17,11 @@ for {set index 0} {$index < [llength $argv]} {incr index} {
 }
 lassign $words level netlist work stages
 set root [file normalize [file join [file dirname [info script]] ..]]
+if {![info exists rtl_dir]} {
+  set rtl_dir $root/rtl
+}
 if {![file exists $root/designs/$level.json] || $netlist eq "" || $work eq ""} {
-  puts stderr "usage: tclsh tools/eqcheck.tcl LEVEL NETLIST|DEF WORK_FOLDER \[STAGES_FOLDER\] \[--scan\] \[--lef FILE\]..."
+  puts stderr "usage: tclsh tools/eqcheck.tcl LEVEL NETLIST|DEF WORK_FOLDER \[STAGES_FOLDER\] \[--scan\] \[--lef FILE\]... \[--rtl FOLDER\]"
   exit 5
 }
 if {![file exists $netlist]} {
@@ -54,8 +59,8 @@ file delete -force $work/in $work/report.json $work/eqcheck.log
 file mkdir $work/in
 
 # REFERENCE
-set sources [lsort [glob $root/rtl/*_pkg.sv]]
-foreach file [lsort [glob $root/rtl/*.sv]] {
+set sources [lsort [glob $rtl_dir/*_pkg.sv]]
+foreach file [lsort [glob $rtl_dir/*.sv]] {
   if {$file ni $sources} {
     lappend sources $file
   }
