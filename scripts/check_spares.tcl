@@ -61,14 +61,42 @@ foreach file [concat [list $database $build_dir/scan_chains.txt] $used_file] {
     fail "$file is missing"
   }
 }
+# A line of the list is a spare's name, and then the name that the spare
+# took in the patch where it has a new one (a flop that implements a
+# register of the RTL takes that register's name).
 set used {}
+array set spare_alias {}
 if {$used_file ne ""} {
   set channel [open $used_file]
-  set used [lsort -unique [split [string trim [read $channel]] "\n"]]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 0} {
+      continue
+    }
+    lappend used [lindex $fields 0]
+    if {[llength $fields] > 1} {
+      set spare_alias([lindex $fields 1]) [lindex $fields 0]
+    }
+  }
   close $channel
+  set used [lsort -unique $used]
   if {[llength $used] == 0} {
     fail "$used_file lists no spare"
   }
+}
+
+proc spare_name {inst} {
+  set name [$inst getName]
+  return [expr {[info exists ::spare_alias($name)] ? $::spare_alias($name) : $name}]
+}
+
+proc instance_of {spare} {
+  foreach {name alias} [array get ::spare_alias] {
+    if {$alias eq $spare} {
+      return [[ord::get_db_block] findInst $name]
+    }
+  }
+  return [[ord::get_db_block] findInst $spare]
 }
 
 read_db $database
@@ -83,7 +111,7 @@ set logic {}
 set physical [concat $tech_fill_cells $tech_decap_cells $tech_antenna_cells]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[regexp {^(spare_\d+)_(\w+)$} [$inst getName] -> group cell]} {
+  if {[regexp {^(spare_\d+)_(\w+)$} [spare_name $inst] -> group cell]} {
     dict set spares $group $cell $inst
   } elseif {![$master isBlock] && [$master getName] ni $physical} {
     lappend logic $inst
@@ -99,7 +127,7 @@ proc is_flop {inst} {
 }
 
 proc is_used {inst} {
-  return [expr {[lsearch -exact -sorted $::used [$inst getName]] >= 0}]
+  return [expr {[lsearch -exact -sorted $::used [spare_name $inst]] >= 0}]
 }
 
 # COUNTS
@@ -233,7 +261,7 @@ if {$used_file ne ""} {
   set spare_names {}
   dict for {group cells} $spares {
     dict for {cell inst} $cells {
-      lappend spare_names [$inst getName]
+      lappend spare_names [spare_name $inst]
     }
   }
   set wrong {}
@@ -242,7 +270,7 @@ if {$used_file ne ""} {
       lappend wrong "$name is not a spare"
       continue
     }
-    set inst [$block findInst $name]
+    set inst [instance_of $name]
     set loads 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

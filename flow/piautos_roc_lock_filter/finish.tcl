@@ -46,7 +46,10 @@ report_checks -path_delay max -corner slow -format end -group_path_count 100000 
 # The worst setup and hold path through every pin of the patch, at both
 # corners.
 set channel [open $build_dir/12_lock_filter_cells.txt]
-set cells [split [string trim [read $channel]] "\n"]
+set cells {}
+foreach line [split [string trim [read $channel]] "\n"] {
+  lappend cells [lindex [regexp -all -inline {\S+} $line] end]
+}
 close $channel
 set report [open $report_dir/12_lock_filter_patch_timing.txt w]
 puts $report "cell pin setup_slow setup_fast hold_slow hold_fast"

@@ -618,7 +618,7 @@ proc join_pin {inst pin net} {
 
 set used_cells {}
 set mapping [open $report_dir/12_lock_filter_mapping.txt w]
-puts $mapping "link group flop or_cells lock_net clock_net reset_leaf source_um loads_um"
+puts $mapping "link group flop or_cells lock_net clock_net reset_leaf source_um loads_um register"
 for {set link 0} {$link < $filter_links} {incr link} {
   if {![info exists assigned($link)]} {
     error "link $link has no spare group"
@@ -626,6 +626,14 @@ for {set link 0} {$link < $filter_links} {incr link} {
   lassign $assigned($link) group slot
   lassign [lindex $slot_cells $slot] flop_cell or_cell inverter_cell
   set flop [take_spare ${group}_$flop_cell]
+
+  # The flop takes the name of the register that it implements, so that the
+  # equivalence check pairs it with the resynthesized netlist's register.
+  set spare_flop [$flop getName]
+  set register "link_locked_filtered_q\\\[$link\\\]\$_DFF_PN0_"
+  if {![$flop rename $register]} {
+    error "$spare_flop cannot take the name $register"
+  }
   set gate [take_spare ${group}_$or_cell]
   set or_cells [$gate getName]
 
@@ -674,9 +682,9 @@ for {set link 0} {$link < $filter_links} {incr link} {
   }
   touch $previous
   touch $locked
-  lappend used_cells [$flop getName] {*}$or_cells
-  puts $mapping [format "%d %s %s %s %s %s %s %.1f %.1f" $link $group [$flop getName] [join $or_cells ,] \
-    [$locked getName] [$clock_net getName] [$reset_leaf getName] [distance $place [centre $sample($link)]] $farthest]
+  lappend used_cells "$spare_flop $register" {*}$or_cells
+  puts $mapping [format "%d %s %s %s %s %s %s %.1f %.1f %s" $link $group $spare_flop [join $or_cells ,] \
+    [$locked getName] [$clock_net getName] [$reset_leaf getName] [distance $place [centre $sample($link)]] $farthest $register]
 }
 close $mapping
 
@@ -694,7 +702,7 @@ set tapped 0
 foreach net $touched {
   set name [$net getName]
   if {[$net getWire] ne "NULL" && ![info exists losing($name)]} {
-    puts $tap_list "$name $gained($name)"
+    puts $tap_list "$name [join $gained($name) { }]"
     incr tapped
     continue
   }

@@ -19,9 +19,13 @@ foreach {control visible} {
   gui::set_display_controls $control visible $visible
 }
 
+# The last name on each line is the object's name in the layout.
 proc read_names {file} {
   set channel [open $file]
-  set names [regexp -all -inline {\S+} [read $channel]]
+  set names {}
+  foreach line [split [string trim [read $channel]] "\n"] {
+    lappend names [lindex [regexp -all -inline {\S+} $line] end]
+  }
   close $channel
   return $names
 }
@@ -41,11 +45,14 @@ foreach name [read_names $::env(PICTURE_CELLS)] {
 }
 # Each group in use gets its name beside it.
 array set group_place {}
-foreach name [read_names $::env(PICTURE_CELLS)] {
-  regexp {^(spare_\d+)_} $name -> group
-  set box [[$block findInst $name] getBBox]
+set channel [open $::env(PICTURE_CELLS)]
+foreach line [split [string trim [read $channel]] "\n"] {
+  set fields [regexp -all -inline {\S+} $line]
+  regexp {^(spare_\d+)_} [lindex $fields 0] -> group
+  set box [[$block findInst [lindex $fields end]] getBBox]
   set group_place($group) [list [expr {double([$box xMin]) / $scale}] [expr {double([$box yMax]) / $scale + 4.0}]]
 }
+close $channel
 foreach group [array names group_place] {
   lassign $group_place($group) x y
   gui::add_label $x $y $group

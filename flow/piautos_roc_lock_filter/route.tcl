@@ -75,10 +75,14 @@ set shape [odb::dbShape]
 # be tapped that does so is routed again whole instead. The patch stage uses
 # no spare whose outputs a held wire covers.
 set margin [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
+set used_spares {}
+foreach line [read_lines $build_dir/12_lock_filter_cells.txt] {
+  lappend used_spares [lindex [regexp -all -inline {\S+} $line] end]
+}
 set pin_boxes {}
 foreach name [array names is_routed] {
   foreach pin [[$block findNet $name] getITerms] {
-    if {[$pin isOutputSignal] && [string match spare_* [[$pin getInst] getName]]} {
+    if {[$pin isOutputSignal] && [[$pin getInst] getName] in $used_spares} {
       set box [$pin getBBox]
       lappend pin_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
