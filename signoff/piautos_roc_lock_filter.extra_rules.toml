@@ -8,6 +8,6 @@ patience = 8
 # --only drc.
 
 [files]
-synth = "build/eco/lock_filter/synth/piautos_roc/synth.v"
+synth = "build/eco/lock_filter/netlist/piautos_roc.v"
 def = "build/flow/piautos_roc_lock_filter/12_lock_filter.def"
 gds = "build/flow/piautos_roc_lock_filter/piautos_roc.gds"

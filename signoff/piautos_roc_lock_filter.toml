@@ -14,8 +14,13 @@ patience = 2
 [decks]
 extra_rules = false
 
+# The equivalence check's netlist is release 1.1's synthesized netlist with
+# the resynthesized RTL's cones of the 16 new registers copied in. Against
+# the whole resynthesis, which restructures the logic round the liveness
+# term, the check left 751 registers undecided (run R28). The rtl check
+# compares the layout with the patched RTL itself.
 [files]
-synth = "build/eco/lock_filter/synth/piautos_roc/synth.v"
+synth = "build/eco/lock_filter/netlist/piautos_roc.v"
 def = "build/flow/piautos_roc_lock_filter/12_lock_filter.def"
 gds = "build/flow/piautos_roc_lock_filter/piautos_roc.gds"
 
