@@ -138,3 +138,22 @@ doc/images/piautos_roc_lock_filter.png: $(LOCK_FILTER_FLOW)/picture.tcl $(LOCK_F
 .PHONY: eco-reports-lock_filter
 eco-reports-lock_filter: $(LOCK_FILTER_REPORTS)/12_lock_filter_wires.txt $(LOCK_FILTER_REPORTS)/12_lock_filter_taps.txt \
   doc/images/piautos_roc_lock_filter.png
+
+# The liveness paths by link, before and after the patch, each stage in a
+# session of its own, and what the patch cost each link against the layout
+# note's reach budget of 0.3 ns.
+link_slack = FLOW_LEVEL=piautos_roc SLACK_STAGE_DIR=$(abspath $(1)) SLACK_STAGE=$(2) SLACK_REGISTER='$(3)' \
+  SLACK_OUT=$(abspath $(4)) $(LAYOUT_ROUTER) -threads 3 -exit $(LOCK_FILTER_FLOW)/link_slack.tcl > $(4).log 2>&1
+
+$(LOCK_FILTER_REPORTS)/12_lock_filter_link_slack.txt: $(LOCK_FILTER_FLOW)/link_slack.tcl $(LOCK_FILTER_DIR)/12_lock_filter.odb \
+  $(piautos_roc_DIR)/11_eco.odb
+	@mkdir -p $(LOCK_FILTER_REPORTS)/taps
+	@$(call link_slack,$(piautos_roc_DIR),11_eco,link_locked_q\[%d\]$$_DFF_PN0_,$(LOCK_FILTER_REPORTS)/taps/slack_base.txt) & base=$$!; \
+	$(call link_slack,$(LOCK_FILTER_DIR),12_lock_filter,link_locked_filtered_q\[%d\]$$_DFF_PN0_,$(LOCK_FILTER_REPORTS)/taps/slack_changed.txt); \
+	changed=$$?; wait $$base && [ $$changed -eq 0 ] || { tail -5 $(LOCK_FILTER_REPORTS)/taps/slack_*.log; exit 1; }
+	@paste -d' ' $(LOCK_FILTER_REPORTS)/taps/slack_base.txt $(LOCK_FILTER_REPORTS)/taps/slack_changed.txt \
+	  | awk 'NR == 1 { print "link base_setup_slow base_hold_fast setup_slow hold_fast setup_cost within_0.3_ns"; next } \
+	    { cost = $$2 - $$5; print $$1, $$2, $$3, $$5, $$6, sprintf("%.3f", cost), (cost <= 0.3 ? "yes" : "no") }' > $@
+	@awk 'NR > 1 && $$7 == "no" { bad++ } END { print "link slack: " NR - 1 " links, " bad + 0 " beyond the reach budget" }' $@
+
+eco-reports-lock_filter: $(LOCK_FILTER_REPORTS)/12_lock_filter_link_slack.txt
