@@ -30,14 +30,15 @@ $(ECO_BUILD)/lock_filter/netlist/piautos_roc.v: flow/piautos_roc_lock_filter/syn
 	  || { rm -f $@; tail -20 $(@D)/synth_patch.log; exit 1; }
 	@grep "^synth_patch:" $(@D)/synth_patch.log
 
-# The ECO netlist and the changed top's layout against the patched RTL, with
-# release 1.1's synthesis stages as hints.
+# The ECO netlist against the patched RTL, with release 1.1's synthesis
+# stages as hints. Sign-off's equivalence check proves the layout against
+# the ECO netlist, which closes the chain from the patched RTL to the
+# layout. Read directly against the patched RTL, the layout left 736
+# compare points undecided within the checker's budget (R28).
 .PHONY: equiv-lock_filter
-equiv-lock_filter: $(ECO_BUILD)/lock_filter/netlist/piautos_roc.v $(LAYOUT_BUILD)/piautos_roc_lock_filter/12_lock_filter.odb
+equiv-lock_filter: $(ECO_BUILD)/lock_filter/netlist/piautos_roc.v
 	tclsh tools/eqcheck.tcl piautos_roc $(ECO_BUILD)/lock_filter/netlist/piautos_roc.v $(ECO_BUILD)/lock_filter/eqcheck_netlist \
 	  $(SYNTH_DIR)/piautos_roc/stages --rtl $(ECO_BUILD)/lock_filter/src/rtl
-	tclsh tools/eqcheck.tcl piautos_roc $(LAYOUT_BUILD)/piautos_roc_lock_filter/12_lock_filter.def $(ECO_BUILD)/lock_filter/eqcheck_layout \
-	  $(SYNTH_DIR)/piautos_roc/stages --scan --lef $(LAYOUT_BUILD)/link_slice/abstract/link_slice.lef --rtl $(ECO_BUILD)/lock_filter/src/rtl
 
 # ECO LAYOUT
 # The lock filter ECO is a variant of the top's flow that starts from the
