@@ -50,7 +50,7 @@ if {[lsort $added] ne [lsort $expected] || [llength $dropped]} {
 }
 puts "patch: the new netlist adds the $filter_links filtered lock registers and drops none"
 
-# HELPERS
+# LOOKUPS
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
