@@ -234,6 +234,15 @@ Its first lines count the spares by master, in cells and area, against the
 other cells of the level (``make spare-count`` prints these lines alone for
 both levels).
 
+On release 1.2's top (``make check-spares-lock_filter``) the check also
+reads the ECO's list of the spares in use, each with the name it took in
+the patch where it has a new one. A listed spare is exempt from the rules on
+ties, open outputs and dont_touch, and instead every input must have one
+driver and some output must drive a load. Every other spare keeps every
+rule, and the counts give used and free groups, cells and area. The bad
+case leaves a working gate off the list and cuts the output of a listed one
+(``tests/cases/spares/unlisted_use.tcl``).
+
 Hand-off views
 --------------
 
@@ -380,6 +389,28 @@ rejects its case for the expected reason:
        replaced by a scan flop and one group removed
      - each fault under its own item: groups, inputs, outputs, chains,
        dont_touch and reach
+
+Release 1.2's top
+-----------------
+
+``make checks-lock_filter`` runs the scan shift, reset, TopMetal2 spacing,
+spare and flat timing checks on the lock filter ECO's top
+(``build/flow/piautos_roc_lock_filter/12_lock_filter``) with the routed
+slices, as ``checks-piautos_roc`` runs them on release 1.1's. The flow
+figures are not read again: they judge the layout flow's estimates, and
+the ECO keeps release 1.1's layout. ``make handoff`` also compares the
+changed top's abstract with release 1.1's LEF pin by pin and its pins and
+scan chain list with release 1.1's (``check-handoff-frozen``), whose bad
+case moves a pin by one database unit and a LEF edge by 10 nm.
+
+In R29 every one of these passed on the changed top: 16 chains of 15,753
+flops, no unknown control output in 200 cycles, 464 TopMetal2 shapes with
+no pair too close, 39 spares in use in 11 groups with every other spare
+clean, flat setup +0.156 ns (slow) and hold +0.054 ns (fast) in ``func``,
++1.744 and +0.054 ns in ``shift``, with the views within 0.020 ns of flat.
+The slice's results and every bad case were those of R26 below, and the new
+bad case of the spare check failed on the tie, open-output and used-spare
+rules.
 
 Last results
 ------------

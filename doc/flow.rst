@@ -233,3 +233,9 @@ Limits of the library
   a level sets ``slice_master``. Both are our top's.
 - ``route.tcl`` differs between our levels in antennas and in where the fill
   goes, so it stays with each block.
+- The metal-only ECO of release 1.2 (``flow/piautos_roc_lock_filter``) is
+  written for its change: the mapping of registers and OR cones onto spare
+  groups, the clock and reset taps and the net lists are the lock filter's.
+  Its scratch routing with every other wire held, the branches to nets that
+  only gain pins and the splice into the DEF are general, and a later ECO can
+  take them over.

@@ -8,7 +8,12 @@ only signals that pass from one segment to the next are the 128-bit backbone
 and the supply straps. Everything else connects to the matrix above (north)
 or to the serializers below (south).
 
-Figures come from run R26, the clean rebuild of both levels from commit
+Release 1.2 is release 1.1's layout with the lock filter ECO on the top
+(ECO note): the same outline, pins, supply straps, slice and LEF, and new
+metal for 16 filter flops on spare cells. Its sign-off reads +0.306 ns of
+setup and +0.063 ns of hold over all of the top's paths in ``func`` (R29).
+Where release 1.2 changes a figure below, the text gives R29's; the other
+figures come from run R26, the clean rebuild of both levels from commit
 ``2beb8cc`` for release 1.1, with the whole sign-off of each level, the
 project's own checks and the hand-off views. This is the layout that is
 delivered, with the two SRAMs of each back-to-back pair in the slice
@@ -102,7 +107,10 @@ with 10 fF of load, so a chip wire that adds more load takes it from the
 output slack below.
 
 Sign-off slack in ``func``, setup at the slow corner and hold at the fast
-one, the worst endpoint of each group of ports (run R26):
+one, the worst endpoint of each group of ports (run R26; the ECO of release 1.2
+touches no port path; the largest distance of a port register's clock from
+the mean arrival rose from 136 to 162 ps at the slow corner in ``shift``,
+R29):
 
 .. csv-table::
    :header: ports, clock, input max, output max, setup slack (ns), hold slack (ns)
@@ -233,9 +241,21 @@ clock gate. In shift every clock runs at 25 MHz on the same edges, with
 
 ``scan_out[i]`` ends the chain of ``scan_in[i]``. The scan shift check
 passed 256 bits through every chain of the final netlist in exactly its
-length (R26). The spare flops are on no chain. Only the ``func`` and
-``shift`` modes are constrained. No capture mode with ``test_mode`` high is
-timed, and no test patterns were generated.
+length (R26, and on release 1.2's top in R29). The spare flops are on no
+chain. Only the ``func`` and ``shift`` modes are constrained. No capture
+mode with ``test_mode`` high is timed, and no test patterns were generated.
+
+From release 1.2 the top has 16 functional flops outside the chains: the
+filtered lock registers ``link_locked_filtered_q[0..15]`` of the lock filter
+ECO, built from spare ``sg13g2_dfrbp_1`` cells, which have no scan input
+(ECO note, Scan). They are clocked by ``core_clk`` in shift too, so after a
+shift each holds the OR of its sample's input and output from the last
+shift clock. A combinational test pattern set does not control or observe
+them: faults inside these flops and their OR cells, and faults on the
+allocator's liveness term that need a filter value other than that OR, are
+left to a pattern set that allows one capture cycle of sequential depth, or
+to the functional test. The chains and their lengths are those of release
+1.1.
 
 Power
 -----
@@ -396,8 +416,9 @@ What is open
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level into
-``build/handoff/LEVEL/``:
+``make handoff`` writes the views of each level of release 1.2 into
+``build/handoff/LEVEL/``, the top's from the lock filter ECO, and
+``make handoff-1.1`` those of release 1.1 into ``build/handoff_1.1/LEVEL/``:
 
 - GDS, the top's with the four slices merged in,
 - LEF abstract,
@@ -406,7 +427,16 @@ Hand-off views
 - Verilog netlist with the scan chains,
 - SPEF at the slow and fast corners,
 - the SDC of each mode (``func``, ``shift``),
-- a manifest with the SHA-256 of each file and the commit it was built from.
+- a manifest with the SHA-256 of each file and the commit it was built from;
+  release 1.2's also marks each file as changed or unchanged from release
+  1.1.
+
+In release 1.2 the slice's views are release 1.1's, byte for byte. The
+top's GDS, Liberty, netlists, SPEF and SDC change. Its LEF is release 1.1's
+file, handed off once the abstract of the changed top has been compared with
+it pin by pin and found equal, and its pins are those of release 1.1. The
+SDC files differ from release 1.1's only in the register that the port
+delays count from, which the 16 new flops move with the mean clock arrival.
 
 The LEF and Liberty views are abstracts, and figures taken on them are
 estimates.

@@ -368,11 +368,16 @@ The floorplan check allows no other flop outside the chains, and the scan
 shift simulation reads only the listed chains.
 
 A fix lifts a spare's inputs off the tie net and joins them and its output to
-the logic. A spare flop that joins ``core_clk`` must take a leaf buffer of
+the logic. A spare flop that joins ``core_clk`` must take a clock net of
 the tree with fewer than 8 sinks, because the kit's fanout limit of 8 holds
 on clock nets, and its ``RESET_B`` joins the level's reset. The equivalence
 checker proves the slice's placed netlist, spares included, equal to the
 RTL, since the spares drive nothing.
+
+The first such fix is the lock filter of release 1.2, made on the top's
+release 1.1 layout with 39 spares of 11 groups. Every leaf of the tree
+near it drives eight registers, so its flops take their clock one level up.
+The ECO note describes its stages, mapping, clock taps and timing.
 
 Results
 -------
