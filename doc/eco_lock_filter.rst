@@ -7,7 +7,8 @@ consecutive low samples of its lock. The change is made on metal alone on
 release 1.1's routed top, with the spare groups that release 1.1 placed for
 it, so the ten copies of the segment on the sensor's mask set keep their
 base layers. The slice does not change. Figures come from run R29, a clean
-clone of ``837d07f``; the trials that led here are in R28.
+clone of ``dd261df`` signed off on ``d4d3995``; the trials that led here
+are in R28.
 
 The change
 ----------
