@@ -38,3 +38,23 @@ piautos_roc,setup_slack_ns,0.301394
 piautos_roc,synth_cells,36672
 piautos_roc,timed_endpoints,46768
 piautos_roc,wire_length_um,6.94791e+06
+piautos_roc-lock_filter,bench_backbone_latency_cycles,2
+piautos_roc-lock_filter,bench_cycles,14615
+piautos_roc-lock_filter,bench_degraded_hit_words_per_kcycle,2941.5
+piautos_roc-lock_filter,bench_degraded_link_words_per_kcycle,3000
+piautos_roc-lock_filter,bench_first_symbol_latency_cycles,9
+piautos_roc-lock_filter,bench_hit_words_per_kcycle,3922
+piautos_roc-lock_filter,bench_link_words_per_kcycle,4000
+piautos_roc-lock_filter,cell_area_um2,973632
+piautos_roc-lock_filter,core_area_um2,5.57297e+06
+piautos_roc-lock_filter,die_area_um2,5.61706e+06
+piautos_roc-lock_filter,excepted_endpoints,236
+piautos_roc-lock_filter,exceptions,36
+piautos_roc-lock_filter,hold_slack_ns,0.063237
+piautos_roc-lock_filter,max_delays_ns,32.142
+piautos_roc-lock_filter,period_ns,7.142
+piautos_roc-lock_filter,power_mw,125.322
+piautos_roc-lock_filter,setup_slack_ns,0.305565
+piautos_roc-lock_filter,synth_cells,36704
+piautos_roc-lock_filter,timed_endpoints,46832
+piautos_roc-lock_filter,wire_length_um,6.95486e+06
