@@ -298,3 +298,23 @@ this file.
      - 1,464 tracks entering detailed routing, 0 router
      - not run
      - 993,908 um2 cells
+   * - R28
+     - working trees from ``c3ccae4`` to ``dd261df``
+     - piautos_roc
+     - lock filter ECO on release 1.1's top: filter register on the sample's input side, clock taps (leaves, spare buffers, the sample leaf's parent net; the last adopted), routing with every other wire held and branches for nets that only gain pins, Metal5 and Via4 held (not adopted), equivalence against the whole resynthesis undecided, against the ECO netlist passed
+     - +0.156 (flow timer, adopted form; -0.277 to +0.188 across the trials)
+     - 0
+     - +0.053 (flow timer, adopted form)
+     - 0 router violations in every routed trial
+     - 0 (router check)
+     - 973,632 um2 cells, 39 spares in use
+   * - R29
+     - ``dd261df``, signed off on ``d4d3995``
+     - both
+     - release 1.2: clean rebuild of release 1.1 (equal to R26), lock filter ECO, whole sign-off with the record written, frozen comparison, own checks, hand-off, release runs; SIGNOFF PASS at both levels; net-delay figure of the base layout missed at both levels
+     - +0.765 (slice), +0.306 (top)
+     - 0
+     - +0.133 (slice), +0.063 (top)
+     - base layout's; the ECO routed 136 nets with 0 router violations
+     - 0 (whole runs); extra rules, flat: no verdict (first run killed by the machine's memory limit, second still running)
+     - 223,485 / 973,632 um2 cells; 39 top spares in use (1,119 um2)
