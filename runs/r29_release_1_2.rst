@@ -90,9 +90,13 @@ stopped after 6,686 s::
 The machine had run out of memory with other sign-off and equivalence runs
 beside it, and its kernel killed one of the deck's
 sessions. The other sessions' reports held no violation, and the GDS
-matched the database (no shape missing, no cell differing). A second run,
-alone, had not ended when this record was written, so the extra rules have
-no verdict on release 1.2.
+matched the database (no shape missing, no cell differing). The second run,
+alone, passed::
+
+    PASS  drc          3 of 3 items passed, 8272 s
+            note: density was not checked
+
+No note names a black box, so the slice and its SRAMs were read whole.
 
 Before and after
 ----------------

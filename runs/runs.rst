@@ -316,5 +316,5 @@ this file.
      - 0
      - +0.133 (slice), +0.063 (top)
      - base layout's; the ECO routed 136 nets with 0 router violations
-     - 0 (whole runs); extra rules, flat: no verdict (first run killed by the machine's memory limit, second still running)
+     - 0 (extra rules, flat; a first run killed by the machine's memory limit)
      - 223,485 / 973,632 um2 cells; 39 top spares in use (1,119 um2)

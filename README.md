@@ -20,7 +20,7 @@ applied the ECO, and gave SIGNOFF PASS for `link_slice` (unchanged) and for
 the changed top, `piautos_roc-lock_filter`, with the record written, the
 `[frozen]` comparison against release 1.1's top, the hand-off views and the
 release runs of both levels (run R29). The changed top's DRC with the kit's
-extra rules, read flat, has no verdict at this commit (see Open). The specification also asks the
+extra rules, read flat with the slice and its SRAMs, passed (8,272 s). The specification also asks the
 project's own checks to pass. One of them misses and stands in
 `signoff/pending` with its figures: the net-delay flow figure at both
 levels, which is the base layout's and does not change in release 1.2 (runs
@@ -57,7 +57,7 @@ the run in `runs/` that made it. The slice's figures of R29 equal R26's.
 | flat timing across the hierarchy, both modes | 0 | setup +0.156 ns, hold +0.054 ns; the slice views within 0.020 ns of flat on every compared slice pin | R29 |
 | metal-only change (`[frozen]`) | base layers, pins, pin order, outline, ports and the grid's layers unchanged | 0 changes on each; 0 cells moved or resized, 16 flops renamed (counted 16 added, 16 removed), 136 nets rerouted | R29 |
 | cost of the patch on the liveness paths | the layout note's spare reach budget, 0.3 ns | at most 0.278 ns (link 6) | R29 |
-| top's DRC with the kit's extra rules, read flat | no violation | no verdict at this commit: the first run was stopped when the machine ran out of memory, the second was still running (open) | R29 |
+| top's DRC with the kit's extra rules, read flat | no violation | PASS, 8,272 s (a first run was stopped by the machine's memory limit) | R29 |
 | mutants caught, top / slice | 85% and 70% control | 28 of 30 and 17 of 20 / 30 of 30 and 19 of 20; the 6 filter mutants of `eco/lock_filter/mutants` all caught | R29 |
 | line / branch coverage, top / slice | 90% | 99.85% / 98.4%, 99.68% / 97.0% | R29 |
 
@@ -95,7 +95,8 @@ Closed:
   written and the release runs passed. The whole runs read the SRAMs in the
   slice, and the slice at the top, as black boxes, and the top's whole run
   leaves out the kit's extra DRC rules, which run alone and flat
-  (`make signoff-extra-rules-lock_filter`). The equivalence check compares
+  (`make signoff-extra-rules-lock_filter`) and passed on the changed top in
+  8,272 s; a first run had been stopped by the machine's memory limit (R29). The equivalence check compares
   the layout with release 1.1's synthesized netlist with the resynthesis's
   cones of the 16 new registers copied in (the ECO netlist), which the team's
   equivalence checker proves equal to the patched RTL
@@ -113,14 +114,6 @@ Closed:
 
 Open:
 
-- The changed top's DRC with the kit's extra rules, read flat (`make
-  signoff-extra-rules-lock_filter`), has no verdict. Its first run was
-  stopped after 6,686 s when the machine ran out of memory with other runs
-  beside it (one of the deck's sessions was killed; the others reported no
-  violation), and the second, started alone, had not ended when this commit
-  was made (R29). Release 1.1's layout passed it (R26), and the base layers
-  and the grid are unchanged; the whole sign-off run's DRC without the extra
-  rules passes on the changed top.
 - The net-delay flow figure misses at both levels and stands in
   `signoff/pending`: 21 of the slice's 1,000 longest nets lie beyond 25%
   (mean 8.6%), and 49 of the top's, whose mean of 10.2% also misses its
