@@ -32,12 +32,12 @@ include tools/checks.mk
 include tools/handoff.mk
 include mk/checks.mk
 include mk/handoff.mk
-include mk/eco.mk
-include tools/eco.mk
+include mk/mutants.mk
+include mk/releases.mk
 
 # CI
 # The steps of the README's test command, each of which must pass.
-CI_STEPS := bench bench-lock_filter eco-mutants-lock_filter place-link_slice equiv-place-link_slice early check-floorplan
+CI_STEPS := bench mutants-lock_filter place-link_slice equiv-place-link_slice early check-floorplan
 
 ci:
 	@failed=0; passed=0; \
@@ -58,16 +58,6 @@ bench:
 	  status=$$?; tail -25 $(SIGNOFF_OUT)/bench_$$level.log; \
 	  grep -q "^SIGNOFF \(PARTIAL\|PASS\)" $(SIGNOFF_OUT)/bench_$$level.log && [ $$status -eq 0 ] || exit 1; \
 	done
-
-# The lock filter ECO's top on its patched sources, with the ECO's own
-# directed test as an extra bench.
-.PHONY: bench-lock_filter
-bench-lock_filter: eco-sources-lock_filter
-	@mkdir -p $(SIGNOFF_OUT)
-	@signoff run signoff/piautos_roc_lock_filter.toml --only lock,design,bench,coverage,mutants \
-	  --out $(SIGNOFF_OUT)/bench_piautos_roc_lock_filter > $(SIGNOFF_OUT)/bench_piautos_roc_lock_filter.log 2>&1; \
-	status=$$?; tail -25 $(SIGNOFF_OUT)/bench_piautos_roc_lock_filter.log; \
-	grep -q "^SIGNOFF \(PARTIAL\|PASS\)" $(SIGNOFF_OUT)/bench_piautos_roc_lock_filter.log && [ $$status -eq 0 ]
 
 # OUTLINE
 # Slice and die from the slice's scan netlist and the top's synthesized one.
@@ -115,22 +105,10 @@ signoff-extra-rules:
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/piautos_roc.extra_rules.toml --only drc --out $(SIGNOFF_OUT)/piautos_roc_extra_rules
 
-.PHONY: signoff-extra-rules-lock_filter
-signoff-extra-rules-lock_filter:
-	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/piautos_roc_lock_filter.extra_rules.toml --only drc --out $(SIGNOFF_OUT)/piautos_roc_lock_filter_extra_rules
-
-# Release 1.2 is the slice of release 1.1 and the top with the lock filter
-# ECO, which starts from release 1.1's top as the flow rebuilds it. Release
-# 1.1's top is signed off alone by signoff-1.1.
-signoff: final-link_slice top-final eco-lock_filter eco-reports-lock_filter
+# Both levels from a clean checkout to GDS, their sign-off and the
+# project's own checks.
+signoff: final-link_slice top-final
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/link_slice.toml --out $(SIGNOFF_OUT)/link_slice
-	signoff run signoff/piautos_roc_lock_filter.toml --out $(SIGNOFF_OUT)/piautos_roc_lock_filter
-	$(MAKE) -k checks-link_slice checks-lock_filter checks-bad
-
-.PHONY: signoff-1.1
-signoff-1.1: final-link_slice top-final
-	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/piautos_roc.toml --out $(SIGNOFF_OUT)/piautos_roc
-	$(MAKE) -k checks-piautos_roc
+	$(MAKE) -k $(addprefix checks-,$(LEVELS)) checks-bad

@@ -33,11 +33,12 @@ Sizes and names
      - ``core_rst_n``, ``apb_rst_n``, active low, asynchronous assertion
    * - modes
      - ``func``, ``shift`` (every clock at 25 MHz, ``scan_en`` = 1)
-   * - synthesized cells (run R12)
-     - 65,656 in all, against an estimate of about 67,000: 7,246 per slice
-       (estimate 13,000) and 36,672 in the top's own logic (estimate 15,000),
+   * - synthesized cells (release 2.0, run R37)
+     - 65,869 in all, against an estimate of about 67,000: 7,246 per slice
+       (estimate 13,000) and 36,885 in the top's own logic (estimate 15,000),
        inside the specification's ceilings of 26,000 and 30,000 a level,
-       which are twice each level's estimate
+       which are twice each level's estimate. Release 1.1 had 65,656, with
+       36,672 in the top (run R12); Revision B adds 213 cells to the top
 
 Data flow
 ---------
@@ -441,6 +442,13 @@ The RTL is frozen at commit ``842a4f4``, with this outline:
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
+For release 2.0 the RTL is frozen again at commit ``RTL_FREEZE_2_0``, for
+Revision B below, which moves the lock filter from release 1.2's ECO into
+the RTL. It adds 16 registers and their OR gates to the top and changes
+nothing in the slice, so the outline above stands as locked. The top's own
+logic synthesizes to 36,885 cells and 651,027 um2 (release 1.1: 36,672 and
+648,951 um2), which the strip's 40% row use absorbs.
+
 Power
 -----
 
@@ -458,8 +466,10 @@ A serializer can drop its lock for a single cycle, for example while it
 adjusts its phase. Under release 1.1 such a glitch takes the link out of the
 grant pool, so that a frame start can find one link fewer for a few cycles.
 For the next mask revision a link leaves the pool only when its lock has read
-low in two consecutive core cycles. The change is made by an ECO on the
-release 1.1 layout (ECO note).
+low in two consecutive core cycles. Release 1.2 made the change by an ECO
+on the release 1.1 layout (ECO note). Release 2.0 carries it in the RTL,
+where the filter registers are scan flip-flops on the top's chains like
+every other register.
 
 - The top keeps, beside its sample ``link_locked_q`` of each slice's
   ``link_locked``, a filtered lock ``link_locked_filtered_q``, which is high

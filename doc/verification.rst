@@ -322,13 +322,15 @@ case, where the mutant's counts meet valid settings. Without the slice input
 rule the equivalence checker finds the slice's difference at its ports
 (a ninth grant on the edge that pops the head frame, run R15).
 
-Lock filter ECO (release 1.2)
------------------------------
+Lock filter (Revision B)
+------------------------
 
-Release 1.2 filters the lock term of the live-link rule (Piautos-ROC
-implementation plan, section Revisions, Revision B). Its testbench and
-reference model are release 1.1's with the patch ``eco/lock_filter/bench.patch``,
-which make applies to the copy under ``build/eco/lock_filter/src``.
+Releases 1.2 and 2.0 filter the lock term of the live-link rule (Piautos-ROC
+implementation plan, section Revisions, Revision B). Release 1.2 kept the
+change as patches to release 1.1's RTL, model and testbench, which make
+applied to a copy. Release 2.0 carries the same change in ``rtl/``,
+``model/`` and ``tb/`` themselves, so the runs below are those of the
+released sources.
 
 The model now takes one sample of every ``link_lock`` pin per core edge. It
 counts each fall as a lock loss, as before, and gives the lock term of the
@@ -351,8 +353,8 @@ Directed cases
 ~~~~~~~~~~~~~~
 
 The directed cases run as ``+test=lock_glitch +seed=11``, a 13th run of the
-same testbench, which the ECO's sign-off configuration adds as an extra bench
-because the design file already lists 12 runs. Two checks are new:
+same testbench, which the top's sign-off configuration adds as an extra
+bench because the design file already lists 12 runs. Two checks are new:
 
 - While every region is idle at a boundary and every link is idle, the
   testbench predicts the number of ready regions in every cycle from the
@@ -422,11 +424,13 @@ Filter mutants
 
 Sign-off's mutant draw did not land on the filter register, so each
 plausible fault of the filter is kept as a patch in
-``eco/lock_filter/mutants/``. ``make eco-mutants-lock_filter`` applies each
-one to its own copy of the patched sources, builds the testbench in Verilator
-and runs ``lock_glitch`` and ``random``. A mutant is caught when a run fails.
+``tests/cases/lock_filter_mutants/``. ``make mutants-lock_filter``, a step
+of CI, applies each one to its own copy of the sources, builds the testbench
+in Verilator and runs ``lock_glitch`` and ``random``. A mutant is caught when a run fails.
 The copy without a mutant must pass both runs, and the target fails on a
-survivor. Four builds run at a time, and the whole target took 2 min 47 s.
+survivor. Four builds run at a time, and the whole target took about 3
+minutes (the times below are release 1.2's, R29; on the merged sources of
+release 2.0 every mutant was caught again, in 77 to 106 s each, R37).
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +462,8 @@ survivor. Four builds run at a time, and the whole target took 2 min 47 s.
 
 The target was seen to fail: with a seventh mutant that sets the filter
 register to one in reset, both runs passed and the target stopped with
-``FAIL eco lock_filter mutant reset_one survives``. That register is loaded
+``FAIL eco lock_filter mutant reset_one survives`` (release 1.2's name of
+the target). That register is loaded
 from the slice's ``link_locked``, which is low in reset, at the first edge
 after the release, and the settings are not yet valid then, so no stimulus
 shows that mutant. It is not kept.

@@ -12,27 +12,12 @@ CHECKS_BAD_TOP ?= $(firstword $(foreach level,$(LEVELS),$(if $($(level)_PARTITIO
 
 .PHONY: $(addprefix checks-,$(LEVELS)) checks-bad
 
-# LOCK FILTER ECO
-# Release 1.2's top is the ECO's final database in a flow folder of its own,
-# linked with release 1.1's slices. Its chains are release 1.1's, since the
-# filter flops are plain spares.
-LOCK_FILTER_FINAL := $(LAYOUT_BUILD)/piautos_roc_lock_filter/12_lock_filter
-LOCK_FILTER_GDS := $(LAYOUT_BUILD)/piautos_roc_lock_filter/piautos_roc.gds
-LOCK_FILTER_USED := $(LAYOUT_BUILD)/piautos_roc_lock_filter/12_lock_filter_cells.txt
-
-# The ECO's reset run reads its routed netlist with the slices', so that it
-# covers the spare flops as they are wired to the reset tree.
-.PHONY: check-reset-sim-lock_filter
-check-reset-sim-lock_filter: $(LOCK_FILTER_FINAL).odb $(call final_stage,$(piautos_roc_PARTITIONS)).odb
-	@$(call reset_sim_run,piautos_roc,$(piautos_roc_RESET_SIM_TB),rtl/roc_pkg.sv $(LOCK_FILTER_FINAL).v \
-	  $(call final_stage,$(piautos_roc_PARTITIONS)).v,lock_filter)
-
 # SCAN SHIFT
 # The chains of a level run on through the chains of its partition, whose
 # routed netlist is read with the level's. SCAN_SHIFT_OPTIONS names the
 # simulator and its cell models. Left empty, the script runs Verilator on
 # cells rebuilt from the Liberty.
-.PHONY: $(addprefix check-scan-shift-,$(LEVELS) lock_filter) check-scan-shift-bad
+.PHONY: $(addprefix check-scan-shift-,$(LEVELS)) check-scan-shift-bad
 
 # $(call scan_shift_level,NAME,LEVEL,FINAL) runs the chains of LEVEL on the
 # netlist of the database FINAL.
@@ -44,7 +29,6 @@ check-scan-shift-$(1): $(3).odb $(foreach partition,$($(2)_PARTITIONS),$(call fi
 	  $(3).v $(foreach partition,$($(2)_PARTITIONS),$(call final_stage,$(partition)).v)
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_level,$(level),$(level),$(call final_stage,$(level)))))
-$(eval $(call scan_shift_level,lock_filter,piautos_roc,$(LOCK_FILTER_FINAL)))
 
 # A small netlist whose second chain is cut must be rejected on that chain
 # alone.
@@ -59,11 +43,10 @@ check-scan-shift-bad:
 	@echo "check-scan-shift-bad: rejected as expected"
 
 # TOPMETAL2 SPACING
-.PHONY: $(addprefix check-tm2-spacing-,$(LEVELS) lock_filter) check-tm2-spacing-bad
+.PHONY: $(addprefix check-tm2-spacing-,$(LEVELS)) check-tm2-spacing-bad
 
 $(foreach level,$(LEVELS),$(eval check-tm2-spacing-$(level): $(LAYOUT_BUILD)/$(level)/$(level).gds))
-check-tm2-spacing-lock_filter: $(LOCK_FILTER_GDS)
-$(addprefix check-tm2-spacing-,$(LEVELS) lock_filter):
+$(addprefix check-tm2-spacing-,$(LEVELS)):
 	$(CHECKS_PYTHON) scripts/tm2_spacing.py $<
 
 # Two 6 um lines 4 um apart over 60 um must fail, and the near misses beside
@@ -121,7 +104,7 @@ check-correlation-bad: $(call correlation_tables,$(CHECKS_BAD_LEVEL)) $(LAYOUT_B
 # resolved them. The flat reading compares the slack at every slice pin.
 FLAT_LEVELS := $(foreach level,$(LEVELS),$(if $($(level)_PARTITIONS),$(level)))
 FLAT_CORNERS := slow fast
-.PHONY: check-flat-timing $(addprefix check-flat-timing-,$(FLAT_LEVELS) lock_filter) check-flat-timing-bad
+.PHONY: check-flat-timing $(addprefix check-flat-timing-,$(FLAT_LEVELS)) check-flat-timing-bad
 # $(call flat_timing_run,MODE,ENVIRONMENT,FOLDER,LEVEL,CORNER,LINK[,FINAL])
 # reads the top from FINAL, by default the level's final stage.
 flat_timing_run = FLOW_LEVEL=$(4) FLAT_MODE=$(1) FLAT_CORNER=$(5) FLAT_LINK=$(6) FLAT_TOP=$(or $(7),$(call final_stage,$(4))) \
@@ -142,7 +125,6 @@ check-flat-timing-$(1): $(3).odb $(foreach partition,$($(2)_PARTITIONS),$(call f
 	done; done; done; exit $$$$failed
 endef
 $(foreach level,$(FLAT_LEVELS),$(eval $(call flat_timing_level,$(level),$(level),$(call final_stage,$(level)),flat_timing)))
-$(eval $(call flat_timing_level,lock_filter,piautos_roc,$(LOCK_FILTER_FINAL),flat_timing_lock_filter))
 check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_LEVELS))
 
 # A setup uncertainty of 5 ns on core_clk must fail the flat setup check, and
@@ -173,7 +155,7 @@ check-flat-timing-bad: $(FLAT_BAD_CASES)
 # group's tie cells, outputs open, outside the chains, gates held and flops
 # free, at their places, and every cell of the spare area within reach of a
 # group. The first lines count the spares and the other cells.
-.PHONY: $(addprefix check-spares-,$(LEVELS) lock_filter) check-spares-bad check-spares-used-bad spare-count
+.PHONY: $(addprefix check-spares-,$(LEVELS)) check-spares-bad spare-count
 SPARES_LINES := ^(spares |  sg13g2_|PASS |FAIL |check_spares )
 spares_run = mkdir -p $(CHECKS_BUILD) && { FLOW_LEVEL=$(1) $(3) $(CHECKS_SESSION) scripts/check_spares.tcl \
   > $(CHECKS_BUILD)/spares_$(1)$(2).log 2>&1; status=$$?; grep -E "$(SPARES_LINES)" $(CHECKS_BUILD)/spares_$(1)$(2).log; \
@@ -182,13 +164,6 @@ spares_run = mkdir -p $(CHECKS_BUILD) && { FLOW_LEVEL=$(1) $(3) $(CHECKS_SESSION
 $(foreach level,$(LEVELS),$(eval check-spares-$(level): $(call final_stage,$(level)).odb))
 $(addprefix check-spares-,$(LEVELS)): check-spares-%:
 	@$(call spares_run,$*)
-
-# The ECO's top is held to the same rules, but for the spares that the ECO
-# lists as used, which must each be driven and drive a load.
-spares_lock_filter = SPARES_BUILD=$(abspath $(dir $(LOCK_FILTER_FINAL))) SPARES_STAGE=$(notdir $(LOCK_FILTER_FINAL)) \
-  SPARES_USED=$(abspath $(LOCK_FILTER_USED))
-check-spares-lock_filter: $(LOCK_FILTER_FINAL).odb
-	@$(call spares_run,piautos_roc,_lock_filter,$(spares_lock_filter))
 
 spare-count: $(foreach level,$(LEVELS),$(call final_stage,$(level)).odb)
 	@for level in $(LEVELS); do \
@@ -209,34 +184,11 @@ check-spares-bad: $(call final_stage,$(CHECKS_BAD_LEVEL)).odb
 	@grep -h "^FAIL" $(CHECKS_BUILD)/spares_$(CHECKS_BAD_LEVEL)_bad.log
 	@echo "check-spares-bad: rejected as expected"
 
-# The ECO's top with a spare at work that its list leaves out, and a listed
-# spare whose output is open, must fail on each.
-check-spares-used-bad: $(LOCK_FILTER_FINAL).odb
-	@if $(call spares_run,piautos_roc,_lock_filter_bad,$(spares_lock_filter) SPARES_CASE=$(abspath tests/cases/spares/unlisted_use.tcl)) \
-	  > /dev/null; then echo "check-spares-used-bad: a spare in use outside the list passed"; exit 1; fi
-	@for item in spare_inputs spare_outputs spare_used; do \
-	  grep -q "^FAIL $$item:" $(CHECKS_BUILD)/spares_piautos_roc_lock_filter_bad.log \
-	    || { grep -E "$(SPARES_LINES)" $(CHECKS_BUILD)/spares_piautos_roc_lock_filter_bad.log; \
-	      echo "check-spares-used-bad: $$item was not found at fault"; exit 1; }; \
-	done
-	@grep -q "^FAIL spare_used: .*spare_[0-9]*_[a-z0-9]* drives nothing" $(CHECKS_BUILD)/spares_piautos_roc_lock_filter_bad.log \
-	  || { echo "check-spares-used-bad: the open output was not named"; exit 1; }
-	@grep -h "^FAIL" $(CHECKS_BUILD)/spares_piautos_roc_lock_filter_bad.log
-	@echo "check-spares-used-bad: rejected as expected"
-
 # ALL CHECKS OF A LEVEL
 $(foreach level,$(LEVELS),$(eval checks-$(level): check-scan-shift-$(level) check-reset-sim-$(level) \
   check-tm2-spacing-$(level) check-correlation-$(level) check-spares-$(level) $(if $($(level)_PARTITIONS),check-flat-timing-$(level))))
 checks-bad: check-scan-shift-bad check-reset-sim-bad check-tm2-spacing-bad check-correlation-bad check-flat-timing-bad \
-  check-mutant-proof-bad check-spares-bad check-spares-used-bad
-
-# The ECO's top runs the checks of release 1.1's top, the reset run on its
-# netlist. The net delay and endpoint correlation is a figure of the base
-# layout's flow and is not run again: the ECO reroutes only its own nets and
-# a few neighbours.
-.PHONY: checks-lock_filter
-checks-lock_filter: check-scan-shift-lock_filter check-reset-sim-lock_filter check-tm2-spacing-lock_filter \
-  check-spares-lock_filter check-flat-timing-lock_filter
+  check-mutant-proof-bad check-spares-bad
 
 # MUTANT MITERS
 # Surviving mutants that no stimulus within the specification reaches are

@@ -515,6 +515,10 @@ package roc_model_pkg;
     int link_lock_losses [LINKS];
     bit has_problem;
 
+    // LINK LOCK
+    logic [2:0] lock_pins [LINKS];     // pin of the last three cycles, newest in bit 0
+    bit lock_counted [LINKS];          // last sample high and counted
+
     function new();
       has_problem = 0;
       for (int r = 0; r < REGIONS; r++)
@@ -522,6 +526,10 @@ package roc_model_pkg;
       limit_low = FRAME_LENGTH_RESET;
       limit_high = FRAME_LENGTH_RESET;
       clear_link_counters();
+      for (int l = 0; l < LINKS; l++) begin
+        lock_pins[l] = '1;
+        lock_counted[l] = 0;
+      end
     endfunction
 
     function void clear_link_counters();
@@ -575,6 +583,23 @@ package roc_model_pkg;
 
     function void lock_lost(int link);
       link_lock_losses[link] = saturating_increment(link_lock_losses[link]);
+    endfunction
+
+    // One sample of link_lock per core edge, the pin of the cycle that ends
+    // there. Every fall counts while the core is out of reset, a one-cycle
+    // low included.
+    function void lock_sample(int link, bit pin, bit counting);
+      if (counting && lock_counted[link] && !pin)
+        lock_lost(link);
+      lock_counted[link] = counting && pin;
+      lock_pins[link] = {lock_pins[link][1:0], pin};
+    endfunction
+
+    // Lock term of the live-link rule two cycles after the last sample. A link
+    // is live in cycle t only if the pin was high in cycle t-2 or t-3
+    // (Revision B), so a single low sample never takes it out.
+    function bit lock_live(int link);
+      return lock_pins[link][0] || lock_pins[link][1];
     endfunction
 
     function int outstanding();

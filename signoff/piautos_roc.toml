@@ -16,3 +16,11 @@ extra_rules = false
 synth = "build/synth/piautos_roc/synth.v"
 def = "build/flow/piautos_roc/11_eco.def"
 gds = "build/flow/piautos_roc/piautos_roc.gds"
+
+# LOCK FILTER CASES
+# The directed cases of Revision B run as a thirteenth run of the same
+# testbench, since the design file holds the bench's maximum of 12.
+[[extra_bench]]
+top = "roc_tb"
+files = ["model/roc_model_pkg.sv", "tb/roc_tb.sv"]
+plusargs = ["+test=lock_glitch +seed=11"]

@@ -1,0 +1,24 @@
+# RELEASES BEFORE 2.0
+# Releases 1.1 and 1.2 are built and signed off from their own commits, each
+# in a work tree under build/releases with its own build folder. Release
+# 1.2's make signoff builds release 1.1's layout, applies the lock filter
+# ECO and signs off the slice and the changed top; its ECO netlist's proof
+# against the patched RTL is a target of its own there, and runs here after
+# the sign-off.
+RELEASE_DIR := $(BUILD)/releases
+RELEASE_COMMIT_1.1 := 68d1c9a630debd7570e78fd4a63198af41c5a6f2
+RELEASE_COMMIT_1.2 := 1354daffe8a9ac2b79128b9b6f94e38ccd4289be
+RELEASE_TARGETS_1.1 := signoff
+RELEASE_TARGETS_1.2 := signoff equiv-lock_filter
+
+.PHONY: release-1.1 release-1.2
+release-1.1 release-1.2: release-%:
+	@rm -rf $(RELEASE_DIR)/$*
+	@git worktree prune
+	git worktree add --detach $(RELEASE_DIR)/$* $(RELEASE_COMMIT_$*)
+	@mkdir -p $(RELEASE_DIR)/$*/build
+	@failed=0; for target in $(RELEASE_TARGETS_$*); do \
+	  $(MAKE) --no-print-directory -C $(RELEASE_DIR)/$* $$target || { echo "FAIL release $*: make $$target"; failed=1; }; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "PASS release $*: $(RELEASE_TARGETS_$*) at $(RELEASE_COMMIT_$*)"; fi; \
+	exit $$failed
