@@ -2,25 +2,16 @@
 HANDOFF_THREADS ?= 2
 HANDOFF_LEVELS := link_slice piautos_roc
 
-# RELEASES
-# Each level of a release comes from a final database, FLOW/STAGE under the
-# flow's build folder. Release 1.2 takes the top from the lock filter ECO
-# and keeps release 1.1's slice. make handoff builds the current release into
-# build/handoff, and HANDOFF_RELEASE=1.1 builds the one before into
-# build/handoff_1.1.
-HANDOFF_CURRENT := 1.2
-HANDOFF_PREVIOUS := 1.1
-HANDOFF_SOURCES_1.1 := link_slice:link_slice/11_eco piautos_roc:piautos_roc/11_eco
-HANDOFF_SOURCES_1.2 := link_slice:link_slice/11_eco piautos_roc:piautos_roc_lock_filter/12_lock_filter
-HANDOFF_RELEASE ?= $(HANDOFF_CURRENT)
-handoff_release_dir = $(BUILD)/handoff$(if $(filter-out $(HANDOFF_CURRENT),$(1)),_$(1))
-HANDOFF_DIR ?= $(call handoff_release_dir,$(HANDOFF_RELEASE))
-ifeq ($(HANDOFF_SOURCES_$(HANDOFF_RELEASE)),)
-$(error no hand-off sources for release $(HANDOFF_RELEASE))
-endif
+# RELEASE
+# Each level comes from a final database, FLOW/STAGE under the flow's build
+# folder. Releases 1.1 and 1.2 are built from their own commits
+# (mk/releases.mk).
+HANDOFF_RELEASE := 2.0
+HANDOFF_SOURCES := link_slice:link_slice/11_eco piautos_roc:piautos_roc/11_eco
+HANDOFF_DIR ?= $(BUILD)/handoff
 
-# $(call handoff_source,LEVEL[,RELEASE]) is the level's FLOW/STAGE.
-handoff_source = $(patsubst $(1):%,%,$(filter $(1):%,$(HANDOFF_SOURCES_$(or $(2),$(HANDOFF_RELEASE)))))
+# $(call handoff_source,LEVEL) is the level's FLOW/STAGE.
+handoff_source = $(patsubst $(1):%,%,$(filter $(1):%,$(HANDOFF_SOURCES)))
 handoff_flow = $(patsubst %/,%,$(dir $(call handoff_source,$(1))))
 handoff_stage = $(notdir $(call handoff_source,$(1)))
 
@@ -54,19 +45,14 @@ endef
 $(eval $(call handoff_level,link_slice,))
 $(eval $(call handoff_level,piautos_roc,$(call partition_views,views,$(piautos_roc_PARTITIONS))))
 
-# The lock filter ECO leaves the top's abstract as it was, so the current
-# release hands off release 1.1's LEF once the abstract of its own database,
-# written beside that database, is found equal to it (mk/handoff.mk).
-HANDOFF_LEF_KEPT := $(filter $(HANDOFF_CURRENT),$(HANDOFF_RELEASE))
-HANDOFF_TOP_ABSTRACT := $(if $(HANDOFF_LEF_KEPT),$(LAYOUT_BUILD)/$(call handoff_flow,piautos_roc)/handoff/piautos_roc.lef,\
-  $(HANDOFF_DIR)/piautos_roc/piautos_roc.lef)
+HANDOFF_TOP_ABSTRACT := $(HANDOFF_DIR)/piautos_roc/piautos_roc.lef
 
 # The timing model leaves out the exceptions between the top's own registers
 # (the clock-domain crossings), which it would not hold in any case, and says
 # so (LPN-0006). Its port exceptions, on the two reset inputs, are kept.
 TOP_HANDOFF_VIEWS := $(HANDOFF_DIR)/piautos_roc/piautos_roc.lef $(HANDOFF_DIR)/piautos_roc/piautos_roc_slow.lib \
   $(HANDOFF_DIR)/piautos_roc/piautos_roc_fast.lib
-$(sort $(TOP_HANDOFF_VIEWS) $(HANDOFF_TOP_ABSTRACT)): private LAYOUT_ROUTER += --allow LPN-0006
+$(TOP_HANDOFF_VIEWS): private LAYOUT_ROUTER += --allow LPN-0006
 
 $(HANDOFF_TOP_ABSTRACT) $(HANDOFF_DIR)/piautos_roc/piautos_roc_slow.lib &: $(call handoff_inputs,piautos_roc)
 	$(call handoff_run,piautos_roc,slow,HANDOFF_LEF=$(abspath $(HANDOFF_TOP_ABSTRACT)))
