@@ -87,7 +87,7 @@ endef
 define layout_level
 $(1)_DIR := $(LAYOUT_BUILD)/$(1)
 $(1)_VIEWS := $(call partition_views,abstract,$($(1)_PARTITIONS)) $(call partition_views,views,$($(1)_PARTITIONS))
-$(1)_COMMON := tools/layout_stage.tcl flow/common/session.tcl flow/$(1)/setup.tcl designs/$(1).json \
+$(1)_COMMON := tools/layout_stage.tcl flow/common/session.tcl flow/common/constant_nets.tcl flow/$(1)/setup.tcl designs/$(1).json \
   constraints/$(1).func.sdc $(TECH_SETTINGS_FILES) $$($(1)_VIEWS)
 
 $$(eval $$(call layout_stage,$(1),1_floorplan,flow/$(1)/floorplan.tcl,build/synth/$(1)/synth.v))
@@ -197,3 +197,33 @@ doc/images/%_placed.png: $(LAYOUT_BUILD)/%/7_place.odb
 layout: $(addprefix global-route-,$(LEVELS)) $(addprefix abstract-,$(PARTITION_LEVELS))
 layout-pictures: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png)
 top-final: $(addprefix final-,$(TOP_LEVELS))
+
+# METAL FILL
+# The fill script reads a level's streamed GDS, with the filled GDS of each
+# partition, and writes the filled GDS and the metal fill as boxes, which
+# the fill stage puts into the database for sign-off's DEF. TopMetal2 gets
+# no fill, because the slice leaves it to the top and the top's own covers
+# 44% of its outline (run R36).
+FILL_METALS ?= Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+FILL_MACRO_LEFS := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+define metal_fill
+$$($(1)_DIR)/$(1)_filled.gds $$($(1)_DIR)/fill_boxes.txt &: flow/common/metal_fill.py $$($(1)_DIR)/$(1).gds \
+  $(foreach partition,$($(1)_PARTITIONS),$(LAYOUT_BUILD)/$(partition)/$(partition)_filled.gds $(LAYOUT_BUILD)/$(partition)/views/$(partition).lef)
+	@mkdir -p $$($(1)_DIR)/logs
+	$$(LAYOUT_PYTHON) flow/common/metal_fill.py $$($(1)_DIR)/$(1).gds $(1) $$($(1)_DIR)/$(1)_filled.gds $$($(1)_DIR)/fill_boxes.txt \
+	  --metals $$(or $$($(1)_FILL_METALS),$$(FILL_METALS)) --activ $$(addprefix --macro-lef ,$$(FILL_MACRO_LEFS)) \
+	  $(foreach partition,$($(1)_PARTITIONS),--macro-lef $(LAYOUT_BUILD)/$(partition)/views/$(partition).lef \
+	  --partition $(partition)=$(LAYOUT_BUILD)/$(partition)/$(partition)_filled.gds) \
+	  > $$($(1)_DIR)/logs/metal_fill.log 2>&1 \
+	  || { rm -f $$($(1)_DIR)/$(1)_filled.gds $$($(1)_DIR)/fill_boxes.txt; tail -n 30 $$($(1)_DIR)/logs/metal_fill.log; exit 1; }
+
+$$(eval $$(call layout_stage,$(1),12_fill,flow/common/fill.tcl,$$($(1)_DIR)/11_eco.odb $$($(1)_DIR)/fill_boxes.txt, \
+  FILL_BOXES=$$(abspath $$($(1)_DIR)/fill_boxes.txt)))
+
+.PHONY: fill-$(1)
+fill-$(1): $$($(1)_DIR)/$(1)_filled.gds $$($(1)_DIR)/12_fill.odb
+final-$(1): fill-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call metal_fill,$(level))))
