@@ -111,8 +111,95 @@ slice (Layout flow, Routing).
 
 Sign-off reads the top at +0.301 ns where the flow's ECO reads +0.225 ns on
 the same database. The flow's timer is the slower of the two on every
-release layout so far (+0.084 against +0.323 ns in R24), and the difference
-stays open.
+release layout so far (+0.084 against +0.323 ns in R24). Run R35 found the
+causes, and the next section gives them with the corrected figures.
+
+Flow timer against sign-off
+---------------------------
+
+Run R35 timed release 1.2's layout (the top with the lock filter, on
+release 1.1's slice) item by item in the flow's sessions and in sign-off's
+reports. Uncertainty, CRPR and the 5% derates were the same on both sides,
+and the clock arrivals differed only through the loads below. Two inputs
+differed:
+
+- Cell views. The flow timed with the kit's standard-cell Liberty, whose
+  input pins carry a capacitance range (on average 12% above and 10% below
+  nominal). The timer loads a late edge with the top of the range and an
+  early edge with the bottom. Sign-off times with the stock platform's copy
+  of the same cells, whose ranges are the nominal value and whose timing
+  tables differ from the kit's by less than 0.7%. On link 6's liveness path
+  the loads of its 42 cells read 6% heavier on average (up to 16%), and the
+  path lost 277 ps.
+- Extraction. The flow's extractor read about 0.11 fF more at every pin
+  than OpenROAD's with the same rules (2.4% of the slice's capacitance,
+  10% on nets under 5 fF, under 0.5% on nets over 50 fF). On the liveness
+  path that cost a further 54 ps, and in the slice 5 ps.
+
+Since R35 the technology set-up writes the kit's Liberty files less their
+range lines, which the flow times with, and the routed stages extract with
+OpenROAD's extractor on the stage's DEF. The flow's SPEF is then sign-off's
+apart from its date line, at both levels (Technology set-up, Liberty for
+timing and Wire parasitics).
+
+Worst slack on release 1.2's layout, setup at the slow corner and hold at
+the fast one, in ns:
+
+.. csv-table::
+   :header: reading, "top, setup", "top, hold", "slice, setup", "slice, hold"
+
+   sign-off (R29), +0.306, +0.063, +0.765, +0.133
+   "flow before, final stage report", +0.156, +0.053, +0.707, +0.104
+   "flow before, flat timing check", +0.156, +0.054, ,
+   "flow after, final stage report", +0.257, +0.062, +0.763, +0.133
+   "flow after, flat timing check through the views", +0.257, +0.063, ,
+   "flow after, flat timing check flat", +0.270, +0.063, ,
+
+The final stage reports load both corners in one session, as the flow
+does. The slice's reads its constraints on the wires of the stage before,
+as its ECO round does, and gives +0.765 ns with them read again behind the
+new extraction. Endpoint by endpoint against sign-off's own list, after the
+change, each corner in a session of its own:
+
+.. csv-table::
+   :header: endpoints, level, check, count, "flow - sign-off (ps), mean", "min, max"
+
+   registers and slice pins, top, setup, "17,730", -0.3, "-267, +12"
+   "the same, sign-off slack under 1 ns", top, setup, 739, -0.8, "-3.6, +11.0"
+   registers and slice pins, top, hold, "17,721", -0.1, "-49, +2"
+   output ports, top, setup, 354, -149, "-175, 0"
+   output ports, top, hold, 354, -41, "-72, 0"
+   recovery, top, setup, "5,334", +11.4, "-1, +13"
+   registers, slice, setup, "4,252", -0.2, "-2.9, +0.9"
+   registers, slice, hold, "4,252", 0.0, "-23, +1"
+   output ports, slice, setup, 95, -73, "-80, -42"
+   output ports, slice, hold, 95, -31, "-34, -18"
+
+Three differences remain, none of them optimistic where slack is small:
+
+- Output ports. An output delay counts from a reference register's clock
+  (Constraints, Port budgets). At capture the flow's timer takes that
+  register's early arrival and credits the clock reconvergence, where
+  sign-off takes its late arrival. With 5% derates on a 2 ns tree the flow
+  reads output ports up to 0.18 ns short of sign-off. That sets the
+  top's flow WNS on ``scan_out[15]`` (+0.257 against +0.430 ns), while
+  sign-off's worst is ``scan_in[13]`` into ``u_slice3``, which the flow
+  reads at +0.3055 against +0.3056 ns. The constraints stay as they are,
+  so the flow repairs output ports with more than its margin.
+- Recovery at the top reads 11 to 13 ps better in the flow. Every recovery
+  endpoint has 2.6 ns or more.
+- The lock filter's OR gates are spare muxes with the select joined to
+  one data input. The Liberty gives the select a default arc and a
+  conditional one, and the flow's timer reads the conditional arc (0.82 ns
+  behind a 1.5 ns input slew) where sign-off reads the default (0.59 ns).
+  The 16 filter flops read 0.14 to 0.27 ns worse in the flow, with 1.6 ns
+  or more of slack. 48 hold endpoints read up to 49 ps worse, with 0.29 ns
+  or more.
+
+Release 1.1's top (R26), extracted and timed the same way, reads +0.262 ns
+of setup and +0.062 ns of hold in the flow's final stage report against
+sign-off's +0.301 and +0.063 ns. Its worst setup is again ``scan_out[15]``,
+and ``scan_in[13]`` reads +0.30 ns.
 
 Net classes
 -----------

@@ -7,7 +7,8 @@ cell Liberty of the slow, typical and fast corners, the cell and technology
 LEF, the stock platform's ``config.mk`` and its extraction rules. It never adds
 or edits a cell: it only bars cells from the steps that must not use them, and
 says which step may still place each barred class. Synthesis and every layout
-script source ``build/tech/settings.tcl``.
+script source ``build/tech/settings.tcl``, and the layout scripts time the
+standard cells with the Liberty copies in ``build/tech/liberty/``.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +16,11 @@ script source ``build/tech/settings.tcl``.
    * - file
      - contents
    * - ``settings.tcl``
-     - cell lists, the layer RC file's path and the margins by stage
+     - cell lists, the Liberty copies' checksums, the layer RC file's path
+       and the margins by stage
+   * - ``liberty/``
+     - the kit's standard-cell Liberty of each corner less its pin
+       capacitance ranges (Liberty for timing)
    * - ``layer_rc.tcl``
      - ``set_layer_rc`` and ``set_wire_rc`` for each corner
    * - ``dont_use.txt``, ``synthesis_dont_use.txt``
@@ -82,6 +87,28 @@ places a barred class frees it with ``unset_dont_use`` and bars it again when
 it ends: hold repair the hold cells, the clock tree the clock cells.
 ``sg13g2_lgcp_1`` has no test enable and is never used.
 
+Liberty for timing
+------------------
+
+The kit's standard-cell Liberty gives every input pin a capacitance range
+beside its nominal value, on average 12% above and 10% below it at the slow
+corner (up to 65% above on a few pins). The timer loads a late edge with the
+top of the range and an early edge with the bottom. Sign-off times with the
+stock platform's copy of the same cells, an earlier release of the kit's
+files whose ranges are the nominal value and whose delay, slew and check
+tables differ from the kit's by less than 0.7% (3 ps at most on a setup or
+hold check).
+
+The set-up therefore writes each corner's file without its
+``rise_capacitance_range`` and ``fall_capacitance_range`` lines (412 a
+file). The layout stages, the partition's slow and fast views and the flat
+timing check read these copies. Synthesis and the partition's typical view
+still read the kit's files. On release 1.2's layout the ranges
+alone cost link 6's liveness path 277 ps of setup and the top's worst hold
+9 ps against sign-off (run R35). With the copies the flow's timer reads the
+same slack as with sign-off's library (+0.2570 ns of setup and +0.2286 ns
+of hold on the top at the slow corner with either).
+
 Wire parasitics
 ---------------
 
@@ -92,6 +119,15 @@ corner and by 0.88 at the fast one, the spread of the kit's minimum and
 maximum rule sets, and keeps their resistance. Via resistance comes from the
 technology LEF: 20 ohm a cut on ``Via1`` to ``Via4``, 4 ohm on ``TopVia1`` and
 2.2 ohm on ``TopVia2``.
+
+The routed stages extract the same way, with OpenROAD's extractor on the
+stage's DEF in a session of their own, and scale the nominal SPEF's
+capacitance unit for each corner. Their SPEF is then sign-off's apart from
+its date line. The layout tool's own extractor, which the flow used until
+run R35, read about 0.11 fF more at every pin: 2.4% more capacitance in the
+slice, 10% on nets under 5 fF and under 0.5% on nets over 50 fF. That cost
+the top's register paths of about 40 gates up to 55 ps and the slice 5 ps
+of setup. The top's extraction takes about a minute.
 
 We take the per-layer values from the same rules, so that the estimates before
 routing aim at what sign-off extracts:
@@ -297,9 +333,9 @@ The strip's long nets have more neighbours than the slice's, so the
 slice's values read them low: 16% on average on the routed top of R14's
 E12 layout, straight nets included. The top therefore sets its own signal
 values in its ``setup.tcl`` (``level_wire``), and every stage of the top
-plans with them. They were chosen on that layout from three settings, R and
-C scaled in the ratio of R11's physical fit on the routed top, as the one
-with the smallest signed error:
+plans with them. Until run R38 they were chosen on that layout from three
+settings, R and C scaled in the ratio of R11's physical fit on the routed
+top, as the one with the smallest signed error:
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +352,7 @@ with the smallest signed error:
      - 10.8%
      - -4.5%
      - 72
-   * - 1.16 ohm, 0.190 fF (in use)
+   * - 1.16 ohm, 0.190 fF (R14 to R35)
      - 10.2%
      - +1.5%
      - 64
@@ -329,6 +365,65 @@ Laid out with them from the floorplan, the top read 10.0% and 55 nets
 beyond 25% (R14, E17). The nets left are the same two kinds as in the
 slice, detoured nets estimated low and straight nets with few neighbours
 estimated high, which no per-um value follows.
+
+Since run R35 the flow times with the Liberty copies and extracts as
+sign-off does, and the top's WNS gap was 0.399 ns (0.490 ns post-CTS
+against 0.789 ns routed), where R26 read 0.058 ns. Timed on the same
+netlist (``10_pre_route``), the estimate read the paths within 1.3 ns of
+failing 0.154 ns worse than the routed, extracted layout on average. Those paths run through the
+repair's straight chains of ``sg13g2_inv_8``, nets of 390 to 650 um on
+Metal3 and Metal5 with 9 to 20 cuts per mm and few neighbours. They
+extract at 0.125 to 0.156 fF/um and 0.62 to 0.76 ohm/um, where the strip's
+1,000 longest nets, on which the values above were chosen, are crowded and
+detoured. Before R35 the old extractor's 0.11 fF per pin slowed the routed
+layout (up to 55 ps on the top's long paths), and the routed WNS was set
+by where the repair on the global routes stopped (R26).
+
+The top's values are therefore fitted on the nets that the WNS figure
+reads (``flow/tech/wire_fit.py``, timing paths, below): every net of 100 um
+or more on the worst path to an endpoint within 1.3 ns of failing on the
+routed stage, priced by its extracted capacitance and its resistance from
+the driver to the farthest load over its estimated length. On the
+integration layout of R35's flow that gave 1.049 ohm/um and 0.1745 fF/um
+over 418 nets, and the top now plans with 1.05 ohm/um and 0.175 fF/um.
+Laid out with them from the floorplan (R38):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.16 ohm, 0.190 fF
+     - 1.05 ohm, 0.175 fF
+   * - paths within 1.3 ns, routed less estimate on ``10_pre_route``
+     - +0.154 ns
+     - +0.013 ns
+   * - post-CTS WNS less the 0.10 ns margin
+     - 0.390 ns
+     - 0.330 ns
+   * - routed WNS
+     - 0.789 ns
+     - 0.456 ns
+   * - WNS gap (bound 0.150 ns)
+     - 0.399 ns
+     - 0.126 ns
+   * - net delay, mean error (bound 10%)
+     - 12.7%
+     - 12.7%
+   * - net delay, signed mean
+     - -6.2%
+     - -8.8%
+   * - net delay, nets beyond 25% (bound 0)
+     - 103
+     - 68
+   * - timing-path fit on the layout
+     - 1.049 ohm, 0.1745 fF
+     - 1.010 ohm, 0.1778 fF
+
+The fit on the new layout returns the values in use within 4%, so the
+estimate and the layout agree. The 1,000 longest nets read lower with the
+smaller values, and the net-delay figure stays missed. Fewer of them lie
+beyond 25%, because the new layout detours fewer of its nets into the
+slices.
 
 Cuts and neighbours
 ~~~~~~~~~~~~~~~~~~~
@@ -350,6 +445,10 @@ on horizontal and vertical wire, and the capacitance per routed um of each
 layer, from which the share of length with the next track taken follows
 through the two side values of ``layer_rc.txt``. It writes its report and a
 settings file for each model that R21 tried into ``build/tech/wire_fit/``.
+Since run R38 a second session also reads the routed stage's worst path to
+every endpoint within 1.3 ns of failing, and the script fits one value per
+um to the nets of 100 um or more on those paths (``LEVEL_paths.tcl``).
+Nets of the top metals are left out of that fit.
 
 .. list-table::
    :header-rows: 1
@@ -384,6 +483,28 @@ routes by layer and each layer change by its cut. R21 found the global
 routes the closest estimate of the slice's longest nets (6.2%, 6 nets beyond
 25%), but not of the top's while the backbone hops' global routes leave
 TopMetal2, and kept the per-um values at both levels.
+
+The timing-path fit and the longest nets disagree at both levels, as the
+table shows for the integration layouts of R38.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fit (R38)
+     - link_slice
+     - piautos_roc
+   * - 1,000 longest nets, layers and cuts
+     - 0.792 and 0.596 ohm/um, 0.146 to 0.149 fF/um
+     - 0.948 and 0.989 ohm/um, 0.206 to 0.220 fF/um
+   * - timing paths, nets of 100 um or more
+     - 1.011 ohm/um, 0.125 fF/um (97 nets)
+     - 1.010 ohm/um, 0.178 fF/um (586 nets)
+   * - in use
+     - 0.472 ohm/um, 0.147 fF/um
+     - 1.05 ohm/um, 0.175 fF/um
+
+The slice's timing paths hold only 25 mm of such nets, and its WNS figure
+holds with its own values (0.052 ns), so they were not changed.
 
 Repeaters on long wires
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -484,19 +605,54 @@ They are derived as follows:
   global routes stops. With the repair price of R25 the released top's
   clock tree stage reads 0.280 ns against 0.238 ns routed (R26), so the
   0.10 ns margin gives a gap of 0.058 ns, but no one margin holds every
-  layout of R22 to R25 within the bound. With its own wire values (Wires of the slice) the slice's clock
+  layout of R22 to R25 within the bound. With the flow of R35 and the
+  top's values fitted on its timing paths (R38) the clock tree stage reads
+  0.430 ns against 0.456 ns routed, a gap of 0.126 ns with the 0.10 ns
+  margin. With its own wire values (Wires of the slice) the slice's clock
   tree stage reads 0.01 to 0.09 ns below its routed WNS (R22, R24, R26), so the 0.10 ns
   margin would only widen the gap, and the slice keeps 0.05 ns for the
   difference between layouts (``level_margin``, R22). Hold gets 0.05 ns for
   routing's added coupling at the fast corner.
 - Global routing: the layers are known but not the neighbours, so two thirds
   of the tree's margin remain.
-- Detailed routing: the flow extracts with sign-off's rules and spread, and
-  what remains is the difference between two timing sessions, which 0.03 ns
-  covers. It also covers the few picoseconds by which hold inside the slice
-  reads worse in flat timing of the top.
+- Detailed routing: the flow extracts as sign-off does and times with the
+  same cell views (Liberty for timing). On release 1.2's layout every
+  register and slice-pin endpoint within 1 ns of failing read within 4 ps
+  of sign-off (11 ps on one), and the slice's worst setup and hold and the
+  top's worst hold lie within 2 ps of sign-off's (run R35). 0.03 ns covers
+  what remains between two timing sessions, and the few picoseconds by
+  which hold inside the slice reads worse in flat timing of the top. Output
+  ports read up to 0.18 ns worse than sign-off, because the flow's timer
+  captures them at the reference register's early clock arrival, so their
+  repair keeps more than the margin.
 - Hold into the IHP SRAMs is known to need a repair margin of about 0.1 ns,
   so the SRAM inputs keep 0.10 ns from the tree on.
+
+Until run R35 the flow read the cells' loads at the top of the kit's
+capacitance ranges and extracted 0.11 fF more at every pin. Its last
+stage read the top's setup WNS 0.08 to 0.24 ns below sign-off's on the
+release layouts (R24, R26, R29), single endpoints up to 0.37 ns, the
+slice's 0.06 ns below, and hold 9 ps (top) and 29 ps (slice) below, so
+sign-off found slack behind every margin above. The margins
+after placement, the clock tree and global routing compare the flow's own
+stages with its routed stage. The Liberty copies lighten the loads at every
+stage, and the extraction changes only the routed one, by up to 55 ps at
+the top and 5 ps in the slice, in the direction that widens the WNS
+figure's gap (0.058 ns at the top in R26).
+
+The integration layouts measured the margins again (R38). The slice's clock
+tree stage reads 0.651 ns against 0.653 ns routed, a gap of 0.052 ns with
+its 0.05 ns margin. The top's gap was 0.399 ns with its old wire values and
+0.126 ns with the values fitted on its timing paths (Wires of the top). Its
+clock tree stage then reads 26 ps below the routed WNS, so the gap is
+nearly the 0.10 ns margin itself. On that layout a margin of 0.05 ns, as in
+the slice, would read 0.076 ns. We keep 0.10 ns at the top until layouts of
+the new flow show how far they spread. With the old flow the top's gap ran
+from 0.016 to 0.185 ns between layouts (R16 to R25).
+
+The route margins now mean what they say: a
+layout that the flow closes to 0.03 ns is expected to sign off with about
+0.03 ns, where R29 signed off with 0.150 ns more setup than the flow read.
 
 OpenROAD's hold repair takes one margin for all endpoints. The slice, which
 holds the SRAMs, therefore repairs hold with ``tech_margin(STAGE,sram_hold)``

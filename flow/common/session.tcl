@@ -11,12 +11,16 @@ set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set lef_files [list $tech_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $kit/sg13g2_sram/lef/$sram_master.lef]
 
 # CORNERS
+# The standard cells are timed from the technology set-up's copies of the
+# kit's Liberty files, which leave out the pin capacitance ranges as
+# sign-off's library does.
 set corners {slow fast}
+set cell_liberty_dir [file join [file dirname $tech_settings] liberty]
 set lib_files(slow) [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $cell_liberty_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
 set lib_files(fast) [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $cell_liberty_dir/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
 
 # PARTITIONS
@@ -379,14 +383,42 @@ proc report_sram_clock_arrivals {stage} {
 }
 
 # EXTRACTION
-# The rules are nominal. Each corner reads the same SPEF with its capacitance
-# unit scaled by the corner's spread, which sign-off applies in the same way.
+# The routed wires are extracted as sign-off extracts them, by OpenROAD's
+# extractor with the kit's rules, in a session of its own on the stage's DEF.
+# The layout tool's own extractor reads about 0.11 fF more at every pin
+# (2.4% of the slice's capacitance), which cost the top's register paths of
+# 40 gates up to 55 ps against sign-off (run R35). The rules are nominal.
+# Each corner reads the same SPEF with its capacitance unit scaled by the
+# corner's spread, which sign-off applies in the same way.
 proc extract_corners {stage} {
-  extract_parasitics -ext_model_file $::tech_rc_rules
+  set def [stage_file $stage def]
   set nominal [stage_file $stage spef]
-  write_spef $nominal
+  set script [stage_file ${stage}_extract tcl]
+  set log [stage_file ${stage}_extract log]
+  if {![file exists $def]} {
+    error "no DEF of $stage to extract"
+  }
+  file delete $nominal
+  set channel [open $script w]
+  foreach lef $::lef_files {
+    puts $channel [list read_lef $lef]
+  }
+  puts $channel [list read_def $def]
+  puts $channel [list extract_parasitics -ext_model_file $::tech_rc_rules]
+  puts $channel [list write_spef $nominal]
+  close $channel
+  if {[catch {exec openroad -no_splash -no_init -threads 1 -exit $script >& $log}]} {
+    error "extraction of $stage failed, see $log"
+  }
+  if {![file exists $nominal]} {
+    error "extraction of $stage wrote no SPEF, see $log"
+  }
   set channel [open $nominal]
   set text [read $channel]
+  close $channel
+  regsub -line {^\*DATE .*$} $text {*DATE ""} text
+  set channel [open $nominal w]
+  puts -nonewline $channel $text
   close $channel
   foreach corner $::corners {
     if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::tech_rc_scale($corner) PF" corner_text] != 1} {

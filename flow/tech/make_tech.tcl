@@ -5,6 +5,7 @@ if {[llength $argv] != 1} {
   exit 2
 }
 set out_dir [file normalize [lindex $argv 0]]
+package require sha256
 
 # KIT FILES
 set kit $::env(PDK_ROOT)/ihp-sg13g2
@@ -84,6 +85,31 @@ foreach {corner file} $corner_files {
   set liberty($corner) [read_cells $cell_dir/lib/$file]
 }
 set cells $liberty(slow)
+
+# LIBERTY FOR TIMING
+# The kit gives every input pin a capacitance range, on average 12% above
+# and 10% below its nominal value, and the timer loads a late edge with the
+# top of the range and an early edge with the bottom. Sign-off times with the
+# stock platform's copy of the same cells, whose ranges are the nominal value
+# and whose timing tables are the kit's within 0.7%. The flow therefore times
+# with the kit's files less their range lines, so that it reads the cells as
+# sign-off does (run R35).
+foreach {corner file} $corner_files {
+  set kept {}
+  set removed 0
+  foreach line [split [read_file $cell_dir/lib/$file] "\n"] {
+    if {[regexp {^\s*(rise|fall)_capacitance_range\s*\(} $line]} {
+      incr removed
+    } else {
+      lappend kept $line
+    }
+  }
+  if {$removed == 0} {
+    fail "no capacitance range in $file"
+  }
+  set timing_liberty($corner) [join $kept "\n"]
+  set timing_ranges($corner) $removed
+}
 
 proc outputs_of {cell} {
   set found {}
@@ -357,6 +383,10 @@ proc lines {names} {
   return "[join $names \n]\n"
 }
 
+file mkdir $out_dir/liberty
+foreach {corner file} $corner_files {
+  write_file $out_dir/liberty/$file $timing_liberty($corner)
+}
 write_file $out_dir/dont_use.txt [lines $dont_use]
 write_file $out_dir/synthesis_dont_use.txt [lines $synthesis_dont_use]
 write_file $out_dir/hold_cells.txt [lines $hold_cells]
@@ -424,6 +454,13 @@ append text "set ::tech_tie_cells {[lsearch -inline $tie_cells *hi] L_HI [lsearc
 append text "set ::tech_fill_cells {$fill_cells}\n"
 append text "set ::tech_decap_cells {$decap_cells}\n"
 append text "set ::tech_antenna_cells {$antenna_cells}\n"
+append text "\n# LIBERTY FOR TIMING\n"
+append text "# Copies in liberty/ of the kit's files less their pin capacitance ranges.\n"
+append text "# The layout stages read them, and rerun when a copy changes.\n"
+foreach {corner file} $corner_files {
+  append text [format "# %-4s %s, %d range lines removed, sha256 %s\n" $corner $file $timing_ranges($corner) \
+    [sha2::sha256 -hex $timing_liberty($corner)]]
+}
 append text "\n# PARASITICS\n"
 append text "set ::tech_layer_rc_file \[file join \[file dirname \[info script\]\] layer_rc.tcl\]\n"
 append text "set ::tech_rc_rules $rc_rules\n"

@@ -1,3 +1,4 @@
+import heapq
 import os
 import re
 import subprocess
@@ -14,6 +15,8 @@ nets_file = f"{root}/build/checks/correlation_{level}/compared_nets.tsv"
 out_dir = f"{root}/build/tech/wire_fit"
 os.makedirs(out_dir, exist_ok=True)
 signal_layers = ["Metal2", "Metal3", "Metal4", "Metal5"]
+path_slack = 1.3        # ns, paths of the routed stage whose nets the timing fit reads
+path_shortest = 100.0   # um, shorter nets are mostly pin capacitance
 
 
 def plain(name):
@@ -48,19 +51,27 @@ for line in open(nets_file).read().splitlines()[1:]:
     fields = line.split("\t")
     half_perimeter[plain(fields[0])] = float(fields[1])
 lengths_file = f"{out_dir}/{level}_lengths.tsv"
+path_nets_file = f"{out_dir}/{level}_path_nets.txt"
 threads = os.environ.get("FLOW_THREADS", "2")
-environment = dict(os.environ, FLOW_LEVEL=level, FLOW_THREADS=threads, WIRE_FIT_NETS=nets_file,
-                   WIRE_FIT_LENGTHS=lengths_file)
-subprocess.run(os.environ["LAYOUT_ROUTER"].split() + ["-threads", threads, "-exit", f"{root}/flow/tech/wire_lengths.tcl"],
-               env=environment, check=True, stdout=subprocess.DEVNULL, cwd=root)
+command = os.environ["LAYOUT_ROUTER"].split() + ["-threads", threads, "-exit", f"{root}/flow/tech/wire_lengths.tcl"]
+environment = dict(os.environ, FLOW_LEVEL=level, FLOW_THREADS=threads)
+subprocess.run(command, env=dict(environment, WIRE_FIT_PATHS=path_nets_file, WIRE_FIT_SLACK=str(path_slack)),
+               check=True, stdout=subprocess.DEVNULL, cwd=root)
+subprocess.run(command, env=dict(environment, WIRE_FIT_NETS=nets_file, WIRE_FIT_PATH_NETS=path_nets_file,
+                                 WIRE_FIT_LENGTHS=lengths_file),
+               check=True, stdout=subprocess.DEVNULL, cwd=root)
 
 # A net that the estimate prices far shorter than its half-perimeter runs on
 # layers of its own (the backbone hops on TopMetal2), so it is left out.
+# Nets on the timing paths are kept apart from the compared ones.
 nets = {}
 for line in open(lengths_file):
-    name, length = line.rstrip("\n").split("\t")
-    fixed = float(length) < 0.5 * half_perimeter[plain(name)]
-    nets[plain(name)] = dict(steiner=float(length), fixed=fixed, wire={}, cuts={}, pins=0)
+    name, length, kind = line.rstrip("\n").split("\t")
+    net = nets.setdefault(plain(name), dict(steiner=float(length), fixed=False, compared=False, path=False,
+                                            wire={}, cuts={}, pins=0))
+    net[kind] = True
+    if kind == "compared":
+        net["fixed"] = float(length) < 0.5 * half_perimeter[plain(name)]
 
 # ROUTED WIRES AND CUTS
 # A segment runs along x or y, and a cut is a via at the end of a point.
@@ -100,7 +111,8 @@ for line in open(f"{layout}/10_route.def"):
         current = None
 
 # EXTRACTED TOTALS
-# Nominal SPEF: total capacitance and the sum of the resistors of each net.
+# Nominal SPEF: total capacitance, the sum of the resistors of each net, and
+# the resistance from the driver to the farthest load.
 name_map = {}
 current = None
 section = None
@@ -121,22 +133,59 @@ for line in open(f"{layout}/10_route.spef"):
         if current is not None:
             current["capacitance"] = float(fields[2])
             current["resistance"] = 0.0
-            reading = False
+            current["resistors"] = []
+            current["connections"] = []
+            reading = None
         continue
     if current is None:
         continue
     if line.startswith("*RES"):
-        reading = True
-    elif line.startswith("*CAP") or line.startswith("*CONN"):
-        reading = False
+        reading = "res"
+    elif line.startswith("*CONN"):
+        reading = "conn"
+    elif line.startswith("*CAP"):
+        reading = None
     elif line.startswith("*END"):
         current = None
-    elif reading:
+    elif reading == "res":
         fields = line.split()
         if len(fields) == 4:
             current["resistance"] += float(fields[3])
+            current["resistors"].append((fields[1], fields[2], float(fields[3])))
+    elif reading == "conn":
+        fields = line.split()
+        if len(fields) >= 3 and fields[0] in ("*I", "*P"):
+            current["connections"].append((fields[1], fields[2]))
 
-fitted = [net for net in nets.values() if not net["fixed"] and net["wire"] and "capacitance" in net]
+
+def farthest_load(net):
+    neighbours = {}
+    for node_a, node_b, ohms in net["resistors"]:
+        neighbours.setdefault(node_a, []).append((node_b, ohms))
+        neighbours.setdefault(node_b, []).append((node_a, ohms))
+    drivers = [node for node, direction in net["connections"] if direction == "O"]
+    loads = [node for node, direction in net["connections"] if direction == "I"]
+    if len(drivers) != 1:
+        return None
+    distance = {drivers[0]: 0.0}
+    queue = [(0.0, drivers[0])]
+    while queue:
+        ohms, node = heapq.heappop(queue)
+        if ohms > distance[node]:
+            continue
+        for other, step in neighbours.get(node, []):
+            if ohms + step < distance.get(other, float("inf")):
+                distance[other] = ohms + step
+                heapq.heappush(queue, (ohms + step, other))
+    reached = [distance[load] for load in loads if load in distance]
+    return max(reached) if reached else None
+
+
+for net in nets.values():
+    if "resistors" in net:
+        net["path_resistance"] = farthest_load(net)
+
+fitted = [net for net in nets.values() if net["compared"] and not net["fixed"] and net["wire"] and "capacitance" in net]
 if len(fitted) < 100:
     sys.exit(f"wire_fit: only {len(fitted)} nets of {level} have wires and parasitics")
 
@@ -192,6 +241,21 @@ for way in "hv":
                                     for layer in signal_layers) / total
 cut_resistance = {"h": 1e-6 * per_mm_h * cut_ohms, "v": 1e-6 * per_mm_v * cut_ohms}
 
+# TIMING PATHS
+# The nets of 100 um or more on the paths within path_slack of failing,
+# priced by their extracted capacitance and driver-to-farthest-load
+# resistance over their estimated length. Every um counts once, as a path's
+# delay adds over its nets. Nets routed mostly on the top metals are left out.
+timed = [net for net in nets.values() if net["path"] and not net["fixed"] and net["steiner"] >= path_shortest
+         and net.get("path_resistance") is not None and wire(net) > 0.5 * sum(net["wire"].values())]
+if len(timed) < 50:
+    sys.exit(f"wire_fit: only {len(timed)} nets of {level} on timing paths are {path_shortest:.0f} um or longer")
+timed_length = sum(net["steiner"] for net in timed)
+timed_routed = sum(sum(net["wire"].values()) for net in timed)
+timed_resistance = 1e-3 * sum(net["path_resistance"] for net in timed) / timed_length
+timed_capacitance = sum(net["capacitance"] for net in timed) / timed_length
+timed_cuts = 1000.0 * sum(sum(net["cuts"].values()) for net in timed) / timed_routed
+
 
 def settings(path, body):
     with open(path, "w") as channel:
@@ -210,6 +274,9 @@ def wire_values(extra):
 
 settings(f"{out_dir}/{level}_layers.tcl", wire_values({"h": 0.0, "v": 0.0}))
 settings(f"{out_dir}/{level}_layers_cuts.tcl", wire_values(cut_resistance))
+settings(f"{out_dir}/{level}_paths.tcl",
+         "  set_wire_rc -corner $corner -signal"
+         f" -resistance {timed_resistance:.4e} -capacitance [expr {{$scale * {timed_capacitance:.4e}}}]\n")
 settings(f"{out_dir}/{level}_global_routes.tcl", "".join(
     f"  set_layer_rc -corner $corner -layer {layer} -resistance {values['resistance']:.4e}"
     f" -capacitance [expr {{$scale * {layer_capacitance(layer, neighbour_share):.4e}}}]\n"
@@ -227,6 +294,13 @@ lines.append("capacitance per routed um (nominal), next track taken: " + ", ".jo
 lines.append(f"neighbour share: {neighbour_share:.2f}")
 lines.append(f"placement, layers: {1e3 * resistance:.3f} ohm/um, {1e3 * capacitance['h']:.4f} fF/um horizontal, {1e3 * capacitance['v']:.4f} fF/um vertical")
 lines.append(f"placement, layers and cuts: {1e3 * (resistance + cut_resistance['h']):.3f} ohm/um horizontal, {1e3 * (resistance + cut_resistance['v']):.3f} vertical")
+path_count = sum(1 for net in nets.values() if net["path"])
+path_listed = sum(1 for line in open(path_nets_file) if line.strip())
+lines.append(f"timing paths: {path_listed} nets within {path_slack} ns of failing, {path_listed - path_count} of them not in"
+             f" 10_pre_route, {len(timed)} of {path_shortest:.0f} um or more ({timed_length / 1000.0:.1f} mm estimated)")
+lines.append(f"timing paths: routed length over the estimate's {timed_routed / timed_length:.3f},"
+             f" {timed_cuts:.1f} cuts per routed mm")
+lines.append(f"placement, timing paths: {1e3 * timed_resistance:.3f} ohm/um, {1e3 * timed_capacitance:.4f} fF/um")
 report = "\n".join(lines) + "\n"
 open(f"{out_dir}/{level}.txt", "w").write(report)
 print(report, end="")
