@@ -72,20 +72,30 @@ feeding registers.
 At the top, ``core_clk`` enters at the centre of the north edge and runs
 along the strip to the top's registers and the four slice clock pins. The
 builder counts the latency that the slice views give from the clock pin to
-the slices' registers. One ``sg13g2_buf_2`` stands in front of each slice
-clock pin, sized when the builder left the slices about 0.12 ns early. On
-the released layout (R26) it leaves the slices' registers 52 to 122 ps after
-the top's own mean arrival of 1.996 ns at the slow corner, and 37 to 95 ps
-at the fast corner, so the pad is now too large. Sign-off and flat timing pass
-with it, and it is listed as open. ``apb_clk``
-stays in the west end, where its registers are fenced.
+the slices' registers, but it leaves them early at the slow corner and
+about level at the fast one (R33: 59 to 118 ps early, slow). A buffer in
+front of a slice clock pin adds about twice as much delay at the slow corner
+as at the fast one, so no single pad levels both corners. The clock tree
+stage therefore measures, for each slice, the mean arrival at its registers
+(pin arrival plus the midpoint of the view's latency range) against the top's
+own mean at both corners, with no pad and with each of ``sg13g2_buf_1``,
+``_2``, ``_4`` and ``_8``, and keeps the choice with the smallest offset at
+the worse corner. A larger pad gives a sharper edge at the slice pin, which
+shortens the view's latency, so ``sg13g2_buf_8`` adds the least. The stage
+writes the offsets, pads and the setup and hold slacks into and out of each
+slice to ``reports/9_cts_slice_clocks.txt``, and ``make
+slice-clocks-piautos_roc`` writes the same table for both modes on the tree
+stage and the final database. What is left after routing comes from the
+routed clock wires to each slice, which the tree stage estimates (R33, R37).
+``apb_clk`` stays in the west end, where its registers are fenced.
 
 Reset tree
 ----------
 
-The synchronized core reset reaches about 5,250 sinks at the top: every
-register's reset pin and the four slices' ``core_rst_n``. It is built after
-timing-driven placement as a planned tree (``flow/common/reset_tree.tcl``),
+The synchronized core reset reaches about 5,450 sinks at the top: every
+register's reset pin, the spare flops' and the four slices' ``core_rst_n``.
+It is built after timing-driven placement and after the spare groups, as a
+planned tree (``flow/common/reset_tree.tcl``),
 which first takes out the buffers that synthesis put on the net. The sinks
 are split in halves by location, across the longer side each time, until no
 group holds more than eight, which is the kit's fanout limit. Each group gets
@@ -203,9 +213,14 @@ its strip. A group is 12 cells in one row, 52.3 um long and 197.8 um2:
 
 None of these cells is barred by the technology set-up, which bars
 ``sg13g2_dfrbp_2``, the clock and delay cells, the tri-state cells and the
-clock gates. The script stops if a spare is on that list. Every input is tied
-low, so the flops sit in reset with their clock pins low, off every clock
-tree, and every gate is constant. Outputs are left open. The gates and tie
+clock gates. The script stops if a spare is on that list. Every gate input
+and each flop's data input is tied low, so every gate is constant and each
+flop holds 0. A spare flop's clock and reset join its domain's nets when
+the group is created, before either tree is built (``spare_domains`` in the
+level's ``place.tcl``: ``apb_clk`` and the APB reset in the APB fence,
+``core_clk`` and the core reset elsewhere), so the tree builder and the
+reset tree take it in as a sink, and a fix that uses it adds no branch to a
+clock or reset net. Outputs are left open. The gates and tie
 cells carry dont_touch. The flops do not, because a dont_touch flop stops the
 clock tree builder. Cells are named ``spare_<group>_<cell>`` (for example
 ``spare_12_mux``), and the nets of tie cell ``tie<n>`` are named
@@ -359,8 +374,8 @@ it, with its master and its connections. Repair, the clock tree builder and
 the ECO rounds left them alone. The flow has no buffer removal of its own.
 Repair removes buffers on timing paths (2,138 in the top's place stage), and
 the spare buffers are dont_touch and on no path. The spare flops drive
-nothing and sit on no clock, so neither the tree builder nor repair touches
-them.
+nothing, so repair leaves them alone, and the tree builder balances their
+clock pins with the registers near them.
 
 The spare flops are plain ``sg13g2_dfrbp_1``, created after stitching, so
 they have no scan input, are on no chain and are not in ``scan_chains.txt``.
@@ -368,16 +383,23 @@ The floorplan check allows no other flop outside the chains, and the scan
 shift simulation reads only the listed chains.
 
 A fix lifts a spare's inputs off the tie net and joins them and its output to
-the logic. A spare flop that joins ``core_clk`` must take a clock net of
-the tree with fewer than 8 sinks, because the kit's fanout limit of 8 holds
-on clock nets, and its ``RESET_B`` joins the level's reset. The equivalence
-checker proves the slice's placed netlist, spares included, equal to the
-RTL, since the spares drive nothing.
+the logic. A spare flop already has its clock and reset. ``make
+check-spare-clocks-LEVEL`` reads each spare flop's clock arrival and
+clock-pin slew at both corners and in both modes against the registers
+within 50 um of it, and fails a spare with no clock, a tied reset, an
+arrival more than 150 ps (the trees' skew bound) from its neighbours' mean
+or a slew over 150 ps. The equivalence checker proves the slice's placed
+netlist, spares included, equal to the RTL, since the spares drive nothing.
 
-The first such fix is the lock filter of release 1.2, made on the top's
+The first such fix was the lock filter of release 1.2, made on the top's
 release 1.1 layout with 39 spares of 11 groups. Every leaf of the tree
-near it drives eight registers, so its flops take their clock one level up.
-The ECO note describes its stages, mapping, clock taps and timing.
+near it then drove eight registers and its spare flops had no clock, so its
+flops took their clock one level up and moved 32 registers by up to 140 ps
+(ECO note). Clocked spares are the answer of release 2.0. They cost 59 clock
+buffers and 4% more clock wire in each slice and 42 buffers and 8% more
+clock wire at the top, and about 1 mW of the spare flops' own clock-pin
+power at the top and 0.25 mW in each slice, against a top clock network of
+about 23 mW at the typical corner (R33).
 
 Results
 -------

@@ -203,9 +203,9 @@ foreach group [dict keys $spares] {
 result spare_groups [expr {[llength $wrong] == 0}] "[dict size $groups] groups of [expr {[llength $group_cells] / 2}] cells [lrange $wrong 0 2]"
 
 # INPUTS TIED, OUTPUTS OPEN
-# Every input of a spare is on a net that a tie cell of its own group
-# drives, with no port and no load outside the group, and every output of a
-# spare but a tie cell's drives nothing.
+# Every input of a spare but a flop's clock and reset is on a net that a tie
+# cell of its own group drives, with no port and no load outside the group,
+# and every output of a spare but a tie cell's drives nothing.
 set floating {}
 set loaded {}
 set tie_loads {}
@@ -216,6 +216,11 @@ dict for {group cells} $spares {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
+      # A spare flop takes its domain's clock and reset from the trees, which
+      # the spare clock check reads.
+      if {[is_flop $inst] && [[$iterm getMTerm] getName] in {CLK RESET_B}} {
+        continue
+      }
       if {[$iterm isInputSignal]} {
         set pin "[$inst getName]/[[$iterm getMTerm] getName]"
         if {$net eq "NULL"} {

@@ -1,10 +1,13 @@
 # The level sets spare_reach, the longest wire in um (Manhattan) from any
 # point of spare_area {left bottom right top} to a group, before sourcing
 # this file. The Layout flow note derives the reach of each level.
+# spare_domains pairs a fence name pattern with the clock and reset nets
+# {clock reset} of the spare flops that stand there, the first match binding.
 
 # GROUP
 # Cells west to east: name, master and the tie cell that holds its inputs.
 # A tie cell drives at most 8 inputs, the fanout limit of the constraints.
+# A flop's clock and reset pins go to its domain's nets instead.
 set spare_cells {
   tie0   sg13g2_tielo   {}
   flop0  sg13g2_dfrbp_1 tie0
@@ -20,9 +23,22 @@ set spare_cells {
   buf    sg13g2_buf_2   tie2
 }
 
+set spare_flop_clock CLK
+set spare_flop_reset RESET_B
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scale [$block getDbUnitsPerMicron]
+if {![info exists spare_domains] || [llength $spare_domains] % 2 != 0} {
+  error "spare_domains must pair fence patterns with {clock reset} nets"
+}
+foreach {pattern nets} $spare_domains {
+  foreach net $nets {
+    if {$net eq "" || $net eq "NULL"} {
+      error "spare_domains gives no net for fences '$pattern'"
+    }
+  }
+}
 set run_width 0
 foreach {name master_name tie} $spare_cells {
   set master [$db findMaster $master_name]
@@ -371,16 +387,31 @@ foreach entry [lsort -real -decreasing -index 1 $order] {
   }
 }
 
+proc spare_domain_nets {fence} {
+  set name [expr {$fence eq "" ? "" : [$fence getName]}]
+  foreach {pattern nets} $::spare_domains {
+    if {[string match $pattern $name]} {
+      return $nets
+    }
+  }
+  error "no entry of spare_domains matches fence '$name'"
+}
+
 # PLACE AND TIE
 # The cells are FIRM, so that placement and legalization work round them
 # and every later stage leaves them where they are. Combinational spares and
 # tie cells are kept with dont_touch. The flops are not: a dont_touch flop
-# stops the clock tree builder. Their clock pins are tied, off every tree.
+# stops the clock tree builder.
+# The flops take their domain's clock and reset here, before either tree is
+# built, so that both trees balance them as registers and a later fix in
+# metal needs no new branch on a clock or reset net. Their data stays tied
+# and their outputs open, so they hold 0 and drive nothing.
 set record [open $build_dir/spares.txt w]
 puts $record [format "reach %.2f area %.2f %.2f %.2f %.2f" $spare_reach {*}$spare_area]
 puts $record "cells [join [lmap {name master_name tie} $spare_cells {list $name $master_name}]]"
 set groups 0
 set spare_count 0
+set clocked_flops 0
 set spare_area_um2 0.0
 set kept {}
 set index -1
@@ -413,6 +444,18 @@ foreach plan $plans {
         }
       }
     }
+    if {[$master isSequential]} {
+      lassign [spare_domain_nets $fence] clock_net reset_net
+      foreach {pin net} [list $spare_flop_clock $clock_net $spare_flop_reset $reset_net] {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+          error "spare flop $master_name has no pin $pin"
+        }
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clocked_flops
+    }
     if {![$master isSequential]} {
       lappend kept $inst
     }
@@ -426,6 +469,6 @@ close $record
 set_dont_touch $kept
 global_connect
 
-puts [format "spares: %d groups of %d cells, %d cells, %.0f um2; rows %.1f um apart, groups %.1f um apart along a row; %d on the grid, %d in its gaps, %d taken out, %.1f um of free rows out of reach" \
+puts [format "spares: %d groups of %d cells, %d cells, %.0f um2; rows %.1f um apart, groups %.1f um apart along a row; %d on the grid, %d in its gaps, %d taken out, %.1f um of free rows out of reach; %d flops on their domain's clock and reset" \
   $groups [expr {[llength $spare_cells] / 3}] $spare_count $spare_area_um2 $row_pitch $column_pitch \
-  $grid_groups [expr {[llength $plans] - $grid_groups}] [llength $removed] $unreachable]
+  $grid_groups [expr {[llength $plans] - $grid_groups}] [llength $removed] $unreachable $clocked_flops]
