@@ -24,6 +24,22 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# TRANSITION LIMITS
+# Signal nets are held to 1.0 ns, below the cells' last table point short of
+# the library's limit (1.263 ns) and below the slew at which a 10% noise bump
+# would outgrow the setup and hold uncertainties. Clock paths are held to
+# 0.23 ns at every corner, so that the clock pins stay within 150 ps at the
+# typical corner. The Constraints note derives both.
+set_max_transition 1.0 [current_design]
+
+# The clock-path limit applies once the tree is built, since the clocks are
+# ideal before it. Given the limit, the tree builder aims at three quarters
+# of it rather than at its cells' own pace, and the slice's registers saw
+# 150 ps instead of 92 ps at the slow corner (run R34).
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_max_transition -clock_path 0.23 [all_clocks]
+}
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

@@ -206,9 +206,34 @@ bind, which it does not accept.
 Clock-path slew
 ---------------
 
-No constraint file sets ``set_max_transition -clock_path``, so there is no
-clock-path slew limit of our own to measure. Sign-off's clock checks cover the
-clock slew.
+Every constraint file limits the clock paths to 0.23 ns
+(``set_max_transition -clock_path``, Constraints, section Transition
+limits). ``scripts/clock_slew.tcl`` reads a level's final netlist
+(``11_eco.v``) with its extracted parasitics, one mode and one corner a
+session, and follows each clock from its source through every cell whose
+output carries it (buffers, inverters, clock gates, muxes). It reads the
+slew at every pin on those nets: the tree cells' inputs and outputs and the
+clock pins of registers, clock gates and SRAMs. Each is held to the limit
+that the constraints set for its clock, as the timer holds it once the file
+is read with ``::clock_tree_built`` at 1, as sign-off reads it.
+
+The top is read with the four slices linked as their final netlists, each
+with its own parasitics (``read_spef -path``), so that the slices' trees are
+read behind the top's tree and clock pad, as the chip drives them. The slice
+is also read alone, behind the driving cell of its constraints, which is
+what its own sign-off reads. Every mode (``func``, ``shift``) and corner
+(slow, fast and typical) is read. The flow closes only slow and fast, so the
+typical reading takes the kit's typical Liberty and the nominal extraction
+(``11_eco.spef``), as sign-off does.
+
+The check fails where a pin is over the limit, where a clock has no
+clock-path limit, where a clock pin has no slew, and where no register
+clock pin is read. Its line gives the pins read, the worst pin against its
+limit and the worst register clock pin, and
+``build/checks/clock_slew_LEVEL/MODE_CORNER.txt`` lists every pin. The
+typical reading of the worst register clock pin came within 3 ps of
+sign-off's clock slew figure on release 1.1's layout (67 against 64 ps at
+the top, 62 against 60 ps in the slice).
 
 Spare cells
 -----------
@@ -321,6 +346,10 @@ Running
      - ``check-slice-input``, with the top's testbench
      -
      - ``check-slice-input-bad``
+   * - clock-path slew
+     - ``check-clock-slew-link_slice``
+     - ``check-clock-slew-piautos_roc``
+     - ``check-clock-slew-bad``
 
 ``make checks-link_slice``, ``make checks-piautos_roc`` and ``make
 checks-bad`` run each column, except the hand-off checks, which ``make
@@ -389,6 +418,11 @@ rejects its case for the expected reason:
        replaced by a scan flop and one group removed
      - each fault under its own item: groups, inputs, outputs, chains,
        dont_touch and reach
+   * - clock-path slew
+     - ``tests/cases/clock_slew/limit_50ps.sdc``, read after the slice's
+       functional constraints: a clock-path limit of 50 ps. The slice's
+       functional constraints without their clock-path limit
+     - the pins over 50 ps at the slow corner, and the clock without a limit
 
 Release 1.2's top
 -----------------

@@ -34,7 +34,9 @@ Every file sets the same common items:
 - derates of 0.95 early and 1.05 late on cell and net delays,
 - ``sg13g2_buf_4`` driving every input, clocks included, and 10 fF on every
   output,
-- a fanout limit of 8, the kit's limit, which sign-off also holds on clocks.
+- a fanout limit of 8, the kit's limit, which sign-off also holds on clocks,
+- a transition limit of 1.0 ns on every net and of 0.23 ns on the clock
+  paths, derived below.
 
 Port delays count from the mean clock arrival at the registers. The files
 take the clock words from ``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``,
@@ -42,6 +44,72 @@ which gives ``-clock`` alone before the clock tree and adds a reference pin
 after it. The layout flow must source the file again once the tree is built,
 with ``::clock_tree_built`` set to 1, so that the delays move to the reference
 pin and the clocks become propagated.
+
+Transition limits
+-----------------
+
+Without limits of our own, repair works to the library's 2.507 ns, which is
+the last point of the cells' tables. Sign-off of release 1.2 read up to
+1.64 ns on a data pin at the slow corner, on weak gates (``sg13g2_inv_1``,
+``sg13g2_nand4_1``) driving long strip nets, and on release 1.1's layout
+(R26) 1,032 of the top's data pins were above 1.0 ns. Both modes and both
+levels carry the same two limits, because none of the reasons below depends
+on the period of shift or on the level.
+
+Signal nets are held to 1.0 ns. Three bounds meet there:
+
+- Tables. The cells' delay and transition tables are characterized at input
+  slews of 0.019, 0.097, 0.174, 0.329, 0.641, 1.263 and 2.507 ns, and the
+  flops' setup and hold tables at 0.019, 0.516, 1.263 and 2.507 ns. The
+  timer interpolates linearly between points. The setup of
+  ``sg13g2_sdfrbpq_1`` at the slow corner is 0.318, 0.489 and 0.611 ns at
+  the first three points, so the curve bends, and a reading between 0.516
+  and 1.263 ns lies below it, on the unsafe side. Above 1.263 ns every
+  reading spans the widest interval, 1.24 ns, up to the table's edge. The
+  limit must stay below 1.263 ns.
+- Noise on setup. Sign-off times no crosstalk. Between 63% and 76% of the
+  wire capacitance of the top's nets above 20 fF is coupling (median and
+  90th percentile of the slow extraction of release 1.1). We allow a bump of
+  10% of VDD on a switching net, which moves its 50% crossing by 1/6 of its
+  20-80% slew. The setup uncertainty of 0.2 ns covers that up to 1.2 ns.
+- Noise on hold. At the fast corner the same net switches 2.3 to 2.4 times
+  faster (the cells' transition tables beyond 20 fF), so the bump moves the
+  crossing by 1/14 of the slow-corner slew. The hold uncertainty of 50 ps
+  and the routed stage's hold margin of 30 ps cover that up to 1.1 ns.
+
+We take 1.0 ns, 10% below the tightest bound, because the repairs before
+routing read estimated wires, which the net-delay figure allows to miss by
+10% on average. Each stage's delay grows by about 0.4 ns for each ns of input
+slew (``sg13g2_inv_1`` and ``sg13g2_nand2_1`` into 65 fF at the slow corner),
+so a net at the limit costs its load about 0.3 ns more than one at 0.33 ns,
+4% of the 7.142 ns period.
+
+Clock paths are held to 0.23 ns. Sign-off holds every clock pin to 150 ps at
+the typical corner. The tree's cells (``sg13g2_buf_4`` to ``_16``,
+``sg13g2_inv_4`` to ``_16``) switch 1.53 to 1.65 times slower at the slow
+corner than at the typical one, at the loads of a leaf, so 150 ps at typical
+is 0.23 ns at slow (150 ps times 1.54, the rising edge's ratio). On release
+1.1's layout the worst register clock pin read 0.104 ns slow and 0.067 ns
+typical, a ratio of 1.55. The limit also keeps every register's clock slew
+within the first interval of its setup and hold tables (up to 0.516 ns). The
+same number holds at every corner, where sign-off's own bound is the tighter
+one at typical.
+
+The clock-path limit is set only once ``::clock_tree_built`` is 1, where the
+clocks also become propagated. Before the tree the clocks are ideal and the
+limit has nothing to bound. The tree builder takes a clock-path limit as its
+aim, at about three quarters of it, so the slice's registers saw up to
+150 ps at the slow corner and the tree had its longest latency (R34).
+Without it the builder keeps the clock cells' own pace (92.5 ps at the
+registers at the slow corner). Sign-off, the repairs after
+the tree and ``make check-clock-slew-LEVEL`` read the limit (Project checks,
+section Clock-path slew).
+
+Nets that carry a constant in both modes (behind tie cells, and ``scan_en``
+and ``test_mode`` under case analysis) are held to the signal limit too,
+because sign-off reads their drivers' slew like any other net's, while the
+flow's timer reads them as constant. The flow repairs them as switching nets
+(Layout flow).
 
 Top port budgets
 ----------------

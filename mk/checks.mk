@@ -249,3 +249,94 @@ repeater-spacing:
 $(addprefix routed-usage-,$(LEVELS)): routed-usage-%: $(LAYOUT_BUILD)/%/10_route.odb
 	python3 scripts/routed_usage.py $(LAYOUT_BUILD)/$*/10_route.def $(LAYOUT_BUILD)/$*/reports/10_route_congestion.rpt \
 	  --strip-bottom $(if $(filter piautos_roc,$*),894,0)
+
+# SPARE FLOP CLOCKS
+# Each spare flop of a level's final database, in each mode, against the
+# registers round it: clock arrival and clock-pin slew at both corners. A
+# spare off its domain's tree or reset, too far from its neighbours' arrival
+# or with too slow an edge fails.
+.PHONY: $(addprefix check-spare-clocks-,$(LEVELS)) check-spare-clocks-bad
+SPARE_CLOCKS := $(CHECKS_BUILD)/spare_clocks
+spare_clocks_run = mkdir -p $(SPARE_CLOCKS) && { FLOW_LEVEL=$(1) SPARE_MODE=$(2) FLOW_THREADS=$(CHECKS_THREADS) \
+  SPARE_REPORT=$(abspath $(SPARE_CLOCKS))/$(1)_$(2)$(3).txt $(4) $(CHECKS_SESSION) scripts/spare_clocks.tcl \
+  > $(SPARE_CLOCKS)/$(1)_$(2)$(3).log 2>&1; status=$$?; grep -h "^PASS\|^FAIL" $(SPARE_CLOCKS)/$(1)_$(2)$(3).log; \
+  test $$status -eq 0 && grep -q "^PASS spare_clocks" $(SPARE_CLOCKS)/$(1)_$(2)$(3).log; }
+
+$(foreach level,$(LEVELS),$(eval check-spare-clocks-$(level): $(call final_stage,$(level)).odb))
+$(addprefix check-spare-clocks-,$(LEVELS)): check-spare-clocks-%:
+	@failed=0; for mode in func shift; do $(call spare_clocks_run,$*,$$mode) || failed=1; done; exit $$failed
+
+# The slice's database with one spare flop's clock and another's reset put
+# back on their tie net must fail on both.
+check-spare-clocks-bad: $(call final_stage,$(CHECKS_BAD_LEVEL)).odb
+	@if $(call spare_clocks_run,$(CHECKS_BAD_LEVEL),func,_bad,SPARE_CASE=$(abspath tests/cases/spare_clocks/untied_flops.tcl)) \
+	  > /dev/null; then echo "check-spare-clocks-bad: a spare flop off its clock and reset passed"; exit 1; fi
+	@grep -q "^FAIL spare_clock: spare_0_flop0 has no clock" $(SPARE_CLOCKS)/$(CHECKS_BAD_LEVEL)_func_bad.log \
+	  && grep -q "^FAIL spare_reset: spare_0_flop1 has its reset tied" $(SPARE_CLOCKS)/$(CHECKS_BAD_LEVEL)_func_bad.log \
+	  || { tail -5 $(SPARE_CLOCKS)/$(CHECKS_BAD_LEVEL)_func_bad.log; echo "check-spare-clocks-bad: failed for another reason"; exit 1; }
+	@grep -h "^FAIL" $(SPARE_CLOCKS)/$(CHECKS_BAD_LEVEL)_func_bad.log
+	@echo "check-spare-clocks-bad: rejected as expected"
+
+# SLICE CLOCK ARRIVALS
+# For each slice, corner and mode, the mean core_clk arrival at the slice's
+# registers against the top's own, with the worst slack into and out of the
+# slice, on the clock tree stage and on the final database. The flow writes
+# the clock tree stage's functional table itself.
+SLICE_CLOCKS_STAGES := 9_cts 11_eco
+.PHONY: $(addprefix slice-clocks-,$(TOP_LEVELS))
+$(foreach level,$(TOP_LEVELS),$(eval slice-clocks-$(level): $(foreach stage,$(SLICE_CLOCKS_STAGES),$(LAYOUT_BUILD)/$(level)/$(stage).odb)))
+$(addprefix slice-clocks-,$(TOP_LEVELS)): slice-clocks-%:
+	@mkdir -p $(CHECKS_BUILD)/slice_clocks_$*
+	@for stage in $(SLICE_CLOCKS_STAGES); do for mode in func shift; do \
+	  FLOW_LEVEL=$* SLICE_CLOCKS_STAGE=$$stage SLICE_CLOCKS_MODE=$$mode FLOW_THREADS=$(CHECKS_THREADS) \
+	    SLICE_CLOCKS_REPORTS=$(abspath $(CHECKS_BUILD)/slice_clocks_$*) $(CHECKS_SESSION) scripts/slice_clocks.tcl \
+	    > $(CHECKS_BUILD)/slice_clocks_$*/$${stage}_$$mode.log 2>&1 \
+	    || { tail -5 $(CHECKS_BUILD)/slice_clocks_$*/$${stage}_$$mode.log; exit 1; }; \
+	  sed -n '/^slice /,/^u_slice3 *fast/p' $(CHECKS_BUILD)/slice_clocks_$*/$${stage}_$$mode.log; \
+	done; done
+
+$(foreach level,$(LEVELS),$(eval checks-$(level): check-spare-clocks-$(level)))
+checks-bad: check-spare-clocks-bad
+
+# CLOCK-PATH SLEW
+# The slew at every pin of every clock tree, in each mode and corner, against
+# the clock-path limit that the level's constraints set. A level with
+# partitions links their final netlists and parasitics, so that each
+# partition's tree is read behind the top's own, as the chip drives it.
+SLEW_MODES := func shift
+SLEW_CORNERS := slow fast typ
+.PHONY: $(addprefix check-clock-slew-,$(LEVELS)) check-clock-slew-bad
+# $(call clock_slew_run,LEVEL,MODE,CORNER,FOLDER[,ENVIRONMENT]) is one shell
+# command, which prints the verdict and passes only on a PASS line.
+clock_slew_run = mkdir -p $(CHECKS_BUILD)/$(4) && { FLOW_LEVEL=$(1) FLOW_THREADS=$(CHECKS_THREADS) SLEW_MODE=$(2) SLEW_CORNER=$(3) \
+  SLEW_TOP=$(abspath $(call final_stage,$(1))) SLEW_PARTITION_DIR=$(abspath $(LAYOUT_BUILD)) \
+  SLEW_REPORTS=$(abspath $(CHECKS_BUILD)/$(4)) $(5) $(CHECKS_SESSION) scripts/clock_slew.tcl \
+  > $(CHECKS_BUILD)/$(4)/$(2)_$(3).log 2>&1; status=$$?; \
+  grep -h "^PASS clock_slew\|^FAIL clock_slew" $(CHECKS_BUILD)/$(4)/$(2)_$(3).log \
+    || echo "FAIL clock_slew $(1) $(2) $(3): no verdict, see $(CHECKS_BUILD)/$(4)/$(2)_$(3).log"; \
+  test $$status -eq 0 && grep -q "^PASS clock_slew" $(CHECKS_BUILD)/$(4)/$(2)_$(3).log; }
+
+$(foreach level,$(LEVELS),$(eval check-clock-slew-$(level): scripts/clock_slew.tcl $(call final_stage,$(level)).odb \
+  $(foreach partition,$($(level)_PARTITIONS),$(call final_stage,$(partition)).odb)))
+$(addprefix check-clock-slew-,$(LEVELS)): check-clock-slew-%:
+	@failed=0; for mode in $(SLEW_MODES); do for corner in $(SLEW_CORNERS); do \
+	  $(call clock_slew_run,$*,$$mode,$$corner,clock_slew_$*) || failed=1; \
+	done; done; exit $$failed
+
+# A clock-path limit of 50 ps, below every tree's edges, must fail on the
+# first level, and so must its constraints without a clock-path limit.
+SLEW_BAD_SDC := $(CHECKS_BUILD)/clock_slew_bad/no_limit.sdc
+check-clock-slew-bad: scripts/clock_slew.tcl $(call final_stage,$(CHECKS_BAD_LEVEL)).odb
+	@if $(call clock_slew_run,$(CHECKS_BAD_LEVEL),func,slow,clock_slew_bad,SLEW_EXTRA_SDC=$(abspath tests/cases/clock_slew/limit_50ps.sdc)); then \
+	  echo "check-clock-slew-bad: a limit of 50 ps passed"; exit 1; fi
+	@grep -q "^FAIL clock_slew .*pins over the limit" $(CHECKS_BUILD)/clock_slew_bad/func_slow.log \
+	  || { echo "check-clock-slew-bad: the 50 ps limit failed for another reason"; exit 1; }
+	@grep -v "set_max_transition -clock_path" constraints/$(CHECKS_BAD_LEVEL).func.sdc > $(SLEW_BAD_SDC)
+	@if $(call clock_slew_run,$(CHECKS_BAD_LEVEL),func,fast,clock_slew_bad,SLEW_SDC=$(abspath $(SLEW_BAD_SDC))); then \
+	  echo "check-clock-slew-bad: constraints without a clock-path limit passed"; exit 1; fi
+	@grep -q "^FAIL clock_slew .*set no clock-path transition limit" $(CHECKS_BUILD)/clock_slew_bad/func_fast.log \
+	  || { echo "check-clock-slew-bad: the missing limit failed for another reason"; exit 1; }
+	@echo "check-clock-slew-bad: rejected as expected"
+
+$(foreach level,$(LEVELS),$(eval checks-$(level): check-clock-slew-$(level)))
+checks-bad: check-clock-slew-bad
