@@ -37,9 +37,9 @@ and their scripts are:
      - block
    * - ``5_global``, ``6_scan``, ``7_place``
      - ``flow/LEVEL/place.tcl``, which sources ``flow/scan/stitch_chains.tcl``,
-       ``flow/common/spares.tcl`` (spare-cell groups, with the level's reach
-       and area) and, where the level plans its reset tree,
-       ``flow/common/reset_tree.tcl``
+       ``flow/common/spares.tcl`` (spare-cell groups, with the level's reach,
+       area and clock domains) and then, where the level plans its reset
+       tree, ``flow/common/reset_tree.tcl``
      - block
    * - ``8_global_route`` (trial, for CI)
      - ``flow/common/global_route.tcl``
@@ -62,6 +62,9 @@ and their scripts are:
    * - GDS
      - ``flow/LEVEL/gds.py``
      - block
+   * - filled GDS, ``12_fill``
+     - ``flow/common/metal_fill.py``, ``flow/common/fill.tcl``
+     - library
 
 What a block provides
 ---------------------
@@ -146,6 +149,37 @@ constraint of another mode stays behind. A round reads the SPEF of the
 stage before it, repairs setup (under ``func`` only) and hold, legalizes
 only new and resized cells, routes the touched nets again, and extracts and
 reports. The last round writes ``11_eco``.
+
+Metal fill
+----------
+
+The fill comes last, on the streamed GDS, because the kit's spacing rules
+for fill count every shape of the real layout, cell interiors and the SRAM
+included, which the database does not hold. ``metal_fill.py`` fills
+Metal1 to Metal5 and TopMetal1 (``FILL_METALS``, or ``LEVEL_FILL_METALS``)
+and Activ, and writes the filled GDS (``LEVEL_filled.gds``) and the metal
+fill as boxes. Every size and spacing is read from the kit's rule values
+(the ``drc_rules`` of its technology file, which its decks read too):
+
+- metal fill is the kit's 5 x 2 um shape (``MFil_size``), long side along
+  the layer's routing direction, at least ``MFil.c`` (0.42 um) from any
+  metal and ``MFil.b`` (0.6 um) from other fill, with squares of the
+  smallest fill width (1 um, ``M1Fil.a1`` of the kit's full deck) in the
+  gaps,
+- TopMetal1 fill is 5 x 10 um, 3 um from TopMetal1 and from other fill,
+- Activ fill is 3.4 um square, 1.6 um apart, and stays out of every cell
+  and macro outline widened by 1.1 um and 1 um from every well edge,
+- every spacing is kept with one 5 nm grid step to spare, and no fill goes
+  over a macro, or within the metal spacing of its outline, on a layer that
+  its LEF obstructs. A partition's filled GDS is merged into the level
+  above it, whose own fill stays off the partition on those layers.
+
+The ``12_fill`` stage times the routed layout without fill, adds the metal
+boxes to the database as fill, so that the DEF that sign-off reads carries
+them, and times it again with the flow's extraction, which reads the fill.
+A third timing draws the fill as ground wires, a case that floating fill
+cannot make worse. Sign-off's extraction reads no fill (run R36).
+``make fill-LEVEL`` runs both, and ``final-LEVEL`` depends on them.
 
 Partitions
 ----------
@@ -232,10 +266,16 @@ Limits of the library
   level defines it, and global routing reports the strip's track use where
   a level sets ``slice_master``. Both are our top's.
 - ``route.tcl`` differs between our levels in antennas and in where the fill
-  goes, so it stays with each block.
+  cells go, so it stays with each block.
+- The fill script names no macro, but it keeps fill off a macro only on the
+  layers that its LEF obstructs (``FILL_MACRO_LEFS`` and the partitions'
+  views).
 - The metal-only ECO of release 1.2 (``flow/piautos_roc_lock_filter``) is
-  written for its change: the mapping of registers and OR cones onto spare
-  groups, the clock and reset taps and the net lists are the lock filter's.
-  Its scratch routing with every other wire held, the branches to nets that
-  only gain pins and the splice into the DEF are general, and a later ECO can
-  take them over.
+  the library's metal-only stage. It was written for its change: the mapping
+  of registers and OR cones onto spare groups, the clock and reset taps and
+  the net lists are the lock filter's, and its make rules are ``tools/eco.mk``
+  at release 1.2's commit, which ``make release-1.2`` runs. Its scratch
+  routing with every other wire held, the branches to nets that only gain
+  pins and the splice into the DEF are general, and the next metal-only fix
+  can take them over. On a release 2.0 base a fix needs no clock or reset
+  taps, because the spare flops are already on the trees.

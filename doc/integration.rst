@@ -341,15 +341,79 @@ not checked.
 Metal fill and density
 ----------------------
 
-The GDS carries no metal fill, only the kit's filler cells in the rows. The
-kit's density rules were not checked at either level, and fill is left to
-the chip's assembly. Fill adds capacitance that our extraction leaves out,
-so the chip's timing after fill should extract the block with its fill in
-place. The sign-off slack that fill may use is +0.301 ns of setup (slow) and
-+0.063 ns of hold (fast) at the top, and +0.765 and +0.133 ns in the slice
-(R26). Timed flat with the routed slices in the flow's own timer, the top
-keeps +0.238 ns of setup and +0.054 ns of hold (R26, see Views against flat
-timing).
+Both levels carry the kit's fill, placed by the flow's fill stage on the
+routed GDS (Flow library note, Metal fill; run R36). The slice fills Metal1
+to Metal5, TopMetal1 and Activ over its own outline. The top merges the four
+filled slices and fills the same layers over its own area, off the slices.
+TopMetal2 is filled at neither level. Fill shapes are floating and drawn on
+each layer's fill datatype (22). The metal fill is also in the DEF as fill
+(``FILLS``), and the Activ fill is in the GDS alone.
+
+Density by the kit's density deck, global over each level's own outline
+(R36):
+
+.. csv-table::
+   :header: layer, "bound (%)", "``link_slice`` unfilled", "``link_slice`` filled", "``piautos_roc`` unfilled", "``piautos_roc`` filled"
+
+   Activ, 35 to 55, 34.86, 36.95, 33.10, 35.55
+   GatPoly, 15 or more, 18.47, 18.47, 19.84, 19.84
+   Metal1, 35 to 60, 30.84, 38.09, 27.88, 35.03
+   Metal2, 35 to 60, 23.63, 30.99, 17.09, 29.17
+   Metal3, 35 to 60, 27.07, 36.07, 23.23, 32.46
+   Metal4, 35 to 60, 25.89, 38.86, 20.35, 33.50
+   Metal5, 35 to 60, 13.92, 47.01, 16.83, 40.48
+   TopMetal1, 25 to 70, 13.10, 38.25, 13.90, 35.88
+   TopMetal2, 25 to 70, 0.00, 0.00, 44.44, 44.44
+
+The window rules (at least 25% and at most 75% of each metal, 25% to 65%
+of Activ, in every 800 um window at a 400 um step) pass in the slice after
+fill. At the top two Metal2 windows in the strip's east half stay at 24.7%
+and 24.5%, where 27, 22, 25 and 30 windows of Metal2 to Metal5 had failed
+before fill.
+
+The kit's density rules are written for a whole chip. We check them over
+each level alone, and the chip's assembly must check them again over the
+chip:
+
+- The global minimum of 35% is missed within our outline on Metal2 in the
+  slice, and on Metal2, Metal3 and Metal4 at the top. The SRAMs, which take
+  46% of the slice, keep their own Metal1 to Metal4 and get no fill, and
+  the rest is crowded with signal wires. The chip meets these rules only if
+  its other area is denser.
+- Our own fill stops 0.435 um inside the outline on Metal1 to Metal5,
+  3.005 um on TopMetal1 and 1.105 um for Activ. Fill of the chip beside the
+  block must keep the kit's spacing to our metal and fill across the edge
+  (0.42 um to metal and 0.6 um to fill on Metal1 to Metal5, 3 um on
+  TopMetal1, 1.6 um between Activ fill), and none may be added over the
+  block on any layer.
+- TopMetal2 over the block is ours. The slice has none, and the top's
+  straps and backbone cover 44.4% of the top's outline without fill.
+
+Fill adds capacitance that sign-off's extraction does not see: sign-off
+reads the filled DEF and times the same slack as on the unfilled layout
+(R36). The flow's own extraction reads the fill as floating metal, and the
+fill stage also times it as grounded metal, which costs more than floating
+fill can. In ``func``, with the flow's timer:
+
+.. csv-table::
+   :header: level, fill, "setup, slow (ns)", "hold, fast (ns)", "hold, slow (ns)"
+
+   ``link_slice``, none, +0.730, +0.119, +0.339
+   ``link_slice``, "floating, as extracted", +0.700, +0.125, +0.340
+   ``link_slice``, grounded, +0.679, +0.123, +0.343
+   ``piautos_roc``, none, +0.225, +0.053, +0.213
+   ``piautos_roc``, "floating, as extracted", +0.157, +0.052, +0.211
+   ``piautos_roc``, grounded, +0.101, +0.051, +0.208
+
+The flow's timer reads the top's longest paths slower than sign-off does
+(What is open). Fill adds 4.9% to the slice's wire capacitance and 1.3% to
+the top's own, and the top reads the slices through views of the unfilled
+slice. Sign-off's own slack on the filled layouts stays at +0.765 and
++0.133 ns in the slice and +0.301 and +0.063 ns at the top.
+
+The chip's timing after fill should therefore use the SPEF of the fill
+stage (``12_fill_slow.spef``, ``12_fill_fast.spef``) or its own extraction
+of the filled GDS, not the hand-off SPEF, which is extracted without fill.
 
 Antenna diodes
 --------------
@@ -404,7 +468,11 @@ What is open
 - The locked cell counts (26,000 for the slice, 30,000 for the top) are
   twice the specification's estimates of 13,000 and 15,000. The top's own
   logic has 36,672 synthesized cells and the slice 7,246 (R26).
-- The kit's metal density rules are not checked, since there is no fill.
+- After fill, the kit's global density minimum is missed over our own
+  outline on Metal2 in the slice (31.0%) and on Metal2, Metal3 and Metal4
+  at the top (29.2%, 32.5%, 33.5%), two Metal2 windows of the top stay
+  under 25%, and the slice has no TopMetal2 (R36). Sign-off's extraction
+  does not see the fill.
 - Seven mutants survive the testbench (six at the top, one in the slice,
   the same in R26's draw as in R12's). Five are proved equal to the RTL by
   the equivalence checker (R15), and the other two by formal proofs under

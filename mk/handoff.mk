@@ -9,14 +9,15 @@ $(SLICE_HANDOFF_VIEWS): $(HANDOFF_DIR)/link_slice/%: $(LAYOUT_BUILD)/link_slice/
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Each level's GDS, the top's with the slices merged, the SPEF of each
+# Each level's GDS with its metal fill, the top's with the filled slices
+# merged, the SPEF of each
 # corner, which is the nominal extraction with its capacitance unit scaled by
 # the corner's spread, and the scan chain list of the placement stage, which
 # the ECO rounds keep. The manifest is written once the read-back checks
 # pass. A tree that differs from its commit, untracked files included, is
 # marked as modified.
 define handoff_level_files
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(LAYOUT_BUILD)/$(call handoff_flow,$(1))/$(1).gds
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(LAYOUT_BUILD)/$(call handoff_flow,$(1))/$(1)_filled.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 

@@ -12,7 +12,7 @@ model = [
   "rtl/clock_gate.sv",
 ]
 lef = "build/flow/link_slice/views/link_slice.lef"
-gds = "build/flow/link_slice/link_slice.gds"
+gds = "build/flow/link_slice/link_slice_filled.gds"
 lib = { slow = "build/flow/link_slice/views/link_slice_slow.lib", typical = "build/flow/piautos_roc/slice_views/link_slice_typ.lib", fast = "build/flow/link_slice/views/link_slice_fast.lib" }
 
 [[macro]]

@@ -8,5 +8,5 @@ patience = 8
 
 [files]
 synth = "build/synth/piautos_roc/synth.v"
-def = "build/flow/piautos_roc/11_eco.def"
-gds = "build/flow/piautos_roc/piautos_roc.gds"
+def = "build/flow/piautos_roc/12_fill.def"
+gds = "build/flow/piautos_roc/piautos_roc_filled.gds"

@@ -8,14 +8,17 @@ patience = 2
 # leaves them out. On the 5.6 mm2 top they had not ended after 75 minutes in
 # run R08, one of them on a single core. The slice, whose GDS the top holds
 # unchanged, is checked with them. The top's DRC with them runs alone from
-# piautos_roc.extra_rules.toml (make signoff-extra-rules).
+# piautos_roc.extra_rules.toml (make signoff-extra-rules). Density is
+# judged on the filled GDS, which holds the slices' own fill.
 [decks]
 extra_rules = false
+density = true
 
+# The layout is the fill stage's (run R36).
 [files]
 synth = "build/synth/piautos_roc/synth.v"
-def = "build/flow/piautos_roc/11_eco.def"
-gds = "build/flow/piautos_roc/piautos_roc.gds"
+def = "build/flow/piautos_roc/12_fill.def"
+gds = "build/flow/piautos_roc/piautos_roc_filled.gds"
 
 # LOCK FILTER CASES
 # The directed cases of Revision B run as a thirteenth run of the same
