@@ -318,3 +318,93 @@ this file.
      - base layout's; the ECO routed 136 nets with 0 router violations
      - 0 (extra rules, flat; a first run killed by the machine's memory limit)
      - 223,485 / 973,632 um2 cells; 39 top spares in use (1,119 um2)
+   * - R30
+     - working tree on ``1354daf``
+     - piautos_roc
+     - the placement improvement bounded to 5 rows (18.9 um), on release 1.1's RTL: placed WNS from -0.514 to +0.414 ns; adopted
+     - +0.229 (flow timer, after the ECO)
+     - 0
+     - +0.054 (flow timer)
+     - 1,114 tracks entering detailed routing, 0 router
+     - not run
+     - 986,357 um2 cells
+   * - R31
+     - working tree on ``1354daf``
+     - piautos_roc
+     - the top's global-route overflow: a column of the strip at x 3,000 to 3,500 um crossed by the broadcast and counter nets, and backbone hops that the global router takes off TopMetal2; eight placement tries and the grid's strip straps at 8 um (R37's trial), none at zero; not adopted
+     - as R30
+     - 0
+     - as R30
+     - 351 to 1,114 tracks (trials)
+     - not run
+     - as R30
+   * - R32
+     - working trees on ``1354daf`` and ``1c67f85``
+     - link_slice
+     - the slice's global route: density 0.70, four via cut columns under the TopMetal1 stripes, keep-outs at queue 0's corners, a whole global route after repair, local tie cells for the registers without a reset (a 290-buffer constant tree removed); adopted
+     - +0.793
+     - 0
+     - +0.104
+     - 1 track entering detailed routing (0 in R37's layout)
+     - 0 (router check)
+     - 223,505 um2 cells
+   * - R33
+     - working tree on ``1354daf``
+     - both
+     - spare flops on the clock and reset trees, slice clock pads chosen by measured arrival at both corners; adopted
+     - +0.595 (slice), +0.275 (top)
+     - 0
+     - +0.126 (slice), +0.069 (top)
+     - 33 / 821 tracks entering detailed routing, 0 router
+     - 0 (router check)
+     - 221,986 / 984,934 um2 cells
+   * - R34
+     - working tree on ``1354daf``
+     - both
+     - transition limits of 1.0 ns on signal nets and 0.23 ns on clock paths, with constant nets tied at their loads and the test inputs repaired as switching nets; own clock-path slew check; adopted
+     - +0.698 (slice, routed), +0.335 (top, routed)
+     - 0
+     - +0.054 (top, flat)
+     - not recorded
+     - not run
+     - +0.5% (slice), +4.5% (top) cell area
+   * - R35
+     - working tree on ``1354daf``
+     - both
+     - the flow's timer against sign-off on release 1.2's layout: the kit's Liberty capacitance ranges and the flow's own extractor; flow reads sign-off's worst paths within 1 ps after the fix; adopted
+     - +0.763 (slice), +0.257 (top), flow timer on R29's layout
+     - 0
+     - +0.133 (slice), +0.062 (top)
+     - no layout
+     - no layout
+     - no layout
+   * - R36
+     - working tree on ``1354daf``
+     - both
+     - metal and Activ fill as a flow stage from the kit's rule values, density checked by sign-off's deck: Metal2 stays under the kit's 35% at both levels, Metal3 and Metal4 at the top; adopted
+     - +0.700 (slice), +0.157 (top), flow timer with fill
+     - 0
+     - +0.125 (slice), +0.052 (top)
+     - R26's layout
+     - 0 on the filled slice (main and extra rules); density misses
+     - R26's layout
+   * - R38
+     - working tree on ``1c67f85`` with R32 to R35
+     - piautos_roc
+     - the top's wire estimate fitted again on the paths near failing, against the extraction of R35: WNS gap from 0.399 to 0.126 ns; adopted
+     - +0.030 (flow timer, after the ECO)
+     - 0
+     - as before within 8 ps
+     - not recorded
+     - 0 (router check)
+     - not recorded
+   * - R39
+     - ``1c67f85`` (target ``release-1.2``)
+     - both
+     - release 1.2 built and signed off from its commit ``1354daf``: every final DEF equal to R29's, SIGNOFF PASS at both levels, ECO netlist equal to the patched RTL
+     - +0.765 (slice), +0.306 (top)
+     - 0
+     - +0.133 (slice), +0.063 (top)
+     - as R29
+     - as R29
+     - as R29

@@ -29,7 +29,8 @@ report_sram_clock_arrivals 9_cts
 # REPAIR
 # Hold is repaired at both corners with the SRAM margin everywhere, because
 # the repair takes one margin for all endpoints.
-repair_design
+source $root/flow/common/constant_nets.tcl
+repair_design_switching {scan_en test_mode}
 repair_timing -setup -setup_margin $tech_margin(cts,setup)
 with_cells $tech_hold_cells {
   repair_timing -hold -hold_margin $tech_margin(cts,sram_hold) -setup_margin $tech_margin(cts,setup)

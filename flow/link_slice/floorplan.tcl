@@ -54,4 +54,50 @@ puts [format "band A %.2f um, band B %.2f um, band C %.2f um" \
 # get the halo in effect.
 cut_rows -halo_width_x $halo_side -halo_width_y $halo_pin
 
+# QUEUE 0 CORNERS
+# Band A's wires to the lower queues and the link outputs turn into the side
+# channels round the ends of queue 0's pin edge, where the pins of its end
+# bits also stand. Cells there (the end bits' registers and the tie cells of
+# their pins) took the tracks of the turn, so the pin halo is carried round
+# each corner, 20 um into the channel and 20 um down the SRAM's side.
+set corner_width 20.0
+set block [ord::get_db_block]
+set queue_0 [[lindex $srams 0] getBBox]
+set corner_top [expr {[microns [$queue_0 yMax]] + $halo_pin}]
+foreach corner_left [list [expr {[microns [$queue_0 xMin]] - $halo_side - $corner_width}] \
+                          [expr {[microns [$queue_0 xMax]] + $halo_side}]] {
+  set left [$block micronsToDbu $corner_left]
+  set bottom [$block micronsToDbu [expr {$corner_top - 2 * $halo_pin}]]
+  set right [$block micronsToDbu [expr {$corner_left + $corner_width}]]
+  set top [$block micronsToDbu $corner_top]
+  odb::dbBlockage_create $block $left $bottom $right $top
+
+  # The rows under a corner keep-out are cut as well. Their rails would
+  # otherwise take a via stack at every TopMetal1 stripe that crosses the
+  # corner, which leaves 12 vertical tracks in a gcell instead of 17.
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orientation [$row getOrient]
+    set row_y [$box yMin]
+    set row_left [$box xMin]
+    set row_right [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($left - $row_left) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_left $row_y $orientation HORIZONTAL $west_sites $site_width
+    }
+    set east_left [expr {$row_left + int(ceil(double($right - $row_left) / $site_width)) * $site_width}]
+    set east_sites [expr {($row_right - $east_left) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_left $row_y $orientation HORIZONTAL $east_sites $site_width
+    }
+  }
+}
+
 save_stage 1_floorplan

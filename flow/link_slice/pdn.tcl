@@ -17,7 +17,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with PO
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 15.0 -spacing 26.0 \
   -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# At most four cut columns join a rail to a stripe. The full 4 um via stack
+# closed about ten Metal2 and Metal4 tracks under every stripe at every rail,
+# which the side channels need for the crossbar outputs, and with four
+# columns the static drop is still under 0.2% (run R32).
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # SRAM GRID
 # The SRAM supply pins stand upright on Metal4. Metal5 straps cross them and

@@ -8,12 +8,13 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_report_file $report_dir/10_route_congestion.rpt
+global_route -congestion_report_file $report_dir/10_grt_congestion.rpt
 estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_design
+source $root/flow/common/constant_nets.tcl
+repair_design_switching {scan_en test_mode}
 repair_timing -setup -setup_margin $tech_margin(grt,setup)
 with_cells $tech_hold_cells {
   repair_timing -hold -hold_margin $tech_margin(grt,sram_hold) -setup_margin $tech_margin(grt,setup)
@@ -21,6 +22,24 @@ with_cells $tech_hold_cells {
 detailed_placement
 global_route -end_incremental
 report_stage_timing 10_grt global_routing
+
+# WHOLE GLOBAL ROUTE
+# The detailed router starts from a new global route of the repaired
+# netlist. The incremental update after repair left 2 gcell edges over the
+# adjusted capacity where a whole route of the same netlist left none (R32).
+# The markers of the earlier routes are dropped first, since a route that
+# finds no congestion leaves them in the database and in its report. Such a
+# route writes no report, so an empty one is left in its place.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
+set congestion_report $report_dir/10_route_congestion.rpt
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report
+if {![file exists $congestion_report]} {
+  close [open $congestion_report w]
+}
 
 # ANTENNAS
 with_cells $tech_antenna_cells {

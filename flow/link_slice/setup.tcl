@@ -45,4 +45,9 @@ set scan_blocks {}
 set synchronizer_first_stages {}
 
 # PLACEMENT
-set placement_density 0.60
+# Band A holds the broadcast registers, their input buffers, queue 0's write
+# side and most of the four crossbars, about 73% of its rows. At a density
+# of 0.60 the crossbars for the bits over the side channels spilled into the
+# channel mouths beside queue 0, and their inputs then crossed the mouths
+# (run R32).
+set placement_density 0.70

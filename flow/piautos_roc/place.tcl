@@ -331,20 +331,35 @@ save_stage 6_scan
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $placement_density
-source $root/flow/common/reset_tree.tcl
-build_reset_tree [[$block findInst u_core_reset.u_bypass] findITerm X]
 
 # SPARE CELLS
-# Over the strip only: the slices hold their own.
+# Over the strip only: the slices hold their own. The spare flops in the
+# APB fence take apb_clk and the APB reset, all others core_clk and the
+# core reset. They join the reset nets before the reset tree is planned.
 set spare_reach 145.0
 set spare_area [list $core_inset_x $strip_bottom [expr {$die_width - $core_inset_x}] $strip_top]
+set spare_domains [list \
+  apb [list [[$block findBTerm apb_clk] getNet] [[[$block findInst u_apb_reset.u_bypass] findITerm X] getNet]] \
+  *   [list [[$block findBTerm core_clk] getNet] [[[$block findInst $reset_tree_driver] findITerm X] getNet]]]
 source $root/flow/common/spares.tcl
 
+# RESET TREE
+source $root/flow/common/reset_tree.tcl
+build_reset_tree [[$block findInst $reset_tree_driver] findITerm X]
+
 estimate_parasitics -placement
-repair_design
+source $root/flow/common/constant_nets.tcl
+repair_design_switching {scan_en test_mode}
 repair_timing -setup -setup_margin $tech_margin(place,setup)
+tie_constant_loads place_constant
 detailed_placement
-improve_placement
+
+# The improvement anneals for wire length, which barely changes when a
+# buffer slides along its chain, so without a bound it carried repair
+# buffers up to 680 um and left two rebuilt gates 350 um from their single
+# loads, their weak outputs driving the wire (run R30). The bound of 5 rows
+# (18.9 um) each way costs the weakest repaired gate 30 to 40 ps at most.
+improve_placement -max_displacement $improve_displacement_rows
 global_connect
 check_placement
 check_macros
