@@ -442,7 +442,7 @@ The RTL is frozen at commit ``842a4f4``, with this outline:
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
-For release 2.0 the RTL is frozen again at commit ``RTL_FREEZE_2_0``, for
+For release 2.0 the RTL is frozen again at commit ``c867143``, for
 Revision B below, which moves the lock filter from release 1.2's ECO into
 the RTL. It adds 16 registers and their OR gates to the top and changes
 nothing in the slice, so the outline above stands as locked. The top's own

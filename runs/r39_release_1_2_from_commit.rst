@@ -7,7 +7,7 @@ reachable through ``make release-1.2``, which checks out commit ``1354daf``
 into a work tree under ``build/releases/1.2`` with a build folder of its own,
 and runs that commit's ``make signoff`` and ``make equiv-lock_filter``.
 
-We ran it on the release 2.0 tree (commit ``1c67f85`` with the integration
+We ran it on the release 2.0 tree (commit ``345a16e`` with the integration
 work of R30 to R35 beside it, which the target does not read), on a machine
 shared with other layouts, at the commit's default of 6 threads.
 

@@ -339,7 +339,7 @@ this file.
      - not run
      - as R30
    * - R32
-     - working trees on ``1354daf`` and ``1c67f85``
+     - working trees on ``1354daf`` and ``345a16e``
      - link_slice
      - the slice's global route: density 0.70, four via cut columns under the TopMetal1 stripes, keep-outs at queue 0's corners, a whole global route after repair, local tie cells for the registers without a reset (a 290-buffer constant tree removed); adopted
      - +0.793
@@ -389,7 +389,7 @@ this file.
      - 0 on the filled slice (main and extra rules); density misses
      - R26's layout
    * - R38
-     - working tree on ``1c67f85`` with R32 to R35
+     - working tree on ``345a16e`` with R32 to R35
      - piautos_roc
      - the top's wire estimate fitted again on the paths near failing, against the extraction of R35: WNS gap from 0.399 to 0.126 ns; adopted
      - +0.030 (flow timer, after the ECO)
@@ -399,7 +399,7 @@ this file.
      - 0 (router check)
      - not recorded
    * - R39
-     - ``1c67f85`` (target ``release-1.2``)
+     - ``345a16e`` (target ``release-1.2``)
      - both
      - release 1.2 built and signed off from its commit ``1354daf``: every final DEF equal to R29's, SIGNOFF PASS at both levels, ECO netlist equal to the patched RTL
      - +0.765 (slice), +0.306 (top)
