@@ -12,10 +12,12 @@ estimate_parasitics -placement
 # sink clusters. The skew bound keeps the builder from trading skew for
 # slack, because the port budgets count from the mean arrival.
 # The constraints set the clock-path transition limit only behind the tree,
-# where the clocks are propagated. The builder is given it here, so that it
-# sizes every branch to it: left to its own pace it drove one branch of a
-# gated clock at 0.28 ns after routing at the slow corner (run R37).
-set_max_transition -clock_path $clock_path_transition [all_clocks]
+# where the clocks are propagated. The builder is given 90% of it here, so
+# that it sizes every branch to it with room for the routed wires: left to
+# its own pace it drove one branch of a gated clock at 0.28 ns after routing
+# at the slow corner, and given the limit itself it left one leaf input at
+# 0.2304 ns (run R37).
+set_max_transition -clock_path [expr {0.9 * $clock_path_transition}] [all_clocks]
 with_cells $tech_clock_cells {
   clock_tree_synthesis -sink_clustering_size 8 -max_skew $clock_max_skew -apply_ndr none
 }
