@@ -105,10 +105,19 @@ signoff-extra-rules:
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/piautos_roc.extra_rules.toml --only drc --out $(SIGNOFF_OUT)/piautos_roc_extra_rules
 
-# Both levels from a clean checkout to GDS, their sign-off and the
-# project's own checks.
+# The kit's density rules on the filled layouts, which are global over a
+# chip, run alone from their own configurations.
+.PHONY: signoff-density
+signoff-density:
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/link_slice.density.toml --only drc --out $(SIGNOFF_OUT)/link_slice_density
+	signoff run signoff/piautos_roc.density.toml --only drc --out $(SIGNOFF_OUT)/piautos_roc_density
+
+# Both levels from a clean checkout to GDS with fill, their sign-off, the
+# density rules and the project's own checks.
 signoff: final-link_slice top-final
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/link_slice.toml --out $(SIGNOFF_OUT)/link_slice
 	signoff run signoff/piautos_roc.toml --out $(SIGNOFF_OUT)/piautos_roc
+	$(MAKE) signoff-density
 	$(MAKE) -k $(addprefix checks-,$(LEVELS)) checks-bad

@@ -4,18 +4,16 @@ design = "designs/link_slice.json"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# FILL AND DENSITY
+# FILL
 # The layout is the fill stage's: its DEF carries the metal fill, and its
 # GDS the metal and Activ fill that the top merges. The kit's density rules
-# are global over the slice's own outline, where TopMetal2, which the top
-# draws over the slice, reads 0% (run R36).
+# are judged by link_slice.density.toml, since they are global over a chip
+# and the slice alone misses two of them (run R37), which would leave the
+# top's reading of the slice open.
 [files]
 synth = "build/synth/link_slice/synth.v"
 def = "build/flow/link_slice/12_fill.def"
 gds = "build/flow/link_slice/link_slice_filled.gds"
-
-[decks]
-density = true
 
 [[mode]]
 name = "func"

@@ -8,11 +8,11 @@ patience = 2
 # leaves them out. On the 5.6 mm2 top they had not ended after 75 minutes in
 # run R08, one of them on a single core. The slice, whose GDS the top holds
 # unchanged, is checked with them. The top's DRC with them runs alone from
-# piautos_roc.extra_rules.toml (make signoff-extra-rules). Density is
-# judged on the filled GDS, which holds the slices' own fill.
+# piautos_roc.extra_rules.toml (make signoff-extra-rules). The kit's
+# density rules, global over a chip, are judged on the filled GDS, which
+# holds the slices' own fill, by piautos_roc.density.toml.
 [decks]
 extra_rules = false
-density = true
 
 # The layout is the fill stage's (run R36).
 [files]
