@@ -245,9 +245,10 @@ Layout flow note describes:
 
 - every recorded group is there with its 12 cells and their masters, and no
   other cell is named as a spare;
-- every input of a spare is on a net that a tie cell of its own group alone
-  drives, which reaches no port, no cell outside the group and at most 8
-  inputs, and no spare output other than a tie cell's drives a net;
+- every input of a spare but a flop's clock and reset is on a net that a
+  tie cell of its own group alone drives, which reaches no port, no cell
+  outside the group and at most 8 inputs, and no spare output other than a
+  tie cell's drives a net;
 - no spare has a scan input and none is listed in the level's
   ``scan_chains.txt``;
 - gates and tie cells carry dont_touch and flops do not;
@@ -259,40 +260,36 @@ Its first lines count the spares by master, in cells and area, against the
 other cells of the level (``make spare-count`` prints these lines alone for
 both levels).
 
-On release 1.2's top (``make check-spares-lock_filter``) the check also
-reads the ECO's list of the spares in use, each with the name it took in
-the patch where it has a new one. A listed spare is exempt from the rules on
+Given a list of the spares that a metal-only fix has put to work
+(``SPARES_USED``), the check exempts each listed spare from the rules on
 ties, open outputs and dont_touch, and instead every input must have one
-driver and some output must drive a load. Every other spare keeps every
-rule, and the counts give used and free groups, cells and area. The bad
-case leaves a working gate off the list and cuts the output of a listed one
-(``tests/cases/spares/unlisted_use.tcl``).
+driver and some output must drive a load. Release 1.2's top used it, and
+its bad case (a working gate left off the list, a listed gate's output cut)
+failed there (R29). Release 2.0 has no spare in use, so that bad case is
+not run on it.
 
-Hand-off views
---------------
+Spare clocks
+------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/``
-from their final databases and then reads them back in the layout tool
-(``scripts/check_handoff.tcl``, targets in ``tools/handoff.mk``). The session
-stops at any warning, so an unmatched object or a dropped constraint fails it
-like an error. It checks that:
+``scripts/spare_clocks.tcl`` reads a level's final database with its
+extracted wires in each mode. For every spare flop it compares the clock
+arrival and clock-pin slew at the slow and fast corners with those of the
+registers within 50 um (or the 8 nearest), clock gates left out. It fails
+a spare flop with no clock at its clock pin, a reset that is tied or open,
+an arrival more than 150 ps (the trees' skew bound) from its neighbours'
+mean, or a clock-pin slew over 150 ps. The bad case puts one flop's clock
+and another's reset back on the tie net of its group
+(``tests/cases/spare_clocks/untied_flops.tcl``).
 
-- each level's LEF abstract and its Liberty at both corners hold the same
-  signal pins;
-- each level's netlist, plain and with supplies, links with no unresolved
-  cell, and every cell has a Liberty view. The top links the slice as a macro
-  from the slice's hand-off LEF and Liberty;
-- the constraints of each mode, as written for the hand-off, read against the
-  level's netlist with no unmatched object and no error.
+Slice clocks
+------------
 
-No warning had to be let through in these sessions. Where the top's timing
-views are written, one message is let through: the model leaves out the
-exceptions between the top's own registers (the clock-domain crossings). An
-extracted model holds only paths that touch a port, so these exceptions have
-nothing to act on there. The exceptions on the two reset inputs name only a
-start point and are kept. The manifest of each level is written only after
-the checks and the bad cases pass. The logs are in
-``build/flow/LEVEL/logs/handoff_read_*.log``.
+``make slice-clocks-piautos_roc`` reports, for the clock tree stage and the
+final database, in each mode and at each corner, the mean ``core_clk``
+arrival at each slice's registers (the pin arrival plus the midpoint of the
+view's latency) against the top's own registers' mean, and the worst setup
+and hold slacks into and out of each slice. It is a report, not a check;
+flat timing gives the same balance from the slices' own netlists.
 
 Running
 -------
@@ -350,6 +347,10 @@ Running
      - ``check-clock-slew-link_slice``
      - ``check-clock-slew-piautos_roc``
      - ``check-clock-slew-bad``
+   * - spare clocks
+     - ``check-spare-clocks-link_slice``
+     - ``check-spare-clocks-piautos_roc``
+     - ``check-spare-clocks-bad``
 
 ``make checks-link_slice``, ``make checks-piautos_roc`` and ``make
 checks-bad`` run each column, except the hand-off checks, which ``make
@@ -423,39 +424,20 @@ rejects its case for the expected reason:
        functional constraints: a clock-path limit of 50 ps. The slice's
        functional constraints without their clock-path limit
      - the pins over 50 ps at the slow corner, and the clock without a limit
-
-Release 1.2's top
------------------
-
-``make checks-lock_filter`` runs the scan shift, reset, TopMetal2 spacing,
-spare and flat timing checks on the lock filter ECO's top
-(``build/flow/piautos_roc_lock_filter/12_lock_filter``) with the routed
-slices, as ``checks-piautos_roc`` runs them on release 1.1's. The flow
-figures are not read again: they judge the layout flow's estimates, and
-the ECO keeps release 1.1's layout. ``make handoff`` also compares the
-changed top's abstract with release 1.1's LEF pin by pin and its pins and
-scan chain list with release 1.1's (``check-handoff-frozen``), whose bad
-case moves a pin by one database unit and a LEF edge by 10 nm.
-
-In R29 every one of these passed on the changed top: 16 chains of 15,753
-flops, no unknown control output in 200 cycles, 464 TopMetal2 shapes with
-no pair too close, 39 spares in use in 11 groups with every other spare
-clean, flat setup +0.156 ns (slow) and hold +0.054 ns (fast) in ``func``,
-+1.744 and +0.054 ns in ``shift``, with the views within 0.020 ns of flat.
-The slice's results and every bad case were those of R26 below, and the new
-bad case of the spare check failed on the tie, open-output and used-spare
-rules.
+   * - spare clocks
+     - the slice's final database with ``spare_0_flop0/CLK`` and
+       ``spare_0_flop1/RESET_B`` back on their group's tie net
+     - the flop without a clock and the tied reset
 
 Last results
 ------------
 
-Read in run R26, on a clean clone of commit ``2beb8cc`` rebuilt from
-synthesis for release 1.1, the layout that is delivered, with every slice
-input but the clock and ``test_mode`` buffered at its pin. Each level was
-read on its final database (``11_eco``, with ``10_pre_route``, ``9_cts``
-and ``10_route`` for the flow figures) and the GDS built from it, by ``make
--k checks-link_slice checks-piautos_roc checks-bad`` and then ``make
-handoff``.
+Read in run R37, on a clean clone of commit ``84cd292`` (sign-off
+configurations of ``88e91f6``) rebuilt from synthesis for release 2.0. Each
+level was read on its final database (``11_eco``, with ``10_pre_route``,
+``9_cts`` and ``10_route`` for the flow figures) and the GDS built from it,
+by ``make -k checks-link_slice checks-piautos_roc checks-bad`` and then
+``make handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -465,34 +447,42 @@ handoff``.
      - top
    * - scan shift
      - PASS: 3 chains, 2,020 flops, 256 bits each, no bit wrong
-     - PASS: 16 chains, 15,753 flops, 256 bits each, no bit wrong
+     - PASS: 16 chains, 15,769 flops (the 16 filter registers now among
+       them), 256 bits each, no bit wrong
    * - reset
      - PASS: no X in 200 core cycles
      - PASS: no X in 200 core cycles
    * - TopMetal2 spacing
      - PASS: no TopMetal2 shape in the GDS
-     - PASS: 464 shapes, 26 wider than 5 um, no pair too close
+     - PASS: 447 shapes, 26 wider than 5 um, no pair too close
    * - flow figures, net delay
-     - FAIL: mean error 8.6%, 21 nets beyond 25%
-     - FAIL: mean error 10.2%, 49 nets beyond 25%
+     - FAIL: mean error 7.1%, 8 nets beyond 25%
+     - FAIL: mean error 17.6%, 218 nets beyond 25%
    * - flow figures, WNS
-     - met: 0.658 ns against 0.720 ns (gap 0.061 ns), no endpoint failing
+     - met: 0.772 ns against 0.719 ns (gap 0.053 ns), no endpoint failing
        only after route
-     - met: 0.180 ns against 0.238 ns (gap 0.058 ns), no endpoint failing
-       only after route
+     - MISSED: 0.251 ns against -0.022 ns (gap 0.273 ns), 3 endpoints
+       failing only after route (``u_backbone.west_stage_q``)
    * - spare cells
      - PASS: 26 groups, 312 cells, every item clean, farthest cell
-       179.8 um from a whole group (reach 180 um)
+       179.7 um from a whole group (reach 180 um)
      - PASS: 100 groups, 1,200 cells, every item clean, farthest cell
        144.7 um from a whole group (reach 145 um)
+   * - spare clocks, both modes
+     - PASS: 52 flops, worst offset -52 ps, worst slew 78 ps
+     - FAIL: 200 flops, 5 with 153 to 208 ps of clock-pin slew at the slow
+       corner, 1 arriving 153 ps early
+   * - clock-path slew, both modes, slow / fast / typical
+     - PASS: 2,846 pins, worst 0.139 / 0.087 / 0.107 ns against 0.23 ns
+     - PASS: 22,871 pins, worst 0.208 / 0.125 / 0.156 ns against 0.23 ns
    * - flat timing, ``func``
      -
-     - PASS: setup 0.238 ns (slow), hold 0.054 ns (fast), 0.212 ns (slow),
-       views agree within 0.020 ns (at most 1.2 ps apart)
+     - PASS: setup 0.030 ns (slow), hold 0.058 ns (fast), 0.227 ns (slow),
+       views agree within 0.020 ns
    * - flat timing, ``shift``
      -
-     - PASS: setup 1.743 ns (slow), hold 0.054 ns (fast), 0.212 ns (slow),
-       views agree within 0.020 ns (at most 1.2 ps apart)
+     - PASS: setup 3.301 ns (slow), hold 0.058 ns (fast), 0.227 ns (slow),
+       views agree within 0.020 ns
    * - hand-off views
      - PASS: 670 pins agree in LEF and Liberty, netlists and constraints
        read
@@ -505,7 +495,7 @@ Every bad case was rejected for its expected reason:
    :header-rows: 1
 
    * - check
-     - rejection in R26
+     - rejection in R37
    * - scan shift
      - chain 1 only, 4 flops with 132 bits wrong
    * - reset
@@ -514,43 +504,44 @@ Every bad case was rejected for its expected reason:
      - two edge pairs closer than 5 um between the two close lines, and
        none among the near misses, which pass
    * - flow figures
-     - a WNS gap of 0.989 ns against 0.150 ns
+     - a WNS gap of 1.103 ns against 0.150 ns
    * - flat timing
-     - setup at -4.562 ns at the slow corner, and at the fast corner 335
+     - setup at -4.770 ns at the slow corner, and at the fast corner 351
        slice pins that read better through the views than flat, such as
-       the setup of ``u_slice2/scan_in[1]`` by 75 ps
+       the setup of ``u_slice3/scan_in[1]`` by 145 ps
    * - hand-off views
      - ``link_slice_unknown`` not found at link, no port
        ``region_data[512]``, ``link_symbol[0]`` only in the LEF, and the
        renamed slow cell
    * - mutant proofs
-     - not equal at the slice's ports, in 2.6 s
+     - not equal at the slice's ports, in 4.2 s
    * - mutant miters
      - the assertion on the counts failed at step 4 of the base case
    * - slice input rule
      - the ninth grant and the grant to a link that still takes a frame of
-       region 0, and not the eight grants
+       region 0
    * - spare cells
      - every item, for example ``spare_10 is missing``, ``spare_0_mux/X
-       drives _00001_``, ``spare_2_buf free`` and 420 cells beyond 180 um
-       of a whole group (worst 259.4 um)
+       drives _00001_``, ``spare_2_buf free`` and 562 cells beyond 180 um
+       of a whole group (worst 258.9 um)
+   * - spare clocks
+     - ``spare_0_flop0`` without a clock at both corners and
+       ``spare_0_flop1`` with its reset tied
+   * - clock-path slew
+     - the slice's pins over a 50 ps limit at the slow corner, and its
+       constraints without a clock-path limit
 
 The mutant proofs, the mutant miters and the slice input rule on the
-testbench have targets of their own outside these. After the release runs,
-R26 also ran ``make mutant-miters`` and ``make check-slice-input``. The
-three mutant miters passed, in 8 s, 8 s and 497 s
-(``queue_region_write_open``), and the testbench's 12 runs passed with the
-slice input rule bound in. The mutant proofs ran only their bad case, so
+testbench have targets of their own outside these, which R37 ran after the
+release runs: the three mutant miters passed, the testbench's 12 runs passed with the slice input rule bound in, and the six filter mutants were caught. The mutant proofs ran only their bad case, so
 their last results are those of R15 (Verification, section Mutants).
 
-Both levels miss the net-delay figure on its second bound, and the top now
-misses its mean as well. In the slice 19 of the 21 nets beyond 25% read
-low, 15 of them routed over a quarter longer than their half-perimeter, and
-two read high. At the top 29 read high, five of them backbone hops, and 20
-read low, each routed over a quarter longer than its half-perimeter. The
-WNS figure holds at both levels, and no endpoint fails only after routing.
-The correlation record has the distributions, and runs R09, R13, R14, R21,
-R22 and R25 record the attempts.
+Both levels miss the net-delay figure on its second bound, and the top its
+mean as well. The top also misses the WNS figure, on three backbone input
+registers whose paths took hold delay cells in the repair on the global
+routes, where the global route read their clock 1 ns later than routing
+did; after the ECO rounds they meet setup by 30 ps. The slice's WNS figure
+holds.
 
 The flat timing check passes in both modes. Flat timing meets setup and
 hold with 0.054 ns of hold at the fast corner, and over every slice pin

@@ -10,15 +10,18 @@ The specification sets two flow figures, which must hold at both levels:
   150 ps of the routed, extracted WNS, and no endpoint that met post-CTS
   timing with its margin may fail after routing.
 
-Run R26, the clean rebuild of the released layout from commit ``2beb8cc``
-for release 1.1, reads both figures on the layout that is delivered. The
-WNS figure holds at both levels (0.061 ns in the slice, 0.058 ns at the
-top), with no endpoint failing only after routing. The net-delay figure
-meets its mean in the slice (8.6%) and misses it at the top (10.2%), and
-misses its second bound at both, with 21 nets beyond 25% in the slice and
-49 at the top. The miss stands in ``signoff/pending``. Every table below
-names its run. The distribution tables are generated, and are replaced
-whole when the check runs again.
+Run R37, the clean rebuild of release 2.0 from commit ``84cd292``, reads
+both figures on the layout that is delivered. In the slice the WNS figure
+holds (gap 0.053 ns, no endpoint failing only after routing) and the
+net-delay figure meets its mean (7.1%) but misses its second bound with 8
+nets beyond 25% (21 in release 1.1). At the top both figures miss: the
+net delay reads 17.6% with 218 nets beyond 25%, and the WNS gap is
+0.273 ns with three backbone input registers failing only after routing
+(Release 2.0, below). The misses stand in ``signoff/pending``. Release
+1.1's layout (R26) held the WNS figure at both levels (0.061 and 0.058 ns)
+and read 8.6% with 21 nets in the slice and 10.2% with 49 at the top. Every
+table below names its run. The distribution tables are generated, and are
+replaced whole when the check runs again; those below are R26's.
 
 Method
 ------
@@ -503,3 +506,59 @@ took the top's routed setup from -0.032 to +0.238 ns and its WNS gap to
 0.058 ns. A slew limit tighter than the library's, aimed at the weak gates
 on long wires behind the worst-predicted paths, buffered the long nets as
 R22's repeaters did and did as badly.
+
+Release 2.0
+-----------
+
+Items c and d of release 2.0 moved both figures, and the transition limits
+of R34 moved them most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - slice: mean, beyond 25%, WNS gap
+     - top: mean, beyond 25%, WNS gap
+   * - R26, release 1.1
+     - 8.6%, 21, 0.061 ns
+     - 10.2%, 49, 0.058 ns
+   * - Revision B on release 1.1's scripts (R37, first layout)
+     - 8.6%, 21, 0.061 ns
+     - 9.6%, 47, 0.002 ns
+   * - R32, R33, R35 (R37, I1)
+     - 8.1%, 13, 0.052 ns
+     - 12.7%, 103, 0.399 ns
+   * - with R34 (R37, I3)
+     - 7.1%, 8, 0.053 ns
+     - 13.2%, 120, 0.305 ns
+   * - R38 on I1's sources
+     - not run again
+     - 12.7%, 68, 0.126 ns
+   * - release 2.0 (R37)
+     - 7.1%, 8, 0.053 ns
+     - 17.6%, 218, 0.273 ns, 3 endpoints failing only after routing
+
+- The flow's timer now reads what sign-off reads (R35). The flow's own
+  extractor had read about 0.11 fF more per pin than OpenROAD's, and the
+  wire estimate's per-um values had been fitted to it (R14, R22), so with
+  OpenROAD's extraction the estimate read the top's longest nets and paths
+  high: the clock tree stage's WNS stood 0.3 ns under routed timing (I1).
+  R38 fitted the top's values again on the nets of the paths near failing
+  (1.05 ohm/um, 0.175 fF/um), which brought the gap to 0.126 ns on its own
+  layout. The slice kept its values, and its figures improved with its
+  global route (R32).
+- The transition limits cut the strip's long nets into buffered pieces, so
+  the 1,000 longest nets of the top are shorter (median 950 um against
+  1,368 um in R34) and more of them are detoured nets that the estimate
+  reads low. The signed mean went from -6.2% (I1) to -14.4% (R37).
+- The global route that item c did not clear at the top (351 tracks into
+  detailed routing, R37) detours a clock branch too: it read the west-margin
+  backbone registers' clock 1.03 ns later than routing did (2.85 against
+  1.82 ns), and the repair on the global routes put hold delay cells on
+  their input paths for that. After routing those paths read -0.022 ns,
+  and 0.030 ns after the ECO rounds, which sign-off reads as well.
+
+On release 2.0's layout the flow's timer and sign-off agree within a few ps
+at both levels: the slice's final stage reads +0.745 / +0.127 ns against
+sign-off's +0.741 / +0.126 ns, and the top's +0.030 / +0.058 ns against +0.0305 / +0.0584 ns.
+

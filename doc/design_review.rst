@@ -180,3 +180,82 @@ Second round
      - Such a start waits at the skid head with ready low and competes for a
        link like any unreserved start.
      - ``test=errors``
+
+Revision B and release 2.0
+--------------------------
+
+Revision B and the release 2.0 freeze were reviewed against the
+requirements, the plan and the interface alone, by working cases through
+them cycle by cycle (the filter with one-cycle, two-cycle and alternating
+lows, a lock falling around a reservation, the latency and throughput
+figures, the counters, reset, masking, the outline and the cell counts).
+The filter's own behaviour held in every case. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - All 16 links live and empty, region 5 reserved; ``link_lock[0]`` low
+       from cycle 100. Link 0 stops being live in cycle 103 but stays in the
+       pool to 106 (S3), ranks first on 0 committed words and the lowest
+       index, and takes region 5's start granted in 105 while 15 live links
+       are idle; its end character goes out with ``link_locked`` low, so the
+       frame counts as lost. The same holds for a link just masked. Release
+       1.1 had the same window, one cycle earlier.
+     - high
+     - Not fixed in release 2.0, whose RTL is frozen for Revision B alone.
+       The next revision ranks a link that is in the pool only through the
+       4-cycle window after every countable link, and holds the allocator
+       assertion to countable links. Listed as open in the README and the
+       integration notes.
+     - none yet; ``test=mask_lock`` and ``test=lock_glitch`` check that
+       every admitted start is granted, not that it avoids such a link
+   * - B2
+     - ``link_lock[2]`` low in cycle 100 only: the fall is counted, but the
+       link never leaves the pool, while the requirement removes a link that
+       reports loss of lock at its next frame boundary.
+     - high
+     - No change: Revision B defines loss of lock for the pool as two
+       consecutive low samples, which the plan now says in so many words.
+     - ``test=lock_glitch``
+   * - B3
+     - The plan called 36,885 cells of the top "inside the ceiling of
+       30,000".
+     - high
+     - The plan is corrected: 30,000 is the locked plan, sign-off's size
+       check allows 45,000, and the top's 35,490 cells without buffers and
+       ties pass it (R37).
+     - sign-off ``size``
+   * - B4
+     - Revision B adds 32 cells, but the top grew by 213 cells.
+     - low
+     - The plan says where the rest come from: synthesis maps the allocator's
+       live-link logic again; equivalence holds.
+     - sign-off ``equiv`` and ``rtl``
+   * - B5
+     - The interface row for a one-cycle low counted "a frame ending in that
+       cycle" as lost, while the plan's rule loses the frame whose end
+       character goes out in the next cycle.
+     - low
+     - The row is reworded to the plan's rule.
+     - ``test=lock_glitch`` (lost frames exactly)
+   * - B6
+     - The plan gave no throughput figures, frame length or window for
+       Revision B; with 4n+5 symbols a frame, a literal 4 words per cycle
+       cannot be met.
+     - medium
+     - The plan gives the figures, the frame length and how link words and
+       hit words are counted (O2).
+     - ``test=workload``, ``test=degraded`` and their goals
+   * - B7
+     - The plan did not say whether release 1.2's ECO is still built.
+     - low
+     - The plan says it is retired from the tree and built from its commit
+       by ``make release-1.2``.
+     - R39

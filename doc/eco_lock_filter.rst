@@ -10,6 +10,12 @@ base layers. The slice does not change. Figures come from run R29, a clean
 clone of ``dd261df`` signed off on ``d4d3995``; the trials that led here
 are in R28.
 
+Release 2.0 carries Revision B in its RTL and lays out both levels again,
+so this note describes release 1.2 alone. Its patches, sign-off
+configuration and make rules are at release 1.2's commit ``1354daf``, which
+``make release-1.2`` builds and signs off (R39), and its layout scripts stay
+in ``flow/piautos_roc_lock_filter/`` as the flow library's metal-only stage.
+
 The change
 ----------
 

@@ -176,9 +176,11 @@ fill as boxes. Every size and spacing is read from the kit's rule values
 
 The ``12_fill`` stage times the routed layout without fill, adds the metal
 boxes to the database as fill, so that the DEF that sign-off reads carries
-them, and times it again with the flow's extraction, which reads the fill.
-A third timing draws the fill as ground wires, a case that floating fill
-cannot make worse. Sign-off's extraction reads no fill (run R36).
+them, and times it again. The flow's extraction, like sign-off's, reads no
+fill (runs R35, R36), so a third timing draws the fill as ground wires in a
+DEF of its own, a case that floating fill cannot make worse. The kit's
+density rules are read by sign-off from the density configurations of each
+level (``make signoff-density``).
 ``make fill-LEVEL`` runs both, and ``final-LEVEL`` depends on them.
 
 Partitions

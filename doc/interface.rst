@@ -297,7 +297,8 @@ Where requests meet
        after it stops being live, a receiving link keeps its frame
    * - lock pin low for one cycle (release 1.2)
      - the link stays live and in the grant pool; the slice still counts the
-       fall as a lock loss, and a frame ending in that cycle as lost
+       fall as a lock loss, and a frame whose end character is on
+       ``link_symbol`` in the cycle after the low cycle as lost
    * - lock pin low for two cycles or more (release 1.2)
      - the link stops being live three cycles after the pin falls (release
        1.1: two cycles), and then leaves the pool as above

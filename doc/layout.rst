@@ -54,6 +54,27 @@ a buffer beside each input the largest timed pin load is 0.051 pF, and the
 views agree with flat timing within 1.2 ps (R26). ``test_mode`` is constant
 in every mode and keeps its four clock-gate loads (0.24 pF).
 
+Transition limits and constant nets
+-----------------------------------
+
+The constraints hold every signal net to 1.0 ns of transition and every
+clock path to 0.23 ns (Constraints note), and every repair of the flow
+reads them. The clock-path limit applies behind the tree, where the clocks
+are propagated, so the top's clock tree stage gives the builder 90% of it
+before the tree is built, which leaves room for the routed wires.
+
+A tie cell's net carries a constant, so the flow's timer gives the buffers
+and inverters behind it no slew and repair never sizes them, while
+sign-off's electrical check reads them. After the place stage's repair,
+``flow/common/constant_nets.tcl`` ties every load behind such a chain to a
+tie cell of its own beside it and removes the chain. Every repair also reads
+``scan_en`` and ``test_mode`` as switching nets, although the functional
+constraints hold them at 0, so that they get the buffers that shift needs.
+The slice ties its registers without a reset in groups of at most eight
+before the timing-driven placement, which would otherwise have buffered the
+one tie net of 1,056 reset pins into a tree of 290 buffers through queue
+0's corners (R32).
+
 Clock trees
 -----------
 
@@ -148,6 +169,21 @@ was fitted to, and enters detailed routing with the overflow that this
 leaves. The global router also lays most backbone hops along the strip on
 Metal3 and Metal5 instead of TopMetal2, even with TopMetal2's adjustment at
 0 (R21, R22), and the detailed router does not follow those guides.
+
+Release 2.0 set out to start detailed routing at zero overflow at both
+levels. The slice does: after the changes of R32 (placement density 0.70,
+four cut columns under its TopMetal1 stripes, keep-outs at queue 0's pin
+corners, a whole global route after repair and local tie cells), its route
+stage enters detailed routing with no gcell edge over the adjusted capacity
+(R37), with a thin margin, since other placer seeds leave up to 4 tracks on
+queue 0's west corner. The top does not. Its overflow sits in the strip's
+horizontal tracks, most of it in the column at x 3,000 to 3,500 um where the
+broadcast nets to the slices and the counters' read nets cross the
+allocator's edge, and on the backbone hops that the global router takes off
+TopMetal2 (R31). Eight placement tries and narrower strip straps did not
+bring it to zero (R31), and the transition limits of R34 add buffers to the
+strip's long nets, which raised it from 331 to over 3,000 tracks on the
+layouts of R37. The detailed router closes it without a violation.
 
 The slice view carries no diffusion for the slice's drivers, and the kit's
 deck counts the top's wires on the slice's gates more strictly than the

@@ -35,10 +35,11 @@ Sizes and names
      - ``func``, ``shift`` (every clock at 25 MHz, ``scan_en`` = 1)
    * - synthesized cells (release 2.0, run R37)
      - 65,869 in all, against an estimate of about 67,000: 7,246 per slice
-       (estimate 13,000) and 36,885 in the top's own logic (estimate 15,000),
-       inside the specification's ceilings of 26,000 and 30,000 a level,
-       which are twice each level's estimate. Release 1.1 had 65,656, with
-       36,672 in the top (run R12); Revision B adds 213 cells to the top
+       (estimate 13,000) and 36,885 in the top's own logic (estimate 15,000).
+       The locked limits plan 26,000 and 30,000 cells a level, and sign-off's
+       size check allows one and a half times that: the top's 35,490 cells
+       without buffers and ties are over its plan and within its 45,000.
+       Release 1.1 had 65,656, with 36,672 in the top (run R12)
 
 Data flow
 ---------
@@ -447,7 +448,13 @@ Revision B below, which moves the lock filter from release 1.2's ECO into
 the RTL. It adds 16 registers and their OR gates to the top and changes
 nothing in the slice, so the outline above stands as locked. The top's own
 logic synthesizes to 36,885 cells and 651,027 um2 (release 1.1: 36,672 and
-648,951 um2), which the strip's 40% row use absorbs.
+648,951 um2), which the strip's 40% row use absorbs. The other 181 cells
+come from synthesis mapping the allocator's live-link logic again round
+the filtered term; the equivalence check proves the netlist equal to the
+RTL. Release 1.2's ECO is retired from the tree with it: its patches,
+sign-off configuration and make rules stay at release 1.2's commit
+``1354daf``, which ``make release-1.2`` builds, and ``make signoff`` builds
+release 2.0 alone.
 
 Power
 -----
@@ -489,7 +496,13 @@ every other register.
   one-cycle glitch, and a frame whose end character goes out while
   ``link_locked`` is low counts as lost.
 - The latency bound (12 cycles), the backbone's two cycles and the
-  throughput with 16 and with 12 live links hold as before. The filter delays
-  only a link's departure from the pool, and a link is taken out no earlier
-  than under release 1.1.
+  throughput with 16 and with 12 live links hold as before: 4,000 link words
+  and 3,922 hit words per 1,000 cycles with 16 links and 3,000 and 2,941.5
+  with 12, in the testbench's sustained runs of 64-word frames (link words
+  count every symbol divided by 4, hit words the payload alone). The filter
+  delays only a link's departure from the pool, and a link is taken out no
+  earlier than under release 1.1.
+- A one-cycle low of the lock pin is not a loss of lock in the sense of the
+  allocator's pool: a link reports loss of lock by two consecutive low
+  samples. The slice's counters still count every fall.
 

@@ -471,8 +471,8 @@ shows that mutant. It is not kept.
 Sign-off figures
 ~~~~~~~~~~~~~~~~
 
-``signoff run signoff/piautos_roc_lock_filter.toml --only
-lock,design,bench,coverage,mutants`` on the patched copy:
+``signoff run signoff/piautos_roc.toml --only
+lock,design,bench,coverage,mutants`` on the sources of release 2.0 (R37):
 
 .. list-table::
    :header-rows: 1
@@ -482,15 +482,12 @@ lock,design,bench,coverage,mutants`` on the patched copy:
    * - bench
      - PASS, 16 of 16 items (the 12 runs, clocks and reset)
    * - coverage
-     - PASS, lines 99.85% (666 of 667), branches 98.39% (244 of 248)
+     - PASS, lines 99.9%, branches 98.4%
    * - mutants
-     - PASS, all modules 28 of 30 caught (1 more proved equal, 1 set aside),
-       control logic 17 of 20 caught
+     - PASS, all modules 28 of 30 caught, control logic 17 of 20 caught
 
 The extra bench is not one of the bench group's items. It runs in the
 coverage and mutant groups, whose mutant-free pass includes it. No drawn
 mutant fell on the filter register, and the survivors are the five of
-release 1.1 (above). The 12 runs took 11.2 s in Verilator and
-``lock_glitch`` 0.7 s to 1.0 s. Release 1.1's own bench (``signoff run
-signoff/piautos_roc.toml --only bench``) still passes on the released
-sources, with the same figures.
+release 1.1 (above). Release 1.2's figures on its patched copy were the
+same (R29).

@@ -130,3 +130,18 @@ What failed or was not checked
 - The top's filled GDS went through no DRC deck, and neither level through
   LVS or sign-off's routing trace with fill.
 - The hand-off still takes the unfilled GDS and SPEF.
+
+In release 2.0
+--------------
+
+Release 2.0 takes the fill stage as it is, with two changes. The flow now
+extracts with OpenROAD's extractor (R35), which, like sign-off's, reads no
+fill, so the fill stage's own reading equals the unfilled one and only the
+reading with the fill drawn as ground shows its cost: on R37's layouts the
+slice reads +0.747 ns of setup with it and +0.744 ns without, and the top
++0.013 ns against +0.030 ns. The density rules run from configurations of
+their own (``signoff/LEVEL.density.toml``, ``make signoff-density``): with
+them in the whole run, the slice's verdict stayed open on Metal2 and
+TopMetal2, and the top's LVS and levels checks then refused the slice as
+not signed off. The hand-off ships the filled GDS. Both levels' filled
+GDS pass the kit's main deck in the whole sign-off (R37).

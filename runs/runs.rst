@@ -408,3 +408,13 @@ this file.
      - as R29
      - as R29
      - as R29
+   * - R37
+     - ``84cd292``, signed off on ``88e91f6``
+     - both
+     - release 2.0: Revision B in the RTL, both levels laid out again with R30 to R38 (five integration layouts first), fill, whole sign-off with the record written, density from its own configurations, own checks, hand-off, release runs; SIGNOFF PASS at both levels; net-delay figure missed at both levels, WNS figure and spare clock check missed at the top, density minimums missed
+     - +0.741 (slice), +0.030 (top)
+     - 0
+     - +0.126 (slice), +0.058 (top)
+     - 0 / 351 tracks entering detailed routing, 0 router
+     - 0 (main deck, both levels; the slice's extra rules); density misses listed
+     - 223,035 / 999,919 um2 cells

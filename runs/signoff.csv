@@ -6,18 +6,18 @@ link_slice,bench_degraded_link_words_per_kcycle,3000
 link_slice,bench_first_symbol_latency_cycles,9
 link_slice,bench_hit_words_per_kcycle,3922
 link_slice,bench_link_words_per_kcycle,4000
-link_slice,cell_area_um2,223485
+link_slice,cell_area_um2,223035
 link_slice,core_area_um2,811636
 link_slice,die_area_um2,827076
 link_slice,excepted_endpoints,0
 link_slice,exceptions,4
-link_slice,hold_slack_ns,0.133378
+link_slice,hold_slack_ns,0.125938
 link_slice,period_ns,7.142
-link_slice,power_mw,19.6806
-link_slice,setup_slack_ns,0.764635
+link_slice,power_mw,20.3444
+link_slice,setup_slack_ns,0.740766
 link_slice,synth_cells,7246
-link_slice,timed_endpoints,10622
-link_slice,wire_length_um,773353
+link_slice,timed_endpoints,10726
+link_slice,wire_length_um,712168
 piautos_roc,bench_backbone_latency_cycles,2
 piautos_roc,bench_cycles,14615
 piautos_roc,bench_degraded_hit_words_per_kcycle,2941.5
@@ -25,19 +25,19 @@ piautos_roc,bench_degraded_link_words_per_kcycle,3000
 piautos_roc,bench_first_symbol_latency_cycles,9
 piautos_roc,bench_hit_words_per_kcycle,3922
 piautos_roc,bench_link_words_per_kcycle,4000
-piautos_roc,cell_area_um2,973632
+piautos_roc,cell_area_um2,999919
 piautos_roc,core_area_um2,5.57297e+06
 piautos_roc,die_area_um2,5.61706e+06
 piautos_roc,excepted_endpoints,236
 piautos_roc,exceptions,36
-piautos_roc,hold_slack_ns,0.063237
+piautos_roc,hold_slack_ns,0.058398
 piautos_roc,max_delays_ns,32.142
 piautos_roc,period_ns,7.142
-piautos_roc,power_mw,125.074
-piautos_roc,setup_slack_ns,0.301394
-piautos_roc,synth_cells,36672
-piautos_roc,timed_endpoints,46768
-piautos_roc,wire_length_um,6.94791e+06
+piautos_roc,power_mw,128.266
+piautos_roc,setup_slack_ns,0.030465
+piautos_roc,synth_cells,36885
+piautos_roc,timed_endpoints,47264
+piautos_roc,wire_length_um,7.04633e+06
 piautos_roc-lock_filter,bench_backbone_latency_cycles,2
 piautos_roc-lock_filter,bench_cycles,14615
 piautos_roc-lock_filter,bench_degraded_hit_words_per_kcycle,2941.5
