@@ -8,24 +8,18 @@ only signals that pass from one segment to the next are the 128-bit backbone
 and the supply straps. Everything else connects to the matrix above (north)
 or to the serializers below (south).
 
-Release 1.2 is release 1.1's layout with the lock filter ECO on the top
-(ECO note): the same outline, pins, supply straps, slice and LEF, and new
-metal for 16 filter flops on spare cells. Its sign-off reads +0.306 ns of
-setup and +0.063 ns of hold over all of the top's paths in ``func`` (R29).
-Where release 1.2 changes a figure below, the text gives R29's; the other
-figures come from run R26, the clean rebuild of both levels from commit
-``2beb8cc`` for release 1.1, with the whole sign-off of each level, the
-project's own checks and the hand-off views. This is the layout that is
-delivered, with the two SRAMs of each back-to-back pair in the slice
-2.52 um apart and every slice input buffered at its pin. Sign-off figures
-that ``runs/signoff.csv`` does not keep (port slacks, clock arrivals, power
-by group) are read from R26's sign-off reports. The outline, pins and
-supply straps are set by the floorplan scripts, and R26's routed top has
-them where the tables below give them. Each table names its run. The
+Release 2.0 is a new layout of both levels from the RTL of Revision B
+(plan, Revisions), frozen at commit ``c867143``, with the same outline, pin
+order and supply straps as releases 1.1 and 1.2. It adds clocked spare
+flops, transition limits, metal fill and the corrections of runs R30 to
+R38. Its figures come from run R37, the clean rebuild of both levels from
+commit ``1f64995`` with the whole sign-off of each level, the project's own
+checks and the hand-off views, unless a table names another run. Figures
+that R37 did not read again are release 1.1's (R26) and say so. The
 arc-by-arc comparison of the views stays from R18, and the equivalence
 proofs of five surviving mutants from R15, because ``make signoff`` does not
-run them. R26 drew the same survivors and ran the formal proofs of the
-other two again.
+run them. Releases 1.1 and 1.2 are built from their own commits by ``make
+release-1.1`` and ``make release-1.2`` (R39).
 
 Outline and orientation
 -----------------------
@@ -107,27 +101,29 @@ with 10 fF of load, so a chip wire that adds more load takes it from the
 output slack below.
 
 Sign-off slack in ``func``, setup at the slow corner and hold at the fast
-one, the worst endpoint of each group of ports (run R26; the ECO of release 1.2
-touches no port path; the largest distance of a port register's clock from
-the mean arrival rose from 136 to 162 ps at the slow corner in ``shift``,
-R29):
+one, the worst endpoint of each group of ports (run R37, from sign-off's
+path tables):
 
 .. csv-table::
    :header: ports, clock, input max, output max, setup slack (ns), hold slack (ns)
 
-   "``region_data``, ``region_valid``, ``region_sof``, ``region_eof``", ``core_clk``, 2.9 ns, , +0.578, +0.098
-   ``region_ready``, ``core_clk``, , 2.5 ns, +1.877, +0.252
-   ``link_lock``, ``core_clk``, 2.9 ns, , +2.717, +0.144
-   ``link_symbol``, ``core_clk``, , 2.5 ns, +3.123, +0.291
-   ``backbone_in``, ``core_clk``, 3.9 ns, , +1.304, +0.202
-   ``backbone_out``, ``core_clk``, , 3.9 ns, +2.153, +0.251
-   "``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``", ``apb_clk``, 25 ns, , +17.692, +0.141
-   "``apb_prdata``, ``apb_pready``, ``apb_pslverr``", ``apb_clk``, , 25 ns, +23.937, +0.152
-   "``scan_in``, ``scan_out`` (chain 3 on ``apb_clk`` at 20 ns)", ``core_clk``, 2.857 ns, 2.857 ns, +0.301, +0.063
+   "``region_data``, ``region_valid``, ``region_sof``, ``region_eof``", ``core_clk``, 2.9 ns, , +0.788, +0.100
+   ``region_ready``, ``core_clk``, , 2.5 ns, +2.019, +0.274
+   ``link_lock``, ``core_clk``, 2.9 ns, , +2.327, +0.115
+   ``link_symbol``, ``core_clk``, , 2.5 ns, +3.321, +0.239
+   ``backbone_in``, ``core_clk``, 3.9 ns, , +0.030, +0.143
+   ``backbone_out``, ``core_clk``, , 3.9 ns, +2.302, +0.195
+   "``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``", ``apb_clk``, 25 ns, , +17.108, +0.161
+   "``apb_prdata``, ``apb_pready``, ``apb_pslverr``", ``apb_clk``, , 25 ns, +23.914, +0.179
+   "``scan_in``, ``scan_out`` (chain 3 on ``apb_clk`` at 20 ns)", ``core_clk``, 2.857 ns, 2.857 ns, +0.476, +0.058
+
+``backbone_in`` has the least setup slack of the block: its first-stage
+registers took hold delay cells in the layout (Correlation record, Release
+2.0), and the joint between segments below counts on this slack.
 
 In ``shift`` every port gets 40% of the 40 ns period (16 ns) both ways, and
-sign-off passed in R26 with +1.742 ns of setup slack at the slow corner and
-+0.063 ns of hold slack at the fast one. The resets are bounded by one
+sign-off passed in R37 with +3.301 ns of setup slack at the slow corner and
++0.058 ns of hold slack at the fast one. The resets are bounded by one
 ``core_clk`` period and half an ``apb_clk`` period from the pin to their
 synchronizers.
 
@@ -135,36 +131,44 @@ Clocks
 ------
 
 ``core_clk`` enters at the centre of the north edge and its tree runs along
-the strip to the top's registers and to one ``sg13g2_buf_2`` in front of each
-slice's clock pin, which brings the slices level with the top's registers.
+the strip to the top's registers and to one buffer in front of each slice's
+clock pin, chosen by the clock tree stage from the arrival at both corners
+(``sg13g2_buf_4``, ``_4``, ``_2`` and ``_8`` for slices 0 to 3 in R37).
+On the final layout the slices' registers receive ``core_clk`` 27 to 56 ps
+after the top's own mean at the slow corner and 18 to 43 ps after it at the
+fast one (release 1.1: 52 to 122 and 37 to 95 ps), by ``make
+slice-clocks-piautos_roc``, which also gives the setup and hold slacks
+into and out of each slice in both modes. The spare flops of both levels
+hang on these trees like any register.
 ``apb_clk`` enters at the west edge and stays in the west end of the strip,
 where its 364 cells are fenced (R26). The two clocks are asynchronous.
 
 Insertion delay from the clock pin to the mean register arrival, which is
 what the port budgets count from. The ``core_clk`` figures at the slow and
-fast corners are the flat timing check's mean over the top's own registers.
-The typical ``core_clk`` figure and those of ``apb_clk`` are sign-off's
-mean over the port registers of each clock, which for ``core_clk`` at the
-slow corner reads 1.988 ns, 8 ps before the flat timing check's mean. The
-skew is sign-off's spread over the same port registers. Every figure was
-read in R26, so none stays from an earlier run:
+fast corners are the mean over the top's own registers on the final
+database with its extraction (``make slice-clocks-piautos_roc``). The
+typical ``core_clk`` figure and those of ``apb_clk`` are sign-off's mean
+over the port registers of each clock, which for ``core_clk`` at the slow
+corner reads 2.047 ns, 1 ps before the top's own mean. The skew is
+sign-off's spread over the ``core_clk`` port registers. Every figure was
+read in R37:
 
 .. csv-table::
    :header: clock, period, slow, typical, fast, "skew at the port registers, slow"
 
-   ``core_clk``, 7.142 ns (140 MHz), 1.996 ns, 1.241 ns, 0.820 ns, "0.136 ns (1,476 registers)"
-   ``apb_clk``, 50 ns (20 MHz), 0.469 ns, 0.293 ns, 0.196 ns, "0.005 ns (69 registers)"
+   ``core_clk``, 7.142 ns (140 MHz), 2.048 ns, 1.300 ns, 0.879 ns, 0.150 ns
+   ``apb_clk``, 50 ns (20 MHz), 0.378 ns, 0.241 ns, 0.162 ns, not read apart
 
-On the layout of R24 the ``core_clk`` arrival was 2.241 ns (slow) and
-0.953 ns (fast), so the chip must take the insertion delay of the delivered
-layout, not an older one.
+Release 1.1's layout read 1.996 ns (slow) and 0.820 ns (fast), so the chip
+must take the insertion delay of the delivered layout, not an older one.
 
 The chip's clock tree should treat each segment's ``core_clk`` pin as a sink
 with this insertion delay, so that the segment's registers see the edge
 together with the chip's registers that drive and capture its ports. Any
-difference moves the port budgets one for one. The worst clock slew at the
-typical corner is 64 ps among the top's own registers and 60 ps inside the
-slice (R26).
+difference moves the port budgets one for one. The worst clock-pin slew at
+the typical corner is 124 ps at the top and 53 ps inside the slice, by
+sign-off, and every clock-tree pin of both levels stays within the
+constraints' 0.23 ns at every corner (R37).
 
 Resets and start-up
 -------------------
@@ -216,11 +220,11 @@ cycles. The chip drives ``backbone_in`` of the westmost segment and receives
 
 The two budgets add to 7.8 ns, more than the period, so the joint closes on
 the actual slacks rather than on the budgets. From the port slacks above
-(R26), with equal mean clock arrivals in both segments, the joint has
-4.32 ns of setup slack at the slow corner and 0.50 ns of hold slack at the
-fast corner. The receiving segment's ``core_clk`` may therefore arrive at
-most 0.50 ns later than the sending segment's, and at most 4.32 ns
-earlier. These two figures are our own derivation from the segment's
+(R37), with equal mean clock arrivals in both segments, the joint has
+3.19 ns of setup slack at the slow corner and 0.39 ns of hold slack at the
+fast corner (release 1.1: 4.32 and 0.50 ns). The receiving segment's
+``core_clk`` may therefore arrive at most 0.39 ns later than the sending
+segment's, and at most 3.19 ns earlier. These two figures are our own derivation from the segment's
 sign-off and were not timed on an abutted pair.
 
 Scan and test
@@ -233,29 +237,25 @@ clock gate. In shift every clock runs at 25 MHz on the same edges, with
 ``scan_en`` and ``test_mode`` high.
 
 .. csv-table::
-   :header: ports, chain, flops (R26)
+   :header: ports, chain, flops (R37)
 
-   ``scan_in[0]`` to ``scan_in[2]``, the top's own ``core_clk`` flops, "2,518, 2,518, 2,519"
+   ``scan_in[0]`` to ``scan_in[2]``, the top's own ``core_clk`` flops, "2,523, 2,524, 2,524"
    ``scan_in[3]``, the top's ``apb_clk`` flops, 118
    ``scan_in[4 + 3s + c]``, chain c of ``u_slice<s>``, "673, 673, 674"
 
 ``scan_out[i]`` ends the chain of ``scan_in[i]``. The scan shift check
 passed 256 bits through every chain of the final netlist in exactly its
-length (R26, and on release 1.2's top in R29). The spare flops are on no
+length (R37). The spare flops are on no
 chain. Only the ``func`` and ``shift`` modes are constrained. No capture
 mode with ``test_mode`` high is timed, and no test patterns were generated.
 
-From release 1.2 the top has 16 functional flops outside the chains: the
-filtered lock registers ``link_locked_filtered_q[0..15]`` of the lock filter
-ECO, built from spare ``sg13g2_dfrbp_1`` cells, which have no scan input
-(ECO note, Scan). They are clocked by ``core_clk`` in shift too, so after a
-shift each holds the OR of its sample's input and output from the last
-shift clock. A combinational test pattern set does not control or observe
-them: faults inside these flops and their OR cells, and faults on the
-allocator's liveness term that need a filter value other than that OR, are
-left to a pattern set that allows one capture cycle of sequential depth, or
-to the functional test. The chains and their lengths are those of release
-1.1.
+In release 2.0 the 16 filtered lock registers ``link_locked_filtered_q``
+are ordinary scan flip-flops on the top's ``core_clk`` chains, so every
+functional flop of both levels is on a chain again (in release 1.2 they were
+spare flops outside the chains). The spare flops are plain
+``sg13g2_dfrbp_1`` on their domain's clock and reset with their data tied
+low. They hold 0 in shift and capture, are on no chain, and a combinational
+pattern set sees them as constants.
 
 Power
 -----
@@ -280,13 +280,13 @@ The specification's 3% static IR drop per rail is shared as 1.5% to the top
 and 1.5% to the slice, because their drops add. Sign-off analysed the top
 with ideal supplies at all 24 strap ends of a rail, and the slice with ideal
 supplies at the 80 points of a rail where the top's straps cross its
-TopMetal1 stripes (R26):
+TopMetal1 stripes (R37):
 
 .. csv-table::
    :header: level, ``VDD``, ``VSS``, limit
 
-   ``piautos_roc``, 0.317% (3.80 mV), 0.345% (4.13 mV), 1.5%
-   ``link_slice``, 0.076% (0.91 mV), 0.049% (0.59 mV), 1.5%
+   ``piautos_roc``, 0.327% (3.92 mV), 0.356% (4.27 mV), 1.5%
+   ``link_slice``, 0.131% (1.58 mV), 0.096% (1.15 mV), 1.5%
 
 The 3% starts at the strap ends. The drop in the chip's own supply path up
 to them is outside it and must be budgeted by the chip. Note that the
@@ -299,22 +299,23 @@ segments.
 
 Power on the workload run (``test=workload``, 104,379 ns of sustained
 traffic on all 16 links), typical corner, from the sign-off reports
-(R26):
+(R37):
 
 .. csv-table::
    :header: figure (mW), ``link_slice``, "``piautos_roc``, own logic", "``piautos_roc``, total"
 
-   total, 19.68, 46.35, 125.07
-   "internal, switching, leakage", "15.62, 4.06, 0.003", "27.37, 18.97, 0.013",
-   clock network, 4.39, 11.96,
-   "sequential, combinational", "12.25, 1.43", "20.89, 13.50",
-   "SRAMs, or the four slices at the top", 1.60, 78.72,
+   total, 20.34, 46.89, 128.27
+   "internal, switching, leakage", "16.37, 3.97, 0.003", "27.06, 19.82, 0.013",
+   clock network, 4.79, 10.71,
+   "sequential, combinational", "12.55, 1.41", "22.12, 14.06",
+   "SRAMs, or the four slices at the top", 1.60, 81.38,
 
 The top's total is an estimate, because each slice counts there with the
 figure of its own run, not with its activity inside this top. The activity
 comes from a simulation without cell delays, so glitch power is left out at
-both levels. At 1.2 V a segment draws about 104 mA, and ten segments about
-1.25 W.
+both levels. The clock network includes the spare flops' clock pins (about
+1 mW at the top, R33). At 1.2 V a segment draws about 107 mA, and ten
+segments about 1.28 W.
 
 Routing over the block
 ----------------------
@@ -349,37 +350,39 @@ TopMetal2 is filled at neither level. Fill shapes are floating and drawn on
 each layer's fill datatype (22). The metal fill is also in the DEF as fill
 (``FILLS``), and the Activ fill is in the GDS alone.
 
-Density by the kit's density deck, global over each level's own outline
-(R36):
+Density by the kit's density deck, global over each level's own outline,
+read by sign-off's density configurations on the filled layouts of R37
+(unfilled: R36, on release 1.1's layout):
 
 .. csv-table::
-   :header: layer, "bound (%)", "``link_slice`` unfilled", "``link_slice`` filled", "``piautos_roc`` unfilled", "``piautos_roc`` filled"
+   :header: layer, "bound (%)", "``link_slice`` unfilled (R36)", "``link_slice`` filled", "``piautos_roc`` unfilled (R36)", "``piautos_roc`` filled"
 
-   Activ, 35 to 55, 34.86, 36.95, 33.10, 35.55
-   GatPoly, 15 or more, 18.47, 18.47, 19.84, 19.84
-   Metal1, 35 to 60, 30.84, 38.09, 27.88, 35.03
-   Metal2, 35 to 60, 23.63, 30.99, 17.09, 29.17
-   Metal3, 35 to 60, 27.07, 36.07, 23.23, 32.46
-   Metal4, 35 to 60, 25.89, 38.86, 20.35, 33.50
-   Metal5, 35 to 60, 13.92, 47.01, 16.83, 40.48
-   TopMetal1, 25 to 70, 13.10, 38.25, 13.90, 35.88
-   TopMetal2, 25 to 70, 0.00, 0.00, 44.44, 44.44
+   Activ, 35 to 55, 34.86, 36.92, 33.10, 35.57
+   GatPoly, 15 or more, 18.47, 18.46, 19.84, 19.72
+   Metal1, 35 to 60, 30.84, 38.76, 27.88, 35.49
+   Metal2, 35 to 60, 23.63, 32.00, 17.09, 29.53
+   Metal3, 35 to 60, 27.07, 37.05, 23.23, 33.02
+   Metal4, 35 to 60, 25.89, 40.55, 20.35, 34.73
+   Metal5, 35 to 60, 13.92, 48.06, 16.83, 41.40
+   TopMetal1, 25 to 70, 13.10, 38.25, 13.90, 36.42
+   TopMetal2, 25 to 70, 0.00, 0.00, 44.44, 44.28
 
 The window rules (at least 25% and at most 75% of each metal, 25% to 65%
 of Activ, in every 800 um window at a 400 um step) pass in the slice after
-fill. At the top two Metal2 windows in the strip's east half stay at 24.7%
-and 24.5%, where 27, 22, 25 and 30 windows of Metal2 to Metal5 had failed
-before fill.
+fill. At the top one Metal2 window over the strip's east end and slice 3 stays
+at 24.79%, where 27, 22, 25 and 30 windows of Metal2 to Metal5 had failed
+before fill (R36).
 
 The kit's density rules are written for a whole chip. We check them over
 each level alone, and the chip's assembly must check them again over the
 chip:
 
-- The global minimum of 35% is missed within our outline on Metal2 in the
-  slice, and on Metal2, Metal3 and Metal4 at the top. The SRAMs, which take
-  46% of the slice, keep their own Metal1 to Metal4 and get no fill, and
-  the rest is crowded with signal wires. The chip meets these rules only if
-  its other area is denser.
+- The global minimum is missed within our outline on Metal2 and TopMetal2
+  in the slice and on Metal2, Metal3 and Metal4 (29.5%, 33.0%, 34.7%) with one Metal2 window
+  at 24.79% at the top. The SRAMs, which take 46% of
+  the slice, keep their own Metal1 to Metal4 and get no fill, and the rest
+  is crowded with signal wires. The chip meets these rules only if its
+  other area is denser.
 - Our own fill stops 0.435 um inside the outline on Metal1 to Metal5,
   3.005 um on TopMetal1 and 1.105 um for Activ. Fill of the chip beside the
   block must keep the kit's spacing to our metal and fill across the edge
@@ -389,31 +392,27 @@ chip:
 - TopMetal2 over the block is ours. The slice has none, and the top's
   straps and backbone cover 44.4% of the top's outline without fill.
 
-Fill adds capacitance that sign-off's extraction does not see: sign-off
-reads the filled DEF and times the same slack as on the unfilled layout
-(R36). The flow's own extraction reads the fill as floating metal, and the
-fill stage also times it as grounded metal, which costs more than floating
-fill can. In ``func``, with the flow's timer:
+Fill adds capacitance that neither sign-off's extraction nor the flow's,
+which is the same, reads: both time the filled DEF as the unfilled layout.
+The fill stage therefore also times each level with its fill drawn as
+wires of the ground net, which costs more than floating fill can. In
+``func``, R37:
 
 .. csv-table::
    :header: level, fill, "setup, slow (ns)", "hold, fast (ns)", "hold, slow (ns)"
 
-   ``link_slice``, none, +0.730, +0.119, +0.339
-   ``link_slice``, "floating, as extracted", +0.700, +0.125, +0.340
-   ``link_slice``, grounded, +0.679, +0.123, +0.343
-   ``piautos_roc``, none, +0.225, +0.053, +0.213
-   ``piautos_roc``, "floating, as extracted", +0.157, +0.052, +0.211
-   ``piautos_roc``, grounded, +0.101, +0.051, +0.208
+   ``link_slice``, "none, or as extracted", +0.744, +0.118, +0.353
+   ``link_slice``, grounded, +0.747, +0.121, +0.348
+   ``piautos_roc``, "none, or as extracted", +0.030, +0.058, +0.227
+   ``piautos_roc``, grounded, +0.013, +0.058, +0.226
 
-The flow's timer reads the top's longest paths slower than sign-off does
-(What is open). Fill adds 4.9% to the slice's wire capacitance and 1.3% to
-the top's own, and the top reads the slices through views of the unfilled
-slice. Sign-off's own slack on the filled layouts stays at +0.765 and
-+0.133 ns in the slice and +0.301 and +0.063 ns at the top.
-
-The chip's timing after fill should therefore use the SPEF of the fill
-stage (``12_fill_slow.spef``, ``12_fill_fast.spef``) or its own extraction
-of the filled GDS, not the hand-off SPEF, which is extracted without fill.
+The top reads the slices through views of the unfilled slice. On release
+1.1's layout the flow's old extractor read floating fill as 4.9% more wire
+capacitance in the slice and 1.3% at the top, and cost the top 68 ps of
+setup (R36). The top's setup slack of +0.030 ns is therefore within the
+reach of its fill, and the chip's timing after fill should use its own
+extraction of the filled GDS, which reads floating fill, not the hand-off
+SPEF, which is extracted without it.
 
 Antenna diodes
 --------------
@@ -447,64 +446,67 @@ reach.
 What is open
 ------------
 
-- The design is not signed off. Both levels pass the sign-off command
-  (R26), but the net-delay flow figure misses at both levels: the slice's
-  mean error is 8.6% with 21 nets beyond 25%, and the top's 10.2% with 49,
-  so the top now misses the mean as well (R26). The WNS flow figure holds
-  at both levels. The correlation record has the figures and the attempts.
-- The top's global route enters detailed routing with 512 tracks over the
-  adjusted capacity (R26). The detailed router still closes with no
-  violations.
-- The slices' registers receive ``core_clk`` after the top's own, by 52 to
-  122 ps at the slow corner and 37 to 95 ps at the fast one (R26), because
-  the buffer in front of each slice's clock pin was sized on an earlier
-  layout (R18, R23). Sign-off and flat timing pass with this skew.
-- The flow's own timer reads the top's longest paths slower than sign-off
-  does: +0.225 ns of setup on the routed top after the ECO, against
-  +0.301 ns in sign-off (R26).
-- The top's placed WNS is -0.514 ns after the place stage's placement
-  improvement, which misses the project's own target of -0.36 ns (R26,
-  R27). The clock tree stage reads +0.280 ns.
+- The design is not signed off by the specification's rule. Both levels
+  pass the sign-off command (R37), but the net-delay flow figure misses at
+  both levels (the slice's mean error 7.1% with 8 nets beyond 25%, the
+  top's 17.6% with 218), and at the top the WNS flow figure misses too
+  (gap 0.273 ns, three backbone input registers failing only after
+  routing). The correlation record has the figures and the causes.
+- The top's setup slack is +0.030 ns, on ``backbone_in`` into the
+  west-margin stage registers, whose paths took hold delay cells in the
+  layout (Port budgets).
+- The top's global route enters detailed routing with 351 tracks over the
+  adjusted capacity (R37). The detailed router closes with no violations.
+  The slice enters with none.
+- At the top, 5 of the 200 spare flops see more clock-pin slew at the slow
+  corner than the spare clock check's own 150 ps (up to 208 ps, within the
+  constraints' 0.23 ns), and one arrives 153 ps before its neighbours'
+  mean. A metal-only fix that uses one of these should read its timing
+  first.
+- An idle link that has just lost its lock or been masked stays in the
+  grant pool for 4 cycles and can take a frame while other live links are
+  idle, which then counts as lost (Design review, B1). It is left to the
+  next revision of the RTL.
 - The locked cell counts (26,000 for the slice, 30,000 for the top) are
-  twice the specification's estimates of 13,000 and 15,000. The top's own
-  logic has 36,672 synthesized cells and the slice 7,246 (R26).
+  twice the specification's estimates of 13,000 and 15,000, and sign-off
+  allows one and a half times them. The top's own logic has 36,885
+  synthesized cells (35,490 without buffers and ties) and the slice 7,246
+  (R37).
 - After fill, the kit's global density minimum is missed over our own
-  outline on Metal2 in the slice (31.0%) and on Metal2, Metal3 and Metal4
-  at the top (29.2%, 32.5%, 33.5%), two Metal2 windows of the top stay
-  under 25%, and the slice has no TopMetal2 (R36). Sign-off's extraction
-  does not see the fill.
+  outline on Metal2 and TopMetal2 in the slice and on Metal2, Metal3 and Metal4 (29.5%, 33.0%, 34.7%) with one Metal2 window
+  at 24.79% at the
+  top (R37, see Metal fill and density). Sign-off's extraction does not
+  see the fill.
+- The top's DRC with the kit's extra rules was not run on release 2.0.
 - Seven mutants survive the testbench (six at the top, one in the slice,
-  the same in R26's draw as in R12's). Five are proved equal to the RTL by
-  the equivalence checker (R15), and the other two by formal proofs under
-  recorded assumptions (R19, again in R26, verification note). Neither kind of proof is
-  part of the sign-off command.
+  the same draw as in R12). Five are proved equal to the RTL by the
+  equivalence checker (R15), and the other two by formal proofs under
+  recorded assumptions (R19, again in R37, verification note). Neither kind
+  of proof is part of the sign-off command.
 - No capture mode is constrained and no test patterns exist.
 - The joint between abutted segments was not checked by DRC or LVS.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level of release 1.2 into
-``build/handoff/LEVEL/``, the top's from the lock filter ECO, and
-``make handoff-1.1`` those of release 1.1 into ``build/handoff_1.1/LEVEL/``:
+``make handoff`` writes the views of each level of release 2.0 into
+``build/handoff/LEVEL/``:
 
-- GDS, the top's with the four slices merged in,
+- GDS with the level's metal and Activ fill, the top's with the four filled
+  slices merged in,
 - LEF abstract,
 - Liberty at the slow and fast corners, extracted timing models and so
   abstracts of the routed layout,
 - Verilog netlist with the scan chains,
-- SPEF at the slow and fast corners,
+- SPEF at the slow and fast corners, which carry no fill (see Metal fill
+  and density),
 - the SDC of each mode (``func``, ``shift``),
-- a manifest with the SHA-256 of each file and the commit it was built from;
-  release 1.2's also marks each file as changed or unchanged from release
-  1.1.
+- a manifest with the SHA-256 of each file and the commit it was built from.
 
-In release 1.2 the slice's views are release 1.1's, byte for byte. The
-top's GDS, Liberty, netlists, SPEF and SDC change. Its LEF is release 1.1's
-file, handed off once the abstract of the changed top has been compared with
-it pin by pin and found equal, and its pins are those of release 1.1. The
-SDC files differ from release 1.1's only in the register that the port
-delays count from, which the 16 new flops move with the mean clock arrival.
+Releases 1.1 and 1.2 write their own views from their own commits
+(``make release-1.1`` and ``make release-1.2`` build and sign them off, and
+``make handoff`` in that work tree writes them). The top's pins and LEF
+outline are those of releases 1.1 and 1.2.
 
 The LEF and Liberty views are abstracts, and figures taken on them are
 estimates.
