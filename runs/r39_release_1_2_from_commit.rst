@@ -38,3 +38,10 @@ The target therefore ends with ``FAIL release 1.2: make signoff``, because
 that release's ``make signoff`` fails on its open net-delay figure, as it did
 at the release. Release 1.1 is reached the same way by ``make release-1.1``
 (commit ``68d1c9a``).
+
+``make release-1.1`` ran the same way from commit ``68d1c9a``. Its final
+DEFs of both levels equal R26's (and R29's rebuild), and it gave SIGNOFF
+PASS for the slice (+0.765 / +0.133 ns) and for release 1.1's top
+(+0.301 / +0.063 ns), every bad case rejected, and ended on its open
+net-delay figure at both levels (8.6% with 21 nets, 10.2% with 49), as at
+its release.
