@@ -27,4 +27,24 @@ if {$::env(FLOW_LEVEL) eq "piautos_roc"} {
   set stage_settings {set_opt_config -area_per_period 20}
 }
 
+# LAYOUT HELPERS
+# Procedures that the layout scripts call where OpenROAD has no command of
+# its own; each holds laypnr's own command or option.
+
+# keep_nets_on_layer NETS LAYER: the routers keep the nets on one layer as
+# far as they can. The top's backbone hops use it.
+proc keep_nets_on_layer {nets layer} {
+  set_net_routing -layers $layer $nets
+}
+
+# route_globally ARGS: a whole global route on the tracks that detailed
+# routing uses. Without -keep_to_tracks, once no gcell edge is short of
+# tracks, laypnr's global router starts again with the upper layers off
+# their tracks (GRT-9013), at a capacity that detailed routing does not
+# have, and ends four rounds later. From R40's repaired top it so ended
+# 3,279 tracks over the adjusted capacity, and on the tracks 1,229.
+proc route_globally {args} {
+  global_route -keep_to_tracks {*}$args
+}
+
 source $::env(FLOW_SCRIPT)
