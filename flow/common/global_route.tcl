@@ -14,12 +14,12 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 if {[string match *TopMetal2 $signal_layers]} {
   set_global_routing_layer_adjustment TopMetal1 0.15
-  set_global_routing_layer_adjustment TopMetal2 0.15
+  set_global_routing_layer_adjustment TopMetal2 0   ;# the route stage's reason
 }
 
 # ROUTE
 set guide_file $build_dir/8_global_route.guide
-global_route -allow_congestion -verbose \
+route_globally -allow_congestion -verbose \
   -guide_file $guide_file \
   -congestion_report_file $report_dir/8_global_route_congestion.rpt
 save_stage 8_global_route

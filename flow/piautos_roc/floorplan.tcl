@@ -39,6 +39,24 @@ for {set index 0} {$index < 3} {incr index} {
   create_blockage -region [list $left $margin_south [expr {$left + $channel_width}] $row_top]
 }
 
+# The global route's gcells (7.2 um squares from the die origin) do not
+# follow the slices' edges. The gcell that holds the west margin's last
+# 2.88 um also holds the slice's edge, and the slice view blocks every layer
+# up to TopMetal1 there, so that gcell has no horizontal capacity and a pin
+# in it is reached only along the margin from the strip. R37's top had one
+# clock buffer there: its 25 um input net was globally routed over 560 um,
+# the west stage registers' clock read 1 ns late on the global routes, hold
+# repair put 1,519 cells on the backbone inputs, and their wires took the
+# margin's vertical tracks (run R40). The strip of each margin that shares a
+# gcell with a slice is kept free of cells.
+set west_keepout [expr {$gcell_size * floor(($margin_west - $slice_halo_x) / $gcell_size)}]
+create_blockage -region [list $west_keepout $margin_south $margin_west $row_top]
+set slices_east [expr {$die_width - $margin_east}]
+set east_keepout [expr {$gcell_size * ceil(($slices_east + $slice_halo_x) / $gcell_size)}]
+create_blockage -region [list $slices_east $margin_south $east_keepout $row_top]
+puts [format "margin keep-outs: west %.2f to %.2f um, east %.2f to %.2f um" \
+  $west_keepout $margin_west $slices_east $east_keepout]
+
 # The south margin takes only the link port buffers, in a window under each
 # link's eleven pins. Logic anywhere else there would pull wires down
 # through the channels.

@@ -35,7 +35,11 @@ foreach {net y width} $straps {
   add_pdn_stripe -grid core -layer TopMetal2 -width $width -pitch [expr {2 * $die_height}] \
     -offset [expr {$y - $core_inset_y}] -nets $net -extend_to_boundary
 }
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# At most four cut columns join a rail to a stripe, as in the slice. The
+# full 4 um via stack closed about ten Metal2 and Metal4 tracks under every
+# stripe at every rail, and the global route's vertical capacity in those
+# gcells fell to 7 tracks, where R37's top overflowed (run R40).
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SLICE GRID

@@ -95,8 +95,12 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.15
-set_global_routing_layer_adjustment TopMetal2 0.15
-global_route -congestion_report_file $report_dir/10_route_congestion.rpt
+# No cell has a pin on TopMetal2, and its only wires are the backbone hops
+# on the tracks that the floorplan gives them, 128 in 152 over the slice
+# row, or about 1.8 to a gcell row. At 0.15 the global route counted one
+# track to a gcell row there and read the hops 555 tracks over (run R40).
+set_global_routing_layer_adjustment TopMetal2 0
+route_globally -congestion_report_file $report_dir/10_route_congestion.rpt
 estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES
@@ -116,7 +120,7 @@ report_stage_timing 10_grt global_routing
 # netlist, not from the incremental update. In run R14 that left the routed
 # top with more setup slack after the ECO (0.147 against 0.077 ns), although
 # its overflow was not always lower.
-global_route -congestion_report_file $report_dir/10_route_congestion.rpt
+route_globally -congestion_report_file $report_dir/10_route_congestion.rpt
 
 # ANTENNAS
 with_cells $tech_antenna_cells {

@@ -24,6 +24,7 @@ set margin_south 37.22
 set channel_width 39.84
 set slice_halo_x 0.96   ;# two sites
 set slice_halo_y 10.0
+set gcell_size 7.2     ;# the global route's gcell, 15 tracks of 0.48 um
 
 # WIRE ESTIMATE
 # Fitted on the nets of the routed top's paths within 1.3 ns of failing,
@@ -78,7 +79,7 @@ proc route_backbone_on_top_metal {} {
       lappend hops [[[$inst findITerm X] getNet] getName]
     }
   }
-  set_net_routing -layers TopMetal2 [get_nets $hops]
+  keep_nets_on_layer [get_nets $hops] TopMetal2
   puts "backbone: [llength $hops] hops on TopMetal2"
 }
 
