@@ -37,6 +37,13 @@ proc keep_nets_on_layer {nets layer} {
   set_net_routing -layers $layer $nets
 }
 
+# repair_design_case_ports ARGS: repair_design that also buffers the nets of
+# ports under case analysis, which laypnr otherwise leaves with all their
+# loads (RSZ-9702). The top's clock tree and route stages repair so.
+proc repair_design_case_ports {args} {
+  repair_design -case_ports {*}$args
+}
+
 # route_globally ARGS: a whole global route on the tracks that detailed
 # routing uses. Without -keep_to_tracks, once no gcell edge is short of
 # tracks, laypnr's global router starts again with the upper layers off
