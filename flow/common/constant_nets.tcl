@@ -116,9 +116,10 @@ proc tie_constant_loads {prefix} {
 # reads their nets as constant and gives them a slew far below the one that
 # sign-off reads (0.46 against 1.56 ns on the top's test_mode net in run
 # R34). Repair reads them as switching, and the case analysis is set back.
-proc repair_design_switching {ports args} {
+# The repair is repair_design or a procedure that calls it.
+proc repair_design_switching {ports {repair repair_design}} {
   set pins [get_ports $ports]
   unset_case_analysis $pins
-  repair_design {*}$args
+  $repair
   set_case_analysis 0 $pins
 }

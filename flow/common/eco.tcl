@@ -55,6 +55,12 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+# The transition limits hold on the extracted wires too. The route stage
+# repairs them on the global routes, and R41's routed top left two pins of
+# a 1,040 um broadcast wire at 1.003 and 1.001 ns against the constraints'
+# 1.0 ns at the slow corner, which sign-off failed. Each round keeps 5% of
+# every limit in hand.
+repair_design -slew_margin 5 -cap_margin 5
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin $tech_margin(route,setup)
 }

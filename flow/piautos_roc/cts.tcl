@@ -96,7 +96,7 @@ estimate_parasitics -placement
 # the slow one in the same pass. scan_en and test_mode cross the whole die
 # under case analysis, which repair would otherwise leave unbuffered.
 source $root/flow/common/constant_nets.tcl
-repair_design_switching {scan_en test_mode} -case_ports
+repair_design_switching {scan_en test_mode} repair_design_case_ports
 repair_timing -setup -setup_margin $tech_margin(cts,setup)
 with_cells $tech_hold_cells {
   repair_timing -hold -hold_margin $tech_margin(cts,hold) -setup_margin $tech_margin(cts,setup)

@@ -106,7 +106,7 @@ estimate_parasitics -global_routing
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 source $root/flow/common/constant_nets.tcl
-repair_design_switching {scan_en test_mode} -case_ports
+repair_design_switching {scan_en test_mode} repair_design_case_ports
 repair_timing -setup -setup_margin $tech_margin(grt,setup)
 with_cells $tech_hold_cells {
   repair_timing -hold -hold_margin $tech_margin(grt,hold) -setup_margin $tech_margin(grt,setup)
