@@ -340,3 +340,32 @@ check-clock-slew-bad: scripts/clock_slew.tcl $(call final_stage,$(CHECKS_BAD_LEV
 
 $(foreach level,$(LEVELS),$(eval checks-$(level): check-clock-slew-$(level)))
 checks-bad: check-clock-slew-bad
+
+# STRICT ANTENNA READING
+# The kit's antenna deck, read so that no net counts as protected by a
+# diode and a layer counts only while no diffusion has joined the net up to
+# it, on each level's filled GDS (scripts/antenna_strict.py). The copy of
+# the deck is written at run time into the check's folder.
+ANTENNA_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_STRICT_LIMIT ?= 220
+.PHONY: $(addprefix check-antenna-strict-,$(LEVELS)) check-antenna-strict-bad
+$(foreach level,$(LEVELS),$(eval check-antenna-strict-$(level): $(LAYOUT_BUILD)/$(level)/$(level)_filled.gds))
+$(addprefix check-antenna-strict-,$(LEVELS)): check-antenna-strict-%:
+	$(CHECKS_PYTHON) scripts/antenna_strict.py $(ANTENNA_DECK) $(LAYOUT_BUILD)/$*/$*_filled.gds $* \
+	  $(CHECKS_BUILD)/antenna_strict_$* --limit $(ANTENNA_STRICT_LIMIT)
+
+# A gate under a 100 um2 Metal1 plate with no diffusion on its net must fail
+# on Metal1 and every cumulative layer above it.
+check-antenna-strict-bad:
+	@mkdir -p $(CHECKS_BUILD)/antenna_strict_bad
+	$(CHECKS_PYTHON) tests/cases/antenna_strict/make_bad.py $(CHECKS_BUILD)/antenna_strict_bad/antenna_case.gds
+	@$(CHECKS_PYTHON) scripts/antenna_strict.py $(ANTENNA_DECK) $(CHECKS_BUILD)/antenna_strict_bad/antenna_case.gds \
+	  antenna_case $(CHECKS_BUILD)/antenna_strict_bad --limit $(ANTENNA_STRICT_LIMIT) > $(CHECKS_BUILD)/antenna_strict_bad/result.txt 2>&1; \
+	  cat $(CHECKS_BUILD)/antenna_strict_bad/result.txt; \
+	  if grep -q "^FAIL antenna_strict antenna_case: .*Ant.b_Metal1 1" $(CHECKS_BUILD)/antenna_strict_bad/result.txt; then \
+	    echo "check-antenna-strict-bad: rejected as expected"; \
+	  else echo "check-antenna-strict-bad: not rejected on Ant.b_Metal1"; exit 1; fi
+
+$(foreach level,$(LEVELS),$(eval checks-$(level): check-antenna-strict-$(level)))
+checks-bad: check-antenna-strict-bad
+
