@@ -291,6 +291,21 @@ view's latency) against the top's own registers' mean, and the worst setup
 and hold slacks into and out of each slice. It is a report, not a check;
 flat timing gives the same balance from the slices' own netlists.
 
+Strict antenna reading
+----------------------
+
+The kit's antenna deck counts a net as protected by a diode once any
+diffusion joins it, on whatever layer. At the top, a gate that a slice
+output reaches over TopMetal2 is charged by the top's lower metals with no
+driver joined until TopMetal2 is made, and the deck passes it; sign-off
+does not see it either. ``scripts/antenna_strict.py`` writes a copy of the
+deck at run time into ``build/checks/antenna_strict_LEVEL/``, in which no
+net counts as protected and a layer counts in a net's ratio only while no
+diffusion has joined the net up to that layer, and runs it in KLayout on the
+level's filled GDS. The cumulative metal rule is held at 220 in this
+reading, against the kit's 200. The check fails on any marker, and when the
+deck no longer holds the text that the copy replaces.
+
 Running
 -------
 
@@ -351,6 +366,10 @@ Running
      - ``check-spare-clocks-link_slice``
      - ``check-spare-clocks-piautos_roc``
      - ``check-spare-clocks-bad``
+   * - strict antenna reading
+     - ``check-antenna-strict-link_slice``
+     - ``check-antenna-strict-piautos_roc``
+     - ``check-antenna-strict-bad``
 
 ``make checks-link_slice``, ``make checks-piautos_roc`` and ``make
 checks-bad`` run each column, except the hand-off checks, which ``make
@@ -428,16 +447,22 @@ rejects its case for the expected reason:
      - the slice's final database with ``spare_0_flop0/CLK`` and
        ``spare_0_flop1/RESET_B`` back on their group's tie net
      - the flop without a clock and the tied reset
+   * - strict antenna reading
+     - ``tests/cases/antenna_strict/make_bad.py`` writes one gate of
+       0.13 x 2.0 um under a 10 x 10 um Metal1 plate, with no diffusion on
+       its net (ratio about 385)
+     - ``Ant.b_Metal1`` and the cumulative rule on every layer above
 
 Last results
 ------------
 
-Read in run R37, on a clean clone of commit ``84cd292`` (sign-off
-configurations of ``88e91f6``) rebuilt from synthesis for release 2.0. Each
+Read in run R42, on a clean clone of commit ``a0c4c1b`` rebuilt from
+synthesis for release 2.0. Each
 level was read on its final database (``11_eco``, with ``10_pre_route``,
 ``9_cts`` and ``10_route`` for the flow figures) and the GDS built from it,
 by ``make -k checks-link_slice checks-piautos_roc checks-bad`` and then
-``make handoff``.
+``make handoff``. The strict antenna reading was added while R42 ran; its
+script ran on R42's filled GDS with the arguments of its target.
 
 .. list-table::
    :header-rows: 1
@@ -454,15 +479,15 @@ by ``make -k checks-link_slice checks-piautos_roc checks-bad`` and then
      - PASS: no X in 200 core cycles
    * - TopMetal2 spacing
      - PASS: no TopMetal2 shape in the GDS
-     - PASS: 447 shapes, 26 wider than 5 um, no pair too close
+     - PASS: 467 shapes, 26 wider than 5 um, no pair too close
    * - flow figures, net delay
      - FAIL: mean error 7.1%, 8 nets beyond 25%
-     - FAIL: mean error 17.6%, 218 nets beyond 25%
+     - FAIL: mean error 17.9%, 241 nets beyond 25%
    * - flow figures, WNS
      - met: 0.772 ns against 0.719 ns (gap 0.053 ns), no endpoint failing
        only after route
-     - MISSED: 0.251 ns against -0.022 ns (gap 0.273 ns), 3 endpoints
-       failing only after route (``u_backbone.west_stage_q``)
+     - met: 0.394 ns against 0.443 ns (gap 0.049 ns), no endpoint failing
+       only after route (R37: gap 0.273 ns, 3 endpoints)
    * - spare cells
      - PASS: 26 groups, 312 cells, every item clean, farthest cell
        179.7 um from a whole group (reach 180 um)
@@ -470,19 +495,22 @@ by ``make -k checks-link_slice checks-piautos_roc checks-bad`` and then
        144.7 um from a whole group (reach 145 um)
    * - spare clocks, both modes
      - PASS: 52 flops, worst offset -52 ps, worst slew 78 ps
-     - FAIL: 200 flops, 5 with 153 to 208 ps of clock-pin slew at the slow
-       corner, 1 arriving 153 ps early
+     - PASS: 200 flops, worst offset -139 ps, worst slew 150 ps (R37: 5
+       over 150 ps of slew, 1 at -153 ps)
    * - clock-path slew, both modes, slow / fast / typical
      - PASS: 2,846 pins, worst 0.139 / 0.087 / 0.107 ns against 0.23 ns
-     - PASS: 22,871 pins, worst 0.208 / 0.125 / 0.156 ns against 0.23 ns
+     - PASS: 23,001 pins, worst 0.194 / 0.109 / 0.142 ns against 0.23 ns
    * - flat timing, ``func``
      -
-     - PASS: setup 0.030 ns (slow), hold 0.058 ns (fast), 0.227 ns (slow),
+     - PASS: setup 0.158 ns (slow), hold 0.053 ns (fast), 0.218 ns (slow),
        views agree within 0.020 ns
    * - flat timing, ``shift``
      -
-     - PASS: setup 3.301 ns (slow), hold 0.058 ns (fast), 0.227 ns (slow),
+     - PASS: setup 3.346 ns (slow), hold 0.053 ns (fast), 0.218 ns (slow),
        views agree within 0.020 ns
+   * - strict antenna reading
+     - PASS: no marker in 31 rules (3 minutes)
+     - PASS: no marker in 31 rules (32 minutes)
    * - hand-off views
      - PASS: 670 pins agree in LEF and Liberty, netlists and constraints
        read
@@ -495,7 +523,7 @@ Every bad case was rejected for its expected reason:
    :header-rows: 1
 
    * - check
-     - rejection in R37
+     - rejection in R42
    * - scan shift
      - chain 1 only, 4 flops with 132 bits wrong
    * - reset
@@ -506,9 +534,9 @@ Every bad case was rejected for its expected reason:
    * - flow figures
      - a WNS gap of 1.103 ns against 0.150 ns
    * - flat timing
-     - setup at -4.770 ns at the slow corner, and at the fast corner 351
+     - setup at -4.642 ns at the slow corner, and at the fast corner 344
        slice pins that read better through the views than flat, such as
-       the setup of ``u_slice3/scan_in[1]`` by 145 ps
+       the setup of ``u_slice3/scan_in[1]`` by 166 ps
    * - hand-off views
      - ``link_slice_unknown`` not found at link, no port
        ``region_data[512]``, ``link_symbol[0]`` only in the LEF, and the
@@ -530,21 +558,22 @@ Every bad case was rejected for its expected reason:
    * - clock-path slew
      - the slice's pins over a 50 ps limit at the slow corner, and its
        constraints without a clock-path limit
+   * - strict antenna reading
+     - 7 markers, ``Ant.b_Metal1`` to ``Ant.b_TopMetal2``, one each
 
 The mutant proofs, the mutant miters and the slice input rule on the
-testbench have targets of their own outside these, which R37 ran after the
+testbench have targets of their own outside these, which R42 ran after the
 release runs: the three mutant miters passed, the testbench's 12 runs passed with the slice input rule bound in, and the six filter mutants were caught. The mutant proofs ran only their bad case, so
 their last results are those of R15 (Verification, section Mutants).
 
 Both levels miss the net-delay figure on its second bound, and the top its
-mean as well. The top also misses the WNS figure, on three backbone input
-registers whose paths took hold delay cells in the repair on the global
-routes, where the global route read their clock 1 ns later than routing
-did; after the ECO rounds they meet setup by 30 ps. The slice's WNS figure
-holds.
+mean as well. The WNS figure holds at both levels; at the top it missed in
+R37, on three backbone input registers whose paths took hold delay cells
+where the global route read their clock 1 ns late, until R40 removed the
+cause.
 
 The flat timing check passes in both modes. Flat timing meets setup and
-hold with 0.054 ns of hold at the fast corner, and over every slice pin
+hold with 0.053 ns of hold at the fast corner, and over every slice pin
 within 0.3 ns of the worst the views agree with flat timing within 1.2 ps
 (``build/checks/flat_timing/MODE_CORNER_boundary.txt``). The
 ``scan_in[2]`` pins that failed in R24 now agree within 1 ps, because the

@@ -10,14 +10,15 @@ The specification sets two flow figures, which must hold at both levels:
   150 ps of the routed, extracted WNS, and no endpoint that met post-CTS
   timing with its margin may fail after routing.
 
-Run R37, the clean rebuild of release 2.0 from commit ``84cd292``, reads
-both figures on the layout that is delivered. In the slice the WNS figure
-holds (gap 0.053 ns, no endpoint failing only after routing) and the
-net-delay figure meets its mean (7.1%) but misses its second bound with 8
-nets beyond 25% (21 in release 1.1). At the top both figures miss: the
-net delay reads 17.6% with 218 nets beyond 25%, and the WNS gap is
-0.273 ns with three backbone input registers failing only after routing
-(Release 2.0, below). The misses stand in ``signoff/pending``. Release
+Run R42, the clean rebuild of release 2.0 from commit ``a0c4c1b``, reads
+both figures on the layout that is delivered. The WNS figure holds at both
+levels: gap 0.053 ns in the slice and 0.049 ns at the top, with no endpoint
+failing only after routing (R37's top had missed it, 0.273 ns with three
+backbone input registers; R40 found and fixed the cause, Release 2.0
+below). The net-delay figure misses at both levels: the slice meets its
+mean (7.1%) but has 8 nets beyond 25% (21 in release 1.1), and the top
+reads 17.9% with 241 nets beyond 25%. The misses stand in
+``signoff/pending``. Release
 1.1's layout (R26) held the WNS figure at both levels (0.061 and 0.058 ns)
 and read 8.6% with 21 nets in the slice and 10.2% with 49 at the top. Every
 table below names its run. The distribution tables are generated, and are
@@ -537,6 +538,9 @@ of R34 moved them most.
    * - release 2.0 (R37)
      - 7.1%, 8, 0.053 ns
      - 17.6%, 218, 0.273 ns, 3 endpoints failing only after routing
+   * - release 2.0 with R40 (R42)
+     - 7.1%, 8, 0.053 ns
+     - 17.9%, 241, 0.049 ns, none failing only after routing
 
 - The flow's timer now reads what sign-off reads (R35). The flow's own
   extractor had read about 0.11 fF more per pin than OpenROAD's, and the
@@ -556,7 +560,16 @@ of R34 moved them most.
   backbone registers' clock 1.03 ns later than routing did (2.85 against
   1.82 ns), and the repair on the global routes put hold delay cells on
   their input paths for that. After routing those paths read -0.022 ns,
-  and 0.030 ns after the ECO rounds, which sign-off reads as well.
+  and 0.030 ns after the ECO rounds, which sign-off reads as well. R40
+  found the cause: the clock buffer stood in the margin's last partial
+  gcell beside slice 0, which has no horizontal capacity, and the global
+  route took its 25 um input net over 560 um. With those strips kept free
+  of cells and the global routes on the tracks (R40, R42), the repair on the
+  global routes added 1,101 hold cells instead of 1,555, the clock tree
+  stage's WNS less its margin (0.394 ns) stands 0.049 ns under routed timing
+  (0.443 ns), and no endpoint fails only after routing: the WNS figure holds
+  at both levels again. The net-delay figure did not move (17.9%, 241 nets
+  beyond 25%).
 
 On release 2.0's layout the flow's timer and sign-off agree within a few ps
 at both levels: the slice's final stage reads +0.745 / +0.127 ns against

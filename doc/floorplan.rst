@@ -247,7 +247,11 @@ the centre, where R12's global route overflowed. That only works with the
 margins beside the slices closed to strip logic: each backbone port buffer
 is placed beside its stage, the input's behind the hop driver, and soft
 placement blockages cover the rest of both margins. Without them, a lower
-density filled the 34 um margins and overflowed them (run R14).
+density filled the 34 um margins and overflowed them (run R14). The part of
+each margin that shares a global-route gcell (7.2 um) with a slice, x 36.00
+to 38.88 um in the west and 4,065.60 to 4,068.00 um in the east, takes no
+cell at all: that gcell has no horizontal capacity, and a clock buffer there
+was globally routed over 560 um (run R40).
 
 The backbone enters at the west and leaves at the east on TopMetal2, bit i on
 the same track at both edges, so neighbouring segments join by abutment. The
@@ -267,7 +271,8 @@ Top grid:
   applies: VDD and VSS straps stand at least 14 um apart, and the router
   keeps signals 5 um away by the technology LEF's spacing table.
 - TopMetal1 stripes 4 um wide at a 60 um pitch over the strip, margins and
-  channels, joined to the Metal1 rails and the TopMetal2 straps.
+  channels, joined to the Metal1 rails, with at most four cut columns as in
+  the slice (run R40), and to the TopMetal2 straps.
 - Over each slice, vias join the TopMetal2 straps to the slice's TopMetal1
   pins.
 

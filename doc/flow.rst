@@ -146,7 +146,8 @@ chains by location after the first global placement.
 The ECO stage repairs on the routed, extracted database in one round for
 each mode of ``LEVEL_ECO_ROUNDS``, each in a session of its own, so that no
 constraint of another mode stays behind. A round reads the SPEF of the
-stage before it, repairs setup (under ``func`` only) and hold, legalizes
+stage before it, repairs the transition and load limits with 5% in hand,
+then setup (under ``func`` only) and hold, legalizes
 only new and resized cells, routes the touched nets again, and extracts and
 reports. The last round writes ``11_eco``.
 
@@ -267,6 +268,15 @@ Limits of the library
 - Global routing and the ECO call ``route_backbone_on_top_metal`` where a
   level defines it, and global routing reports the strip's track use where
   a level sets ``slice_master``. Both are our top's.
+- Where OpenROAD has no command of its own for what a script needs, the
+  script calls a procedure of ``tools/layout_stage.tcl`` that holds the
+  router's own command or option: ``keep_nets_on_layer``,
+  ``route_globally`` (every whole global route, on the routing tracks) and
+  ``repair_design_case_ports``. Another router needs its own versions of
+  these three.
+- The top keeps each margin's strip that shares a global-route gcell with a
+  slice free of cells, with the gcell size in its set-up (7.2 um here); a
+  block with other pitches sets its own.
 - ``route.tcl`` differs between our levels in antennas and in where the fill
   cells go, so it stays with each block.
 - The fill script names no macro, but it keeps fill off a macro only on the

@@ -137,7 +137,9 @@ Routing
 
 Signals route on Metal2 to Metal5 in the slice and on Metal2 to TopMetal2 at
 the top, over the slices on TopMetal2 alone. Global routing takes 0.65 of
-Metal2's tracks away for pin access, 0.50 of Metal3's and 0.15 above. The
+Metal2's tracks away for pin access, 0.50 of Metal3's and 0.15 above, except
+TopMetal2 at the top, which carries no pin (0, R40). Whole global routes
+keep to the routing tracks (R40). The
 tracks follow the cell grid (0.48 um across the vertical layers and
 0.42 um across the horizontal ones). The backbone's hops from the first to
 the second stage are routed on TopMetal2 over the slices.
@@ -176,14 +178,34 @@ four cut columns under its TopMetal1 stripes, keep-outs at queue 0's pin
 corners, a whole global route after repair and local tie cells), its route
 stage enters detailed routing with no gcell edge over the adjusted capacity
 (R37), with a thin margin, since other placer seeds leave up to 4 tracks on
-queue 0's west corner. The top does not. Its overflow sits in the strip's
-horizontal tracks, most of it in the column at x 3,000 to 3,500 um where the
-broadcast nets to the slices and the counters' read nets cross the
-allocator's edge, and on the backbone hops that the global router takes off
-TopMetal2 (R31). Eight placement tries and narrower strip straps did not
-bring it to zero (R31), and the transition limits of R34 add buffers to the
-strip's long nets, which raised it from 331 to over 3,000 tracks on the
-layouts of R37. The detailed router closes it without a violation.
+queue 0's west corner.
+
+The top does not, but its largest causes are fixed (R40). The global
+route's gcells are 7.2 um squares from the die origin, and the gcell that
+holds each margin's last few microns also holds the slice's edge, whose view
+blocks every layer up to TopMetal1; a pin there is reached only along the
+margin from the strip. In release 2.0 one clock buffer stood there, its
+25 um input was globally routed over 560 um, the west stage registers'
+clock read 1 ns late on the global routes, and the hold repair put 1,519
+cells on the backbone inputs, whose wires took the margin's vertical
+tracks. Those strips of both margins are now kept free of cells
+(``gcell_size`` in the top's set-up). The top's rails join the TopMetal1
+stripes with four cut columns, as the slice's do. TopMetal2 carries no cell
+pin, so it has no adjustment; the global router counts one of its 4 um
+tracks to a gcell row, where the floorplan lays the backbone's 128 hops on
+152 tracks. And the whole global routes keep to the routing tracks, since
+the global router otherwise starts again with the upper layers off their
+tracks once no edge is short of tracks, and ends with more overflow. The
+top then enters detailed routing with 341 tracks over the adjusted
+capacity instead of 499, all horizontal in the strip where the gcell edges
+cross a TopMetal1 stripe (the via stacks from the rails take two to three
+Metal3 and Metal5 tracks there), half of them on edges that a backbone hop
+crosses: with one TopMetal2 track to a gcell row the global route lays
+about 50 hops along the strip, where the detailed router keeps every hop on
+TopMetal2. Feeding each rail at every other stripe took 303 tracks down to
+99 on one netlist, but laid out from the floorplan it ended at 350 with
+worse timing, and was not adopted (R40). The detailed router closes the
+rest without a violation.
 
 The slice view carries no diffusion for the slice's drivers, and the kit's
 deck counts the top's wires on the slice's gates more strictly than the
@@ -201,7 +223,11 @@ The last violations are fixed on the routed, extracted database by a script
 shared by both levels (``flow/common/eco.tcl``, with each level's margins in
 ``flow/LEVEL/eco.tcl``), which reads the route stage's SPEF for each corner,
 repairs, legalizes the new and resized cells only, and routes the touched
-nets again. The slice repairs setup and hold in one round. The top runs two
+nets again. Each round first repairs the transition and load limits on the
+extracted wires with 5% of each limit in hand, since the route stage
+repairs them on global routes only: R41's top left two pins of a 1,040 um
+broadcast wire at 1.003 and 1.001 ns against 1.0 ns, which sign-off
+failed. The slice repairs setup and hold in one round. The top runs two
 rounds, each in a session of its own, because its functional constraints
 hold ``scan_en`` at 0 and hide the shift paths:
 
