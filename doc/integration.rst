@@ -12,10 +12,12 @@ Release 2.0 is a new layout of both levels from the RTL of Revision B
 (plan, Revisions), frozen at commit ``c867143``, with the same outline, pin
 order and supply straps as releases 1.1 and 1.2. It adds clocked spare
 flops, transition limits, metal fill and the corrections of runs R30 to
-R38. Its figures come from run R37, the clean rebuild of both levels from
-commit ``1f64995`` with the whole sign-off of each level, the project's own
-checks and the hand-off views, unless a table names another run. Figures
-that R37 did not read again are release 1.1's (R26) and say so. The
+R41. Its figures come from run R42, the clean rebuild of both levels from
+commit ``a0c4c1b`` with the whole sign-off of each level, the project's own
+checks and the hand-off views, unless a table names another run. The first
+landing of release 2.0 (R37, commit ``84cd292``) had another top layout;
+its figures are named where they are compared. Figures that R42 did not
+read again are release 1.1's (R26) and say so. The
 arc-by-arc comparison of the views stays from R18, and the equivalence
 proofs of five surviving mutants from R15, because ``make signoff`` does not
 run them. Releases 1.1 and 1.2 are built from their own commits by ``make
@@ -101,29 +103,32 @@ with 10 fF of load, so a chip wire that adds more load takes it from the
 output slack below.
 
 Sign-off slack in ``func``, setup at the slow corner and hold at the fast
-one, the worst endpoint of each group of ports (run R37, from sign-off's
+one, the worst endpoint of each group of ports (run R42, from sign-off's
 path tables):
 
 .. csv-table::
    :header: ports, clock, input max, output max, setup slack (ns), hold slack (ns)
 
-   "``region_data``, ``region_valid``, ``region_sof``, ``region_eof``", ``core_clk``, 2.9 ns, , +0.788, +0.100
-   ``region_ready``, ``core_clk``, , 2.5 ns, +2.019, +0.274
-   ``link_lock``, ``core_clk``, 2.9 ns, , +2.327, +0.115
-   ``link_symbol``, ``core_clk``, , 2.5 ns, +3.321, +0.239
-   ``backbone_in``, ``core_clk``, 3.9 ns, , +0.030, +0.143
-   ``backbone_out``, ``core_clk``, , 3.9 ns, +2.302, +0.195
-   "``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``", ``apb_clk``, 25 ns, , +17.108, +0.161
-   "``apb_prdata``, ``apb_pready``, ``apb_pslverr``", ``apb_clk``, , 25 ns, +23.914, +0.179
-   "``scan_in``, ``scan_out`` (chain 3 on ``apb_clk`` at 20 ns)", ``core_clk``, 2.857 ns, 2.857 ns, +0.476, +0.058
+   "``region_data``, ``region_valid``, ``region_sof``, ``region_eof``", ``core_clk``, 2.9 ns, , +0.617, +0.055
+   ``region_ready``, ``core_clk``, , 2.5 ns, +2.090, +0.218
+   ``link_lock``, ``core_clk``, 2.9 ns, , +1.577, +0.105
+   ``link_symbol``, ``core_clk``, , 2.5 ns, +3.259, +0.255
+   ``backbone_in``, ``core_clk``, 3.9 ns, , +1.596, +0.181
+   ``backbone_out``, ``core_clk``, , 3.9 ns, +2.163, +0.212
+   "``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``", ``apb_clk``, 25 ns, , +16.644, +0.153
+   "``apb_prdata``, ``apb_pready``, ``apb_pslverr``", ``apb_clk``, , 25 ns, +23.975, +0.160
+   "``scan_in``, ``scan_out`` (chain 3 on ``apb_clk`` at 20 ns)", ``core_clk``, 2.857 ns, 2.857 ns, +0.157, +0.114
 
-``backbone_in`` has the least setup slack of the block: its first-stage
-registers took hold delay cells in the layout (Correlation record, Release
-2.0), and the joint between segments below counts on this slack.
+The scan inputs have the least setup slack of the block in ``func``, where
+only their port budgets time them: ``scan_in[14]`` reaches slice 3 through a
+delay cell that the shift round's hold repair left on a long wire. In the
+first landing (R37) ``backbone_in`` had +0.030 ns, because the layout's
+repair had put hold delay cells on the first-stage registers' inputs
+(Correlation record, Release 2.0); R40 removed their cause.
 
 In ``shift`` every port gets 40% of the 40 ns period (16 ns) both ways, and
-sign-off passed in R37 with +3.301 ns of setup slack at the slow corner and
-+0.058 ns of hold slack at the fast one. The resets are bounded by one
+sign-off passed in R42 with +3.347 ns of setup slack at the slow corner and
++0.055 ns of hold slack at the fast one. The resets are bounded by one
 ``core_clk`` period and half an ``apb_clk`` period from the pin to their
 synchronizers.
 
@@ -133,12 +138,16 @@ Clocks
 ``core_clk`` enters at the centre of the north edge and its tree runs along
 the strip to the top's registers and to one buffer in front of each slice's
 clock pin, chosen by the clock tree stage from the arrival at both corners
-(``sg13g2_buf_4``, ``_4``, ``_2`` and ``_8`` for slices 0 to 3 in R37).
-On the final layout the slices' registers receive ``core_clk`` 27 to 56 ps
-after the top's own mean at the slow corner and 18 to 43 ps after it at the
-fast one (release 1.1: 52 to 122 and 37 to 95 ps), by ``make
-slice-clocks-piautos_roc``, which also gives the setup and hold slacks
-into and out of each slice in both modes. The spare flops of both levels
+(``sg13g2_buf_1``, ``_1``, ``_4`` and ``_2`` for slices 0 to 3 in R42).
+On the final layout the slices' registers receive ``core_clk`` 36 to 93 ps
+after the top's own mean at the slow corner and 40 to 55 ps after it at the
+fast one (R37: 27 to 56 and 18 to 43 ps; release 1.1: 52 to 122 and 37 to
+95 ps), by ``make slice-clocks-piautos_roc``, which also gives the setup and
+hold slacks into and out of each slice in both modes. The pads are chosen
+on the clock tree stage's estimate, where the slices stood -8 to +60 ps
+from the top's mean at the slow corner; after routing the top's own
+registers read 35 ps earlier and the slices' the same, so slices 0 and 1,
+on ``sg13g2_buf_1``, end 85 to 93 ps late. The spare flops of both levels
 hang on these trees like any register.
 ``apb_clk`` enters at the west edge and stays in the west end of the strip,
 where its 364 cells are fenced (R26). The two clocks are asynchronous.
@@ -149,26 +158,27 @@ fast corners are the mean over the top's own registers on the final
 database with its extraction (``make slice-clocks-piautos_roc``). The
 typical ``core_clk`` figure and those of ``apb_clk`` are sign-off's mean
 over the port registers of each clock, which for ``core_clk`` at the slow
-corner reads 2.047 ns, 1 ps before the top's own mean. The skew is
+corner reads 2.269 ns, 1 ps after the top's own mean. The skew is
 sign-off's spread over the ``core_clk`` port registers. Every figure was
-read in R37:
+read in R42:
 
 .. csv-table::
    :header: clock, period, slow, typical, fast, "skew at the port registers, slow"
 
-   ``core_clk``, 7.142 ns (140 MHz), 2.048 ns, 1.300 ns, 0.879 ns, 0.150 ns
-   ``apb_clk``, 50 ns (20 MHz), 0.378 ns, 0.241 ns, 0.162 ns, not read apart
+   ``core_clk``, 7.142 ns (140 MHz), 2.268 ns, 1.421 ns, 0.932 ns, 0.170 ns
+   ``apb_clk``, 50 ns (20 MHz), 0.408 ns, 0.256 ns, 0.172 ns, 0.003 ns
 
-Release 1.1's layout read 1.996 ns (slow) and 0.820 ns (fast), so the chip
-must take the insertion delay of the delivered layout, not an older one.
+Release 1.1's layout read 1.996 ns (slow) and 0.820 ns (fast), and R37's
+2.048 ns and 0.879 ns, so the chip must take the insertion delay of the
+delivered layout, not an older one.
 
 The chip's clock tree should treat each segment's ``core_clk`` pin as a sink
 with this insertion delay, so that the segment's registers see the edge
 together with the chip's registers that drive and capture its ports. Any
 difference moves the port budgets one for one. The worst clock-pin slew at
-the typical corner is 124 ps at the top and 53 ps inside the slice, by
+the typical corner is 104 ps at the top and 53 ps inside the slice, by
 sign-off, and every clock-tree pin of both levels stays within the
-constraints' 0.23 ns at every corner (R37).
+constraints' 0.23 ns at every corner (R42).
 
 Resets and start-up
 -------------------
@@ -220,11 +230,14 @@ cycles. The chip drives ``backbone_in`` of the westmost segment and receives
 
 The two budgets add to 7.8 ns, more than the period, so the joint closes on
 the actual slacks rather than on the budgets. From the port slacks above
-(R37), with equal mean clock arrivals in both segments, the joint has
-3.19 ns of setup slack at the slow corner and 0.39 ns of hold slack at the
-fast corner (release 1.1: 4.32 and 0.50 ns). The receiving segment's
-``core_clk`` may therefore arrive at most 0.39 ns later than the sending
-segment's, and at most 3.19 ns earlier. These two figures are our own derivation from the segment's
+(R42), with equal mean clock arrivals in both segments, the joint has
+4.62 ns of setup slack at the slow corner and 0.44 ns of hold slack at the
+fast corner (the two port slacks, plus the 0.658 ns by which the period
+exceeds what the two budgets leave of it, 2 x 3.242 ns, plus the clock
+uncertainty that both port checks count and the joint counts once; R37: 3.19 and 0.39 ns, release
+1.1: 4.32 and 0.50 ns). The receiving segment's ``core_clk`` may therefore
+arrive at most 0.44 ns later than the sending segment's, and at most
+4.62 ns earlier. These two figures are our own derivation from the segment's
 sign-off and were not timed on an abutted pair.
 
 Scan and test
@@ -237,7 +250,7 @@ clock gate. In shift every clock runs at 25 MHz on the same edges, with
 ``scan_en`` and ``test_mode`` high.
 
 .. csv-table::
-   :header: ports, chain, flops (R37)
+   :header: ports, chain, flops (R42)
 
    ``scan_in[0]`` to ``scan_in[2]``, the top's own ``core_clk`` flops, "2,523, 2,524, 2,524"
    ``scan_in[3]``, the top's ``apb_clk`` flops, 118
@@ -245,7 +258,7 @@ clock gate. In shift every clock runs at 25 MHz on the same edges, with
 
 ``scan_out[i]`` ends the chain of ``scan_in[i]``. The scan shift check
 passed 256 bits through every chain of the final netlist in exactly its
-length (R37). The spare flops are on no
+length (R42). The spare flops are on no
 chain. Only the ``func`` and ``shift`` modes are constrained. No capture
 mode with ``test_mode`` high is timed, and no test patterns were generated.
 
@@ -272,7 +285,7 @@ same y on the other edge.
 
 The y values are strap centres. Below the straps, TopMetal1 stripes 4 um
 wide at a 60 um pitch feed the Metal1 rails of the strip and the margins,
-and vias join the straps to the TopMetal1 supply pins of the slices. ``VDD``
+through at most four cut columns at each rail (R40), and vias join the straps to the TopMetal1 supply pins of the slices. ``VDD``
 and ``VSS`` straps stand at least 14 um apart, which keeps the kit's TM2.bR
 rule.
 
@@ -280,12 +293,12 @@ The specification's 3% static IR drop per rail is shared as 1.5% to the top
 and 1.5% to the slice, because their drops add. Sign-off analysed the top
 with ideal supplies at all 24 strap ends of a rail, and the slice with ideal
 supplies at the 80 points of a rail where the top's straps cross its
-TopMetal1 stripes (R37):
+TopMetal1 stripes (R42):
 
 .. csv-table::
    :header: level, ``VDD``, ``VSS``, limit
 
-   ``piautos_roc``, 0.327% (3.92 mV), 0.356% (4.27 mV), 1.5%
+   ``piautos_roc``, 0.327% (3.93 mV), 0.359% (4.31 mV), 1.5%
    ``link_slice``, 0.131% (1.58 mV), 0.096% (1.15 mV), 1.5%
 
 The 3% starts at the strap ends. The drop in the chip's own supply path up
@@ -299,23 +312,23 @@ segments.
 
 Power on the workload run (``test=workload``, 104,379 ns of sustained
 traffic on all 16 links), typical corner, from the sign-off reports
-(R37):
+(R42):
 
 .. csv-table::
    :header: figure (mW), ``link_slice``, "``piautos_roc``, own logic", "``piautos_roc``, total"
 
-   total, 20.34, 46.89, 128.27
-   "internal, switching, leakage", "16.37, 3.97, 0.003", "27.06, 19.82, 0.013",
-   clock network, 4.79, 10.71,
-   "sequential, combinational", "12.55, 1.41", "22.12, 14.06",
+   total, 20.34, 47.97, 129.34
+   "internal, switching, leakage", "16.37, 3.97, 0.003", "28.12, 19.83, 0.013",
+   clock network, 4.79, 11.75,
+   "sequential, combinational", "12.55, 1.41", "22.21, 14.01",
    "SRAMs, or the four slices at the top", 1.60, 81.38,
 
 The top's total is an estimate, because each slice counts there with the
 figure of its own run, not with its activity inside this top. The activity
 comes from a simulation without cell delays, so glitch power is left out at
 both levels. The clock network includes the spare flops' clock pins (about
-1 mW at the top, R33). At 1.2 V a segment draws about 107 mA, and ten
-segments about 1.28 W.
+1 mW at the top, R33). At 1.2 V a segment draws about 108 mA, and ten
+segments about 1.29 W.
 
 Routing over the block
 ----------------------
@@ -328,14 +341,14 @@ pins on the die edge.
 
 Beside the block, every TopMetal2 shape of the chip that runs parallel to
 one of ours for over 50 um, where either is wider than 5 um, must keep
-5 um from it (TM2.bR). Our own TopMetal2 passed this check with 464 shapes,
-26 of them wider than 5 um (R26). The straps and backbone pins continue
+5 um from it (TM2.bR). Our own TopMetal2 passed this check with 467 shapes,
+26 of them wider than 5 um (R42). The straps and backbone pins continue
 straight into the next segment, so only the joints and the chip's own
 shapes need it.
 
 Our DRC and LVS checked one segment alone. The top's sign-off DRC leaves out
 the kit's extra rules. A run of its own checks them flat, with the slice and
-its SRAMs, and passed on this layout (R26). The joint between two abutted segments
+its SRAMs, and passed on this layout (R42, 862 rules, 9,469 s). The joint between two abutted segments
 (strap ends, backbone pins, rows that start 4.8 um from each side edge) was
 not checked.
 
@@ -351,35 +364,39 @@ each layer's fill datatype (22). The metal fill is also in the DEF as fill
 (``FILLS``), and the Activ fill is in the GDS alone.
 
 Density by the kit's density deck, global over each level's own outline,
-read by sign-off's density configurations on the filled layouts of R37
+read by sign-off's density configurations on the filled layouts of R42
 (unfilled: R36, on release 1.1's layout):
 
 .. csv-table::
    :header: layer, "bound (%)", "``link_slice`` unfilled (R36)", "``link_slice`` filled", "``piautos_roc`` unfilled (R36)", "``piautos_roc`` filled"
 
-   Activ, 35 to 55, 34.86, 36.92, 33.10, 35.57
-   GatPoly, 15 or more, 18.47, 18.46, 19.84, 19.72
-   Metal1, 35 to 60, 30.84, 38.76, 27.88, 35.49
-   Metal2, 35 to 60, 23.63, 32.00, 17.09, 29.53
-   Metal3, 35 to 60, 27.07, 37.05, 23.23, 33.02
-   Metal4, 35 to 60, 25.89, 40.55, 20.35, 34.73
-   Metal5, 35 to 60, 13.92, 48.06, 16.83, 41.40
-   TopMetal1, 25 to 70, 13.10, 38.25, 13.90, 36.42
-   TopMetal2, 25 to 70, 0.00, 0.00, 44.44, 44.28
+   Activ, 35 to 55, 34.86, 36.92, 33.10, 35.53
+   GatPoly, 15 or more, 18.47, 18.46, 19.84, 19.69
+   Metal1, 35 to 60, 30.84, 38.76, 27.88, 35.46
+   Metal2, 35 to 60, 23.63, 32.00, 17.09, 29.25
+   Metal3, 35 to 60, 27.07, 37.05, 23.23, 33.63
+   Metal4, 35 to 60, 25.89, 40.55, 20.35, 34.46
+   Metal5, 35 to 60, 13.92, 48.06, 16.83, 40.85
+   TopMetal1, 25 to 70, 13.10, 38.25, 13.90, 35.87
+   TopMetal2, 25 to 70, 0.00, 0.00, 44.44, 44.25
 
 The window rules (at least 25% and at most 75% of each metal, 25% to 65%
 of Activ, in every 800 um window at a 400 um step) pass in the slice after
-fill. At the top one Metal2 window over the strip's east end and slice 3 stays
-at 24.79%, where 27, 22, 25 and 30 windows of Metal2 to Metal5 had failed
-before fill (R36).
+fill. At the top five Metal2 windows over the strip and the slices' top rows
+(y 568 to 1,368 um; x from 1,200, 2,400, 2,800, 3,200 and 3,305 um) stay at
+24.22% to 24.99%, where 27, 22, 25 and 30 windows of Metal2 to Metal5 had
+failed before fill (R36). R37's layout left one such window (24.79%); R42's
+strip carries a little less Metal2, since the rails' via stacks have four
+cut columns. A window inside the block is ours to meet, since the chip adds
+no fill over it, and these five are open.
 
 The kit's density rules are written for a whole chip. We check them over
 each level alone, and the chip's assembly must check them again over the
 chip:
 
 - The global minimum is missed within our outline on Metal2 and TopMetal2
-  in the slice and on Metal2, Metal3 and Metal4 (29.5%, 33.0%, 34.7%) with one Metal2 window
-  at 24.79% at the top. The SRAMs, which take 46% of
+  in the slice and on Metal2, Metal3 and Metal4 (29.25%, 33.63%, 34.46%)
+  at the top, and five Metal2 windows of the top stay under 25% (above). The SRAMs, which take 46% of
   the slice, keep their own Metal1 to Metal4 and get no fill, and the rest
   is crowded with signal wires. The chip meets these rules only if its
   other area is denser.
@@ -396,23 +413,27 @@ Fill adds capacitance that neither sign-off's extraction nor the flow's,
 which is the same, reads: both time the filled DEF as the unfilled layout.
 The fill stage therefore also times each level with its fill drawn as
 wires of the ground net, which costs more than floating fill can. In
-``func``, R37:
+``func``, R42:
 
 .. csv-table::
    :header: level, fill, "setup, slow (ns)", "hold, fast (ns)", "hold, slow (ns)"
 
    ``link_slice``, "none, or as extracted", +0.744, +0.118, +0.353
    ``link_slice``, grounded, +0.747, +0.121, +0.348
-   ``piautos_roc``, "none, or as extracted", +0.030, +0.058, +0.227
-   ``piautos_roc``, grounded, +0.013, +0.058, +0.226
+   ``piautos_roc``, "none, or as extracted", +0.159, +0.054, +0.218
+   ``piautos_roc``, grounded, -0.029, +0.054, +0.217
 
 The top reads the slices through views of the unfilled slice. On release
 1.1's layout the flow's old extractor read floating fill as 4.9% more wire
 capacitance in the slice and 1.3% at the top, and cost the top 68 ps of
-setup (R36). The top's setup slack of +0.030 ns is therefore within the
-reach of its fill, and the chip's timing after fill should use its own
-extraction of the filled GDS, which reads floating fill, not the hand-off
-SPEF, which is extracted without it.
+setup (R36). With its fill grounded the top misses by 0.029 ns, on
+``scan_in[14]`` into slice 3 in ``func``: the shift round's hold repair left
+an ``sg13g2_dlygate4sd3_1`` driving 0.13 pF of wire on that path (1.27 ns at
+the slow corner with the fill grounded), and its slack is +0.159 ns without
+fill. The path exists in ``func`` only through the scan inputs' port budgets.
+The chip's timing after fill should use its own extraction of the filled
+GDS, which reads floating fill, not the hand-off SPEF, which is extracted
+without it.
 
 Antenna diodes
 --------------
@@ -422,8 +443,11 @@ beside the gate nearest the pin, because the chip's wire joins at the pin
 and the hold cells behind many ports have little gate area. The clock pins
 meet the first buffer of their tree, and outputs are driven by port buffers.
 Diodes also stand beside every slice input and every gate that a slice
-drives, 3,433 edge diodes in all, and antenna repair placed 22 more (R26).
-Sign-off found no net that breaks an antenna rule at either level (R26).
+drives, 3,439 edge diodes in all, and antenna repair placed 20 more (R42).
+Sign-off found no net that breaks an antenna rule at either level (R42).
+A stricter reading of the kit's deck, in which no net counts as protected by
+a diode and a layer counts only while no diffusion has joined the net up to
+it (Project checks), finds no marker on either level's filled GDS (R42).
 The chip's own antenna check must still count its wire on each pin against
 that gate and diode.
 
@@ -433,12 +457,13 @@ Spare cells
 Both levels carry groups of spare cells in their base layers, so that a
 late fix can be made in metal and vias alone. The slice has 26 groups
 (312 cells, 5,142 um2) spread over its core, and the top 100 groups (1,200
-cells, 19,777 um2) over its strip (R26, ``make spare-count``). A group is 12
+cells, 19,777 um2) over its strip (R42, ``make spare-count``). A group is 12
 cells in one row: two flops with reset, a mux, three and-or or or-and
-gates, two inverters, a buffer and three tie cells. Every input is tied
-low and every output is open, so the spares add no timing path, and the
-flops sit in reset off every clock tree and every scan chain. The gates
-and tie cells carry dont_touch. Every other cell lies within 180 um of a
+gates, two inverters, a buffer and three tie cells. Every data input is
+tied low and every output is open, so the spares add no timing path. The
+flops take their domain's clock and reset from the trees, like any
+register, and are on no scan chain (since R33), so that a metal-only fix
+adds no clock or reset branch. The gates and tie cells carry dont_touch. Every other cell lies within 180 um of a
 whole group in the slice and within 145 um at the top. The Layout flow note
 (Spare cells) gives the groups, their names and the derivation of the
 reach.
@@ -447,22 +472,17 @@ What is open
 ------------
 
 - The design is not signed off by the specification's rule. Both levels
-  pass the sign-off command (R37), but the net-delay flow figure misses at
-  both levels (the slice's mean error 7.1% with 8 nets beyond 25%, the
-  top's 17.6% with 218), and at the top the WNS flow figure misses too
-  (gap 0.273 ns, three backbone input registers failing only after
-  routing). The correlation record has the figures and the causes.
-- The top's setup slack is +0.030 ns, on ``backbone_in`` into the
-  west-margin stage registers, whose paths took hold delay cells in the
-  layout (Port budgets).
-- The top's global route enters detailed routing with 351 tracks over the
-  adjusted capacity (R37). The detailed router closes with no violations.
-  The slice enters with none.
-- At the top, 5 of the 200 spare flops see more clock-pin slew at the slow
-  corner than the spare clock check's own 150 ps (up to 208 ps, within the
-  constraints' 0.23 ns), and one arrives 153 ps before its neighbours'
-  mean. A metal-only fix that uses one of these should read its timing
-  first.
+  pass the sign-off command (R42) and the WNS flow figure holds at both
+  levels (gap 0.053 and 0.049 ns, no endpoint failing only after
+  routing), but the net-delay flow figure misses at both levels (the
+  slice's mean error 7.1% with 8 nets beyond 25%, the top's 17.9% with
+  241). The correlation record has the figures and the causes.
+- The top's global route enters detailed routing with 341 tracks over the
+  adjusted capacity (R42; 499 in R37). The detailed router closes with no
+  violations. The slice enters with none.
+- With its fill drawn as ground the top reads -0.029 ns in ``func``
+  (Metal fill and density); sign-off, which reads no fill, gives
+  +0.157 ns.
 - An idle link that has just lost its lock or been masked stays in the
   grant pool for 4 cycles and can take a frame while other live links are
   idle, which then counts as lost (Design review, B1). It is left to the
@@ -471,17 +491,16 @@ What is open
   twice the specification's estimates of 13,000 and 15,000, and sign-off
   allows one and a half times them. The top's own logic has 36,885
   synthesized cells (35,490 without buffers and ties) and the slice 7,246
-  (R37).
+  (R42).
 - After fill, the kit's global density minimum is missed over our own
-  outline on Metal2 and TopMetal2 in the slice and on Metal2, Metal3 and Metal4 (29.5%, 33.0%, 34.7%) with one Metal2 window
-  at 24.79% at the
-  top (R37, see Metal fill and density). Sign-off's extraction does not
-  see the fill.
-- The top's DRC with the kit's extra rules was not run on release 2.0.
+  outline on Metal2 and TopMetal2 in the slice and on Metal2, Metal3 and
+  Metal4 at the top, and five Metal2 windows of the top stay at 24.22% to
+  24.99% against 25% (R42, see Metal fill and density). Sign-off's
+  extraction does not see the fill.
 - Seven mutants survive the testbench (six at the top, one in the slice,
   the same draw as in R12). Five are proved equal to the RTL by the
   equivalence checker (R15), and the other two by formal proofs under
-  recorded assumptions (R19, again in R37, verification note). Neither kind
+  recorded assumptions (R19, again in R37 and R42, verification note). Neither kind
   of proof is part of the sign-off command.
 - No capture mode is constrained and no test patterns exist.
 - The joint between abutted segments was not checked by DRC or LVS.

@@ -418,3 +418,34 @@ this file.
      - 0 / 351 tracks entering detailed routing, 0 router
      - 0 (main deck, both levels; the slice's extra rules); density misses listed
      - 223,035 / 999,919 um2 cells
+   * - R40
+     - working trees on ``2a81811``
+     - piautos_roc
+     - the top's global-route overflow and WNS figure at their causes: a clock buffer in the margin's last partial gcell (globally routed over 560 um, 1,519 hold cells), full via stacks under the stripes, TopMetal2's adjustment and the global router's restart off the tracks; fixes adopted in ``fed0cdc``, each rail fed at every other stripe tried and not adopted
+     - +0.164 (flow timer, after the ECO; +0.443 routed)
+     - 0
+     - +0.052 (flow timer)
+     - 0 / 341 tracks entering detailed routing (R37: 499)
+     - 0 (router check)
+     - 998,856 um2 top cells
+   * - R41
+     - ``fed0cdc``
+     - both
+     - release run of R40's fixes: layout equal to R40's, slice SIGNOFF PASS, own checks as R40; top SIGNOFF FAIL on two pins of a broadcast wire at 1.003 and 1.001 ns of slew against 1.0 ns (slow), which the ECO rounds did not repair; fixed in ``a0c4c1b``, run stopped
+     - +0.741 (slice), +0.164 (top)
+     - 0
+     - +0.126 (slice), +0.054 (top)
+     - 0 / 341 tracks entering detailed routing
+     - 0 (main deck, both levels)
+     - as R40
+   * - R42
+     - ``a0c4c1b``
+     - both
+     - release 2.0 with R40's fixes and R41's repair in the ECO rounds: clean clone laid out with fill, whole sign-off with the record written, density from its own configurations, own checks (the strict antenna reading added), hand-off, release runs, proofs; SIGNOFF PASS at both levels; WNS figure held at both levels; net-delay figure, the top's global-route overflow and density rules missed
+     - +0.741 (slice), +0.157 (top)
+     - 0
+     - +0.126 (slice), +0.055 (top)
+     - 0 / 341 tracks entering detailed routing, 0 router
+     - 0 (main deck, both levels; extra rules: 0, 862 rules, flat); density misses listed
+     - 223,035 / 1,000,079 um2 cells
+
