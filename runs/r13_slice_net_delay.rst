@@ -73,7 +73,7 @@ Attempts
 --------
 
 - A: every ``repair_design`` of the slice with ``-max_wire_length 400``
-  (and ``-case_ports``, which the port ``test_mode`` then needs), so that no
+  (and the router's buffering of ports under case analysis, which the port ``test_mode`` then needs), so that no
   size-1 cell drives a long wire. It added 495 buffers at placement. The
   segments still run alone, and other new nets came out estimated low (to
   -43.7%). The clock tree stage then read 0.282 ns, so the WNS figure failed.

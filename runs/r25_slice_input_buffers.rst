@@ -60,10 +60,10 @@ unchanged.
 With these two changes (A2) the top's flow timer read the routed top at
 -0.032 ns before the ECO, and 14 endpoints failed only after routing. The
 repair on global routes had stopped 0.12 ns short of its margin, on the
-intake and admission paths of about 40 gates::
-
-    [WARNING RSZ-0062] Unable to repair all setup violations.
-    [INFO RSZ-9933] Room was not short (1023805 um^2 free, 108.5 % of the cells): further steps gained less than they cost (rows marked x). At this slack 1 % of the period is worth 2.7 % of area.
+intake and admission paths of about 40 gates. The repair's log said that
+it could not repair every setup violation, that room was not short (108.5%
+of the cells' area free), and that at that slack 1% of the period was worth
+2.7% of area, so further steps gained less than they cost.
 
 The top's core is 48% used, so area is cheap there. With the repair's price
 raised to 20% of area for 1% of period at every top stage and ECO round

@@ -60,7 +60,7 @@ netlist (``10_pre_route``) with the route stage's adjustments:
    * - as the flow ran it
      - 3,279 (Metal3 1,990, TopMetal2 722, Metal5 300, Metal2 262)
      - after nine rounds no gcell edge was short of tracks; the router then
-       started again with the upper layers off their tracks (GRT-9013) and
+       started again with the upper layers off their tracks and
        ended four rounds later
    * - ``-congestion_iterations 200``
      - 3,279
@@ -68,7 +68,7 @@ netlist (``10_pre_route``) with the route stage's adjustments:
    * - incremental passes after it
      - 3,279
      - nothing rerouted
-   * - on the tracks (``-keep_to_tracks``)
+   * - on the tracks (the router's option)
      - 1,229 (TopMetal2 555, Metal3 569)
      - no restart; the rounds go on to 1,229
    * - TopMetal2 at no adjustment
@@ -83,7 +83,7 @@ row (101,867 track edges for about 108,000 gcell edges), where the
 floorplan puts the 128 backbone hops on 152 tracks over the slice row. No
 cell has a pin on TopMetal2, so the adjustment, which reserves room for pin
 access, is set to 0 for it; the global routes then keep to the tracks
-that detailed routing uses (laypnr's option, in ``tools/layout_stage.tcl``).
+that detailed routing uses (the router's option, held in ``tools/layout_stage.tcl``).
 
 The adopted top (x3)
 --------------------
