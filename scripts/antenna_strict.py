@@ -89,6 +89,9 @@ def main():
     parser.add_argument("--klayout", default="klayout")
     args = parser.parse_args()
 
+    # KLayout reads a relative report path from the deck's folder
+    args.gds = os.path.abspath(args.gds)
+    args.out_dir = os.path.abspath(args.out_dir)
     os.makedirs(args.out_dir, exist_ok=True)
     out_deck = os.path.join(args.out_dir, "antenna_strict.drc")
     report = os.path.join(args.out_dir, "antenna_strict.lyrdb")
