@@ -213,9 +213,9 @@ The filter's own behaviour held in every case. The findings:
        The next revision ranks a link that is in the pool only through the
        4-cycle window after every countable link, and holds the allocator
        assertion to countable links. Listed as open in the README and the
-       integration notes.
-     - none yet; ``test=mask_lock`` and ``test=lock_glitch`` check that
-       every admitted start is granted, not that it avoids such a link
+       integration notes. Fixed so in Revision C, release 2.1.
+     - directed test of Revision C (B1's case and its mask twin fail on
+       release 2.0's RTL and pass on Revision C)
    * - B2
      - ``link_lock[2]`` low in cycle 100 only: the fall is counted, but the
        link never leaves the pool, while the requirement removes a link that
@@ -259,3 +259,84 @@ The filter's own behaviour held in every case. The findings:
      - The plan says it is retired from the tree and built from its commit
        by ``make release-1.2``.
      - R39
+
+Revision C and release 2.1
+--------------------------
+
+Revision C was reviewed against the requirements, the plan and the
+interface alone, by working cases through them cycle by cycle: B1's case,
+starts granted in each of the four window cycles, two links leaving in the
+same cycle and in adjacent cycles, the last countable link leaving, a link
+whose lock returns inside its window or falls again after returning, hold-off
+and frame room at the window's edge, core and APB resets during a window,
+the latency bound, throughput with 16 and with 12 links, back-pressure, the
+counters and both allocator assertions. Revision C's own rule held in every
+case: countable links take the starts first, a window link is used only when
+the starts outnumber the countable links, the ranking is a strict order, and
+no more window links are used than under Revision B. The findings lie in the
+text round it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The grant pool was defined twice. The allocator's bullet had no hold-off
+       or frame room term for a leaving link, so an idle link with a full
+       boundary FIFO whose lock falls could be read as outranking a proper
+       window link and taking a ninth frame.
+     - medium
+     - One definition in the allocator section, with the countable terms
+       other than liveness; Revision C refers to it. The RTL already required
+       them.
+     - directed test of Revision C; slice input rule (``make
+       check-slice-input``)
+   * - C2
+     - Rule 3's release condition, read literally, releases all reservations
+       or none, so a waiting start could stay behind four idle reservations
+       while a link leaves, and a later admitted start find no link.
+     - medium
+     - Reworded to what the admission logic does: with S the waiting starts
+       less A(t), the last S reservations in rotating order are released.
+     - ``test=fairness``, ``test=degraded``, ``test=random``
+   * - C3
+     - "Admitted pending start" did not say whether a start taken under a
+       reservation counts in the cycle between the port's edge and its
+       admission; a one-word frame could then count its link as free twice.
+     - low
+     - The term counts such a start from the cycle after the edge that takes
+       it, as the admission logic does.
+     - ``test=errors``, ``test=random``
+   * - C4
+     - The interface's "for 4 cycles after it stops being live" could be read
+       as the four cycles after the first cycle without liveness.
+     - low
+     - The row gives the cycle it stops being live and the three after, with
+       B1's cycles.
+     - directed test of Revision C (each window cycle)
+   * - C5
+     - Revision C said a window link is granted only when links left the pool
+       between admission and grant; they stay in the pool, and they may stop
+       being live before admission.
+     - low
+     - Reworded to the cycle whose count admitted the start.
+     - directed test of Revision C
+   * - C6
+     - LINK_MASK's "takes no new frame" is contradicted by the window: with all
+       16 regions reserved, a link masked in one cycle takes the sixteenth
+       start two cycles later.
+     - low
+     - The register row says from when the mask holds.
+     - ``test=mask_lock``; directed test of Revision C (mask case)
+   * - C7
+     - Release 2.1 had no freeze or ECO entry, cell count or timing figure
+       for the added choice on the allocator's rank path.
+     - low
+     - The plan gives release 2.1's route (RTL freeze) with its cells and
+       the sign-off timing.
+     - sign-off of release 2.1

@@ -225,7 +225,9 @@ Addresses are byte addresses. A read of an unlisted address returns zero with
      - LINK_MASK
      - RW
      - 0x0000
-     - bit l set: link l takes no new frame
+     - bit l set: link l takes no new frame from the fourth core cycle
+       after the core applies the mask, which has passed once STATUS bit 0
+       reads low
    * - 0x008
      - FRAME_LENGTH
      - RW
@@ -293,8 +295,14 @@ Where requests meet
      - admitted in rotating priority from the round-robin pointer; each gets a
        different link, in ranked order
    * - mask or lock falls in the cycle of a grant
-     - the grant stands; an idle link stays in the grant pool for 4 cycles
-       after it stops being live, a receiving link keeps its frame
+     - the grant stands; an idle link stays in the grant pool in the cycle
+       it stops being live and the three cycles after (for example 103 to
+       106), a receiving link keeps its frame
+   * - starts in a cycle in which links are in their 4-cycle window (release
+       2.1)
+     - countable links take the starts first, in ranked order; a window link
+       gets a start only when every countable link of the cycle gets one
+       (Revision C; release 2.0 ranked window links with the others)
    * - lock pin low for one cycle (release 1.2)
      - the link stays live and in the grant pool; the slice still counts the
        fall as a lock loss, and a frame whose end character is on

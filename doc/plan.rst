@@ -178,7 +178,9 @@ Terms, each for one core cycle t and from registers:
   cycles). From release 1.2 the lock term is filtered, as Revision B below
   states.
 - pending start: a start accepted at the port or waiting at the skid head that
-  has not been granted.
+  has not been granted. An admitted pending start counts from the cycle after
+  the edge that admits it, and a start taken under a reservation from the
+  cycle after the edge that takes it, until its grant.
 - reserved region: a region at a boundary (its next word may be a start) whose
   ``region_ready`` is high in cycle t.
 - A(t) = countable links - admitted pending starts - reserved regions.
@@ -194,10 +196,11 @@ Rules for ``region_ready`` of cycle t+1, computed in cycle t:
    next start meets rule 3 or 4. This is decided by the region's own logic
    from the port's valid, ready and flags of cycle t.
 3. A reserved region that takes no start at the edge ending cycle t keeps its
-   reservation in t+1, unless the links are short: reservations are
-   released, last in rotating order first, while the reservations behind a
-   waiting start plus A(t) are fewer than the waiting starts, so an idle
-   reserved region never holds the last free link against a waiting start.
+   reservation in t+1, unless the links are short: with S the waiting
+   starts (at a skid head, or at an unreserved boundary) less A(t), the last
+   S reservations in rotating order are released when S is positive, so an
+   idle reserved region never holds the last free link against a waiting
+   start, and A(t+1) is not negative for want of a release.
    A start taken under a
    reservation uses it up: the region then gets payload ready in t+1 if the
    start has no end flag, and no ready otherwise. One reservation therefore
@@ -225,10 +228,13 @@ Allocator
 
 Every start admitted at E1 is granted at E2, all of them in the same cycle.
 
-- Grant pool: links that are countable, plus links that stopped being live in
-  the last 4 cycles while idle. A start admitted under the old count then
-  still gets a link. A link that is masked or loses lock while receiving
-  leaves the pool when that frame ends.
+- Grant pool: links that are countable, plus links in their window. A link
+  that stops being live while idle, in cycle s, is in its window in cycles s
+  to s+3 while it is not live, not receiving, out of its hold-off and with a
+  free boundary FIFO entry and frame room, the terms of a countable link
+  other than liveness. A start admitted under the old count then still gets
+  a link. A link that is masked or loses lock while receiving leaves the
+  pool when that frame ends.
 - Committed words of a link: words on the broadcast for the link and not yet
   read from its queue. The top counts them itself from ``queue_words``,
   registered once more in the top, and a delay line of the words it has sent:
@@ -236,16 +242,19 @@ Every start admitted at E1 is granted at E2, all of them in the same cycle.
   cycles c-4 to c-1. A word counts from the cycle after it is on the broadcast
   and stops counting two cycles after the edge that reads it.
 - Ranking: in cycle t the links are ordered by committed words of cycle t-1,
-  fewest first, ties to the lower index.
+  fewest first, ties to the lower index. From Revision C, every countable
+  link ranks ahead of every link that is in the pool only through its 4-cycle
+  window, and each of the two kinds keeps that order within itself.
 - Hold-off: a link whose frame's last word (or word-less close) is on the
   broadcast in cycle c is not countable in cycles c+1 and c+2, so no grant
   rests on a count that misses its own last words.
 - Order: admitted starts are taken in region order from the round-robin
   pointer; the k-th gets the k-th link of the grant pool in ranked order.
 
-An assertion in the allocator checks that no grant goes to a link that has more
-committed words in the ranking than another link of the pool left ungranted in
-that cycle.
+Assertions in the allocator check that no grant goes to a link that has more
+committed words in the ranking than a countable link left ungranted in that
+cycle, and that no link in its window is granted while a countable link is
+left ungranted.
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -506,3 +515,45 @@ every other register.
   allocator's pool: a link reports loss of lock by two consecutive low
   samples. The slice's counters still count every fall.
 
+Revision C: leaving links rank last (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Under Revision B a link whose lock falls or whose mask is set while it is
+idle stays in the grant pool for 4 cycles, so that a start admitted under the
+old count still finds a link. It keeps its place in the ranking there. With
+all 16 links live and empty, region 5 reserved and ``link_lock[0]`` low from
+cycle 100, link 0 stops being live in cycle 103 and stays in the pool to
+cycle 106. It ranks first on 0 committed words and the lowest index, takes
+region 5's start granted in cycle 105 while 15 live links are idle, and the
+frame is lost, since its end character goes out with the lock low. A link
+just masked does the same, and its frame is sent to a link that the
+integrator has taken out of use.
+
+Revision C changes the ranking alone:
+
+- A link of the pool is countable or in its window (Allocator above). Every
+  countable link ranks ahead of every window link. Countable links rank among themselves by committed
+  words and index as before, and so do window links.
+- The k-th admitted start still takes the k-th link of the pool, so the starts
+  of a cycle go to countable links first. A window link is granted a start
+  only when every countable link of that cycle is granted one too. Admission
+  never admits more starts than the countable links of the cycle whose count
+  admitted them less the claims on them, so a window link takes a frame only
+  when links counted for its admission (at most three cycles before the
+  grant) have stopped being live since and no countable link is free. That
+  frame is sent on the leaving link and counted as lost when its lock is
+  low, as in Revision B. No admitted start is left without a link, and no frame is
+  split.
+- The allocator's assertion on committed words holds for countable links,
+  and a second assertion checks that no window link is granted while a
+  countable link of the same cycle is not.
+- Admission, the pool's membership, the 4-cycle window, the lock filter, the
+  counters and the slice do not change. Only the ranking terms of the
+  allocator's rank counts change, by a choice between two terms for each
+  pair of links, so the grant still comes one cycle after admission. The
+  latency bound (12 cycles), the backbone's two cycles and the throughput
+  with 16 and with 12 live links hold as before.
+- Release 2.1 carries Revision C. A metal-only ECO on release 2.0's layout
+  was tried first and cannot be made (RTL freeze, below), so release 2.1 is
+  a new layout of both levels' RTL with release 2.0's flow, outline, pins
+  and supply straps; the slice's RTL and layout do not change.
