@@ -112,13 +112,20 @@ module allocator
   );
 
   // RANK IN THE POOL
+  // A link in the pool only through its leave window ranks after every
+  // countable link, so it takes a start only when no countable link is free.
+  // Links of the same kind keep the order of their committed words.
   logic [LINKS-1:0]      ranked_ahead [LINKS];   // ranked_ahead[l][m]: link m ranks before link l
   logic [COUNT_BITS-1:0] pool_rank [LINKS];
 
   always_comb begin
     for (int l = 0; l < LINKS; l++) begin
       for (int m = 0; m < LINKS; m++) begin
-        ranked_ahead[l][m] = ahead[LINKS*m + l];
+        if (live[l]) begin
+          ranked_ahead[l][m] = live[m] & ahead[LINKS*m + l];
+        end else begin
+          ranked_ahead[l][m] = live[m] | ahead[LINKS*m + l];
+        end
       end
     end
   end
@@ -218,8 +225,10 @@ module allocator
     for (genvar m = 0; m < LINKS; m++) begin : g_other
       if (m != l) begin : g_pair
         grant_fewest_words: assert property (@(posedge clk) disable iff (!rst_n)
-          !(grant[l] && pool[m] && !grant[m])
+          !(grant[l] && countable[m] && !grant[m])
           || committed[l*QUEUE_COUNT_BITS +: QUEUE_COUNT_BITS] <= committed[m*QUEUE_COUNT_BITS +: QUEUE_COUNT_BITS]);
+        countable_before_leaving: assert property (@(posedge clk) disable iff (!rst_n)
+          !(grant[l] && !live[l] && countable[m] && !grant[m]));
       end
     end
   end
