@@ -156,3 +156,15 @@ What failed or was not checked
   from one to five with R40's layout.
 - The top's setup with its fill drawn as ground (-0.029 ns on
   ``scan_in[14]``); sign-off reads no fill.
+- The strict antenna reading did not run inside ``make signoff``. A later
+  release check of ``f329255`` from a clean clone, with ``build/`` linked to
+  a folder outside the checkout as the README says, failed
+  ``check-antenna-strict-link_slice``, ``check-antenna-strict-piautos_roc``
+  and ``check-antenna-strict-bad`` with "KLayout exited with 0 and no
+  report": the script passed KLayout the report path relative to the build
+  folder, and KLayout reads it from the folder of the deck's copy. The
+  check failed closed. The figures above came from the script run by hand
+  with an absolute output folder on this run's GDS, not from ``make
+  signoff``. The script now hands KLayout absolute paths (``bd30ad8``), and
+  ``make release-2.0`` runs this commit with the checks' folder given as
+  an absolute path (R44).
