@@ -369,3 +369,9 @@ check-antenna-strict-bad:
 $(foreach level,$(LEVELS),$(eval checks-$(level): check-antenna-strict-$(level)))
 checks-bad: check-antenna-strict-bad
 
+
+# EQUIVALENCE OF THE SYNTHESIZED NETLISTS
+# Each level's synthesized netlist against its RTL, so that make signoff
+# proves the chain from RTL to layout: this proof, then sign-off's own
+# comparisons of the final netlist with the synthesized one and the RTL.
+$(foreach level,$(LEVELS),$(eval checks-$(level): equiv-$(level)))

@@ -27,3 +27,12 @@ release-1.1 release-1.2 release-2.0: release-%:
 	done; \
 	if [ $$failed -eq 0 ]; then echo "PASS release $*: $(RELEASE_TARGETS_$*) at $(RELEASE_COMMIT_$*)"; fi; \
 	exit $$failed
+
+# Release 2.1's top against release 2.0's final top, which make release-2.0
+# builds: ports, pin shapes, pin order and outline unchanged.
+.PHONY: signoff-frozen-2.0
+signoff-frozen-2.0:
+	@test -f $(RELEASE_DIR)/2.0/build/flow/piautos_roc/12_fill.def \
+	  || { echo "signoff-frozen-2.0: release 2.0's top is not built; run make release-2.0"; exit 1; }
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/piautos_roc.frozen.toml --only frozen --out $(SIGNOFF_OUT)/piautos_roc_frozen
