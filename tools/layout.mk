@@ -203,7 +203,8 @@ top-final: $(addprefix final-,$(TOP_LEVELS))
 # partition, and writes the filled GDS and the metal fill as boxes, which
 # the fill stage puts into the database for sign-off's DEF. TopMetal2 gets
 # no fill, because the slice leaves it to the top and the top's own covers
-# 44% of its outline (run R36).
+# 44% of its outline (run R36). A level's own options of the script stand
+# in LEVEL_FILL_OPTIONS.
 FILL_METALS ?= Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 FILL_MACRO_LEFS := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
@@ -212,7 +213,7 @@ $$($(1)_DIR)/$(1)_filled.gds $$($(1)_DIR)/fill_boxes.txt &: flow/common/metal_fi
   $(foreach partition,$($(1)_PARTITIONS),$(LAYOUT_BUILD)/$(partition)/$(partition)_filled.gds $(LAYOUT_BUILD)/$(partition)/views/$(partition).lef)
 	@mkdir -p $$($(1)_DIR)/logs
 	$$(LAYOUT_PYTHON) flow/common/metal_fill.py $$($(1)_DIR)/$(1).gds $(1) $$($(1)_DIR)/$(1)_filled.gds $$($(1)_DIR)/fill_boxes.txt \
-	  --metals $$(or $$($(1)_FILL_METALS),$$(FILL_METALS)) --activ $$(addprefix --macro-lef ,$$(FILL_MACRO_LEFS)) \
+	  --metals $$(or $$($(1)_FILL_METALS),$$(FILL_METALS)) --activ $$(addprefix --macro-lef ,$$(FILL_MACRO_LEFS)) $$($(1)_FILL_OPTIONS) \
 	  $(foreach partition,$($(1)_PARTITIONS),--macro-lef $(LAYOUT_BUILD)/$(partition)/views/$(partition).lef \
 	  --partition $(partition)=$(LAYOUT_BUILD)/$(partition)/$(partition)_filled.gds) \
 	  > $$($(1)_DIR)/logs/metal_fill.log 2>&1 \
