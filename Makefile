@@ -13,6 +13,10 @@ piautos_roc_ECO_ROUNDS := shift func
 piautos_roc_CHECK_STAGES := 7_place
 piautos_roc_PICTURE_RESOLUTION := 2.5
 piautos_roc_PICTURE_DENSITY := 1
+# The strip's Metal2 routes leave much of its free area in narrow channels,
+# which the fill reaches only with this option, and its 800 um windows need
+# them to hold the kit's 25%. The slice keeps its signed-off fill.
+piautos_roc_FILL_OPTIONS := --fill-gaps Metal2
 link_slice_RESET_SIM_TB := reset_sim_slice_tb
 piautos_roc_RESET_SIM_TB := reset_sim_top_tb
 

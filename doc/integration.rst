@@ -364,8 +364,9 @@ each layer's fill datatype (22). The metal fill is also in the DEF as fill
 (``FILLS``), and the Activ fill is in the GDS alone.
 
 Density by the kit's density deck, global over each level's own outline,
-read by sign-off's density configurations on the filled layouts of R42
-(unfilled: R36, on release 1.1's layout):
+read by sign-off's density configurations on the filled layouts of R42, the
+top's Metal2 with the gap fill below (unfilled: R36, on release 1.1's
+layout):
 
 .. csv-table::
    :header: layer, "bound (%)", "``link_slice`` unfilled (R36)", "``link_slice`` filled", "``piautos_roc`` unfilled (R36)", "``piautos_roc`` filled"
@@ -373,7 +374,7 @@ read by sign-off's density configurations on the filled layouts of R42
    Activ, 35 to 55, 34.86, 36.92, 33.10, 35.53
    GatPoly, 15 or more, 18.47, 18.46, 19.84, 19.69
    Metal1, 35 to 60, 30.84, 38.76, 27.88, 35.46
-   Metal2, 35 to 60, 23.63, 32.00, 17.09, 29.25
+   Metal2, 35 to 60, 23.63, 32.00, 17.09, 30.25
    Metal3, 35 to 60, 27.07, 37.05, 23.23, 33.63
    Metal4, 35 to 60, 25.89, 40.55, 20.35, 34.46
    Metal5, 35 to 60, 13.92, 48.06, 16.83, 40.85
@@ -381,25 +382,62 @@ read by sign-off's density configurations on the filled layouts of R42
    TopMetal2, 25 to 70, 0.00, 0.00, 44.44, 44.25
 
 The window rules (at least 25% and at most 75% of each metal, 25% to 65%
-of Activ, in every 800 um window at a 400 um step) pass in the slice after
-fill. At the top five Metal2 windows over the strip and the slices' top rows
-(y 568 to 1,368 um; x from 1,200, 2,400, 2,800, 3,200 and 3,305 um) stay at
-24.22% to 24.99%, where 27, 22, 25 and 30 windows of Metal2 to Metal5 had
-failed before fill (R36). R37's layout left one such window (24.79%); R42's
-strip carries a little less Metal2, since the rails' via stacks have four
-cut columns. A window inside the block is ours to meet, since the chip adds
-no fill over it, and these five are open.
+of Activ, in every 800 um window at a 400 um step) pass at both levels
+after fill, where 27, 22, 25 and 30 windows of Metal2 to Metal5 had failed
+at the top before fill (R36). A window inside the block is ours to meet,
+since the chip adds no fill over it. The closest are the top's Metal2
+windows over the strip and the slices' top rows (y 568 to 1,368 um).
+
+The strip's Metal2 is mostly vertical routes, and the free area between
+them breaks up into many closed polygons where the routes crowd. The fill's
+first pass places the 5 x 2 um shape on one grid, and the parts that it
+hands on hold only the polygons in which it placed a shape. Up to release
+2.0 the later passes therefore never saw a polygon that took no shape on
+the first grid, and the 1 um squares stood on one grid too, so that a
+channel under 2.6 um wide got a square only where a grid column fell inside
+it. Over the allocator (x 2,400 to 3,600 um) such polygons make 14.5% to
+14.8% of the strip's area in R42, and 8.5% is wide enough for a square.
+R40's layout drew more Metal2 there than R37's (11.6% of the strip against
+10.1%), the fill fell from 10.9% to 7.9% of the strip, and five windows
+fell under 25%. The rails' via stacks were not the cause, since with four
+cut columns their pads and the fill's spacing round them take 0.9% of the
+strip, against 2.0% in R37.
+
+The top therefore fills its Metal2 with the fill script's ``--fill-gaps``
+option (``piautos_roc_FILL_OPTIONS``). Every pass then gets every free
+polygon, less the fill spacing round the shapes already placed, and the
+squares are placed on the grid shifted by half a pitch as well. Sizes and
+spacings are the kit's, as before. The slice keeps its fill of release 2.0,
+and the changed script writes its filled GDS equal to R42's but for the
+dates of writing in the GDS headers. The top's other layers are filled as
+before. On R42's layout the top's Metal2 fill grows from 388,097 to
+443,932 um2, the density deck finds no window marker, and the kit's main
+deck none on the fill. The windows of the top row, in percent of Metal2
+with its fill:
+
+.. csv-table::
+   :header: "window from x (um)", "R42, release 2.0 fill", "R42, gap fill"
+
+   0, 26.38, 27.59
+   400, 25.70, 27.17
+   800, 25.12, 26.79
+   "1,200", 24.71, 26.37
+   "1,600", 25.47, 27.05
+   "2,000", 25.60, 27.31
+   "2,400", 24.38, 26.29
+   "2,800", 24.22, 25.89
+   "3,200", 24.56, 25.96
+   "3,305", 24.99, 26.47
 
 The kit's density rules are written for a whole chip. We check them over
 each level alone, and the chip's assembly must check them again over the
 chip:
 
 - The global minimum is missed within our outline on Metal2 and TopMetal2
-  in the slice and on Metal2, Metal3 and Metal4 (29.25%, 33.63%, 34.46%)
-  at the top, and five Metal2 windows of the top stay under 25% (above). The SRAMs, which take 46% of
-  the slice, keep their own Metal1 to Metal4 and get no fill, and the rest
-  is crowded with signal wires. The chip meets these rules only if its
-  other area is denser.
+  in the slice and on Metal2, Metal3 and Metal4 (30.25%, 33.63%, 34.46%)
+  at the top. The SRAMs, which take 46% of the slice, keep their own
+  Metal1 to Metal4 and get no fill, and the rest is crowded with signal
+  wires. The chip meets these rules only if its other area is denser.
 - Our own fill stops 0.435 um inside the outline on Metal1 to Metal5,
   3.005 um on TopMetal1 and 1.105 um for Activ. Fill of the chip beside the
   block must keep the kit's spacing to our metal and fill across the edge
@@ -431,6 +469,10 @@ setup (R36). With its fill grounded the top misses by 0.029 ns, on
 an ``sg13g2_dlygate4sd3_1`` driving 0.13 pF of wire on that path (1.27 ns at
 the slow corner with the fill grounded), and its slack is +0.159 ns without
 fill. The path exists in ``func`` only through the scan inputs' port budgets.
+The gap fill of the top's Metal2 adds 0.14% to the top's wire capacitance
+with the fill grounded, where R42's fill adds 1.78%, and moves
+that path from -0.029 to -0.031 ns. No endpoint loses more than 10 ps with
+it (R42's layout).
 The chip's timing after fill should use its own extraction of the filled
 GDS, which reads floating fill, not the hand-off SPEF, which is extracted
 without it.
@@ -494,9 +536,8 @@ What is open
   (R42).
 - After fill, the kit's global density minimum is missed over our own
   outline on Metal2 and TopMetal2 in the slice and on Metal2, Metal3 and
-  Metal4 at the top, and five Metal2 windows of the top stay at 24.22% to
-  24.99% against 25% (R42, see Metal fill and density). Sign-off's
-  extraction does not see the fill.
+  Metal4 at the top (R42, see Metal fill and density). Every 800 um window
+  meets the kit's rules. Sign-off's extraction does not see the fill.
 - Seven mutants survive the testbench (six at the top, one in the slice,
   the same draw as in R12). Five are proved equal to the RTL by the
   equivalence checker (R15), and the other two by formal proofs under

@@ -16,6 +16,7 @@ parser.add_argument("--metals", nargs="+", required=True)
 parser.add_argument("--activ", action="store_true")
 parser.add_argument("--macro-lef", action="append", default=[])
 parser.add_argument("--partition", action="append", default=[], help="NAME=FILLED_GDS")
+parser.add_argument("--fill-gaps", nargs="+", default=[], metavar="METAL")
 arguments = parser.parse_args()
 
 # KIT RULES
@@ -123,17 +124,28 @@ def place(allowed, size_x, size_y, space, origin):
     layout.delete_cell(pattern.cell_index())
     return boxes, remaining
 
-def passes(allowed, sizes, space, origin):
+# The remaining parts of a pass hold only the free polygons in which it
+# placed a shape. On the metals named by --fill-gaps every pass gets every
+# free polygon, less the spacing round the fill placed so far, and the
+# squares also go on the shifted grid, so that the narrow channels between
+# routes are filled. The other metals keep the passes with which the slice
+# was signed off.
+def passes(allowed, sizes, space, origin, gaps=False):
     boxes = []
     for size_x, size_y, shift in sizes:
         offset = db.Vector(shift * (size_x + space) // 2 // grid * grid, shift * (size_y + space) // 2 // grid * grid)
-        placed, allowed = place(allowed, size_x, size_y, space, origin + offset)
+        placed, remaining = place(allowed, size_x, size_y, space, origin + offset)
+        allowed = allowed - db.Region(placed).sized(space) if gaps else remaining
         boxes += placed
     return boxes
 
 # The smallest width of metal fill is stated only in the kit's full deck.
 with open(os.path.join(kit, "tech", "drc", "rule_decks", "sg13g2_maximal.drc")) as file:
     smallest_fill = float(re.search(r'"Min\. Metal1:filler width = ([\d.]+)"', file.read())[1])
+
+unknown = set(arguments.fill_gaps) - set(arguments.metals)
+if unknown:
+    sys.exit(f"fill: --fill-gaps names {' '.join(sorted(unknown))}, which is not filled")
 
 fill_boxes = {}
 for metal in arguments.metals:
@@ -165,7 +177,9 @@ for metal in arguments.metals:
     sizes = [(um(size_x), um(size_y), 0), (um(size_x), um(size_y), 1)]
     if not top_metal:
         sizes.append((um(smallest_fill), um(smallest_fill), 0))
-    boxes = passes(allowed, sizes, space, origin)
+        if metal in arguments.fill_gaps:
+            sizes.append((um(smallest_fill), um(smallest_fill), 1))
+    boxes = passes(allowed, sizes, space, origin, metal in arguments.fill_gaps)
     fill_boxes[metal] = boxes
     target = top.shapes(layer(number, FILL))
     for box in boxes:
