@@ -84,6 +84,173 @@ foreach slice [instances_of $slice_master] {
   puts [format "slice clock pads: %s takes %s, %.1f ps from the top's mean at the worse corner" $name $best \
     [expr {1000 * $best_error}]]
 }
+
+# SPARE FLOP LEAVES
+# Spare groups stand on a fixed grid, so the builder's clusters often put
+# them at the far end of a leaf, or on the free-running tree among registers
+# behind a clock gate, which arrive later. On release 2.1's first layouts
+# some spares' clock pins read up to 164 ps of slew at the slow corner after
+# routing, and others arrived up to 176 ps ahead of the registers within
+# 50 um, where the spare clock check allows 150 ps of each (run R45). The
+# placement estimate read within 10 ps of the routed figures. A spare stays
+# on the free-running tree, so that a fix can use it in any branch. One that
+# arrives more than spare_offset from its neighbours' mean moves to the
+# free-running leaf nearest that mean that has room under the fanout limit;
+# a pair still early takes a clock buffer of its own in front. A leaf whose
+# spare reads over spare_leaf_slew then gets the next larger buffer of its
+# family until it does not.
+set spare_radius 50.0
+set spare_offset 0.080
+set spare_leaf_slew 0.130
+set spare_fanout 8
+set spare_delay_cell sg13g2_buf_2
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc free_running {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 1
+    }
+    set master [[$driver getMaster] getName]
+    if {$master in $::tech_clock_gate_cells} {
+      return 0
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    if {$input eq ""} {
+      return 1
+    }
+    set net [$input getNet]
+  }
+  return 1
+}
+
+proc spare_offset_of {pin mean} {
+  return [expr {[get_property $pin arrival_max_rise] - $mean}]
+}
+
+set spare_flops {}
+set clocked_registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [$master getName] in $tech_clock_gate_cells} {
+    continue
+  }
+  if {[regexp {^spare_\d+_flop} [$inst getName]]} {
+    lappend spare_flops $inst
+  } elseif {![string match spare_* [$inst getName]]} {
+    lappend clocked_registers [list $inst {*}[centre $inst]]
+  }
+}
+
+estimate_parasitics -placement
+set early_spares {}
+foreach spare $spare_flops {
+  lassign [centre $spare] x y
+  set pin [get_pins [$spare getName]/CLK]
+  set clock [get_full_name [get_property $pin clocks]]
+  set distances {}
+  foreach entry $clocked_registers {
+    lassign $entry other other_x other_y
+    lappend distances [list [expr {hypot($other_x - $x, $other_y - $y)}] $other]
+  }
+  set sorted [lsort -real -index 0 $distances]
+  set within [expr {[lsearch -real -index 0 -sorted -bisect $sorted $spare_radius] + 1}]
+  set near {}
+  foreach item [lrange $sorted 0 [expr {max($within, 8) - 1}]] {
+    lassign $item distance other
+    if {$distance > $spare_radius && $within >= 4} {
+      break
+    }
+    set other_pin [get_pins -quiet [$other getName]/CLK]
+    if {[llength $other_pin] == 1 && [get_full_name [get_property $other_pin clocks]] eq $clock} {
+      lappend near [list $other [get_property $other_pin arrival_max_rise]]
+    }
+  }
+  if {[llength $near] == 0} {
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $near {lindex $item 1}]] / [llength $near]}]
+  set offset [spare_offset_of $pin $mean]
+  if {abs($offset) <= $spare_offset} {
+    continue
+  }
+  set clock_pin [$spare findITerm CLK]
+  set old [$clock_pin getNet]
+  set best ""
+  foreach item [lsort -real -index 1 [lmap item $near {list [lindex $item 0] [expr {abs([lindex $item 1] - $mean)}]}]] {
+    set leaf [[[lindex $item 0] findITerm CLK] getNet]
+    if {$leaf ne $old && [llength [$leaf getITerms]] <= $spare_fanout && [free_running $leaf]
+        && abs([get_property [get_pins [[lindex $item 0] getName]/CLK] arrival_max_rise] - $mean) < abs($offset)} {
+      set best $leaf
+      break
+    }
+  }
+  if {$best ne ""} {
+    $clock_pin disconnect
+    $clock_pin connect $best
+    estimate_parasitics -placement
+    set moved [spare_offset_of $pin $mean]
+    puts [format "spare flop leaves: %s %+.0f ps from its neighbours, moved from %s to %s, now %+.0f ps" [$spare getName] \
+      [expr {1000 * $offset}] [$old getName] [$best getName] [expr {1000 * $moved}]]
+    set offset $moved
+  }
+  if {$offset < -$spare_offset} {
+    lappend early_spares [list $spare $mean]
+  }
+}
+
+# Early spares of one group on one leaf share their buffer.
+set delayed {}
+foreach item $early_spares {
+  lassign $item spare mean
+  set net [[$spare findITerm CLK] getNet]
+  regexp {^(spare_\d+)_} [$spare getName] -> group
+  dict lappend delayed "[$net getName] $group" [list $spare $mean]
+}
+dict for {key members} $delayed {
+  set loads [lmap item $members {get_pins [[lindex $item 0] getName]/CLK}]
+  lassign [centre [lindex $members 0 0]] x y
+  set first [[lindex $members 0 0] getName]
+  insert_buffer -load_pins $loads -buffer_cell $spare_delay_cell -location [list $x $y] \
+    -buffer_name ${first}_clock_delay -net_name ${first}_clock
+  estimate_parasitics -placement
+  foreach item $members {
+    lassign $item spare mean
+    puts [format "spare flop leaves: %s behind %s_clock_delay, now %+.0f ps from its neighbours" [$spare getName] \
+      $first [expr {1000 * [spare_offset_of [get_pins [$spare getName]/CLK] $mean]}]]
+  }
+}
+
+foreach pin [get_pins -quiet spare_*_flop*/CLK] {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  set leaf [get_cells -of_objects $driver]
+  while {[get_property $pin slew_max] > $spare_leaf_slew} {
+    set master [get_property $leaf ref_name]
+    if {![regexp {^(.*_)(\d+)$} $master -> family size] || $size >= 16} {
+      break
+    }
+    replace_cell $leaf $family[expr {2 * $size}]
+    estimate_parasitics -placement
+    puts [format "spare flop leaves: %s %s -> %s for %s" [get_full_name $leaf] $master \
+      [get_property $leaf ref_name] [get_full_name $pin]]
+  }
+}
+
 with_cells $tech_clock_cells {
   detailed_placement
 }
