@@ -41,7 +41,7 @@ include mk/releases.mk
 
 # CI
 # The steps of the README's test command, each of which must pass.
-CI_STEPS := bench mutants-lock_filter place-link_slice equiv-place-link_slice early check-floorplan
+CI_STEPS := bench mutants-lock_filter mutants-rank place-link_slice equiv-place-link_slice early check-floorplan
 
 ci:
 	@failed=0; passed=0; \

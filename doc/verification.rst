@@ -491,3 +491,214 @@ coverage and mutant groups, whose mutant-free pass includes it. No drawn
 mutant fell on the filter register, and the survivors are the five of
 release 1.1 (above). Release 1.2's figures on its patched copy were the
 same (R29).
+
+Leaving links (Revision C)
+--------------------------
+
+Release 2.1 ranks a link that is in the grant pool only through its 4-cycle
+window after every countable link (Piautos-ROC implementation plan, section
+Revisions, Revision C, and Piautos-ROC interface, section Where requests
+meet). Under release 2.0 such a link kept its place in the ranking, so with
+all links empty the lowest index took a start while its lock was already low
+(design review, Revision B, B1). None of the 12 runs shows this, because
+they check that every admitted start is granted, not which link it gets.
+
+Grant order reference
+~~~~~~~~~~~~~~~~~~~~~
+
+The model holds the allocator's pool and ranking (``grant_reference``). Once
+a cycle the testbench steps it with the liveness of each link, from the
+model's lock term and the mask as the core holds it. A link that stops being
+live while it is not receiving is in its window in that cycle and the next
+three. The pool is the eligible links that are live or in their window, and
+the reference ranks the countable ones first, then the window links, each by
+committed words and then by index. A start taken under a reservation at
+edge e is granted in cycle e+2, and the k-th start in rotating order takes
+the k-th link of that order. The testbench compares the link that sends
+each frame with the reference's.
+
+Committed words are estimated as the words taken for a link less those seen
+on its symbols. The estimate never misses a word that the allocator counts,
+but it runs a few words ahead. The run therefore fails, rather than guess,
+when two links of the same kind differ by 1 to 7 words, or when a link is
+near the frame room limit. Every start in these cases is taken under a reservation,
+so the round-robin pointer stays at 0 from reset and the rotating order is
+the region order. A start that is not taken in the cycle the case intends
+fails the case.
+
+``check_model`` holds the reference to two answers worked from the plan
+before any run starts: B1's start goes to link 1, and with links 0 and 1 in
+their window, link 2 countable and link 0 holding 30 words, three starts go
+to links 2, 1 and 0.
+
+Directed cases
+~~~~~~~~~~~~~~
+
+The cases run as ``+test=leave_rank +seed=12``, a 14th run of the same
+testbench, which the top's sign-off configuration adds as a second extra
+bench. ``+group=NAME`` runs one group alone. A lock case drives the pins of
+the leaving links low for 40 cycles, so the links stop being live three
+cycles after the pins fall. Each case checks the link of every start against
+the reference, the window cycle in which the start is granted, the number of
+starts granted to window links and the lost frames. The checks of every
+run also apply: the first symbol at most 12 cycles after the start on an idle
+link and exactly 9 under a reservation, and the counters read over APB after
+a snapshot at the end of each group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - case
+     - grants, frames lost
+   * - ``lock``
+     - B1: all 16 links live and empty, region 5 reserved, ``link_lock[0]``
+       low; one start granted in the cycle before link 0's window, in each
+       of its 4 cycles and in the cycle after it
+     - link 0 before the window, its frame lost; link 1 in and after the
+       window, nothing lost
+   * - ``mask``
+     - the same with link 0 masked over APB; then 16 starts taken before the
+       mask holds and granted in link 0's window cycle 1
+     - as above, nothing lost; regions 0 to 14 to links 1 to 15, region 15
+       to link 0
+   * - ``last``
+     - link 0 the only countable link (the others' locks low), leaving by
+       its lock in window cycles 1, 2 and 3, and by its mask in cycle 2
+     - link 0, as the only pool link; lost by lock, sent by mask
+   * - ``pair``
+     - links 0 and 1 leaving together, two starts in window cycle 2; then
+       16 starts admitted before they leave and granted in window cycle 1
+     - links 2 and 3; regions 0 to 13 to links 2 to 15, regions 14 and 15 to
+       links 0 and 1, both frames lost
+   * - ``words``
+     - links 0, 1 and 2 countable, link 0 still sending a 40-word frame,
+       links 0 and 1 leaving, three starts in window cycle 2
+     - links 2, 1 and 0; link 1's frame lost, link 0 sends its own after the
+       40-word frame with its lock high again
+
+The reservation on region 0 of the last countable link is released in the
+cycle after the link leaves, so no start of that case can be granted in the
+window's fourth cycle.
+
+The mask's arrival in the core is measured, not assumed. Each mask write is
+issued one core cycle after an ``apb_clk`` edge, and with every region and
+link idle the ready regions fall in the cycle after the link stops being
+live. The testbench measures that delay before and after each mask case,
+and judges the case only when the two agree. A case that falls between two
+different delays runs again. The two clocks drift slowly against each other,
+so the delay changes now and then (31 and 32 cycles in this run, in which one
+of the eight mask cases ran twice).
+
+The run takes 13,559 cycles, compares 71 starts with the reference, 9 of
+them granted to window links, and passes in Verilator and in the simulator.
+
+On release 2.0's RTL (``rtl/`` of the release commit with this model and
+testbench), both B1 cases fail at the window's first cycle:
+
+::
+
+    +test=leave_rank +seed=12 +group=lock
+    BENCH FAIL frame 1 of region 5 went to link 0, link 1 in the grant order (test leave_rank, edge 276, 1967622)
+    +test=leave_rank +seed=12 +group=mask
+    BENCH FAIL mask, grant at window cycle 1: frame 1 of region 5 went to link 0, link 1 in the grant order (test leave_rank, edge 1406, 10041653)
+
+The ``pair`` and ``words`` groups fail there too. The ``last`` group passes,
+because both revisions grant the only pool link.
+
+The case checks were seen to fail on copies of the testbench with a fault in
+the stimulus:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - first failure
+   * - pins low for 8 cycles, not 40
+     - ``last countable link, lock, window cycle 1: 0 frames lost, 1 expected``
+   * - starts offered one cycle late
+     - ``start of region 5 taken at edge 195, edge 194 under its reservation``
+   * - pins falling one cycle late
+     - ``lock, grant at window cycle 1: grant in cycle 0 of a window, cycle 1
+       intended``
+   * - 1 cycle, not 12, for the reservations to shrink
+     - ``regions ffff ready, 0001 expected with 1 countable links``
+   * - a 20-word frame on link 0, not 40
+     - ``grant reference cannot rank the pool: links 1 and 0 hold about 0 and
+       4 committed words``
+   * - the reference's two kinds swapped
+     - ``grant reference: a start in link 0's window does not go to link 1``,
+       before the first edge
+
+Rank mutants
+~~~~~~~~~~~~
+
+Each plausible fault of the new ranking terms is kept as a patch in
+``tests/cases/rank_mutants/``. ``make mutants-rank``, a step of CI, runs
+them as ``make mutants-lock_filter`` runs the filter mutants, with
+``leave_rank`` and ``random`` (seed 9). These benches are built with the
+RTL's assertions off, since the allocator's own assertion checks the ranking,
+so a mutant is caught only when the testbench sees it at the ports. Every
+mutant is caught, the copy without a mutant passes both runs, and the target
+takes about 4 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - fault
+     - caught by
+   * - ``fix_reverted``
+     - release 2.0's ranking, by committed words and index alone
+     - ``leave_rank``, B1 by lock
+   * - ``window_first``
+     - window links ranked ahead of countable links
+     - ``leave_rank``, B1 by lock
+   * - ``previous_cycle``
+     - the kind of each link taken from the previous cycle's liveness
+     - ``leave_rank``, B1 by lock in window cycle 1
+   * - ``lock_only``
+     - the kind taken from the filtered lock alone, so the mask is ignored
+     - ``leave_rank``, B1 by mask
+   * - ``live_side_only``
+     - the choice made for countable links only, a window link keeps its old
+       place
+     - ``leave_rank`` and ``random``, two links granted for one start
+   * - ``window_side_only``
+     - the choice made for window links only, a countable link still counts
+       window links ahead of it
+     - ``leave_rank`` and ``random``, no link granted and the start lost
+   * - ``window_by_index``
+     - window links ranked by index alone
+     - ``leave_rank``, ``words`` group
+
+Taking countable in place of live in the choice is no mutant, because a link
+of the pool is countable exactly when it is live.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+``make bench`` (``signoff run --only lock,design,bench,coverage,mutants`` at
+both levels) on the sources of Revision C, with both extra benches in the
+top's coverage and mutant groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - coverage, lines and branches
+     - mutants, all modules and control logic
+   * - ``link_slice``
+     - PASS, 15 of 15 items
+     - 99.68%, 97.0%
+     - 30 of 30, 19 of 20
+   * - ``piautos_roc``
+     - PASS, 16 of 16 items
+     - 99.9%, 98.4%
+     - 28 of 30, 17 of 20
+
+Every figure is release 2.0's, and so are the survivors (five at the top,
+one in the slice). No expectation of an existing run changed. The 12 runs
+and ``lock_glitch`` do not compare grants with the grant order, and none of
+their checks depends on which pool link takes a start.

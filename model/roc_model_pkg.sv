@@ -516,7 +516,7 @@ package roc_model_pkg;
     bit has_problem;
 
     // LINK LOCK
-    logic [2:0] lock_pins [LINKS];     // pin of the last three cycles, newest in bit 0
+    logic [3:0] lock_pins [LINKS];     // pin of the last four cycles, newest in bit 0
     bit lock_counted [LINKS];          // last sample high and counted
 
     function new();
@@ -592,7 +592,7 @@ package roc_model_pkg;
       if (counting && lock_counted[link] && !pin)
         lock_lost(link);
       lock_counted[link] = counting && pin;
-      lock_pins[link] = {lock_pins[link][1:0], pin};
+      lock_pins[link] = {lock_pins[link][2:0], pin};
     endfunction
 
     // Lock term of the live-link rule two cycles after the last sample. A link
@@ -600,6 +600,11 @@ package roc_model_pkg;
     // (Revision B), so a single low sample never takes it out.
     function bit lock_live(int link);
       return lock_pins[link][0] || lock_pins[link][1];
+    endfunction
+
+    // The same term for the cycle of the last sample
+    function bit lock_live_now(int link);
+      return lock_pins[link][2] || lock_pins[link][3];
     endfunction
 
     function int outstanding();
@@ -614,6 +619,124 @@ package roc_model_pkg;
         if (regions[r].problem != "")
           return regions[r].problem;
       return "";
+    endfunction
+  endclass
+
+  // GRANT ORDER
+  // The allocator's grant pool and its ranking under Revision C. A word taken
+  // at port edge e is on the broadcast in cycle e+3, and a start taken under a
+  // reservation at edge e is granted in cycle e+2.
+  localparam int LEAVE_CYCLES = 4;
+  localparam int HOLDOFF_CYCLES = 2;
+  localparam int FRAME_ROOM_WORDS = 224;
+  localparam int RANK_MARGIN = 8;       // committed words that surely order two links
+  localparam longint NOT_YET = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  class grant_reference;
+    longint cycle;
+    bit live [LINKS];
+    bit live_before [LINKS];
+    int window_left [LINKS];            // cycles of the window still to run, this one included
+    longint receiving_until [LINKS];
+    longint holdoff_until [LINKS];
+
+    function new();
+      cycle = 0;
+      for (int l = 0; l < LINKS; l++) begin
+        live[l] = 0;
+        live_before[l] = 0;
+        window_left[l] = 0;
+        receiving_until[l] = -1;
+        holdoff_until[l] = -1;
+      end
+    endfunction
+
+    // Liveness of each core cycle in turn. A link that stops being live while
+    // not receiving stays in the pool for this cycle and the next three.
+    function void step(longint cycle, bit live_now [LINKS]);
+      this.cycle = cycle;
+      for (int l = 0; l < LINKS; l++) begin
+        if (window_left[l] > 0)
+          window_left[l]--;
+        if (live_before[l] && !live_now[l] && cycle > receiving_until[l])
+          window_left[l] = LEAVE_CYCLES;
+        live_before[l] = live_now[l];
+        live[l] = live_now[l];
+      end
+    endfunction
+
+    // Frame room and boundary FIFO room are left to the caller
+    function bit eligible(int link);
+      return cycle > receiving_until[link] && cycle > holdoff_until[link];
+    endfunction
+
+    function bit countable(int link);
+      return eligible(link) && live[link];
+    endfunction
+
+    function bit in_window(int link);
+      return eligible(link) && !live[link] && window_left[link] > 0;
+    endfunction
+
+    // 1 to 4 for a link in its window, else 0
+    function int window_cycle(int link);
+      return in_window(link) ? LEAVE_CYCLES - window_left[link] + 1 : 0;
+    endfunction
+
+    // Countable links first, then window links, each by committed words and index
+    function void ranked(int committed [LINKS], ref int order[$]);
+      order.delete();
+      for (int kind = 0; kind < 2; kind++) begin
+        int first = order.size();
+        for (int l = 0; l < LINKS; l++) begin
+          if (kind == 0 ? countable(l) : in_window(l)) begin
+            int position = order.size();
+            order.push_back(l);
+            while (position > first && committed[order[position - 1]] > committed[l]) begin
+              order[position] = order[position - 1];
+              position--;
+            end
+            order[position] = l;
+          end
+        end
+      end
+    endfunction
+
+    // Links of the starts granted in this cycle, given in rotating order.
+    // Returns why the reference cannot tell, or an empty string.
+    function string grant(int regions[$], int committed [LINKS], ref int links[$], output int window_grants);
+      int order[$];
+      links.delete();
+      window_grants = 0;
+      ranked(committed, order);
+      foreach (order[index]) begin
+        if (committed[order[index]] > FRAME_ROOM_WORDS - RANK_MARGIN)
+          return $sformatf("link %0d holds about %0d committed words, near the frame room limit", order[index],
+                           committed[order[index]]);
+        for (int other = 0; other < index; other++) begin
+          int difference = committed[order[index]] - committed[order[other]];
+          if (difference != 0 && difference < RANK_MARGIN && countable(order[index]) == countable(order[other]))
+            return $sformatf("links %0d and %0d hold about %0d and %0d committed words", order[other], order[index],
+                             committed[order[other]], committed[order[index]]);
+        end
+      end
+      if (regions.size() > order.size())
+        return $sformatf("%0d starts granted with %0d links in the pool", regions.size(), order.size());
+      foreach (regions[index]) begin
+        int link = order[index];
+        if (in_window(link))
+          window_grants++;
+        links.push_back(link);
+        receiving_until[link] = NOT_YET;
+        holdoff_until[link] = NOT_YET;
+      end
+      return "";
+    endfunction
+
+    // The last word of a granted link's frame was taken at this port edge
+    function void frame_closed(int link, longint take_edge);
+      receiving_until[link] = take_edge + 3;
+      holdoff_until[link] = take_edge + 3 + HOLDOFF_CYCLES;
     endfunction
   endclass
 

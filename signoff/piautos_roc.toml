@@ -27,3 +27,12 @@ gds = "build/flow/piautos_roc/piautos_roc_filled.gds"
 top = "roc_tb"
 files = ["model/roc_model_pkg.sv", "tb/roc_tb.sv"]
 plusargs = ["+test=lock_glitch +seed=11"]
+
+# LEAVING LINK CASES
+# The directed cases of Revision C, in which links leave the pool as starts
+# are granted, run as a fourteenth run of the same testbench, since the
+# design file holds the bench's maximum of 12.
+[[extra_bench]]
+top = "roc_tb"
+files = ["model/roc_model_pkg.sv", "tb/roc_tb.sv"]
+plusargs = ["+test=leave_rank +seed=12"]

@@ -368,10 +368,125 @@ module roc_tb;
     return 0;
   endfunction
 
+  // GRANT ORDER
+  // A start taken under a reservation is granted two edges later. The
+  // reference ranks the pool of that cycle from the model's lock term, the
+  // mask as the core holds it and the committed words, and names the link of
+  // every start. The starts of these cases are all taken under reservations,
+  // so the round-robin pointer stays at 0 from reset.
+  typedef struct {
+    int region;
+    int number;                  // the frame's order in its region
+    longint taken;               // edge that took the start word
+  } start_t;
+
+  grant_reference ranking;
+  bit rank_check = 0;
+  bit rank_defer = 0;                  // compare after the case, once the mask's arrival is confirmed
+  logic [15:0] rank_mask = 16'h0000;   // link mask as the core holds it
+  logic [15:0] rank_mask_next = 16'h0000;
+  longint rank_mask_edge = NEVER;      // first cycle of rank_mask_next
+  int rank_pointer = 0;
+  start_t rank_starts[$];
+  int frame_link [REGIONS];            // link of the region's latest frame, -1 before its grant
+  int frame_words [REGIONS];           // its words taken before the grant
+  longint frame_close_edge [REGIONS];  // its last word taken at this edge, or -1
+  int ranked_links [REGIONS][int];     // the reference's link of each frame by its number, until compared
+  int sent_links [REGIONS][int];       // the link that sent each frame while the comparison waits
+  int words_in [LINKS];
+  int words_sent [LINKS];
+  int rank_grants = 0;
+  int rank_window_grants = 0;
+  int case_window_cycle = 0;           // cycle of the window that the latest grant fell in, 1 to 4
+  int case_window_grants = 0;
+
+  function automatic void rank_word(int region, bit sof, bit eof);
+    int link = frame_link[region];
+    if (sof) begin
+      start_t start;
+      start.region = region;
+      start.number = model.regions[region].next_number - 1;
+      start.taken = edge_count;
+      rank_starts.push_back(start);
+      frame_link[region] = -1;
+      frame_words[region] = 1;
+      frame_close_edge[region] = eof ? edge_count : -1;
+    end else if (link >= 0) begin
+      words_in[link]++;
+      if (eof)
+        ranking.frame_closed(link, edge_count);
+    end else begin
+      frame_words[region]++;
+      if (eof)
+        frame_close_edge[region] = edge_count;
+    end
+  endfunction
+
+  function automatic void rank_cycle();
+    bit live [LINKS];
+    int committed [LINKS];
+    start_t starts[$];
+    int regions[$];
+    int links[$];
+    int window_grants;
+    string reason;
+
+    if (edge_count >= rank_mask_edge) begin
+      rank_mask = rank_mask_next;
+      rank_mask_edge = NEVER;
+    end
+    for (int l = 0; l < link_count; l++) begin
+      live[l] = !rank_mask[l] && model.lock_live_now(l);
+      committed[l] = words_in[l] - words_sent[l] - (checkers[l].in_frame() ? checkers[l].bytes.size() / 4 : 0);
+    end
+    ranking.step(edge_count, live);
+
+    // Starts of this cycle in rotating order from the pointer
+    while (rank_starts.size() > 0 && rank_starts[0].taken <= edge_count - 2) begin
+      start_t start = rank_starts.pop_front();
+      int position = starts.size();
+      starts.push_back(start);
+      while (position > 0 && (starts[position - 1].region - rank_pointer + REGIONS) % REGIONS
+                             > (start.region - rank_pointer + REGIONS) % REGIONS) begin
+        starts[position] = starts[position - 1];
+        position--;
+      end
+      starts[position] = start;
+    end
+    if (starts.size() == 0)
+      return;
+    foreach (starts[index])
+      regions.push_back(starts[index].region);
+
+    case_window_cycle = 0;
+    for (int l = 0; l < link_count; l++)
+      if (ranking.in_window(l))
+        case_window_cycle = ranking.window_cycle(l);
+    reason = ranking.grant(regions, committed, links, window_grants);
+    if (reason != "") begin
+      fail({"grant reference cannot rank the pool: ", reason});
+      return;
+    end
+    rank_grants += regions.size();
+    rank_window_grants += window_grants;
+    case_window_grants += window_grants;
+    foreach (regions[index]) begin
+      int region = regions[index];
+      int link = links[index];
+      note($sformatf("region %0d granted link %0d in the reference", region, link));
+      ranked_links[region][starts[index].number] = link;
+      frame_link[region] = link;
+      words_in[link] += frame_words[region];
+      if (frame_close_edge[region] >= 0)
+        ranking.frame_closed(link, frame_close_edge[region]);
+    end
+  endfunction
+
   // INITIAL STATE
   initial begin
     model = new();
     code = new();
+    ranking = new();
     clear_snapshot();
     region_data = '0;
     region_valid = '0;
@@ -414,6 +529,13 @@ module roc_tb;
     for (int r = 0; r < region_count; r++) begin
       expected_link[r] = -1;
       region_link[r] = -1;
+      frame_link[r] = -1;
+      frame_words[r] = 0;
+      frame_close_edge[r] = -1;
+    end
+    for (int l = 0; l < link_count; l++) begin
+      words_in[l] = 0;
+      words_sent[l] = 0;
     end
   end
 
@@ -507,6 +629,14 @@ module roc_tb;
                        frame.number, region, link, expected_link[region]));
       expected_link[region] = -1;
     end
+    if (rank_defer)
+      sent_links[region][frame.number] = link;
+    if (ranked_links[region].exists(frame.number) && !rank_defer) begin
+      if (ranked_links[region][frame.number] != link)
+        fail($sformatf("frame %0d of region %0d went to link %0d, link %0d in the grant order", frame.number, region,
+                       link, ranked_links[region][frame.number]));
+      ranked_links[region].delete(frame.number);
+    end
 
     // Latency counts from the accepting edge to the edge that shows the start character
     latency = int'(stream.start_edge - frame.accept_edge);
@@ -543,6 +673,7 @@ module roc_tb;
     links_used[link] = 1'b1;
     region_link[region] = link;
     link_frame_count[link]++;
+    words_sent[link] += stream.words.size();
     frames_delivered++;
     payload_delivered += stream.words.size();
   endfunction
@@ -662,6 +793,8 @@ module roc_tb;
           words_cut++;
         if (functional) begin
           model.accept(r, region_data[32 * r +: 32], region_sof[r], region_eof[r], edge_count);
+          if (rank_check)
+            rank_word(r, region_sof[r], region_eof[r]);
           if (region_sof[r]) begin
             last_start_taken = edge_count;
             start_taken_edge[r] = edge_count;
@@ -699,6 +832,8 @@ module roc_tb;
     end
     if (in_window)
       window_edges++;
+    if (rank_check && functional)
+      rank_cycle();
     check_reservations(ready_now);
 
     // Backbone, two edges behind its input
@@ -1230,6 +1365,38 @@ module roc_tb;
       fail("model K28.0 code group is wrong");
     if (code.encode(8'h00, 1'b0, 1'b0, rd) != 10'b1001110100 || code.encode(8'hF1, 1'b0, 1'b0, rd) != 10'b1000110111)
       fail("model data code groups are wrong");
+
+    // Revision C's grant order on review finding B1, and on two window links
+    // of which the lower one holds more committed words
+    begin
+      grant_reference reference = new();
+      bit live [LINKS];
+      int committed [LINKS];
+      int links[$];
+      int window_grants;
+      string reason;
+      for (int l = 0; l < LINKS; l++) begin
+        live[l] = 1;
+        committed[l] = 0;
+      end
+      reference.step(1, live);
+      live[0] = 0;
+      reference.step(2, live);
+      reason = reference.grant('{5}, committed, links, window_grants);
+      if (reason != "" || links.size() != 1 || links[0] != 1 || window_grants != 0)
+        fail("grant reference: a start in link 0's window does not go to link 1");
+      reference = new();
+      for (int l = 0; l < LINKS; l++)
+        live[l] = l < 3;
+      committed[0] = 30;
+      reference.step(1, live);
+      live[0] = 0;
+      live[1] = 0;
+      reference.step(2, live);
+      reason = reference.grant('{0, 1, 2}, committed, links, window_grants);
+      if (reason != "" || links.size() != 3 || links[0] != 2 || links[1] != 1 || links[2] != 0 || window_grants != 2)
+        fail("grant reference: three starts with links 0 and 1 in their window do not go to links 2, 1 and 0");
+    end
   endfunction
 
   // START-UP
@@ -2251,6 +2418,281 @@ module roc_tb;
     end
   endtask
 
+  // LEAVING LINKS
+  // The cases of Revision C: links that stop being live while idle stay in
+  // the pool for 4 cycles and rank after every countable link there.
+  longint intended_accept [REGIONS];
+
+  function automatic int lost_total();
+    int total = 0;
+    for (int l = 0; l < link_count; l++)
+      total += model.link_lost_low[l];
+    return total;
+  endfunction
+
+  // One-word starts on the given regions, taken together at the given edge
+  function automatic void offer_starts(input int regions[$], input longint accept_edge);
+    int gap = int'(accept_edge - edge_count) - 2;
+    if (gap < 0)
+      fail($sformatf("starts for edge %0d offered too late", accept_edge));
+    foreach (regions[index]) begin
+      start_taken_edge[regions[index]] = 0;
+      intended_accept[regions[index]] = accept_edge;
+      push_frame(regions[index], 1, gap);
+    end
+  endfunction
+
+  // The first regions from the pointer hold the reservations, one per countable link
+  function automatic void expect_reserved(input int count);
+    logic [15:0] expected = (count >= REGIONS) ? 16'hFFFF : 16'((32'h1 << count) - 1);
+    if (region_ready !== expected)
+      fail($sformatf("regions %h ready, %h expected with %0d countable links", region_ready, expected, count));
+  endfunction
+
+  // Every link live until all 16 regions are reserved, then only the given links
+  task automatic reserve_first(input logic [15:0] live_links);
+    drain();
+    lock_next = 16'hFFFF;
+    core_cycles(12);
+    expect_reserved(REGIONS - $countones(mask_current));
+    lock_next = live_links;
+    core_cycles(12);
+    expect_reserved($countones(live_links & ~mask_current));
+  endtask
+
+  task automatic case_begin(output int lost_before);
+    lost_before = lost_total();
+    case_window_cycle = 0;
+    case_window_grants = 0;
+  endtask
+
+  task automatic case_end(input string name, input int regions[$], input int lost_before, input int lost,
+                          input int window_cycle, input int window_grants);
+    foreach (regions[index]) begin
+      int region = regions[index];
+      if (start_taken_edge[region] != intended_accept[region])
+        fail($sformatf("%s: start of region %0d taken at edge %0d, edge %0d under its reservation", name, region,
+                       start_taken_edge[region], intended_accept[region]));
+      if (ranked_links[region].size() != 0 && !rank_defer)
+        fail($sformatf("%s: a frame of region %0d was never compared with the grant order", name, region));
+    end
+    if (case_window_cycle != window_cycle)
+      fail($sformatf("%s: grant in cycle %0d of a window, cycle %0d intended", name, case_window_cycle, window_cycle));
+    if (case_window_grants != window_grants)
+      fail($sformatf("%s: %0d starts granted to window links, %0d expected", name, case_window_grants, window_grants));
+    if (lost_total() - lost_before != lost)
+      fail($sformatf("%s: %0d frames lost, %0d expected", name, lost_total() - lost_before, lost));
+  endtask
+
+  // The given links' lock pins fall in cycle n+5 for 40 cycles, n being the
+  // current edge, so the links stop being live in cycle n+8. The starts are
+  // granted offset cycles after that.
+  task automatic leave_by_lock(input string name, input logic [15:0] links, input int offset, input int regions[$],
+                               input int lost, input int window_cycle, input int window_grants);
+    int lost_before;
+    case_begin(lost_before);
+    lock_low(links, 40, 4);
+    offer_starts(regions, edge_count + 6 + offset);
+    core_cycles(50);
+    drain(400);
+    case_end(name, regions, lost_before, lost, window_cycle, window_grants);
+  endtask
+
+  // Mask writes are issued one core cycle after an APB edge. The write's
+  // path to the core then takes the same number of core cycles each time,
+  // as long as the two clocks keep their phase.
+  task automatic align_to_apb(output longint issued);
+    @(posedge apb_clk);
+    @(negedge core_clk);
+    issued = edge_count;
+  endtask
+
+  task automatic mask_settled(input logic [15:0] mask, input longint leave_cycle);
+    wait_settled(0);
+    for (int l = 0; l < link_count; l++)
+      if (!mask_current[l] && mask[l])
+        open_bar(0, l, leave_cycle + LEAVE_CYCLES);
+    mask_current = mask;
+  endtask
+
+  task automatic mask_restore(input logic [15:0] mask);
+    apply_settings(mask, limit_current);
+    rank_mask = mask;
+    rank_mask_next = mask;
+  endtask
+
+  // Cycles from an aligned write that masks the given links to the first
+  // cycle in which they are not live, read from the ready regions, which
+  // fall in the cycle after it.
+  task automatic mask_delay(input logic [15:0] links, input logic [15:0] live_links, output int delay);
+    logic [15:0] restore = mask_current;
+    logic [15:0] mask = mask_current | links;
+    longint issued;
+    longint leave_cycle = -1;
+    int ready_before;
+    reserve_first(live_links);
+    ready_before = $countones(region_ready);
+    align_to_apb(issued);
+    fork
+      apb_write(LINK_MASK_ADDRESS, {16'h0, mask});
+      begin
+        while (leave_cycle < 0) begin
+          @(negedge core_clk);
+          if ($countones(region_ready) < ready_before)
+            leave_cycle = edge_count;
+          else if (edge_count - issued > 400) begin
+            fail($sformatf("the ready regions never fell after masking links %h", links));
+            leave_cycle = edge_count;
+          end
+        end
+      end
+    join
+    rank_mask_next = mask;
+    rank_mask_edge = leave_cycle;
+    mask_settled(mask, leave_cycle);
+    delay = int'(leave_cycle - issued);
+    note($sformatf("links %h masked %0d cycles after the write", links, delay));
+    drain();
+    mask_restore(restore);
+  endtask
+
+  // As leave_by_lock, with the links masked by a write whose delay is
+  // measured before and after the case. A case between two measurements that
+  // differ is run again, and the grants are compared only then.
+  task automatic leave_by_mask(input string name, input logic [15:0] links, input logic [15:0] live_links,
+                               input int offset, input int regions[$], input int window_cycle, input int window_grants,
+                               inout int delay);
+    logic [15:0] restore = mask_current;
+    logic [15:0] mask = mask_current | links;
+    int delay_after;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      longint issued;
+      int lost_before;
+      reserve_first(live_links);
+      case_begin(lost_before);
+      rank_defer = 1;
+      align_to_apb(issued);
+      rank_mask_next = mask;
+      rank_mask_edge = issued + delay;
+      offer_starts(regions, issued + delay + offset - 2);
+      apb_write(LINK_MASK_ADDRESS, {16'h0, mask});
+      mask_settled(mask, issued + delay);
+      drain(400);
+      mask_restore(restore);
+      mask_delay(links, live_links, delay_after);
+      if (delay_after == delay) begin
+        case_end(name, regions, lost_before, 0, window_cycle, window_grants);
+        rank_defer = 0;
+        foreach (regions[index]) begin
+          int region = regions[index];
+          foreach (ranked_links[region][number]) begin
+            if (!sent_links[region].exists(number) || sent_links[region][number] != ranked_links[region][number])
+              fail($sformatf("%s: frame %0d of region %0d went to link %0d, link %0d in the grant order", name, number,
+                             region, sent_links[region].exists(number) ? sent_links[region][number] : -1,
+                             ranked_links[region][number]));
+          end
+          ranked_links[region].delete();
+          sent_links[region].delete();
+        end
+        return;
+      end
+      rank_defer = 0;
+      note($sformatf("%s: mask delay %0d cycles after the case, %0d before; run again", name, delay_after, delay));
+      foreach (regions[index]) begin
+        ranked_links[regions[index]].delete();
+        sent_links[regions[index]].delete();
+      end
+      delay = delay_after;
+    end
+    fail($sformatf("%s: the mask's delay to the core kept changing", name));
+  endtask
+
+  // +group=NAME runs one group of cases alone
+  string leave_group = "";
+
+  function automatic bit group_runs(string name);
+    return leave_group == "" || leave_group == name;
+  endfunction
+
+  task automatic test_leave_rank();
+    int delay;
+    void'($value$plusargs("group=%s", leave_group));
+    latency_checked = 1;
+    lost_exact = 1;
+    rank_check = 1;
+
+    // Review finding B1: all 16 links live and empty, region 5 reserved and
+    // link 0 leaving. One start granted from the cycle before the window to
+    // the cycle after it. Link 0 takes it only while still countable.
+    if (group_runs("lock")) begin
+      reserve_first(16'hFFFF);
+      for (int offset = -1; offset <= LEAVE_CYCLES; offset++)
+        leave_by_lock($sformatf("lock, grant at window cycle %0d", offset + 1), 16'h0001, offset, '{5},
+                      (offset < 0) ? 1 : 0, (offset >= 0 && offset < LEAVE_CYCLES) ? offset + 1 : 0, 0);
+    end
+
+    // The same with link 0 masked over APB. Then 16 starts taken before the
+    // mask holds: the sixteenth goes to link 0 in its window's first cycle.
+    if (group_runs("mask")) begin
+      mask_delay(16'h0001, 16'hFFFF, delay);
+      for (int offset = -1; offset <= LEAVE_CYCLES; offset++)
+        leave_by_mask($sformatf("mask, grant at window cycle %0d", offset + 1), 16'h0001, 16'hFFFF, offset, '{5},
+                      (offset >= 0 && offset < LEAVE_CYCLES) ? offset + 1 : 0, 0, delay);
+      leave_by_mask("mask, 16 starts", 16'h0001, 16'hFFFF, 0,
+                    '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15}, 1, 1, delay);
+      check_counters();
+    end
+
+    // Link 0 the last countable link. Its reservation on region 0 is released
+    // in the cycle after it leaves, so the start is granted in the first three
+    // cycles of the window, and it goes to link 0 as the only pool link.
+    if (group_runs("last")) begin
+      for (int offset = 0; offset < LEAVE_CYCLES - 1; offset++) begin
+        reserve_first(16'h0001);
+        leave_by_lock($sformatf("last countable link, lock, window cycle %0d", offset + 1), 16'h0001, offset, '{0},
+                      1, offset + 1, 1);
+      end
+      mask_delay(16'h0001, 16'h0001, delay);
+      leave_by_mask("last countable link, mask, window cycle 2", 16'h0001, 16'h0001, 1, '{0}, 2, 1, delay);
+      lock_next = 16'hFFFF;
+      core_cycles(12);
+      check_counters();
+    end
+
+    // Links 0 and 1 leaving together: two starts go to links 2 and 3, and of
+    // 16 starts admitted before they left the last two go to links 0 and 1
+    if (group_runs("pair")) begin
+      reserve_first(16'hFFFF);
+      leave_by_lock("two links, two starts", 16'h0003, 1, '{5, 9}, 0, 2, 0);
+      reserve_first(16'hFFFF);
+      leave_by_lock("two links, 16 starts", 16'h0003, 0, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15}, 2,
+                    1, 2);
+    end
+
+    // Links 0, 1 and 2 countable, link 0 still sending a 40-word frame, links
+    // 0 and 1 leaving. Three starts go to link 2, then to the window links by
+    // committed words: link 1, then link 0. Link 0 sends its frame after the
+    // 40-word one, with its lock high again, so only link 1's counts as lost.
+    if (group_runs("words")) begin
+      reserve_first(16'hFFFF);
+      push_frame(0, 40);
+      core_cycles(60);
+      expect_reserved(REGIONS);
+      lock_next = 16'h0007;
+      core_cycles(10);
+      expect_reserved(3);
+      leave_by_lock("window links by committed words", 16'h0003, 1, '{0, 1, 2}, 1, 2, 2);
+      lock_next = 16'hFFFF;
+      core_cycles(12);
+    end
+
+    if (rank_grants == 0)
+      fail({"no case in group ", leave_group});
+    check_pool(16'hFFFF);
+    $display("INFO %0d starts compared with the grant order, %0d of them granted to window links", rank_grants,
+             rank_window_grants);
+  endtask
+
   // TEST SELECTION
   initial begin
     #0;
@@ -2264,6 +2706,7 @@ module roc_tb;
       end
       "random": watchdog_edges = 60000;
       "lock_glitch": watchdog_edges = 150000;
+      "leave_rank": watchdog_edges = 30000;
       "errors": watchdog_edges = 120000;
       "backpressure": watchdog_edges = 90000;
       "fairness": watchdog_edges = 60000;
@@ -2285,6 +2728,7 @@ module roc_tb;
       "resets_together": test_resets_together();
       "random": test_random_traffic();
       "lock_glitch": test_lock_glitch();
+      "leave_rank": test_leave_rank();
       default: fail({"unknown test ", test_name});
     endcase
     finish_test();
