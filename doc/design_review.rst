@@ -214,7 +214,7 @@ The filter's own behaviour held in every case. The findings:
        4-cycle window after every countable link, and holds the allocator
        assertion to countable links. Listed as open in the README and the
        integration notes. Fixed so in Revision C, release 2.1.
-     - directed test of Revision C (B1's case and its mask twin fail on
+     - ``test=leave_rank`` (B1's case and its mask twin fail on
        release 2.0's RTL and pass on Revision C)
    * - B2
      - ``link_lock[2]`` low in cycle 100 only: the fall is counted, but the
@@ -294,8 +294,9 @@ text round it:
      - One definition in the allocator section, with the countable terms
        other than liveness; Revision C refers to it. The RTL already required
        them.
-     - directed test of Revision C; slice input rule (``make
-       check-slice-input``)
+     - none yet: the ``test=leave_rank`` leaves every window link
+       with FIFO and frame room, so a leaving link with a full boundary
+       FIFO is not tested
    * - C2
      - Rule 3's release condition, read literally, releases all reservations
        or none, so a waiting start could stay behind four idle reservations
@@ -318,21 +319,21 @@ text round it:
      - low
      - The row gives the cycle it stops being live and the three after, with
        B1's cycles.
-     - directed test of Revision C (each window cycle)
+     - ``test=leave_rank`` (each window cycle)
    * - C5
      - Revision C said a window link is granted only when links left the pool
        between admission and grant; they stay in the pool, and they may stop
        being live before admission.
      - low
      - Reworded to the cycle whose count admitted the start.
-     - directed test of Revision C
+     - ``test=leave_rank``
    * - C6
      - LINK_MASK's "takes no new frame" is contradicted by the window: with all
        16 regions reserved, a link masked in one cycle takes the sixteenth
        start two cycles later.
      - low
      - The register row says from when the mask holds.
-     - ``test=mask_lock``; directed test of Revision C (mask case)
+     - ``test=mask_lock``; ``test=leave_rank`` (mask case)
    * - C7
      - Release 2.1 had no freeze or ECO entry, cell count or timing figure
        for the added choice on the allocator's rank path.
