@@ -294,7 +294,7 @@ text round it:
      - One definition in the allocator section, with the countable terms
        other than liveness; Revision C refers to it. The RTL already required
        them.
-     - none yet: the ``test=leave_rank`` leaves every window link
+     - none yet: ``test=leave_rank`` leaves every window link
        with FIFO and frame room, so a leaving link with a full boundary
        FIFO is not tested
    * - C2
