@@ -36,3 +36,11 @@ signoff-frozen-2.0:
 	  || { echo "signoff-frozen-2.0: release 2.0's top is not built; run make release-2.0"; exit 1; }
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/piautos_roc.frozen.toml --only frozen --out $(SIGNOFF_OUT)/piautos_roc_frozen
+
+# Release 2.0's hand-off views, against which release 2.1's manifest marks
+# each file changed or unchanged (mk/handoff.mk).
+.PHONY: handoff-2.0
+handoff-2.0:
+	@test -d $(RELEASE_DIR)/2.0/build/flow/piautos_roc \
+	  || { echo "handoff-2.0: release 2.0 is not built; run make release-2.0"; exit 1; }
+	$(MAKE) --no-print-directory -C $(RELEASE_DIR)/2.0 $(RELEASE_FLAGS_2.0) handoff
