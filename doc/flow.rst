@@ -173,7 +173,12 @@ fill as boxes. Every size and spacing is read from the kit's rule values
 - every spacing is kept with one 5 nm grid step to spare, and no fill goes
   over a macro, or within the metal spacing of its outline, on a layer that
   its LEF obstructs. A partition's filled GDS is merged into the level
-  above it, whose own fill stays off the partition on those layers.
+  above it, whose own fill stays off the partition on those layers,
+- with ``--fill-gaps METAL`` (a level's ``LEVEL_FILL_OPTIONS``), every pass
+  on that metal takes every free polygon, less the fill spacing round the
+  shapes already placed, and the squares also take the half-pitch grid. The
+  top sets it for Metal2, whose narrow channels between the strip's routes
+  the passes otherwise leave empty; the slice keeps the plain passes.
 
 The ``12_fill`` stage times the routed layout without fill, adds the metal
 boxes to the database as fill, so that the DEF that sign-off reads carries

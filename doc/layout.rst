@@ -453,6 +453,27 @@ arrival more than 150 ps (the trees' skew bound) from its neighbours' mean
 or a slew over 150 ps. The equivalence checker proves the slice's placed
 netlist, spares included, equal to the RTL, since the spares drive nothing.
 
+The groups stand on a fixed grid, so the tree builder's clusters can put a
+spare flop at the far end of a leaf driven by an ``sg13g2_buf_2``, or on the
+free-running tree among registers behind a clock gate, which arrive later.
+On the first layouts of release 2.1 that left seven spares at 150 to 164 ps
+of clock-pin slew, and on another six spares 152 to 170 ps ahead of their
+neighbours (R45). The top's clock tree stage therefore treats the spares
+after the tree is built, on the placement estimate, which read within
+10 ps of the routed figures. A spare always stays on the free-running tree,
+so that a fix can use it in any branch:
+
+- a spare more than 80 ps from its neighbours' mean moves to the
+  free-running leaf nearest that mean with room under the fanout limit,
+- a group's spares still more than 80 ps early get one ``sg13g2_buf_2`` of
+  their own in front of their clock pins,
+- a leaf whose spare reads over 130 ps of slew gets the next larger buffer
+  of its family until it does not.
+
+In R45 this moved one spare, put 29 spares of 20 groups behind a buffer of
+their own and upsized 16 buffers, and the spare clock check reads at worst
+-107 ps and 141 ps.
+
 The first such fix was the lock filter of release 1.2, made on the top's
 release 1.1 layout with 39 spares of 11 groups. Every leaf of the tree
 near it then drove eight registers and its spare flops had no clock, so its

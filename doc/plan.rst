@@ -33,8 +33,9 @@ Sizes and names
      - ``core_rst_n``, ``apb_rst_n``, active low, asynchronous assertion
    * - modes
      - ``func``, ``shift`` (every clock at 25 MHz, ``scan_en`` = 1)
-   * - synthesized cells (release 2.0, run R37)
-     - 65,869 in all, against an estimate of about 67,000: 7,246 per slice
+   * - synthesized cells (release 2.1, run R45)
+     - 66,086 in all, 37,102 in the top's own logic (Revision C adds 217).
+       Release 2.0: 65,869 in all, against an estimate of about 67,000: 7,246 per slice
        (estimate 13,000) and 36,885 in the top's own logic (estimate 15,000).
        The locked limits plan 26,000 and 30,000 cells a level, and sign-off's
        size check allows one and a half times that: the top's 35,490 cells
@@ -464,6 +465,20 @@ RTL. Release 1.2's ECO is retired from the tree with it: its patches,
 sign-off configuration and make rules stay at release 1.2's commit
 ``1354daf``, which ``make release-1.2`` builds, and ``make signoff`` builds
 release 2.0 alone.
+
+For release 2.1 the RTL is frozen again at commit ``41ecd07``, for
+Revision C below, which changes only the allocator's rank terms. A
+metal-only ECO on release 2.0's layout cannot carry it: the term behind
+each of the 120 registers of the pairwise order needs two spare gates, 240
+in all, where 63 spare logic cells lie within reach of those registers
+(run R43). Release 2.1 is therefore a new layout of both levels with
+release 2.0's flow, outline, pin order and supply straps; the slice's RTL,
+netlist and layout are unchanged, and the top keeps release 2.0's ports,
+pin shapes, pin order and outline (sign-off's frozen check, R45). The top's
+own logic synthesizes to 37,102 cells and 652,858 um2, 217 cells and
+1,831 um2 more than release 2.0, which the strip's 40% row use absorbs.
+The rank path keeps its one cycle: the top signs off at +0.333 ns of setup
+(R45).
 
 Power
 -----
