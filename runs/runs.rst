@@ -449,3 +449,23 @@ this file.
      - 0 (main deck, both levels; extra rules: 0, 862 rules, flat); density misses listed
      - 223,035 / 1,000,079 um2 cells
 
+   * - R43
+     - release 2.0's top (R42), ``caf9caf``
+     - piautos_roc
+     - Revision C as a metal-only ECO: the rank term behind each of the 120 pair registers needs two spare gates (240), 63 spare logic cells lie within reach; not possible, release 2.1 laid out anew
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R44
+     - ``812b08a`` by ``make release-2.0``
+     - both
+     - release 2.0 rebuilt and signed off from its commit: final DEFs byte-equal to R42's, SIGNOFF PASS at both levels, strict antenna reading passing inside make signoff, net-delay figure open as at the release
+     - +0.741 (slice), +0.157 (top)
+     - 0
+     - +0.126 (slice), +0.055 (top)
+     - as R42
+     - as R42
+     - as R42

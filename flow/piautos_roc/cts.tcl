@@ -96,9 +96,10 @@ foreach slice [instances_of $slice_master] {
 # on the free-running tree, so that a fix can use it in any branch. One that
 # arrives more than spare_offset from its neighbours' mean moves to the
 # free-running leaf nearest that mean that has room under the fanout limit;
-# a pair still early takes a clock buffer of its own in front. A leaf whose
-# spare reads over spare_leaf_slew then gets the next larger buffer of its
-# family until it does not.
+# a pair still early takes a clock buffer of its own in front, named
+# clock_delay_<group>, since spare_<group>_* names only the group's cells.
+# A leaf whose spare reads over spare_leaf_slew then gets the next larger
+# buffer of its family until it does not.
 set spare_radius 50.0
 set spare_offset 0.080
 set spare_leaf_slew 0.130
@@ -225,13 +226,14 @@ foreach item $early_spares {
 dict for {key members} $delayed {
   set loads [lmap item $members {get_pins [[lindex $item 0] getName]/CLK}]
   lassign [centre [lindex $members 0 0]] x y
-  set first [[lindex $members 0 0] getName]
+  regexp {^(spare_\d+)_} [[lindex $members 0 0] getName] -> group
+  set first clock_delay_$group
   insert_buffer -load_pins $loads -buffer_cell $spare_delay_cell -location [list $x $y] \
-    -buffer_name ${first}_clock_delay -net_name ${first}_clock
+    -buffer_name $first -net_name ${first}_net
   estimate_parasitics -placement
   foreach item $members {
     lassign $item spare mean
-    puts [format "spare flop leaves: %s behind %s_clock_delay, now %+.0f ps from its neighbours" [$spare getName] \
+    puts [format "spare flop leaves: %s behind %s, now %+.0f ps from its neighbours" [$spare getName] \
       $first [expr {1000 * [spare_offset_of [get_pins [$spare getName]/CLK] $mean]}]]
   }
 }
