@@ -469,3 +469,13 @@ this file.
      - as R42
      - as R42
      - as R42
+   * - R45
+     - ``2a024b6``
+     - both
+     - release 2.1: Revision C laid out anew (four trial layouts of the top for the spare flops' clocks), clean clone to GDS with fill, sign-off with the record written, release runs, frozen comparison with release 2.0, density from its own configurations, own checks, hand-off marked against release 2.0, proofs, extra-rules DRC; SIGNOFF PASS at both levels; net-delay figure and the top's global-route overflow missed
+     - +0.741 (slice), +0.334 (top)
+     - 0
+     - +0.126 (slice), +0.061 (top)
+     - 0 / 412 tracks entering detailed routing, 0 router
+     - 0 (main deck, both levels); density as listed
+     - 223,035 / 1,003,465 um2 cells
