@@ -265,8 +265,10 @@ Given a list of the spares that a metal-only fix has put to work
 ties, open outputs and dont_touch, and instead every input must have one
 driver and some output must drive a load. Release 1.2's top used it, and
 its bad case (a working gate left off the list, a listed gate's output cut)
-failed there (R29). Release 2.0 has no spare in use, so that bad case is
-not run on it.
+failed there (R29). Releases 2.0 and 2.1 have no spare in use, so that
+bad case is not run on them. The buffers that the top's clock tree stage
+puts in front of some spare flops are named ``clock_delay_<group>`` and
+are not spares, so the check does not count them into the groups.
 
 Spare clocks
 ------------
@@ -372,7 +374,12 @@ Running
      - ``check-antenna-strict-bad``
 
 ``make checks-link_slice``, ``make checks-piautos_roc`` and ``make
-checks-bad`` run each column, except the hand-off checks, which ``make
+checks-bad`` run each column, and ``make signoff`` runs all three after
+sign-off and the density rules. Each level's target also runs
+``equiv-LEVEL``, which proves the level's synthesized netlist equal to the
+RTL with the equivalence checker, so that ``make signoff`` covers the chain
+from RTL to layout together with sign-off's own comparisons of the final
+netlist. The exceptions are the hand-off checks, which ``make
 handoff`` runs with their bad case (``make check-handoff`` alone), and the
 mutant proofs, the mutant miters and the slice input rule, which run from
 their own targets (``make mutant-proofs``, ``make mutant-miters``, and
@@ -456,13 +463,15 @@ rejects its case for the expected reason:
 Last results
 ------------
 
-Read in run R42, on a clean clone of commit ``a0c4c1b`` rebuilt from
-synthesis for release 2.0. Each
-level was read on its final database (``11_eco``, with ``10_pre_route``,
-``9_cts`` and ``10_route`` for the flow figures) and the GDS built from it,
-by ``make -k checks-link_slice checks-piautos_roc checks-bad`` and then
-``make handoff``. The strict antenna reading was added while R42 ran; its
-script ran on R42's filled GDS with the arguments of its target.
+Read in run R45, on a clean clone of commit ``2a024b6`` rebuilt from
+synthesis for release 2.1. Each level was read on its final database
+(``11_eco``, with ``10_pre_route``, ``9_cts`` and ``10_route`` for the flow
+figures) and the GDS built from it, by ``make -k checks-link_slice
+checks-piautos_roc checks-bad`` and then ``make handoff``. The run was
+stopped while the top's strict antenna reading ran, and that reading, the
+two equivalence proofs and the bad cases were then run on their own with
+the same targets. The slice is release 2.0's, byte-equal to R42's, and reads
+as it did there.
 
 .. list-table::
    :header-rows: 1
@@ -472,45 +481,47 @@ script ran on R42's filled GDS with the arguments of its target.
      - top
    * - scan shift
      - PASS: 3 chains, 2,020 flops, 256 bits each, no bit wrong
-     - PASS: 16 chains, 15,769 flops (the 16 filter registers now among
-       them), 256 bits each, no bit wrong
+     - PASS: 16 chains, 15,769 flops, 256 bits each, no bit wrong
    * - reset
      - PASS: no X in 200 core cycles
      - PASS: no X in 200 core cycles
    * - TopMetal2 spacing
      - PASS: no TopMetal2 shape in the GDS
-     - PASS: 467 shapes, 26 wider than 5 um, no pair too close
+     - PASS: 469 shapes, 26 wider than 5 um, no pair too close
    * - flow figures, net delay
      - FAIL: mean error 7.1%, 8 nets beyond 25%
-     - FAIL: mean error 17.9%, 241 nets beyond 25%
+     - FAIL: mean error 15.5%, 177 nets beyond 25% (R42: 17.9%, 241)
    * - flow figures, WNS
      - met: 0.772 ns against 0.719 ns (gap 0.053 ns), no endpoint failing
        only after route
-     - met: 0.394 ns against 0.443 ns (gap 0.049 ns), no endpoint failing
-       only after route (R37: gap 0.273 ns, 3 endpoints)
+     - met: 0.485 ns against 0.532 ns (gap 0.047 ns), no endpoint failing
+       only after route (R42: gap 0.049 ns)
    * - spare cells
      - PASS: 26 groups, 312 cells, every item clean, farthest cell
        179.7 um from a whole group (reach 180 um)
      - PASS: 100 groups, 1,200 cells, every item clean, farthest cell
-       144.7 um from a whole group (reach 145 um)
+       144.5 um from a whole group (reach 145 um)
    * - spare clocks, both modes
      - PASS: 52 flops, worst offset -52 ps, worst slew 78 ps
-     - PASS: 200 flops, worst offset -139 ps, worst slew 150 ps (R37: 5
-       over 150 ps of slew, 1 at -153 ps)
+     - PASS: 200 flops, worst offset -107 ps, worst slew 141 ps (R42:
+       -139 ps and 150 ps)
    * - clock-path slew, both modes, slow / fast / typical
      - PASS: 2,846 pins, worst 0.139 / 0.087 / 0.107 ns against 0.23 ns
-     - PASS: 23,001 pins, worst 0.194 / 0.109 / 0.142 ns against 0.23 ns
+     - PASS: 23,149 pins, worst 0.203 / 0.128 / 0.161 ns against 0.23 ns
    * - flat timing, ``func``
      -
-     - PASS: setup 0.158 ns (slow), hold 0.053 ns (fast), 0.218 ns (slow),
+     - PASS: setup 0.332 ns (slow), hold 0.061 ns (fast), 0.233 ns (slow),
        views agree within 0.020 ns
    * - flat timing, ``shift``
      -
-     - PASS: setup 3.346 ns (slow), hold 0.053 ns (fast), 0.218 ns (slow),
+     - PASS: setup 2.668 ns (slow), hold 0.061 ns (fast), 0.233 ns (slow),
        views agree within 0.020 ns
    * - strict antenna reading
-     - PASS: no marker in 31 rules (3 minutes)
-     - PASS: no marker in 31 rules (32 minutes)
+     - PASS: no marker in 31 rules
+     - PASS: no marker in 31 rules
+   * - equivalence, synthesized netlist against the RTL
+     - PASS: equivalent, with ``scan_en`` held at 0
+     - PASS: equivalent, with ``scan_en`` held at 0
    * - hand-off views
      - PASS: 670 pins agree in LEF and Liberty, netlists and constraints
        read
@@ -523,7 +534,7 @@ Every bad case was rejected for its expected reason:
    :header-rows: 1
 
    * - check
-     - rejection in R42
+     - rejection in R45
    * - scan shift
      - chain 1 only, 4 flops with 132 bits wrong
    * - reset
@@ -534,15 +545,15 @@ Every bad case was rejected for its expected reason:
    * - flow figures
      - a WNS gap of 1.103 ns against 0.150 ns
    * - flat timing
-     - setup at -4.642 ns at the slow corner, and at the fast corner 344
+     - setup at -4.468 ns at the slow corner, and at the fast corner 344
        slice pins that read better through the views than flat, such as
-       the setup of ``u_slice3/scan_in[1]`` by 166 ps
+       the setup of ``u_slice1/scan_in[1]`` by 122 ps
    * - hand-off views
      - ``link_slice_unknown`` not found at link, no port
        ``region_data[512]``, ``link_symbol[0]`` only in the LEF, and the
        renamed slow cell
    * - mutant proofs
-     - not equal at the slice's ports, in 4.2 s
+     - not equal at the slice's ports, in 2.2 s
    * - mutant miters
      - the assertion on the counts failed at step 4 of the base case
    * - slice input rule
@@ -562,9 +573,12 @@ Every bad case was rejected for its expected reason:
      - 7 markers, ``Ant.b_Metal1`` to ``Ant.b_TopMetal2``, one each
 
 The mutant proofs, the mutant miters and the slice input rule on the
-testbench have targets of their own outside these, which R42 ran after the
-release runs: the three mutant miters passed, the testbench's 12 runs passed with the slice input rule bound in, and the six filter mutants were caught. The mutant proofs ran only their bad case, so
-their last results are those of R15 (Verification, section Mutants).
+testbench have targets of their own outside these, which R45 ran after the
+release runs: the three mutant miters passed, the testbench's 12 runs
+passed with the slice input rule bound in, and the six mutants of the lock
+filter and the seven of Revision C's ranking were each caught. The mutant
+proofs ran only their bad case, so their last results are those of R15
+(Verification, section Mutants).
 
 Both levels miss the net-delay figure on its second bound, and the top its
 mean as well. The WNS figure holds at both levels; at the top it missed in
@@ -573,8 +587,8 @@ where the global route read their clock 1 ns late, until R40 removed the
 cause.
 
 The flat timing check passes in both modes. Flat timing meets setup and
-hold with 0.053 ns of hold at the fast corner, and over every slice pin
-within 0.3 ns of the worst the views agree with flat timing within 1.2 ps
+hold with 0.061 ns of hold at the fast corner, and over every slice pin
+within 0.3 ns of the worst the views agree with flat timing within 0.9 ps
 (``build/checks/flat_timing/MODE_CORNER_boundary.txt``). The
 ``scan_in[2]`` pins that failed in R24 now agree within 1 ps, because the
 slice has buffered its inputs at their pins since R25. The Integration notes

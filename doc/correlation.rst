@@ -10,19 +10,20 @@ The specification sets two flow figures, which must hold at both levels:
   150 ps of the routed, extracted WNS, and no endpoint that met post-CTS
   timing with its margin may fail after routing.
 
-Run R42, the clean rebuild of release 2.0 from commit ``a0c4c1b``, reads
-both figures on the layout that is delivered. The WNS figure holds at both
-levels: gap 0.053 ns in the slice and 0.049 ns at the top, with no endpoint
-failing only after routing (R37's top had missed it, 0.273 ns with three
-backbone input registers; R40 found and fixed the cause, Release 2.0
-below). The net-delay figure misses at both levels: the slice meets its
+Run R45, the clean rebuild of release 2.1 from commit ``2a024b6``, reads
+both figures on the layout that is delivered. Its slice is release 2.0's,
+byte-equal to R42's, and reads the same figures. The WNS figure holds at
+both levels: gap 0.053 ns in the slice and 0.047 ns at the top, with no
+endpoint failing only after routing (R37's top had missed it, 0.273 ns
+with three backbone input registers; R40 found and fixed the cause, Release
+2.0 below). The net-delay figure misses at both levels: the slice meets its
 mean (7.1%) but has 8 nets beyond 25% (21 in release 1.1), and the top
-reads 17.9% with 241 nets beyond 25%. The misses stand in
-``signoff/pending``. Release
-1.1's layout (R26) held the WNS figure at both levels (0.061 and 0.058 ns)
-and read 8.6% with 21 nets in the slice and 10.2% with 49 at the top. Every
-table below names its run. The distribution tables are generated, and are
-replaced whole when the check runs again; those below are R26's.
+reads 15.5% with 177 nets beyond 25% (17.9% with 241 on release 2.0's
+layout, R42). The misses stand in ``signoff/pending``. Release 1.1's layout
+(R26) held the WNS figure at both levels (0.061 and 0.058 ns) and read 8.6%
+with 21 nets in the slice and 10.2% with 49 at the top. Every table below
+names its run. The distribution tables are generated, and are replaced
+whole when the check runs again; those below are R26's.
 
 Method
 ------
@@ -114,9 +115,11 @@ period, which took the routed top from -0.032 to +0.238 ns on the same
 slice (Layout flow, Routing).
 
 Sign-off reads the top at +0.301 ns where the flow's ECO reads +0.225 ns on
-the same database. The flow's timer is the slower of the two on every
-release layout so far (+0.084 against +0.323 ns in R24). Run R35 found the
-causes, and the next section gives them with the corrected figures.
+the same database. The flow's timer was the slower of the two on every
+release layout up to release 1.2 (+0.084 against +0.323 ns in R24). Run R35
+found the causes, and the next section gives them with the corrected
+figures. Since then the two agree within a few ps at both levels (Release
+2.1 below).
 
 Flow timer against sign-off
 ---------------------------
@@ -571,7 +574,49 @@ of R34 moved them most.
   at both levels again. The net-delay figure did not move (17.9%, 241 nets
   beyond 25%).
 
-On release 2.0's layout the flow's timer and sign-off agree within a few ps
-at both levels: the slice's final stage reads +0.745 / +0.127 ns against
-sign-off's +0.741 / +0.126 ns, and the top's +0.030 / +0.058 ns against +0.0305 / +0.0584 ns.
+Release 2.1
+-----------
+
+Release 2.1 (R45) lays out the top again from Revision C's RTL with
+release 2.0's flow, and keeps release 2.0's slice, whose figures are R42's.
+No setting of the wire estimate, the margins or the repairs changed. The
+clock tree stage now also treats the spare flops (Layout flow, Spare
+cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - slice: mean, beyond 25%, WNS gap
+     - top: mean, beyond 25%, WNS gap
+   * - release 2.0 (R42)
+     - 7.1%, 8, 0.053 ns
+     - 17.9%, 241, 0.049 ns
+   * - release 2.1 (R45)
+     - 7.1%, 8, 0.053 ns (unchanged)
+     - 15.5%, 177, 0.047 ns, none failing only after routing
+
+At the top the clock tree stage's WNS less its 0.10 ns margin reads
+0.485 ns against 0.532 ns routed, and the signed mean of the net-delay
+error is -12.0% (R42: -13.8%). Of the 177 nets beyond 25%, 157 are
+estimated low, 124 of them routed 1.3 times their half-perimeter or more,
+and 20 are estimated high (R42: 215 low, 128 of them detoured, and 26
+high). The 1,000 nets are as long as before (median 1,026 um against
+1,014 um in R42). Between layouts of the same flows the top's figure moved
+by up to 2.7 points of mean error in R22, so we take the 2.4 points gained
+here as that spread rather than as a gain of release 2.1.
+
+The flow's timer and sign-off agree within a few ps at both levels. Worst
+slack, setup at the slow corner and hold at the fast one, in ns:
+
+.. csv-table::
+   :header: layout, reading, "top, setup", "top, hold", "slice, setup", "slice, hold"
+
+   "release 2.1 (R45)", "flow, final stage report", +0.333, +0.062, +0.745, +0.127
+   "release 2.1 (R45)", sign-off, +0.334, +0.061, +0.741, +0.126
+   "release 2.0 (R42)", "flow, final stage report", +0.159, +0.054, +0.745, +0.127
+   "release 2.0 (R42)", sign-off, +0.157, +0.055, +0.741, +0.126
+
+At the top the worst setup endpoint is the same in both readings,
+``scan_in[8]`` into ``u_slice1/scan_in[1]``.
 

@@ -8,20 +8,29 @@ only signals that pass from one segment to the next are the 128-bit backbone
 and the supply straps. Everything else connects to the matrix above (north)
 or to the serializers below (south).
 
-Release 2.0 is a new layout of both levels from the RTL of Revision B
-(plan, Revisions), frozen at commit ``c867143``, with the same outline, pin
-order and supply straps as releases 1.1 and 1.2. It adds clocked spare
-flops, transition limits, metal fill and the corrections of runs R30 to
-R41. Its figures come from run R42, the clean rebuild of both levels from
-commit ``a0c4c1b`` with the whole sign-off of each level, the project's own
-checks and the hand-off views, unless a table names another run. The first
-landing of release 2.0 (R37, commit ``84cd292``) had another top layout;
-its figures are named where they are compared. Figures that R42 did not
-read again are release 1.1's (R26) and say so. The
-arc-by-arc comparison of the views stays from R18, and the equivalence
-proofs of five surviving mutants from R15, because ``make signoff`` does not
-run them. Releases 1.1 and 1.2 are built from their own commits by ``make
-release-1.1`` and ``make release-1.2`` (R39).
+Release 2.1 is a new layout of the top from the RTL of Revision C (plan,
+Revisions), frozen at commit ``41ecd07``, with release 2.0's flow,
+outline, pin order and supply straps. Sign-off's frozen check finds no
+change in the top's ports, pin shapes, pin order or outline against release
+2.0 (R45). The slice is release 2.0's: its DEF, netlist, views and SPEF are
+byte-equal to those of R42 and its filled GDS is equal by geometry, so the
+slice's figures of R42 hold for release 2.1 and are cited as R42 and R45.
+Besides the RTL, release 2.1 fills the gaps in the top's Metal2, treats the
+spare flops in the top's clock tree stage, runs the strict antenna reading
+and an equivalence proof of each synthesized netlist against the RTL within
+``make signoff``, and marks every hand-off view as changed or unchanged
+against release 2.0's.
+
+The top's figures come from run R45, the clean rebuild of both levels from
+commit ``2a024b6`` with the whole sign-off of each level, the project's own
+checks, the density run and the hand-off views, unless a table names
+another run. Release 2.0's figures (R42) are given where the comparison
+helps and are named as such. Figures that neither run read again are
+release 1.1's (R26) and say so. The arc-by-arc comparison of the views
+stays from R18, and the equivalence proofs of five surviving mutants from
+R15, because ``make signoff`` does not run them. Releases 1.1, 1.2 and 2.0
+are built from their own commits by ``make release-1.1``, ``make
+release-1.2`` and ``make release-2.0`` (R39, R44).
 
 Outline and orientation
 -----------------------
@@ -103,32 +112,34 @@ with 10 fF of load, so a chip wire that adds more load takes it from the
 output slack below.
 
 Sign-off slack in ``func``, setup at the slow corner and hold at the fast
-one, the worst endpoint of each group of ports (run R42, from sign-off's
+one, the worst endpoint of each group of ports (run R45, from sign-off's
 path tables):
 
 .. csv-table::
    :header: ports, clock, input max, output max, setup slack (ns), hold slack (ns)
 
-   "``region_data``, ``region_valid``, ``region_sof``, ``region_eof``", ``core_clk``, 2.9 ns, , +0.617, +0.055
-   ``region_ready``, ``core_clk``, , 2.5 ns, +2.090, +0.218
-   ``link_lock``, ``core_clk``, 2.9 ns, , +1.577, +0.105
-   ``link_symbol``, ``core_clk``, , 2.5 ns, +3.259, +0.255
-   ``backbone_in``, ``core_clk``, 3.9 ns, , +1.596, +0.181
-   ``backbone_out``, ``core_clk``, , 3.9 ns, +2.163, +0.212
-   "``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``", ``apb_clk``, 25 ns, , +16.644, +0.153
-   "``apb_prdata``, ``apb_pready``, ``apb_pslverr``", ``apb_clk``, , 25 ns, +23.975, +0.160
-   "``scan_in``, ``scan_out`` (chain 3 on ``apb_clk`` at 20 ns)", ``core_clk``, 2.857 ns, 2.857 ns, +0.157, +0.114
+   "``region_data``, ``region_valid``, ``region_sof``, ``region_eof``", ``core_clk``, 2.9 ns, , +0.962, +0.120
+   ``region_ready``, ``core_clk``, , 2.5 ns, +2.233, +0.236
+   ``link_lock``, ``core_clk``, 2.9 ns, , +0.797, +0.111
+   ``link_symbol``, ``core_clk``, , 2.5 ns, +3.149, +0.194
+   ``backbone_in``, ``core_clk``, 3.9 ns, , +1.875, +0.157
+   ``backbone_out``, ``core_clk``, , 3.9 ns, +2.094, +0.229
+   "``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``", ``apb_clk``, 25 ns, , +17.163, +0.158
+   "``apb_prdata``, ``apb_pready``, ``apb_pslverr``", ``apb_clk``, , 25 ns, +23.972, +0.167
+   "``scan_in``, ``scan_out`` (chain 3 on ``apb_clk`` at 20 ns)", ``core_clk``, 2.857 ns, 2.857 ns, +0.334, +0.061
 
 The scan inputs have the least setup slack of the block in ``func``, where
-only their port budgets time them: ``scan_in[14]`` reaches slice 3 through a
-delay cell that the shift round's hold repair left on a long wire. In the
-first landing (R37) ``backbone_in`` had +0.030 ns, because the layout's
-repair had put hold delay cells on the first-stage registers' inputs
-(Correlation record, Release 2.0); R40 removed their cause.
+only their port budgets time them: ``scan_in[8]`` reaches chain 1 of slice 1
+through two ``sg13g2_dlygate4sd3_1`` cells on a long wire (0.95 and
+0.80 ns at the slow corner in the flow's final timing report). The least
+hold slack is also a scan input's, ``scan_in[3]`` at the scan input of the
+APB reset synchronizer's first flop, where chain 3 starts. On release 2.0's
+layout (R42) the worst setup was that of ``scan_in[14]`` into slice 3, at
++0.157 ns.
 
 In ``shift`` every port gets 40% of the 40 ns period (16 ns) both ways, and
-sign-off passed in R42 with +3.347 ns of setup slack at the slow corner and
-+0.055 ns of hold slack at the fast one. The resets are bounded by one
+sign-off passed in R45 with +2.666 ns of setup slack at the slow corner and
++0.061 ns of hold slack at the fast one. The resets are bounded by one
 ``core_clk`` period and half an ``apb_clk`` period from the pin to their
 synchronizers.
 
@@ -138,17 +149,31 @@ Clocks
 ``core_clk`` enters at the centre of the north edge and its tree runs along
 the strip to the top's registers and to one buffer in front of each slice's
 clock pin, chosen by the clock tree stage from the arrival at both corners
-(``sg13g2_buf_1``, ``_1``, ``_4`` and ``_2`` for slices 0 to 3 in R42).
-On the final layout the slices' registers receive ``core_clk`` 36 to 93 ps
-after the top's own mean at the slow corner and 40 to 55 ps after it at the
-fast one (R37: 27 to 56 and 18 to 43 ps; release 1.1: 52 to 122 and 37 to
-95 ps), by ``make slice-clocks-piautos_roc``, which also gives the setup and
-hold slacks into and out of each slice in both modes. The pads are chosen
-on the clock tree stage's estimate, where the slices stood -8 to +60 ps
-from the top's mean at the slow corner; after routing the top's own
-registers read 35 ps earlier and the slices' the same, so slices 0 and 1,
-on ``sg13g2_buf_1``, end 85 to 93 ps late. The spare flops of both levels
-hang on these trees like any register.
+(``sg13g2_buf_8``, ``_4``, ``_8`` and ``_4`` for slices 0 to 3 in R45,
+where release 2.0 had ``_1``, ``_1``, ``_4`` and ``_2``). On the final
+layout the slices' registers receive ``core_clk`` from 28 ps before to
+33 ps after the top's own mean at the slow corner, and from 16 ps before to
+50 ps after it at the fast one (R45; release 2.0, R42: 36 to 93 ps and 40
+to 55 ps after), by ``make slice-clocks-piautos_roc``, which also gives the
+setup and hold slacks into and out of each slice in both modes. The mean
+arrival at each slice's registers against the top's own mean, in ``func``
+(R45):
+
+.. csv-table::
+   :header: slice, pad, "slow, clock tree stage (ps)", "slow, final (ps)", "fast, clock tree stage (ps)", "fast, final (ps)"
+
+   ``u_slice0``, ``sg13g2_buf_8``, +1.2, +8.0, +51.9, +50.1
+   ``u_slice1``, ``sg13g2_buf_4``, -3.7, -16.4, +41.5, +25.6
+   ``u_slice2``, ``sg13g2_buf_8``, -7.2, -28.3, +6.1, -16.0
+   ``u_slice3``, ``sg13g2_buf_4``, +9.1, +32.5, +26.9, +35.4
+
+The pads are chosen on the clock tree stage's estimate. After routing the
+top's own mean reads 12 ps later at the slow corner (2.109 to 2.121 ns) and
+19 ps later at the fast one (0.896 to 0.915 ns), and the slices move by
+-9 to +36 ps at the slow corner, so the spread between them grows from
+16 ps to 61 ps. The spare flops of both levels hang on these trees like any
+register, and at the top the clock tree stage gives some of them a buffer
+of their own (Spare cells below).
 ``apb_clk`` enters at the west edge and stays in the west end of the strip,
 where its 364 cells are fenced (R26). The two clocks are asynchronous.
 
@@ -158,27 +183,27 @@ fast corners are the mean over the top's own registers on the final
 database with its extraction (``make slice-clocks-piautos_roc``). The
 typical ``core_clk`` figure and those of ``apb_clk`` are sign-off's mean
 over the port registers of each clock, which for ``core_clk`` at the slow
-corner reads 2.269 ns, 1 ps after the top's own mean. The skew is
-sign-off's spread over the ``core_clk`` port registers. Every figure was
-read in R42:
+corner also reads 2.121 ns. The skew is sign-off's spread over the port
+registers of each clock. Every figure was read in R45:
 
 .. csv-table::
    :header: clock, period, slow, typical, fast, "skew at the port registers, slow"
 
-   ``core_clk``, 7.142 ns (140 MHz), 2.268 ns, 1.421 ns, 0.932 ns, 0.170 ns
-   ``apb_clk``, 50 ns (20 MHz), 0.408 ns, 0.256 ns, 0.172 ns, 0.003 ns
+   ``core_clk``, 7.142 ns (140 MHz), 2.121 ns, 1.353 ns, 0.915 ns, 0.166 ns
+   ``apb_clk``, 50 ns (20 MHz), 0.367 ns, 0.233 ns, 0.157 ns, 0.007 ns
 
-Release 1.1's layout read 1.996 ns (slow) and 0.820 ns (fast), and R37's
-2.048 ns and 0.879 ns, so the chip must take the insertion delay of the
-delivered layout, not an older one.
+Release 1.1's layout read 1.996 ns (slow) and 0.820 ns (fast), and release
+2.0's (R42) 2.268 ns and 0.932 ns, so the chip must take the insertion delay
+of the delivered layout, not an older one.
 
 The chip's clock tree should treat each segment's ``core_clk`` pin as a sink
 with this insertion delay, so that the segment's registers see the edge
 together with the chip's registers that drive and capture its ports. Any
 difference moves the port budgets one for one. The worst clock-pin slew at
-the typical corner is 104 ps at the top and 53 ps inside the slice, by
-sign-off, and every clock-tree pin of both levels stays within the
-constraints' 0.23 ns at every corner (R42).
+the typical corner is 105 ps at the top (R45) and 53 ps inside the slice
+(R42, R45), by sign-off. Every clock-tree pin of both levels stays within
+the constraints' 0.23 ns at every corner, the top's worst at 0.203 ns at
+the slow corner (R45, clock-path slew check).
 
 Resets and start-up
 -------------------
@@ -217,6 +242,14 @@ Start-up:
 
 The register map is in the interface note (APB registers).
 
+A link whose lock falls or whose mask bit is set leaves the grant pool only
+after a 4-cycle window. From Revision C (release 2.1) it ranks after every
+countable link of the pool during that window (plan, Allocator), so it
+takes a frame only when no countable link is free in that cycle. Such a
+frame goes out on the leaving link and is counted as lost when its lock is
+low, as in release 2.0. The LINK_MASK row of the register map gives the
+cycle from which a mask holds.
+
 Backbone between segments
 -------------------------
 
@@ -230,15 +263,15 @@ cycles. The chip drives ``backbone_in`` of the westmost segment and receives
 
 The two budgets add to 7.8 ns, more than the period, so the joint closes on
 the actual slacks rather than on the budgets. From the port slacks above
-(R42), with equal mean clock arrivals in both segments, the joint has
-4.62 ns of setup slack at the slow corner and 0.44 ns of hold slack at the
-fast corner (the two port slacks, plus the 0.658 ns by which the period
-exceeds what the two budgets leave of it, 2 x 3.242 ns, plus the clock
-uncertainty that both port checks count and the joint counts once; R37: 3.19 and 0.39 ns, release
-1.1: 4.32 and 0.50 ns). The receiving segment's ``core_clk`` may therefore
-arrive at most 0.44 ns later than the sending segment's, and at most
-4.62 ns earlier. These two figures are our own derivation from the segment's
-sign-off and were not timed on an abutted pair.
+(R45), with equal mean clock arrivals in both segments, the joint has
+4.83 ns of setup slack at the slow corner and 0.44 ns of hold slack at the
+fast corner (the two port slacks, plus the 0.658 ns by which the two
+budgets exceed the period, plus the clock uncertainty that both port checks
+count and the joint counts once; release 2.0, R42: 4.62 and 0.44 ns,
+release 1.1: 4.32 and 0.50 ns). The receiving segment's ``core_clk`` may
+therefore arrive at most 0.44 ns later than the sending segment's, and at
+most 4.83 ns earlier. These two figures are our own derivation from the
+segment's sign-off and were not timed on an abutted pair.
 
 Scan and test
 -------------
@@ -250,7 +283,7 @@ clock gate. In shift every clock runs at 25 MHz on the same edges, with
 ``scan_en`` and ``test_mode`` high.
 
 .. csv-table::
-   :header: ports, chain, flops (R42)
+   :header: ports, chain, flops (R45)
 
    ``scan_in[0]`` to ``scan_in[2]``, the top's own ``core_clk`` flops, "2,523, 2,524, 2,524"
    ``scan_in[3]``, the top's ``apb_clk`` flops, 118
@@ -258,11 +291,11 @@ clock gate. In shift every clock runs at 25 MHz on the same edges, with
 
 ``scan_out[i]`` ends the chain of ``scan_in[i]``. The scan shift check
 passed 256 bits through every chain of the final netlist in exactly its
-length (R42). The spare flops are on no
+length (R45). The spare flops are on no
 chain. Only the ``func`` and ``shift`` modes are constrained. No capture
 mode with ``test_mode`` high is timed, and no test patterns were generated.
 
-In release 2.0 the 16 filtered lock registers ``link_locked_filtered_q``
+Since release 2.0 the 16 filtered lock registers ``link_locked_filtered_q``
 are ordinary scan flip-flops on the top's ``core_clk`` chains, so every
 functional flop of both levels is on a chain again (in release 1.2 they were
 spare flops outside the chains). The spare flops are plain
@@ -293,12 +326,12 @@ The specification's 3% static IR drop per rail is shared as 1.5% to the top
 and 1.5% to the slice, because their drops add. Sign-off analysed the top
 with ideal supplies at all 24 strap ends of a rail, and the slice with ideal
 supplies at the 80 points of a rail where the top's straps cross its
-TopMetal1 stripes (R42):
+TopMetal1 stripes (top R45, slice R42 and R45):
 
 .. csv-table::
    :header: level, ``VDD``, ``VSS``, limit
 
-   ``piautos_roc``, 0.327% (3.93 mV), 0.359% (4.31 mV), 1.5%
+   ``piautos_roc``, 0.327% (3.92 mV), 0.360% (4.32 mV), 1.5%
    ``link_slice``, 0.131% (1.58 mV), 0.096% (1.15 mV), 1.5%
 
 The 3% starts at the strap ends. The drop in the chip's own supply path up
@@ -312,23 +345,23 @@ segments.
 
 Power on the workload run (``test=workload``, 104,379 ns of sustained
 traffic on all 16 links), typical corner, from the sign-off reports
-(R42):
+(top R45, slice R42 and R45):
 
 .. csv-table::
    :header: figure (mW), ``link_slice``, "``piautos_roc``, own logic", "``piautos_roc``, total"
 
-   total, 20.34, 47.97, 129.34
-   "internal, switching, leakage", "16.37, 3.97, 0.003", "28.12, 19.83, 0.013",
-   clock network, 4.79, 11.75,
-   "sequential, combinational", "12.55, 1.41", "22.21, 14.01",
+   total, 20.34, 47.01, 128.39
+   "internal, switching, leakage", "16.37, 3.97, 0.003", "27.02, 19.97, 0.013",
+   clock network, 4.79, 10.76,
+   "sequential, combinational", "12.55, 1.41", "22.10, 14.15",
    "SRAMs, or the four slices at the top", 1.60, 81.38,
 
 The top's total is an estimate, because each slice counts there with the
 figure of its own run, not with its activity inside this top. The activity
 comes from a simulation without cell delays, so glitch power is left out at
 both levels. The clock network includes the spare flops' clock pins (about
-1 mW at the top, R33). At 1.2 V a segment draws about 108 mA, and ten
-segments about 1.29 W.
+1 mW at the top, R33). At 1.2 V a segment draws about 107 mA, and ten
+segments about 1.28 W (release 2.0, R42: 129.34 mW a segment).
 
 Routing over the block
 ----------------------
@@ -341,16 +374,19 @@ pins on the die edge.
 
 Beside the block, every TopMetal2 shape of the chip that runs parallel to
 one of ours for over 50 um, where either is wider than 5 um, must keep
-5 um from it (TM2.bR). Our own TopMetal2 passed this check with 467 shapes,
-26 of them wider than 5 um (R42). The straps and backbone pins continue
-straight into the next segment, so only the joints and the chip's own
-shapes need it.
+5 um from it (TM2.bR). Our own TopMetal2 passed this check with 469 shapes,
+26 of them wider than 5 um (R45; 467 shapes in R42). The straps and
+backbone pins continue straight into the next segment, so only the joints
+and the chip's own shapes need it.
 
 Our DRC and LVS checked one segment alone. The top's sign-off DRC leaves out
-the kit's extra rules. A run of its own checks them flat, with the slice and
-its SRAMs, and passed on this layout (R42, 862 rules, 9,469 s). The joint between two abutted segments
-(strap ends, backbone pins, rows that start 4.8 um from each side edge) was
-not checked.
+the kit's extra rules. A run of its own (``make signoff-extra-rules``) checks
+them flat, with the slice and its SRAMs. It passed on release 2.0's layout
+(R42, 862 rules, 9,469 s). On R45's filled GDS a first run found no marker
+in seven of its eight parts, and the machine's memory limit stopped the
+eighth while other sign-off runs ran beside it; it is not signed off on
+release 2.1 (R45). The joint between two abutted segments (strap ends, backbone pins,
+rows that start 4.8 um from each side edge) was not checked.
 
 Metal fill and density
 ----------------------
@@ -364,28 +400,27 @@ each layer's fill datatype (22). The metal fill is also in the DEF as fill
 (``FILLS``), and the Activ fill is in the GDS alone.
 
 Density by the kit's density deck, global over each level's own outline,
-read by sign-off's density configurations on the filled layouts of R42, the
-top's Metal2 with the gap fill below (unfilled: R36, on release 1.1's
-layout):
+read by sign-off's density configurations on the filled layouts (slice R42
+and R45, top R45, unfilled R36 on release 1.1's layout):
 
 .. csv-table::
    :header: layer, "bound (%)", "``link_slice`` unfilled (R36)", "``link_slice`` filled", "``piautos_roc`` unfilled (R36)", "``piautos_roc`` filled"
 
-   Activ, 35 to 55, 34.86, 36.92, 33.10, 35.53
+   Activ, 35 to 55, 34.86, 36.92, 33.10, 35.55
    GatPoly, 15 or more, 18.47, 18.46, 19.84, 19.69
-   Metal1, 35 to 60, 30.84, 38.76, 27.88, 35.46
-   Metal2, 35 to 60, 23.63, 32.00, 17.09, 30.25
-   Metal3, 35 to 60, 27.07, 37.05, 23.23, 33.63
-   Metal4, 35 to 60, 25.89, 40.55, 20.35, 34.46
-   Metal5, 35 to 60, 13.92, 48.06, 16.83, 40.85
-   TopMetal1, 25 to 70, 13.10, 38.25, 13.90, 35.87
-   TopMetal2, 25 to 70, 0.00, 0.00, 44.44, 44.25
+   Metal1, 35 to 60, 30.84, 38.76, 27.88, 35.47
+   Metal2, 35 to 60, 23.63, 32.00, 17.09, 30.14
+   Metal3, 35 to 60, 27.07, 37.05, 23.23, 33.61
+   Metal4, 35 to 60, 25.89, 40.55, 20.35, 34.56
+   Metal5, 35 to 60, 13.92, 48.06, 16.83, 40.70
+   TopMetal1, 25 to 70, 13.10, 38.25, 13.90, 35.55
+   TopMetal2, 25 to 70, 0.00, 0.00, 44.44, 44.35
 
 The window rules (at least 25% and at most 75% of each metal, 25% to 65%
 of Activ, in every 800 um window at a 400 um step) pass at both levels
-after fill, where 27, 22, 25 and 30 windows of Metal2 to Metal5 had failed
-at the top before fill (R36). A window inside the block is ours to meet,
-since the chip adds no fill over it. The closest are the top's Metal2
+after fill (R45), where 27, 22, 25 and 30 windows of Metal2 to Metal5 had
+failed at the top before fill (R36). A window inside the block is ours to
+meet, since the chip adds no fill over it. The closest are the top's Metal2
 windows over the strip and the slices' top rows (y 568 to 1,368 um).
 
 The strip's Metal2 is mostly vertical routes, and the free area between
@@ -398,44 +433,45 @@ channel under 2.6 um wide got a square only where a grid column fell inside
 it. Over the allocator (x 2,400 to 3,600 um) such polygons make 14.5% to
 14.8% of the strip's area in R42, and 8.5% is wide enough for a square.
 R40's layout drew more Metal2 there than R37's (11.6% of the strip against
-10.1%), the fill fell from 10.9% to 7.9% of the strip, and five windows
-fell under 25%. The rails' via stacks were not the cause, since with four
-cut columns their pads and the fill's spacing round them take 0.9% of the
-strip, against 2.0% in R37.
+10.1%), the fill fell from 10.9% to 7.9% of the strip, and five windows of
+release 2.0's layout fell under 25% (R42). The rails' via stacks were not
+the cause, since with four cut columns their pads and the fill's spacing
+round them take 0.9% of the strip, against 2.0% in R37.
 
-The top therefore fills its Metal2 with the fill script's ``--fill-gaps``
-option (``piautos_roc_FILL_OPTIONS``). Every pass then gets every free
-polygon, less the fill spacing round the shapes already placed, and the
-squares are placed on the grid shifted by half a pitch as well. Sizes and
-spacings are the kit's, as before. The slice keeps its fill of release 2.0,
-and the changed script writes its filled GDS equal to R42's but for the
-dates of writing in the GDS headers. The top's other layers are filled as
-before. On R42's layout the top's Metal2 fill grows from 388,097 to
-443,932 um2, the density deck finds no window marker, and the kit's main
-deck none on the fill. The windows of the top row, in percent of Metal2
-with its fill:
+From release 2.1 the top fills its Metal2 with the fill script's
+``--fill-gaps`` option (``piautos_roc_FILL_OPTIONS``). Every pass then gets
+every free polygon, less the fill spacing round the shapes already placed,
+and the squares are placed on the grid shifted by half a pitch as well.
+Sizes and spacings are the kit's, as before. The slice keeps its fill of
+release 2.0, and the changed script writes its filled GDS equal to R42's
+but for the dates of writing in the GDS headers. The top's other layers are
+filled as before. On release 2.0's layout the gap fill raised the top's
+Metal2 fill from 388,097 to 443,932 um2 (R42). On release 2.1's layout it
+places 429,300 um2, the density deck finds no window marker and the kit's
+main deck none on the fill (R45). The windows of the top row, in percent of
+Metal2 with its fill, measured on each filled GDS:
 
 .. csv-table::
-   :header: "window from x (um)", "R42, release 2.0 fill", "R42, gap fill"
+   :header: "window from x (um)", "R42, release 2.0 fill", "R42, gap fill", "R45, gap fill"
 
-   0, 26.38, 27.59
-   400, 25.70, 27.17
-   800, 25.12, 26.79
-   "1,200", 24.71, 26.37
-   "1,600", 25.47, 27.05
-   "2,000", 25.60, 27.31
-   "2,400", 24.38, 26.29
-   "2,800", 24.22, 25.89
-   "3,200", 24.56, 25.96
-   "3,305", 24.99, 26.47
+   0, 26.38, 27.59, 27.31
+   400, 25.70, 27.17, 27.02
+   800, 25.12, 26.79, 26.66
+   "1,200", 24.71, 26.37, 26.12
+   "1,600", 25.47, 27.05, 26.72
+   "2,000", 25.60, 27.31, 26.99
+   "2,400", 24.38, 26.29, 26.17
+   "2,800", 24.22, 25.89, 25.81
+   "3,200", 24.56, 25.96, 25.79
+   "3,305", 24.99, 26.47, 26.40
 
 The kit's density rules are written for a whole chip. We check them over
 each level alone, and the chip's assembly must check them again over the
 chip:
 
 - The global minimum is missed within our outline on Metal2 and TopMetal2
-  in the slice and on Metal2, Metal3 and Metal4 (30.25%, 33.63%, 34.46%)
-  at the top. The SRAMs, which take 46% of the slice, keep their own
+  in the slice and on Metal2, Metal3 and Metal4 (30.14%, 33.61%, 34.56%,
+  R45) at the top. The SRAMs, which take 46% of the slice, keep their own
   Metal1 to Metal4 and get no fill, and the rest is crowded with signal
   wires. The chip meets these rules only if its other area is denser.
 - Our own fill stops 0.435 um inside the outline on Metal1 to Metal5,
@@ -445,35 +481,33 @@ chip:
   TopMetal1, 1.6 um between Activ fill), and none may be added over the
   block on any layer.
 - TopMetal2 over the block is ours. The slice has none, and the top's
-  straps and backbone cover 44.4% of the top's outline without fill.
+  straps and backbone cover 44.35% of the top's outline without fill
+  (R45).
 
 Fill adds capacitance that neither sign-off's extraction nor the flow's,
 which is the same, reads: both time the filled DEF as the unfilled layout.
 The fill stage therefore also times each level with its fill drawn as
 wires of the ground net, which costs more than floating fill can. In
-``func``, R42:
+``func`` (slice R42 and R45, top R45):
 
 .. csv-table::
    :header: level, fill, "setup, slow (ns)", "hold, fast (ns)", "hold, slow (ns)"
 
    ``link_slice``, "none, or as extracted", +0.744, +0.118, +0.353
    ``link_slice``, grounded, +0.747, +0.121, +0.348
-   ``piautos_roc``, "none, or as extracted", +0.159, +0.054, +0.218
-   ``piautos_roc``, grounded, -0.029, +0.054, +0.217
+   ``piautos_roc``, "none, or as extracted", +0.333, +0.062, +0.233
+   ``piautos_roc``, grounded, +0.280, +0.061, +0.230
 
 The top reads the slices through views of the unfilled slice. On release
 1.1's layout the flow's old extractor read floating fill as 4.9% more wire
 capacitance in the slice and 1.3% at the top, and cost the top 68 ps of
-setup (R36). With its fill grounded the top misses by 0.029 ns, on
-``scan_in[14]`` into slice 3 in ``func``: the shift round's hold repair left
-an ``sg13g2_dlygate4sd3_1`` driving 0.13 pF of wire on that path (1.27 ns at
-the slow corner with the fill grounded), and its slack is +0.159 ns without
-fill. The path exists in ``func`` only through the scan inputs' port budgets.
-The gap fill of the top's Metal2 adds 0.14% to the top's wire capacitance
-with the fill grounded, where R42's fill adds 1.78%, and moves
-that path from -0.029 to -0.031 ns. No endpoint loses more than 10 ps with
-it (R42's layout).
-The chip's timing after fill should use its own extraction of the filled
+setup (R36). In R45 the top's fill, gap fill included, adds 1.89% to its
+wire capacitance at the slow corner when it is grounded, and the top keeps
++0.280 ns of setup. The worst path is the same with and without fill,
+``scan_in[8]`` into chain 1 of slice 1 in ``func`` (Port budgets), and
+loses 53 ps. No endpoint with less than 1 ns of slack loses more than
+90 ps. On release 2.0's layout the grounded fill had left the top at
+-0.029 ns (R42). The chip's timing after fill should use its own extraction of the filled
 GDS, which reads floating fill, not the hand-off SPEF, which is extracted
 without it.
 
@@ -485,12 +519,13 @@ beside the gate nearest the pin, because the chip's wire joins at the pin
 and the hold cells behind many ports have little gate area. The clock pins
 meet the first buffer of their tree, and outputs are driven by port buffers.
 Diodes also stand beside every slice input and every gate that a slice
-drives, 3,439 edge diodes in all, and antenna repair placed 20 more (R42).
-Sign-off found no net that breaks an antenna rule at either level (R42).
-A stricter reading of the kit's deck, in which no net counts as protected by
-a diode and a layer counts only while no diffusion has joined the net up to
-it (Project checks), finds no marker on either level's filled GDS (R42).
-The chip's own antenna check must still count its wire on each pin against
+drives, 3,439 edge diodes in all, and the router's antenna repair placed
+18 more (R45; 20 in R42). Sign-off found no net that breaks an antenna rule
+at either level (R45). A stricter reading of the kit's deck, in which no
+net counts as protected by a diode and a layer counts only while no
+diffusion has joined the net up to it (Project checks), runs within ``make
+signoff`` and finds no marker on either level's filled GDS (R45). The
+chip's own antenna check must still count its wire on each pin against
 that gate and diode.
 
 Spare cells
@@ -498,58 +533,68 @@ Spare cells
 
 Both levels carry groups of spare cells in their base layers, so that a
 late fix can be made in metal and vias alone. The slice has 26 groups
-(312 cells, 5,142 um2) spread over its core, and the top 100 groups (1,200
-cells, 19,777 um2) over its strip (R42, ``make spare-count``). A group is 12
-cells in one row: two flops with reset, a mux, three and-or or or-and
-gates, two inverters, a buffer and three tie cells. Every data input is
-tied low and every output is open, so the spares add no timing path. The
-flops take their domain's clock and reset from the trees, like any
-register, and are on no scan chain (since R33), so that a metal-only fix
-adds no clock or reset branch. The gates and tie cells carry dont_touch. Every other cell lies within 180 um of a
-whole group in the slice and within 145 um at the top. The Layout flow note
-(Spare cells) gives the groups, their names and the derivation of the
-reach.
+(312 cells, 5,142 um2) spread over its core (R42, R45), and the top 100
+groups (1,200 cells, 19,777 um2) over its strip (R45, ``make
+spare-count``). A group is 12 cells in one row: two flops with reset, a
+mux, three and-or or or-and gates, two inverters, a buffer and three tie
+cells. Every data input is tied low and every output is open, so the
+spares add no timing path. The flops take their domain's clock and reset
+from the trees, like any register, and are on no scan chain (since R33), so
+that a metal-only fix adds no clock or reset branch. The gates and tie
+cells carry dont_touch. Every other cell lies within 180 um of a whole group
+in the slice (179.7 um at most) and within 145 um at the top (144.5 um at
+most, R45). The Layout flow note (Spare cells) gives the groups, their
+names and the derivation of the reach.
+
+At the top, the clock tree stage treats the spare flops after the tree is
+built, so that each takes its clock close to the arrival at the registers
+near it and stays on the free-running tree. In R45 it moved one spare flop to another leaf,
+put 29 spare flops of 18 groups behind 20 ``sg13g2_buf_2`` of their own
+(named ``clock_delay_<group>``, two groups with one buffer for each flop),
+and upsized 16 leaf buffers. The spare clock check then reads every spare
+flop within 107 ps of its neighbours' mean arrival and at most 141 ps of
+clock-pin slew (R45). A fix that uses one of these flops finds its clock
+already behind that buffer.
 
 What is open
 ------------
 
 - The design is not signed off by the specification's rule. Both levels
-  pass the sign-off command (R42) and the WNS flow figure holds at both
-  levels (gap 0.053 and 0.049 ns, no endpoint failing only after
-  routing), but the net-delay flow figure misses at both levels (the
-  slice's mean error 7.1% with 8 nets beyond 25%, the top's 17.9% with
-  241). The correlation record has the figures and the causes.
-- The top's global route enters detailed routing with 341 tracks over the
-  adjusted capacity (R42; 499 in R37). The detailed router closes with no
+  pass the sign-off command (R45) and the WNS flow figure holds at both
+  levels (gap 0.053 ns in the slice, R42 and R45, and 0.047 ns at the top,
+  R45, no endpoint failing only after routing), but the net-delay flow
+  figure misses at both levels (the slice's mean error 7.1% with 8 nets
+  beyond 25%, the top's 15.5% with 177, R45). The correlation record has
+  the figures and the causes.
+- The top's global route enters detailed routing with 412 tracks over the
+  adjusted capacity (R45; 341 in R42). The detailed router closes with no
   violations. The slice enters with none.
-- With its fill drawn as ground the top reads -0.029 ns in ``func``
-  (Metal fill and density); sign-off, which reads no fill, gives
-  +0.157 ns.
-- An idle link that has just lost its lock or been masked stays in the
-  grant pool for 4 cycles and can take a frame while other live links are
-  idle, which then counts as lost (Design review, B1). It is left to the
-  next revision of the RTL.
+- Sign-off's extraction does not see the fill. With its fill drawn as
+  ground the top keeps +0.280 ns of setup in ``func`` against sign-off's
+  +0.334 ns (R45, Metal fill and density), and the chip's own extraction of
+  the filled GDS must confirm it.
 - The locked cell counts (26,000 for the slice, 30,000 for the top) are
   twice the specification's estimates of 13,000 and 15,000, and sign-off
-  allows one and a half times them. The top's own logic has 36,885
-  synthesized cells (35,490 without buffers and ties) and the slice 7,246
-  (R42).
+  allows one and a half times them. The top's own logic has 37,098
+  synthesized cells (35,704 without buffers and ties, R45) and the slice
+  7,246 (R42, R45).
 - After fill, the kit's global density minimum is missed over our own
-  outline on Metal2 and TopMetal2 in the slice and on Metal2, Metal3 and
-  Metal4 at the top (R42, see Metal fill and density). Every 800 um window
-  meets the kit's rules. Sign-off's extraction does not see the fill.
+  outline on Metal2 and TopMetal2 in the slice (R42, R45) and on Metal2,
+  Metal3 and Metal4 at the top (30.14%, 33.61% and 34.56% against 35%,
+  R45, see Metal fill and density). Every 800 um window meets the kit's
+  rules at both levels (R45).
 - Seven mutants survive the testbench (six at the top, one in the slice,
   the same draw as in R12). Five are proved equal to the RTL by the
   equivalence checker (R15), and the other two by formal proofs under
-  recorded assumptions (R19, again in R37 and R42, verification note). Neither kind
-  of proof is part of the sign-off command.
+  recorded assumptions (R19, again in R37, R42 and R45, verification
+  note). Neither kind of proof is part of the sign-off command.
 - No capture mode is constrained and no test patterns exist.
 - The joint between abutted segments was not checked by DRC or LVS.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level of release 2.0 into
+``make handoff`` writes the views of each level of release 2.1 into
 ``build/handoff/LEVEL/``:
 
 - GDS with the level's metal and Activ fill, the top's with the four filled
@@ -557,16 +602,24 @@ Hand-off views
 - LEF abstract,
 - Liberty at the slow and fast corners, extracted timing models and so
   abstracts of the routed layout,
-- Verilog netlist with the scan chains,
+- Verilog netlist with the scan chains, a second one with the supply
+  connections, and the list of the scan chains,
 - SPEF at the slow and fast corners, which carry no fill (see Metal fill
   and density),
 - the SDC of each mode (``func``, ``shift``),
-- a manifest with the SHA-256 of each file and the commit it was built from.
+- a manifest with the SHA-256 of each file, the commit it was built from,
+  and whether each file is changed or unchanged against release 2.0's view
+  of the same name (a GDS compared by its geometry, since its headers carry
+  the date of writing).
 
-Releases 1.1 and 1.2 write their own views from their own commits
-(``make release-1.1`` and ``make release-1.2`` build and sign them off, and
-``make handoff`` in that work tree writes them). The top's pins and LEF
-outline are those of releases 1.1 and 1.2.
+``make handoff`` needs release 2.0's views for the comparison, which
+``make release-2.0`` and ``make handoff-2.0`` write in release 2.0's work
+tree. In R45 every view of the slice is unchanged and every view of the
+top changed. Releases 1.1, 1.2 and 2.0 write their own views from their own
+commits (``make release-1.1``, ``make release-1.2`` and ``make
+release-2.0`` build and sign them off, and ``make handoff`` in that work
+tree writes them). The top's pins and LEF outline are those of releases
+1.1 to 2.0.
 
 The LEF and Liberty views are abstracts, and figures taken on them are
 estimates.
@@ -623,13 +676,14 @@ are read, so every reading must read them behind the wires. The top's ECO
 read them on the bare database until run R18, chose a register 80 ps early
 at the fast corner, and left a backbone output 21 ps from its hold, which
 the flat timing check of R16 read at +0.005 ns. Since R18 the ECO reads them
-behind the wires in every round, and the flat timing check of R26 reads
-+0.054 ns of hold at the fast corner.
+behind the wires in every round, and the flat timing check reads +0.061 ns
+of hold at the fast corner (R45).
 
-The slices' registers sit after the top's own: at the slow corner by 52 to
-122 ps, and at the fast corner by 37 to 95 ps (R26). In R18 the buffer in
-front of each slice's clock pin delayed them by 0.17 ns at the slow corner
-and 0.07 ns at the fast one, more than the 0.05 to 0.09 ns and 0.02 to
+In R45 the slices' registers sit from 28 ps before to 33 ps after the top's
+own at the slow corner, and from 16 ps before to 50 ps after them at the
+fast corner (Clocks above). In R18 the buffer in front of each slice's
+clock pin delayed them by 0.17 ns at the slow corner and 0.07 ns at the
+fast one, more than the 0.05 to 0.09 ns and 0.02 to
 0.03 ns that the top's tree left them ahead of its own registers. Both
 readings include this skew on every path into and out of a slice. In R18 a
 mean taken over all registers of the segment lay 53 ps later at the slow
@@ -638,30 +692,30 @@ against the latter.
 
 Worst slice pins, view-based against flat timing, read by the flat timing
 check on the same routed top with the same constraints (setup at the slow
-corner, hold at the fast one unless marked; run R26 on its final database,
+corner, hold at the fast one unless marked; run R45 on its final database,
 figures as the check writes them):
 
 .. csv-table::
    :header: mode, check, slice pin, views (ns), flat (ns)
 
-   ``func``, setup, "``u_slice3/scan_in[0]``", +0.2434, +0.2426
-   ``func``, setup, "``u_slice3/scan_in[1]``", +0.2641, +0.2633
-   ``func``, hold, "``u_slice3/link_lock[1]``", +0.1268, +0.1276
-   ``func``, hold, "``u_slice3/link_lock[3]``", +0.1306, +0.1315
-   ``shift``, setup, "``u_slice1/core_rst_n``", +17.6300, +17.6294
-   ``shift``, hold, "``u_slice3/link_lock[1]``", +0.1268, +0.1276
-   ``shift``, hold, "``u_slice2/scan_in[2]``", +0.1695, +0.1704
-   ``shift``, "hold, slow", "``u_slice0/scan_in[2]``", +0.6678, +0.6679
+   ``func``, setup, "``u_slice1/scan_in[1]``", +0.3331, +0.3324
+   ``func``, setup, "``u_slice1/scan_in[2]``", +0.3647, +0.3641
+   ``func``, hold, "``u_slice0/link_lock[3]``", +0.1112, +0.1117
+   ``func``, hold, "``u_slice2/link_symbol[30]``", +0.1169, +0.1166
+   ``shift``, setup, "``u_slice1/core_rst_n``", +17.0840, +17.0835
+   ``shift``, hold, "``u_slice0/link_lock[3]``", +0.1112, +0.1117
+   ``shift``, "hold, slow", "``u_slice2/link_symbol[30]``", +0.3858, +0.3854
 
 Over every slice pin within 0.3 ns of the worst, in both modes and at both
-corners, the views read between 1.2 ps worse and 0.9 ps better than flat,
-well inside the check's 20 ps. The whole top reads +0.238 ns of setup and
-+0.212 ns of hold at the slow corner in ``func``, and +0.054 ns of hold at
-the fast corner in both modes, through the views and flat alike. In
-``shift`` it reads +1.743 ns of setup. Sign-off, which extracts the top
-afresh with its own timer, read +0.301 ns of setup and +0.063 ns of hold
-over both modes (R26). The correlation record (Results) gives the cause of
-the difference in setup.
+corners, the views read between 0.9 ps worse and 0.8 ps better than flat,
+well inside the check's 20 ps (R45; R26: 1.2 ps worse to 0.9 ps better).
+The whole top reads +0.333 ns of setup through the views and +0.332 ns
+flat, and +0.233 ns of hold, at the slow corner in ``func``, and +0.061 ns
+of hold at the fast corner in both modes. In ``shift`` it reads +2.668 ns
+of setup. Sign-off, which extracts the top afresh with its own timer, read
++0.334 ns of setup and +0.061 ns of hold over both modes (R45). The two
+agree because the flow's timer and extraction have read what sign-off
+reads since R35 (Correlation record, Flow timer against sign-off).
 
 In R24 the views read the hold of ``scan_in[2]`` of three slices 45 to
 133 ps better than flat, and the check failed in ``shift``. That input then

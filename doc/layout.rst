@@ -470,8 +470,8 @@ so that a fix can use it in any branch:
 - a leaf whose spare reads over 130 ps of slew gets the next larger buffer
   of its family until it does not.
 
-In R45 this moved one spare, put 29 spares of 20 groups behind a buffer of
-their own and upsized 16 buffers, and the spare clock check reads at worst
+In R45 this moved one spare, put 29 spares of 18 groups behind 20 buffers
+of their own and upsized 16 buffers, and the spare clock check reads at worst
 -107 ps and 141 ps.
 
 The first such fix was the lock filter of release 1.2, made on the top's

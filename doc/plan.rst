@@ -34,7 +34,7 @@ Sizes and names
    * - modes
      - ``func``, ``shift`` (every clock at 25 MHz, ``scan_en`` = 1)
    * - synthesized cells (release 2.1, run R45)
-     - 66,086 in all, 37,102 in the top's own logic (Revision C adds 217).
+     - 66,082 in all, 37,098 in the top's own logic (Revision C adds 213).
        Release 2.0: 65,869 in all, against an estimate of about 67,000: 7,246 per slice
        (estimate 13,000) and 36,885 in the top's own logic (estimate 15,000).
        The locked limits plan 26,000 and 30,000 cells a level, and sign-off's
@@ -475,9 +475,9 @@ in all, where 63 spare logic cells lie within reach of those registers
 release 2.0's flow, outline, pin order and supply straps; the slice's RTL,
 netlist and layout are unchanged, and the top keeps release 2.0's ports,
 pin shapes, pin order and outline (sign-off's frozen check, R45). The top's
-own logic synthesizes to 37,102 cells and 652,858 um2, 217 cells and
+own logic synthesizes to 37,098 cells and 652,858 um2, 213 cells and
 1,831 um2 more than release 2.0, which the strip's 40% row use absorbs.
-The rank path keeps its one cycle: the top signs off at +0.333 ns of setup
+The rank path keeps its one cycle: the top signs off at +0.334 ns of setup
 (R45).
 
 Power
