@@ -10,161 +10,161 @@ their queue SRAMs.
 
 ![Routed top level: the strip of the top's own logic over the four slices](doc/images/piautos_roc_routed.png)
 
-**Release 2.0. Status: not signed off.** Release 2.0 lays out both levels again
-from the RTL of Revision B (`doc/plan.rst`, Revisions: a link leaves the
-allocator's pool only after two consecutive low lock samples), frozen at
-commit `c867143` with the outline, pin order and supply straps of release
-1.1. Its filter registers are ordinary scan flops on the top's chains. The
-base layers carry spare flops already on the clock and reset trees, the
-constraints limit every net's transition, both levels are filled, and the
-flow's timer reads as sign-off does (runs R30 to R38). Its first landing
-(R37) missed the WNS flow figure and entered the top's detailed routing
-with overflow; run R40 found the causes (a clock buffer in a gcell without
-horizontal capacity, the rails' via stacks, TopMetal2's adjustment and the
-global router's restart off the tracks) and R41 a missing repair in the ECO
-rounds. Run R42, a clean clone of commit `a0c4c1b`, built both levels to
-GDS with fill and gave SIGNOFF PASS for `link_slice` and `piautos_roc`, with
-the record written, the release runs and the hand-off views. The
+**Release 2.1. Status: not signed off.** Release 2.1 carries Revision C of
+the specification (`doc/plan.rst`, Revisions): a link that is in the grant
+pool only through its 4-cycle window after its lock fell or its mask was
+set ranks after every countable link, so it takes a frame only when every
+countable link of the cycle takes one (review finding B1). A metal-only ECO
+on release 2.0's layout was tried and cannot carry it: the ranking term
+behind each of 120 registers needs two spare gates, 240 in all, against 63
+spare logic cells within reach (run R43). Release 2.1 is therefore a new
+layout of Revision C's RTL, frozen at `41ecd07`, with release 2.0's flow,
+outline, pin order and supply straps. The slice's RTL, netlist and layout
+are release 2.0's, and the top keeps release 2.0's ports, pin shapes, pin
+order and outline (sign-off's frozen check). Run R45, a clean clone of
+commit `2a024b6`, built both levels to GDS with fill and gave SIGNOFF
+PASS for `link_slice` and `piautos_roc`, with the record written, the
+release runs and the hand-off views. The
 specification also asks the project's own checks and flow figures to pass,
-and some miss: the net-delay figure at both levels, the kit's density
-rules after fill (global minimums at both levels, five Metal2 windows at
-the top), and a global route without overflow at the top. Each stands below and in `signoff/pending` with its figures. Releases
-1.1 (`68d1c9a`) and 1.2 (`1354daf`) are built and signed off from their own
-commits by `make release-1.1` and `make release-1.2` (R39). Figures come
-from the runs named in the table and in `runs/runs.rst`.
+and some miss: the net-delay figure at both levels, the kit's global
+density minimums after fill, and a global route without overflow at the
+top. Each stands below and in `signoff/pending` with its figures. Releases
+1.1 (`68d1c9a`), 1.2 (`1354daf`) and 2.0 (`812b08a`) are built and signed
+off from their own commits by `make release-1.1`, `make release-1.2` and
+`make release-2.0` (R39, R44). Figures come from the runs named in the
+table and in `runs/runs.rst`.
 
 ## Targets and results
 
 The specification's limits are in `signoff/*.limits.toml`. Each figure names
-the run in `runs/` that made it.
+the run in `runs/` that made it. The slice is release 2.0's, so its figures
+are those of R42 and R44, read again in R45.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells, top's own logic + 4 slices | about 67,000 | 65,869 synthesized (36,885 + 4 x 7,246), 16 SRAMs; 65,656 in releases 1.1 and 1.2 | R42 |
-| spare cells, counted apart from the line above | none set | top: 100 groups (1,200 cells, 19,777 um2, 200 flops on the clock and reset trees); each slice: 26 groups (312 cells, 5,142 um2, 52 flops on the trees) | R42 |
+| cells, top's own logic + 4 slices | about 67,000 | 66,082 synthesized (37,098 + 4 x 7,246), 16 SRAMs; 65,869 in release 2.0 | R45 |
+| spare cells, counted apart from the line above | none set | top: 100 groups (1,200 cells, 200 flops on the clock and reset trees, 29 of them in 18 groups behind 20 clock buffers of their own); each slice: 26 groups (312 cells, 52 flops on the trees) | R45 |
 | `LINKS_PER_SLICE` | 3 to 5, nearest 67,000 cells | 4 | R01 |
 | slice starting utilization | 50% | 50.1% | R02 |
 | channels between slices | at most 40 um | 39.84 um | R02 |
-| placed WNS, `link_slice` (slow, 5% OCV, 0.2 ns uncertainty) | no worse than -0.36 ns | +1.057 ns | R42 |
-| placed WNS, `piautos_roc`, `core_clk` | no worse than -0.36 ns | +0.668 ns (release 1.1: -0.514 ns) | R42 |
-| first-symbol latency, queues empty | at most 12 cycles | 9 | R42 |
-| backbone latency | exactly 2 cycles | 2 | R42 |
-| link / hit words per kcycle, 16 links | at least 3,960 / 3,900 | 4,000.0 / 3,922.0 | R42 |
-| link / hit words per kcycle, 12 links | at least 2,970 / 2,920 | 3,000.0 / 2,941.5 | R42 |
-| sign-off setup / hold slack, slice | 0 / 0 | +0.741 / +0.126 ns | R42 |
-| sign-off setup / hold slack, top | 0 / 0 | +0.157 / +0.055 ns (first landing R37: +0.030 / +0.058 ns) | R42 |
-| static IR drop, slice / top (VDD, VSS) | 1.5% per rail and level (3% shared by the two levels) | 0.13%, 0.10% / 0.33%, 0.36% | R42 |
-| post-CTS WNS with margin against routed WNS | within 150 ps, no endpoint failing only after route | slice 0.053 ns, none; top 0.049 ns, none (R37: 0.273 ns, 3 endpoints) | R42 |
-| net delay, 1,000 longest nets, estimate against extraction | mean 10%, none over 25% | slice 7.1%, 8 over 25% (missed); top 17.9%, 241 over 25% (missed) | R42 |
-| flat timing across the hierarchy, both modes | 0 | setup +0.158 ns, hold +0.053 ns (`func`), +3.346 / +0.053 ns (`shift`); the slice views within 0.020 ns of flat on every compared slice pin | R42 |
-| clock-path slew, every clock-tree pin, each mode and corner | 0.23 ns (the constraints') | worst 0.194 ns at the top, 0.139 ns in the slice (slow); every pin within, both modes, three corners | R42 |
-| spare flops against the registers near them | within 150 ps, slew at most 150 ps | slice: all 52 (worst -52 ps, 78 ps); top: all 200 (worst -139 ps, 150 ps; R37: 6 over) | R42 |
-| slices' registers against the top's own mean `core_clk` arrival | none set | +36 to +93 ps (slow), +40 to +55 ps (fast); R37: +27 to +56, +18 to +43; release 1.1: +52 to +122, +37 to +95 | R42 |
-| flow timer against sign-off, setup slow / hold fast | none set | slice +0.745 / +0.127 against +0.741 / +0.126 ns; top +0.159 / +0.054 against +0.157 / +0.055 ns | R42 |
-| global route entering detailed routing, over the adjusted capacity | 0 (the project's) | slice 0; top 341 tracks (missed; R37: 499) | R42 |
-| density after fill, the kit's global rules, slice / top | Metal1 to Metal5 at least 35%, TopMetal1 and TopMetal2 at least 25% | slice: Metal2 32.0%, TopMetal2 0% (the top draws it), the others met; top: Metal2 29.25%, Metal3 33.6%, Metal4 34.5% and five Metal2 800 um windows at 24.22% to 24.99% (R37: one), the others met (missed) | R42 |
-| mutants caught, top / slice | 85% and 70% control | 28 of 30 and 17 of 20 / 30 of 30 and 19 of 20; the 6 filter mutants all caught | R42 |
-| line / branch coverage, top / slice | 90% | 99.9% / 98.4%, 99.68% / 97.0% | R42 |
+| placed WNS, `link_slice` (slow, 5% OCV, 0.2 ns uncertainty) | no worse than -0.36 ns | +1.057 ns | R45 |
+| placed WNS, `piautos_roc`, `core_clk` | no worse than -0.36 ns | +0.630 ns | R45 |
+| first-symbol latency, queues empty | at most 12 cycles | 9 | R45 |
+| backbone latency | exactly 2 cycles | 2 | R45 |
+| link / hit words per kcycle, 16 links | at least 3,960 / 3,900 | 4,000.0 / 3,922.0 | R45 |
+| link / hit words per kcycle, 12 links | at least 2,970 / 2,920 | 3,000.0 / 2,941.5 | R45 |
+| sign-off setup / hold slack, slice | 0 / 0 | +0.741 / +0.126 ns | R45 |
+| sign-off setup / hold slack, top | 0 / 0 | +0.334 / +0.061 ns (release 2.0: +0.157 / +0.055 ns) | R45 |
+| static IR drop, slice / top (VDD, VSS) | 1.5% per rail and level (3% shared by the two levels) | 0.13%, 0.10% / 0.33%, 0.36% | R45 |
+| post-CTS WNS with margin against routed WNS | within 150 ps, no endpoint failing only after route | slice 0.053 ns, none; top 0.047 ns, none | R45 |
+| net delay, 1,000 longest nets, estimate against extraction | mean 10%, none over 25% | slice 7.1%, 8 over 25% (missed); top 15.5%, 177 over 25% (missed; release 2.0: 17.9%, 241) | R45 |
+| flat timing across the hierarchy, both modes | 0 | setup +0.332 ns, hold +0.061 ns (`func`), +2.668 / +0.061 ns (`shift`); the slice views within 0.020 ns of flat on every compared slice pin | R45 |
+| clock-path slew, every clock-tree pin, each mode and corner | 0.23 ns (the constraints') | worst 0.203 ns at the top, 0.139 ns in the slice (slow); every pin within, both modes, three corners | R45 |
+| spare flops against the registers near them | within 150 ps, slew at most 150 ps | slice: all 52 (worst -52 ps, 78 ps); top: all 200 (worst -107 ps, 141 ps; release 2.0: -139 ps, 150 ps) | R45 |
+| slices' registers against the top's own mean `core_clk` arrival | none set | -28 to +33 ps (slow), -16 to +50 ps (fast); release 2.0: +36 to +93, +40 to +55 | R45 |
+| flow timer against sign-off, setup slow / hold fast | none set | slice +0.745 / +0.127 against +0.741 / +0.126 ns; top +0.333 / +0.062 against +0.334 / +0.061 ns | R45 |
+| global route entering detailed routing, over the adjusted capacity | 0 (the project's) | slice 0; top 412 tracks (missed; release 2.0: 341) | R45 |
+| density after fill, the kit's global rules, slice / top | Metal1 to Metal5 at least 35%, TopMetal1 and TopMetal2 at least 25% | slice: Metal2 32.0%, TopMetal2 0% (the top draws it), the others met; top: Metal2 30.14%, Metal3 33.61%, Metal4 34.56%, the others met (missed; chip rules, counting the SRAMs' own metal; release 2.0: 29.25%, 33.6%, 34.5%) | R45 |
+| density after fill, the kit's 800 um windows | Metal2 with fill at least 25% | met at both levels: the kit's deck finds no window under 25%, the top's lowest at 25.79% by our count (release 2.0: five top windows at 24.22% to 24.99%) | R45 |
+| mutants caught, top / slice | 85% and 70% control | 28 of 30 and 17 of 20 / 30 of 30 and 19 of 20; the 6 lock filter and 7 Revision C mutants all caught | R45 |
+| line / branch coverage, top / slice | 90% | 99.9% / 98.4%, 99.68% / 97.0% | R45 |
 
-Power on the workload at the typical corner is 20.3 mW per slice and 129.3 mW for the top with its slices (R42).
+Power on the workload at the typical corner is 20.3 mW per slice and 128.4 mW for the top with its slices (release 2.0: 129.3 mW) (R45).
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification (`doc/plan.rst`, with Revision B and the RTL freeze of
-  release 2.0), interface and register map (`doc/interface.rst`), design
-  review (`doc/design_review.rst`).
-- RTL of both levels with Revision B, frozen at commit `c867143`. The 16
-  filter registers are scan flops on the top's `core_clk` chains (16 chains,
-  15,769 flops, every functional flop on a chain).
-- Reference model and testbench (`doc/verification.rst`): 12 runs and the
-  directed lock test pass at both levels, with coverage and mutants; the six
-  hand-written filter mutants are caught in CI.
+- Specification (`doc/plan.rst`, with Revisions B and C and the RTL freeze
+  of release 2.1), interface and register map (`doc/interface.rst`), design
+  review with a round on Revision C (`doc/design_review.rst`, C1 to C7).
+- RTL of both levels with Revision C, frozen at commit `41ecd07`. Only the
+  allocator's rank terms change from release 2.0; the slice does not. The
+  top's 16 chains hold all 15,769 functional flops.
+- Review finding B1: a link in its window after its lock fell or its mask
+  was set no longer takes a frame while a countable link is free. The
+  directed test `test=leave_rank` checks every grant against the model's
+  grant order in B1's case, its mask twin, the last countable link leaving,
+  two links leaving at once and a grant in each window cycle; B1's case and
+  the mask case fail on release 2.0's RTL and pass on Revision C
+  (`doc/verification.rst`).
+- Reference model and testbench: the 12 runs, the lock filter test and the
+  Revision C test pass at both levels with coverage and mutants as in
+  release 2.0; the six lock filter mutants and seven hand-written mutants
+  of Revision C are each caught, in CI.
 - Constraints by mode with transition limits of 1.0 ns on signal nets and
-  0.23 ns on clock paths (`doc/constraints.rst`), repaired at every stage
-  and in the ECO rounds on the extracted wires (R41), technology set-up,
+  0.23 ns on clock paths (`doc/constraints.rst`), technology set-up,
   synthesis, floorplan, power grid, pins, scan, placement, clock trees,
   routing, ECOs, metal fill and GDS of both levels, kept as a flow library
   for later blocks (`doc/flow.rst`), with release 1.2's metal-only ECO stage.
-- Spare flops on the clock and reset trees at both levels, so that a
-  metal-only fix adds no clock or reset branch; their cost is 59 clock
-  buffers in each slice and 42 at the top, and about 1 mW (`doc/layout.rst`,
-  R33). Every spare flop of both levels now meets the spare clock check.
-- The top's placed WNS: +0.668 ns against the project's -0.36 ns, with the
-  placement improvement bounded to 5 rows (R30, R42).
-- The WNS flow figure at both levels: the clock tree stage's WNS less its
-  margin stands 0.053 ns (slice) and 0.049 ns (top) from routed timing, and
-  no endpoint fails only after routing. At the top this needed R40's fix of
-  a clock net that the global route detoured 560 um, after which the repair
-  on the global routes stopped padding the backbone inputs with hold cells
-  (`doc/correlation.rst`, R40, R42).
-- Clock arrival at the slices: each slice's clock pad chosen from the
-  arrival at both corners, and reported per slice, corner and mode with the
-  boundary slacks (`make slice-clocks-piautos_roc`, R33, R42).
-- The flow's timer against sign-off: the flow times with the kit's Liberty
-  less its capacitance ranges and extracts as sign-off does, and reads each
-  level's worst slack within a few ps of sign-off's (`doc/correlation.rst`,
-  R35, R42).
-- The slice's global route enters detailed routing with no overflow (R32,
-  R42).
-- Sign-off: SIGNOFF PASS for the slice and the top (R42), in both modes at
+- Spare flops on the clock and reset trees at both levels. At the top they
+  stay on the free-running tree, and the clock tree stage moves, delays or
+  drives harder those that the tree builder left early or slow, so every
+  spare flop meets the spare clock check with room (`doc/layout.rst`, R45).
+- The WNS flow figure at both levels (gap 0.053 ns slice, 0.047 ns top, no
+  endpoint failing only after routing), the top's placed WNS (+0.630 ns),
+  the clock arrival at the slices (now within -28 to +50 ps of the top's
+  mean), the flow's timer against sign-off, and the slice's global route
+  without overflow.
+- The top's Metal2 800 um windows: the fill's passes had left the narrow
+  channels between the strip's Metal2 routes empty; the top now fills them
+  (`--fill-gaps`), and the kit's deck finds no Metal2 window under 25%
+  (R45; lowest 25.79% by our count; release 2.0 had five windows at 24.22%
+  to 24.99%).
+- Sign-off: SIGNOFF PASS for the slice and the top (R45), in both modes at
   every corner, LVS of the merged filled top GDS included, with the record
   written and the release runs passed. The whole runs read the SRAMs in the
   slice, and the slice at the top, as black boxes. The kit's density rules
   run from configurations of their own (`make signoff-density`).
-- Own checks that pass on release 2.0 (R42): scan shift through all 16
-  chains of the top and the 3 of the slice, four-state reset simulation,
-  TopMetal2 spacing, flat timing across the hierarchy in both modes, the
-  spare cells, the spare clocks of both levels, the clock-path slew at every
-  clock-tree pin of both levels in both modes at three corners, a stricter
-  reading of the kit's antenna deck on both filled GDS (no net counted as
-  protected by a diode, which sign-off does not read), the hand-off views'
-  read-back, floorplan and scan targets, and every bad case.
-- The top's DRC with the kit's extra rules, read flat with the slices and
-  their SRAMs on the filled GDS of release 2.0: PASS, 862 rules, 9,469 s
-  (R42, `make signoff-extra-rules`).
-- Releases 1.1 and 1.2 are built and signed off from their own commits
-  (`make release-1.1`, `make release-1.2`): SIGNOFF PASS at both levels of
-  each, release 1.2's layout byte for byte equal to R29's and its ECO netlist
-  proved equal to its patched RTL (R39).
+- The top's frozen comparison against release 2.0's final top (`make
+  signoff-frozen-2.0`): ports, pin shapes, pin order and outline unchanged;
+  as a new layout it adds 17,167 cells and removes 16,997 (R45).
+- Equivalence from RTL to layout in `make signoff`: the equivalence checker
+  proves each level's synthesized netlist equal to its RTL, and sign-off
+  proves the final netlist equal to the synthesized one and to the RTL.
+- Own checks that pass on release 2.1 (R45): scan shift through all chains,
+  four-state reset simulation, TopMetal2 spacing, flat timing across the
+  hierarchy in both modes with the views' agreement, the spare cells with
+  none in use, the spare clocks of both levels, the clock-path slew at every
+  clock-tree pin, the stricter reading of the kit's antenna deck on both
+  filled GDS, the hand-off views' read-back, floorplan and scan targets, and
+  every bad case. The strict antenna reading now runs inside `make signoff`
+  (its relative report path had made it fail there; R42 record).
+- Releases 1.1, 1.2 and 2.0 are built and signed off from their own
+  commits; release 2.0's rebuild is byte for byte R42's (R44).
 
 Open:
 
 - The net-delay flow figure misses at both levels: 8 of the slice's 1,000
-  longest nets lie beyond 25% (mean 7.1%), and 241 of the top's (mean
-  17.9%). The transition limits cut the strip's long nets, so more of the
-  top's longest nets are detoured ones that the estimate reads low
-  (`doc/correlation.rst`, Release 2.0).
-- The top's global route enters detailed routing with 341 tracks over its
-  adjusted capacity (499 at the first landing). R40 fixed four causes; what
-  is left lies on the strip's gcell edges that cross a TopMetal1 stripe,
-  whose rail via stacks take two to three Metal3 and Metal5 tracks, and
-  half of it on edges that a backbone hop crosses, because the global
-  router counts one TopMetal2 track to a gcell row and lays about 50 of
-  the 128 hops along the strip, where the detailed router keeps them on
-  TopMetal2 (`runs/r40_top_route_overflow_causes.rst`). The detailed router
-  closes with no violation.
-- The kit's density rules after fill: the global minimums of Metal2 (32.0%)
-  and TopMetal2 (0%) in the slice and of Metal2, Metal3 and Metal4 (29.25%,
-  33.6%, 34.5%) at the top, which are chip rules (the integration notes say
-  what the chip's assembly must do), and five Metal2 windows of 800 um over
-  the top's strip at 24.22% to 24.99% against 25%, which only the block's
-  own fill can meet (R42; R37 had one such window).
-- Fill and timing: sign-off's extraction reads no fill. The flow times the
-  top with its fill drawn as ground, which costs more than floating fill,
-  and then reads -0.029 ns at the slow corner in `func`, on `scan_in[14]`
-  into slice 3 through a delay cell that the shift round's hold repair
-  left driving 0.13 pF (+0.159 ns without fill). The chip's timing after
-  fill should extract the filled GDS.
-- The review of Revision B (`doc/design_review.rst`, B1) found that an idle
-  link which has just lost its lock or been masked stays in the grant pool
-  for 4 cycles and, with no committed words and the lowest index, can take
-  a frame while other live links are idle; the frame then counts as lost.
-  Release 1.1 had the same window. The fix (ranking such a link last) is an
-  RTL change left to the next revision.
+  longest nets lie beyond 25% (mean 7.1%), and 177 of the top's (mean
+  15.5%; release 2.0: 241 and 17.9%). The transition limits cut the strip's
+  long nets, so more of the top's longest nets are detoured ones that the
+  estimate reads low (`doc/correlation.rst`).
+- The top's global route enters detailed routing with 412 tracks over its
+  adjusted capacity (release 2.0: 341), on the strip's gcell edges that
+  cross a TopMetal1 stripe and those that backbone hops cross, as R40
+  found (`runs/r40_top_route_overflow_causes.rst`). The figure moves by a
+  factor of up to three between layouts of one floorplan (385, 1,088 and
+  412 tracks on release 2.1's trial layouts). The detailed router closes
+  with no violation.
+- The kit's global density minimums after fill: Metal2 (32.0%) and
+  TopMetal2 (0%) in the slice, and Metal2, Metal3 and Metal4 (30.14%,
+  33.61%, 34.56%) at the top, counting the SRAM macros' own metal. They are
+  chip rules: the SRAMs keep Metal1 to Metal4 free of fill and the strip's
+  Metal2 is taken by routing and pin access, and the integration notes say
+  what the chip's assembly must do.
+- The top's DRC with the kit's extra rules, read flat on release 2.1's
+  filled GDS (`make signoff-extra-rules`), is not signed off: its first run
+  found no marker in seven of its eight parts, and the machine's memory
+  limit stopped the eighth while other sign-off runs ran beside it; a
+  second run had not ended when this release was made (R45). Release 2.0's
+  layout passed it (R42).
+- Review finding C1 has no directed test: `test=leave_rank` leaves every
+  window link with boundary FIFO and frame room, so a leaving link with a
+  full FIFO is not exercised.
 - The two formal mutant proofs rest on recorded assumptions (R19). The
-  slice input rule runs in `make bench`, not in sign-off.
+  slice input rule runs in `make bench`, not in sign-off, and on the 12
+  runs only.
 
 ## Using the repository
 
@@ -173,29 +173,33 @@ The test command, which CI runs:
     make ci
 
 It runs the testbench at both levels with coverage and mutants, the lock
-filter's six hand-written mutants (`make mutants-lock_filter`), the slice's
-flow through placement, equivalence of the placed netlist with the RTL,
-early sign-off of both levels and the floorplan check (about 13 minutes on
-15 cores). `make signoff` builds both levels to GDS with fill (about
-24 minutes on 6 threads), signs off the slice and the top (about
-30 minutes), runs the kit's density rules from their own configurations
-(`make signoff-density`, about 35 minutes, which ends open on the density
-rows of `signoff/pending`) and runs the project's own checks
-(`doc/checks.rst`; the top's strict antenna reading alone takes about 32
-minutes). `make handoff` writes the hand-off views of both levels
-(GDS, LEF, Liberty, netlists, SPEF, SDC and a manifest) into
-`build/handoff/` and reads them back; the integration notes describe them.
-`make release-1.1` and `make release-1.2` check out those releases' commits
-into work trees under `build/releases/` and run their own `make signoff`
-(and, for release 1.2, its ECO netlist's proof, `make equiv-lock_filter`);
-each ends on its own open net-delay figure, as at its release. `make
+filter's six and Revision C's seven hand-written mutants (`make
+mutants-lock_filter`, `make mutants-rank`), the slice's flow through
+placement, equivalence of the placed netlist with the RTL, early sign-off of
+both levels and the floorplan check (about 20 minutes on 15 cores). `make signoff`
+builds both levels to GDS with fill (about 17 minutes on 6 threads), signs off
+the slice and the top (about 20 minutes), runs the kit's density rules from their
+own configurations (`make signoff-density`, about 21 minutes, which ends open
+on the density rows of `signoff/pending`) and runs the project's own checks
+(`doc/checks.rst`), the synthesized netlists' equivalence proofs among
+them. `make release-2.0` checks out release 2.0's commit into a work tree
+under `build/releases/` and runs its own `make signoff` (about two hours;
+it ends on its own open net-delay figure, as at its release), as `make
+release-1.1` and `make release-1.2` do for those releases (release 1.2 also
+runs its ECO netlist's proof). With release 2.0 built, `make
+signoff-frozen-2.0` compares the top's ports, pin shapes, pin order and
+outline with release 2.0's, and `make handoff-2.0` writes release 2.0's
+hand-off views, against which `make handoff` marks each view of release 2.1
+changed or unchanged; `make handoff` writes the views of both levels (GDS,
+LEF, Liberty, netlists, SPEF, SDC and a manifest) into `build/handoff/` and
+reads them back, and the integration notes describe them. `make
 signoff-extra-rules` runs the top's DRC with the kit's extra rules alone and
-flat (about two hours). `make mutant-miters` runs the formal proofs of two
-surviving mutants (about 10 minutes), `make spare-count` counts the spare
-cells of both levels, and `make slice-clocks-piautos_roc` reports the clock
-arrival at each slice against the top's own registers. Other targets: `make
-synth-link_slice`, `make place-piautos_roc`, `make fill-LEVEL`, `make
-layout`, `make signoff-timing`.
+flat (about two and a half hours). `make mutant-miters` runs the formal
+proofs of two surviving mutants (about 10 minutes), `make spare-count`
+counts the spare cells of both levels, and `make slice-clocks-piautos_roc`
+reports the clock arrival at each slice against the top's own registers.
+Other targets: `make synth-link_slice`, `make place-piautos_roc`, `make
+fill-LEVEL`, `make layout`, `make signoff-timing`, `make equiv-LEVEL`.
 
 The project needs the machine's `signoff` command, OpenROAD, Yosys with
 SymbiYosys, Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. The tools that run synthesis,
@@ -209,7 +213,7 @@ so that runs start empty and large files stay out of the tree.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, with Revision B |
+| `rtl/` | SystemVerilog, one module per file, with Revisions B and C |
 | `tb/`, `model/` | top-level testbench and reference model |
 | `constraints/` | SDC by level and mode |
 | `flow/` | technology set-up, shared stage scripts and the layout scripts of both levels, from floorplan to ECO, fill and GDS, kept as a library for later blocks (`doc/flow.rst`), with release 1.2's metal-only ECO stage (`flow/piautos_roc_lock_filter/`) |
