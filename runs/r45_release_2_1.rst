@@ -105,6 +105,10 @@ Excerpts of the reports:
    PASS flat_timing func slow: 4 slices flat, setup 0.332 ns, hold 0.233 ns, boundary agrees with the views within 0.020 ns
    FAIL correlation piautos_roc: mean net delay error 15.5%, 177 nets beyond 25%, WNS gap 0.047 ns, 0 new failing endpoints
 
+The layout picture in ``doc/images`` shows release 2.1's top. As a new
+layout it has no patch to mark; the allocator's changed rank logic is
+spread through the strip's placement like the rest of the top.
+
 The lock check is not applicable in the clone, which has no copy of the
 locked limits beside it; ``signoff lock`` in the working checkout passed
 (0 of 2 locked files missing or changed).
@@ -160,6 +164,9 @@ Against release 2.0
    * - slice
      - release 2.0's
      - unchanged (byte-equal DEF, netlist, views, SPEF)
+
+CI (``.ci/run``) passed from a clean clone of the release commit
+``617dda2`` with an empty home folder: "7 passed, 0 failed" in 794 s.
 
 What failed or was not checked
 ------------------------------

@@ -43,7 +43,7 @@ are those of R42 and R44, read again in R45.
 | target | limit | measured | run |
 |---|---|---|---|
 | cells, top's own logic + 4 slices | about 67,000 | 66,082 synthesized (37,098 + 4 x 7,246), 16 SRAMs; 65,869 in release 2.0 | R45 |
-| spare cells, counted apart from the line above | none set | top: 100 groups (1,200 cells, 200 flops on the clock and reset trees, 29 of them in 18 groups behind 20 clock buffers of their own); each slice: 26 groups (312 cells, 52 flops on the trees) | R45 |
+| spare cells, counted apart from the line above | none set | top: 100 groups (1,200 cells, 200 flops on the clock and reset trees, 29 of them in 18 groups behind 20 clock buffers of their own); each slice: 26 groups (312 cells, 52 flops on the trees); none in use at either level | R45 |
 | `LINKS_PER_SLICE` | 3 to 5, nearest 67,000 cells | 4 | R01 |
 | slice starting utilization | 50% | 50.1% | R02 |
 | channels between slices | at most 40 um | 39.84 um | R02 |
