@@ -13,9 +13,10 @@ module admission
   input  logic [REGIONS-1:0]     request_start,
   input  logic [REGIONS-1:0]     waiting_start,
   input  logic [REGIONS-1:0]     waiting_stray,
+  input  logic [REGIONS-1:0]     start_presented, // valid with the start flag at the port
   input  logic [REGIONS-1:0]     region_full,     // open frame's link at the payload limit
   output logic [REGIONS-1:0]     admit,
-  output logic [REGIONS-1:0]     keep,
+  output logic [REGIONS-1:0]     released,        // reservation released at the last edge
   output logic [REGIONS-1:0]     reserve,
   output logic [REGIONS-1:0]     stray_ready,
   output logic [REGIONS-1:0]     payload_ready,
@@ -47,11 +48,16 @@ module admission
 
   // CLAIMS AND DEMAND
   logic [REGIONS-1:0] reserved_region;
+  logic [REGIONS-1:0] taking;         // reserved and taking a start at this edge
+  logic [REGIONS-1:0] releasable;     // reserved and taking no start at this edge
   logic [REGIONS-1:0] unreserved;     // at a boundary, free for a new reservation
   logic [REGIONS-1:0] candidate;      // waiting start that a reservation would take
   logic [REGIONS-1:0] demand;
 
   assign reserved_region = at_boundary & reserved;
+  // A reserved region's ready is high, so a start presented there is taken.
+  assign taking = reserved_region & start_presented;
+  assign releasable = reserved_region & ~start_presented;
   assign unreserved = at_boundary & ~reserved & ~held_start;
   assign candidate = unreserved & waiting_start;
   assign demand = head_start | candidate;
@@ -115,7 +121,11 @@ module admission
 
   for (genvar r = 0; r < REGIONS; r++) begin : g_region
     logic [COUNT_BITS-1:0] demand_position;
-    logic [COUNT_BITS-1:0] reserved_behind;
+    logic [COUNT_BITS-1:0] reserved_behind;     // reserved regions after r in rotating order
+    logic [REGIONS-1:0]    taking_sorted;       // those of them taking a start, as a threshold code
+    logic signed [BUDGET_BITS-1:0] release_need; // takers behind r that leave r among the last S
+    logic                  release_always;      // need of none
+    logic [REGIONS-1:0]    release_at;          // bit k: need of k + 1, one-hot from registers
     logic                  last_demand;
     logic                  next_selected;    // the next demand in rotating order is selected too
 
@@ -129,12 +139,27 @@ module admission
       .count(reserved_behind)
     );
 
+    // The port's start flags arrive late in the cycle, so they enter only
+    // this network; the rest of the release decision comes from registers.
+    ones_sorted #(.WIDTH(REGIONS)) u_taking_behind (
+      .bits(taking & following[r]),
+      .sorted(taking_sorted)
+    );
+
     // Reservations are released from the end of the rotating order until A
     // is 0 and covers every waiting start. Without the second part an idle
-    // region would keep its link for ever while other regions wait.
+    // region would keep its link for ever while other regions wait. A region
+    // taking a start uses its reservation up, so a release never falls on it:
+    // r is released when fewer than S releasable regions come after it:
+    // reserved_behind - (takers behind r) < S, that is, at least
+    // reserved_behind - S + 1 of the reserved regions behind r take a start.
     assign selected[r] = demand[r] && $signed(BUDGET_BITS'(demand_position)) < available;
-    assign release_reservation[r] = reserved_region[r]
-                                    && $signed(BUDGET_BITS'(reserved_behind)) < shortfall;
+    assign release_need = $signed(BUDGET_BITS'(reserved_behind)) - shortfall + $signed(BUDGET_BITS'(1));
+    assign release_always = release_need <= 0;
+    for (genvar k = 0; k < REGIONS; k++) begin : g_need
+      assign release_at[k] = release_need == $signed(BUDGET_BITS'(k + 1));
+    end
+    assign release_reservation[r] = releasable[r] && (release_always || (release_at & taking_sorted) != '0);
 
     assign last_demand = demand_position == demand_count - 1'b1;
     assign next_selected = $signed(BUDGET_BITS'(demand_position)) < available_less_one;
@@ -143,7 +168,19 @@ module admission
 
   assign admit = head_start & selected;
   assign reserve = unreserved & (cover_all ? '1 : (candidate & selected));
-  assign keep = reserved_region & ~release_reservation;
+  // RELEASES
+  // A release takes effect through this register: the intake reads its ready
+  // and reservation low in the next cycle. It is cleared through its data
+  // input, so region_ready never changes between edges.
+  logic [REGIONS-1:0] released_q;
+
+  // verilator lint_off SYNCASYNCNET
+  always_ff @(posedge clk) begin
+    released_q <= rst_n ? release_reservation : '0;
+  end
+  // verilator lint_on SYNCASYNCNET
+
+  assign released = released_q;
   assign stray_ready = unreserved & waiting_stray;
   assign payload_ready = ~region_full | request_start | reserved_start;
 
@@ -192,6 +229,8 @@ module admission
     (last_selected & (last_selected - 1'b1)) == '0);
   pointer_moves_on_selection: assert property (@(posedge clk) disable iff (!rst_n)
     any_selected == (selected != '0));
+  release_frees_a_link: assert property (@(posedge clk) disable iff (!rst_n)
+    (release_reservation & taking) == '0);
 
   for (genvar r = 0; r < REGIONS; r++) begin : g_check_region
     last_selected_in_order: assert property (@(posedge clk) disable iff (!rst_n)

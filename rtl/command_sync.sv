@@ -6,7 +6,8 @@ module command_sync (
   input  logic [1:0] apb_command,    // bit 0 snapshot, bit 1 clear
   output logic       apb_busy,
   input  logic       core_clk,
-  input  logic       core_rst_n,
+  input  logic       core_rst_n,       // APB reset synchronized to core_clk
+  input  logic       counters_running, // counters out of reset, changing at core_clk edges
   output logic       snapshot,
   output logic       clear
 );
@@ -34,10 +35,10 @@ module command_sync (
   assign load = idle && pending_q != '0;
   assign apb_busy = !idle || pending_q != '0;
 
-  // The held command has no reset and carries the toggle value that sent it.
-  // A toggle made by an APB reset arrives with a stale tag, and one seen again
-  // after a core reset finds the command cleared, so neither repeats the last
-  // command. Clearing waits for the acknowledge, when the core has taken it.
+  // The held command has no reset and carries the toggle value that sent it,
+  // so a toggle made by an APB reset arrives with a stale tag and does not
+  // repeat the last command. Clearing waits for the acknowledge, when the
+  // core has taken it.
   always_ff @(posedge apb_clk) begin
     if (load) begin
       held_command_q <= pending_q;
@@ -62,6 +63,9 @@ module command_sync (
   end
 
   // CORE SIDE
+  // The core side follows the APB reset, so a core reset leaves the
+  // handshake as it is: nothing reads as in flight that was not written. A
+  // command waits while the counters are in reset and is applied after it.
   logic request_sync;
   logic take;
   logic apply;
@@ -75,7 +79,7 @@ module command_sync (
     .q(request_sync)
   );
 
-  assign take = request_sync != acknowledge_q;
+  assign take = request_sync != acknowledge_q && counters_running;
   assign apply = take && held_tag_q == request_sync;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -84,7 +88,7 @@ module command_sync (
       snapshot_q <= 1'b0;
       clear_q <= 1'b0;
     end else begin
-      acknowledge_q <= request_sync;
+      acknowledge_q <= take ? request_sync : acknowledge_q;
       snapshot_q <= apply & held_command_q[0];
       clear_q <= apply & held_command_q[1];
     end

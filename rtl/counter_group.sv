@@ -3,7 +3,8 @@ module counter_group #(
   parameter int COUNTERS = 4
 ) (
   input  logic                   clk,
-  input  logic                   rst_n,
+  input  logic                   rst_n,          // counters' reset, at clock edges
+  input  logic                   bank_rst_n,     // snapshot bank's reset, the APB reset's
   input  logic                   test_mode,
   input  logic [COUNTERS-1:0]    events,
   input  logic                   snapshot,
@@ -27,7 +28,7 @@ module counter_group #(
 
   clock_gate u_snapshot_gate (
     .clk(clk),
-    .enable(snapshot | !rst_n),
+    .enable(snapshot | !bank_rst_n),
     .test_enable(test_mode),
     .gated_clk(snapshot_clk)
   );
@@ -51,9 +52,11 @@ module counter_group #(
 
   // SNAPSHOT BANK
   // The copy takes the value before the edge, so an event of the same cycle
-  // stays out of it and a clear of the same cycle comes after it.
-  always_ff @(posedge snapshot_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // stays out of it and a clear of the same cycle comes after it. A core
+  // reset leaves the bank as it is: it changes only on a snapshot command,
+  // while the APB side reports the command in flight, and on an APB reset.
+  always_ff @(posedge snapshot_clk or negedge bank_rst_n) begin
+    if (!bank_rst_n) begin
       for (int k = 0; k < COUNTERS; k++) begin
         snapshot_q[k] <= '0;
       end

@@ -34,6 +34,8 @@ module piautos_roc
   // RESETS
   logic core_reset_n;
   logic apb_reset_n;
+  logic apb_core_reset_n;   // APB reset in core_clk: snapshot bank, command handshake's core side
+  logic counter_reset_n;    // core reset of the counters, asserting at a core_clk edge
 
   reset_sync u_core_reset (
     .clk(core_clk),
@@ -47,6 +49,21 @@ module piautos_roc
     .rst_n(apb_rst_n),
     .test_mode(test_mode),
     .sync_rst_n(apb_reset_n)
+  );
+
+  reset_sync u_apb_core_reset (
+    .clk(core_clk),
+    .rst_n(apb_rst_n),
+    .test_mode(test_mode),
+    .sync_rst_n(apb_core_reset_n)
+  );
+
+  counter_reset u_counter_reset (
+    .clk(core_clk),
+    .sync_rst_n(core_reset_n),
+    .rst_pin_n(core_rst_n),
+    .test_mode(test_mode),
+    .counter_rst_n(counter_reset_n)
   );
 
   // BACKBONE
@@ -71,7 +88,7 @@ module piautos_roc
   logic [REGIONS-1:0]           waiting_start;
   logic [REGIONS-1:0]           waiting_stray;
   logic [REGIONS-1:0]           admit;
-  logic [REGIONS-1:0]           keep;
+  logic [REGIONS-1:0]           released;
   logic [REGIONS-1:0]           reserve;
   logic [REGIONS-1:0]           stray_ready;
   logic [REGIONS-1:0]           payload_ready;
@@ -103,7 +120,7 @@ module piautos_roc
       .waiting_start(waiting_start[r]),
       .waiting_stray(waiting_stray[r]),
       .admit(admit[r]),
-      .keep(keep[r]),
+      .released(released[r]),
       .reserve(reserve[r]),
       .stray_ready(stray_ready[r]),
       .payload_ready(payload_ready[r]),
@@ -173,9 +190,10 @@ module piautos_roc
     .request_start(request_start),
     .waiting_start(waiting_start),
     .waiting_stray(waiting_stray),
+    .start_presented(region_valid & region_sof),
     .region_full(region_full),
     .admit(admit),
-    .keep(keep),
+    .released(released),
     .reserve(reserve),
     .stray_ready(stray_ready),
     .payload_ready(payload_ready),
@@ -313,7 +331,8 @@ module piautos_roc
 
   status_counters u_counters (
     .clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(counter_reset_n),
+    .bank_rst_n(apb_core_reset_n),
     .test_mode(test_mode),
     .region_frame(region_frame),
     .region_id_error(region_id_error),
@@ -383,7 +402,8 @@ module piautos_roc
     .apb_command(command),
     .apb_busy(command_busy),
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(apb_core_reset_n),
+    .counters_running(counter_reset_n),
     .snapshot(snapshot),
     .clear(clear)
   );

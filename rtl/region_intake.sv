@@ -20,7 +20,7 @@ module region_intake
   output logic                 waiting_start,   // start waiting at the port with ready low
   output logic                 waiting_stray,   // word without start waiting with ready low
   input  logic                 admit,
-  input  logic                 keep,
+  input  logic                 released,        // reservation released at the last edge
   input  logic                 reserve,
   input  logic                 stray_ready,
   input  logic                 payload_ready,
@@ -261,17 +261,25 @@ module region_intake
   );
 
   // PORT SIDE
+  // A release of rule 3 comes from the allocator's register, so the port's
+  // late start flags reach no register of the intake through it: ready and
+  // the reservation of the cycle are these registers with the release taken
+  // off. region_ready is the AND of two registers of one edge.
   logic ready_q;
   logic reserved_q;
+  logic ready_live;
+  logic reserved_live;
   logic boundary_q;
   logic waiting_q;
   logic waiting_sof_q;
 
-  assign port_ready = ready_q;
+  assign ready_live = ready_q & !released;
+  assign reserved_live = reserved_q & !released;
+  assign port_ready = ready_live;
   assign at_boundary = boundary_q;
-  assign reserved = reserved_q;
-  assign waiting_start = waiting_q & waiting_sof_q & !ready_q;
-  assign waiting_stray = waiting_q & !waiting_sof_q & !ready_q;
+  assign reserved = reserved_live;
+  assign waiting_start = waiting_q & waiting_sof_q & !ready_live;
+  assign waiting_stray = waiting_q & !waiting_sof_q & !ready_live;
 
   assign held_start = |(entry_valid & entry_sof & ~entry_reserved);
   assign head_start = head_sof && !head_reserved && state_q != OPEN;
@@ -302,9 +310,9 @@ module region_intake
     if (!boundary_q) begin
       ready_next = room & !held_start & payload_ready & !end_taken;
       reserved_next = 1'b0;
-    end else if (reserved_q) begin
-      ready_next = room & (start_taken ? !port_eof : keep);
-      reserved_next = room & keep & !start_taken & !(take & !port_eof);
+    end else if (reserved_live) begin
+      ready_next = room & (!start_taken | !port_eof);
+      reserved_next = room & !start_taken & !(take & !port_eof);
     end else begin
       ready_next = room & (reserve | stray_ready) & !take;
       reserved_next = room & reserve & !take;
@@ -330,7 +338,7 @@ module region_intake
       if (take) begin
         boundary_q <= port_eof;
       end
-      waiting_q <= port_valid & !ready_q;
+      waiting_q <= port_valid & !ready_live;
       waiting_sof_q <= port_sof;
     end
   end
@@ -345,7 +353,7 @@ module region_intake
   reserved_start_reaches_head: assert property (@(posedge clk) disable iff (!rst_n)
     !(take && take_reserved) || words_kept == 2'd0);
   reservation_has_ready: assert property (@(posedge clk) disable iff (!rst_n)
-    !reserved_q || (ready_q && boundary_q));
+    !reserved_live || (ready_live && boundary_q));
   // verilator lint_on SYNCASYNCNET
 
 endmodule

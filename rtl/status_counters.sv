@@ -7,6 +7,7 @@ module status_counters
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  bank_rst_n,
   input  logic                                  test_mode,
   input  logic [REGIONS-1:0]                    region_frame,
   input  logic [REGIONS-1:0]                    region_id_error,
@@ -26,6 +27,7 @@ module status_counters
     counter_group #(.COUNTERS(REGION_COUNTERS)) u_group (
       .clk(clk),
       .rst_n(rst_n),
+      .bank_rst_n(bank_rst_n),
       .test_mode(test_mode),
       .events({region_stray[r], region_length_error[r], region_id_error[r], region_frame[r]}),
       .snapshot(snapshot),
@@ -39,6 +41,7 @@ module status_counters
     counter_group #(.COUNTERS(LINK_COUNTERS)) u_group (
       .clk(clk),
       .rst_n(rst_n),
+      .bank_rst_n(bank_rst_n),
       .test_mode(test_mode),
       .events({link_lock_loss[l], link_lost[l], link_sent[l]}),
       .snapshot(snapshot),
