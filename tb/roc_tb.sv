@@ -541,10 +541,8 @@ module roc_tb;
 
   // CORE RESET EVENTS
   always @(negedge core_rst_n) begin
-    if (model != null) begin
+    if (model != null)
       model.core_reset();
-      clear_snapshot();
-    end
     for (int l = 0; l < link_count; l++) begin
       if (checkers[l] != null)
         checkers[l].reset();
@@ -1111,8 +1109,10 @@ module roc_tb;
     model.limit_settled(limit);
   endtask
 
-  // After an APB reset the core may take the reset values at any time
+  // After an APB reset the core may take the reset values at any time. The
+  // snapshot bank clears with the APB reset, not with a core reset.
   function automatic void apb_reset_asserted();
+    clear_snapshot();
     for (int l = 0; l < link_count; l++)
       close_bar(0, l, edge_count);
     mask_current = 16'h0000;
@@ -2608,15 +2608,15 @@ module roc_tb;
   endtask
 
   // +group=NAME runs one group of cases alone
-  string leave_group = "";
+  string run_group = "";
 
   function automatic bit group_runs(string name);
-    return leave_group == "" || leave_group == name;
+    return run_group == "" || run_group == name;
   endfunction
 
   task automatic test_leave_rank();
     int delay;
-    void'($value$plusargs("group=%s", leave_group));
+    void'($value$plusargs("group=%s", run_group));
     latency_checked = 1;
     lost_exact = 1;
     rank_check = 1;
@@ -2687,10 +2687,226 @@ module roc_tb;
     end
 
     if (rank_grants == 0)
-      fail({"no case in group ", leave_group});
+      fail({"no case in group ", run_group});
     check_pool(16'hFFFF);
     $display("INFO %0d starts compared with the grant order, %0d of them granted to window links", rank_grants,
              rank_window_grants);
+  endtask
+
+  // COUNTER READS AROUND A CORE RESET
+  logic [11:0] bank_addresses[$];      // counter addresses whose bank value is nonzero
+  int commands_sent = 0;               // since the last APB reset
+  int bank_reads = 0;
+  int bank_reads_in_reset = 0;         // reads that overlap a core reset
+  int bank_resets = 0;
+
+  function automatic void bank_range(input logic [11:0] address, output int low, output int high);
+    int index = int'(address[7:4]);
+    low = 0;
+    case ({address[9:8], address[3:2]})
+      4'b01_00: low = snap_frames[index];
+      4'b01_01: low = snap_id_errors[index];
+      4'b01_10: low = snap_length_errors[index];
+      4'b01_11: low = snap_stray_words[index];
+      4'b10_00: low = snap_sent[index];
+      4'b10_01: low = snap_lost_low[index];
+      4'b10_10: low = snap_lock_losses[index];
+      default: fail($sformatf("%h is no counter address", address));
+    endcase
+    high = ({address[9:8], address[3:2]} == 4'b10_01) ? snap_lost_high[index] : low;
+  endfunction
+
+  function automatic void collect_bank_addresses();
+    bank_addresses.delete();
+    for (int block = 0; block < 2; block++)
+      for (int index = 0; index < 16; index++)
+        for (int counter = 0; counter < 4 - block; counter++) begin
+          logic [11:0] address = 12'h100 + 12'(block * 256 + 16 * index + 4 * counter);
+          int low;
+          int high;
+          bank_range(address, low, high);
+          if (low == high && low != 0)
+            bank_addresses.push_back(address);
+        end
+    if (bank_addresses.size() < 40)
+      fail($sformatf("only %0d counters hold a nonzero snapshot", bank_addresses.size()));
+  endfunction
+
+  task automatic bank_command(input bit snapshot, input bit clear);
+    counter_command(snapshot, clear);
+    commands_sent++;
+  endtask
+
+  // Traffic that sets several bits in most region and link counters, then a
+  // snapshot. Region 0 counts 255 frames in the first variant.
+  task automatic fill_bank(input int variant);
+    for (int r = 0; r < region_count; r++) begin
+      int id_errors = (r + variant) % 6;
+      int frames = (variant == 0 && r == 0) ? 255 : 40 + (37 * r + 53 * variant) % 90 - id_errors;
+      for (int index = 0; index < frames; index++)
+        push_frame(r, 1 + (index + r) % 3);
+      for (int index = 0; index < id_errors; index++)
+        push_frame_with_id(r, 1, next_id[r] + 16'd2);
+      push_stray(r, 3 + (29 * r + 11 * variant) % 60, 1);
+    end
+    drain(20000);
+    bank_command(1, 0);
+    collect_bank_addresses();
+    $display("INFO bank %0d: REGION_FRAMES[0] %h, %0d nonzero counters, %0d commands sent", variant, 16'(snap_frames[0]),
+             bank_addresses.size(), commands_sent);
+  endtask
+
+  function automatic void check_bank(input logic [11:0] address, input logic [31:0] value, input bit slverr,
+                                     input string when);
+    int low;
+    int high;
+    bank_range(address, low, high);
+    if (slverr || value[31:16] != 0 || int'(value) < low || int'(value) > high)
+      fail($sformatf("counter read of %h %s: %h with pslverr %b, %0d without pslverr expected", address, when, value,
+                     slverr, low));
+    bank_reads++;
+  endfunction
+
+  task automatic expect_bank(input logic [11:0] address, input string when);
+    logic [31:0] value;
+    bit slverr;
+    apb_read(address, value, slverr);
+    check_bank(address, value, slverr, when);
+  endtask
+
+  // Counter reads back to back from an APB edge. core_rst_n falls in the
+  // given core cycle counted from the setup phase of the third read, at a
+  // random phase, and stays low for the given number of core cycles. Every
+  // read returns the bank without an error, up to three reads after the rise.
+  task automatic reads_around_reset(input int offset, input int low_cycles);
+    realtime start;
+    realtime fall = -1.0;
+    realtime rise = -1.0;
+    @(posedge apb_clk);
+    apb_idle_edge = $realtime;
+    start = $realtime;
+    fork
+      begin
+        #(start + 6.0 * APB_PERIOD + offset * core_period - $realtime);
+        assert_core_reset();
+        fall = $realtime;
+        note($sformatf("core_rst_n falls %0.1f ns into the third read", fall - start - 6.0 * APB_PERIOD));
+        release_core_reset(low_cycles);
+        rise = $realtime;
+      end
+      begin
+        int after = 0;
+        for (int index = 0; rise < 0.0 || after < 3; index++) begin
+          logic [11:0] address = bank_addresses[bank_reads % bank_addresses.size()];
+          logic [31:0] value;
+          bit slverr;
+          realtime setup = $realtime;
+          realtime lag;
+          string when;
+          apb_read(address, value, slverr);
+          lag = $realtime - (start + 3.0 * APB_PERIOD * (index + 1));
+          if (lag > 1.0 || lag < -1.0)
+            fail($sformatf("counter read %0d around a core reset did not follow the one before at once", index));
+          if (fall < 0.0)
+            when = "ending before core_rst_n fell";
+          else
+            when = $sformatf("with setup %0.1f ns from the fall of core_rst_n", setup - fall);
+          check_bank(address, value, slverr, $sformatf("%s (offset %0d, %0d cycles low, %0d commands)", when, offset,
+                                                       low_cycles, commands_sent));
+          if (fall >= 0.0 && (rise < 0.0 || setup < rise))
+            bank_reads_in_reset++;
+          if (rise >= 0.0)
+            after++;
+        end
+      end
+    join
+    bank_resets++;
+  endtask
+
+  // The fall sweeps every core cycle from 6 cycles before a read's setup
+  // phase to 6 cycles after its access phase ends, and the rise follows it.
+  // A reset of 30 cycles holds one whole read.
+  task automatic sweep_core_resets();
+    for (int offset = -6; offset <= 27; offset++) begin
+      reads_around_reset(offset, 8);
+      reads_around_reset(offset, 30);
+    end
+  endtask
+
+  // A snapshot written while the core is in reset stays in flight until the
+  // counters leave reset, then copies their cleared values.
+  task automatic command_in_reset();
+    logic [31:0] value;
+    bit slverr;
+    int in_flight = 0;
+    assert_core_reset();
+    core_cycles(8);
+    expect_bank(bank_addresses[0], "in core reset");
+    apb_write(CONTROL_ADDRESS, 32'h1);
+    commands_sent++;
+    for (int index = 0; index < 4; index++) begin
+      apb_read(STATUS_ADDRESS, value, slverr);
+      if (slverr || !value[1])
+        fail($sformatf("STATUS %h with pslverr %b: no command in flight while the core is in reset", value, slverr));
+      apb_read(bank_addresses[index], value, slverr);
+      if (!slverr || value !== 32'h0)
+        fail($sformatf("counter read of %h during a command in core reset: %h with pslverr %b", bank_addresses[index],
+                       value, slverr));
+    end
+    release_core_reset(1);
+    take_snapshot();
+    forever begin
+      apb_read(bank_addresses[0], value, slverr);
+      if (value !== 32'h0)
+        fail($sformatf("counter read of %h after a command from core reset: %h with pslverr %b, zero expected",
+                       bank_addresses[0], value, slverr));
+      if (!slverr)
+        break;
+      in_flight++;
+      if (in_flight > 12) begin
+        fail("the command written in core reset is never applied");
+        break;
+      end
+    end
+    note($sformatf("command written in core reset applied after %0d more reads", in_flight));
+    wait_settled(1);
+    read_counters();
+  endtask
+
+  task automatic test_counter_reset_read();
+    void'($value$plusargs("group=%s", run_group));
+
+    // Two commands: toggle and acknowledge both 0
+    if (group_runs("even")) begin
+      fill_bank(0);
+      bank_command(1, 0);
+      sweep_core_resets();
+    end
+
+    // An odd number of commands: both 1
+    if (group_runs("odd")) begin
+      fill_bank(1);
+      sweep_core_resets();
+    end
+
+    if (group_runs("command")) begin
+      fill_bank(2);
+      command_in_reset();
+    end
+
+    // An APB reset clears the bank
+    if (group_runs("apb_reset")) begin
+      fill_bank(3);
+      expect_bank(bank_addresses[0], "before an APB reset");
+      pulse_apb_reset();
+      commands_sent = 0;
+      settings_written(16'h0000, FRAME_LENGTH_RESET);
+      read_counters();
+    end
+    if (bank_reads == 0)
+      fail({"no case in group ", run_group});
+    $display("INFO %0d counter reads checked against the bank, %0d of them overlapping one of %0d core resets",
+             bank_reads, bank_reads_in_reset, bank_resets);
   endtask
 
   // TEST SELECTION
@@ -2707,6 +2923,7 @@ module roc_tb;
       "random": watchdog_edges = 60000;
       "lock_glitch": watchdog_edges = 150000;
       "leave_rank": watchdog_edges = 30000;
+      "counter_reset_read": watchdog_edges = 60000;
       "errors": watchdog_edges = 120000;
       "backpressure": watchdog_edges = 90000;
       "fairness": watchdog_edges = 60000;
@@ -2729,6 +2946,7 @@ module roc_tb;
       "random": test_random_traffic();
       "lock_glitch": test_lock_glitch();
       "leave_rank": test_leave_rank();
+      "counter_reset_read": test_counter_reset_read();
       default: fail({"unknown test ", test_name});
     endcase
     finish_test();
