@@ -237,7 +237,8 @@ Addresses are byte addresses. A read of an unlisted address returns zero with
      - CONTROL
      - WO
      - 0
-     - bit 0 snapshot, bit 1 clear; reads as zero
+     - bit 0 snapshot, bit 1 clear; reads as zero. A write with both bits
+       zero sends no command and leaves STATUS bit 1 low
    * - 0x010
      - STATUS
      - RO
@@ -280,8 +281,10 @@ Addresses are byte addresses. A read of an unlisted address returns zero with
      - 0
      - snapshot, falls of lock
 
-Counter registers read zero in bits 31:16. A read of a counter while a command
-is in flight returns zero with ``apb_pslverr`` high.
+Bits 31:16 of LINK_MASK and FRAME_LENGTH and bits 31:3 of STATUS read as zero,
+and writes to them are ignored. Counter registers read zero in bits 31:16. A
+read of a counter while a command is in flight returns zero with
+``apb_pslverr`` high.
 
 Where requests meet
 -------------------
@@ -319,7 +322,22 @@ Where requests meet
    * - snapshot and clear in one write
      - the snapshot takes the values before the clear
    * - CONTROL write while a command is in flight
-     - the write completes; the new command follows the one in flight
+     - the write completes; the new command follows the one in flight, and
+       writes that arrive while it waits are merged into it (their bits
+       ORed), which applies its snapshot before its clear
+   * - counter read while ``core_rst_n`` is low, or in any cycle around its
+       fall or rise
+     - returns the snapshot bank's value with ``apb_pslverr`` low, since a
+       core reset leaves the bank as it is; zero with ``apb_pslverr`` high
+       only while a command is in flight, as at any time
+   * - CONTROL write while ``core_rst_n`` is low
+     - the write completes; the command stays in flight (STATUS bit 1 high)
+       until the counters leave reset and is then applied, so a snapshot
+       takes the cleared counters
+   * - access whose setup phase falls in the first or second APB cycle after
+       ``apb_rst_n`` rises
+     - completes (a second wait state is possible); STATUS bit 1 reads 1 and
+       a counter read returns zero with ``apb_pslverr`` high
    * - a counter at 0xFFFF
      - stays at 0xFFFF until cleared
    * - two links with equal committed words

@@ -173,7 +173,7 @@ short (four dead links and 16 simultaneous starts, for example).
 Terms, each for one core cycle t and from registers:
 
 - countable link: live, not receiving, not in its hold-off, boundary FIFO not
-  full, and committed words at most 256 - 32 (below).
+  full, and committed words of cycle t-1 at most 256 - 32 (below).
 - live link: settings valid, not masked, ``link_locked`` high from its slice
   (registered once more in the top, so liveness follows the lock pin by two
   cycles). From release 1.2 the lock term is filtered, as Revision B below
@@ -183,7 +183,8 @@ Terms, each for one core cycle t and from registers:
   the edge that admits it, and a start taken under a reservation from the
   cycle after the edge that takes it, until its grant.
 - reserved region: a region at a boundary (its next word may be a start) whose
-  ``region_ready`` is high in cycle t.
+  ``region_ready`` is high in cycle t. A ready given by rule 5 is no
+  reservation.
 - A(t) = countable links - admitted pending starts - reserved regions.
 
 Rules for ``region_ready`` of cycle t+1, computed in cycle t:
@@ -191,26 +192,40 @@ Rules for ``region_ready`` of cycle t+1, computed in cycle t:
 1. The skid buffer must have room, as for any two-entry skid with a registered
    ready.
 2. A region inside a frame (OPEN or DROP at the port side) gets ready for
-   payload, subject to back-pressure on its link (below). It gets no ready
-   while a start waits in its skid buffer. A region that takes a word with
-   the end flag at the edge ending cycle t gets no ready in cycle t+1, so its
-   next start meets rule 3 or 4. This is decided by the region's own logic
-   from the port's valid, ready and flags of cycle t.
+   payload, subject to back-pressure on its link (below). Its ready of t+1 is
+   low while a start taken without a reservation is in its skid buffer in
+   cycle t, the cycle of its admission included. A start taken at the edge
+   ending t does not count yet, so one more word can follow it. A region
+   inside a frame that takes a word with the end flag at the edge ending
+   cycle t gets no ready in cycle t+1, so its next start meets rule 3 or 4.
+   A reserved region that takes a stray word with the end flag keeps its
+   reservation. This is decided by the region's own logic from the port's
+   valid, ready and flags of cycle t.
 3. A reserved region that takes no start at the edge ending cycle t keeps its
    reservation in t+1, unless the links are short: with S the waiting
-   starts (at a skid head, or at an unreserved boundary) less A(t), the last
-   S reservations in rotating order are released when S is positive, so an
-   idle reserved region never holds the last free link against a waiting
-   start, and A(t+1) is not negative for want of a release.
-   A start taken under a
-   reservation uses it up: the region then gets payload ready in t+1 if the
-   start has no end flag, and no ready otherwise. One reservation therefore
-   never admits two starts (a one-word frame followed by another start).
-4. New reservations take at most max(A(t), 0) links. If A(t) covers every
-   unreserved region at a boundary, they all get ready. Otherwise waiting
-   starts (valid and start flag seen at the port with ready low) are reserved
-   in rotating priority from the round-robin pointer. The pointer moves to
-   one past the last region served, by admission or by reservation.
+   starts (at a skid head, or at an unreserved boundary) less A(t), the
+   reservations of the last S regions in rotating order that take no start
+   at that edge are released when S is positive, so an idle reserved region
+   never holds the last free link against a waiting start, and A(t+1) is not
+   negative for want of a release. A stray word is no start, so a region
+   taking one may be released. A region released while it takes a stray
+   word without the end flag gets no ready in t+1 and payload ready after
+   that. A start taken under a reservation uses it up: the region then gets
+   payload ready in t+1 if the start has no end flag, and no ready
+   otherwise. One reservation therefore never admits two starts (a one-word
+   frame followed by another start).
+4. New reservations take at most max(A(t), 0) links. The unreserved regions
+   at a boundary are those at a boundary in cycle t with no start waiting in
+   their skid buffer, a region taking a stray word in t included. If A(t)
+   covers every one of them, they all get ready. Otherwise waiting starts
+   (valid and start flag at the port with ready low, counted from the cycle
+   after the word is first presented so) are reserved in rotating priority
+   from the round-robin pointer. The pointer moves to one past the last
+   region, in rotating order, whose waiting start (at the skid head or at
+   the port) is admitted or reserved in cycle t, by the rotation or because
+   A(t) covers every unreserved region. A reservation of a region with no
+   waiting start, the admission of a start taken under a reservation and a
+   rule-5 ready leave it where it is.
 5. A region at a boundary whose waiting word has no start flag gets ready for
    one cycle without a reservation, so the stray word is taken and dropped.
    This keeps a region that lost its frame state in a core reset from
@@ -249,8 +264,9 @@ Every start admitted at E1 is granted at E2, all of them in the same cycle.
 - Hold-off: a link whose frame's last word (or word-less close) is on the
   broadcast in cycle c is not countable in cycles c+1 and c+2, so no grant
   rests on a count that misses its own last words.
-- Order: admitted starts are taken in region order from the round-robin
-  pointer; the k-th gets the k-th link of the grant pool in ranked order.
+- Order: starts granted together are taken in rotating order from the
+  round-robin pointer of the grant cycle; the k-th gets the k-th link of the
+  grant pool in ranked order.
 
 Assertions in the allocator check that no grant goes to a link that has more
 committed words in the ranking than a countable link left ungranted in that
@@ -260,12 +276,16 @@ left ungranted.
 Back-pressure
 ~~~~~~~~~~~~~
 
-A region's payload ready is held low while its frame's link has 240 or more
-committed words. At most 6 words of a region are in flight between the port and
+A region's payload ready of t+1 is held low while a link that in cycle t
+still receives a frame of the region, up to the broadcast cycle of that
+frame's last word, had 240 or more committed words in cycle t-1. This holds
+for a region in DROP and for one that has just taken a start without a
+reservation. At most 7 words of a region are in flight between the port and
 the count (skid, request stage, broadcast and the ready register's lag), and a
 new frame is granted only to a link with at most 224 committed words, so a
-queue never holds more than 256 words. A region whose start is admitted and not
-yet granted keeps its payload ready.
+queue never holds more than 256 words. A region whose start taken under a
+reservation is at its skid head, or whose start is admitted and not yet
+granted, keeps its payload ready.
 
 Link slice
 ----------
@@ -345,11 +365,8 @@ Settings, counters and APB
 
 The APB slave lives in the ``apb_clk`` domain at the west end of the strip.
 Every transfer has one wait state: ``apb_pready`` is low in the first access
-cycle and high in the second, from a register. A transfer whose setup phase
-falls in the first or second APB cycle after ``apb_rst_n`` rises may take a
-second wait state, because the slave leaves reset through its synchronizer;
-it completes all the same. Register addresses and
-reset values are in the interface note.
+cycle and high in the second, from a register. Register addresses and reset
+values are in the interface note.
 
 The APB copy of each setting (link mask, frame length) is the only source. A
 write completes into the APB copy at once. A separate transfer register carries
@@ -357,8 +374,8 @@ the settings to ``core_clk`` by a toggle handshake: the APB side loads it and
 flips its request toggle only while no handshake is in flight; the core side
 sees the flip through a two-flop synchronizer, takes the held data, sets its
 settings-valid flag and returns its toggle. The APB side starts a transfer
-whenever one is idle and either a setting changed since the last transfer or
-the synchronized settings-valid flag is low. Either reset therefore leads to a
+whenever one is idle and either a setting was written since the last transfer
+or the synchronized settings-valid flag is low. Either reset therefore leads to a
 complete resend without any reset crossing: a core reset clears the flag, and
 an APB reset marks the settings changed. The allocator grants nothing while the
 flag is low.
@@ -370,14 +387,22 @@ clear or both) over a second toggle handshake with its own held data. In the
 core cycle that applies it, the snapshot copies every counter into the snapshot
 bank, then a clear sets every counter to zero; an event in that cycle is
 counted into the snapshot's value if it came before the edge and is lost to a
-clear. APB reads of counter addresses return the snapshot bank; while a
-command is in flight they complete with ``apb_pslverr`` high and data zero.
+clear. Writes that arrive while a command waits behind the one in flight are
+merged into one command. APB reads of counter addresses return the snapshot
+bank; while a command is in flight they complete with ``apb_pslverr`` high and
+data zero. The bank changes only when a snapshot is applied and on an APB
+reset, so no read sees it change. A command waits while the counters are in
+reset and is applied after it.
 
 Resets
 ------
 
 Both resets assert asynchronously and are released through two-flop
-synchronizers in the top. The slices take the synchronized core reset.
+synchronizers in the top. The slices take the synchronized core reset. The
+counters take it two core edges later, so that they change only at clock
+edges, and leave reset with it. The snapshot bank and the command
+handshake's core side take the APB reset through a synchronizer on
+``core_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -388,12 +413,13 @@ synchronizers in the top. The slices take the synchronized core reset.
      - leaves running
    * - ``core_rst_n``
      - 8 core cycles (57 ns, 1.2 APB cycles)
-     - intakes, allocator, counters, snapshot bank, slices, settings-valid
-     - backbone, APB registers
+     - intakes, allocator, counters, slices, settings-valid
+     - backbone, APB registers, snapshot bank, command handshake
    * - ``apb_rst_n``
      - 4 APB cycles (200 ns, 28 core cycles)
-     - APB registers, both handshakes' APB side
-     - everything in ``core_clk``, which keeps its last settings until the
+     - APB registers, the settings handshake's APB side, the command
+       handshake, snapshot bank
+     - the rest of ``core_clk``, which keeps its last settings until the
        resend
 
 ``region_ready`` comes from registers cleared by the synchronized reset at a
@@ -402,9 +428,13 @@ after ``core_rst_n`` falls until the intake leaves reset, and no word is taken
 in that time. A word that a region hands over at the edge ending the cycle in
 which ``core_rst_n`` falls is lost with the rest of its frame, like every
 frame cut by the reset. ``link_locked`` is cleared in reset, so no link of a slice in reset is
-granted. A handshake in flight when either side resets completes with the data
-held, or restarts from the APB copy. An access in the first APB cycle after
-``apb_rst_n`` rises completes normally.
+granted. A settings transfer in flight when either side resets completes with
+the data held, or restarts from the APB copy. A command in flight at an APB
+reset is dropped. A transfer whose setup phase falls in the first or second
+APB cycle after ``apb_rst_n`` rises completes, possibly with a second wait
+state, and sees a command in flight: STATUS bit 1 reads 1, and a counter read
+returns zero with ``apb_pslverr`` high. From the third cycle on, transfers are
+normal.
 
 Scan and clock gating
 ---------------------
