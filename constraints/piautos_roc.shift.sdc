@@ -111,8 +111,9 @@ set_max_delay 25.0 -ignore_clock_latency -from [get_cells u_command_sync.acknowl
 set_false_path -hold -from [get_cells u_command_sync.acknowledge_q*] -to [get_cells u_command_sync.u_acknowledge_sync.meta*]
 
 # SNAPSHOT BANK READ
-# The bank changes one core cycle after the command's acknowledge leaves the
-# core, and an APB read of it completes at least two APB cycles after that
-# acknowledge, so half an APB period bounds the path into the read data.
+# The bank changes one core cycle after a snapshot command's acknowledge
+# leaves the core, and on an APB reset, never on a core reset. An APB read
+# of it completes at least two APB cycles after that acknowledge, so half
+# an APB period bounds the path into the read data.
 set_max_delay 25.0 -ignore_clock_latency -from [get_cells u_counters.*.u_group.snapshot_q*] -to [get_cells u_apb.prdata_q*]
 set_false_path -hold -from [get_cells u_counters.*.u_group.snapshot_q*] -to [get_cells u_apb.prdata_q*]

@@ -266,9 +266,10 @@ shift, because the handshakes work in the same way there.
      - as the settings' acknowledge
    * - snapshot bank to the APB read data ``prdata_q``
      - 25 ns
-     - the bank changes one core cycle after the command's acknowledge leaves
-       the core, and a read of it completes at least two APB cycles after
-       that acknowledge
+     - the bank changes one core cycle after a snapshot command's
+       acknowledge leaves the core, and on an APB reset, never on a core
+       reset; a read of it completes at least two APB cycles after that
+       acknowledge
 
 Only the top has exceptions. The slice has one clock and no asynchronous
 input, since its reset is already synchronized.

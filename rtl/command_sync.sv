@@ -64,8 +64,8 @@ module command_sync (
 
   // CORE SIDE
   // The core side follows the APB reset, so a core reset leaves the
-  // handshake as it is: nothing reads as in flight that was not written. A
-  // command waits while the counters are in reset and is applied after it.
+  // handshake as it is and puts no command in flight. A command waits
+  // while the counters are in reset and is applied after it.
   logic request_sync;
   logic take;
   logic apply;

@@ -38,7 +38,7 @@ reason = "the RTL ties the top's own scan outputs low; its flops are swapped to 
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released by its own two-flop synchronizer, u_core_reset on core_clk and u_apb_reset on apb_clk"
+reason = "each reset asserts asynchronously and is released by a two-flop synchronizer in each domain that takes it: u_core_reset on core_clk, u_apb_reset on apb_clk and u_apb_core_reset on core_clk for the snapshot bank and the command handshake's core side"
 
 [[crossing]]
 scheme = "other"
@@ -83,7 +83,7 @@ reason = "acknowledge toggle from core_clk into a two-flop synchronizer on apb_c
 scheme = "other"
 from = ["u_counters.*.snapshot_q"]
 to = ["u_apb.prdata_q"]
-reason = "the snapshot bank changes only in the core cycle after the snapshot command's acknowledge leaves the core, and an APB read of it completes at least two APB cycles after that acknowledge, so the bank is still whenever it is read; the constraints bound the path at half an APB period"
+reason = "the snapshot bank changes only in the core cycle after a snapshot command's acknowledge leaves the core, and on an APB reset, which holds the APB side in reset too; a core reset leaves it as it is. An APB read of it completes at least two APB cycles after that acknowledge, and reads while a command is in flight return zero with an error, so the bank is still whenever it is read; the constraints bound the path at half an APB period"
 
 
 # UNREAD INPUTS

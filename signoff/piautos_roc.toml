@@ -36,3 +36,10 @@ plusargs = ["+test=lock_glitch +seed=11"]
 top = "roc_tb"
 files = ["model/roc_model_pkg.sv", "tb/roc_tb.sv"]
 plusargs = ["+test=leave_rank +seed=12"]
+
+# COUNTER READ CASES
+# Counter reads in every APB cycle around a core reset.
+[[extra_bench]]
+top = "roc_tb"
+files = ["model/roc_model_pkg.sv", "tb/roc_tb.sv"]
+plusargs = ["+test=counter_reset_read +seed=14"]
