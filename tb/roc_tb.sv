@@ -264,6 +264,7 @@ module roc_tb;
   longint latest_accept [LINKS];       // latest start edge among the frames a link has sent
   int expected_link [REGIONS];         // link each region's next frame must take, or -1
   int region_link [REGIONS];           // link of each region's last frame
+  int region_latency [REGIONS];        // first-symbol latency of that frame
   bit lost_exact = 0;                  // lost frames from the end character's own cycle
 
   // DELIVERY COUNTS
@@ -529,6 +530,7 @@ module roc_tb;
     for (int r = 0; r < region_count; r++) begin
       expected_link[r] = -1;
       region_link[r] = -1;
+      region_latency[r] = -1;
       frame_link[r] = -1;
       frame_words[r] = 0;
       frame_close_edge[r] = -1;
@@ -672,6 +674,7 @@ module roc_tb;
     link_last_end_edge[link] = edge_count - 1;
     links_used[link] = 1'b1;
     region_link[region] = link;
+    region_latency[region] = latency;
     link_frame_count[link]++;
     words_sent[link] += stream.words.size();
     frames_delivered++;
@@ -2693,6 +2696,290 @@ module roc_tb;
              rank_window_grants);
   endtask
 
+  // RELEASES UNDER A TAKEN START
+  // A link that leaves while every idle link is reserved makes A(t) negative,
+  // and rule 3 releases a reservation. The release must fall on a region
+  // that takes no start in that cycle, because a start uses its reservation
+  // up anyway. Misses are printed as they are seen and fail the case at its
+  // end, so an assertion that follows them still shows.
+  localparam int CHAIN_WORDS = 20;
+  int release_misses = 0;
+
+  function automatic void expect_that(input bit condition, input string text);
+    if (condition) begin
+      $display("CHECK ok: %s", text);
+    end else begin
+      $display("CHECK MISS: %s", text);
+      release_misses++;
+    end
+  endfunction
+
+  task automatic misses_fail(input string name);
+    if (release_misses > 0)
+      fail($sformatf("%s: %0d checks missed", name, release_misses));
+  endtask
+
+  // Returns at the falling edge inside the given cycle, where the ports show
+  // that cycle's values
+  task automatic wait_for_cycle(input longint cycle);
+    while (edge_count < cycle - 1)
+      @(negedge core_clk);
+  endtask
+
+  // Thirteen regions start 300-word frames together on links 0 to 12, and
+  // regions 3, 12 and 13 keep reservations on links 13 to 15. Link 15's lock
+  // pin falls in cycle T and stays low, so the link is not live from T+3.
+  // Regions 13, 12 and 3 then offer 20-word frames in T+3, T+4 and T+5.
+  task automatic release_three_regions();
+    int long_regions[$] = '{0, 1, 2, 4, 5, 6, 7, 8, 9, 10, 11, 14, 15};
+    int short_regions[$] = '{13, 12, 3};
+    longint first_edge;
+    longint fall;
+    int lost_before;
+    int sent_before;
+    int delivered_before;
+    int taken_together = 0;
+
+    point_at(0);
+    reserve_first(16'hFFFF);
+    lost_before = lost_total();
+    sent_before = link_frame_count[15];
+    delivered_before = frames_delivered;
+
+    // Long frames, granted in rotating order from region 0
+    first_edge = edge_count + 3;
+    foreach (long_regions[index]) begin
+      int region = long_regions[index];
+      start_taken_edge[region] = 0;
+      expected_link[region] = index;
+      push_frame(region, 300, int'(first_edge - edge_count) - 2);
+    end
+
+    // Lock fall and the three short frames
+    fall = first_edge + 6;
+    lock_change_edge[15] = fall - 1;
+    lock_change_value[15] = 1'b0;
+    foreach (short_regions[index]) begin
+      int region = short_regions[index];
+      start_taken_edge[region] = 0;
+      region_link[region] = -1;
+      region_latency[region] = -1;
+      push_frame(region, CHAIN_WORDS, int'(fall + 3 + index - edge_count) - 2);
+    end
+    expected_link[13] = 13;
+    expected_link[3] = 14;
+
+    wait_for_cycle(fall);
+    foreach (long_regions[index])
+      if (start_taken_edge[long_regions[index]] == first_edge)
+        taken_together++;
+    expect_that(taken_together == long_regions.size(),
+                $sformatf("three regions: %0d of 13 starts of 300-word frames taken together at edge %0d", taken_together,
+                          first_edge));
+    $display("INFO three regions: link_lock[15] low from cycle T = %0d, link 15 not live from T+3", fall);
+
+    // Cycle by cycle from T to T+7
+    for (longint cycle = fall; cycle <= fall + 7; cycle++) begin
+      logic [15:0] ready;
+      logic [15:0] start;
+      string at;
+      wait_for_cycle(cycle);
+      ready = region_ready;
+      start = region_valid & region_sof;
+      at = $sformatf("three regions, cycle T+%0d (edge %0d)", cycle - fall, cycle);
+      case (int'(cycle - fall))
+        0, 1, 2: begin
+          expect_that(ready[3] && ready[12] && ready[13] && !start[3] && !start[12] && !start[13],
+                      $sformatf("%s: regions 3, 12 and 13 ready on their reservations (ready %h), A = 3 - 0 - 3 = 0",
+                                at, ready));
+        end
+        3: begin
+          expect_that(ready[3] && ready[12] && ready[13] && start[13] && !start[12] && !start[3],
+                      $sformatf("%s: region 13 offers its start with ready high (ready %h); A = 2 - 0 - 3 = -1, S = 1",
+                                at, ready));
+        end
+        4: begin
+          expect_that(!ready[12] && start[12],
+                      $sformatf("%s: region 12 offers its start with ready low (ready %h), its reservation released in T+3 as the last of 3, 12 in rotating order that takes no start",
+                                at, ready));
+          expect_that(ready[3] && ready[13],
+                      $sformatf("%s: region 3 keeps its reservation and region 13 gets payload ready (ready %h); A = 2 - 1 - 1 = 0",
+                                at, ready));
+        end
+        5: begin
+          expect_that(ready[3] && start[3] && !ready[12],
+                      $sformatf("%s: region 3 offers its start with ready high, region 12 waits (ready %h); A = 2 - 1 - 1 = 0",
+                                at, ready));
+        end
+        default: begin
+          expect_that(!ready[12] && start[12],
+                      $sformatf("%s: region 12's start still waits (ready %h); A = 0", at, ready));
+        end
+      endcase
+    end
+
+    wait_for_cycle(fall + 9);
+    expect_that(start_taken_edge[13] == fall + 3 && start_taken_edge[3] == fall + 5 && start_taken_edge[12] == 0,
+                $sformatf("three regions: starts of regions 13 and 3 taken at edges %0d and %0d (T+3 and T+5), region 12's not yet (%0d)",
+                          start_taken_edge[13], start_taken_edge[3], start_taken_edge[12]));
+
+    // Region 13's last word, taken at T+22, is on the broadcast in T+25. Link
+    // 13 is countable after its hold-off in T+28, where A = 1 reserves region
+    // 12's waiting start, which is taken at the edge ending T+29.
+    while (start_taken_edge[12] == 0 && edge_count < fall + 200)
+      @(negedge core_clk);
+    expect_that(start_taken_edge[12] == fall + 29,
+                $sformatf("three regions: region 12's start taken at edge %0d, T+29 = %0d expected", start_taken_edge[12],
+                          fall + 29));
+
+    drain();
+    expect_that(region_link[13] == 13 && region_latency[13] == 9,
+                $sformatf("three regions: region 13's frame on link %0d with a first-symbol latency of %0d cycles, link 13 and 9 expected",
+                          region_link[13], region_latency[13]));
+    expect_that(region_link[3] == 14 && region_latency[3] == 9,
+                $sformatf("three regions: region 3's frame on link %0d with a first-symbol latency of %0d cycles, link 14 and 9 expected",
+                          region_link[3], region_latency[3]));
+    expect_that(region_link[12] >= 0,
+                $sformatf("three regions: region 12's frame delivered whole on link %0d", region_link[12]));
+    expect_that(frames_delivered - delivered_before == 16 && link_frame_count[15] == sent_before
+                && lost_total() == lost_before,
+                $sformatf("three regions: %0d frames delivered whole, %0d of them on link 15, %0d lost",
+                          frames_delivered - delivered_before, link_frame_count[15] - sent_before,
+                          lost_total() - lost_before));
+    lock_next[15] = 1'b1;
+    core_cycles(12);
+    misses_fail("three regions");
+  endtask
+
+  // Twenty-word frames offered one a cycle, from region 15, the last in
+  // rotating order with the pointer at 0, down to region 0. Each start is
+  // taken at its intended edge if its reservation holds.
+  function automatic void offer_chain(input longint first_accept);
+    for (int step = 0; step < REGIONS; step++) begin
+      int region = REGIONS - 1 - step;
+      start_taken_edge[region] = 0;
+      intended_accept[region] = first_accept + step;
+      push_frame(region, CHAIN_WORDS, int'(first_accept + step - edge_count) - 2);
+    end
+  endfunction
+
+  // The link is out of the countable links from leave_cycle. The release of
+  // that cycle falls on the first region of the chain that offers its start
+  // later: the starts before it are taken at their edges, and it waits.
+  task automatic chain_held(input string name, input longint leave_cycle, input longint first_accept);
+    longint held_cycle = (first_accept > leave_cycle) ? first_accept : leave_cycle + 1;
+    int held_region = REGIONS - 1 - int'(held_cycle - first_accept);
+    longint taken;
+    int on_time = 0;
+    wait_for_cycle(held_cycle + 1);
+    for (int region = 0; region < region_count; region++)
+      if (intended_accept[region] < held_cycle && start_taken_edge[region] == intended_accept[region])
+        on_time++;
+    expect_that(on_time == int'(held_cycle - first_accept),
+                $sformatf("%s: %0d starts offered before cycle %0d taken at once", name, on_time, held_cycle));
+    taken = start_taken_edge[held_region];
+    expect_that(taken == 0 || taken > held_cycle,
+                $sformatf("%s: the release of cycle %0d falls on region %0d, whose start offered in cycle %0d %s", name,
+                          leave_cycle, held_region, held_cycle, (taken == 0) ? "waits" : $sformatf("is taken at edge %0d", taken)));
+  endtask
+
+  task automatic chain_end(input string name, input int lost_before, input int delivered_before);
+    expect_that(frames_delivered - delivered_before == REGIONS && lost_total() == lost_before,
+                $sformatf("%s: %0d frames delivered whole, %0d lost", name, frames_delivered - delivered_before,
+                          lost_total() - lost_before));
+    misses_fail(name);
+  endtask
+
+  // The given link's lock pin falls in cycle n+5, n being the current edge, so
+  // it is not live from n+8. The chain's first start is offset cycles after that.
+  task automatic chain_by_lock(input string name, input logic [15:0] links, input int offset);
+    longint leave_cycle;
+    int lost_before;
+    int delivered_before;
+    point_at(0);
+    reserve_first(16'hFFFF);
+    lost_before = lost_total();
+    delivered_before = frames_delivered;
+    lock_low(links, 60, 4);
+    leave_cycle = edge_count + 8;
+    offer_chain(leave_cycle + offset);
+    chain_held(name, leave_cycle, leave_cycle + offset);
+    drain();
+    chain_end(name, lost_before, delivered_before);
+  endtask
+
+  // As chain_by_lock with a write that masks the link, whose delay to the
+  // core is measured before and after the case
+  task automatic chain_by_mask(input string name, input logic [15:0] links, input int offset, inout int delay);
+    logic [15:0] restore = mask_current;
+    logic [15:0] mask = mask_current | links;
+    int delay_after;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      longint issued;
+      int lost_before;
+      int delivered_before;
+      point_at(0);
+      reserve_first(16'hFFFF);
+      lost_before = lost_total();
+      delivered_before = frames_delivered;
+      align_to_apb(issued);
+      offer_chain(issued + delay + offset);
+      apb_write(LINK_MASK_ADDRESS, {16'h0, mask});
+      mask_settled(mask, issued + delay);
+      drain();
+      mask_restore(restore);
+      mask_delay(links, 16'hFFFF, delay_after);
+      if (delay_after == delay) begin
+        chain_held(name, issued + delay, issued + delay + offset);
+        chain_end(name, lost_before, delivered_before);
+        return;
+      end
+      note($sformatf("%s: mask delay %0d cycles after the case, %0d before; run again", name, delay_after, delay));
+      delay = delay_after;
+    end
+    fail($sformatf("%s: the mask's delay to the core kept changing", name));
+  endtask
+
+  task automatic test_release_taken();
+    int delay;
+    void'($value$plusargs("group=%s", leave_group));
+    latency_checked = 1;
+    lost_exact = 1;
+    apb_expect(LINK_MASK_ADDRESS, 32'h0000_0000);
+    apb_expect(FRAME_LENGTH_ADDRESS, 32'h0000_0400);
+
+    if (group_runs("three"))
+      release_three_regions();
+
+    // Sixteen reserved regions, one link's lock falling, one start a cycle
+    // from the cycle the link leaves or up to five cycles before it. The
+    // starts before that cycle take links 0 to 2 at most.
+    if (group_runs("lock")) begin
+      for (int early = 0; early < 6; early++)
+        chain_by_lock($sformatf("lock of link %0d, first start %0d cycle%s before it leaves", 15 - 2 * early, early,
+                                (early == 1) ? "" : "s"), 16'h0001 << (15 - 2 * early), -early);
+    end
+
+    // The same with link 9 masked
+    if (group_runs("mask")) begin
+      mask_delay(16'h0200, 16'hFFFF, delay);
+      $display("INFO a LINK_MASK write takes link 9 out %0d cycles after it is issued", delay);
+      for (int early = 0; early < 4; early++)
+        chain_by_mask($sformatf("mask of link 9, first start %0d cycle%s before it leaves", early,
+                                (early == 1) ? "" : "s"), 16'h0200, -early, delay);
+    end
+
+    // The first start one to four cycles after the link leaves, when the
+    // release falls on region 15 before it offers its start
+    if (group_runs("safe")) begin
+      for (int late = 1; late <= LEAVE_CYCLES; late++)
+        chain_by_lock($sformatf("lock of link 6, first start %0d cycle%s after it leaves", late, (late == 1) ? "" : "s"),
+                      16'h0040, late);
+    end
+
+    check_pool(16'hFFFF);
+  endtask
+
   // TEST SELECTION
   initial begin
     #0;
@@ -2707,6 +2994,7 @@ module roc_tb;
       "random": watchdog_edges = 60000;
       "lock_glitch": watchdog_edges = 150000;
       "leave_rank": watchdog_edges = 30000;
+      "release_taken": watchdog_edges = 30000;
       "errors": watchdog_edges = 120000;
       "backpressure": watchdog_edges = 90000;
       "fairness": watchdog_edges = 60000;
@@ -2729,6 +3017,7 @@ module roc_tb;
       "random": test_random_traffic();
       "lock_glitch": test_lock_glitch();
       "leave_rank": test_leave_rank();
+      "release_taken": test_release_taken();
       default: fail({"unknown test ", test_name});
     endcase
     finish_test();
