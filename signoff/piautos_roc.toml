@@ -37,8 +37,14 @@ top = "roc_tb"
 files = ["model/roc_model_pkg.sv", "tb/roc_tb.sv"]
 plusargs = ["+test=leave_rank +seed=12"]
 
-# COUNTER READ CASES
-# Counter reads in every APB cycle around a core reset.
+# RELEASE AND COUNTER READ CASES
+# Rule 3's releases while regions take their starts, and counter reads in
+# every APB cycle around a core reset.
+[[extra_bench]]
+top = "roc_tb"
+files = ["model/roc_model_pkg.sv", "tb/roc_tb.sv"]
+plusargs = ["+test=release_taken +seed=13"]
+
 [[extra_bench]]
 top = "roc_tb"
 files = ["model/roc_model_pkg.sv", "tb/roc_tb.sv"]
