@@ -87,6 +87,7 @@ module piautos_roc
   logic [REGIONS-1:0]           request_start;
   logic [REGIONS-1:0]           waiting_start;
   logic [REGIONS-1:0]           waiting_stray;
+  logic [REGIONS-1:0]           start_presented;
   logic [REGIONS-1:0]           admit;
   logic [REGIONS-1:0]           released;
   logic [REGIONS-1:0]           reserve;
@@ -119,6 +120,7 @@ module piautos_roc
       .request_start(request_start[r]),
       .waiting_start(waiting_start[r]),
       .waiting_stray(waiting_stray[r]),
+      .start_presented(start_presented[r]),
       .admit(admit[r]),
       .released(released[r]),
       .reserve(reserve[r]),
@@ -190,7 +192,7 @@ module piautos_roc
     .request_start(request_start),
     .waiting_start(waiting_start),
     .waiting_stray(waiting_stray),
-    .start_presented(region_valid & region_sof),
+    .start_presented(start_presented),
     .region_full(region_full),
     .admit(admit),
     .released(released),

@@ -19,6 +19,7 @@ module region_intake
   output logic                 request_start,   // admitted start, granted at this edge
   output logic                 waiting_start,   // start waiting at the port with ready low
   output logic                 waiting_stray,   // word without start waiting with ready low
+  output logic                 start_presented, // valid with the start flag at the port
   input  logic                 admit,
   input  logic                 released,        // reservation released at the last edge
   input  logic                 reserve,
@@ -44,6 +45,15 @@ module region_intake
   logic take;
 
   assign take = port_valid & port_ready;
+
+  // START FLAG TO THE ADMISSION
+  // One kit cell, so that the layout finds this net by name and carries it
+  // to the admission logic on the top metal.
+  sg13g2_and2_1 u_start_flag (
+    .A(port_valid),
+    .B(port_sof),
+    .X(start_presented)
+  );
 
   // SKID BUFFER
   logic [WORD_BITS-1:0] entry_data [2];
