@@ -243,7 +243,7 @@ foreach pin [get_pins -quiet spare_*_flop*/CLK] {
   set leaf [get_cells -of_objects $driver]
   while {[get_property $pin slew_max] > $spare_leaf_slew} {
     set master [get_property $leaf ref_name]
-    if {![regexp {^(.*_)(\d+)$} $master -> family size] || $size >= 16} {
+    if {![regexp {^(.*_)(\d+)$} $master -> family size] || "$family[expr {2 * $size}]" in $tech_dont_use} {
       break
     }
     replace_cell $leaf $family[expr {2 * $size}]

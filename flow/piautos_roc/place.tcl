@@ -292,6 +292,129 @@ foreach slice [instances_of $slice_master] {
 global_placement -density $placement_density -skip_io
 save_stage 5_global
 
+# START FLAGS
+# Each region's start flag feeds the release logic of every region late in
+# the cycle. A strong buffer under the region's pins drives it along a free
+# TopMetal2 track to a second buffer beside its loads; on the thin layers
+# the far regions' flags took about 1.5 ns of repeaters (run R46). Both
+# buffers stand on their track's row, clear of the TopMetal1 stripes, so
+# that the hop climbs straight up, runs along the track and comes straight
+# down: TopMetal2 cannot turn over the strip, where the supply straps cross
+# it. Regions within reach of the loads keep the thin layers.
+proc power_boxes {layer axis} {
+  set boxes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+          lappend boxes [list [microns [$box ${axis}Min]] [microns [$box ${axis}Max]]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+proc row_at {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[microns [$box yMin]] <= $y && [microns [$box yMax]] > $y} {
+      return $row
+    }
+  }
+  error "no row at $y um"
+}
+
+# Nearest site to x whose cell of the given width keeps 3 um from every stripe
+proc clear_of_stripes {x width stripes} {
+  for {set step 0} {$step < 200} {incr step} {
+    foreach candidate [list [expr {$x + 0.48 * $step}] [expr {$x - 0.48 * $step}]] {
+      set candidate [expr {0.48 * round($candidate / 0.48)}]
+      set clear 1
+      foreach stripe $stripes {
+        lassign $stripe low high
+        if {$candidate + $width + 3.0 > $low && $candidate - 3.0 < $high} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  error "no site near $x um clear of the TopMetal1 stripes"
+}
+
+set flags {}
+set load_xs {}
+set load_ys {}
+foreach inst [$block getInsts] {
+  if {![regexp {^g_intake\[(\d+)\]\.u_intake\.u_start_flag$} [plain_name $inst] -> region]} {
+    continue
+  }
+  dict set flags $region $inst
+  foreach load [[[$inst findITerm X] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [$load getAvgXY] found x y
+      lappend load_xs [microns $x]
+      lappend load_ys [microns $y]
+    }
+  }
+}
+if {[dict size $flags] != 16} {
+  error "start flags found for [dict size $flags] regions, not 16"
+}
+set loads_x [expr {[::tcl::mathop::+ {*}$load_xs] / [llength $load_xs]}]
+set loads_y [expr {[::tcl::mathop::+ {*}$load_ys] / [llength $load_ys]}]
+
+set straps [power_boxes TopMetal2 y]
+set stripes [power_boxes TopMetal1 x]
+set tracks {}
+for {set y [expr {2.0 + 4.0 * ceil(($strip_bottom + 4.0) / 4.0)}]} {$y < $strip_top - 4.0} {set y [expr {$y + 4.0}]} {
+  set free 1
+  foreach strap $straps {
+    lassign $strap low high
+    if {$y + 6.0 > $low && $y - 6.0 < $high} {
+      set free 0
+    }
+  }
+  if {$free} {
+    lappend tracks [list [expr {abs($y - $loads_y)}] $y]
+  }
+}
+set tracks [lmap track [lsort -real -index 0 $tracks] {lindex $track 1}]
+
+set far {}
+dict for {region inst} $flags {
+  set pin_x [microns [[[lindex [[$block findBTerm "region_sof\[$region\]"] getBPins] 0] getBBox] xCenter]]
+  set distance [expr {abs($pin_x - $loads_x)}]
+  if {$distance > $start_hop_reach} {
+    lappend far [list $distance $region $pin_x]
+  }
+}
+set far [lsort -real -decreasing -index 0 $far]
+if {[llength $far] > [llength $tracks]} {
+  error "[llength $tracks] free TopMetal2 tracks over the strip for [llength $far] start flags"
+}
+
+set width [microns [[[ord::get_db] findMaster $start_driver] getWidth]]
+foreach hop $far track [lrange $tracks 0 [expr {[llength $far] - 1}]] {
+  lassign $hop distance region pin_x
+  set flag_net [[[dict get $flags $region] findITerm X] getNet]
+  set receiver [insert_buffer -net [$flag_net getName] -buffer_cell $start_receiver \
+    -buffer_name start_receive -net_name start_flag]
+  set driver [insert_buffer -net [[[$receiver findITerm A] getNet] getName] -buffer_cell $start_driver \
+    -buffer_name start_drive -net_name start_hop]
+  put $receiver [row_at $track] [clear_of_stripes $loads_x $width $stripes]
+  put $driver [row_at $track] [clear_of_stripes $pin_x $width $stripes]
+  set_dont_touch [list $driver [[$driver findITerm X] getNet] $receiver]
+  puts [format "start flag %d: %.0f um on TopMetal2 at y %.1f um" $region $distance $track]
+}
+route_backbone_on_top_metal
+
 # SCAN CHAINS
 # Stitching hangs each scan_out port on its chain's end, where the last
 # flop's output may feed logic as well, and leaves the port's buffer driving

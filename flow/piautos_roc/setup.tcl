@@ -41,6 +41,10 @@ set pin_layer_horizontal Metal3
 set backbone_west_stage {u_backbone.west_stage_q*}
 set backbone_east_stage {u_backbone.east_stage_q*}
 set backbone_driver sg13g2_buf_8
+# Start flags farther than this from their loads go on TopMetal2.
+set start_driver sg13g2_buf_8
+set start_receiver sg13g2_buf_8
+set start_hop_reach 800.0
 
 # SCAN
 set scan_clocks {core_clk 3 apb_clk 1}
@@ -74,13 +78,16 @@ set reset_tree_branch_cell sg13g2_buf_8
 # that stand beside the stage-one registers.
 proc route_backbone_on_top_metal {} {
   set hops {}
+  set flags {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match backbone_drive* [$inst getName]]} {
       lappend hops [[[$inst findITerm X] getNet] getName]
+    } elseif {[string match start_drive* [$inst getName]]} {
+      lappend flags [[[$inst findITerm X] getNet] getName]
     }
   }
-  keep_nets_on_layer [get_nets $hops] TopMetal2
-  puts "backbone: [llength $hops] hops on TopMetal2"
+  keep_nets_on_layer [get_nets [concat $hops $flags]] TopMetal2
+  puts "backbone: [llength $hops] hops on TopMetal2, start flags: [llength $flags]"
 }
 
 # CLOCK TREE
