@@ -34,6 +34,7 @@
       "rtl/allocator.sv",
       "rtl/committed_words.sv",
       "rtl/ones_count.sv",
+      "rtl/ones_sorted.sv",
       "rtl/backbone.sv",
       "rtl/apb_slave.sv",
       "rtl/settings_sync.sv",
@@ -41,6 +42,7 @@
       "rtl/status_counters.sv",
       "rtl/counter_group.sv",
       "rtl/reset_sync.sv",
+      "rtl/counter_reset.sv",
       "rtl/sync_2ff.sv",
       "model/roc_model_pkg.sv",
       "tb/roc_tb.sv"
