@@ -452,6 +452,27 @@ global_connect
 check_flow_inputs
 save_stage 6_scan
 
+# START FLAG PORT BUFFERS
+# Repair once merged region_sof[11]'s port buffer into a gate on the start
+# flag's path, which left the port without its buffer (run R46). The
+# buffers of the valid and start pins are therefore set to the size that
+# repair gives them anyway and kept. The other port buffers stay free to
+# repair, as in release 2.1.
+set port_buffers {}
+foreach port [ports_matching {^region_(valid|sof)\[}] {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^input\d+$} [$inst getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+      lappend port_buffers $inst
+    }
+  }
+}
+if {[llength $port_buffers] != 32} {
+  error "[llength $port_buffers] buffers on the region valid and start pins, not 32"
+}
+set_dont_touch $port_buffers
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $placement_density
 
