@@ -2876,6 +2876,151 @@ module roc_tb;
     read_counters();
   endtask
 
+  // SNAPSHOT AT THE FALL OF A CORE RESET
+  // Links 4 and 5 take one-cycle lock lows in turn, a fall every cycle, from
+  // the first core edge after the CONTROL write's setup edge. Their
+  // LINK_LOCK_LOSSES grow by one a cycle until the slices take the reset at
+  // the fall, so a snapshot copied at or before the fall holds the whole
+  // train up to the copy, and one copied after the fall misses the events
+  // that the reset cut. The setup edge keeps 0.5 ns from a core edge, so the
+  // write reaches the core after the same number of core edges in each step.
+  localparam int TRAIN_CYCLES = 60;
+  bit lock_train_on = 0;
+
+  task automatic lock_train();
+    for (int turn = 0; lock_train_on && turn < TRAIN_CYCLES; turn++) begin
+      lock_low(16'h0010 << (turn % 2), 1, 1);
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Bank and counters apart before each step: the bank holds two more frames
+  // a region than the counters, which hold one since the last clear.
+  task automatic counters_apart(output int frames[REGIONS]);
+    for (int r = 0; r < region_count; r++) begin
+      push_frame(r, 1);
+      push_frame(r, 1);
+    end
+    drain();
+    bank_command(1, 1);
+    for (int r = 0; r < region_count; r++)
+      push_frame(r, 1);
+    drain();
+    for (int r = 0; r < region_count; r++)
+      frames[r] = model.regions[r].frames;
+  endtask
+
+  // One step: a snapshot write, and core_rst_n falling in the given core
+  // cycle after the write's reference edge (none for a negative cycle), at a
+  // random phase, for 8 cycles. The bank must then hold either the counters
+  // of before the fall or the cleared counters, as a whole. The train count
+  // is returned, -1 for the cleared counters.
+  task automatic snapshot_step(input int fall_cycle, output int train);
+    int frames [REGIONS];
+    realtime gap;
+    logic [31:0] value;
+    bit slverr;
+    int kept = 0;
+    int cleared = 0;
+    int other = 0;
+    string seen = "";
+
+    counters_apart(frames);
+    do begin
+      @(posedge apb_clk);
+      gap = $realtime - core_edge_time;
+    end while (gap < 0.5 || gap > core_period - 0.5);
+    apb_idle_edge = $realtime;
+    fork
+      apb_write(CONTROL_ADDRESS, 32'h1);
+      begin
+        @(posedge core_clk);
+        lock_train_on = 1;
+        fork
+          lock_train();
+        join_none
+        if (fall_cycle >= 0) begin
+          repeat (fall_cycle - 1) @(posedge core_clk);
+          reset_phase = core_period * (0.05 + 0.9 * real'(test_random() % 1000) / 1000.0);
+          #(reset_phase);
+          core_rst_n = 1'b0;
+          lock_train_on = 0;
+          release_core_reset(8);
+        end
+      end
+    join
+    commands_sent++;
+    wait_settled(1);
+    core_cycles(TRAIN_CYCLES);
+    lock_train_on = 0;
+
+    // Region frames: one a region, or zero, all alike
+    for (int r = 0; r < region_count; r++) begin
+      apb_read(12'h100 + 12'(16 * r), value, slverr);
+      if (slverr || value[31:16] != 0)
+        fail($sformatf("REGION_FRAMES[%0d] after a snapshot at a core reset: %h with pslverr %b", r, value, slverr));
+      if (int'(value) == frames[r])
+        kept++;
+      else if (value == 0)
+        cleared++;
+      else
+        other++;
+      seen = {seen, $sformatf(" %0d", value)};
+    end
+    train = 0;
+    for (int l = 4; l <= 5; l++) begin
+      apb_read(12'h208 + 12'(16 * l), value, slverr);
+      if (slverr || value[31:16] != 0)
+        fail($sformatf("LINK_LOCK_LOSSES[%0d] after a snapshot at a core reset: %h with pslverr %b", l, value, slverr));
+      train += int'(value);
+    end
+    if (other > 0 || kept > 0 && cleared > 0 || kept > 0 && train == 0 || cleared > 0 && train != 0)
+      fail($sformatf("snapshot with the fall in cycle %0d: REGION_FRAMES%s and lock losses %0d, either %0d frames a region with lock losses or all zero expected",
+                     fall_cycle, seen, train, frames[0]));
+    if (cleared > 0)
+      train = -1;
+    bank_reads += region_count + 2;
+  endtask
+
+  // The fall sweeps core cycles 12 to 34 after the write's reference edge.
+  // The command applies near cycle 24, so the early falls hold it until the
+  // counters leave reset and the late ones come after its copy. The counters
+  // take the reset two edges after the fall, so a copy may still take their
+  // values at an edge after it: some step must hold a train short of the
+  // full one. Every step is one of the two outcomes, cleared steps come
+  // before the others, and a later fall never holds a shorter train.
+  task automatic sweep_snapshot_edge();
+    int full;
+    int train;
+    int previous = -1;
+    int short_steps = 0;
+    int kept_steps = 0;
+    int cleared_steps = 0;
+    snapshot_step(-1, full);
+    $display("INFO snapshot without a reset: train of %0d lock losses at the copy", full);
+    for (int fall_cycle = 12; fall_cycle <= 34; fall_cycle++) begin
+      snapshot_step(fall_cycle, train);
+      $display("INFO snapshot with core_rst_n falling in cycle %0d: %s", fall_cycle,
+               (train < 0) ? "cleared counters" : $sformatf("counters of before the fall, train of %0d", train));
+      if (train > full || train >= 0 && train < previous || train < 0 && previous >= 0)
+        fail($sformatf("snapshot with the fall in cycle %0d: train of %0d after %0d one cycle earlier, %0d without a reset",
+                       fall_cycle, train, previous, full));
+      if (train < 0)
+        cleared_steps++;
+      else if (train < full)
+        short_steps++;
+      else
+        kept_steps++;
+      previous = train;
+    end
+    $display("INFO snapshot sweep: %0d steps cleared, %0d short of the train, %0d with the whole train", cleared_steps,
+             short_steps, kept_steps);
+    if (cleared_steps == 0 || kept_steps == 0)
+      fail("snapshot sweep: the falls do not reach both sides of the command");
+    if (short_steps == 0)
+      fail("snapshot sweep: no step copied the counters of before the fall at an edge after it");
+  endtask
+
   task automatic test_counter_reset_read();
     void'($value$plusargs("group=%s", run_group));
 
@@ -2896,6 +3041,9 @@ module roc_tb;
       fill_bank(2);
       command_in_reset();
     end
+
+    if (group_runs("edge"))
+      sweep_snapshot_edge();
 
     // An APB reset clears the bank
     if (group_runs("apb_reset")) begin
@@ -3156,6 +3304,76 @@ module roc_tb;
     fail($sformatf("%s: the mask's delay to the core kept changing", name));
   endtask
 
+  // Region r holds the last reservation in rotating order that takes no
+  // start, and the need regions after it, the last of the order, take their
+  // starts in cycle L, the first in which the given link is not live. With
+  // all 16 regions reserved A(L) = 15 - 0 - 16 = -1 and S = 1, so the
+  // release of L falls on r although need takers stand behind it. Then:
+  // - L+1: r alone is not ready (the takers get payload ready), A = 0, and
+  //   r offers its start, which waits.
+  // - L+2: r's start waits, S = 1 - 0, and the release falls on region r-1.
+  // - L+3: the takers' links are receiving, A = 1, and r is reserved.
+  // - L+4: r's start is taken.
+  task automatic release_before_takers(input int region, input int need, input int link);
+    string name = $sformatf("need %0d, region %0d, link %0d", need, region, link);
+    logic [15:0] takers = 16'h0000;
+    logic [15:0] region_bit = 16'h0001 << region;
+    logic [15:0] previous_bit = 16'h0001 << ((region + REGIONS - 1) % REGIONS);
+    longint leave_cycle;
+    int lost_before;
+    int delivered_before;
+    logic [15:0] ready;
+    logic [15:0] start;
+
+    point_at((region + need + 1) % REGIONS);
+    reserve_first(16'hFFFF);
+    lost_before = lost_total();
+    delivered_before = frames_delivered;
+    lock_low(16'h0001 << link, 60, 4);
+    leave_cycle = edge_count + 8;
+    for (int step = 1; step <= need; step++) begin
+      int taker = (region + step) % REGIONS;
+      takers[taker] = 1'b1;
+      start_taken_edge[taker] = 0;
+      push_frame(taker, CHAIN_WORDS, int'(leave_cycle - edge_count) - 2);
+    end
+    start_taken_edge[region] = 0;
+    push_frame(region, CHAIN_WORDS, int'(leave_cycle + 1 - edge_count) - 2);
+
+    wait_for_cycle(leave_cycle);
+    ready = region_ready;
+    start = region_valid & region_sof;
+    expect_that(ready == 16'hFFFF && start == takers,
+                $sformatf("%s: cycle L (edge %0d), all 16 regions reserved (ready %h) and starts offered by %h, %h expected",
+                          name, leave_cycle, ready, start, takers));
+    wait_for_cycle(leave_cycle + 1);
+    ready = region_ready;
+    start = region_valid & region_sof;
+    expect_that(ready == ~region_bit && start == region_bit,
+                $sformatf("%s: L+1, the release of L falls on region %0d alone (ready %h, %h expected) and its start waits (starts %h)",
+                          name, region, ready, ~region_bit, start));
+    wait_for_cycle(leave_cycle + 3);
+    ready = region_ready;
+    expect_that(ready == ~(region_bit | previous_bit),
+                $sformatf("%s: L+3, region %0d released for the waiting start (ready %h, %h expected)", name,
+                          (region + REGIONS - 1) % REGIONS, ready, ~(region_bit | previous_bit)));
+    wait_for_cycle(leave_cycle + 5);
+    for (int step = 1; step <= need; step++) begin
+      int taker = (region + step) % REGIONS;
+      expect_that(start_taken_edge[taker] == leave_cycle,
+                  $sformatf("%s: start of region %0d taken at edge %0d, L = %0d expected", name, taker,
+                            start_taken_edge[taker], leave_cycle));
+    end
+    expect_that(start_taken_edge[region] == leave_cycle + 4,
+                $sformatf("%s: start of region %0d taken at edge %0d, L+4 = %0d expected", name, region,
+                          start_taken_edge[region], leave_cycle + 4));
+    drain();
+    expect_that(frames_delivered - delivered_before == need + 1 && lost_total() == lost_before,
+                $sformatf("%s: %0d frames delivered whole, %0d expected, %0d lost", name,
+                          frames_delivered - delivered_before, need + 1, lost_total() - lost_before));
+    misses_fail(name);
+  endtask
+
   task automatic test_release_taken();
     int delay;
     void'($value$plusargs("group=%s", run_group));
@@ -3191,6 +3409,13 @@ module roc_tb;
       for (int late = 1; late <= LEAVE_CYCLES; late++)
         chain_by_lock($sformatf("lock of link 6, first start %0d cycle%s after it leaves", late, (late == 1) ? "" : "s"),
                       16'h0040, late);
+    end
+
+    // Two and three takers behind the released region, for every region
+    if (group_runs("need")) begin
+      for (int need = 2; need <= 3; need++)
+        for (int region = 0; region < REGIONS; region++)
+          release_before_takers(region, need, (3 * region + need) % LINKS);
     end
 
     check_pool(16'hFFFF);
