@@ -510,6 +510,18 @@ own logic synthesizes to 37,098 cells and 652,858 um2, 213 cells and
 The rank path keeps its one cycle: the top signs off at +0.334 ns of setup
 (R45).
 
+For release 2.2 the RTL is frozen again at commit ``04b4312``, which mends
+two faults of release 2.1 and adds no feature: rule 3's releases fall only
+on regions that take no start, and the snapshot bank and the command
+handshake leave the core reset (Admission and ready, Resets). The release
+decision needs every region's start flag late in the cycle, so it is made
+by a threshold network per region and takes effect through a register of
+the admission unit, and each flag leaves its intake through one named kit
+cell, which the layout carries on TopMetal2 where it is far from its loads
+(Floorplan note). The slice does not change. The top's own logic
+synthesizes to 39,580 cells and 675,726 um2, 22,868 um2 more than release
+2.1, which the strip's 40% row use absorbs.
+
 Power
 -----
 

@@ -702,3 +702,64 @@ Every figure is release 2.0's, and so are the survivors (five at the top,
 one in the slice). No expectation of an existing run changed. The 12 runs
 and ``lock_glitch`` do not compare grants with the grant order, and none of
 their checks depends on which pool link takes a start.
+
+Releases and counter reads (release 2.2)
+----------------------------------------
+
+Two directed tests cover the faults that release 2.2 mends (Piautos-ROC
+plan, Admission and ready, rule 3, and Resets). Each runs as an extra
+bench of the top's sign-off and takes a few seconds.
+
+``+test=release_taken +seed=13`` drives rule 3's releases while reserved
+regions take their starts. In its first case 13 regions take 300-word
+frames on links 0 to 12 in one cycle, regions 3, 12 and 13 stay reserved
+on the idle links 13 to 15 in that rotating order, and link 15's lock
+falls in cycle T. Region 13 presents a 20-word frame's start in T+3,
+region 12 in T+4 and region 3 in T+5. The test checks every cycle from T
+to T+7: in T+3 the release falls on region 12, which takes no start, so
+its ready is low in T+4 and its start waits, regions 13 and 3 go out on
+links 13 and 14 with a first-symbol latency of 9, and region 12's start is
+taken in T+29, when link 13 is countable again. Chains of 16 reserved
+regions on 16 idle links, with one lock fall or one LINK_MASK write and
+one start a cycle from the last region in rotating order, begin from the
+cycle the link leaves the pool to five cycles before it (three for the
+mask), and a chain that begins one to four cycles after it is the safe
+case. Every chain checks that the first release falls on the region that
+takes no start and that all 16 frames arrive whole. The later releases of
+a chain are checked only through delivery, since no model of admission
+gives them cycle by cycle.
+
+``+test=counter_reset_read +seed=14`` reads counters back to back, so
+that a read is in progress in every APB cycle, while ``core_rst_n`` falls
+in every core cycle from six before a read's setup phase to six after its
+access phase, for 8 core cycles (the plan's minimum) and for 30. Every
+read must return the snapshot bank's value with ``apb_pslverr`` low, after
+two commands and after three (the command toggle at 0 and at 1). A
+CONTROL snapshot written during a core reset must keep STATUS bit 1 high
+and counter reads at zero with ``apb_pslverr`` until the counters leave
+reset, and then leave the cleared counters in the bank. An APB reset must
+clear the bank. A run checks 815 reads, 262 of them overlapping one of 136
+core resets. A zero-delay simulation cannot show release 2.1's torn
+value, so the test checks the stated outcome, not the timing of the bank's
+path into the read data.
+
+Both tests fail on release 2.1's RTL (``41ecd07``) and pass on release
+2.2's:
+
+.. code-block:: text
+
+    +test=release_taken (41ecd07)
+    CHECK MISS: three regions, cycle T+7 (edge 284): region 12's start still waits (ready ffff); A = 0
+    %Error: allocator.sv:214: Assertion failed in roc_tb.dut.u_allocator.g_check_region[3].start_granted_once
+    +test=counter_reset_read (41ecd07)
+    BENCH FAIL counter read of 110 with setup 38.5 ns from the fall of core_rst_n (offset -6, 8 cycles low, 2 commands): 00000000 with pslverr 0, 77 without pslverr expected
+    +test=counter_reset_read +group=odd (41ecd07)
+    BENCH FAIL counter read of 10c with setup 38.0 ns from the fall of core_rst_n (offset -6, 8 cycles low, 1 commands): 00000000 with pslverr 1, 14 without pslverr expected
+    +test=counter_reset_read +group=apb_reset (41ecd07)
+    BENCH FAIL REGION_FRAMES[0] reads 109 (pslverr 0), 0 to 0 expected
+
+With the assertion stop ignored, ``release_taken`` on ``41ecd07`` ends
+with a frame that no link delivers, as the fault loses it. No expectation
+of an existing run changed; the testbench's own record of the bank now
+clears on an APB reset instead of a core reset, and no existing run read
+the bank after a reset before a new snapshot.
