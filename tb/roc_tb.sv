@@ -3068,6 +3068,7 @@ module roc_tb;
   // end, so an assertion that follows them still shows.
   localparam int CHAIN_WORDS = 20;
   int release_misses = 0;
+  int release_cases = 0;
 
   function automatic void expect_that(input bit condition, input string text);
     if (condition) begin
@@ -3079,6 +3080,7 @@ module roc_tb;
   endfunction
 
   task automatic misses_fail(input string name);
+    release_cases++;
     if (release_misses > 0)
       fail($sformatf("%s: %0d checks missed", name, release_misses));
   endtask
@@ -3374,6 +3376,56 @@ module roc_tb;
     misses_fail(name);
   endtask
 
+  // Region r is reserved with a run of reserved regions after it, the last
+  // of the rotating order, and every region of the run takes a one-word
+  // start in cycle L. A two-cycle low of the link's lock pin takes the link
+  // out in L alone, so A(L) = 15 - 0 - 16 = -1, S = 1, and the release of L
+  // falls on r, which offers no start. In L+1 neither r nor the run is ready.
+  task automatic release_before_run(input int region, input int run, input int link);
+    string name = $sformatf("run of %0d, region %0d, link %0d", run, region, link);
+    logic [15:0] takers = 16'h0000;
+    logic [15:0] region_bit = 16'h0001 << region;
+    longint leave_cycle;
+    int lost_before;
+    int delivered_before;
+    int on_time = 0;
+    logic [15:0] ready;
+    logic [15:0] start;
+
+    lost_before = lost_total();
+    delivered_before = frames_delivered;
+    lock_low(16'h0001 << link, 2, 4);
+    leave_cycle = edge_count + 8;
+    for (int step = 1; step <= run; step++) begin
+      int taker = (region + step) % REGIONS;
+      takers[taker] = 1'b1;
+      start_taken_edge[taker] = 0;
+      push_frame(taker, 1, int'(leave_cycle - edge_count) - 2);
+    end
+
+    wait_for_cycle(leave_cycle);
+    ready = region_ready;
+    start = region_valid & region_sof;
+    expect_that(ready == 16'hFFFF && start == takers,
+                $sformatf("%s: cycle L (edge %0d), all 16 regions reserved (ready %h) and starts offered by %h, %h expected",
+                          name, leave_cycle, ready, start, takers));
+    wait_for_cycle(leave_cycle + 1);
+    ready = region_ready;
+    expect_that(ready == ~(takers | region_bit),
+                $sformatf("%s: L+1, the release of L falls on region %0d (ready %h, %h expected)", name, region, ready,
+                          ~(takers | region_bit)));
+
+    drain();
+    for (int step = 1; step <= run; step++)
+      if (start_taken_edge[(region + step) % REGIONS] == leave_cycle)
+        on_time++;
+    expect_that(on_time == run, $sformatf("%s: %0d of %0d starts taken at edge L = %0d", name, on_time, run, leave_cycle));
+    expect_that(frames_delivered - delivered_before == run && lost_total() == lost_before,
+                $sformatf("%s: %0d frames delivered whole, %0d expected, %0d lost", name,
+                          frames_delivered - delivered_before, run, lost_total() - lost_before));
+    misses_fail(name);
+  endtask
+
   task automatic test_release_taken();
     int delay;
     void'($value$plusargs("group=%s", run_group));
@@ -3418,6 +3470,20 @@ module roc_tb;
           release_before_takers(region, need, (3 * region + need) % LINKS);
     end
 
+    // Every region with every length of the run behind it. Takers under a
+    // reservation leave the pointer where it is, so it is placed once for
+    // the 14 runs that end before it.
+    if (group_runs("runs")) begin
+      for (int pointer = 0; pointer < REGIONS; pointer++) begin
+        point_at(pointer);
+        reserve_first(16'hFFFF);
+        for (int run = 2; run < REGIONS; run++)
+          release_before_run((pointer + REGIONS - 1 - run) % REGIONS, run, (5 * pointer + run) % LINKS);
+      end
+    end
+
+    if (release_cases == 0)
+      fail({"no case in group ", run_group});
     check_pool(16'hFFFF);
   endtask
 
@@ -3436,7 +3502,7 @@ module roc_tb;
       "lock_glitch": watchdog_edges = 150000;
       "leave_rank": watchdog_edges = 30000;
       "counter_reset_read": watchdog_edges = 60000;
-      "release_taken": watchdog_edges = 30000;
+      "release_taken": watchdog_edges = 50000;
       "errors": watchdog_edges = 120000;
       "backpressure": watchdog_edges = 90000;
       "fairness": watchdog_edges = 60000;
