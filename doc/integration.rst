@@ -8,23 +8,22 @@ only signals that pass from one segment to the next are the 128-bit backbone
 and the supply straps. Everything else connects to the matrix above (north)
 or to the serializers below (south).
 
-Release 2.1 is a new layout of the top from the RTL of Revision C (plan,
-Revisions), frozen at commit ``41ecd07``, with release 2.0's flow,
-outline, pin order and supply straps. Sign-off's frozen check finds no
-change in the top's ports, pin shapes, pin order or outline against release
-2.0 (R45). The slice is release 2.0's: its DEF, netlist, views and SPEF are
-byte-equal to those of R42 and its filled GDS is equal by geometry, so the
-slice's figures of R42 hold for release 2.1 and are cited as R42 and R45.
-Besides the RTL, release 2.1 fills the gaps in the top's Metal2, treats the
-spare flops in the top's clock tree stage, runs the strict antenna reading
-and an equivalence proof of each synthesized netlist against the RTL within
-``make signoff``, and marks every hand-off view as changed or unchanged
-against release 2.0's.
+Release 2.2 mends two faults of release 2.1's top-level RTL, frozen at
+commit ``04b4312`` (plan, RTL freeze): rule 3's releases now fall only on
+regions that take no start, and a core reset leaves the snapshot bank and
+the command handshake as they are (Resets and start-up, below). The top is
+laid out anew with release 2.1's outline, pin order and supply straps, and
+the start flags of the far regions ride TopMetal2 tracks over the strip
+(floorplan note). The ports, their order and their meaning do not change.
+The slice is release 2.0's: its DEF and netlist are byte-equal to those of
+release 2.1 (R46), and its figures of R42 and R45 hold.
 
-The top's figures come from run R45, the clean rebuild of both levels from
-commit ``2a024b6`` with the whole sign-off of each level, the project's own
-checks, the density run and the hand-off views, unless a table names
-another run. Release 2.0's figures (R42) are given where the comparison
+The top's figures in these notes are release 2.1's layout's, from run
+R45, the clean rebuild of both levels from commit ``2a024b6`` with the
+whole sign-off of each level, the project's own checks, the density run
+and the hand-off views, unless a table names another run; they were not
+read again on release 2.2's layout. Release 2.2's sign-off figures are in
+the README and in run R46's record. Release 2.0's figures (R42) are given where the comparison
 helps and are named as such. Figures that neither run read again are
 release 1.1's (R26) and say so. The arc-by-arc comparison of the views
 stays from R18, and the equivalence proofs of five surviving mutants from
@@ -217,10 +216,13 @@ minimum lengths count clock cycles.
    :header: reset, minimum low time, clears
 
    ``core_rst_n``, 8 ``core_clk`` cycles (57 ns), "intakes, allocator, counters, slices, settings-valid in the core"
-   ``apb_rst_n``, 4 ``apb_clk`` cycles (200 ns), APB registers and the APB side of both handshakes
+   ``apb_rst_n``, 4 ``apb_clk`` cycles (200 ns), "APB registers, the settings handshake's APB side, the command handshake and the snapshot bank"
 
 The backbone registers have no reset, so a core reset of one segment does
-not disturb the bus that passes through it. ``region_ready`` is low from the
+not disturb the bus that passes through it. From release 2.2 a core reset
+leaves the snapshot bank and the command handshake as they are: a counter
+read at any time around it returns the last snapshot, and a CONTROL write
+made during it is applied once the counters leave reset. ``region_ready`` is low from the
 first edge after ``core_rst_n`` falls until the intake leaves reset.
 
 Start-up:
@@ -229,8 +231,9 @@ Start-up:
    resets low for at least their minimum lengths.
 2. Release the resets in any order. An APB transfer may start in the first
    ``apb_clk`` cycle after ``apb_rst_n`` rises. Every transfer has one wait
-   state, and one that starts in the first two cycles after the release may
-   take a second.
+   state. One whose setup phase falls in the first two cycles after the
+   release may take a second, and sees a command in flight: STATUS bit 1
+   reads 1 and a counter read returns zero with ``apb_pslverr`` high.
 3. Write LINK_MASK (0x004) and FRAME_LENGTH (0x008) if the reset values (all
    links live, 1,024 words) do not suit.
 4. Read STATUS (0x010) until bit 0 (transfer in flight) is 0 and bit 2

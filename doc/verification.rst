@@ -763,3 +763,45 @@ with a frame that no link delivers, as the fault loses it. No expectation
 of an existing run changed; the testbench's own record of the bank now
 clears on an APB reset instead of a core reset, and no existing run read
 the bank after a reset before a new snapshot.
+
+Sign-off's mutation run on release 2.2's RTL (run R46) left two new
+survivors at the top, in the new logic: the first-stage AND of region 13's
+threshold network on its inputs 0 and 1 stuck at 0 (``rtl/ones_sorted.sv``),
+so that the network counts one taker too few whenever regions 0 and 1 both
+take a start behind region 13, and the counter reset's bypass select
+inverted (``rtl/counter_reset.sv``), so that the counters take the raw reset
+pin in function. Three groups were added to the directed tests, each seen
+to catch its mutant on a copy of the RTL with the mutant written in by
+hand:
+
+- ``release_taken +group=need`` puts every region r last in rotating order
+  among the regions taking no start, with two and then three takers right
+  after it in the cycle a link leaves, and checks that the release falls on
+  r (its ready low in the next cycle, its start taken four edges later) and
+  that every frame arrives whole.
+- ``release_taken +group=runs`` takes every region r with every run of k
+  reserved takers behind it, k from 2 to 15 (224 cases, one-word frames, S
+  = 1 from a link out of the pool for one cycle), and checks that ready in
+  the next cycle is low exactly for the takers and r. With region 13's
+  first-stage AND stuck it prints ``CHECK MISS: run of 4, region 13, link
+  14: L+1, the release of L falls on region 13 (ready 3ffc, 1ffc
+  expected)``; the ``need`` group does not catch that mutant.
+- ``counter_reset_read +group=edge`` writes a snapshot at a fixed point
+  and moves the fall of ``core_rst_n`` one core cycle a step over 23 steps,
+  while one-cycle lock lows on links 4 and 5 count up their lock losses.
+  Every step must read either the counts of before the fall or zeros, the
+  cleared steps must come first, and at least one step must hold counts
+  short of the reset-free train, which only a copy taken after the fall,
+  before the counters take the reset two edges later, can give. With the
+  select inverted it prints ``BENCH FAIL snapshot sweep: no step copied the
+  counters of before the fall at an edge after it``.
+
+The groups run by default inside ``release_taken`` (about 8 s of CPU, under
+the mutation run's 15 s) and ``counter_reset_read``, which sign-off runs as
+extra benches. Sign-off's draw catches the counter reset mutant with
+``counter_reset_read``; the 12 runs of the design file, which bind at a
+release, catch neither. The ``runs`` group covers a region with a run of
+takers right behind it, with all 16 regions reserved and S = 1; takers
+spread among non-takers and S above 1 are not swept. The ``edge`` group's
+proof rests on one step, the copy at the edge where the counters take the
+reset, and its sweep range is set for the 140 MHz and 20 MHz clocks.
