@@ -25,19 +25,19 @@ piautos_roc,bench_degraded_link_words_per_kcycle,3000
 piautos_roc,bench_first_symbol_latency_cycles,9
 piautos_roc,bench_hit_words_per_kcycle,3922
 piautos_roc,bench_link_words_per_kcycle,4000
-piautos_roc,cell_area_um2,1.00346e+06
+piautos_roc,cell_area_um2,1.04655e+06
 piautos_roc,core_area_um2,5.57297e+06
 piautos_roc,die_area_um2,5.61706e+06
-piautos_roc,excepted_endpoints,236
+piautos_roc,excepted_endpoints,244
 piautos_roc,exceptions,36
-piautos_roc,hold_slack_ns,0.061261
+piautos_roc,hold_slack_ns,0.052491
 piautos_roc,max_delays_ns,32.142
 piautos_roc,period_ns,7.142
-piautos_roc,power_mw,128.387
-piautos_roc,setup_slack_ns,0.333561
-piautos_roc,synth_cells,37098
-piautos_roc,timed_endpoints,47264
-piautos_roc,wire_length_um,7.22388e+06
+piautos_roc,power_mw,128.433
+piautos_roc,setup_slack_ns,0.038741
+piautos_roc,synth_cells,39576
+piautos_roc,timed_endpoints,47348
+piautos_roc,wire_length_um,7.19491e+06
 piautos_roc-lock_filter,bench_backbone_latency_cycles,2
 piautos_roc-lock_filter,bench_cycles,14615
 piautos_roc-lock_filter,bench_degraded_hit_words_per_kcycle,2941.5
