@@ -56,8 +56,11 @@ SCAN_SHIFT_OPTIONS = -models kit \
 # are proved by the formal miters of mk/checks.mk.
 MUTANT_CASES := tests/cases/mutants
 MUTANT_PROOFS := queue_head_valid_no_reset queue_end_write_valid intake_request_valid_no_reset \
-  queue_write_open_no_reset intake_reserved_no_reset
+  queue_write_open_no_reset
 MUTANT_OPEN := committed_sent_line_no_reset queue_region_write_open
+# Release 2.2's RTL shows this one: the testbench catches it, and its proof
+# ends NOT-EQUIVALENT. It stays a target of its own.
+MUTANT_CAUGHT := intake_reserved_no_reset
 MUTANT_SLICE := --top link_slice --clock core_clk --reset core_rst_n --hold scan_en
 MUTANT_CORE := --top piautos_roc --box link_slice --box status_counters --box apb_slave --box command_sync \
   --box backbone --clock core_clk --clock apb_clk --reset core_rst_n --reset apb_rst_n --hold scan_en --hold test_mode \
@@ -71,7 +74,7 @@ MUTANT_ARGS_queue_write_open_no_reset := --top slice_reset_path --harness $(MUTA
 MUTANT_ARGS_intake_reserved_no_reset := $(MUTANT_CORE) --budget 900
 MUTANT_ARGS_committed_sent_line_no_reset := $(MUTANT_CORE) --budget 600
 MUTANT_ARGS_queue_region_write_open := $(MUTANT_SLICE)
-MUTANT_TARGETS := $(addprefix mutant-proof-,$(MUTANT_PROOFS) $(MUTANT_OPEN))
+MUTANT_TARGETS := $(addprefix mutant-proof-,$(MUTANT_PROOFS) $(MUTANT_OPEN) $(MUTANT_CAUGHT))
 
 .PHONY: mutant-proofs check-mutant-proof-bad $(MUTANT_TARGETS)
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
