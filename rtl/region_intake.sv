@@ -271,7 +271,7 @@ module region_intake
   );
 
   // PORT SIDE
-  // A release of rule 3 comes from the allocator's register, so the port's
+  // A release of rule 3 comes from the admission's register, so the port's
   // late start flags reach no register of the intake through it: ready and
   // the reservation of the cycle are these registers with the release taken
   // off. region_ready is the AND of two registers of one edge.
