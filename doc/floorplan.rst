@@ -264,19 +264,19 @@ would pull the wire into it.
 
 Each region's start flag (``u_start_flag``, valid AND start) feeds the
 release logic of rule 3 late in the cycle, and the placer settles that
-logic east of the centre, so the west regions' flags cross up to 3.6 mm of
-the strip. On the thin layers their repeater chains took about 1.5 ns, and
-the release registers missed setup by 0.5 ns on the global routes (run
-R46). A flag more than 800 um from its loads therefore rides TopMetal2:
-an ``sg13g2_buf_8`` under the region's pins drives it to a second one
-beside its loads. Both are fixed after the first global placement on the
-row of one free TopMetal2 track, 5 um clear of the supply straps, and
-3 um clear of the TopMetal1 stripes, so that the hop climbs straight up,
-runs along its track and comes straight down. TopMetal2 cannot turn over
-the strip, where the straps cross it: with the second buffer at its loads'
-mean position the hops jogged across the straps and the detailed router
-started from 46,124 shorts. Eleven flags, regions 0 to 10, take a track
-each, the farthest region the track nearest its loads' row.
+logic east of the centre, so a west region's flag crosses up to 3.6 mm of
+the strip, too far for repeaters on the thin layers (R46). A flag more than
+800 um from its loads therefore rides TopMetal2: an ``sg13g2_buf_8`` under
+the region's pins drives it to a second one beside its loads. Both are
+fixed after the first global placement on the row of one free TopMetal2
+track, 5 um clear of the supply straps, and 3 um clear of the TopMetal1
+stripes, so that the hop climbs straight up, runs along its track and
+comes straight down, since TopMetal2 cannot turn over the strip, where the
+straps cross it. Eleven flags, regions 0 to 10, take a track each, the
+farthest region the track nearest its loads' row. The 32 port buffers of
+the valid and start pins are ``sg13g2_buf_8`` and kept from repair, which
+could otherwise merge one into a gate on the flag's path and leave the port
+without its buffer.
 
 Top grid:
 

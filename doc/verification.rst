@@ -193,7 +193,15 @@ proof as it would at a port.
      -
      - 4.2 s
 
-``make mutant-proofs`` runs the five proofs (3 threads), and ``make
+On release 2.2's RTL the ``intake_reserved_no_reset`` mutant is no longer
+silent: the intake's reservation register no longer reloads through the
+admission's keep term while the reset is low, so without its reset it holds
+its power-up value through a reset. Its proof ends ``NOT-EQUIVALENT (exit
+1)`` in 6.0 s (R46), and sign-off's draw catches the same mutant
+(``g_intake[15].u_intake.reserved_q is never reset``) with
+``resets_together``. It is kept as a target of its own.
+
+``make mutant-proofs`` runs the other four proofs (3 threads), and ``make
 mutant-proof-NAME`` one of them. The two that end without a proof here are
 kept as targets of their own, and are proved by the miters below. Each
 target calls ``tools/mutant_proof.tcl`` with the patch and the unit's
