@@ -33,13 +33,14 @@ Sizes and names
      - ``core_rst_n``, ``apb_rst_n``, active low, asynchronous assertion
    * - modes
      - ``func``, ``shift`` (every clock at 25 MHz, ``scan_en`` = 1)
-   * - synthesized cells (release 2.1, run R45)
-     - 66,082 in all, 37,098 in the top's own logic (Revision C adds 213).
-       Release 2.0: 65,869 in all, against an estimate of about 67,000: 7,246 per slice
-       (estimate 13,000) and 36,885 in the top's own logic (estimate 15,000).
-       The locked limits plan 26,000 and 30,000 cells a level, and sign-off's
-       size check allows one and a half times that: the top's 35,490 cells
-       without buffers and ties are over its plan and within its 45,000.
+   * - synthesized cells (release 2.2, run R46)
+     - 68,560 in all, 39,576 in the top's own logic (release 2.2 adds 2,478
+       to release 2.1's 37,098), against an estimate of about 67,000: 7,246
+       per slice (estimate 13,000). Release 2.0: 65,869 in all, 36,885 in
+       the top's own logic (estimate 15,000). The locked limits plan 26,000
+       and 30,000 cells a level, and sign-off's size check allows one and a
+       half times that: the top's 38,094 cells without buffers and ties are
+       over its plan and within its 45,000.
        Release 1.1 had 65,656, with 36,672 in the top (run R12)
 
 Data flow
@@ -519,7 +520,7 @@ by a threshold network per region and takes effect through a register of
 the admission unit, and each flag leaves its intake through one named kit
 cell, which the layout carries on TopMetal2 where it is far from its loads
 (Floorplan note). The slice does not change. The top's own logic
-synthesizes to 39,580 cells and 675,726 um2, 22,868 um2 more than release
+synthesizes to 39,576 cells and 675,726 um2, 22,868 um2 more than release
 2.1, which the strip's 40% row use absorbs.
 
 Power

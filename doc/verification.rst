@@ -806,9 +806,10 @@ hand:
 
 The groups run by default inside ``release_taken`` (about 8 s of CPU, under
 the mutation run's 15 s) and ``counter_reset_read``, which sign-off runs as
-extra benches. Sign-off's draw catches the counter reset mutant with
-``counter_reset_read``; the 12 runs of the design file, which bind at a
-release, catch neither. The ``runs`` group covers a region with a run of
+extra benches. Sign-off's draw now catches both, the network mutant with
+``release_taken`` and the counter reset mutant with ``counter_reset_read``
+(R46: 28 of 30 at the top, 18 of 20 in control logic); the 12 runs of the
+design file, which bind at a release, catch neither (26 of 30). The ``runs`` group covers a region with a run of
 takers right behind it, with all 16 regions reserved and S = 1; takers
 spread among non-takers and S above 1 are not swept. The ``edge`` group's
 proof rests on one step, the copy at the edge where the counters take the

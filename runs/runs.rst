@@ -479,3 +479,13 @@ this file.
      - 0 / 412 tracks entering detailed routing, 0 router
      - 0 (main deck, both levels); density as listed
      - 223,035 / 1,003,465 um2 cells
+   * - R46
+     - ``5041bb0``
+     - both
+     - release 2.2: rule 3's releases and the snapshot bank mended; nine layouts of the top for the start flags' timing (TopMetal2 hops, port buffers), record written, clean clone through make signoff; SIGNOFF PASS at both levels; net-delay figure, the top's WNS gap and global-route overflow missed
+     - +0.741 (slice), +0.039 (top)
+     - 0
+     - +0.126 (slice), +0.052 (top)
+     - 0 / 435 tracks entering detailed routing, 0 router
+     - 0 (main deck, both levels); density as listed
+     - 223,035 / 1,046,550 um2 cells
