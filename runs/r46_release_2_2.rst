@@ -139,6 +139,12 @@ checks followed:
    * - own checks, both levels and the bad cases
      - all pass but the correlation figures: net delay at both levels (slice 7.1%, 8 nets; top 14.4%, 133 nets) and the top's WNS gap (0.157 ns against 0.150); scan shift through 16 chains and 15,789 flops; spare clocks at the top -132 ps, 127 ps; flat timing +0.039 / +0.051 ns (``func``), views within 0.020 ns; clock-path slew 0.210 ns at worst; strict antenna reading clean at both levels; the synthesized netlists proved equal to the RTL; every bad case fails as it must
 
+The top's worst setup-side check at sign-off (+0.039 ns, slow corner) is
+the recovery of the snapshot bank's registers from ``u_apb_core_reset``,
+the APB reset synchronized into ``core_clk`` that release 2.2 adds, whose
+release reaches the bank's registers behind their clock gates; the worst
+data path in ``core_clk`` has +0.099 ns.
+
 The lock check is not applicable in the clone, which has no copy of the
 locked limits beside it; ``signoff lock`` in the working checkout passed.
 CI ran from a clean clone of ``5041bb0`` with an empty HOME: "7 passed,

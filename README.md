@@ -166,8 +166,9 @@ Open:
   signoff-extra-rules`); release 2.0's layout passed it (R42), and release
   2.1's run did not complete (R45).
 - The top's sign-off setup slack is +0.039 ns, against +0.334 ns in release
-  2.1: the start flags' paths into the release registers are the critical
-  ones (R46).
+  2.1. The worst check is the recovery of the snapshot bank's registers
+  from the APB reset synchronized into `core_clk`, which release 2.2 adds;
+  the worst data path in `core_clk` has +0.099 ns (R46).
 - The frozen comparison with release 2.0's top (`make signoff-frozen-2.0`)
   and the hand-off views (`make handoff`) were not run on release 2.2: both
   need release 2.0 built from its commit (about two hours). The top's pins
