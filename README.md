@@ -208,7 +208,7 @@ release-1.1` and `make release-1.2` do for those releases (release 1.2 also
 runs its ECO netlist's proof). With release 2.0 built, `make
 signoff-frozen-2.0` compares the top's ports, pin shapes, pin order and
 outline with release 2.0's, and `make handoff-2.0` writes release 2.0's
-hand-off views, against which `make handoff` marks each view of release 2.1
+hand-off views, against which `make handoff` marks each view of this release
 changed or unchanged; `make handoff` writes the views of both levels (GDS,
 LEF, Liberty, netlists, SPEF, SDC and a manifest) into `build/handoff/` and
 reads them back, and the integration notes describe them. `make
