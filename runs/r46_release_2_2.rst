@@ -145,10 +145,16 @@ the APB reset synchronized into ``core_clk`` that release 2.2 adds, whose
 release reaches the bank's registers behind their clock gates; the worst
 data path in ``core_clk`` has +0.099 ns.
 
+``make signoff`` ended after 7,997 s with exit 2, on the two correlation
+checks alone (run with ``-k``, every other own check and bad case ran and
+passed as it must), as at release 2.1.
+
 The lock check is not applicable in the clone, which has no copy of the
 locked limits beside it; ``signoff lock`` in the working checkout passed.
 CI ran from a clean clone of ``5041bb0`` with an empty HOME: "7 passed,
-0 failed" in 1,942 s, beside the clone's layout.
+0 failed" in 1,942 s, beside the clone's layout, and again from a clean
+clone of ``9fc5703`` (the README and record at these figures): "7 passed,
+0 failed" in 1,456 s.
 
 Excerpts of the reports:
 
