@@ -208,9 +208,11 @@ Resets and start-up
 -------------------
 
 Both resets are active low, assert asynchronously, and are released through
-a two-flop synchronizer on their own clock, so their release needs no timing
-against the clocks. The clocks must run while a reset is low, because the
-minimum lengths count clock cycles.
+two-flop synchronizers, the core reset on ``core_clk`` and the APB reset on
+``apb_clk`` and, for the snapshot bank and the command handshake's core side,
+on ``core_clk``, so their release needs no timing against the clocks. The
+clocks must run while a reset is low, because the minimum lengths count clock
+cycles.
 
 .. csv-table::
    :header: reset, minimum low time, clears

@@ -284,9 +284,9 @@ for a region in DROP and for one that has just taken a start without a
 reservation. At most 7 words of a region are in flight between the port and
 the count (skid, request stage, broadcast and the ready register's lag), and a
 new frame is granted only to a link with at most 224 committed words, so a
-queue never holds more than 256 words. A region whose start taken under a
-reservation is at its skid head, or whose start is admitted and not yet
-granted, keeps its payload ready.
+queue never holds more than 256 words. A region that takes a start under a
+reservation, or whose start taken under a reservation is at its skid head, or
+whose start is admitted and not yet granted, keeps its payload ready.
 
 Link slice
 ----------
@@ -431,11 +431,11 @@ which ``core_rst_n`` falls is lost with the rest of its frame, like every
 frame cut by the reset. ``link_locked`` is cleared in reset, so no link of a slice in reset is
 granted. A settings transfer in flight when either side resets completes with
 the data held, or restarts from the APB copy. A command in flight at an APB
-reset is dropped. A transfer whose setup phase falls in the first or second
-APB cycle after ``apb_rst_n`` rises completes, possibly with a second wait
-state, and sees a command in flight: STATUS bit 1 reads 1, and a counter read
-returns zero with ``apb_pslverr`` high. From the third cycle on, transfers are
-normal.
+reset is applied if the core has already taken it, and is dropped otherwise.
+A transfer whose setup phase falls in the first or second APB cycle after
+``apb_rst_n`` rises completes, possibly with a second wait state, and sees a
+command in flight: STATUS bit 1 reads 1, and a counter read returns zero with
+``apb_pslverr`` high. From the third cycle on, transfers are normal.
 
 Scan and clock gating
 ---------------------
