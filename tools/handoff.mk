@@ -6,7 +6,7 @@ HANDOFF_LEVELS := link_slice piautos_roc
 # Each level comes from a final database, FLOW/STAGE under the flow's build
 # folder. Releases 1.1, 1.2 and 2.0 are built from their own commits
 # (mk/releases.mk).
-HANDOFF_RELEASE := 2.1
+HANDOFF_RELEASE := 2.2
 HANDOFF_SOURCES := link_slice:link_slice/11_eco piautos_roc:piautos_roc/11_eco
 HANDOFF_DIR ?= $(BUILD)/handoff
 
