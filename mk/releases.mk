@@ -28,7 +28,7 @@ release-1.1 release-1.2 release-2.0: release-%:
 	if [ $$failed -eq 0 ]; then echo "PASS release $*: $(RELEASE_TARGETS_$*) at $(RELEASE_COMMIT_$*)"; fi; \
 	exit $$failed
 
-# Release 2.1's top against release 2.0's final top, which make release-2.0
+# This release's top against release 2.0's final top, which make release-2.0
 # builds: ports, pin shapes, pin order and outline unchanged.
 .PHONY: signoff-frozen-2.0
 signoff-frozen-2.0:
@@ -37,7 +37,7 @@ signoff-frozen-2.0:
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/piautos_roc.frozen.toml --only frozen --out $(SIGNOFF_OUT)/piautos_roc_frozen
 
-# Release 2.0's hand-off views, against which release 2.1's manifest marks
+# Release 2.0's hand-off views, against which this release's manifest marks
 # each file changed or unchanged (mk/handoff.mk).
 .PHONY: handoff-2.0
 handoff-2.0:
