@@ -18,18 +18,23 @@ the start flags of the far regions ride TopMetal2 tracks over the strip
 The slice is release 2.0's: its DEF and netlist are byte-equal to those of
 release 2.1 (R46), and its figures of R42 and R45 hold.
 
-The top's figures in these notes are release 2.1's layout's, from run
-R45, the clean rebuild of both levels from commit ``2a024b6`` with the
-whole sign-off of each level, the project's own checks, the density run
-and the hand-off views, unless a table names another run; they were not
-read again on release 2.2's layout. Release 2.2's sign-off figures are in
-the README and in run R46's record. Release 2.0's figures (R42) are given where the comparison
-helps and are named as such. Figures that neither run read again are
-release 1.1's (R26) and say so. The arc-by-arc comparison of the views
-stays from R18, and the equivalence proofs of five surviving mutants from
-R15, because ``make signoff`` does not run them. Releases 1.1, 1.2 and 2.0
-are built from their own commits by ``make release-1.1``, ``make
-release-1.2`` and ``make release-2.0`` (R39, R44).
+The top's figures in these notes are release 2.2's layout's, from run
+R46, the clean rebuild of both levels from commit ``5041bb0`` with the
+whole sign-off of each level, the project's own checks and the density
+run, unless a table or sentence names another run. The slice clock
+arrivals on the final database were read on R46's database after the run,
+with the procedure of ``make slice-clocks-piautos_roc``, and the Metal2
+windows of the top row with our own count on R46's filled GDS. R46 did not
+write the hand-off views or run the top's extra-rules DRC, so what the
+notes say of them is release 2.1's (R45) and is marked as not read on
+release 2.2. Release 2.1's figures (R45) and release 2.0's (R42) are given
+where the comparison helps or the change matters to the chip, and are
+named as such. Figures that no later run read again are release 1.1's
+(R26) and say so. The arc-by-arc comparison of the views stays from R18,
+and the equivalence proofs of five surviving mutants from R15, because
+``make signoff`` does not run them. Releases 1.1, 1.2 and 2.0 are built
+from their own commits by ``make release-1.1``, ``make release-1.2`` and
+``make release-2.0`` (R39, R44).
 
 Outline and orientation
 -----------------------
@@ -111,34 +116,43 @@ with 10 fF of load, so a chip wire that adds more load takes it from the
 output slack below.
 
 Sign-off slack in ``func``, setup at the slow corner and hold at the fast
-one, the worst endpoint of each group of ports (run R45, from sign-off's
+one, the worst endpoint of each group of ports (run R46, from sign-off's
 path tables):
 
 .. csv-table::
    :header: ports, clock, input max, output max, setup slack (ns), hold slack (ns)
 
-   "``region_data``, ``region_valid``, ``region_sof``, ``region_eof``", ``core_clk``, 2.9 ns, , +0.962, +0.120
-   ``region_ready``, ``core_clk``, , 2.5 ns, +2.233, +0.236
-   ``link_lock``, ``core_clk``, 2.9 ns, , +0.797, +0.111
-   ``link_symbol``, ``core_clk``, , 2.5 ns, +3.149, +0.194
-   ``backbone_in``, ``core_clk``, 3.9 ns, , +1.875, +0.157
-   ``backbone_out``, ``core_clk``, , 3.9 ns, +2.094, +0.229
-   "``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``", ``apb_clk``, 25 ns, , +17.163, +0.158
-   "``apb_prdata``, ``apb_pready``, ``apb_pslverr``", ``apb_clk``, , 25 ns, +23.972, +0.167
-   "``scan_in``, ``scan_out`` (chain 3 on ``apb_clk`` at 20 ns)", ``core_clk``, 2.857 ns, 2.857 ns, +0.334, +0.061
+   "``region_data``, ``region_valid``, ``region_sof``, ``region_eof``", ``core_clk``, 2.9 ns, , +0.130, +0.052
+   ``region_ready``, ``core_clk``, , 2.5 ns, +1.458, +0.293
+   ``link_lock``, ``core_clk``, 2.9 ns, , +2.480, +0.115
+   ``link_symbol``, ``core_clk``, , 2.5 ns, +2.908, +0.217
+   ``backbone_in``, ``core_clk``, 3.9 ns, , +1.598, +0.135
+   ``backbone_out``, ``core_clk``, , 3.9 ns, +1.929, +0.257
+   "``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``", ``apb_clk``, 25 ns, , +17.466, +0.141
+   "``apb_prdata``, ``apb_pready``, ``apb_pslverr``", ``apb_clk``, , 25 ns, +23.951, +0.162
+   "``scan_in``, ``scan_out`` (chain 3 on ``apb_clk`` at 20 ns)", ``core_clk``, 2.857 ns, 2.857 ns, +0.099, +0.175
 
-The scan inputs have the least setup slack of the block in ``func``, where
-only their port budgets time them: ``scan_in[8]`` reaches chain 1 of slice 1
-through two ``sg13g2_dlygate4sd3_1`` cells on a long wire (0.95 and
-0.80 ns at the slow corner in the flow's final timing report). The least
-hold slack is also a scan input's, ``scan_in[3]`` at the scan input of the
-APB reset synchronizer's first flop, where chain 3 starts. On release 2.0's
-layout (R42) the worst setup was that of ``scan_in[14]`` into slice 3, at
-+0.157 ns.
+The least setup slack of the block in ``func`` is not at a port. It is the
+recovery check of the snapshot bank's registers against the APB reset
+synchronized into ``core_clk``, which release 2.2 adds (+0.039 ns, R46).
+Among the ports, the scan inputs have the least setup slack, where only
+their port budgets time them: ``scan_in[0]`` reaches the first flop of
+chain 0 (``g_intake[2].u_intake.state_q[1]``) through three
+``sg13g2_dlygate4sd3_1`` cells (0.83, 0.93 and 0.65 ns at the slow corner
+in sign-off's path report). The region inputs come next, with
+``region_sof[13]`` into the release register ``u_admission.released_q[3]``.
+Release 2.2's release decision takes every region's start flag late in the
+cycle, so the region inputs have +0.130 ns of slack beyond their budget,
+where release 2.1's had +0.962 ns (R45). The chip must therefore hold these
+inputs to their 2.9 ns budget, since little is left beyond it. The least
+hold slack is also a region input's, ``region_data[344]`` into region 10's
+intake, and is the block's hold WNS. On release 2.1's layout (R45) the
+worst port setup was that of ``scan_in[8]`` into slice 1, at +0.334 ns, and
+on release 2.0's (R42) that of ``scan_in[14]`` into slice 3, at +0.157 ns.
 
 In ``shift`` every port gets 40% of the 40 ns period (16 ns) both ways, and
-sign-off passed in R45 with +2.666 ns of setup slack at the slow corner and
-+0.061 ns of hold slack at the fast one. The resets are bounded by one
+sign-off passed in R46 with +3.184 ns of setup slack at the slow corner and
++0.052 ns of hold slack at the fast one. The resets are bounded by one
 ``core_clk`` period and half an ``apb_clk`` period from the pin to their
 synchronizers.
 
@@ -148,29 +162,30 @@ Clocks
 ``core_clk`` enters at the centre of the north edge and its tree runs along
 the strip to the top's registers and to one buffer in front of each slice's
 clock pin, chosen by the clock tree stage from the arrival at both corners
-(``sg13g2_buf_8``, ``_4``, ``_8`` and ``_4`` for slices 0 to 3 in R45,
-where release 2.0 had ``_1``, ``_1``, ``_4`` and ``_2``). On the final
-layout the slices' registers receive ``core_clk`` from 28 ps before to
-33 ps after the top's own mean at the slow corner, and from 16 ps before to
-50 ps after it at the fast one (R45; release 2.0, R42: 36 to 93 ps and 40
-to 55 ps after), by ``make slice-clocks-piautos_roc``, which also gives the
-setup and hold slacks into and out of each slice in both modes. The mean
-arrival at each slice's registers against the top's own mean, in ``func``
-(R45):
+(``sg13g2_buf_4``, ``_8``, ``_8`` and ``_4`` for slices 0 to 3 in R46,
+where release 2.1 had ``_8``, ``_4``, ``_8`` and ``_4`` and release 2.0
+``_1``, ``_1``, ``_4`` and ``_2``). On the final layout the slices'
+registers receive ``core_clk`` from 30 ps before to 44 ps after the top's
+own mean at the slow corner, and from 41 ps before to 43 ps after it at
+the fast one (R46; release 2.1, R45: 28 ps before to 33 ps after and 16 ps
+before to 50 ps after; release 2.0, R42: 36 to 93 ps and 40 to 55 ps
+after), by ``make slice-clocks-piautos_roc``, which also gives the setup
+and hold slacks into and out of each slice in both modes. The mean arrival
+at each slice's registers against the top's own mean, in ``func`` (R46):
 
 .. csv-table::
    :header: slice, pad, "slow, clock tree stage (ps)", "slow, final (ps)", "fast, clock tree stage (ps)", "fast, final (ps)"
 
-   ``u_slice0``, ``sg13g2_buf_8``, +1.2, +8.0, +51.9, +50.1
-   ``u_slice1``, ``sg13g2_buf_4``, -3.7, -16.4, +41.5, +25.6
-   ``u_slice2``, ``sg13g2_buf_8``, -7.2, -28.3, +6.1, -16.0
-   ``u_slice3``, ``sg13g2_buf_4``, +9.1, +32.5, +26.9, +35.4
+   ``u_slice0``, ``sg13g2_buf_4``, +16.8, +19.6, +22.3, +13.3
+   ``u_slice1``, ``sg13g2_buf_8``, +0.0, +8.9, +14.8, +9.5
+   ``u_slice2``, ``sg13g2_buf_8``, -18.0, -30.1, -19.8, -41.1
+   ``u_slice3``, ``sg13g2_buf_4``, +4.0, +43.7, +19.5, +43.3
 
 The pads are chosen on the clock tree stage's estimate. After routing the
-top's own mean reads 12 ps later at the slow corner (2.109 to 2.121 ns) and
-19 ps later at the fast one (0.896 to 0.915 ns), and the slices move by
--9 to +36 ps at the slow corner, so the spread between them grows from
-16 ps to 61 ps. The spare flops of both levels hang on these trees like any
+top's own mean reads 63 ps later at the slow corner (2.085 to 2.148 ns) and
+48 ps later at the fast one (0.894 to 0.942 ns), and the slices move by
+-12 to +40 ps at the slow corner, so the spread between them grows from
+35 ps to 74 ps. The spare flops of both levels hang on these trees like any
 register, and at the top the clock tree stage gives some of them a buffer
 of their own (Spare cells below).
 ``apb_clk`` enters at the west edge and stays in the west end of the strip,
@@ -181,28 +196,30 @@ what the port budgets count from. The ``core_clk`` figures at the slow and
 fast corners are the mean over the top's own registers on the final
 database with its extraction (``make slice-clocks-piautos_roc``). The
 typical ``core_clk`` figure and those of ``apb_clk`` are sign-off's mean
-over the port registers of each clock, which for ``core_clk`` at the slow
-corner also reads 2.121 ns. The skew is sign-off's spread over the port
-registers of each clock. Every figure was read in R45:
+over the registers of each clock, which for ``core_clk`` also reads
+2.148 ns at the slow corner and 0.942 ns at the fast one. The skew is
+sign-off's largest offset of a port register from that mean, in ``func``.
+Every figure was read in R46:
 
 .. csv-table::
    :header: clock, period, slow, typical, fast, "skew at the port registers, slow"
 
-   ``core_clk``, 7.142 ns (140 MHz), 2.121 ns, 1.353 ns, 0.915 ns, 0.166 ns
-   ``apb_clk``, 50 ns (20 MHz), 0.367 ns, 0.233 ns, 0.157 ns, 0.007 ns
+   ``core_clk``, 7.142 ns (140 MHz), 2.148 ns, 1.376 ns, 0.942 ns, 0.137 ns
+   ``apb_clk``, 50 ns (20 MHz), 0.438 ns, 0.277 ns, 0.184 ns, 0.009 ns
 
-Release 1.1's layout read 1.996 ns (slow) and 0.820 ns (fast), and release
-2.0's (R42) 2.268 ns and 0.932 ns, so the chip must take the insertion delay
-of the delivered layout, not an older one.
+Release 1.1's layout read 1.996 ns (slow) and 0.820 ns (fast), release
+2.0's (R42) 2.268 ns and 0.932 ns, and release 2.1's (R45) 2.121 ns and
+0.915 ns, so the chip must take the insertion delay of the delivered
+layout, not an older one.
 
 The chip's clock tree should treat each segment's ``core_clk`` pin as a sink
 with this insertion delay, so that the segment's registers see the edge
 together with the chip's registers that drive and capture its ports. Any
 difference moves the port budgets one for one. The worst clock-pin slew at
-the typical corner is 105 ps at the top (R45) and 53 ps inside the slice
+the typical corner is 105 ps at the top (R46) and 53 ps inside the slice
 (R42, R45), by sign-off. Every clock-tree pin of both levels stays within
-the constraints' 0.23 ns at every corner, the top's worst at 0.203 ns at
-the slow corner (R45, clock-path slew check).
+the constraints' 0.23 ns at every corner, the top's worst at 0.210 ns at
+the slow corner (R46, clock-path slew check).
 
 Resets and start-up
 -------------------
@@ -268,15 +285,16 @@ cycles. The chip drives ``backbone_in`` of the westmost segment and receives
 
 The two budgets add to 7.8 ns, more than the period, so the joint closes on
 the actual slacks rather than on the budgets. From the port slacks above
-(R45), with equal mean clock arrivals in both segments, the joint has
-4.83 ns of setup slack at the slow corner and 0.44 ns of hold slack at the
-fast corner (the two port slacks, plus the 0.658 ns by which the two
-budgets exceed the period, plus the clock uncertainty that both port checks
-count and the joint counts once; release 2.0, R42: 4.62 and 0.44 ns,
-release 1.1: 4.32 and 0.50 ns). The receiving segment's ``core_clk`` may
-therefore arrive at most 0.44 ns later than the sending segment's, and at
-most 4.83 ns earlier. These two figures are our own derivation from the
-segment's sign-off and were not timed on an abutted pair.
+(R46), with equal mean clock arrivals in both segments, the joint has
+4.39 ns of setup slack at the slow corner and 0.44 ns of hold slack at the fast
+corner (the two port slacks, plus the 0.658 ns by which the two budgets
+exceed the period, plus the clock uncertainty that both port checks count
+and the joint counts once; release 2.1, R45: 4.83 and 0.44 ns, release 2.0,
+R42: 4.62 and 0.44 ns, release 1.1: 4.32 and 0.50 ns). The receiving
+segment's ``core_clk`` may therefore arrive at most 0.44 ns later than the
+sending segment's, and at most 4.39 ns earlier. These two figures are our
+own derivation from the segment's sign-off and were not timed on an abutted
+pair.
 
 Scan and test
 -------------
@@ -288,15 +306,15 @@ clock gate. In shift every clock runs at 25 MHz on the same edges, with
 ``scan_en`` and ``test_mode`` high.
 
 .. csv-table::
-   :header: ports, chain, flops (R45)
+   :header: ports, chain, flops (R46)
 
-   ``scan_in[0]`` to ``scan_in[2]``, the top's own ``core_clk`` flops, "2,523, 2,524, 2,524"
+   ``scan_in[0]`` to ``scan_in[2]``, the top's own ``core_clk`` flops, "2,530, 2,530, 2,531"
    ``scan_in[3]``, the top's ``apb_clk`` flops, 118
    ``scan_in[4 + 3s + c]``, chain c of ``u_slice<s>``, "673, 673, 674"
 
 ``scan_out[i]`` ends the chain of ``scan_in[i]``. The scan shift check
 passed 256 bits through every chain of the final netlist in exactly its
-length (R45). The spare flops are on no
+length (R46). The spare flops are on no
 chain. Only the ``func`` and ``shift`` modes are constrained. No capture
 mode with ``test_mode`` high is timed, and no test patterns were generated.
 
@@ -331,12 +349,12 @@ The specification's 3% static IR drop per rail is shared as 1.5% to the top
 and 1.5% to the slice, because their drops add. Sign-off analysed the top
 with ideal supplies at all 24 strap ends of a rail, and the slice with ideal
 supplies at the 80 points of a rail where the top's straps cross its
-TopMetal1 stripes (top R45, slice R42 and R45):
+TopMetal1 stripes (top R46, slice R42 and R45):
 
 .. csv-table::
    :header: level, ``VDD``, ``VSS``, limit
 
-   ``piautos_roc``, 0.327% (3.92 mV), 0.360% (4.32 mV), 1.5%
+   ``piautos_roc``, 0.328% (3.94 mV), 0.364% (4.36 mV), 1.5%
    ``link_slice``, 0.131% (1.58 mV), 0.096% (1.15 mV), 1.5%
 
 The 3% starts at the strap ends. The drop in the chip's own supply path up
@@ -350,15 +368,15 @@ segments.
 
 Power on the workload run (``test=workload``, 104,379 ns of sustained
 traffic on all 16 links), typical corner, from the sign-off reports
-(top R45, slice R42 and R45):
+(top R46, slice R42 and R45):
 
 .. csv-table::
    :header: figure (mW), ``link_slice``, "``piautos_roc``, own logic", "``piautos_roc``, total"
 
-   total, 20.34, 47.01, 128.39
-   "internal, switching, leakage", "16.37, 3.97, 0.003", "27.02, 19.97, 0.013",
-   clock network, 4.79, 10.76,
-   "sequential, combinational", "12.55, 1.41", "22.10, 14.15",
+   total, 20.34, 47.05, 128.43
+   "internal, switching, leakage", "16.37, 3.97, 0.003", "27.29, 19.75, 0.014",
+   clock network, 4.79, 10.85,
+   "sequential, combinational", "12.55, 1.41", "22.24, 13.96",
    "SRAMs, or the four slices at the top", 1.60, 81.38,
 
 The top's total is an estimate, because each slice counts there with the
@@ -366,7 +384,8 @@ figure of its own run, not with its activity inside this top. The activity
 comes from a simulation without cell delays, so glitch power is left out at
 both levels. The clock network includes the spare flops' clock pins (about
 1 mW at the top, R33). At 1.2 V a segment draws about 107 mA, and ten
-segments about 1.28 W (release 2.0, R42: 129.34 mW a segment).
+segments about 1.28 W (release 2.1, R45: 128.39 mW a segment; release 2.0,
+R42: 129.34 mW).
 
 Routing over the block
 ----------------------
@@ -378,20 +397,22 @@ over the block, so the chip routes nothing over it and connects only at the
 pins on the die edge.
 
 Beside the block, every TopMetal2 shape of the chip that runs parallel to
-one of ours for over 50 um, where either is wider than 5 um, must keep
-5 um from it (TM2.bR). Our own TopMetal2 passed this check with 469 shapes,
-26 of them wider than 5 um (R45; 467 shapes in R42). The straps and
+one of ours for over 50 um, where either is wider than 5 um, must keep 5 um
+from it (TM2.bR). Our own TopMetal2 passed this check with 461 shapes, 26 of
+them wider than 5 um (R46; 469 shapes in R45 and 467 in R42). The straps and
 backbone pins continue straight into the next segment, so only the joints
 and the chip's own shapes need it.
 
 Our DRC and LVS checked one segment alone. The top's sign-off DRC leaves out
-the kit's extra rules. A run of its own (``make signoff-extra-rules``) checks
-them flat, with the slice and its SRAMs. It passed on release 2.0's layout
-(R42, 862 rules, 9,469 s). On R45's filled GDS a first run found no marker
-in seven of its eight parts, and the machine's memory limit stopped the
-eighth while other sign-off runs ran beside it; it is not signed off on
-release 2.1 (R45). The joint between two abutted segments (strap ends, backbone pins,
-rows that start 4.8 um from each side edge) was not checked.
+the kit's extra rules. A run of its own (``make signoff-extra-rules``)
+checks them flat, with the slice and its SRAMs. It passed on release 2.0's
+layout (R42, 862 rules, 9,469 s). On R45's filled GDS a first run found no
+marker in seven of its eight parts, and the machine's memory limit stopped
+the eighth while other sign-off runs ran beside it, so it did not complete
+on release 2.1 (R45). It was not run on release 2.2's layout (R46), which is
+therefore not checked against the kit's extra rules. The joint between two
+abutted segments (strap ends, backbone pins, rows that start 4.8 um from
+each side edge) was not checked.
 
 Metal fill and density
 ----------------------
@@ -406,24 +427,24 @@ each layer's fill datatype (22). The metal fill is also in the DEF as fill
 
 Density by the kit's density deck, global over each level's own outline,
 read by sign-off's density configurations on the filled layouts (slice R42
-and R45, top R45, unfilled R36 on release 1.1's layout):
+and R45, top R46, unfilled R36 on release 1.1's layout):
 
 .. csv-table::
    :header: layer, "bound (%)", "``link_slice`` unfilled (R36)", "``link_slice`` filled", "``piautos_roc`` unfilled (R36)", "``piautos_roc`` filled"
 
-   Activ, 35 to 55, 34.86, 36.92, 33.10, 35.55
-   GatPoly, 15 or more, 18.47, 18.46, 19.84, 19.69
-   Metal1, 35 to 60, 30.84, 38.76, 27.88, 35.47
-   Metal2, 35 to 60, 23.63, 32.00, 17.09, 30.14
-   Metal3, 35 to 60, 27.07, 37.05, 23.23, 33.61
-   Metal4, 35 to 60, 25.89, 40.55, 20.35, 34.56
-   Metal5, 35 to 60, 13.92, 48.06, 16.83, 40.70
-   TopMetal1, 25 to 70, 13.10, 38.25, 13.90, 35.55
-   TopMetal2, 25 to 70, 0.00, 0.00, 44.44, 44.35
+   Activ, 35 to 55, 34.86, 36.92, 33.10, 35.67
+   GatPoly, 15 or more, 18.47, 18.46, 19.84, 19.53
+   Metal1, 35 to 60, 30.84, 38.76, 27.88, 35.65
+   Metal2, 35 to 60, 23.63, 32.00, 17.09, 30.16
+   Metal3, 35 to 60, 27.07, 37.05, 23.23, 33.64
+   Metal4, 35 to 60, 25.89, 40.55, 20.35, 34.42
+   Metal5, 35 to 60, 13.92, 48.06, 16.83, 40.79
+   TopMetal1, 25 to 70, 13.10, 38.25, 13.90, 35.68
+   TopMetal2, 25 to 70, 0.00, 0.00, 44.44, 44.98
 
 The window rules (at least 25% and at most 75% of each metal, 25% to 65%
 of Activ, in every 800 um window at a 400 um step) pass at both levels
-after fill (R45), where 27, 22, 25 and 30 windows of Metal2 to Metal5 had
+after fill (R46), where 27, 22, 25 and 30 windows of Metal2 to Metal5 had
 failed at the top before fill (R36). A window inside the block is ours to
 meet, since the chip adds no fill over it. The closest are the top's Metal2
 windows over the strip and the slices' top rows (y 568 to 1,368 um).
@@ -452,31 +473,33 @@ release 2.0, and the changed script writes its filled GDS equal to R42's
 but for the dates of writing in the GDS headers. The top's other layers are
 filled as before. On release 2.0's layout the gap fill raised the top's
 Metal2 fill from 388,097 to 443,932 um2 (R42). On release 2.1's layout it
-places 429,300 um2, the density deck finds no window marker and the kit's
-main deck none on the fill (R45). The windows of the top row, in percent of
-Metal2 with its fill, measured on each filled GDS:
+placed 429,300 um2 (R45), and on release 2.2's it places 434,540 um2. The
+density deck finds no window marker and the kit's main deck none on the
+fill (R46). The windows of the top row, in percent of Metal2 with its fill,
+measured on each filled GDS by our own count (which reads the top's global
+Metal2 at 30.15% where the deck reads 30.16%):
 
 .. csv-table::
-   :header: "window from x (um)", "R42, release 2.0 fill", "R42, gap fill", "R45, gap fill"
+   :header: "window from x (um)", "R42, release 2.0 fill", "R42, gap fill", "R45, gap fill", "R46, gap fill"
 
-   0, 26.38, 27.59, 27.31
-   400, 25.70, 27.17, 27.02
-   800, 25.12, 26.79, 26.66
-   "1,200", 24.71, 26.37, 26.12
-   "1,600", 25.47, 27.05, 26.72
-   "2,000", 25.60, 27.31, 26.99
-   "2,400", 24.38, 26.29, 26.17
-   "2,800", 24.22, 25.89, 25.81
-   "3,200", 24.56, 25.96, 25.79
-   "3,305", 24.99, 26.47, 26.40
+   0, 26.38, 27.59, 27.31, 27.37
+   400, 25.70, 27.17, 27.02, 27.23
+   800, 25.12, 26.79, 26.66, 26.71
+   "1,200", 24.71, 26.37, 26.12, 26.12
+   "1,600", 25.47, 27.05, 26.72, 26.81
+   "2,000", 25.60, 27.31, 26.99, 27.10
+   "2,400", 24.38, 26.29, 26.17, 26.50
+   "2,800", 24.22, 25.89, 25.81, 26.06
+   "3,200", 24.56, 25.96, 25.79, 25.67
+   "3,305", 24.99, 26.47, 26.40, 25.97
 
 The kit's density rules are written for a whole chip. We check them over
 each level alone, and the chip's assembly must check them again over the
 chip:
 
 - The global minimum is missed within our outline on Metal2 and TopMetal2
-  in the slice and on Metal2, Metal3 and Metal4 (30.14%, 33.61%, 34.56%,
-  R45) at the top. The SRAMs, which take 46% of the slice, keep their own
+  in the slice and on Metal2, Metal3 and Metal4 (30.16%, 33.64%, 34.42%,
+  R46) at the top. The SRAMs, which take 46% of the slice, keep their own
   Metal1 to Metal4 and get no fill, and the rest is crowded with signal
   wires. The chip meets these rules only if its other area is denser.
 - Our own fill stops 0.435 um inside the outline on Metal1 to Metal5,
@@ -486,35 +509,41 @@ chip:
   TopMetal1, 1.6 um between Activ fill), and none may be added over the
   block on any layer.
 - TopMetal2 over the block is ours. The slice has none, and the top's
-  straps and backbone cover 44.35% of the top's outline without fill
-  (R45).
+  straps, backbone and start-flag hops cover 44.98% of the top's outline
+  without fill (R46).
 
 Fill adds capacitance that neither sign-off's extraction nor the flow's,
 which is the same, reads: both time the filled DEF as the unfilled layout.
 The fill stage therefore also times each level with its fill drawn as
 wires of the ground net, which costs more than floating fill can. In
-``func`` (slice R42 and R45, top R45):
+``func`` (slice R42 and R45, top R46):
 
 .. csv-table::
    :header: level, fill, "setup, slow (ns)", "hold, fast (ns)", "hold, slow (ns)"
 
    ``link_slice``, "none, or as extracted", +0.744, +0.118, +0.353
    ``link_slice``, grounded, +0.747, +0.121, +0.348
-   ``piautos_roc``, "none, or as extracted", +0.333, +0.062, +0.233
-   ``piautos_roc``, grounded, +0.280, +0.061, +0.230
+   ``piautos_roc``, "none, or as extracted", +0.039, +0.051, +0.235
+   ``piautos_roc``, grounded, -0.048, +0.050, +0.236
 
 The top reads the slices through views of the unfilled slice. On release
 1.1's layout the flow's old extractor read floating fill as 4.9% more wire
 capacitance in the slice and 1.3% at the top, and cost the top 68 ps of
-setup (R36). In R45 the top's fill, gap fill included, adds 1.89% to its
-wire capacitance at the slow corner when it is grounded, and the top keeps
-+0.280 ns of setup. The worst path is the same with and without fill,
-``scan_in[8]`` into chain 1 of slice 1 in ``func`` (Port budgets), and
-loses 53 ps. No endpoint with less than 1 ns of slack loses more than
-90 ps. On release 2.0's layout the grounded fill had left the top at
--0.029 ns (R42). The chip's timing after fill should use its own extraction of the filled
-GDS, which reads floating fill, not the hand-off SPEF, which is extracted
-without it.
+setup (R36). In R46 the top's fill, gap fill included, adds 1.93% to its
+wire capacitance at the slow corner when it is grounded, and the top's
+setup falls from +0.039 ns to -0.048 ns (TNS -0.42 ns). The worst path is
+the same with and without fill, the recovery check of region 13's snapshot
+registers against the APB reset synchronized into ``core_clk``
+(``u_apb_core_reset``, Port budgets), and loses 87 ps. Thirteen recovery
+checks of the snapshot bank fail with the fill grounded, and no other
+endpoint. No endpoint with less than 1 ns of slack loses more than about
+110 ps (the stage's endpoint report gives slacks to 10 ps). With its fill
+grounded the top kept +0.280 ns on release 2.1's layout (R45) and read
+-0.029 ns on release 2.0's (R42). Grounded fill is the worst case, and
+sign-off does not time it. The chip's timing after fill should use its own
+extraction of the filled GDS, which reads floating fill, not the hand-off
+SPEF, which is extracted without it, and must confirm that the snapshot
+bank's recovery checks pass.
 
 Antenna diodes
 --------------
@@ -524,82 +553,92 @@ beside the gate nearest the pin, because the chip's wire joins at the pin
 and the hold cells behind many ports have little gate area. The clock pins
 meet the first buffer of their tree, and outputs are driven by port buffers.
 Diodes also stand beside every slice input and every gate that a slice
-drives, 3,439 edge diodes in all, and the router's antenna repair placed
-18 more (R45; 20 in R42). Sign-off found no net that breaks an antenna rule
-at either level (R45). A stricter reading of the kit's deck, in which no
-net counts as protected by a diode and a layer counts only while no
+drives, 3,441 edge diodes in all, and the router's antenna repair placed 13
+more (R46; 18 in R45 and 20 in R42). Sign-off found no net that breaks an
+antenna rule at either level (R46). A stricter reading of the kit's deck, in
+which no net counts as protected by a diode and a layer counts only while no
 diffusion has joined the net up to it (Project checks), runs within ``make
-signoff`` and finds no marker on either level's filled GDS (R45). The
-chip's own antenna check must still count its wire on each pin against
-that gate and diode.
+signoff`` and finds no marker on either level's filled GDS (R46). The chip's
+own antenna check must still count its wire on each pin against that gate
+and diode.
 
 Spare cells
 -----------
 
-Both levels carry groups of spare cells in their base layers, so that a
-late fix can be made in metal and vias alone. The slice has 26 groups
-(312 cells, 5,142 um2) spread over its core (R42, R45), and the top 100
-groups (1,200 cells, 19,777 um2) over its strip (R45, ``make
-spare-count``). A group is 12 cells in one row: two flops with reset, a
+Both levels carry groups of spare cells in their base layers, so that a late
+fix can be made in metal and vias alone. The slice has 26 groups (312 cells,
+5,142 um2) spread over its core (R42, R45), and the top 100 groups (1,200
+cells, 19,777 um2) over its strip (R46, by the spare check that ``make
+spare-count`` runs). A group is 12 cells in one row: two flops with reset, a
 mux, three and-or or or-and gates, two inverters, a buffer and three tie
-cells. Every data input is tied low and every output is open, so the
-spares add no timing path. The flops take their domain's clock and reset
-from the trees, like any register, and are on no scan chain (since R33), so
-that a metal-only fix adds no clock or reset branch. The gates and tie
-cells carry dont_touch. Every other cell lies within 180 um of a whole group
-in the slice (179.7 um at most) and within 145 um at the top (144.5 um at
-most, R45). The Layout flow note (Spare cells) gives the groups, their
-names and the derivation of the reach.
+cells. Every data input is tied low and every output is open, so the spares
+add no timing path. The flops take their domain's clock and reset from the
+trees, like any register, and are on no scan chain (since R33), so that a
+metal-only fix adds no clock or reset branch. The gates and tie cells carry
+dont_touch. Every other cell lies within 180 um of a whole group in the
+slice (179.7 um at most) and within 145 um at the top (144.7 um at most,
+R46). The Layout flow note (Spare cells) gives the groups, their names and
+the derivation of the reach.
 
 At the top, the clock tree stage treats the spare flops after the tree is
 built, so that each takes its clock close to the arrival at the registers
-near it and stays on the free-running tree. In R45 it moved one spare flop to another leaf,
-put 29 spare flops of 18 groups behind 20 ``sg13g2_buf_2`` of their own
-(named ``clock_delay_<group>``, two groups with one buffer for each flop),
-and upsized 16 leaf buffers. The spare clock check then reads every spare
-flop within 107 ps of its neighbours' mean arrival and at most 141 ps of
-clock-pin slew (R45). A fix that uses one of these flops finds its clock
-already behind that buffer.
+near it and stays on the free-running tree. In R46 it moved no spare flop to
+another leaf, put 13 spare flops of 8 groups behind 8 ``sg13g2_buf_2`` of
+their own (named ``clock_delay_<group>``, five groups with one buffer for
+both flops), and upsized 16 leaf buffers. The spare clock check then reads
+every spare flop within 132 ps of its neighbours' mean arrival and at most
+127 ps of clock-pin slew (R46; release 2.1, R45: 29 flops of 18 groups
+behind 20 buffers, 107 ps and 141 ps). A fix that uses one of these flops
+finds its clock already behind that buffer.
 
 What is open
 ------------
 
 - The design is not signed off by the specification's rule. Both levels
-  pass the sign-off command (R45) and the WNS flow figure holds at both
-  levels (gap 0.053 ns in the slice, R42 and R45, and 0.047 ns at the top,
-  R45, no endpoint failing only after routing), but the net-delay flow
+  pass the sign-off command (R46). The WNS flow figure holds in the slice
+  (gap 0.053 ns, R42, R45 and R46) and misses at the top by 7 ps (gap
+  0.157 ns against 0.150 ns, R46; release 2.1: 0.047 ns, R45), with no
+  endpoint failing only after routing at either level. The net-delay flow
   figure misses at both levels (the slice's mean error 7.1% with 8 nets
-  beyond 25%, the top's 15.5% with 177, R45). The correlation record has
+  beyond 25%, the top's 14.4% with 133, R46). The correlation record has
   the figures and the causes.
-- The top's global route enters detailed routing with 412 tracks over the
-  adjusted capacity (R45; 341 in R42). The detailed router closes with no
-  violations. The slice enters with none.
+- The top's global route enters detailed routing with 435 tracks over the
+  adjusted capacity (R46; 412 in R45 and 341 in R42). The detailed router
+  closes with no violations. The slice enters with none.
+- The top's sign-off setup slack is +0.039 ns in ``func`` (R46; release
+  2.1: +0.334 ns, R45), on the recovery of the snapshot bank's registers
+  from the APB reset synchronized into ``core_clk``. The worst data path
+  in ``core_clk`` has +0.099 ns (Port budgets).
 - Sign-off's extraction does not see the fill. With its fill drawn as
-  ground the top keeps +0.280 ns of setup in ``func`` against sign-off's
-  +0.334 ns (R45, Metal fill and density), and the chip's own extraction of
-  the filled GDS must confirm it.
+  ground the top reads -0.048 ns of setup in ``func`` against sign-off's
+  +0.039 ns, on the same recovery checks (R46, Metal fill and density;
+  release 2.1: +0.280 ns against +0.334 ns, R45). The chip's own extraction
+  of the filled GDS must show these checks met with floating fill.
 - The locked cell counts (26,000 for the slice, 30,000 for the top) are
   twice the specification's estimates of 13,000 and 15,000, and sign-off
-  allows one and a half times them. The top's own logic has 37,098
-  synthesized cells (35,704 without buffers and ties, R45) and the slice
-  7,246 (R42, R45).
+  allows one and a half times them. The top's own logic has 39,576
+  synthesized cells (38,094 without buffers and ties, R46; release 2.1:
+  37,098) and the slice 7,246 (R42, R45).
 - After fill, the kit's global density minimum is missed over our own
   outline on Metal2 and TopMetal2 in the slice (R42, R45) and on Metal2,
-  Metal3 and Metal4 at the top (30.14%, 33.61% and 34.56% against 35%,
-  R45, see Metal fill and density). Every 800 um window meets the kit's
-  rules at both levels (R45).
-- Seven mutants survive the testbench (six at the top, one in the slice,
-  the same draw as in R12). Five are proved equal to the RTL by the
-  equivalence checker (R15), and the other two by formal proofs under
-  recorded assumptions (R19, again in R37, R42 and R45, verification
-  note). Neither kind of proof is part of the sign-off command.
+  Metal3 and Metal4 at the top (30.16%, 33.64% and 34.42% against 35%,
+  R46, see Metal fill and density). Every 800 um window meets the kit's
+  rules at both levels (R46).
+- The top's DRC with the kit's extra rules was not run on release 2.2's
+  layout (R46), and did not complete on release 2.1's (R45).
+- Sign-off's draw of mutants on release 2.2 leaves 2 of 30 uncaught at the
+  top and none of 30 in the slice (R46). Of the seven that survived the
+  testbench in R12's draw, five are proved equal to the RTL by the
+  equivalence checker (R15), and two by formal proofs under recorded
+  assumptions (R19, verification note), whose three miters pass on release
+  2.2's RTL (R47). Neither kind of proof is part of the sign-off command.
 - No capture mode is constrained and no test patterns exist.
 - The joint between abutted segments was not checked by DRC or LVS.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level of release 2.1 into
+``make handoff`` writes the views of each level into
 ``build/handoff/LEVEL/``:
 
 - GDS with the level's metal and Activ fill, the top's with the four filled
@@ -619,12 +658,18 @@ Hand-off views
 
 ``make handoff`` needs release 2.0's views for the comparison, which
 ``make release-2.0`` and ``make handoff-2.0`` write in release 2.0's work
-tree. In R45 every view of the slice is unchanged and every view of the
-top changed. Releases 1.1, 1.2 and 2.0 write their own views from their own
+tree. ``make handoff`` was not run on release 2.2 (R46), because release
+2.0 was not built beside it, so release 2.2's views have not been written
+and read back. The comparison is release 2.1's (R45, not read on release
+2.2): every view of the slice was unchanged and every view of the top
+changed. Releases 1.1, 1.2 and 2.0 write their own views from their own
 commits (``make release-1.1``, ``make release-1.2`` and ``make
 release-2.0`` build and sign them off, and ``make handoff`` in that work
-tree writes them). The top's pins and LEF outline are those of releases
-1.1 to 2.0.
+tree writes them). The
+top's pins and LEF outline are those of releases 1.1 to 2.1 (R45, frozen
+comparison with release 2.0). Release 2.2 places its pins with the same
+script and constraints, but the frozen comparison was not run on it
+(R46).
 
 The LEF and Liberty views are abstracts, and figures taken on them are
 estimates.
@@ -681,11 +726,11 @@ are read, so every reading must read them behind the wires. The top's ECO
 read them on the bare database until run R18, chose a register 80 ps early
 at the fast corner, and left a backbone output 21 ps from its hold, which
 the flat timing check of R16 read at +0.005 ns. Since R18 the ECO reads them
-behind the wires in every round, and the flat timing check reads +0.061 ns
-of hold at the fast corner (R45).
+behind the wires in every round, and the flat timing check reads +0.051 ns
+of hold at the fast corner (R46).
 
-In R45 the slices' registers sit from 28 ps before to 33 ps after the top's
-own at the slow corner, and from 16 ps before to 50 ps after them at the
+In R46 the slices' registers sit from 30 ps before to 44 ps after the top's
+own at the slow corner, and from 41 ps before to 43 ps after them at the
 fast corner (Clocks above). In R18 the buffer in front of each slice's
 clock pin delayed them by 0.17 ns at the slow corner and 0.07 ns at the
 fast one, more than the 0.05 to 0.09 ns and 0.02 to
@@ -697,30 +742,31 @@ against the latter.
 
 Worst slice pins, view-based against flat timing, read by the flat timing
 check on the same routed top with the same constraints (setup at the slow
-corner, hold at the fast one unless marked; run R45 on its final database,
+corner, hold at the fast one unless marked; run R46 on its final database,
 figures as the check writes them):
 
 .. csv-table::
    :header: mode, check, slice pin, views (ns), flat (ns)
 
-   ``func``, setup, "``u_slice1/scan_in[1]``", +0.3331, +0.3324
-   ``func``, setup, "``u_slice1/scan_in[2]``", +0.3647, +0.3641
-   ``func``, hold, "``u_slice0/link_lock[3]``", +0.1112, +0.1117
-   ``func``, hold, "``u_slice2/link_symbol[30]``", +0.1169, +0.1166
-   ``shift``, setup, "``u_slice1/core_rst_n``", +17.0840, +17.0835
-   ``shift``, hold, "``u_slice0/link_lock[3]``", +0.1112, +0.1117
-   ``shift``, "hold, slow", "``u_slice2/link_symbol[30]``", +0.3858, +0.3854
+   ``func``, setup, "``u_slice2/scan_out[0]``", +0.4199, +0.4185
+   ``func``, setup, "``u_slice1/scan_in[0]``", +0.5119, +0.5119
+   ``func``, hold, "``u_slice3/link_lock[3]``", +0.1153, +0.1159
+   ``func``, hold, "``u_slice0/link_symbol[32]``", +0.1419, +0.1415
+   ``shift``, setup, "``u_slice0/core_rst_n``", +18.0824, +18.0820
+   ``shift``, hold, "``u_slice3/link_lock[3]``", +0.1153, +0.1159
+   ``shift``, "hold, slow", "``u_slice0/link_symbol[32]``", +0.4348, +0.4344
 
 Over every slice pin within 0.3 ns of the worst, in both modes and at both
-corners, the views read between 0.9 ps worse and 0.8 ps better than flat,
-well inside the check's 20 ps (R45; R26: 1.2 ps worse to 0.9 ps better).
-The whole top reads +0.333 ns of setup through the views and +0.332 ns
-flat, and +0.233 ns of hold, at the slow corner in ``func``, and +0.061 ns
-of hold at the fast corner in both modes. In ``shift`` it reads +2.668 ns
-of setup. Sign-off, which extracts the top afresh with its own timer, read
-+0.334 ns of setup and +0.061 ns of hold over both modes (R45). The two
-agree because the flow's timer and extraction have read what sign-off
-reads since R35 (Correlation record, Flow timer against sign-off).
+corners, the views read between 0.8 ps worse and 1.4 ps better than flat,
+well inside the check's 20 ps (R46; R45: 0.9 ps worse to 0.8 ps better; R26:
+1.2 ps worse to 0.9 ps better). The whole top reads +0.039 ns of setup both
+through the views and flat, and +0.235 ns of hold, at the slow corner in
+``func``, and +0.051 ns of hold at the fast corner in both modes. In
+``shift`` it reads +3.185 ns of setup. Sign-off, which extracts the top
+afresh with its own timer, read +0.039 ns of setup and +0.052 ns of hold
+over both modes (R46). The two agree because the flow's timer and extraction
+have read what sign-off reads since R35 (Correlation record, Flow timer
+against sign-off).
 
 In R24 the views read the hold of ``scan_in[2]`` of three slices 45 to
 133 ps better than flat, and the check failed in ``shift``. That input then
