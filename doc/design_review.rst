@@ -294,9 +294,11 @@ text round it:
      - One definition in the allocator section, with the countable terms
        other than liveness; Revision C refers to it. The RTL already required
        them.
-     - none yet: ``test=leave_rank`` leaves every window link
-       with FIFO and frame room, so a leaving link with a full boundary
-       FIFO is not tested
+     - ``test=leave_eligible``: a leaving link with a full boundary FIFO,
+       in its hold-off, and leaving while receiving, each beside a proper
+       window link with more committed words, and a rank mutant for each
+       term. Frame room cannot be seen at the ports (Verification note,
+       Leaving links without room).
    * - C2
      - Rule 3's release condition, read literally, releases all reservations
        or none, so a waiting start could stay behind four idle reservations

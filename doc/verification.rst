@@ -644,11 +644,12 @@ Rank mutants
 Each plausible fault of the new ranking terms is kept as a patch in
 ``tests/cases/rank_mutants/``. ``make mutants-rank``, a step of CI, runs
 them as ``make mutants-lock_filter`` runs the filter mutants, with
-``leave_rank`` and ``random`` (seed 9). These benches are built with the
-RTL's assertions off, since the allocator's own assertion checks the ranking,
-so a mutant is caught only when the testbench sees it at the ports. Every
-mutant is caught, the copy without a mutant passes both runs, and the target
-takes about 4 minutes.
+``leave_rank``, ``random`` (seed 9) and ``leave_eligible`` (seed 15, below).
+These benches are built with the RTL's assertions off, since the allocator's
+own assertion checks the ranking, so a mutant is caught only when the
+testbench sees it at the ports. Every mutant is caught, and the copy without
+a mutant passes every run. With the three mutants of the next section the
+target runs 11 copies and takes about 9 minutes, four builds at a time.
 
 .. list-table::
    :header-rows: 1
@@ -710,6 +711,154 @@ Every figure is release 2.0's, and so are the survivors (five at the top,
 one in the slice). No expectation of an existing run changed. The 12 runs
 and ``lock_glitch`` do not compare grants with the grant order, and none of
 their checks depends on which pool link takes a start.
+
+Leaving links without room (finding C1)
+---------------------------------------
+
+A link in its 4-cycle window is in the grant pool only while it holds the
+countable terms other than liveness: it is not receiving, it is out of its
+hold-off, its boundary FIFO has a free entry and it has frame room
+(Piautos-ROC implementation plan, section Allocator). ``leave_rank`` leaves
+every window link with all four, so a pool that ignored one of them for
+window links would still pass it (design review, Revision C, C1). The cases
+below close that gap. They run as ``+test=leave_eligible +seed=15``, and
+``+group=NAME`` runs one group alone.
+
+In every case links 0 and 1 are the only live links, and the other links'
+lock pins stay low. Link 1 lacks one term at the grant and holds far fewer
+committed words than link 0, so a pool that let link 1 in would rank it
+ahead of link 0 among the window links and give it the start. Both links
+leave by their lock pins, which go low for 40 cycles. The mask takes a link
+out through the same liveness term, so the cases use the lock alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - case
+     - link 1 at the grant
+     - grants, frames lost
+   * - ``fifo``
+     - Link 0 takes a 150-word frame and link 1 a 60-word one, then seven
+       one-word frames while link 0 still receives. Both links leave while
+       idle, and region 9's waiting start is granted in window cycle 1, 2
+       or 3.
+     - 8 frames in its boundary FIFO
+     - link 0, nothing lost
+   * - ``holdoff``
+     - Link 0 still sends a 60-word frame. Link 1's one-word frame is on the
+       broadcast in the cycle before both links stop being live, and region
+       1's start is granted in window cycle 1, 2 or 3.
+     - in its hold-off in cycles 1 and 2, out of it in cycle 3
+     - link 0 in cycles 1 and 2, link 1 in cycle 3; link 1's frames lost
+   * - ``receiving``
+     - As above, but link 1 stops being live in the cycle its one-word frame
+       is on the broadcast, so it opens no window. Link 0 stops two cycles
+       later, and region 1's start is granted in link 0's window cycle 2,
+       when link 1 is out of its hold-off.
+     - left while receiving
+     - link 0, link 1's frame lost
+
+The ``fifo`` case keeps link 1's FIFO full for about 150 cycles: the 60-word
+frame at its head is sent in 245 cycles, and no frame behind it goes out
+before it. Region 9's start waits at the port until link 0 is countable
+again, six cycles after link 0's last word is taken, and is granted three
+cycles later. The pointer moves with the waiting starts, so each ``fifo``
+case ends with two one-word frames of region 15 on link 0 alone, which put
+it back at region 0.
+
+The grant reference now counts the frames in each link's boundary FIFO: a
+frame counts from the cycle after its grant to the third cycle after its end
+character is on ``link_symbol``, when the allocator has the slice's sent
+pulse through its two registers. A link with 8 frames is not eligible. In a
+copy of the testbench that reads the allocator's frame count, the two counts
+agreed on links 0 and 1 in every cycle of the run. Frame room is still left
+to the caller, which refuses to rank a pool link near the limit.
+
+Each case checks, in this order:
+
+- Link 1 lacked the case's term at the grant, from the reference. In the
+  ``holdoff`` case of window cycle 3, link 1 must be out of its hold-off.
+- Every frame of the case went to the link in the table.
+- The checks of ``leave_rank``'s cases: each start taken at its intended
+  edge, the window cycle of the grant, the number of starts granted to
+  window links and the lost frames.
+
+The grant order comparison and the checks of every run also apply. The run
+takes 8,498 cycles and about 4 s, and compares 64 starts with the reference,
+7 of them granted to window links. It passes on release 2.2's RTL in
+Verilator with the RTL's assertions on. It has not been run in the
+simulator, and it is not one of sign-off's extra benches, so sign-off's
+coverage and mutant draw leave it out. CI runs it through ``make
+mutants-rank``.
+
+The reference change touches only runs that compare grants. The 16 existing
+runs (the 12 of the design file and the four extra benches) print the same
+lines as before, and a hash of every port value in every cycle is the same
+before and after the change.
+
+Frame room is not covered, because it cannot be seen at the ports. A link
+without frame room holds more than 224 committed words, so it ranks behind
+every link of its kind that has room, and admission never admits more
+starts than the pool links that have room. A pool that ignored frame room
+for window links would therefore grant the same links, and no mutant of that
+term is kept.
+
+Three rank mutants drop one term for window links alone. ``leave_rank`` and
+``random`` pass all three. ``leave_eligible`` catches each in its own group,
+and the other two groups pass it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - fault
+     - first failure in ``leave_eligible``
+   * - ``window_fifo_room``
+     - the pool takes window links without the boundary FIFO term
+     - ``fifo``, window cycle 1: link 1 takes a ninth frame, and its head
+       frame arrives with 68 words for 60
+   * - ``window_holdoff``
+     - the pool takes window links without the hold-off term
+     - ``holdoff``, window cycle 1: ``frame 3 of region 1 went to link 1,
+       link 0 in the grant order``
+   * - ``window_while_receiving``
+     - a link opens its window when it stops being live while receiving
+     - ``receiving``: ``frame 6 of region 1 went to link 1, link 0 in the
+       grant order``
+
+The case checks were seen to fail on copies of the testbench with a fault
+in the stimulus:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - first failure
+   * - six one-word frames behind link 1's 60-word frame, not seven
+     - ``full boundary FIFO, window cycle 1: link 1 had room in its boundary
+       FIFO at the grant``
+   * - link 1's frame two words long, not one
+     - ``hold-off, window cycle 1: link 1 was out of its hold-off at the
+       grant``
+   * - link 1's frame taken one cycle late
+     - ``receiving, window cycle 2: link 1 had not stopped being live while
+       receiving at the grant``
+   * - the grant order comparison left out, with ``window_holdoff``
+     - ``hold-off, window cycle 1: frame 0 of region 1 went to link 1, link 0
+       expected``
+   * - region 9's start expected one edge late
+     - ``full boundary FIFO, window cycle 1: start of region 9 taken at edge
+       348, edge 349 under its reservation``
+   * - pins falling one cycle late
+     - ``hold-off, window cycle 1: grant in cycle 0 of a window, cycle 1
+       intended``
+   * - pins low for 8 cycles, not 40
+     - ``hold-off, window cycle 1: 0 frames lost, 1 expected``
+
+The count of starts granted to window links was not seen to fail first. Each
+case grants one start in a window, and every fault we tried that adds a
+second one also breaks one of the checks ahead of it.
 
 Releases and counter reads (release 2.2)
 ----------------------------------------

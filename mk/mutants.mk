@@ -80,7 +80,7 @@ mutants-lock_filter:
 RANK_MUTANT_BUILD := $(BUILD)/rank_mutants
 RANK_MUTANT_CASES := tests/cases/rank_mutants
 RANK_MUTANT_NAMES := control $(basename $(notdir $(wildcard $(RANK_MUTANT_CASES)/*.patch)))
-RANK_MUTANT_RUNS := +test=leave_rank:+seed=12 +test=random:+seed=9
+RANK_MUTANT_RUNS := +test=leave_rank:+seed=12 +test=random:+seed=9 +test=leave_eligible:+seed=15
 
 $(RANK_MUTANT_BUILD)/%/verdict: FORCE
 	$(call patch_mutant_verdict,$(RANK_MUTANT_CASES),$(RANK_MUTANT_RUNS),--no-assert,rank)

@@ -628,6 +628,7 @@ package roc_model_pkg;
   // reservation at edge e is granted in cycle e+2.
   localparam int LEAVE_CYCLES = 4;
   localparam int HOLDOFF_CYCLES = 2;
+  localparam int BOUNDARY_DEPTH = 8;
   localparam int FRAME_ROOM_WORDS = 224;
   localparam int RANK_MARGIN = 8;       // committed words that surely order two links
   localparam longint NOT_YET = 64'h3FFF_FFFF_FFFF_FFFF;
@@ -639,6 +640,9 @@ package roc_model_pkg;
     int window_left [LINKS];            // cycles of the window still to run, this one included
     longint receiving_until [LINKS];
     longint holdoff_until [LINKS];
+    int fifo_frames [LINKS];            // granted and still counted in the boundary FIFO
+    longint fifo_leave [LINKS][$];      // first cycle without each sent frame
+    bit left_receiving [LINKS];         // liveness fell while the link was receiving
 
     function new();
       cycle = 0;
@@ -648,6 +652,8 @@ package roc_model_pkg;
         window_left[l] = 0;
         receiving_until[l] = -1;
         holdoff_until[l] = -1;
+        fifo_frames[l] = 0;
+        left_receiving[l] = 0;
       end
     endfunction
 
@@ -656,18 +662,33 @@ package roc_model_pkg;
     function void step(longint cycle, bit live_now [LINKS]);
       this.cycle = cycle;
       for (int l = 0; l < LINKS; l++) begin
+        while (fifo_leave[l].size() > 0 && fifo_leave[l][0] <= cycle) begin
+          void'(fifo_leave[l].pop_front());
+          fifo_frames[l]--;
+        end
         if (window_left[l] > 0)
           window_left[l]--;
-        if (live_before[l] && !live_now[l] && cycle > receiving_until[l])
-          window_left[l] = LEAVE_CYCLES;
+        if (live_before[l] && !live_now[l]) begin
+          left_receiving[l] = cycle <= receiving_until[l];
+          if (!left_receiving[l])
+            window_left[l] = LEAVE_CYCLES;
+        end
         live_before[l] = live_now[l];
         live[l] = live_now[l];
       end
     endfunction
 
-    // Frame room and boundary FIFO room are left to the caller
+    // Frame room is left to the caller
     function bit eligible(int link);
-      return cycle > receiving_until[link] && cycle > holdoff_until[link];
+      return cycle > receiving_until[link] && cycle > holdoff_until[link] && fifo_frames[link] < BOUNDARY_DEPTH;
+    endfunction
+
+    function bit in_holdoff(int link);
+      return cycle > receiving_until[link] && cycle <= holdoff_until[link];
+    endfunction
+
+    function bit fifo_full(int link);
+      return fifo_frames[link] >= BOUNDARY_DEPTH;
     endfunction
 
     function bit countable(int link);
@@ -727,10 +748,16 @@ package roc_model_pkg;
         if (in_window(link))
           window_grants++;
         links.push_back(link);
+        fifo_frames[link]++;
         receiving_until[link] = NOT_YET;
         holdoff_until[link] = NOT_YET;
       end
       return "";
+    endfunction
+
+    // The frame at the head of the link's boundary FIFO leaves it in the given cycle
+    function void frame_left(int link, longint leave_cycle);
+      fifo_leave[link].push_back(leave_cycle);
     endfunction
 
     // The last word of a granted link's frame was taken at this port edge

@@ -394,12 +394,16 @@ module roc_tb;
   longint frame_close_edge [REGIONS];  // its last word taken at this edge, or -1
   int ranked_links [REGIONS][int];     // the reference's link of each frame by its number, until compared
   int sent_links [REGIONS][int];       // the link that sent each frame while the comparison waits
+  int delivered_links [REGIONS][int];  // the link that sent each frame, by its number
   int words_in [LINKS];
   int words_sent [LINKS];
   int rank_grants = 0;
   int rank_window_grants = 0;
   int case_window_cycle = 0;           // cycle of the window that the latest grant fell in, 1 to 4
   int case_window_grants = 0;
+  logic [15:0] case_fifo_full = '0;    // links with a full boundary FIFO at the latest grant
+  logic [15:0] case_holdoff = '0;      // links in their hold-off then
+  logic [15:0] case_left_receiving = '0;  // links whose liveness fell while they were receiving
 
   function automatic void rank_word(int region, bit sof, bit eof);
     int link = frame_link[region];
@@ -463,6 +467,11 @@ module roc_tb;
     for (int l = 0; l < link_count; l++)
       if (ranking.in_window(l))
         case_window_cycle = ranking.window_cycle(l);
+    for (int l = 0; l < link_count; l++) begin
+      case_fifo_full[l] = ranking.fifo_full(l);
+      case_holdoff[l] = ranking.in_holdoff(l);
+      case_left_receiving[l] = ranking.left_receiving[l];
+    end
     reason = ranking.grant(regions, committed, links, window_grants);
     if (reason != "") begin
       fail({"grant reference cannot rank the pool: ", reason});
@@ -669,6 +678,10 @@ module roc_tb;
                      link, frame.number, region, stream.fills));
 
     model.frame_sent(link, lost_exact ? lost_exactly(link) : lost_state(link));
+    if (rank_check) begin
+      ranking.frame_left(link, edge_count + 3);
+      delivered_links[region][frame.number] = link;
+    end
     link_last_end_edge[link] = edge_count - 1;
     links_used[link] = 1'b1;
     region_link[region] = link;
@@ -2696,6 +2709,143 @@ module roc_tb;
              rank_window_grants);
   endtask
 
+  // LEAVING LINKS WITHOUT ROOM
+  // Review finding C1: a leaving link stays out of the pool while it lacks a
+  // countable term other than liveness. In every case link 1 lacks the term
+  // and holds far fewer committed words than link 0, a proper window link, so
+  // a pool that let link 1 in would rank it first. Links 2 to 15 are dead.
+
+  // Links 0 and 1 live, reserved for regions 0 and 1, with link 0 still sending a frame
+  task automatic words_on_first_link(input int length);
+    reserve_first(16'hFFFF);
+    push_frame(0, length);
+    core_cycles(length + 20);
+    expect_reserved(REGIONS);
+    lock_next = 16'h0003;
+    core_cycles(12);
+    expect_reserved(2);
+  endtask
+
+  // Link 1 lacked the case's term at the grant, or held it where the case says so
+  task automatic expect_lacking(input string name, input string lacking_text, input string holding_text,
+                                input bit lacking, input bit expected);
+    if (lacking != expected)
+      fail($sformatf("%s: link 1 %s at the grant", name, lacking ? lacking_text : holding_text));
+  endtask
+
+  // The region's latest frame went to the given link
+  task automatic expect_link(input string name, input int region, input int link);
+    int number = int'(model.regions[region].next_number) - 1;
+    int sent = delivered_links[region].exists(number) ? delivered_links[region][number] : -1;
+    if (sent != link)
+      fail($sformatf("%s: frame %0d of region %0d went to link %0d, link %0d expected", name, number, region, sent,
+                     link));
+  endtask
+
+  task automatic test_leave_eligible();
+    void'($value$plusargs("group=%s", run_group));
+    latency_checked = 1;
+    lost_exact = 1;
+    rank_check = 1;
+
+    // Full boundary FIFO
+    // Link 0 takes a 150-word frame and link 1 a 60-word one, then seven
+    // one-word frames while link 0 still receives. The 60-word frame holds
+    // link 1's FIFO full for about 150 cycles after that. Region 9's start
+    // waits, is reserved in the first cycle in which link 0 is countable
+    // again, six cycles after link 0's last word is taken, and is granted
+    // three cycles later.
+    if (group_runs("fifo")) begin
+      for (int offset = 0; offset < LEAVE_CYCLES - 1; offset++) begin
+        string name = $sformatf("full boundary FIFO, window cycle %0d", offset + 1);
+        int region = BOUNDARY_DEPTH + 1;
+        int lost_before;
+        longint last_taken;
+        reserve_first(16'h0003);
+        push_frame(0, 150);
+        push_frame(1, 60);
+        for (int r = 2; r < region; r++) begin
+          start_taken_edge[r] = 0;
+          push_frame(r, 1);
+        end
+        while (start_taken_edge[region - 1] == 0 && !failed)
+          core_cycles(1);
+        start_taken_edge[region] = 0;
+        push_frame(region, 1);
+        while (ranking.receiving_until[0] == NOT_YET && !failed)
+          core_cycles(1);
+        last_taken = ranking.receiving_until[0] - 3;
+        case_begin(lost_before);
+        lock_low(16'h0003, 40, int'(last_taken - edge_count) + 5 - offset);
+        intended_accept[region] = last_taken + 7;
+        core_cycles(50);
+        drain();
+        expect_lacking(name, "had a full boundary FIFO", "had room in its boundary FIFO", case_fifo_full[1], 1);
+        expect_link(name, region, 0);
+        case_end(name, '{region}, lost_before, 0, offset + 1, 1);
+
+        // Back to the pointer at region 0, from which reserve_first reserves
+        lock_next = 16'h0001;
+        core_cycles(12);
+        point_at(0);
+      end
+    end
+
+    // Hold-off
+    // Link 1 takes a one-word frame whose word is on the broadcast in the
+    // cycle before both links stop being live, so it spends the first two
+    // window cycles in its hold-off and takes the start only in the third.
+    if (group_runs("holdoff")) begin
+      for (int offset = 0; offset < LEAVE_CYCLES - 1; offset++) begin
+        string name = $sformatf("hold-off, window cycle %0d", offset + 1);
+        int lost_before;
+        words_on_first_link(60);
+        case_begin(lost_before);
+        lock_low(16'h0003, 40, 4);
+        offer_starts('{0}, edge_count + 4);
+        offer_starts('{1}, edge_count + 6 + offset);
+        core_cycles(50);
+        drain();
+        expect_lacking(name, "was in its hold-off", "was out of its hold-off", case_holdoff[1], offset < 2);
+        expect_link(name, 0, 1);
+        expect_link(name, 1, (offset < 2) ? 0 : 1);
+        case_end(name, '{0, 1}, lost_before, (offset < 2) ? 1 : 2, offset + 1, 1);
+      end
+    end
+
+    // Receiving
+    // Link 1 stops being live in the cycle its one-word frame is on the
+    // broadcast, so it opens no window. Link 0 stops two cycles later, and the
+    // start is granted in its second window cycle, when link 1 is out of its
+    // hold-off.
+    if (group_runs("receiving")) begin
+      string name = "receiving, window cycle 2";
+      int lost_before;
+      words_on_first_link(60);
+      case_begin(lost_before);
+      lock_low(16'h0002, 40, 4);
+      lock_low(16'h0001, 40, 6);
+      offer_starts('{0}, edge_count + 5);
+      offer_starts('{1}, edge_count + 9);
+      core_cycles(50);
+      drain();
+      expect_lacking(name, "had stopped being live while receiving", "had not stopped being live while receiving",
+                     case_left_receiving[1], 1);
+      expect_link(name, 0, 1);
+      expect_link(name, 1, 0);
+      case_end(name, '{0, 1}, lost_before, 1, 2, 1);
+    end
+
+    if (rank_grants == 0)
+      fail({"no case in group ", run_group});
+    lock_next = 16'hFFFF;
+    core_cycles(12);
+    check_counters();
+    check_pool(16'hFFFF);
+    $display("INFO %0d starts compared with the grant order, %0d of them granted to window links", rank_grants,
+             rank_window_grants);
+  endtask
+
   // COUNTER READS AROUND A CORE RESET
   logic [11:0] bank_addresses[$];      // counter addresses whose bank value is nonzero
   int commands_sent = 0;               // since the last APB reset
@@ -3525,6 +3675,7 @@ module roc_tb;
       "random": test_random_traffic();
       "lock_glitch": test_lock_glitch();
       "leave_rank": test_leave_rank();
+      "leave_eligible": test_leave_eligible();
       "counter_reset_read": test_counter_reset_read();
       "release_taken": test_release_taken();
       default: fail({"unknown test ", test_name});
