@@ -24,17 +24,17 @@ whole sign-off of each level, the project's own checks and the density
 run, unless a table or sentence names another run. The slice clock
 arrivals on the final database were read on R46's database after the run,
 with the procedure of ``make slice-clocks-piautos_roc``, and the Metal2
-windows of the top row with our own count on R46's filled GDS. R46 did not
-write the hand-off views or run the top's extra-rules DRC, so what the
-notes say of them is release 2.1's (R45) and is marked as not read on
-release 2.2. Release 2.1's figures (R45) and release 2.0's (R42) are given
+windows of the top row with our own count on R46's filled GDS. The
+hand-off views, the frozen comparison with release 2.0, the extra-rules
+DRC and the mutant miters ran on R46's layout and RTL afterwards, in run
+R47. Release 2.1's figures (R45) and release 2.0's (R42) are given
 where the comparison helps or the change matters to the chip, and are
 named as such. Figures that no later run read again are release 1.1's
 (R26) and say so. The arc-by-arc comparison of the views stays from R18,
 and the equivalence proofs of five surviving mutants from R15, because
 ``make signoff`` does not run them. Releases 1.1, 1.2 and 2.0 are built
 from their own commits by ``make release-1.1``, ``make release-1.2`` and
-``make release-2.0`` (R39, R44).
+``make release-2.0`` (R39, R44; release 2.0 again in R47).
 
 Outline and orientation
 -----------------------
@@ -409,8 +409,8 @@ checks them flat, with the slice and its SRAMs. It passed on release 2.0's
 layout (R42, 862 rules, 9,469 s). On R45's filled GDS a first run found no
 marker in seven of its eight parts, and the machine's memory limit stopped
 the eighth while other sign-off runs ran beside it, so it did not complete
-on release 2.1 (R45). It was not run on release 2.2's layout (R46), which is
-therefore not checked against the kit's extra rules. The joint between two
+on release 2.1 (R45). On release 2.2's filled GDS it passed with no marker
+in any part (R47, 12,732 s). The joint between two
 abutted segments (strap ends, backbone pins, rows that start 4.8 um from
 each side edge) was not checked.
 
@@ -624,8 +624,6 @@ What is open
   Metal3 and Metal4 at the top (30.16%, 33.64% and 34.42% against 35%,
   R46, see Metal fill and density). Every 800 um window meets the kit's
   rules at both levels (R46).
-- The top's DRC with the kit's extra rules was not run on release 2.2's
-  layout (R46), and did not complete on release 2.1's (R45).
 - Sign-off's draw of mutants on release 2.2 leaves 2 of 30 uncaught at the
   top and none of 30 in the slice (R46). Of the seven that survived the
   testbench in R12's draw, five are proved equal to the RTL by the
@@ -658,18 +656,15 @@ Hand-off views
 
 ``make handoff`` needs release 2.0's views for the comparison, which
 ``make release-2.0`` and ``make handoff-2.0`` write in release 2.0's work
-tree. ``make handoff`` was not run on release 2.2 (R46), because release
-2.0 was not built beside it, so release 2.2's views have not been written
-and read back. The comparison is release 2.1's (R45, not read on release
-2.2): every view of the slice was unchanged and every view of the top
-changed. Releases 1.1, 1.2 and 2.0 write their own views from their own
-commits (``make release-1.1``, ``make release-1.2`` and ``make
+tree. On release 2.2 (R47, from release 2.2's layout of R46 with release
+2.0 rebuilt from its commit) every view of both levels was written and read
+back, every view of the slice is unchanged from release 2.0 and every view
+of the top changed. Releases 1.1, 1.2 and 2.0 write their own views from
+their own commits (``make release-1.1``, ``make release-1.2`` and ``make
 release-2.0`` build and sign them off, and ``make handoff`` in that work
-tree writes them). The
-top's pins and LEF outline are those of releases 1.1 to 2.1 (R45, frozen
-comparison with release 2.0). Release 2.2 places its pins with the same
-script and constraints, but the frozen comparison was not run on it
-(R46).
+tree writes them). The top's ports, pin shapes, pin order and outline are
+those of release 2.0, and so of releases 1.1 to 2.1 (R47, ``make
+signoff-frozen-2.0``).
 
 The LEF and Liberty views are abstracts, and figures taken on them are
 estimates.

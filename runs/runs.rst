@@ -489,3 +489,13 @@ this file.
      - 0 / 435 tracks entering detailed routing, 0 router
      - 0 (main deck, both levels); density as listed
      - 223,035 / 1,046,550 um2 cells
+   * - R47
+     - ``3fbb272``
+     - both
+     - release 2.2's layout of R46: extra-rules DRC of the top, release 2.0 rebuilt and signed off, frozen comparison, hand-off views against release 2.0, mutant miters; the C1 test; CI
+     - as R46
+     - 0
+     - as R46
+     - as R46
+     - 0 (main deck and extra rules at the top); density as R46
+     - as R46

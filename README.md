@@ -26,12 +26,14 @@ late in the cycle, so the far regions' flags ride free TopMetal2 tracks to
 it (`doc/floorplan.rst`). The slice's DEF and netlist are
 byte-equal to release 2.1's. Run R46 built both levels to GDS with fill
 from a clean clone of `5041bb0` and gave SIGNOFF PASS for `link_slice` and
-`piautos_roc` with `make signoff`, after the record was written. The
+`piautos_roc` with `make signoff`, after the record was written, and run
+R47 ran the top's extra-rules DRC, release 2.0's rebuild, the frozen
+comparison and the hand-off views on that layout. The
 specification also asks the project's own checks and flow figures to pass,
 and some miss: the net-delay figure at both levels, the top's WNS figure
 (by 7 ps), the kit's global density minimums after fill, and a global route
 without overflow at the top. Each stands below and in `signoff/pending` with its figures. The top's
-DRC with the kit's extra rules was not run on release 2.2. Releases 1.1
+DRC with the kit's extra rules passes on release 2.2's filled GDS (R47). Releases 1.1
 (`68d1c9a`), 1.2 (`1354daf`) and 2.0 (`812b08a`) are built and signed off
 from their own commits by `make release-1.1`, `make release-1.2` and `make
 release-2.0` (R39, R44); release 2.1 is commit `617dda2`. Figures come from
@@ -69,7 +71,7 @@ are those of R42 and R44, read again in R45 and R46.
 | global route entering detailed routing, over the adjusted capacity | 0 (the project's) | slice 0 (R45); top 435 tracks (missed; release 2.1: 412) | R46 |
 | density after fill, the kit's global rules, slice / top | Metal1 to Metal5 at least 35%, TopMetal1 and TopMetal2 at least 25% | slice: Metal2 32.0%, TopMetal2 0% (the top draws it), the others met; top: Metal2 30.16%, Metal3 33.64%, Metal4 34.42%, the others met (missed; chip rules, counting the SRAMs' own metal; release 2.1: 30.14%, 33.61%, 34.56%) | R46 |
 | density after fill, the kit's 800 um windows | Metal2 with fill at least 25% | met at both levels: the kit's deck finds no window under 25% (R46; release 2.1's lowest top window 25.79% by our count, R45) | R46 |
-| mutants caught, top / slice | 85% and 70% control | 28 of 30 (26 by the 12 runs alone) and 18 of 20 / 30 of 30 and 19 of 20; the 6 lock filter and 7 Revision C mutants all caught | R46 |
+| mutants caught, top / slice | 85% and 70% control | 28 of 30 (26 by the 12 runs alone) and 18 of 20 / 30 of 30 and 19 of 20; the 6 lock filter and 10 Revision C mutants all caught | R46, R47 |
 | line / branch coverage, top / slice | 90% | 99.9% / 98.4%, 99.68% / 97.0% | R46 |
 
 Power on the workload at the typical corner is 20.3 mW per slice and 128.4 mW for the top with its slices (release 2.1: 128.4 mW) (R46).
@@ -86,8 +88,10 @@ Closed:
   cycles after `apb_rst_n`, any settings write starting a transfer, when a
   word counts as waiting, which starts hold ready low, what a rule-5 ready
   and a stray word do to a reservation, where the round-robin pointer moves,
-  which link holds a region back, the unlisted register bits and CONTROL's
-  empty and merged writes.
+  which link holds a region back, the unlisted register bits, CONTROL's
+  empty and merged writes, a command in flight at an APB reset (applied
+  once the core has taken it), the APB reset's synchronizer on `core_clk`,
+  and payload ready in the cycle a reserved region takes its start.
 - RTL of both levels, frozen at commit `04b4312`. Rule 3's releases fall
   only on regions that take no start, through a threshold network per
   region and a release register in the admission unit. The snapshot bank and
@@ -103,7 +107,7 @@ Closed:
   swept across the reset's fall). Both run as extra benches of sign-off.
 - Reference model and testbench: the 12 runs and the lock filter, Revision
   C, release and counter read tests pass at both levels; the six lock
-  filter mutants and seven hand-written mutants of Revision C are each
+  filter mutants and ten hand-written mutants of Revision C are each
   caught, in CI. Sign-off's draw found two survivors in the new logic, and
   groups of the two new tests now catch both (`doc/verification.rst`).
 - Constraints by mode with transition limits of 1.0 ns on signal nets and
@@ -131,7 +135,19 @@ Closed:
   filled GDS, the synthesized netlists' equivalence proofs, and every bad
   case.
 - Releases 1.1, 1.2 and 2.0 are built and signed off from their own
-  commits; release 2.0's rebuild is byte for byte R42's (R44). Release 1.2's
+  commits; release 2.0's rebuild is byte for byte R42's (R44), and signs off
+  again in R47.
+- On release 2.2's layout (R47): the top's DRC with the kit's extra rules
+  passes flat on the filled GDS (`make signoff-extra-rules`, no marker in
+  its nine parts, 12,732 s), the frozen comparison with release 2.0's
+  top passes (ports, pin shapes, pin order, outline), the hand-off views of
+  both levels are written and read back (the slice's unchanged from release
+  2.0, the top's all changed), the three formal mutant miters pass, and the
+  integration notes give the top's figures of R46.
+- Review finding C1: `test=leave_eligible` runs a leaving link with a full
+  boundary FIFO, in its hold-off, and leaving while receiving, each beside a
+  proper window link, and catches three new rank mutants that drop one term
+  for window links (`doc/verification.rst`, Leaving links without room). Release 1.2's
   metal-only ECO stage (`flow/piautos_roc_lock_filter/`) and release 2.1's
   spare-reach count (`scripts/eco_spare_reach.py`) stay in the tree outside
   the build and CI; they run at commits `1354daf` (`make release-1.2`) and
@@ -161,24 +177,21 @@ Open:
   They are chip rules: the SRAMs keep Metal1 to Metal4 free of fill and the
   strip's Metal2 is taken by routing and pin access, and the integration
   notes say what the chip's assembly must do.
-- The top's DRC with the kit's extra rules was not run on release 2.2's
-  layout (it takes about two and a half hours alone, `make
-  signoff-extra-rules`); release 2.0's layout passed it (R42), and release
-  2.1's run did not complete (R45).
 - The top's sign-off setup slack is +0.039 ns, against +0.334 ns in release
   2.1. The worst check is the recovery of the snapshot bank's registers
   from the APB reset synchronized into `core_clk`, which release 2.2 adds;
   the worst data path in `core_clk` has +0.099 ns (R46).
-- The frozen comparison with release 2.0's top (`make signoff-frozen-2.0`)
-  and the hand-off views (`make handoff`) were not run on release 2.2: both
-  need release 2.0 built from its commit (about two hours). The top's pins
-  come from the same pin script and constraints as release 2.1's.
-- The integration notes' top figures (port slacks, clock arrivals, power and
-  IR by rail, fill timing, density) are release 2.1's (R45) and were not
-  read again on release 2.2's layout.
-- Review finding C1 has no directed test: `test=leave_rank` leaves every
-  window link with boundary FIFO and frame room, so a leaving link with a
-  full FIFO is not exercised.
+- With its fill drawn as ground wires, the worst case that floating fill
+  cannot exceed, the top reads -0.048 ns of setup on thirteen of the same
+  recovery checks (release 2.1: +0.280 ns; release 2.0: -0.029 ns). Sign-off
+  and the hand-off SPEF see no fill, so the chip's own extraction of the
+  filled GDS must confirm these checks (integration notes, Metal fill and
+  density).
+- `test=leave_eligible` (review finding C1) is not one of sign-off's extra
+  benches, so sign-off's coverage and mutant draw leave it out. Frame room
+  for a leaving link has no test and no mutant, since it cannot be seen at
+  the ports. The window-grant count of its cases was never seen to fail
+  alone, because an earlier check of each case fails first.
 - The two formal mutant proofs rest on recorded assumptions (R19). The
   slice input rule runs in `make bench`, not in sign-off, and on the 12
   runs only. The `counter_reset_read` group that sweeps a snapshot across a
@@ -192,10 +205,10 @@ The test command, which CI runs:
     make ci
 
 It runs the testbench at both levels with coverage and mutants, the lock
-filter's six and Revision C's seven hand-written mutants (`make
+filter's six and Revision C's ten hand-written mutants (`make
 mutants-lock_filter`, `make mutants-rank`), the slice's flow through
 placement, equivalence of the placed netlist with the RTL, early sign-off of
-both levels and the floorplan check (about 20 minutes on 15 cores). `make signoff`
+both levels and the floorplan check (about 30 minutes on 15 cores). `make signoff`
 builds both levels to GDS with fill (about 17 minutes on 6 threads), signs off
 the slice and the top (about 20 minutes), runs the kit's density rules from their
 own configurations (`make signoff-density`, about 21 minutes, which ends open
